@@ -1,0 +1,31 @@
+# Uddevalla-RAID build
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build
+THREADS ?= 8
+export PDK_ROOT ?= /opt/pdk
+
+.PHONY: all help lint bench model synth floorplan place picture check-views check-floorplan \
+        equivalence early ci-signoff signoff clean
+
+all: place
+
+help:
+	@echo "make bench            run every bench run on the RTL"
+	@echo "make model            run the Murphi models of the mirror protocol"
+	@echo "make synth            synthesize the chip with scan flops and clock gates"
+	@echo "make place            floorplan, power grid, scan and placement"
+	@echo "make check-views      hold the PHY views to the interface budgets"
+	@echo "make check-floorplan  hold the placed chip to the floorplan and scan targets"
+	@echo "make equivalence      prove the placed netlist equal to the RTL"
+	@echo "make ci               the checks that run on every landing"
+	@echo "make signoff          rebuild every level to GDS and run the sign-off command"
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/murphi/model.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone, in three
+passes that worked ordinary traffic, limits and error cases, and the budgets. A second
+review later worked six more cases through the plan. Every fault below was shown with a
+concrete failing case, and the plan was fixed as the table says. The last column names
+the test or run in this repository that covers the fix. A row whose test does not exist
+yet, or has not passed yet, says so. Bench runs are named by their ``+test`` argument
+(see the verification section of the specification).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The rebuild window advances in the cycle in which a write in stage H passes its
+       check against the old window position. The write issues while the rebuild copies
+       the same LBAs, and the rebuilt drive keeps stale data behind the window.
+     - high
+     - The window advances only when no write in the tracker or in stage A overlaps its
+       next position, and stage H compares against the next position in the cycle of an
+       advance (see case 1 of the second review).
+     - Hazard pipeline model (``make model``); bench run ``hazard``
+   * - DR-2
+     - Drives choose their own NCQ order, so one sector read cannot feed both lanes, and
+       16 tracked 4 KB writes need 128 sectors against 64. The pool fills and the chip
+       deadlocks.
+     - high
+     - Chunks of at most 16 sectors. A write chunk goes to the drives only once its data
+       is in the buffer, each drive has at most one write chunk with its data phase
+       pending, and the pool has fixed write, read and rebuild shares.
+     - Message model (``make model``); bench run ``queues``
+   * - DR-3
+     - Two RAID-1 reads go to different drives. The faster drive fills the pool with the
+       second tag's sectors, and the first tag's data can never be taken.
+     - high
+     - Read chunks are issued only with their sectors reserved, in data-in order, within
+       the read share.
+     - Bench run ``queues``
+   * - DR-4
+     - A drive fails, is pulled out, or aborts its NCQ queue. No completion arrives,
+       tracker entries never free, and every later write waits forever.
+     - high
+     - Each drive has a mirror state. A failure ends the lane's tags as failed, drops the
+       drive from every join, and takes status from the surviving member.
+     - Message model (``make model``); bench run ``drive_fail``
+   * - DR-5
+     - A core reset alone during a write leaves the UTMI domain handshaking packets into a
+       buffer whose reader is in reset, and a stale data packet is later taken as a
+       command.
+     - high
+     - Each domain's reset state crosses to the other side of the packet bridge. The bulk
+       endpoints answer NAK and both halves clear until both sides report reset done.
+       Each lane sends COMRESET after a core reset.
+     - Bench runs ``reset_core`` and ``reset_utmi``
+   * - DR-6
+     - spi_sck stops while spi_cs_n is high, so a synchronous clear of the SPI shift logic
+       never acts, and a frame after an aborted one starts mid-count.
+     - high
+     - The SPI shift logic is cleared asynchronously while spi_cs_n is high (held off by
+       test_mode), and a read has a turnaround byte.
+     - Bench runs ``spi`` and ``reset_spi``; gate-level runs from random start states
+       (sign-off gatesim, not run yet)
+   * - DR-7
+     - There is no JBOD path, so a read of LUN 1 can go to drive 0.
+     - high
+     - JBOD mode routes LUN n to drive n and bypasses the tracker, window and join.
+     - Bench runs ``jbod`` and ``jbod_read``
+   * - DR-8
+     - spi_miso launched on the falling edge has 3 ns against the 22 ns output budget.
+     - high
+     - MISO is launched on the rising edge, and the first bit is driven when spi_cs_n
+       falls, which leaves 28 ns.
+     - Sign-off port budget on spi_miso at every corner (needs a routed layout, not run
+       yet); bench run ``spi``
+   * - DR-9
+     - A 2.95 mm die cannot hold a 2.33 mm core with a 320 um pad ring, and scan flops
+       make the cells nearer 0.9 mm2.
+     - medium
+     - The die is derived as the core plus the pad ring on each side, near 3.07 mm, and
+       the outline is fixed at RTL freeze.
+     - Floorplan check (``make check-floorplan``) in CI
+   * - DR-10
+     - The SATA PHY's 3.0 ns internal latency behind the root gates fails hold on about 70
+       lane-to-PHY bits by about 1.4 ns.
+     - medium
+     - The SATA PHY clock pin is fed from the test-clock mux output ahead of the root
+       gates, the lanes' registers are aimed near the 3.0 ns cap, and hold padding is
+       budgeted.
+     - Sign-off hold at the fast corner (needs a clock tree, not run yet)
+   * - DR-11
+     - In BIST the 2P buffers' port A is read by clk_core, but the macro's Liberty times
+       A_DOUT from A_CLK only, which is on clk_utmi.
+     - medium
+     - In BIST a clock mux moves A_CLK to clk_core.
+     - Sign-off timing in mode bist (not run yet); bench run ``bist``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A write that straddles two window positions waits in stage H for the window, while
+       the window waits for the write. Every command behind stage H stops.
+     - high
+     - Only the tracker and stage A block an advance. In the cycle of an advance, stage H
+       also compares with the next position and holds its write on an overlap.
+     - Hazard pipeline model; bench run ``hazard``
+   * - 2
+     - After a core reset alone, the host's queued data-out packets of a forgotten tag
+       are written as the data of a new command.
+     - high
+     - A core reset clears the configured state, so the bulk endpoints stay closed until
+       the host configures the device again. Every open tag is discarded after a UTMI
+       reset or a USB bus reset.
+     - Bench run ``reset_core``
+   * - 3
+     - One unreadable sector on the last complete copy marks that drive failed and loses
+       half the volume.
+     - high
+     - Not fixed. NCQ error recovery (READ LOG EXT) is not built, so the drive is still
+       failed. Listed as open in the specification.
+     - No test yet
+   * - 4
+     - RAID-1 read chunks queued on a drive that fails are not moved to the good drive.
+     - high
+     - Each unfinished read chunk of a failed drive is reissued to the surviving member
+       with its reserved sectors and its place in the data-in order.
+     - Message model; bench run ``drive_fail``
+   * - 5
+     - The microcontroller cannot send a cache flush or IDENTIFY to a drive.
+     - medium
+     - Not fixed. The register-port ATA pass-through is not built. Listed as open in the
+       specification.
+     - No test yet
+   * - 6
+     - A reset that ends before the PLL locks is never seen, so the chip starts from a
+       random state.
+     - high
+     - The USB PHY has a lock output. Both clock domains stay in reset while rst_n or the
+       lock is low, and rst_n does not stop the PLL.
+     - Bench (every run starts with rst_n released before the lock)

@@ -1,0 +1,536 @@
+Uddevalla-RAID specification
+============================
+
+Uddevalla-RAID bridges a USB 2.0 high-speed host to two SATA drives, either as a RAID-1
+mirror or as two JBOD disks. It is the whole controller of a two-bay desktop enclosure.
+The board adds a housekeeping microcontroller on the SPI register port, a 25 MHz
+reference oscillator and the drive connectors. The chip, ``uddevalla``, is one flat
+level in IHP SG13G2: a ring of 72 pads, the USB PHY and the dual-lane SATA PHY as black
+boxes, eleven SRAMs and about 32,000 standard cells, clocked at 120 MHz.
+
+This document is the plan of record. The ports and registers are specified in the
+interface document, fully enough to verify from. The design review document lists the
+faults found in the plan and the tests that cover their fixes.
+
+Data flow
+---------
+
+A host write arrives on the UTMI port as UAS traffic on four bulk pipes: a command IU on
+the command pipe, data packets on the data-out pipe, and READY and status IUs on the
+status pipe. The USB device engine checks CRC16 and writes each 512-byte packet into the
+OUT packet buffer, which carries it from the 60 MHz UTMI clock to the 120 MHz core clock.
+The UAS command unit decodes the command IU and gives READ and WRITE commands to the
+mirror engine. Every other IU, and the control endpoint, is relayed to the
+microcontroller.
+
+The mirror engine checks a write's LBA range for hazards, enters it in the write
+tracker and splits it into chunks of at most 16 sectors (8 KB). For each chunk it
+reserves sectors of the write share of the buffer and asks the UAS command unit to fill
+them. At the first chunk of a command the UAS command unit sends WRITE READY, and it
+then copies each data-out packet over the crossbar into the next reserved sector. Once
+a chunk is complete in the buffer, the engine issues a WRITE FPDMA QUEUED for it to each
+member drive, with the chunk number as the NCQ tag on both. Each drive has at most one
+write chunk whose data phase is still to come, so both drives ask for the same tag. The
+lane feeder reads each sector once and pushes every word to both lanes. A sector is
+freed when every member lane has taken it. The status IU is sent after every chunk has
+completed on every member drive.
+
+A read is split into chunks in the same way. In RAID-1 each chunk goes to the member
+drive with fewer queued commands, but only once its sectors are reserved in the read
+share, in the order in which the data-in pipe will send them. The drive's data is
+written into those sectors by its lane. When the chunk has completed, the UAS command
+unit sends READ READY (at the first chunk of the command), copies each sector into an
+IN packet and sends it on the data-in pipe, and frees the sector. Status follows the
+last data packet.
+
+The buffer holds 64 sectors of 512 bytes in eight single-port banks. Sector ``s`` lies
+in bank ``s mod 8``. The sectors are divided into fixed shares, so that no class of
+traffic can take the sectors that another needs to drain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Sectors
+     - Used by
+   * - write
+     - 0 to 31
+     - host writes, in command order
+   * - read
+     - 32 to 55
+     - host reads, in data-in order
+   * - rebuild
+     - 56 to 63
+     - rebuild copies, one 8-sector chunk at a time
+
+Each share is used as a ring. Sectors are reserved in ring order and released in the
+same order, because each share has exactly one consumer that takes its sectors in order
+(the lane feeder for the write and rebuild shares, the data-in pipe for the read
+share). The sector allocator therefore keeps a head, a tail and a free count per share.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``usb_device``
+     - clk_utmi
+     - UTMI receive and transmit, PID and token decode, CRC5 and CRC16, handshakes,
+       data toggles, SOF, high-speed detection, five endpoints
+   * - ``usb_packet_bridge``
+     - both
+     - two 2-port packet buffers, packet descriptors and reset state between domains
+   * - ``control_relay``
+     - clk_core
+     - control endpoint relay and relayed IUs, through registers
+   * - ``uas_command``
+     - clk_core
+     - command IUs, READY and status IUs for 32 tags, tag context SRAM, data mover
+   * - ``mirror_engine``
+     - clk_core
+     - chunking, write tracker, hazard check, read selection, rebuild window, drive
+       states, completion join, JBOD routing
+   * - ``sector_allocator``
+     - clk_core
+     - the three sector rings
+   * - ``buffer_crossbar``
+     - clk_core
+     - four requesters by eight banks, 64 bits, bank pipelines
+   * - ``lane_feeder``
+     - clk_core
+     - one read of each write and rebuild sector, pushed to every member lane
+   * - ``sata_lane`` (two)
+     - clk_core
+     - link layer (primitives, CRC32, scrambler), transport layer (FIS), NCQ tags
+   * - ``spi_target``, ``register_file``
+     - spi_sck, clk_core
+     - SPI mode 0 target, registers, interrupt
+   * - ``memory_bist``
+     - clk_core
+     - March test of all eleven SRAMs
+   * - ``drive_control``
+     - clk_core
+     - drive power enables, presence synchronizers and debounce, LEDs
+   * - ``clock_reset``
+     - all
+     - test-clock muxes, root clock gates, BIST clock mux, reset synchronizers
+
+Every SRAM sits behind a wrapper (``sram_2p_256x32``, ``sram_1p_64x64``,
+``sram_1p_512x64``), and every clock gate, clock mux and synchronizer behind a cell
+wrapper (``clock_gate``, ``clock_mux``, ``sync_2ff``).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_usb_out_buffer``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - two 512-byte OUT packets, written in clk_utmi, read in clk_core
+   * - ``u_usb_in_buffer``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - two 512-byte IN packets, written in clk_core, read in clk_utmi
+   * - ``u_tag_context``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 128-bit context of tag slot t at words 2t and 2t+1
+   * - ``u_bank0`` to ``u_bank7``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 32 KB sector buffer
+
+Each wrapper ties A_DLY and B_DLY high, as the macro's datasheet asks, and captures the
+read data in a flop right at the macro. At the slow corner a 512x64 read takes 6.4 ns
+from the clock. Of the 8.333 ns cycle, 0.25 ns of setup uncertainty, about 0.35 ns of
+derate and the capture flop's setup leave about 1.2 ns, so the read data pins go
+straight into the capture flops in the bank channel, and the bank's clock pin must not
+be clocked later than those flops.
+
+In test mode each wrapper bypasses the macro: the read data seen by the logic comes from
+a flop that captures the macro's write data input, and an XOR of the address and control
+inputs is captured in an observe flop. Scan therefore reaches the logic on both sides of
+every SRAM.
+
+Buffer and crossbar
+-------------------
+
+The crossbar connects four requesters to the eight banks, 64 bits wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requester
+     - Source
+     - Traffic
+   * - 0
+     - UAS command unit
+     - data-out packets into write sectors, read sectors into data-in packets
+   * - 1
+     - lane 0
+     - read data from drive 0 into read or rebuild sectors
+   * - 2
+     - lane 1
+     - read data from drive 1 into read or rebuild sectors
+   * - 3
+     - lane feeder
+     - write and rebuild sectors to the lanes
+
+A request is taken in the cycle in which its bank's arbiter grants it. Banks arbitrate
+round-robin per word among the requesters that address them, so two requesters on one
+bank alternate word by word, and the order between them within a cycle is free. A read
+returns in four cycles without contention: the request is registered at the bank input,
+the SRAM is accessed, the data is captured at the macro, and it is registered at the
+requester. Each requester moves at most one word a cycle, so a sector crosses in 64
+cycles. A SATA lane moves a dword every 3.2 cycles on average (150 MB/s), and the USB
+side a byte every two core cycles, so the crossbar is far from saturated. A write and a
+read of the same word in one cycle by different requesters cannot occur, because a
+sector is owned by one producer until it is released.
+
+Mirror engine
+-------------
+
+Hazard pipeline
+~~~~~~~~~~~~~~~
+
+A command enters the mirror engine in stage D, where the last LBA (first LBA plus block
+count minus one) is computed and registered. In stage H the range is compared with every
+valid tracker entry and with the rebuild window (two 48-bit comparisons each), and the
+result is registered. In stage A a write with no overlap and a free entry is written
+into the tracker and starts its chunking. Stage H also compares against the write in
+stage A, so back-to-back writes issue one a cycle. A write that overlaps waits in stage
+H and checks again every cycle, and every command behind it waits too.
+
+The rebuild window covers the eight LBAs that the rebuild is copying. It advances only
+when no write in the tracker or in stage A overlaps its next position. In the cycle of
+an advance, stage H compares its write against the next position as well and holds it
+on an overlap. A write that has passed stage H can therefore never be overtaken by the
+window, and a write that straddles two window positions cannot block the window that it
+waits for. The number of tracker entries, ``TRACKED_WRITES``, is 16 (8 to 32 are
+allowed) and equals the number of outstanding mirrored writes. An entry is freed when
+every member drive has completed every chunk of its write, and the status IU is queued
+then.
+
+A read is checked against the rebuild window only. A read at or ahead of the window goes
+to the healthy drive, and a read behind it may go to either member.
+
+Drive states
+~~~~~~~~~~~~
+
+Each drive has a mirror state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - member
+     - holds valid data, takes writes and reads
+   * - rebuilding
+     - takes every write; valid only behind the window, so reads ahead of it go to the
+       other drive
+   * - failed
+     - takes nothing; its lane discards write data
+   * - absent
+     - no drive present
+
+A lane error that the link cannot recover, an NCQ error (which aborts the drive's whole
+queue), loss of presence or a command timeout ends every outstanding tag of that lane as
+failed and marks the drive failed. The drive then leaves every completion join. A write
+chunk that the failed drive had not taken is fed to the surviving member alone, and the
+lane of the failed drive accepts and drops the words that the lane feeder pushes to it,
+so the sectors are freed. Each unfinished read chunk of the failed drive is issued again
+to the surviving member with the same reserved sectors and the same place in the data-in
+order. In RAID-1 status comes from the surviving member. The microcontroller is
+interrupted, and starts a rebuild once a drive has been replaced.
+
+RAID-1 and JBOD
+~~~~~~~~~~~~~~~
+
+In RAID-1 mode LUN 0 is the mirror. In JBOD mode, set in the CONTROL register while no
+command is outstanding, LUN n is drive n, and the tracker, the window and the
+completion join are bypassed. Status then follows the one drive's completion.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The ordering rules of the mirror are the main job of the block, so they were
+model-checked in Murphi before the mirror engine's RTL was written. ``make model``
+builds and runs both models. The message model covers the command unit, the mirror
+engine, the rebuild and two drives that complete out of order, with a drive that fails
+or aborts its queue mid-write. The hazard model covers stages D, H and A cycle by cycle
+with the tracker and the window. Both check that the drives hold equal data behind the
+window, that status follows both completions, that a sector is freed only after every
+member lane has taken it, and that nothing deadlocks. Their findings and what they
+leave out are in the model's own notes (model/murphi).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - clk_core
+     - USB PHY pin ``clk_pll``, through the test-clock mux
+     - 8.333 ns
+     - func, bist
+   * - clk_utmi
+     - USB PHY pin ``clk_utmi``, through the test-clock mux
+     - 16.667 ns
+     - func, bist
+   * - spi_sck
+     - pad spi_sck, through the test-clock mux
+     - 50 ns
+     - func, bist
+   * - ref_clk
+     - pad ref_clk, to both PHYs only
+     - 40 ns
+     - func, bist
+   * - test_clk
+     - pad test_clk, into every test-clock mux
+     - 50 ns
+     - shift
+
+clk_core, clk_utmi and spi_sck are asynchronous to each other. Every crossing goes
+through a two-flop synchronizer, or is data held stable while a synchronized flag
+qualifies it, and is bounded in timing to one period of the faster clock. The packet
+buffers carry data between clk_utmi and clk_core inside the macro.
+
+clk_core leaves the USB PHY on the west edge. Its test-clock mux and root gates sit at
+the pin, a Metal5 trunk with a non-default rule carries it to the core centre, and
+branches with a gate at each unit reach the registers and the SRAM clock pins. The
+insertion delay from the PHY pin to every clk_core register and macro clock pin must be
+at most 3.0 ns at the slow corner, to stay balanced with the SATA PHY's internal
+latency. The SATA PHY's clock pin is fed from the test-clock mux output ahead of the
+root gates, on a branch of its own, and its dword registers lag that pin by 3.0 ns. The
+lanes' registers are therefore aimed close to the 3.0 ns cap, and hold padding on the
+lane-to-PHY bits is budgeted in the east band.
+
+Resets
+------
+
+Every flip-flop has a synchronous reset, except the SPI shift logic (see the SPI
+section). The pad rst_n and the USB PHY's ``pll_lock`` are combined, so both clock
+domains stay in reset while rst_n or the lock is low, and the reset is synchronized into
+each domain. rst_n does not stop the PHY's PLL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Asserted by
+     - Resets
+   * - core_sys_rst
+     - clk_core
+     - rst_n or lock low
+     - register file, core side of the SPI port, soft reset logic
+   * - core_rst
+     - clk_core
+     - core_sys_rst, or CONTROL.core_reset for 16 cycles
+     - the core datapath
+   * - utmi_rst
+     - clk_utmi
+     - rst_n or lock low, or CONTROL.utmi_reset for 16 cycles
+     - USB device engine, UTMI side of the packet bridge
+
+A reset of one domain alone does the following. While the core datapath is in reset,
+the register port returns 0xDEAD_DEAD for the datapath's registers and ignores writes to
+them, the USB engine answers every bulk packet with NAK, and the lanes send only SYNC.
+When it ends, the configured state is clear, so the bulk endpoints stay closed until the
+microcontroller configures the device again, and each lane sends COMRESET and waits for
+the link before its first command, because the drive still holds the old queue. While
+the UTMI side is in reset, the USB engine does not handshake. When it ends, the core
+discards every open tag. Each side's reset state crosses to the other side of the packet
+bridge, and both halves of the bridge are cleared until both sides report reset done.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - func
+     - clk_core, clk_utmi, spi_sck, ref_clk
+     - test_mode = 0, scan_en = 0
+   * - bist
+     - the same; BIST runs at 120 MHz on clk_core, and a clock mux moves each 2-port
+       buffer's port A clock from clk_utmi to clk_core
+     - test_mode = 0, scan_en = 0
+   * - shift
+     - test_clk alone, in place of every functional clock
+     - test_mode = 1, scan_en = 1
+
+BIST is started and read through the register port. In BIST mode the 2-port buffers'
+port A clock and both BIST clock pins are driven from clk_core, because the macro's
+Liberty times A_DOUT from A_CLK alone.
+
+Scan uses rising-edge scan flops in eight chains of about equal length, ``scan_in[7:0]``
+to ``scan_out[7:0]``, shifted by test_clk at 20 MHz. The chains are stitched by
+placement after a first global placement, with lockup latches where a chain passes
+between clock roots. No chain ends on a synchronizer's first stage. Clock gates take
+scan_en as their test enable.
+
+SPI register port
+-----------------
+
+The microcontroller reaches the chip through an SPI mode 0 target (clock idle low, data
+sampled on the rising edge), most significant bit first. The frame format, the register
+map and the outcome of every access are given in the interface document.
+
+spi_sck runs only while spi_cs_n is low, so a synchronous clear of the SPI shift logic
+could never act between frames. The shift logic is therefore cleared asynchronously
+while spi_cs_n is high, and test_mode holds that clear inactive so that scan keeps
+control of the flops. The first frame after rst_n, and the frame after an aborted one,
+start from a cleared state. MISO is launched on the rising spi_sck edge at which the
+host samples the previous bit, and the first bit of a frame is driven when spi_cs_n
+falls. The host's 50 ns period less the 22 ns output budget leaves 28 ns for the input
+pad, the clock tree, the flop and the output pad. A read has a turnaround byte after the
+address, so the register data can cross from clk_core before its first bit. Requests
+and acknowledges cross between spi_sck and clk_core as toggles. The core side takes
+the synchronized request's value as its own at reset, so a stale toggle from before a
+reset never starts an access.
+
+Derived sizes and margins
+-------------------------
+
+The core area follows from 52% utilization, counting standard cells, SRAMs and PHYs
+over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - eight 512x64 SRAMs (784.48 x 191.34 um each)
+     - 1.201 mm2
+   * - two 2-port 256x32 SRAMs (702.83 x 136.97 um each)
+     - 0.193 mm2
+   * - one 64x64 SRAM (784.48 x 64.36 um)
+     - 0.050 mm2
+   * - USB PHY (250 x 800 um) and SATA PHY (300 x 1400 um)
+     - 0.620 mm2
+   * - standard cells: about 8,000 scan flops at 63.5 um2, the rest of the logic, and
+       15 to 20% for the clock tree and repair buffers
+     - about 0.90 mm2
+   * - total
+     - about 2.96 mm2
+
+At 52% the core is about 5.70 mm2, a square of about 2.39 mm. Each side of the die adds
+320 um for the pad ring (a 70 um seal-ring offset, a 70 um bond pad and a 180 um I/O
+cell) and the gap between the ring and the core, so the die is near 3.07 mm. The outline
+is fixed at RTL freeze from a scan-inserted synthesis plus the growth measured in
+layout.
+
+The static IR-drop limit is 2% per rail at 1.25 times full-load power, so the drop at
+full-load power must stay within 1.6% (19.2 mV at 1.2 V), fed only from the six VDD and
+six VSS core pads.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. The USB PHY sits against the
+west edge facing its pads, with the USB engine, the two packet buffers (above and below
+the PHY) and the UAS command unit in the west band. The eight banks form one column at
+the centre in four facing pairs. The lower bank of each pair is mirrored (MX) so that its
+pins face up, the upper one faces down, and the 80 um channel between them holds the
+pair's bank pipelines and capture flops. The crossbar runs through these four channels
+from the USB side to the lanes. The mirror engine and the two lanes sit in the east
+band, lane 0 north and lane 1 south, facing the SATA PHY's lane pins. The SATA PHY sits
+against the east edge. The tag context SRAM, the register port and drive control sit in
+the north band near their pads, and BIST and test control in the south band. Macros keep
+R0 or MX orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads
+   * - West (11)
+     - usb_dp, usb_dm, usb_vbus, usb_rref, usb_avdd33, usb_avdd, usb_avss, one core VDD
+       and VSS, one IOVDD and IOVSS
+   * - East (15)
+     - sata0_txp, sata0_txn, sata0_rxp, sata0_rxn, sata1_txp, sata1_txn, sata1_rxp,
+       sata1_rxn, sata_rref, sata_avdd, sata_avss, one core VDD and VSS, one IOVDD and
+       IOVSS
+   * - North (19)
+     - spi_sck, spi_cs_n, spi_mosi, spi_miso, spi_irq_n, drv_pwr_en[1:0],
+       drv_present_n[1:0], drv_led_act[1:0], drv_led_fault[1:0], two core VDD and two
+       VSS, one IOVDD and IOVSS
+   * - South (27)
+     - ref_clk, rst_n, test_clk, test_mode, scan_en, scan_in[7:0], scan_out[7:0], two
+       core VDD and two VSS, one IOVDD and IOVSS
+
+The PHY line and supply pads are analog pad cells wired to the PHY macro, and the PHY
+supplies do not join the core grid. The core grid is a ring and mesh on TopMetal1 and
+TopMetal2 fed only by the six VDD and six VSS pads, with Metal5 straps over each SRAM's
+Metal4 supply pins and Metal1 rails. Signals route on Metal1 to Metal5.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Where it is measured
+   * - Clock
+     - 120 MHz, setup uncertainty 0.25 ns, hold 0.05 ns, 5% OCV
+     - sign-off timing, every mode and corner
+   * - Insertion delay
+     - at most 3.0 ns on clk_core at the slow corner
+     - project script
+   * - SPI
+     - inputs 20 ns, output 22 ns, against the pin
+     - sign-off port budgets
+   * - UTMI
+     - outputs valid 7.5 ns after the clk_utmi edge, inputs needed 7.5 ns before it
+     - PHY views, view test, sign-off slack
+   * - SATA dword port
+     - 3.7 ns out and 3.3 ns in at the PHY's internal dword clock, 3.0 ns after its pin
+     - PHY views, view test, sign-off slack
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - project script, three workloads
+   * - JBOD read power, SRAMs included
+     - at most 50% of full load
+     - project script
+   * - Static IR drop
+     - 1.6% at full load
+     - sign-off ir, fed at the core pads
+   * - Utilization
+     - 52%, square die
+     - floorplan check
+   * - Throughput
+     - mirrored 4 KB writes at the USB line rate, at least 45 MB/s
+     - bench figure ``mirror_write_mbps``
+
+Full load is mirrored 4 KB writes at the USB line rate with a rebuild using the lanes'
+remaining bandwidth. It is the workload whose activity sign-off uses for power and IR
+drop. Idle is a configured device with start-of-frame traffic only and idle drives. The
+partial load is one-drive JBOD reads at the USB line rate.
+
+Open items
+----------
+
+The following behaviour is not built, and is listed here so that you do not rely on it:
+
+- NCQ error recovery. An NCQ error marks the drive failed, even when it holds the last
+  complete copy or is a JBOD disk. Only the failing command should report a medium
+  error, after READ LOG EXT.
+- ATA pass-through for the microcontroller (FLUSH CACHE EXT, IDENTIFY DEVICE). SYNCHRONIZE
+  CACHE can only be answered from the microcontroller without reaching the drives.
+- Full-speed operation. The device works at high speed only.
