@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+"""PHY view check."""
+
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+PIN_LAYERS = {"Metal2", "Metal3", "Metal4"}
+BODY_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SLOW_LATENCY = 3.0
+TOLERANCE = 1e-6
+
+# Outlines and faces from the floorplan: digital pins face the core, line and
+# supply pins face the pads
+MACROS = {
+    "usb_phy": {"size": (250.0, 800.0), "digital": "E", "analog": "W"},
+    "sata_phy": {"size": (300.0, 1400.0), "digital": "W", "analog": "E"},
+}
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+
+
+def parse_lef(path):
+    text = path.read_text()
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        direction = re.search(r"DIRECTION\s+(\w+)", body).group(1)
+        use = re.search(r"USE\s+(\w+)", body)
+        shapes = []
+        layer = None
+        for token in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+([-\d.\s]+);", body):
+            if token.group(1):
+                layer = token.group(1)
+            else:
+                shapes.append((layer, [float(v) for v in token.group(2).split()]))
+        pins[name] = {"direction": direction, "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    obs = {}
+    block = re.search(r"^\s*OBS(.*?)^\s*END\s*$", text, re.S | re.M)
+    if block:
+        layer = None
+        for token in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+([-\d.\s]+);", block.group(1)):
+            if token.group(1):
+                layer = token.group(1)
+            else:
+                x0, y0, x1, y1 = [float(v) for v in token.group(2).split()]
+                obs[layer] = obs.get(layer, 0.0) + (x1 - x0) * (y1 - y0)
+    return (float(size.group(1)), float(size.group(2))) if size else None, pins, obs
+
+
+def parse_liberty(path):
+    text = path.read_text()
+    pins = {}
+    for match in re.finditer(r'pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
+        name = match.group(1)
+        depth = 1
+        position = match.end()
+        while depth and position < len(text):
+            depth += {"{": 1, "}": -1}.get(text[position], 0)
+            position += 1
+        body = text[match.end():position]
+        direction = re.search(r"direction\s*:\s*(\w+)", body).group(1)
+        arcs = []
+        for arc in re.finditer(r"timing\s*\(\s*\)\s*\{(.*?)\n\s*\}", body, re.S):
+            arc_text = arc.group(1)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", arc_text).group(1)
+            related = re.search(r'related_pin\s*:\s*"?(\w+)"?', arc_text).group(1)
+            values = [float(v) for v in re.findall(r'(?:cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(\w+\)\s*\{\s*values\s*\(\s*"([-\d.]+)"', arc_text)]
+            arcs.append((kind, related, values))
+        pins[name] = {"direction": direction, "arcs": arcs}
+    return pins
+
+
+def one_value(pin, kind, related):
+    found = [values for arc_kind, arc_related, values in pin["arcs"] if arc_kind == kind and arc_related == related]
+    if len(found) != 1 or not found[0] or max(found[0]) - min(found[0]) > TOLERANCE:
+        return None
+    return found[0][0]
+
+
+def check_lef(views, name, spec):
+    path = views / f"{name}.lef"
+    print(f"checking {path.name}")
+    if not path.exists():
+        check(False, f"{path} is missing")
+        return {}
+    size, pins, obs = parse_lef(path)
+    width, height = spec["size"]
+    check(size is not None and abs(size[0] - width) < TOLERANCE and abs(size[1] - height) < TOLERANCE,
+          f"{name}: outline {size} is not {width} x {height}")
+    for layer in BODY_LAYERS:
+        check(obs.get(layer, 0.0) >= 0.95 * width * height, f"{name}: OBS on {layer} covers under 95% of the body")
+    for pin, data in pins.items():
+        face = spec["analog"] if data["use"] == "ANALOG" else spec["digital"]
+        for layer, (x0, y0, x1, y1) in data["shapes"]:
+            check(layer in PIN_LAYERS, f"{name}/{pin}: pin on {layer}")
+            check(0 <= x0 < x1 <= width and 0 <= y0 < y1 <= height, f"{name}/{pin}: pin outside the outline")
+            on_face = abs(x0) < TOLERANCE if face == "W" else abs(x1 - width) < TOLERANCE
+            check(on_face, f"{name}/{pin}: pin is not on the {face} face")
+    return pins
+
+
+def check_liberty(views, name, corner, lef_pins):
+    path = views / f"{name}_{corner}.lib"
+    print(f"checking {path.name}")
+    if not path.exists():
+        check(False, f"{path} is missing")
+        return None
+    pins = parse_liberty(path)
+    lef_directions = {pin: data["direction"].lower() for pin, data in lef_pins.items()}
+    check(set(pins) == set(lef_directions), f"{path.name}: pins differ from the LEF: {sorted(set(pins) ^ set(lef_directions))}")
+    for pin, direction in lef_directions.items():
+        if pin in pins:
+            check(pins[pin]["direction"] == direction, f"{path.name}/{pin}: direction {pins[pin]['direction']}, LEF {direction}")
+    return pins
+
+
+def check_usb(pins, corner):
+    outputs = [p for p in pins if re.match(r"(data_out|rx_valid|rx_active|rx_error|line_state|tx_ready)", p)]
+    inputs = [p for p in pins if re.match(r"(data_in|tx_valid|op_mode|xcvr_select|term_select|suspend_m)", p)]
+    check(len(outputs) == 14 and len(inputs) == 15, f"usb_phy {corner}: {len(outputs)} UTMI outputs and {len(inputs)} inputs")
+    for pin in outputs:
+        delay = one_value(pins[pin], "rising_edge", "clk_utmi")
+        check(delay is not None and abs(delay - 7.5) < TOLERANCE, f"usb_phy {corner}/{pin}: valid {delay} ns after clk_utmi, not 7.5")
+    check("pll_lock" in pins and one_value(pins["pll_lock"], "rising_edge", "clk_utmi") is not None,
+          f"usb_phy {corner}/pll_lock: not timed from clk_utmi")
+    for pin in inputs:
+        setup = one_value(pins[pin], "setup_rising", "clk_utmi")
+        hold = one_value(pins[pin], "hold_rising", "clk_utmi")
+        check(setup is not None and abs(setup - 7.5) < TOLERANCE, f"usb_phy {corner}/{pin}: setup {setup} ns, not 7.5")
+        check(hold is not None and hold >= 0, f"usb_phy {corner}/{pin}: no hold check")
+
+
+def check_sata(pins, corner):
+    outputs = [p for p in pins if re.match(r"lane[01]_(rx_|tx_ready|link_up)", p)]
+    inputs = [p for p in pins if re.match(r"lane[01]_(tx_data|tx_is_k|comreset)", p)]
+    check(len(outputs) == 72 and len(inputs) == 68, f"sata_phy {corner}: {len(outputs)} dword outputs and {len(inputs)} inputs")
+    latencies = set()
+
+    # Take the latency from the outputs, then hold the inputs to the same internal edge
+    for pin in outputs:
+        delay = one_value(pins[pin], "rising_edge", "clk")
+        check(delay is not None, f"sata_phy {corner}/{pin}: no clock-to-output arc")
+        if delay is not None:
+            latencies.add(round(delay - 3.7, 6))
+    check(len(latencies) == 1, f"sata_phy {corner}: outputs disagree on the internal latency {sorted(latencies)}")
+    latency = min(latencies) if latencies else None
+    for pin in inputs:
+        setup = one_value(pins[pin], "setup_rising", "clk")
+        hold = one_value(pins[pin], "hold_rising", "clk")
+        check(setup is not None and latency is not None and abs(setup + latency - 3.3) < TOLERANCE,
+              f"sata_phy {corner}/{pin}: setup {setup} ns at the pin is not 3.3 ns before the internal edge")
+        check(hold is not None and latency is not None and hold >= latency, f"sata_phy {corner}/{pin}: hold {hold} ns ends before the internal edge")
+    return latency
+
+
+def main():
+    views = Path(sys.argv[1] if len(sys.argv) > 1 else "views")
+    latencies = {}
+    for name, spec in MACROS.items():
+        lef_pins = check_lef(views, name, spec)
+        for corner in CORNERS:
+            pins = check_liberty(views, name, corner, lef_pins)
+            if pins is None:
+                continue
+            if name == "usb_phy":
+                check_usb(pins, corner)
+            else:
+                latencies[corner] = check_sata(pins, corner)
+
+    # The internal latency is 3.0 ns at the slow corner and shrinks towards the fast one
+    print(f"SATA internal latency by corner: {latencies}")
+    slow, typ, fast = (latencies.get(c) for c in CORNERS)
+    check(slow is not None and abs(slow - SLOW_LATENCY) < TOLERANCE, f"sata_phy: slow latency {slow}, not {SLOW_LATENCY}")
+    check(None not in (slow, typ, fast) and slow >= typ >= fast > 0, "sata_phy: latency does not fall from slow to fast")
+
+    for failure in failures[:40]:
+        print(f"FAIL {failure}")
+    if len(failures) > 40:
+        print(f"... and {len(failures) - 40} more")
+    print("VIEWS FAIL" if failures else "VIEWS PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
