@@ -26,6 +26,7 @@ module drive_control (
   logic [1:0]  fault_override;
   logic [1:0]  present_changing;
   logic [1:0]  failed_last;
+  logic [1:0]  startup_count;
   logic [1:0][15:0] debounce_count;
   logic [1:0][21:0] activity_count;
 
@@ -39,7 +40,18 @@ module drive_control (
     .q(present_sync)
   );
 
-  // Take a presence change after 2^16 stable cycles
+  // Count the synchronizer's first cycles after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      startup_count <= '0;
+    end else if (startup_count != 2'd3) begin
+      startup_count <= startup_count + 2'd1;
+    end
+  end
+
+  // Take a presence change after 2^16 stable cycles.
+  // The first synchronized value after reset is taken at once, so a drive that
+  // was inserted before reset is present before its lane comes up.
   always_ff @(posedge clk) begin
     if (rst) begin
       debounce_count <= '0;
@@ -48,7 +60,10 @@ module drive_control (
     end else begin
       for (int drive = 0; drive < 2; drive++) begin
         present_changing[drive] <= 1'b0;
-        if (present_sync[drive] == drive_present[drive]) begin
+        if (startup_count != 2'd3) begin
+          debounce_count[drive] <= '0;
+          drive_present[drive] <= present_sync[drive];
+        end else if (present_sync[drive] == drive_present[drive]) begin
           debounce_count[drive] <= '0;
         end else if (debounce_count[drive] == 16'hFFFF) begin
           debounce_count[drive] <= '0;
