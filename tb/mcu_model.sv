@@ -1,0 +1,295 @@
+// Microcontroller on the SPI register port
+module mcu_model (
+  output logic spi_sck,
+  output logic spi_cs_n,
+  output logic spi_mosi,
+  input wire spi_miso,
+  input wire spi_irq_n
+);
+  import bench_pkg::*;
+
+  localparam realtime HALF_PERIOD = 25ns;
+
+  bit busy;
+  bit service_enabled;
+  bit quiet;
+  int unsigned errors;
+  int unsigned frames;
+  realtime last_rise;
+  realtime last_select;
+  bit miso_checked;
+
+  // Events seen by the interrupt service
+  int unsigned setups_seen;
+  int unsigned drive_failures;
+  int unsigned rebuilds_done;
+  int unsigned bist_done_seen;
+  int unsigned bus_resets;
+  int unsigned presence_changes;
+  int unsigned relayed_seen;
+  logic [31:0] last_irq_status;
+  logic [6:0] usb_address;
+  bit configured;
+  logic [31:0] control_shadow;
+
+  initial begin
+    spi_sck = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+  end
+
+  function void fault(string text);
+    errors++;
+    $display("ERROR %0t mcu: %s", $realtime, text);
+  endfunction
+
+  function void note(string text);
+    if (!quiet) begin
+      $display("%0t mcu: %s", $realtime, text);
+    end
+  endfunction
+
+  // MISO may change only at a rising spi_sck or when spi_cs_n falls
+  always @(spi_miso) begin
+    if (miso_checked && spi_cs_n === 1'b0) begin
+      if ($realtime - last_rise > 22ns && $realtime - last_select > 22ns) begin
+        fault($sformatf("spi_miso changed %0t after the rising spi_sck edge", $realtime - last_rise));
+      end
+    end
+  end
+
+  task acquire();
+    while (busy) begin
+      #(HALF_PERIOD);
+    end
+    busy = 1'b1;
+  endtask
+
+  // One frame, MSB first; abort_bits >= 0 raises spi_cs_n after that many bits
+  task frame(input byte unsigned out_bytes[$], output byte unsigned in_bytes[$], input int abort_bits = -1, input realtime select_gap = 60ns);
+    byte unsigned value;
+    int bit_count;
+    in_bytes.delete();
+    spi_cs_n = 1'b0;
+    last_select = $realtime;
+    miso_checked = 1'b1;
+    bit_count = 0;
+    foreach (out_bytes[i]) begin
+      value = 8'h00;
+      for (int b = 7; b >= 0; b--) begin
+        if (abort_bits >= 0 && bit_count == abort_bits) begin
+          break;
+        end
+        spi_mosi = out_bytes[i][b];
+        #(HALF_PERIOD);
+
+        // Sample MISO just ahead of the rising edge
+        value[b] = spi_miso;
+        if (spi_miso !== 1'b0 && spi_miso !== 1'b1) begin
+          fault($sformatf("spi_miso is %b in byte %0d bit %0d", spi_miso, i, b));
+        end
+        spi_sck = 1'b1;
+        last_rise = $realtime;
+        #(HALF_PERIOD);
+        spi_sck = 1'b0;
+        bit_count++;
+      end
+      in_bytes.push_back(value);
+      if (abort_bits >= 0 && bit_count == abort_bits) begin
+        break;
+      end
+    end
+    #(HALF_PERIOD);
+    miso_checked = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    frames++;
+    #(select_gap);
+  endtask
+
+  task write_register(logic [6:0] address, logic [31:0] data);
+    byte unsigned in_bytes[$];
+    acquire();
+    frame('{{1'b0, address}, data[31:24], data[23:16], data[15:8], data[7:0]}, in_bytes);
+    busy = 1'b0;
+  endtask
+
+  task read_register(logic [6:0] address, output logic [31:0] data);
+    byte unsigned in_bytes[$];
+    acquire();
+    frame('{{1'b1, address}, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, in_bytes);
+    busy = 1'b0;
+    if (in_bytes[1] != 8'h00) begin
+      fault($sformatf("turnaround byte of a read of %02h is %02h", address, in_bytes[1]));
+    end
+    data = {in_bytes[2], in_bytes[3], in_bytes[4], in_bytes[5]};
+  endtask
+
+  task expect_register(logic [6:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fault($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
+    end
+  endtask
+
+  task poll_register(logic [6:0] address, logic [31:0] expected, logic [31:0] mask, input int timeout_us, input string what);
+    logic [31:0] data;
+    realtime limit;
+    limit = $realtime + timeout_us * 1us;
+    forever begin
+      read_register(address, data);
+      if ((data & mask) == (expected & mask)) begin
+        return;
+      end
+      if ($realtime > limit) begin
+        fault($sformatf("%s: register %02h stays %08h, waiting for %08h under mask %08h", what, address, data, expected, mask));
+        return;
+      end
+    end
+  endtask
+
+  task set_control(logic [31:0] value);
+    control_shadow = value;
+    write_register(REG_CONTROL, value);
+  endtask
+
+  // Interrupt service for the relayed control endpoint and the drive events
+  task service();
+    logic [31:0] status;
+    forever begin
+      wait (service_enabled && spi_irq_n === 1'b0);
+      read_register(REG_IRQ_STATUS, status);
+      if (status == REGISTER_ERROR) begin
+        continue;
+      end
+      last_irq_status = status;
+      write_register(REG_IRQ_STATUS, status);
+      if (status[IRQ_SETUP]) begin
+        setups_seen++;
+        control_request();
+      end
+      if (status[IRQ_RELAYED_IU]) begin
+        relayed_seen++;
+        relayed_iu();
+      end
+      if (status[IRQ_DRIVE_FAILED]) begin
+        drive_failures++;
+        note("drive failure reported");
+      end
+      if (status[IRQ_REBUILD_DONE]) begin
+        rebuilds_done++;
+        note("rebuild done");
+      end
+      if (status[IRQ_BIST_DONE]) begin
+        bist_done_seen++;
+      end
+      if (status[IRQ_BUS_RESET]) begin
+        bus_resets++;
+        configured = 1'b0;
+        control_shadow[CONTROL_USB_CONFIGURED] = 1'b0;
+        write_register(REG_USB_ADDRESS, 32'h0);
+        write_register(REG_CONTROL, control_shadow);
+      end
+      if (status[IRQ_PRESENCE]) begin
+        presence_changes++;
+      end
+    end
+  endtask
+
+  // Answer a relayed SETUP
+  task control_request();
+    logic [31:0] low;
+    logic [31:0] high;
+    byte unsigned request;
+    byte unsigned request_type;
+    int length;
+    read_register(REG_SETUP_LOW, low);
+    read_register(REG_SETUP_HIGH, high);
+    request_type = low[7:0];
+    request = low[15:8];
+    length = high[31:16];
+    note($sformatf("SETUP %02h %02h value %04h length %0d", request_type, request, low[31:16], length));
+    case (request)
+      8'h05: begin
+        usb_address = low[22:16];
+        write_register(REG_EP0_CONTROL, EP0_STATUS_READY);
+        poll_register(REG_EP0_CONTROL, 32'h0, EP0_STATUS_READY, 200, "SET_ADDRESS status stage");
+        write_register(REG_USB_ADDRESS, 32'(usb_address));
+      end
+      8'h09: begin
+        configured = low[23:16] != 0;
+        control_shadow[CONTROL_USB_CONFIGURED] = configured;
+        write_register(REG_CONTROL, control_shadow);
+        write_register(REG_EP0_CONTROL, EP0_STATUS_READY);
+      end
+      8'h06: begin
+        send_descriptor(low[31:24], length);
+      end
+      default: begin
+        write_register(REG_EP0_CONTROL, EP0_STALL);
+      end
+    endcase
+  endtask
+
+  // Fill and commit one IN packet on an endpoint
+  task send_packet(byte unsigned data[$], int endpoint);
+    logic [31:0] word;
+    write_register(REG_IN_CONTROL, IN_OPEN);
+    poll_register(REG_RELAY_STATUS, 32'(1) << RELAY_IN_OPEN, 32'(1) << RELAY_IN_OPEN, 200, "IN packet opens");
+    for (int i = 0; i < data.size(); i += 4) begin
+      word = 32'h0;
+      for (int j = 0; j < 4 && i + j < data.size(); j++) begin
+        word[8 * j +: 8] = data[i + j];
+      end
+      write_register(REG_IN_DATA, word);
+    end
+    write_register(REG_IN_CONTROL, IN_COMMIT | (32'(endpoint) << 4) | (32'(data.size()) << 16));
+  endtask
+
+  // Device descriptor, 18 bytes, high speed, one configuration
+  task send_descriptor(byte unsigned kind, int length);
+    byte unsigned data[$];
+    if (kind != 8'h01) begin
+      write_register(REG_EP0_CONTROL, EP0_STALL);
+      return;
+    end
+    data = '{8'd18, 8'h01, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'd64, 8'h34, 8'h12, 8'h31, 8'h52,
+             8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h01};
+    while (data.size() > length) begin
+      void'(data.pop_back());
+    end
+    send_packet(data, 0);
+    write_register(REG_EP0_CONTROL, EP0_STATUS_READY);
+  endtask
+
+  // Take a relayed IU and answer it: GOOD for a command, complete for task management
+  byte unsigned last_iu[$];
+
+  task relayed_iu();
+    logic [31:0] status;
+    logic [31:0] word;
+    int length;
+    read_register(REG_RELAY_STATUS, status);
+    if (!status[RELAY_HELD] || !status[RELAY_HELD_IU]) begin
+      return;
+    end
+    length = status[25:16];
+    last_iu.delete();
+    for (int i = 0; i < (length + 3) / 4; i++) begin
+      read_register(REG_OUT_DATA, word);
+      for (int j = 0; j < 4 && 4 * i + j < length; j++) begin
+        last_iu.push_back(word[8 * j +: 8]);
+      end
+    end
+    write_register(REG_OUT_CONTROL, 32'h1);
+    note($sformatf("relayed IU %02h of %0d bytes", last_iu[0], length));
+    write_register(REG_ANSWER_STATUS, 32'h0);
+    if (last_iu[0] == IU_TASK) begin
+      write_register(REG_ANSWER_CONTROL, ANSWER_RESPONSE);
+    end else begin
+      write_register(REG_ANSWER_CONTROL, ANSWER_SENSE);
+    end
+  endtask
+
+endmodule

@@ -1,0 +1,587 @@
+// SATA drive model at the dword level
+package sata_drive_pkg;
+  import bench_pkg::*;
+  import phy_link_pkg::*;
+
+  // One FIS waiting to be sent
+  class fis_frame;
+    logic [31:0] dw[$];
+    int tag;
+    bit read_data;
+    int retries;
+  endclass
+
+  // One queued FPDMA command
+  class ncq_command;
+    int tag;
+    bit write;
+    longint unsigned lba;
+    int count;
+    longint unsigned ready_at;
+  endclass
+
+  typedef enum int {
+    LINK_IDLE,
+    LINK_RX_READY,
+    LINK_RX_DATA,
+    LINK_RX_END,
+    LINK_TX_READY,
+    LINK_TX_DATA,
+    LINK_TX_WAIT
+  } link_state_t;
+
+  class sata_drive extends lane_peer;
+    int lane;
+    int blank_seed;
+    longint unsigned capacity = 64'h0000_0100_0000;
+    logic [31:0] media[longint unsigned];
+
+    // Behaviour knobs
+    int latency_min = 30;
+    int latency_max = 300;
+    int completion_delay_max = 40;
+    bit use_cont = 1'b1;
+    int hold_percent = 0;
+    int rerr_count = 0;
+    bit rerr_on_data = 1'b0;
+    int ncq_error_after = -1;
+    bit one_write_pending_check = 1'b1;
+    bit quiet = 1'b0;
+    int trace = 0;
+    link_state_t traced_state;
+
+    // Statistics for the checks
+    int unsigned commands_taken;
+    int unsigned reads_done;
+    int unsigned writes_done;
+    int unsigned blocks_written;
+    int unsigned blocks_read;
+    int unsigned resets_seen;
+    int unsigned ncq_errors_sent;
+    int unsigned rerr_sent;
+    int unsigned unexpected_commands;
+    longint unsigned write_lbas[$];
+
+    // Link layer
+    link_state_t state;
+    sata_scrambler rx_scrambler;
+    sata_scrambler tx_scrambler;
+    logic [31:0] rx_frame[$];
+    logic [31:0] rx_primitive;
+    bit rx_cont;
+    bit rx_frame_bad;
+    bit answer_error;
+    fis_frame tx_queue[$];
+    fis_frame tx_current;
+    int tx_index;
+    logic [31:0] tx_crc;
+    logic [31:0] last_primitive;
+    int primitive_repeats;
+    int own_hold;
+    longint unsigned strobes;
+    int unsigned seen_oob;
+
+    // Command layer
+    ncq_command queue[int];
+    ncq_command active;
+    bit active_write_waiting;
+    int completions[$];
+    longint unsigned completion_at;
+    bit error_state;
+
+    function new(int lane_number, int seed);
+      lane = lane_number;
+      blank_seed = seed;
+      rx_scrambler = new;
+      tx_scrambler = new;
+      state = LINK_IDLE;
+    endfunction
+
+    function void fault(string text);
+      phy_link_pkg::fault($sformatf("drive %0d: %s", lane, text));
+    endfunction
+
+    function void note(string text);
+      if (!quiet) begin
+        $display("%0t drive %0d: %s", $realtime, lane, text);
+      end
+    endfunction
+
+    function logic [31:0] read_word(longint unsigned lba, int word);
+      longint unsigned key;
+      key = lba * 128 + word;
+      if (media.exists(key)) begin
+        return media[key];
+      end
+      return blank_word(blank_seed, lba, word);
+    endfunction
+
+    function void write_word(longint unsigned lba, int word, logic [31:0] value);
+      media[lba * 128 + word] = value;
+    endfunction
+
+    // Power-on state after each COMRESET
+    function void restart();
+      fis_frame signature;
+      state = LINK_IDLE;
+      rx_cont = 1'b0;
+      rx_primitive = PRIM_SYNC;
+      tx_queue.delete();
+      tx_current = null;
+      queue.delete();
+      active = null;
+      active_write_waiting = 1'b0;
+      completions.delete();
+      error_state = 1'b0;
+      primitive_repeats = 0;
+      own_hold = 0;
+      resets_seen++;
+      signature = new;
+      signature.dw = '{32'h0150_0034, 32'h0000_0001, 32'h0, 32'h0000_0001, 32'h0};
+      signature.tag = -1;
+      tx_queue.push_back(signature);
+    endfunction
+
+    virtual function void strobe();
+      sata_dword_t word;
+      strobes++;
+      if (lane_oob_count[lane] != seen_oob) begin
+        seen_oob = lane_oob_count[lane];
+        restart();
+      end
+      while (lane_to_drive[lane].size() > 0) begin
+        word = lane_to_drive[lane].pop_front();
+        receive(word);
+      end
+      schedule();
+      if (lane_to_host[lane].size() < 2) begin
+        lane_to_host[lane].push_back(transmit());
+      end
+      if (trace > 0 && state != traced_state) begin
+        trace--;
+        note($sformatf("link state %s", state.name()));
+      end
+      traced_state = state;
+    endfunction
+
+    function void attach();
+      lane_drive[lane] = this;
+    endfunction
+
+    // Receive side of the link
+    function void receive(sata_dword_t word);
+      logic [31:0] value;
+      value = word.data;
+      if (word.is_k) begin
+        if (value[7:0] != 8'hBC && value[7:0] != 8'h7C) begin
+          fault($sformatf("code with byte 0 %02h", value[7:0]));
+        end
+        if (value == PRIM_ALIGN) begin
+          fault("ALIGN passed to the drive");
+          return;
+        end
+        if (value == PRIM_CONT) begin
+          rx_cont = 1'b1;
+          return;
+        end
+        rx_cont = 1'b0;
+        if (trace > 0 && value != rx_primitive) begin
+          trace--;
+          note($sformatf("host sends %s in state %s", primitive_name(value), state.name()));
+        end
+        rx_primitive = value;
+        primitive_received(value);
+        return;
+      end
+      if (rx_cont) begin
+        return;
+      end
+      if (state == LINK_RX_DATA) begin
+        rx_frame.push_back(value ^ rx_scrambler.next());
+      end else begin
+        fault($sformatf("data dword %08h outside a frame (state %s)", value, state.name()));
+      end
+    endfunction
+
+    function void primitive_received(logic [31:0] value);
+      case (state)
+        LINK_IDLE: begin
+          if (value == PRIM_X_RDY) begin
+            state = LINK_RX_READY;
+          end
+        end
+        LINK_RX_READY: begin
+          if (value == PRIM_SOF) begin
+            state = LINK_RX_DATA;
+            rx_scrambler.restart();
+            rx_frame.delete();
+          end else if (value == PRIM_SYNC) begin
+            state = LINK_IDLE;
+          end
+        end
+        LINK_RX_DATA: begin
+          if (value == PRIM_EOF) begin
+            frame_received();
+          end else if (value == PRIM_SYNC) begin
+            fault("host ended a frame with SYNC");
+            state = LINK_IDLE;
+          end else if (value == PRIM_WTRM) begin
+            fault("WTRM without EOF");
+          end else if (value != PRIM_HOLD && value != PRIM_HOLDA && value != PRIM_X_RDY && value != PRIM_SOF) begin
+            fault($sformatf("%s inside a frame", primitive_name(value)));
+          end
+        end
+        LINK_RX_END: begin
+          if (value == PRIM_SYNC) begin
+            state = LINK_IDLE;
+          end
+        end
+        LINK_TX_READY: begin
+          if (value == PRIM_R_RDY) begin
+            state = LINK_TX_DATA;
+            tx_current = tx_queue[0];
+            tx_index = -1;
+            tx_scrambler.restart();
+            tx_crc = SATA_CRC_SEED;
+          end
+        end
+        LINK_TX_DATA: begin
+          if (value == PRIM_SYNC) begin
+            fault("host aborted a drive frame with SYNC");
+            state = LINK_IDLE;
+          end
+        end
+        LINK_TX_WAIT: begin
+          if (value == PRIM_R_OK) begin
+            frame_sent(1'b1);
+            state = LINK_IDLE;
+          end else if (value == PRIM_R_ERR) begin
+            frame_sent(1'b0);
+            state = LINK_IDLE;
+          end else if (value == PRIM_SYNC) begin
+            fault("host answered a drive frame with SYNC");
+            frame_sent(1'b0);
+            state = LINK_IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
+    endfunction
+
+    function void frame_received();
+      logic [31:0] crc;
+      state = LINK_RX_END;
+      answer_error = 1'b0;
+      if (rx_frame.size() < 2) begin
+        fault("frame shorter than two dwords");
+        answer_error = 1'b1;
+        return;
+      end
+      crc = SATA_CRC_SEED;
+      for (int i = 0; i < rx_frame.size() - 1; i++) begin
+        crc = sata_crc_step(crc, rx_frame[i]);
+      end
+      if (crc != rx_frame[rx_frame.size() - 1]) begin
+        fault($sformatf("CRC %08h, expected %08h, FIS type %02h, %0d dwords", rx_frame[rx_frame.size() - 1], crc, rx_frame[0][7:0], rx_frame.size()));
+        answer_error = 1'b1;
+        return;
+      end
+      void'(rx_frame.pop_back());
+      if (rerr_count > 0 && (!rerr_on_data || rx_frame[0][7:0] == FIS_DATA)) begin
+        rerr_count--;
+        rerr_sent++;
+        answer_error = 1'b1;
+        note($sformatf("R_ERR injected on FIS %02h", rx_frame[0][7:0]));
+        return;
+      end
+      fis_received();
+    endfunction
+
+    // Transmit side of the link
+    function sata_dword_t transmit();
+      sata_dword_t word;
+      logic [31:0] code;
+      code = PRIM_SYNC;
+      case (state)
+        LINK_IDLE: begin
+          if (tx_queue.size() > 0) begin
+            state = LINK_TX_READY;
+            code = PRIM_X_RDY;
+          end
+        end
+        LINK_RX_READY: code = PRIM_R_RDY;
+        LINK_RX_DATA: begin
+          if (rx_primitive == PRIM_HOLD) begin
+            code = PRIM_HOLDA;
+          end else begin
+            code = PRIM_R_IP;
+          end
+        end
+        LINK_RX_END: code = answer_error ? PRIM_R_ERR : PRIM_R_OK;
+        LINK_TX_READY: code = PRIM_X_RDY;
+        LINK_TX_DATA: return transmit_frame();
+        LINK_TX_WAIT: code = PRIM_WTRM;
+        default: code = PRIM_SYNC;
+      endcase
+      return emit_primitive(code, 1'b1);
+    endfunction
+
+    function sata_dword_t emit_primitive(logic [31:0] code, bit may_continue);
+      sata_dword_t word;
+      if (code == last_primitive) begin
+        primitive_repeats++;
+      end else begin
+        primitive_repeats = 0;
+      end
+      last_primitive = code;
+      word.is_k = 1'b1;
+      word.data = code;
+      if (use_cont && may_continue && primitive_repeats == 2) begin
+        word.data = PRIM_CONT;
+      end else if (use_cont && may_continue && primitive_repeats > 2) begin
+        word.is_k = 1'b0;
+        word.data = $urandom();
+      end
+      return word;
+    endfunction
+
+    function sata_dword_t transmit_frame();
+      sata_dword_t word;
+      int length;
+      length = tx_current.dw.size();
+      if (rx_primitive == PRIM_HOLD && tx_index >= 0 && tx_index <= length) begin
+        return emit_primitive(PRIM_HOLDA, 1'b0);
+      end
+      if (own_hold > 0) begin
+        own_hold--;
+        return emit_primitive(PRIM_HOLD, 1'b0);
+      end
+      if (hold_percent > 0 && tx_index > 0 && tx_index < length && ($urandom() % 100) < hold_percent) begin
+        own_hold = 1 + $urandom() % 6;
+      end
+      last_primitive = 32'h0;
+      if (tx_index < 0) begin
+        tx_index = 0;
+        word.is_k = 1'b1;
+        word.data = PRIM_SOF;
+        return word;
+      end
+      word.is_k = 1'b0;
+      if (tx_index < length) begin
+        tx_crc = sata_crc_step(tx_crc, tx_current.dw[tx_index]);
+        word.data = tx_current.dw[tx_index] ^ tx_scrambler.next();
+      end else if (tx_index == length) begin
+        word.data = tx_crc ^ tx_scrambler.next();
+      end else begin
+        word.is_k = 1'b1;
+        word.data = PRIM_EOF;
+        state = LINK_TX_WAIT;
+      end
+      tx_index++;
+      return word;
+    endfunction
+
+    function void frame_sent(bit good);
+      fis_frame frame;
+      frame = tx_queue.pop_front();
+      tx_current = null;
+      if (!good) begin
+        frame.retries++;
+        if (frame.read_data) begin
+          fault($sformatf("host answered R_ERR to the Data FIS of tag %0d", frame.tag));
+        end else if (frame.retries > 3) begin
+          fault($sformatf("host refused FIS %02h four times", frame.dw[0][7:0]));
+        end else begin
+          tx_queue.push_front(frame);
+        end
+        return;
+      end
+      if (frame.read_data && active != null && active.tag == frame.tag) begin
+        reads_done++;
+        blocks_read += active.count;
+        queue_completion(active.tag);
+        active = null;
+      end
+    endfunction
+
+    // Transport and command layers
+    function void fis_received();
+      logic [7:0] fis_type;
+      fis_type = rx_frame[0][7:0];
+      case (fis_type)
+        FIS_REG_H2D: command_received();
+        FIS_DATA: data_received();
+        default: fault($sformatf("unexpected FIS type %02h from the host", fis_type));
+      endcase
+    endfunction
+
+    function void send_fis(logic [31:0] dw[$], int tag, bit read_data);
+      fis_frame frame;
+      frame = new;
+      frame.dw = dw;
+      frame.tag = tag;
+      frame.read_data = read_data;
+      tx_queue.push_back(frame);
+    endfunction
+
+    function void command_received();
+      ncq_command command;
+      logic [7:0] opcode;
+      int pending_writes;
+      if (rx_frame.size() != 5) begin
+        fault($sformatf("Register FIS of %0d dwords", rx_frame.size()));
+        return;
+      end
+      if (!rx_frame[0][15]) begin
+        note("device control FIS ignored");
+        return;
+      end
+      opcode = rx_frame[0][23:16];
+      if (opcode != ATA_READ_FPDMA && opcode != ATA_WRITE_FPDMA) begin
+        unexpected_commands++;
+        note($sformatf("command %02h aborted", opcode));
+        send_fis('{32'h0451_4034, 32'h0, 32'h0, 32'h0, 32'h0}, -1, 1'b0);
+        return;
+      end
+      command = new;
+      command.write = opcode == ATA_WRITE_FPDMA;
+      command.tag = rx_frame[3][7:3];
+      command.count = {rx_frame[2][31:24], rx_frame[0][31:24]};
+      command.lba = {rx_frame[2][23:0], rx_frame[1][23:0]};
+      command.ready_at = strobes + latency_min + $urandom() % (latency_max - latency_min + 1);
+      commands_taken++;
+      if (error_state) begin
+        fault($sformatf("command for tag %0d after an NCQ error", command.tag));
+        return;
+      end
+      if (!rx_frame[1][30]) begin
+        fault($sformatf("FPDMA command for tag %0d without the LBA bit", command.tag));
+      end
+      if (command.count < 1 || command.count > 16) begin
+        fault($sformatf("FPDMA command for tag %0d with %0d sectors", command.tag, command.count));
+      end
+      if (command.lba + command.count > capacity) begin
+        fault($sformatf("FPDMA command for tag %0d past the end of the drive", command.tag));
+      end
+      if (queue.exists(command.tag) || (active != null && active.tag == command.tag)) begin
+        fault($sformatf("tag %0d issued while still queued", command.tag));
+      end
+      queue[command.tag] = command;
+
+      // Hold the mirror's rule of one write waiting for its data phase
+      pending_writes = 0;
+      foreach (queue[tag]) begin
+        if (queue[tag].write) begin
+          pending_writes++;
+        end
+      end
+      if (one_write_pending_check && pending_writes > 1) begin
+        fault($sformatf("%0d write chunks wait for their data phase", pending_writes));
+      end
+      send_fis('{32'h0040_0034, 32'h0, 32'h0, 32'h0, 32'h0}, -1, 1'b0);
+      if (ncq_error_after >= 0) begin
+        if (ncq_error_after == 0) begin
+          raise_ncq_error();
+        end
+        ncq_error_after--;
+      end
+    endfunction
+
+    function void raise_ncq_error();
+      note("NCQ error, queue aborted");
+      ncq_errors_sent++;
+      queue.delete();
+      active = null;
+      active_write_waiting = 1'b0;
+      completions.delete();
+      error_state = 1'b1;
+      send_fis('{32'h0441_40A1, 32'h0}, -1, 1'b0);
+    endfunction
+
+    function void data_received();
+      int expected;
+      if (active == null || !active.write || !active_write_waiting) begin
+        fault("Data FIS without a write data phase");
+        return;
+      end
+      expected = active.count * 128;
+      if (rx_frame.size() != expected + 1) begin
+        fault($sformatf("Data FIS of %0d dwords for tag %0d, expected %0d", rx_frame.size() - 1, active.tag, expected));
+        return;
+      end
+      for (int block = 0; block < active.count; block++) begin
+        for (int word = 0; word < 128; word++) begin
+          write_word(active.lba + block, word, rx_frame[1 + block * 128 + word]);
+        end
+        write_lbas.push_back(active.lba + block);
+      end
+      writes_done++;
+      blocks_written += active.count;
+      queue_completion(active.tag);
+      active = null;
+      active_write_waiting = 1'b0;
+    endfunction
+
+    function void queue_completion(int tag);
+      if (completions.size() == 0) begin
+        completion_at = strobes + $urandom() % (completion_delay_max + 1);
+      end
+      completions.push_back(tag);
+    endfunction
+
+    // Start data phases and completions, out of order
+    function void schedule();
+      int ready[$];
+      int pick;
+      logic [31:0] bitmap;
+      logic [31:0] frame[$];
+      if (error_state) begin
+        return;
+      end
+      if (completions.size() > 0 && strobes >= completion_at && tx_queue.size() == 0) begin
+        bitmap = 32'h0;
+        foreach (completions[i]) begin
+          bitmap[completions[i]] = 1'b1;
+        end
+        completions.delete();
+        send_fis('{32'h0040_40A1, bitmap}, -1, 1'b0);
+      end
+      if (active != null || tx_queue.size() > 0) begin
+        return;
+      end
+      foreach (queue[tag]) begin
+        if (queue[tag].ready_at <= strobes) begin
+          ready.push_back(tag);
+        end
+      end
+      if (ready.size() == 0) begin
+        return;
+      end
+      pick = ready[$urandom() % ready.size()];
+      active = queue[pick];
+      queue.delete(pick);
+      if (active.write) begin
+        active_write_waiting = 1'b1;
+        send_fis('{32'h0000_0041, 32'(active.tag), 32'h0, 32'h0, 32'h0, 32'(active.count * 512), 32'h0}, active.tag, 1'b0);
+        send_fis('{32'h0000_0039}, active.tag, 1'b0);
+      end else begin
+        send_fis('{32'h0000_2041, 32'(active.tag), 32'h0, 32'h0, 32'h0, 32'(active.count * 512), 32'h0}, active.tag, 1'b0);
+        frame.push_back(32'h0000_0046);
+        for (int block = 0; block < active.count; block++) begin
+          for (int word = 0; word < 128; word++) begin
+            frame.push_back(read_word(active.lba + block, word));
+          end
+        end
+        send_fis(frame, active.tag, 1'b1);
+      end
+    endfunction
+
+    // Queue state for the checks
+    function int queued();
+      return queue.size() + (active != null ? 1 : 0);
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,183 @@
+// Bench steps shared by the runs
+
+  function void check(bit condition, string text);
+    checks++;
+    if (!condition) begin
+      $display("ERROR %0t check: %s", $realtime, text);
+      reference.errors++;
+    end
+  endfunction
+
+  function int unsigned error_total();
+    return reference.errors + host.errors + u_mcu.errors + fault_count;
+  endfunction
+
+  task finish_run();
+    $display("%0t run %s done: %0d checks, %0d SOF, %0d ACK, %0d NAK, %0d NYET, %0d PING, %0d timeouts",
+             $realtime, test_name, checks, host.sof_count, host.ack_count, host.nak_count, host.nyet_count,
+             host.ping_count, host.timeout_count);
+    for (int n = 0; n < 2; n++) begin
+      $display("  drive %0d: %0d commands, %0d reads, %0d writes, %0d resets", n, drive[n].commands_taken,
+               drive[n].reads_done, drive[n].writes_done, drive[n].resets_seen);
+    end
+    if (error_total() != 0) begin
+      $display("%0d errors", error_total());
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  task wait_us(real time_us);
+    #(time_us * 1us);
+  endtask
+
+  // Chip reset, clocks and the register port
+  task power_up(bit [1:0] drives);
+    for (int n = 0; n < 2; n++) begin
+      drive_attached[n] = drives[n];
+    end
+    drv_present_n = ~drives;
+    rst_n = 1'b0;
+    wait (usb_pll_locked);
+    wait_us(0.5);
+    rst_n = 1'b1;
+    $display("%0t rst_n released", $realtime);
+    u_mcu.poll_register(REG_ID, CHIP_ID, 32'hFFFF_FFFF, 20, "chip ID after reset");
+  endtask
+
+  task enable_interrupts();
+    u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    u_mcu.write_register(REG_IRQ_ENABLE, 32'h0000_00CF);
+    u_mcu.service_enabled = 1'b1;
+  endtask
+
+  // Connect, bus reset, chirp, address and configuration
+  task enumerate(int usb_address = 5);
+    bit high_speed;
+    result_t result;
+    host.wait_connect(100);
+    host.bus_reset(high_speed);
+    u_mcu.expect_register(REG_STATUS, 32'h4, 32'h4);
+
+    // Drop the scaled timers once at high speed, because their idle timeout is shorter than a microframe
+    u_mcu.control_shadow[CONTROL_FAST_TIMERS] = 1'b0;
+    u_mcu.write_register(REG_CONTROL, u_mcu.control_shadow);
+    host.set_address(usb_address, result);
+    check(result == RESULT_ACK, "SET_ADDRESS completes");
+    host.set_configuration(1, result);
+    check(result == RESULT_ACK, "SET_CONFIGURATION completes");
+    check(u_mcu.configured, "configuration relayed to the microcontroller");
+    $display("%0t enumerated at address %0d", $realtime, usb_address);
+  endtask
+
+  task wait_links(bit [1:0] drives, int timeout_us = 1500);
+    logic [31:0] status;
+    u_mcu.poll_register(REG_STATUS, {24'h0, 2'b00, drives, 4'h0}, 32'h0000_0030, timeout_us, "lane links up");
+    u_mcu.read_register(REG_DRIVE_STATUS, status);
+    $display("%0t links up %b, DRIVE_STATUS %08h", $realtime, drives, status);
+  endtask
+
+  // Every run but bist starts here
+  task bring_up(bit jbod_mode, bit [1:0] drives);
+    logic [31:0] control;
+    jbod = jbod_mode;
+    reference.jbod = jbod_mode;
+    power_up(drives);
+    enable_interrupts();
+    u_mcu.write_register(REG_DRIVE_CONTROL, {30'h0, drives});
+    control = 32'h0;
+    control[CONTROL_JBOD] = jbod_mode;
+    control[CONTROL_USB_CONNECT] = 1'b1;
+    control[CONTROL_FAST_TIMERS] = 1'b1;
+    u_mcu.set_control(control);
+    check(drv_pwr_en == drives, "drive power follows the register");
+    enumerate();
+    wait_links(drives);
+  endtask
+
+  // Block ranges for the mirrored and JBOD traffic
+  function longint unsigned random_lba(longint unsigned span, int align);
+    return (longint'($urandom()) % (span / align)) * align;
+  endfunction
+
+  task issue(bit write, int lun, longint unsigned lba, int blocks, output command_record command, input bit long_form = 1'b0);
+    int tag;
+    tag = host.free_tag();
+    while (tag < 0) begin
+      #200ns;
+      tag = host.free_tag();
+    end
+    command = host.submit(write, lun, lba, blocks, tag, long_form);
+  endtask
+
+  task keep_open(int limit);
+    while (host.open_commands.size() >= limit) begin
+      #200ns;
+    end
+  endtask
+
+  // Drive contents against the reference, block by block
+  task check_media(int lun, int drive_number);
+    longint unsigned keys[$];
+    longint unsigned lba;
+    int unsigned version;
+    int unsigned bad;
+    logic [31:0] value;
+    reference.written_keys(keys);
+    bad = 0;
+    foreach (keys[k]) begin
+      if ((keys[k] >> 48) != lun || reference.uncertain.exists(keys[k])) begin
+        continue;
+      end
+      lba = keys[k] & 64'h0000_FFFF_FFFF_FFFF;
+      version = reference.latest_version(lun, lba);
+      for (int word = 0; word < 128; word++) begin
+        value = drive[drive_number].read_word(lba, word);
+        if (value != reference.expected_word(lun, lba, word, version)) begin
+          bad++;
+          if (bad < 4) begin
+            $display("ERROR drive %0d LBA %0d word %0d holds %08h, expected version %0d %08h", drive_number, lba, word,
+                     value, version, reference.expected_word(lun, lba, word, version));
+          end
+          break;
+        end
+      end
+    end
+    check(bad == 0, $sformatf("drive %0d holds the newest data of LUN %0d (%0d blocks differ)", drive_number, lun, bad));
+  endtask
+
+  // Rebuilt range equal on both drives
+  task check_mirror_range(longint unsigned first, longint unsigned last);
+    int unsigned bad;
+    bad = 0;
+    for (longint unsigned lba = first; lba <= last; lba++) begin
+      for (int word = 0; word < 128; word += 17) begin
+        if (drive[0].read_word(lba, word) != drive[1].read_word(lba, word)) begin
+          bad++;
+          if (bad < 4) begin
+            $display("ERROR drives differ at LBA %0d word %0d", lba, word);
+          end
+          break;
+        end
+      end
+    end
+    check(bad == 0, $sformatf("drives equal over LBA %0d to %0d (%0d blocks differ)", first, last, bad));
+  endtask
+
+  // Rebuild from one drive onto the other
+  task start_rebuild(int target, longint unsigned end_lba);
+    u_mcu.write_register(REG_REBUILD_END, 32'(end_lba));
+    u_mcu.write_register(REG_MIRROR_CONTROL, 32'h1 | (32'(target) << 4));
+    $display("%0t rebuild of drive %0d up to LBA %0d started", $realtime, target, end_lba);
+  endtask
+
+  task wait_rebuild(int timeout_us);
+    realtime limit;
+    limit = $realtime + timeout_us * 1us;
+    while (u_mcu.rebuilds_done == 0 && $realtime < limit) begin
+      wait_us(5);
+    end
+    check(u_mcu.rebuilds_done != 0, "rebuild done interrupt");
+  endtask
