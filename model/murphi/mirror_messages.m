@@ -1,0 +1,1018 @@
+-- Mirror engine messages
+
+const
+  LBAS: 2;
+  SLOTS: 2;
+  COMMANDS: 2;
+  TAGS: 3;
+  TRACKED: 2;
+  WRITE_SECTORS: 2;
+  READ_SECTORS: 1;
+  REBUILD_SECTORS: 1;
+  FAILURES: 2;
+  REPLACEMENTS: 1;
+  STALE: COMMANDS + 1;
+
+type
+  lba_t: 0..LBAS - 1;
+  window_t: 0..LBAS;
+  drive_t: 0..1;
+  slot_t: 0..SLOTS - 1;
+  tag_t: 0..TAGS - 1;
+  entry_t: 0..TRACKED - 1;
+  value_t: 0..STALE;
+  sector_t: 0..WRITE_SECTORS + READ_SECTORS + REBUILD_SECTORS - 1;
+  class_t: enum { WRITE_CLASS, READ_CLASS, REBUILD_CLASS };
+  ring_count_t: 0..WRITE_SECTORS;
+  count_t: 0..TAGS;
+
+  drive_state_t: enum { MEMBER, FAILED, REBUILDING };
+
+  -- command slot as seen by the command unit and the engine
+  slot_state_t: enum { SLOT_IDLE, SLOT_QUEUED, SLOT_ACTIVE, SLOT_STATUS };
+  slot_r: record
+    state: slot_state_t;
+    write: boolean;
+    lba: lba_t;
+    count: 1..LBAS;
+    value: value_t;
+    created: 0..LBAS;
+    open: 0..LBAS;
+    failed: boolean;
+  end;
+
+  -- chunk (one NCQ tag, one sector here)
+  chunk_state_t: enum {
+    CHUNK_FREE,
+    WRITE_FILL, WRITE_FILLED, WRITE_ISSUED,
+    READ_ISSUE, READ_ISSUED, READ_READY, READ_FAILED,
+    COPY_READ, COPY_READ_ISSUED, COPY_WRITE, COPY_WRITE_ISSUED
+  };
+  chunk_r: record
+    state: chunk_state_t;
+    slot: slot_t;
+    lba: lba_t;
+    sector: sector_t;
+    lanes: array [drive_t] of boolean;
+    done: array [drive_t] of boolean;
+    bad: array [drive_t] of boolean;
+    feed: array [drive_t] of boolean;
+    fed: boolean;
+    taken: array [drive_t] of boolean;
+  end;
+
+  entry_r: record
+    valid: boolean;
+    slot: slot_t;
+    first: lba_t;
+    last: lba_t;
+  end;
+
+  ring_r: record
+    used: ring_count_t;
+    oldest: sector_t;
+    next: sector_t;
+  end;
+
+  -- NCQ state of one tag in a drive
+  tag_state_t: enum { TAG_NONE, TAG_WRITE_WAIT, TAG_WRITE_DATA, TAG_READ_WAIT, TAG_READ_DONE };
+  queued_r: record
+    state: tag_state_t;
+    lba: lba_t;
+    sector: sector_t;
+  end;
+
+  done_r: record
+    tag: tag_t;
+    bad: boolean;
+  end;
+
+  lane_r: record
+    failing: boolean;
+    failed: boolean;
+    data_tag: tag_t;
+    queue: array [tag_t] of queued_r;
+    done: array [tag_t] of done_r;
+    done_count: count_t;
+    media: array [lba_t] of value_t;
+  end;
+
+  rebuild_r: record
+    active: boolean;
+    abort: boolean;
+    source: drive_t;
+    target: drive_t;
+    window: window_t;
+    entered: boolean;
+    busy: boolean;
+    tag: tag_t;
+  end;
+
+var
+  slots: array [slot_t] of slot_r;
+  issued: 0..COMMANDS;
+  command_fifo: array [0..SLOTS - 1] of slot_t;
+  command_count: 0..SLOTS;
+  chunking_fifo: array [0..SLOTS - 1] of slot_t;
+  chunking_count: 0..SLOTS;
+
+  chunks: array [tag_t] of chunk_r;
+  tracker: array [entry_t] of entry_r;
+  drive_state: array [drive_t] of drive_state_t;
+  pending_write: array [drive_t] of tag_t;
+  lanes: array [drive_t] of lane_r;
+  rebuild: rebuild_r;
+  failures: 0..FAILURES;
+  replacements: 0..REPLACEMENTS;
+
+  rings: array [class_t] of ring_r;
+  sectors: array [sector_t] of value_t;
+
+  fill_fifo: array [tag_t] of tag_t;
+  fill_count: count_t;
+  write_fifo: array [tag_t] of tag_t;
+  write_count: count_t;
+  read_fifo: array [tag_t] of tag_t;
+  read_count: count_t;
+  feed_fifo: array [tag_t] of tag_t;
+  feed_count: count_t;
+  status_fifo: array [slot_t] of slot_t;
+  status_count: 0..SLOTS;
+  idle_phase: boolean;
+
+-- Ring helpers
+
+function ring_first(class: class_t): sector_t;
+begin
+  switch class
+  case WRITE_CLASS: return 0;
+  case READ_CLASS: return WRITE_SECTORS;
+  else return WRITE_SECTORS + READ_SECTORS;
+  end;
+end;
+
+function ring_size(class: class_t): ring_count_t;
+begin
+  switch class
+  case WRITE_CLASS: return WRITE_SECTORS;
+  case READ_CLASS: return READ_SECTORS;
+  else return REBUILD_SECTORS;
+  end;
+end;
+
+function sector_class(sector: sector_t): class_t;
+begin
+  if sector < WRITE_SECTORS then
+    return WRITE_CLASS;
+  elsif sector < WRITE_SECTORS + READ_SECTORS then
+    return READ_CLASS;
+  end;
+  return REBUILD_CLASS;
+end;
+
+function sector_next(sector: sector_t): sector_t;
+var class: class_t;
+begin
+  class := sector_class(sector);
+  if sector = ring_first(class) + ring_size(class) - 1 then
+    return ring_first(class);
+  end;
+  return sector + 1;
+end;
+
+function reserve(class: class_t): sector_t;
+var sector: sector_t;
+begin
+  assert rings[class].used < ring_size(class) "reserve beyond the share";
+  sector := rings[class].next;
+  rings[class].next := sector_next(sector);
+  rings[class].used := rings[class].used + 1;
+  return sector;
+end;
+
+-- Free a sector, which must be the oldest of its class
+procedure release(sector: sector_t);
+var class: class_t;
+begin
+  class := sector_class(sector);
+  assert rings[class].used > 0 "release of a free sector";
+  assert rings[class].oldest = sector "release out of ring order";
+  rings[class].oldest := sector_next(sector);
+  rings[class].used := rings[class].used - 1;
+  undefine sectors[sector];
+end;
+
+-- FIFO helpers on tag queues
+
+procedure push_feed(tag: tag_t);
+begin
+  assert feed_count < TAGS "feeder queue overflow";
+  feed_fifo[feed_count] := tag;
+  feed_count := feed_count + 1;
+end;
+
+procedure pop_feed();
+begin
+  for i: 0..TAGS - 2 do
+    if i + 1 < feed_count then
+      feed_fifo[i] := feed_fifo[i + 1];
+    end;
+  end;
+  feed_count := feed_count - 1;
+  undefine feed_fifo[feed_count];
+end;
+
+procedure pop_write();
+begin
+  for i: 0..TAGS - 2 do
+    if i + 1 < write_count then
+      write_fifo[i] := write_fifo[i + 1];
+    end;
+  end;
+  write_count := write_count - 1;
+  undefine write_fifo[write_count];
+end;
+
+procedure pop_fill();
+begin
+  for i: 0..TAGS - 2 do
+    if i + 1 < fill_count then
+      fill_fifo[i] := fill_fifo[i + 1];
+    end;
+  end;
+  fill_count := fill_count - 1;
+  undefine fill_fifo[fill_count];
+end;
+
+procedure pop_read();
+begin
+  for i: 0..TAGS - 2 do
+    if i + 1 < read_count then
+      read_fifo[i] := read_fifo[i + 1];
+    end;
+  end;
+  read_count := read_count - 1;
+  undefine read_fifo[read_count];
+end;
+
+procedure pop_done(d: drive_t);
+begin
+  for i: 0..TAGS - 2 do
+    if i + 1 < lanes[d].done_count then
+      lanes[d].done[i] := lanes[d].done[i + 1];
+    end;
+  end;
+  lanes[d].done_count := lanes[d].done_count - 1;
+  undefine lanes[d].done[lanes[d].done_count];
+end;
+
+procedure push_done(d: drive_t; tag: tag_t; bad: boolean);
+begin
+  assert lanes[d].done_count < TAGS "completion queue overflow";
+  lanes[d].done[lanes[d].done_count].tag := tag;
+  lanes[d].done[lanes[d].done_count].bad := bad;
+  lanes[d].done_count := lanes[d].done_count + 1;
+end;
+
+procedure push_status(s: slot_t);
+begin
+  status_fifo[status_count] := s;
+  status_count := status_count + 1;
+  slots[s].state := SLOT_STATUS;
+end;
+
+-- Engine views
+
+function usable(d: drive_t): boolean;
+begin
+  return drive_state[d] != FAILED & !lanes[d].failing;
+end;
+
+function overlaps(first: lba_t; last: lba_t; position: lba_t): boolean;
+begin
+  return first <= position & position <= last;
+end;
+
+function tracked(position: lba_t): boolean;
+begin
+  return exists e: entry_t do
+    tracker[e].valid & overlaps(tracker[e].first, tracker[e].last, position)
+  end;
+end;
+
+function read_eligible(d: drive_t; lba: lba_t): boolean;
+begin
+  if !usable(d) then
+    return false;
+  end;
+  if drive_state[d] = MEMBER then
+    return true;
+  end;
+  return rebuild.active & lba < rebuild.window;
+end;
+
+function lowest_free(tag: tag_t): boolean;
+begin
+  return chunks[tag].state = CHUNK_FREE
+         & forall t: tag_t do t >= tag | chunks[t].state != CHUNK_FREE end;
+end;
+
+function lowest_idle(s: slot_t): boolean;
+begin
+  return slots[s].state = SLOT_IDLE
+         & forall i: slot_t do i >= s | slots[i].state != SLOT_IDLE end;
+end;
+
+procedure free_chunk(tag: tag_t);
+begin
+  undefine chunks[tag];
+  chunks[tag].state := CHUNK_FREE;
+end;
+
+procedure clear_lanes(tag: tag_t);
+begin
+  for d: drive_t do
+    chunks[tag].lanes[d] := false;
+    chunks[tag].done[d] := false;
+    chunks[tag].bad[d] := false;
+    chunks[tag].feed[d] := false;
+    chunks[tag].taken[d] := false;
+  end;
+end;
+
+-- Free the tracker entry of a slot and queue its status
+procedure finish_write(s: slot_t);
+begin
+  for e: entry_t do
+    if tracker[e].valid & tracker[e].slot = s then
+      undefine tracker[e];
+      tracker[e].valid := false;
+    end;
+  end;
+  push_status(s);
+end;
+
+-- Join of a write chunk: every issued lane completed and the feeder is done
+procedure write_join(tag: tag_t);
+var s: slot_t; good: boolean;
+begin
+  if chunks[tag].fed & forall d: drive_t do !chunks[tag].lanes[d] | chunks[tag].done[d] end then
+    s := chunks[tag].slot;
+    good := false;
+    for d: drive_t do
+      if chunks[tag].lanes[d] & !chunks[tag].bad[d] & !lanes[d].failing then
+        assert lanes[d].media[chunks[tag].lba] = slots[s].value "completed write not on the drive";
+        good := true;
+      end;
+    end;
+    if !good then
+      slots[s].failed := true;
+    end;
+    free_chunk(tag);
+    slots[s].open := slots[s].open - 1;
+    if slots[s].open = 0 & slots[s].created = slots[s].count then
+      finish_write(s);
+    end;
+  end;
+end;
+
+procedure stop_rebuild();
+begin
+  if rebuild.source != rebuild.target & drive_state[rebuild.source] = FAILED then
+    drive_state[rebuild.target] := FAILED;
+  end;
+  undefine rebuild;
+  rebuild.active := false;
+  rebuild.busy := false;
+  rebuild.abort := false;
+  rebuild.entered := false;
+end;
+
+-- Rebuild chunk finished or dropped
+procedure copy_finish(tag: tag_t; good: boolean);
+begin
+  free_chunk(tag);
+  rebuild.busy := false;
+  undefine rebuild.tag;
+  if good & !rebuild.abort then
+    rebuild.window := rebuild.window + 1;
+    rebuild.entered := false;
+    if rebuild.window = LBAS then
+      drive_state[rebuild.target] := MEMBER;
+      stop_rebuild();
+    end;
+  elsif rebuild.abort then
+    stop_rebuild();
+  end;
+end;
+
+-- Hand a sector back through the feeder without moving data
+procedure feed_drop(tag: tag_t);
+begin
+  clear_lanes(tag);
+  push_feed(tag);
+end;
+
+procedure reset_all();
+begin
+  for s: slot_t do
+    undefine slots[s];
+    slots[s].state := SLOT_IDLE;
+  end;
+  issued := 0;
+  undefine command_fifo;
+  command_count := 0;
+  undefine chunking_fifo;
+  chunking_count := 0;
+  for t: tag_t do
+    undefine chunks[t];
+    chunks[t].state := CHUNK_FREE;
+  end;
+  for e: entry_t do
+    undefine tracker[e];
+    tracker[e].valid := false;
+  end;
+  for d: drive_t do
+    drive_state[d] := MEMBER;
+    undefine pending_write[d];
+    undefine lanes[d];
+    lanes[d].failing := false;
+    lanes[d].failed := false;
+    for t: tag_t do
+      lanes[d].queue[t].state := TAG_NONE;
+    end;
+    lanes[d].done_count := 0;
+    for l: lba_t do
+      lanes[d].media[l] := 0;
+    end;
+  end;
+  undefine rebuild;
+  rebuild.active := false;
+  rebuild.busy := false;
+  rebuild.abort := false;
+  rebuild.entered := false;
+  failures := 0;
+  replacements := 0;
+  for c: class_t do
+    rings[c].used := 0;
+    rings[c].oldest := ring_first(c);
+    rings[c].next := ring_first(c);
+  end;
+  undefine sectors;
+  undefine fill_fifo;
+  fill_count := 0;
+  undefine write_fifo;
+  write_count := 0;
+  undefine read_fifo;
+  read_count := 0;
+  undefine feed_fifo;
+  feed_count := 0;
+  undefine status_fifo;
+  status_count := 0;
+  idle_phase := false;
+end;
+
+startstate "mirrored"
+begin
+  reset_all();
+end;
+
+startstate "rebuilding drive 1"
+begin
+  reset_all();
+  for l: lba_t do
+    lanes[1].media[l] := STALE;
+  end;
+  drive_state[1] := REBUILDING;
+  replacements := REPLACEMENTS;
+  rebuild.active := true;
+  rebuild.source := 0;
+  rebuild.target := 1;
+  rebuild.window := 0;
+end;
+
+-- Command unit
+
+ruleset s: slot_t; write: boolean; lba: lba_t; count: 1..LBAS do
+  rule "command"
+    lowest_idle(s) & issued < COMMANDS & lba + count <= LBAS
+  ==>
+  begin
+    issued := issued + 1;
+    slots[s].state := SLOT_QUEUED;
+    slots[s].write := write;
+    slots[s].lba := lba;
+    slots[s].count := count;
+    if write then
+      slots[s].value := issued;
+    else
+      undefine slots[s].value;
+    end;
+    slots[s].created := 0;
+    slots[s].open := 0;
+    slots[s].failed := false;
+    command_fifo[command_count] := s;
+    command_count := command_count + 1;
+  end;
+end;
+
+rule "fill"
+  fill_count > 0
+==>
+var tag: tag_t;
+begin
+  tag := fill_fifo[0];
+  if chunks[tag].state != WRITE_FILL then
+    error "fill for a chunk that does not wait for data";
+  end;
+  sectors[chunks[tag].sector] := slots[chunks[tag].slot].value;
+  chunks[tag].state := WRITE_FILLED;
+  pop_fill();
+end;
+
+rule "send"
+  read_count > 0 & (chunks[read_fifo[0]].state = READ_READY | chunks[read_fifo[0]].state = READ_FAILED)
+==>
+var tag: tag_t; s: slot_t;
+begin
+  tag := read_fifo[0];
+  s := chunks[tag].slot;
+  if chunks[tag].state = READ_READY then
+    assert sectors[chunks[tag].sector] != STALE "read returned data the rebuild had not copied";
+  else
+    slots[s].failed := true;
+  end;
+  release(chunks[tag].sector);
+  pop_read();
+  free_chunk(tag);
+  slots[s].open := slots[s].open - 1;
+  if slots[s].open = 0 & slots[s].created = slots[s].count then
+    push_status(s);
+  end;
+end;
+
+rule "status"
+  status_count > 0
+==>
+var s: slot_t;
+begin
+  s := status_fifo[0];
+  if slots[s].state != SLOT_STATUS then
+    error "status for a slot without a finished command";
+  end;
+  undefine slots[s];
+  slots[s].state := SLOT_IDLE;
+  for i: 0..SLOTS - 2 do
+    if i + 1 < status_count then
+      status_fifo[i] := status_fifo[i + 1];
+    end;
+  end;
+  status_count := status_count - 1;
+  undefine status_fifo[status_count];
+end;
+
+-- Hazard check and tracker
+
+rule "accept"
+  command_count > 0
+  & (!slots[command_fifo[0]].write
+     | ((exists e: entry_t do !tracker[e].valid end)
+        & !(exists e: entry_t do
+              tracker[e].valid
+              & tracker[e].first <= slots[command_fifo[0]].lba + slots[command_fifo[0]].count - 1
+              & slots[command_fifo[0]].lba <= tracker[e].last
+            end)
+        & !(rebuild.active & rebuild.entered
+            & overlaps(slots[command_fifo[0]].lba,
+                       slots[command_fifo[0]].lba + slots[command_fifo[0]].count - 1,
+                       rebuild.window))))
+==>
+var s: slot_t; placed: boolean;
+begin
+  s := command_fifo[0];
+  if slots[s].write then
+    placed := false;
+    for e: entry_t do
+      if !placed & !tracker[e].valid then
+        tracker[e].valid := true;
+        tracker[e].slot := s;
+        tracker[e].first := slots[s].lba;
+        tracker[e].last := slots[s].lba + slots[s].count - 1;
+        placed := true;
+      end;
+    end;
+  end;
+  slots[s].state := SLOT_ACTIVE;
+  for i: 0..SLOTS - 2 do
+    if i + 1 < command_count then
+      command_fifo[i] := command_fifo[i + 1];
+    end;
+  end;
+  command_count := command_count - 1;
+  undefine command_fifo[command_count];
+  chunking_fifo[chunking_count] := s;
+  chunking_count := chunking_count + 1;
+end;
+
+-- Chunking with sector reservation
+
+ruleset tag: tag_t do
+  rule "chunk"
+    chunking_count > 0 & lowest_free(tag)
+    & rings[slots[chunking_fifo[0]].write ? WRITE_CLASS : READ_CLASS].used
+      < ring_size(slots[chunking_fifo[0]].write ? WRITE_CLASS : READ_CLASS)
+  ==>
+  var s: slot_t;
+  begin
+    s := chunking_fifo[0];
+    clear_lanes(tag);
+    chunks[tag].slot := s;
+    chunks[tag].lba := slots[s].lba + slots[s].created;
+    chunks[tag].fed := false;
+    if slots[s].write then
+      chunks[tag].sector := reserve(WRITE_CLASS);
+      chunks[tag].state := WRITE_FILL;
+      fill_fifo[fill_count] := tag;
+      fill_count := fill_count + 1;
+      write_fifo[write_count] := tag;
+      write_count := write_count + 1;
+    else
+      chunks[tag].sector := reserve(READ_CLASS);
+      chunks[tag].state := READ_ISSUE;
+      read_fifo[read_count] := tag;
+      read_count := read_count + 1;
+    end;
+    slots[s].created := slots[s].created + 1;
+    slots[s].open := slots[s].open + 1;
+    if slots[s].created = slots[s].count then
+      for i: 0..SLOTS - 2 do
+        if i + 1 < chunking_count then
+          chunking_fifo[i] := chunking_fifo[i + 1];
+        end;
+      end;
+      chunking_count := chunking_count - 1;
+      undefine chunking_fifo[chunking_count];
+    end;
+  end;
+end;
+
+-- Write issue to every usable drive at once
+
+rule "issue write"
+  write_count > 0 & chunks[write_fifo[0]].state = WRITE_FILLED
+  & forall d: drive_t do !usable(d) | isundefined(pending_write[d]) end
+==>
+var tag: tag_t;
+begin
+  tag := write_fifo[0];
+  pop_write();
+  chunks[tag].state := WRITE_ISSUED;
+  for d: drive_t do
+    if usable(d) then
+      chunks[tag].lanes[d] := true;
+      chunks[tag].feed[d] := true;
+      pending_write[d] := tag;
+      lanes[d].queue[tag].state := TAG_WRITE_WAIT;
+      lanes[d].queue[tag].lba := chunks[tag].lba;
+      lanes[d].queue[tag].sector := chunks[tag].sector;
+    end;
+  end;
+  push_feed(tag);
+end;
+
+-- Read issue to one drive
+
+ruleset tag: tag_t; d: drive_t do
+  rule "issue read"
+    chunks[tag].state = READ_ISSUE & read_eligible(d, chunks[tag].lba)
+    & lanes[d].queue[tag].state = TAG_NONE
+  ==>
+  begin
+    chunks[tag].state := READ_ISSUED;
+    chunks[tag].lanes[d] := true;
+    chunks[tag].done[d] := false;
+    chunks[tag].bad[d] := false;
+    lanes[d].queue[tag].state := TAG_READ_WAIT;
+    lanes[d].queue[tag].lba := chunks[tag].lba;
+    lanes[d].queue[tag].sector := chunks[tag].sector;
+  end;
+end;
+
+ruleset tag: tag_t do
+  rule "read without a drive"
+    chunks[tag].state = READ_ISSUE
+    & !(exists d: drive_t do read_eligible(d, chunks[tag].lba) end)
+  ==>
+  begin
+    chunks[tag].state := READ_FAILED;
+  end;
+end;
+
+-- Lane feeder
+
+rule "feed"
+  feed_count > 0
+  & forall d: drive_t do
+      !chunks[feed_fifo[0]].feed[d]
+      | lanes[d].failing
+      | (!isundefined(lanes[d].data_tag) & lanes[d].data_tag = feed_fifo[0])
+    end
+==>
+var tag: tag_t; sector: sector_t;
+begin
+  tag := feed_fifo[0];
+  sector := chunks[tag].sector;
+  for d: drive_t do
+    if chunks[tag].feed[d] then
+      if !lanes[d].failing then
+        lanes[d].media[chunks[tag].lba] := sectors[sector];
+        lanes[d].queue[tag].state := TAG_WRITE_DATA;
+        undefine lanes[d].data_tag;
+      end;
+      chunks[tag].taken[d] := true;
+      undefine pending_write[d];
+    end;
+  end;
+  for d: drive_t do
+    assert !chunks[tag].feed[d] | chunks[tag].taken[d] "sector freed before a lane took it";
+  end;
+  release(sector);
+  pop_feed();
+  chunks[tag].fed := true;
+  switch chunks[tag].state
+  case WRITE_ISSUED:
+    write_join(tag);
+  case COPY_WRITE_ISSUED:
+    if chunks[tag].done[rebuild.target] then
+      copy_finish(tag, !chunks[tag].bad[rebuild.target]);
+    end;
+  case COPY_READ, COPY_READ_ISSUED, COPY_WRITE:
+    copy_finish(tag, false);
+  case WRITE_FILLED, WRITE_FILL:
+    error "feed of a chunk that was not issued";
+  else
+    error "feed of a chunk that is not a write";
+  end;
+end;
+
+ruleset d: drive_t do
+  rule "feeder waits on another tag"
+    feed_count > 0 & chunks[feed_fifo[0]].feed[d] & !lanes[d].failing
+    & !isundefined(lanes[d].data_tag) & lanes[d].data_tag != feed_fifo[0]
+  ==>
+  begin
+    error "drive asks for data of a tag the feeder does not serve";
+  end;
+end;
+
+-- Drives with NCQ in any order
+
+ruleset d: drive_t; tag: tag_t do
+  rule "drive starts data phase"
+    !lanes[d].failing & isundefined(lanes[d].data_tag)
+    & lanes[d].queue[tag].state = TAG_WRITE_WAIT
+  ==>
+  begin
+    lanes[d].data_tag := tag;
+  end;
+
+  rule "drive reads"
+    !lanes[d].failing & lanes[d].queue[tag].state = TAG_READ_WAIT
+  ==>
+  begin
+    sectors[lanes[d].queue[tag].sector] := lanes[d].media[lanes[d].queue[tag].lba];
+    lanes[d].queue[tag].state := TAG_READ_DONE;
+  end;
+
+  rule "drive completes"
+    !lanes[d].failing
+    & (lanes[d].queue[tag].state = TAG_WRITE_DATA | lanes[d].queue[tag].state = TAG_READ_DONE)
+  ==>
+  begin
+    undefine lanes[d].queue[tag];
+    lanes[d].queue[tag].state := TAG_NONE;
+    push_done(d, tag, false);
+  end;
+end;
+
+-- Drive failure aborts the whole queue
+
+ruleset d: drive_t do
+  rule "drive fails"
+    !lanes[d].failing & failures < FAILURES
+  ==>
+  begin
+    failures := failures + 1;
+    lanes[d].failing := true;
+    undefine lanes[d].data_tag;
+    for tag: tag_t do
+      if lanes[d].queue[tag].state != TAG_NONE then
+        undefine lanes[d].queue[tag];
+        lanes[d].queue[tag].state := TAG_NONE;
+        push_done(d, tag, true);
+      end;
+    end;
+  end;
+
+  rule "lane raises failed"
+    lanes[d].failing & !lanes[d].failed & lanes[d].done_count = 0
+  ==>
+  begin
+    lanes[d].failed := true;
+  end;
+
+  rule "engine marks drive failed"
+    lanes[d].failed & drive_state[d] != FAILED
+  ==>
+  begin
+    drive_state[d] := FAILED;
+
+    -- drop the drive from every completion join
+    for tag: tag_t do
+      if chunks[tag].state = WRITE_ISSUED & chunks[tag].lanes[d] then
+        chunks[tag].bad[d] := true;
+      end;
+    end;
+    if rebuild.active & (rebuild.source = d | rebuild.target = d) then
+      rebuild.abort := true;
+      if !rebuild.busy then
+        stop_rebuild();
+      end;
+    end;
+  end;
+end;
+
+-- Completions
+
+ruleset d: drive_t do
+  rule "completion"
+    lanes[d].done_count > 0
+  ==>
+  var tag: tag_t; bad: boolean;
+  begin
+    tag := lanes[d].done[0].tag;
+    bad := lanes[d].done[0].bad;
+    pop_done(d);
+    if chunks[tag].state = CHUNK_FREE | !chunks[tag].lanes[d] | chunks[tag].done[d] then
+      error "completion for a tag the engine does not expect";
+    end;
+    chunks[tag].done[d] := true;
+    chunks[tag].bad[d] := bad;
+    switch chunks[tag].state
+    case WRITE_ISSUED:
+      write_join(tag);
+    case READ_ISSUED:
+      if bad then
+        -- reissue with the same sector and order
+        chunks[tag].lanes[d] := false;
+        chunks[tag].done[d] := false;
+        chunks[tag].bad[d] := false;
+        chunks[tag].state := READ_ISSUE;
+      else
+        chunks[tag].state := READ_READY;
+      end;
+    case COPY_READ_ISSUED:
+      if bad | rebuild.abort then
+        chunks[tag].state := COPY_READ;
+        feed_drop(tag);
+      else
+        clear_lanes(tag);
+        chunks[tag].state := COPY_WRITE;
+      end;
+    case COPY_WRITE_ISSUED:
+      if chunks[tag].fed then
+        copy_finish(tag, !bad);
+      end;
+    else
+      error "completion in a state that expects none";
+    end;
+  end;
+end;
+
+-- Rebuild behind the window
+
+ruleset d: drive_t do
+  rule "replace and start rebuild"
+    drive_state[d] = FAILED & lanes[d].failed & replacements < REPLACEMENTS
+    & !rebuild.active & drive_state[1 - d] = MEMBER & !lanes[1 - d].failing
+    & isundefined(pending_write[d])
+  ==>
+  begin
+    replacements := replacements + 1;
+    lanes[d].failing := false;
+    lanes[d].failed := false;
+    for l: lba_t do
+      lanes[d].media[l] := STALE;
+    end;
+    drive_state[d] := REBUILDING;
+    rebuild.active := true;
+    rebuild.abort := false;
+    rebuild.source := 1 - d;
+    rebuild.target := d;
+    rebuild.window := 0;
+    rebuild.entered := false;
+    rebuild.busy := false;
+  end;
+end;
+
+rule "window enters position"
+  rebuild.active & !rebuild.abort & !rebuild.entered & !rebuild.busy & !tracked(rebuild.window)
+==>
+begin
+  rebuild.entered := true;
+end;
+
+ruleset tag: tag_t do
+  rule "copy reserves"
+    rebuild.active & !rebuild.abort & rebuild.entered & !rebuild.busy
+    & lowest_free(tag) & rings[REBUILD_CLASS].used < REBUILD_SECTORS
+  ==>
+  begin
+    clear_lanes(tag);
+    chunks[tag].lba := rebuild.window;
+    chunks[tag].sector := reserve(REBUILD_CLASS);
+    chunks[tag].fed := false;
+    chunks[tag].state := COPY_READ;
+    rebuild.busy := true;
+    rebuild.tag := tag;
+  end;
+end;
+
+rule "copy reads source"
+  rebuild.busy & chunks[rebuild.tag].state = COPY_READ & chunks[rebuild.tag].fed = false
+  & !rebuild.abort & usable(rebuild.source)
+  & lanes[rebuild.source].queue[rebuild.tag].state = TAG_NONE
+==>
+var tag: tag_t;
+begin
+  tag := rebuild.tag;
+  chunks[tag].state := COPY_READ_ISSUED;
+  chunks[tag].lanes[rebuild.source] := true;
+  lanes[rebuild.source].queue[tag].state := TAG_READ_WAIT;
+  lanes[rebuild.source].queue[tag].lba := chunks[tag].lba;
+  lanes[rebuild.source].queue[tag].sector := chunks[tag].sector;
+end;
+
+rule "copy writes target"
+  rebuild.busy & chunks[rebuild.tag].state = COPY_WRITE
+  & !rebuild.abort & usable(rebuild.target)
+  & isundefined(pending_write[rebuild.target])
+  & lanes[rebuild.target].queue[rebuild.tag].state = TAG_NONE
+==>
+var tag: tag_t;
+begin
+  tag := rebuild.tag;
+  chunks[tag].state := COPY_WRITE_ISSUED;
+  chunks[tag].lanes[rebuild.target] := true;
+  chunks[tag].feed[rebuild.target] := true;
+  pending_write[rebuild.target] := tag;
+  lanes[rebuild.target].queue[tag].state := TAG_WRITE_WAIT;
+  lanes[rebuild.target].queue[tag].lba := chunks[tag].lba;
+  lanes[rebuild.target].queue[tag].sector := chunks[tag].sector;
+  push_feed(tag);
+end;
+
+rule "copy dropped"
+  rebuild.busy & chunks[rebuild.tag].fed = false & rebuild.abort
+  & (chunks[rebuild.tag].state = COPY_READ | chunks[rebuild.tag].state = COPY_WRITE)
+  & !(exists i: tag_t do i < feed_count & feed_fifo[i] = rebuild.tag end)
+==>
+begin
+  feed_drop(rebuild.tag);
+end;
+
+-- Drained system, so that deadlock detection sees only stuck work
+rule "idle"
+  issued = COMMANDS & command_count = 0 & chunking_count = 0 & status_count = 0
+  & feed_count = 0 & !rebuild.active
+  & forall s: slot_t do slots[s].state = SLOT_IDLE end
+==>
+begin
+  idle_phase := !idle_phase;
+end;
+
+-- Properties
+
+invariant "drives equal behind the window"
+  forall l: lba_t do
+    (read_eligible(0, l) & read_eligible(1, l) & !tracked(l))
+    -> lanes[0].media[l] = lanes[1].media[l]
+  end;
+
+invariant "tracker within its size"
+  forall s: slot_t do
+    (slots[s].state = SLOT_ACTIVE & slots[s].write)
+    -> exists e: entry_t do tracker[e].valid & tracker[e].slot = s end
+  end;
+
+invariant "status only after every chunk"
+  forall s: slot_t do
+    slots[s].state = SLOT_STATUS
+    -> forall t: tag_t do
+         !(chunks[t].state = WRITE_FILL | chunks[t].state = WRITE_FILLED | chunks[t].state = WRITE_ISSUED
+           | chunks[t].state = READ_ISSUE | chunks[t].state = READ_ISSUED
+           | chunks[t].state = READ_READY | chunks[t].state = READ_FAILED)
+         | chunks[t].slot != s
+       end
+  end;
+
