@@ -18,9 +18,13 @@ module bank_channel #(
 );
 
   logic [1:0][3:0] request;
-  logic [1:0][1:0] last_grant;
+  logic [1:0][3:0] priority_mask;
+  logic [1:0][3:0] mask_next;
   logic [1:0][1:0] grant_index;
   logic [1:0][1:0] access_requester;
+  logic [1:0]       selected_write;
+  logic [1:0][8:0]  selected_row;
+  logic [1:0][63:0] selected_data;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
 
@@ -31,25 +35,48 @@ module bank_channel #(
       assign request[bank][requester] = req_valid[requester] & (req_address[requester][8:6] == BANK_NUMBER);
     end
 
-    // Grant round-robin after the last winner
+    // Grant round-robin, first above the last winner
     always_comb begin
-      logic [1:0] index;
-      grant[bank] = '0;
-      grant_index[bank] = last_grant[bank];
-      for (int offset = 1; offset <= 4; offset++) begin
-        index = last_grant[bank] + 2'(offset);
-        if (request[bank][index] && grant[bank] == '0) begin
-          grant[bank][index] = 1'b1;
-          grant_index[bank] = index;
+      logic [3:0] masked;
+      masked = request[bank] & priority_mask[bank];
+      if (masked != '0) begin
+        grant[bank] = masked & ~(masked - 4'd1);
+      end else begin
+        grant[bank] = request[bank] & ~(request[bank] - 4'd1);
+      end
+    end
+
+    always_comb begin
+      logic [3:0] below;
+      grant_index[bank] = '0;
+      for (int requester = 0; requester < 4; requester++) begin
+        if (grant[bank][requester]) begin
+          grant_index[bank] = 2'(requester);
         end
       end
+      below = {grant[bank][2:0], 1'b0} - 4'd1;
+      mask_next[bank] = ~below;
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        last_grant[bank] <= 2'd3;
-      end else begin
-        last_grant[bank] <= grant_index[bank];
+        priority_mask[bank] <= '0;
+      end else if (|grant[bank]) begin
+        priority_mask[bank] <= mask_next[bank];
+      end
+    end
+
+    // Select the winning request
+    always_comb begin
+      selected_write[bank] = 1'b0;
+      selected_row[bank] = '0;
+      selected_data[bank] = '0;
+      for (int requester = 0; requester < 4; requester++) begin
+        if (grant[bank][requester]) begin
+          selected_write[bank] = selected_write[bank] | req_write[requester];
+          selected_row[bank] = selected_row[bank] | {req_address[requester][11:9], req_address[requester][5:0]};
+          selected_data[bank] = selected_data[bank] | req_write_data[requester];
+        end
       end
     end
 
@@ -64,9 +91,9 @@ module bank_channel #(
       end else begin
         bank_enable[bank] <= |grant[bank];
         if (|grant[bank]) begin
-          bank_write[bank] <= req_write[grant_index[bank]];
-          bank_row[bank] <= {req_address[grant_index[bank]][11:9], req_address[grant_index[bank]][5:0]};
-          bank_write_data[bank] <= req_write_data[grant_index[bank]];
+          bank_write[bank] <= selected_write[bank];
+          bank_row[bank] <= selected_row[bank];
+          bank_write_data[bank] <= selected_data[bank];
           access_requester[bank] <= grant_index[bank];
         end
       end

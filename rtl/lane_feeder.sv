@@ -61,7 +61,16 @@ module lane_feeder #(
   assign lanes_ready = &(lane_data_ready | ~lanes);
   assign move = (fifo_count != '0) & lanes_ready;
   assign lane_data_valid = lanes & {2{move}};
-  assign lane_data = fifo[read_pointer];
+
+  // Select the oldest word
+  always_comb begin
+    lane_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_WIDTH'(entry)) begin
+        lane_data = fifo[entry];
+      end
+    end
+  end
 
   // Start a chunk and walk its read addresses
   always_ff @(posedge clk) begin
