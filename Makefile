@@ -12,6 +12,7 @@ export PDK_ROOT ?= /opt/pdk
 all: place
 
 help:
+	@echo "make unit             run the unit testbenches"
 	@echo "make bench            run every bench run on the RTL"
 	@echo "make model            run the Murphi models of the mirror protocol"
 	@echo "make synth            synthesize the chip with scan flops and clock gates"
@@ -26,6 +27,7 @@ help:
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
+-include tests/unit/unit.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,777 @@
+// SATA lane unit test
+module sata_lane_tb;
+  import uddevalla_pkg::*;
+
+  localparam logic [31:0] SYNC = 32'hB5B5_957C;
+  localparam logic [31:0] X_RDY = 32'h5757_B57C;
+  localparam logic [31:0] R_RDY = 32'h4A4A_957C;
+  localparam logic [31:0] SOF = 32'h3737_B57C;
+  localparam logic [31:0] EOF = 32'hD5D5_B57C;
+  localparam logic [31:0] WTRM = 32'h5858_B57C;
+  localparam logic [31:0] R_IP = 32'h5555_B57C;
+  localparam logic [31:0] R_OK = 32'h3535_B57C;
+  localparam logic [31:0] R_ERR = 32'h5656_B57C;
+  localparam logic [31:0] HOLD = 32'hD5D5_AA7C;
+  localparam logic [31:0] HOLDA = 32'h9595_AA7C;
+  localparam logic [31:0] CONT = 32'h9999_AA7C;
+
+  // One frame of the drive model
+  class frame;
+    logic [31:0] dw[$];
+  endclass
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  logic [31:0] phy_tx_data;
+  logic phy_tx_is_k;
+  logic phy_tx_ready;
+  logic [31:0] phy_rx_data;
+  logic phy_rx_is_k;
+  logic phy_rx_valid;
+  logic phy_comreset;
+  logic phy_link_up;
+  logic cmd_valid;
+  logic cmd_ready;
+  logic cmd_write;
+  logic [4:0] cmd_tag;
+  logic [47:0] cmd_lba;
+  logic [4:0] cmd_count;
+  logic [5:0] cmd_sector;
+  logic [63:0] write_data;
+  logic write_data_valid;
+  logic write_data_ready;
+  logic [4:0] write_data_tag;
+  logic buf_valid;
+  logic buf_write;
+  logic [11:0] buf_address;
+  logic [63:0] buf_write_data;
+  logic buf_ready;
+  logic done_valid;
+  logic done_ready;
+  logic [4:0] done_tag;
+  logic done_error;
+  logic drive_present;
+  logic restart;
+  logic failed;
+  logic link_up;
+  logic busy;
+  logic [31:0] outstanding;
+  logic reg_valid;
+  logic reg_write;
+  logic [6:0] reg_address;
+  logic [31:0] reg_write_data;
+  logic [31:0] reg_read_data;
+
+  int errors = 0;
+
+  always #4.1665 clk = !clk;
+
+  // Shorten the command timeout to 2^13 cycles
+  sata_lane #(
+    .LANE(1),
+    .TIMEOUT_BITS(13)
+  ) dut (
+    .*
+  );
+
+  // Report a failed check
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      errors++;
+      $display("FAIL: %s", message);
+    end
+  endtask
+
+  // Reference frame checks, written bit-serially
+  function automatic logic [31:0] crc_step(logic [31:0] crc, logic [31:0] value);
+    logic feedback;
+    for (int i = 31; i >= 0; i--) begin
+      feedback = crc[31] ^ value[i];
+      crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C1_1DB7 : 32'h0);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] scramble_step(ref logic [15:0] state);
+    logic [31:0] value;
+    logic bit_out;
+    for (int i = 0; i < 32; i++) begin
+      bit_out = state[15];
+      state = {state[14:0], 1'b0} ^ (bit_out ? 16'hA011 : 16'h0);
+      value[i] = bit_out;
+    end
+    return value;
+  endfunction
+
+  // Sector data pattern of the drive
+  function automatic logic [31:0] media_dword(longint unsigned lba, int index);
+    return {lba[15:0], 16'(index)} ^ 32'h5A00_0000;
+  endfunction
+
+  // PHY slots: one dword each way on a 3,3,3,3,4 pattern
+  int slot_count = 0;
+  int slot_phase = 0;
+  int link_delay = 0;
+
+  always_ff @(posedge clk) begin
+    if (slot_count == ((slot_phase == 4) ? 3 : 2)) begin
+      slot_count <= 0;
+      slot_phase <= (slot_phase + 1) % 5;
+    end else begin
+      slot_count <= slot_count + 1;
+    end
+  end
+
+  assign phy_tx_ready = (slot_count == 0) && phy_link_up;
+  assign phy_rx_valid = (slot_count == 0) && phy_link_up;
+
+  // Bring the link up some time after COMRESET ends
+  logic link_allowed = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (phy_comreset || !link_allowed) begin
+      link_delay <= 0;
+      phy_link_up <= 1'b0;
+    end else if (link_delay == 200) begin
+      phy_link_up <= 1'b1;
+    end else begin
+      link_delay <= link_delay + 1;
+    end
+  end
+
+  // Drive model: link layer
+  typedef enum int {
+    D_IDLE,
+    D_TX_READY,
+    D_TX_DATA,
+    D_TX_CRC,
+    D_TX_EOF,
+    D_TX_WAIT,
+    D_RX_READY,
+    D_RX_DATA,
+    D_RX_RESULT
+  } drive_state_t;
+
+  drive_state_t drive_state = D_IDLE;
+  frame drive_tx_queue[$];
+  frame drive_rx_queue[$];
+  frame drive_tx_frame;
+  frame drive_rx_frame;
+  int drive_tx_index;
+  logic [31:0] drive_tx_crc;
+  logic [15:0] drive_tx_scrambler;
+  logic [15:0] drive_rx_scrambler;
+  logic [31:0] drive_last_primitive = 32'h0;
+  int drive_repeats = 0;
+  bit drive_result_good;
+  int drive_hold_left = 0;
+  logic [31:0] drive_junk = 32'h1234_5678;
+
+  int reject_next_command = 0;
+  int corrupt_next_frame = 0;
+  int hold_during_data = 0;
+  int host_holds = 0;
+  int host_holds_receiving = 0;
+  int host_holdas = 0;
+  int host_rerrs = 0;
+  int drive_retries = 0;
+  int tx_frames_sent = 0;
+
+  // Send a primitive, folding repeats into CONT and junk outside frames
+  task automatic drive_primitive(input logic [31:0] value, input bit allow_cont);
+    if (allow_cont && (value == drive_last_primitive)) begin
+      drive_repeats++;
+    end else begin
+      drive_repeats = 0;
+    end
+    drive_last_primitive = value;
+    if (allow_cont && (drive_repeats == 2)) begin
+      phy_rx_data <= CONT;
+      phy_rx_is_k <= 1'b1;
+    end else if (allow_cont && (drive_repeats > 2)) begin
+      drive_junk = {drive_junk[30:0], drive_junk[31] ^ drive_junk[21] ^ drive_junk[1] ^ drive_junk[0]};
+      phy_rx_data <= drive_junk;
+      phy_rx_is_k <= 1'b0;
+    end else begin
+      phy_rx_data <= value;
+      phy_rx_is_k <= 1'b1;
+    end
+  endtask
+
+  task automatic drive_data(input logic [31:0] value);
+    drive_last_primitive = 32'h0;
+    drive_repeats = 0;
+    phy_rx_data <= value;
+    phy_rx_is_k <= 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    logic [31:0] host;
+    logic host_k;
+    if (!phy_link_up) begin
+      drive_state = D_IDLE;
+      drive_last_primitive = 32'h0;
+      drive_primitive(SYNC, 1'b0);
+    end else if (phy_rx_valid) begin
+      host = phy_tx_data;
+      host_k = phy_tx_is_k;
+      if (host_k && (host == HOLD)) begin
+        host_holds++;
+        if ((drive_state == D_TX_DATA) || (drive_state == D_TX_CRC)) begin
+          host_holds_receiving++;
+        end
+      end
+      if (host_k && (host == HOLDA)) begin
+        host_holdas++;
+      end
+      case (drive_state)
+        D_IDLE: begin
+          if (host_k && (host == X_RDY)) begin
+            drive_state = D_RX_READY;
+            drive_primitive(R_RDY, 1'b1);
+          end else if (drive_tx_queue.size() != 0) begin
+            drive_state = D_TX_READY;
+            drive_primitive(X_RDY, 1'b1);
+          end else begin
+            drive_primitive(SYNC, 1'b1);
+          end
+        end
+        D_TX_READY: begin
+          if (host_k && (host == R_RDY)) begin
+            drive_tx_frame = drive_tx_queue[0];
+            drive_tx_index = 0;
+            drive_tx_crc = 32'h5232_5032;
+            drive_tx_scrambler = 16'hFFFF;
+            drive_state = D_TX_DATA;
+            drive_primitive(SOF, 1'b0);
+          end else begin
+            drive_primitive(X_RDY, 1'b1);
+          end
+        end
+        D_TX_DATA, D_TX_CRC: begin
+          if (host_k && (host == HOLD)) begin
+            drive_primitive(HOLDA, 1'b0);
+          end else if (drive_state == D_TX_DATA) begin
+            drive_tx_crc = crc_step(drive_tx_crc, drive_tx_frame.dw[drive_tx_index]);
+            drive_data(drive_tx_frame.dw[drive_tx_index] ^ scramble_step(drive_tx_scrambler));
+            drive_tx_index++;
+            if (drive_tx_index == drive_tx_frame.dw.size()) begin
+              drive_state = D_TX_CRC;
+            end
+          end else begin
+            if (corrupt_next_frame != 0) begin
+              corrupt_next_frame--;
+              drive_tx_crc = ~drive_tx_crc;
+            end
+            drive_data(drive_tx_crc ^ scramble_step(drive_tx_scrambler));
+            drive_state = D_TX_EOF;
+          end
+        end
+        D_TX_EOF: begin
+          drive_primitive(EOF, 1'b0);
+          drive_state = D_TX_WAIT;
+        end
+        D_TX_WAIT: begin
+          if (host_k && (host == R_OK)) begin
+            void'(drive_tx_queue.pop_front());
+            tx_frames_sent++;
+            drive_state = D_IDLE;
+            drive_primitive(SYNC, 1'b1);
+          end else if (host_k && (host == R_ERR)) begin
+            drive_retries++;
+            drive_state = D_IDLE;
+            drive_primitive(SYNC, 1'b1);
+          end else begin
+            drive_primitive(WTRM, 1'b1);
+          end
+        end
+        D_RX_READY: begin
+          if (host_k && (host == SOF)) begin
+            drive_rx_frame = new();
+            drive_rx_scrambler = 16'hFFFF;
+            drive_hold_left = hold_during_data;
+            drive_state = D_RX_DATA;
+            drive_primitive(R_IP, 1'b1);
+          end else begin
+            drive_primitive(R_RDY, 1'b1);
+          end
+        end
+        D_RX_DATA: begin
+          if (!host_k) begin
+            drive_rx_frame.dw.push_back(host ^ scramble_step(drive_rx_scrambler));
+          end else if (host == EOF) begin
+            drive_result_good = (drive_rx_frame.dw.size() > 1);
+            begin
+              logic [31:0] crc;
+              crc = 32'h5232_5032;
+              for (int i = 0; i + 1 < drive_rx_frame.dw.size(); i++) begin
+                crc = crc_step(crc, drive_rx_frame.dw[i]);
+              end
+              if (crc != drive_rx_frame.dw[drive_rx_frame.dw.size() - 1]) begin
+                drive_result_good = 1'b0;
+              end
+            end
+            if (drive_result_good && (drive_rx_frame.dw[0][7:0] == 8'h27) && (reject_next_command != 0)) begin
+              reject_next_command--;
+              drive_result_good = 1'b0;
+            end
+            if (!drive_result_good) begin
+              host_rerrs++;
+            end
+            drive_state = D_RX_RESULT;
+          end
+          if (drive_state == D_RX_DATA) begin
+            if (host_k && (host == HOLD)) begin
+              drive_primitive(HOLDA, 1'b0);
+            end else if ((drive_hold_left != 0) && (drive_rx_frame.dw.size() > 40)) begin
+              drive_hold_left--;
+              drive_primitive(HOLD, 1'b0);
+            end else begin
+              drive_primitive(R_IP, 1'b1);
+            end
+          end else begin
+            drive_primitive(drive_result_good ? R_OK : R_ERR, 1'b1);
+          end
+        end
+        default: begin
+          if (host_k && (host == SYNC)) begin
+            if (drive_result_good) begin
+              void'(drive_rx_frame.dw.pop_back());
+              drive_rx_queue.push_back(drive_rx_frame);
+            end
+            drive_state = D_IDLE;
+            drive_primitive(SYNC, 1'b1);
+          end else begin
+            drive_primitive(drive_result_good ? R_OK : R_ERR, 1'b1);
+          end
+        end
+      endcase
+    end
+  end
+
+  // Drive model: transport helpers
+  task automatic drive_send(input frame f);
+    drive_tx_queue.push_back(f);
+  endtask
+
+  task automatic drive_wait_sent();
+    while (drive_tx_queue.size() != 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic drive_receive(output frame f);
+    int timeout = 0;
+    while ((drive_rx_queue.size() == 0) && (timeout < 200000)) begin
+      @(posedge clk);
+      timeout++;
+    end
+    if (drive_rx_queue.size() == 0) begin
+      $display("FAIL: no frame from the lane");
+      $display("UNIT FAIL");
+      $finish;
+    end
+    f = drive_rx_queue.pop_front();
+  endtask
+
+  task automatic send_register(input logic [7:0] status, input logic [7:0] error);
+    frame f = new();
+    f.dw.push_back({error, status, 8'h40, 8'h34});
+    f.dw.push_back(32'h0);
+    f.dw.push_back(32'h0);
+    f.dw.push_back(32'h0);
+    f.dw.push_back(32'h0);
+    drive_send(f);
+  endtask
+
+  task automatic send_dma_setup(input int tag, input bit to_host, input bit auto_activate, input int bytes);
+    frame f = new();
+    f.dw.push_back({16'h0, auto_activate, 1'b0, to_host, 5'b0, 8'h41});
+    f.dw.push_back(32'(tag));
+    f.dw.push_back(32'h0);
+    f.dw.push_back(32'h0);
+    f.dw.push_back(32'h0);
+    f.dw.push_back(32'(bytes));
+    f.dw.push_back(32'h0);
+    drive_send(f);
+  endtask
+
+  task automatic send_activate();
+    frame f = new();
+    f.dw.push_back(32'h0000_0039);
+    drive_send(f);
+  endtask
+
+  task automatic send_read_data(input longint unsigned lba, input int sectors);
+    frame f = new();
+    f.dw.push_back(32'h0000_0046);
+    for (int s = 0; s < sectors; s++) begin
+      for (int i = 0; i < 128; i++) begin
+        f.dw.push_back(media_dword(lba + longint'(s), i));
+      end
+    end
+    drive_send(f);
+  endtask
+
+  task automatic send_device_bits(input logic [7:0] status, input logic [31:0] active);
+    frame f = new();
+    f.dw.push_back({8'h00, status, 8'h40, 8'hA1});
+    f.dw.push_back(active);
+    drive_send(f);
+  endtask
+
+  // Check one queued command FIS and acknowledge it
+  task automatic take_command(input bit write, input int tag, input longint unsigned lba, input int count);
+    frame f;
+    drive_receive(f);
+    check(f.dw.size() == 5, "command FIS length");
+    check(f.dw[0] == {8'(count), write ? 8'h61 : 8'h60, 8'h80, 8'h27}, $sformatf("command dword 0 %h", f.dw[0]));
+    check(f.dw[1] == {8'h40, lba[23:0]}, "command LBA low");
+    check(f.dw[2] == {8'h00, lba[47:24]}, "command LBA high");
+    check(f.dw[3] == {24'h0, 5'(tag), 3'b000}, "command tag");
+    send_register(8'h40, 8'h00);
+  endtask
+
+  // Host side: command port
+  task automatic issue(input bit write, input int tag, input longint unsigned lba, input int count, input int sector);
+    @(negedge clk);
+    cmd_write = write;
+    cmd_tag = 5'(tag);
+    cmd_lba = 48'(lba);
+    cmd_count = 5'(count);
+    cmd_sector = 6'(sector);
+    cmd_valid = 1'b1;
+    #1;
+    while (!cmd_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    cmd_valid = 1'b0;
+  endtask
+
+  // Host side: lane feeder model with random stalls
+  logic [63:0] feed_words[$];
+  logic [63:0] feed_word = 64'h0;
+  bit feed_present = 1'b0;
+  logic [4:0] feed_tag_value = 5'd0;
+  int feed_stall_percent = 30;
+  bit feed_stall;
+
+  always_ff @(posedge clk) begin
+    feed_stall <= ($urandom_range(0, 99) < feed_stall_percent);
+    if (!feed_present || (write_data_valid && write_data_ready)) begin
+      if (feed_words.size() != 0) begin
+        feed_word <= feed_words.pop_front();
+        feed_present <= 1'b1;
+      end else begin
+        feed_present <= 1'b0;
+      end
+    end
+  end
+
+  assign write_data_valid = feed_present && !feed_stall;
+  assign write_data = feed_word;
+  assign write_data_tag = feed_tag_value;
+
+  // Host side: buffer port and completions
+  logic [63:0] buffer[4096];
+  int buffer_stall_percent = 20;
+  int buffer_stall_cycles = 0;
+  bit buffer_random_stall;
+  int done_tags[$];
+  int done_errors[$];
+
+  always_ff @(posedge clk) begin
+    buffer_random_stall <= ($urandom_range(0, 99) < buffer_stall_percent);
+    if (buffer_stall_cycles != 0) begin
+      buffer_stall_cycles <= buffer_stall_cycles - 1;
+    end
+    if (buf_valid && buf_ready) begin
+      buffer[buf_address] <= buf_write_data;
+      if (!buf_write) begin
+        errors++;
+        $display("FAIL: read request on the buffer port");
+      end
+    end
+    if (!rst && done_valid && done_ready) begin
+      done_tags.push_back(int'(done_tag));
+      done_errors.push_back(int'(done_error));
+      $display("%0t: done tag %0d error %0d", $time, done_tag, done_error);
+    end
+  end
+
+  bit done_stall;
+
+  always_ff @(posedge clk) begin
+    done_stall <= ($urandom_range(0, 3) == 0);
+  end
+
+  assign buf_ready = !buffer_random_stall && (buffer_stall_cycles == 0);
+  assign done_ready = !done_stall;
+
+  // Host side: register reads
+  task automatic read_register(input int address, output logic [31:0] value);
+    @(negedge clk);
+    reg_valid = 1'b1;
+    reg_write = 1'b0;
+    reg_address = 7'(address);
+    @(negedge clk);
+    reg_valid = 1'b0;
+    value = reg_read_data;
+  endtask
+
+  task automatic write_register(input int address, input logic [31:0] value);
+    @(negedge clk);
+    reg_valid = 1'b1;
+    reg_write = 1'b1;
+    reg_address = 7'(address);
+    reg_write_data = value;
+    @(negedge clk);
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_done(input int count);
+    int timeout = 0;
+    while ((done_tags.size() < count) && (timeout < 100000)) begin
+      @(posedge clk);
+      timeout++;
+    end
+    check(done_tags.size() >= count, $sformatf("%0d completions expected, %0d seen", count, done_tags.size()));
+  endtask
+
+  // Check read data at its buffer sectors
+  task automatic check_read(input longint unsigned lba, input int sectors, input int first_sector);
+    logic [5:0] sector = 6'(first_sector);
+    int bad = 0;
+    for (int s = 0; s < sectors; s++) begin
+      for (int w = 0; w < 64; w++) begin
+        logic [63:0] expect_word = {media_dword(lba + longint'(s), 2 * w + 1), media_dword(lba + longint'(s), 2 * w)};
+        if (buffer[{sector, 6'(w)}] !== expect_word) begin
+          bad++;
+        end
+      end
+      sector = sector_next(sector);
+    end
+    check(bad == 0, $sformatf("read data at LBA %0h: %0d words wrong", lba, bad));
+  endtask
+
+  // Bring the drive up after COMRESET
+  task automatic bring_up();
+    int timeout = 0;
+    while (!phy_link_up && (timeout < 10000)) begin
+      @(posedge clk);
+      timeout++;
+    end
+    check(phy_link_up, "link up after COMRESET");
+    send_register(8'h50, 8'h01);
+    drive_wait_sent();
+    wait_cycles(20);
+    check(link_up && !failed, "lane running after the link is up");
+  endtask
+
+  initial begin
+    frame f;
+    logic [31:0] value;
+    logic [15:0] probe;
+    int comreset_cycles = 0;
+
+    cmd_valid = 1'b0;
+    cmd_write = 1'b0;
+    cmd_tag = '0;
+    cmd_lba = '0;
+    cmd_count = '0;
+    cmd_sector = '0;
+    drive_present = 1'b1;
+    restart = 1'b0;
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    reg_address = '0;
+    reg_write_data = '0;
+    phy_rx_data = SYNC;
+    phy_rx_is_k = 1'b1;
+
+    // Check the reference scrambler against its known first dword
+    probe = 16'hFFFF;
+    check(scramble_step(probe) == 32'hC2D2_768D, "reference scrambler");
+
+    $display("step: reset and COMRESET");
+    wait_cycles(5);
+    @(negedge clk);
+    rst = 1'b0;
+    @(posedge clk);
+    while (phy_comreset) begin
+      comreset_cycles++;
+      @(posedge clk);
+    end
+    check((comreset_cycles >= 62) && (comreset_cycles <= 66), $sformatf("COMRESET held %0d cycles", comreset_cycles));
+    check(!cmd_ready, "no command before the link is up");
+    bring_up();
+
+    $display("step: queued write, one R_ERR on its command FIS");
+    reject_next_command = 1;
+    for (int w = 0; w < 128; w++) begin
+      feed_words.push_back({32'hC0DE_0000 | 32'(2 * w + 1), 32'hC0DE_0000 | 32'(2 * w)});
+    end
+    feed_tag_value = 5'd5;
+    issue(1'b1, 5, 48'h0000_1234_5678, 2, 0);
+    take_command(1'b1, 5, 48'h0000_1234_5678, 2);
+    check(drive_retries == 0, "drive never retried");
+    check(host_rerrs == 1, "one command FIS answered with R_ERR");
+
+    $display("step: two queued reads, the second wraps the read ring");
+    issue(1'b0, 9, 48'h0000_0000_2000, 3, 54);
+    take_command(1'b0, 9, 48'h0000_0000_2000, 3);
+    issue(1'b0, 3, 48'h0000_0000_3000, 1, 40);
+    take_command(1'b0, 3, 48'h0000_0000_3000, 1);
+    wait_cycles(50);
+    check(outstanding == 32'h0000_0228, $sformatf("outstanding %h", outstanding));
+    check(!cmd_ready || (cmd_tag != 5'd9), "busy tag refused");
+
+    $display("step: read tag 9 first, with a crossbar stall");
+    send_dma_setup(9, 1'b1, 1'b0, 3 * 512);
+    send_read_data(48'h2000, 3);
+    fork
+      begin
+        wait_cycles(600);
+        buffer_stall_cycles = 60;
+      end
+    join_none
+    drive_wait_sent();
+    check(host_holds_receiving > 0, "lane sent HOLD while the buffer port stalled");
+
+    $display("step: write tag 5 data phase, drive holds once");
+    hold_during_data = 4;
+    send_dma_setup(5, 1'b0, 1'b0, 2 * 512);
+    send_activate();
+    drive_receive(f);
+    hold_during_data = 0;
+    check(f.dw.size() == 257, $sformatf("Data FIS length %0d", f.dw.size()));
+    check(f.dw[0] == 32'h0000_0046, "Data FIS type");
+    for (int i = 1; (i < f.dw.size()) && (i < 257); i++) begin
+      check(f.dw[i] == (32'hC0DE_0000 | 32'(i - 1)), $sformatf("write dword %0d is %h", i - 1, f.dw[i]));
+    end
+    check(host_holdas > 0, "lane answered HOLD with HOLDA");
+
+    $display("step: one Set Device Bits for tags 5 and 9, sent with a CRC error first");
+    corrupt_next_frame = 1;
+    send_device_bits(8'h40, 32'h0000_0220);
+    drive_wait_sent();
+    wait_done(2);
+    check(drive_retries == 1, "drive resent after R_ERR");
+
+    $display("step: read tag 3 last");
+    send_dma_setup(3, 1'b1, 1'b1, 512);
+    send_read_data(48'h3000, 1);
+    send_device_bits(8'h40, 32'h0000_0008);
+    drive_wait_sent();
+    wait_done(3);
+    wait_cycles(20);
+    check((done_tags.size() == 3) && (done_tags[0] == 5) && (done_tags[1] == 9) && (done_tags[2] == 3),
+          "completion order 5, 9, 3");
+    check((done_errors[0] == 0) && (done_errors[1] == 0) && (done_errors[2] == 0), "completions without error");
+    check_read(48'h2000, 3, 54);
+    check_read(48'h3000, 1, 40);
+    check(!busy && (outstanding == 32'h0), "queue empty");
+
+    $display("step: registers");
+    read_register(7'h24, value);
+    check(value[0] && !value[1] && !value[2] && (value[13:8] == 6'd0), $sformatf("status %h", value));
+    read_register(7'h26, value);
+    check(value[7:0] == 8'd1, $sformatf("received CRC errors %0d", value[7:0]));
+    check(value[15:8] == 8'd1, $sformatf("R_ERR answers %0d", value[15:8]));
+    write_register(7'h26, 32'h0001_0101);
+    read_register(7'h26, value);
+    check(value == 32'h0, "error counts cleared");
+    read_register(7'h20, value);
+    check(value == 32'h0, "lane 0 words not answered by lane 1");
+
+    $display("step: NCQ error fails the drive");
+    issue(1'b0, 7, 48'h4000, 2, 33);
+    take_command(1'b0, 7, 48'h4000, 2);
+    issue(1'b1, 12, 48'h5000, 1, 0);
+    take_command(1'b1, 12, 48'h5000, 1);
+    send_device_bits(8'h41, 32'h0);
+    drive_wait_sent();
+    wait_done(5);
+    wait_cycles(10);
+    check((done_tags[3] == 7) && (done_errors[3] == 1), "tag 7 ended with error");
+    check((done_tags[4] == 12) && (done_errors[4] == 1), "tag 12 ended with error");
+    check(failed && !link_up && !cmd_ready, "lane failed");
+    check(write_data_ready, "failed lane drops write data");
+    read_register(7'h24, value);
+    check(value[1] && value[19], $sformatf("status after NCQ error %h", value));
+    read_register(7'h27, value);
+    check(value[7:0] == 8'h41, $sformatf("error status %h", value));
+
+    $display("step: restart after replacement");
+    @(negedge clk);
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
+    wait_cycles(3);
+    check(phy_comreset && !failed, "restart sends COMRESET");
+    bring_up();
+    issue(1'b0, 7, 48'h6000, 1, 63);
+    take_command(1'b0, 7, 48'h6000, 1);
+    send_dma_setup(7, 1'b1, 1'b0, 512);
+    send_read_data(48'h6000, 1);
+    send_device_bits(8'h40, 32'h0000_0080);
+    drive_wait_sent();
+    wait_done(6);
+    check((done_tags[5] == 7) && (done_errors[5] == 0), "read after restart");
+    check_read(48'h6000, 1, 63);
+
+    $display("step: command timeout fails the drive");
+    issue(1'b0, 4, 48'h8000, 1, 36);
+    take_command(1'b0, 4, 48'h8000, 1);
+    wait_done(7);
+    wait_cycles(10);
+    check((done_tags[6] == 4) && (done_errors[6] == 1) && failed, "timeout ends tag 4 with error");
+    read_register(7'h24, value);
+    check(value[18] && (value[21:16] == 6'b000100), $sformatf("status after timeout %h", value));
+    @(negedge clk);
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
+    bring_up();
+
+    $display("step: link loss fails the drive");
+    issue(1'b0, 2, 48'h7000, 1, 50);
+    take_command(1'b0, 2, 48'h7000, 1);
+    link_allowed = 1'b0;
+    wait_done(8);
+    wait_cycles(10);
+    check((done_tags[7] == 2) && (done_errors[7] == 1) && failed, "link loss ends tag 2 with error");
+    read_register(7'h24, value);
+    check(value[16], $sformatf("status after link loss %h", value));
+    read_register(7'h26, value);
+    check(value[23:16] == 8'd3, $sformatf("failures counted %0d", value[23:16]));
+
+    $display("HOLD %0d (%0d while receiving), HOLDA %0d, drive retries %0d", host_holds, host_holds_receiving,
+             host_holdas, drive_retries);
+    if (errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #20ms;
+    $display("FAIL: timeout");
+    $display("UNIT FAIL");
+    $finish;
+  end
+
+endmodule
