@@ -40,6 +40,8 @@ var
   allocate: stage_r;
   tracker: array [entry_t] of entry_r;
   window: window_r;
+  scan_index: entry_t;
+  scan_clear: boolean;
 
 function overlaps(first: lba_t; last: lba_t; position: lba_t): boolean;
 begin
@@ -49,13 +51,6 @@ end;
 function ranges_meet(a_first: lba_t; a_last: lba_t; b_first: lba_t; b_last: lba_t): boolean;
 begin
   return a_first <= b_last & b_first <= a_last;
-end;
-
-function tracked(position: lba_t): boolean;
-begin
-  return exists e: entry_t do
-    tracker[e].valid & overlaps(tracker[e].first, tracker[e].last, position)
-  end;
 end;
 
 function free_entry(): boolean;
@@ -76,8 +71,8 @@ begin
   return window.active & (!window.holding | window.copied);
 end;
 
--- Nothing in the tracker or stage A overlaps the next position
-function next_clear(): boolean;
+-- Stage A holds a write on the next position
+function allocate_on_next(): boolean;
 var next: window_t;
 begin
   if !window_ready() then
@@ -85,15 +80,23 @@ begin
   end;
   next := next_position();
   if next = POSITIONS then
-    return true;
-  end;
-  if tracked(next) then
     return false;
   end;
-  if allocate.valid & allocate.write & overlaps(allocate.first, allocate.last, next) then
+  return allocate.valid & allocate.write & overlaps(allocate.first, allocate.last, next);
+end;
+
+-- The tracker entry under the scan overlaps the next position
+function scan_hit(): boolean;
+var next: window_t;
+begin
+  if !window_ready() then
     return false;
   end;
-  return true;
+  next := next_position();
+  if next = POSITIONS then
+    return false;
+  end;
+  return tracker[scan_index].valid & overlaps(tracker[scan_index].first, tracker[scan_index].last, next);
 end;
 
 -- Stage H stalls a write on any overlap
@@ -142,6 +145,8 @@ begin
   window.holding := false;
   window.copied := false;
   window.next_free := false;
+  scan_index := 0;
+  scan_clear := false;
 end;
 
 -- One clock cycle with every input choice
@@ -155,6 +160,8 @@ ruleset arrive: boolean; write: boolean; first: lba_t; count: 1..LONGEST;
   ==>
   var advance: boolean;
       next_is_free: boolean;
+      scan_run: boolean;
+      scan_now_hit: boolean;
       stall: boolean;
       allocate_moves: boolean;
       hazard_moves: boolean;
@@ -167,8 +174,12 @@ ruleset arrive: boolean; write: boolean; first: lba_t; count: 1..LONGEST;
   begin
     -- evaluate this cycle from the registers
     -- the advance uses the clear flag registered in the cycle before
+    -- the tracker is scanned one entry a cycle, and the scan restarts while
+    -- the window is not ready or stage A holds a write on the next position
     advance := window_ready() & window.next_free;
-    next_is_free := next_clear() & !advance;
+    scan_run := window_ready() & !allocate_on_next();
+    scan_now_hit := scan_hit();
+    next_is_free := window_ready() & scan_clear & !allocate_on_next() & !advance;
     stall := hazard_stalls();
 
     allocate_moves := allocate.valid & (!allocate.write | free_entry());
@@ -247,6 +258,16 @@ ruleset arrive: boolean; write: boolean; first: lba_t; count: 1..LONGEST;
       end;
     end;
     window.next_free := next_is_free;
+    if !scan_run | scan_now_hit then
+      scan_index := 0;
+      scan_clear := false;
+    elsif !scan_clear then
+      if scan_index = TRACKED - 1 then
+        scan_clear := true;
+      else
+        scan_index := scan_index + 1;
+      end;
+    end;
     if start then
       window.started := true;
       window.active := true;

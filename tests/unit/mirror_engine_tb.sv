@@ -1,0 +1,600 @@
+// Mirror engine unit testbench
+`timescale 1ns / 1ps
+
+module mirror_engine_tb;
+  import uddevalla_pkg::*;
+
+  localparam int MEDIA = 256;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic jbod = 1'b0;
+
+  always #4.1665 clk = !clk;
+
+  logic             cmd_valid = 1'b0;
+  logic             cmd_ready;
+  logic [4:0]       cmd_slot = '0;
+  logic             cmd_write = 1'b0;
+  logic             cmd_lun = 1'b0;
+  logic [47:0]      cmd_lba = '0;
+  logic [15:0]      cmd_blocks = '0;
+  logic             fill_valid;
+  logic             fill_ready;
+  logic [4:0]       fill_slot;
+  logic [5:0]       fill_sector;
+  logic [4:0]       fill_count;
+  logic             fill_first;
+  logic             fill_done_valid;
+  logic [4:0]       fill_done_slot;
+  logic             send_valid;
+  logic             send_ready;
+  logic [4:0]       send_slot;
+  logic [5:0]       send_sector;
+  logic [4:0]       send_count;
+  logic             send_first;
+  logic             send_error;
+  logic             status_valid;
+  logic             status_ready;
+  logic [4:0]       status_slot;
+  logic [1:0]       status_code;
+  logic [1:0]       lane_cmd_valid;
+  logic [1:0]       lane_cmd_ready;
+  logic             lane_cmd_write;
+  logic [4:0]       lane_cmd_tag;
+  logic [47:0]      lane_cmd_lba;
+  logic [4:0]       lane_cmd_count;
+  logic [5:0]       lane_cmd_sector;
+  logic [1:0]       lane_done_valid;
+  logic [1:0]       lane_done_ready;
+  logic [1:0][4:0]  lane_done_tag;
+  logic [1:0]       lane_done_error;
+  logic [1:0]       lane_failed;
+  logic [1:0]       lane_restart;
+  logic             feed_valid;
+  logic             feed_ready;
+  logic [5:0]       feed_sector;
+  logic [4:0]       feed_count;
+  logic [1:0]       feed_lanes;
+  logic [4:0]       feed_tag;
+  logic             feed_done_valid;
+  logic [4:0]       feed_done_tag;
+  logic             reserve_valid;
+  logic [1:0]       reserve_class;
+  logic [4:0]       reserve_count;
+  logic             reserve_ready;
+  logic [5:0]       reserve_sector;
+  logic             reg_valid = 1'b0;
+  logic             reg_write = 1'b0;
+  logic [6:0]       reg_address = '0;
+  logic [31:0]      reg_write_data = '0;
+  logic [31:0]      reg_read_data;
+  logic             irq;
+
+  mirror_engine #(.TRACKED_WRITES(8)) dut (.*, .lane_link_up(2'b11));
+
+  int errors = 0;
+
+  // Sector buffer and drive media
+  int buffer [64];
+  int media [2][MEDIA];
+  int expected [MEDIA];
+
+  // Sector allocator stand-in
+  logic [5:0] ring_next [3];
+  logic [5:0] ring_oldest [3];
+  int         ring_used [3];
+  int         ring_size [3] = '{32, 24, 8};
+  logic [5:0] ring_first [3] = '{6'd0, 6'd32, 6'd56};
+
+  assign reserve_ready = reserve_valid && ring_used[reserve_class] + int'(reserve_count) <= ring_size[reserve_class];
+  assign reserve_sector = ring_next[reserve_class];
+
+  function automatic logic [5:0] advance(logic [5:0] sector, int count);
+    for (int i = 0; i < count; i++) begin
+      sector = sector_next(sector);
+    end
+    return sector;
+  endfunction
+
+  task automatic release_sector(logic [5:0] sector);
+    int class_index;
+    class_index = int'(sector_class(sector));
+    if (ring_oldest[class_index] != sector || ring_used[class_index] == 0) begin
+      $display("ERROR: sector %0d released out of order", sector);
+      errors++;
+    end
+    ring_oldest[class_index] = sector_next(sector);
+    ring_used[class_index]--;
+  endtask
+
+  // Lane stand-ins with NCQ in any order
+  int          tag_state [2][32];
+  logic [47:0] tag_lba [2][32];
+  int          tag_count [2][32];
+  logic [5:0]  tag_sector [2][32];
+  int          tag_timer [2][32];
+  int          data_tag [2];
+  logic [1:0]  failing = '0;
+  logic [1:0]  failed_level = '0;
+  int          lane_delay [2] = '{20, 20};
+  logic [31:0] reissue_wanted = '0;
+  logic [47:0] reissue_lba [32];
+  int          reissue_count [32];
+  logic [5:0]  reissue_sector [32];
+  int          reissued = 0;
+  int          lane_commands [2] = '{0, 0};
+
+  assign lane_failed = failed_level;
+  assign lane_cmd_ready = ~failing & ~failed_level;
+
+  // Lane feeder stand-in
+  logic [5:0] queue_sector [$];
+  int         queue_count [$];
+  logic [1:0] queue_lanes [$];
+  logic [4:0] queue_tag [$];
+  int         feed_timer = 0;
+
+  assign feed_ready = 1'b1;
+
+  // Command unit stand-in
+  int         fill_wait = 0;
+  logic [5:0] fill_pending_sector [$];
+  int         fill_pending_count [$];
+  logic [4:0] fill_pending_slot [$];
+  logic       fill_pending_first [$];
+  logic [47:0] slot_lba [32];
+  logic [47:0] slot_next [32];
+  int         slot_serial [32];
+  int         slot_status [32];
+  logic [47:0] read_next [32];
+
+  assign fill_ready = 1'b1;
+  assign send_ready = 1'b1;
+  assign status_ready = 1'b1;
+
+  always @(posedge clk) begin
+    lane_done_valid <= '0;
+    fill_done_valid <= 1'b0;
+    feed_done_valid <= 1'b0;
+    if (!rst) begin
+      // Reserve sectors
+      if (reserve_valid && reserve_ready) begin
+        ring_next[reserve_class] = advance(ring_next[reserve_class], int'(reserve_count));
+        ring_used[reserve_class] += int'(reserve_count);
+      end
+
+      // Fill write sectors from the host
+      if (fill_valid) begin
+        fill_pending_sector.push_back(fill_sector);
+        fill_pending_count.push_back(int'(fill_count));
+        fill_pending_slot.push_back(fill_slot);
+        fill_pending_first.push_back(fill_first);
+      end
+      if (fill_pending_slot.size() != 0) begin
+        fill_wait++;
+        if (fill_wait == 6) begin
+          logic [5:0] sector;
+          logic [4:0] slot;
+          fill_wait = 0;
+          sector = fill_pending_sector.pop_front();
+          slot = fill_pending_slot.pop_front();
+          if (fill_pending_first.pop_front()) begin
+            slot_next[slot] = slot_lba[slot];
+          end
+          for (int i = fill_pending_count.pop_front(); i > 0; i--) begin
+            buffer[sector] = slot_serial[slot] * 65536 + int'(slot_next[slot]);
+            expected[slot_next[slot]] = buffer[sector];
+            slot_next[slot]++;
+            sector = sector_next(sector);
+          end
+          fill_done_valid <= 1'b1;
+          fill_done_slot <= slot;
+        end
+      end
+
+      // Send read data to the host and check it
+      if (send_valid) begin
+        logic [5:0] sector;
+        sector = send_sector;
+        if (send_first) begin
+          read_next[send_slot] = slot_lba[send_slot];
+        end
+        for (int i = 0; i < int'(send_count); i++) begin
+          if (!send_error && buffer[sector] != expected[read_next[send_slot]]) begin
+            $display("ERROR: read LBA %0d returned %0h, expected %0h", read_next[send_slot], buffer[sector], expected[read_next[send_slot]]);
+            errors++;
+          end
+          release_sector(sector);
+          read_next[send_slot]++;
+          sector = sector_next(sector);
+        end
+      end
+
+      if (status_valid) begin
+        slot_status[status_slot] = int'(status_code);
+      end
+
+      // Take lane commands
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_cmd_valid[lane]) begin
+          lane_commands[lane]++;
+
+          // Check a read chunk reissued after an error on the other drive
+          if (!lane_cmd_write && reissue_wanted[lane_cmd_tag]) begin
+            if (lane_cmd_lba != reissue_lba[lane_cmd_tag] || int'(lane_cmd_count) != reissue_count[lane_cmd_tag]
+                || lane_cmd_sector != reissue_sector[lane_cmd_tag]) begin
+              $display("ERROR: tag %0d reissued with LBA %0d count %0d sector %0d", lane_cmd_tag, lane_cmd_lba,
+                       lane_cmd_count, lane_cmd_sector);
+              errors++;
+            end
+            reissue_wanted[lane_cmd_tag] = 1'b0;
+            reissued++;
+          end
+          if (tag_state[lane][lane_cmd_tag] != 0) begin
+            $display("ERROR: lane %0d tag %0d reused", lane, lane_cmd_tag);
+            errors++;
+          end
+          tag_state[lane][lane_cmd_tag] = lane_cmd_write ? 1 : 3;
+          tag_lba[lane][lane_cmd_tag] = lane_cmd_lba;
+          tag_count[lane][lane_cmd_tag] = int'(lane_cmd_count);
+          tag_sector[lane][lane_cmd_tag] = lane_cmd_sector;
+          tag_timer[lane][lane_cmd_tag] = 1 + int'($urandom_range(lane_delay[lane]));
+        end
+      end
+
+      // Serve the drives
+      for (int lane = 0; lane < 2; lane++) begin
+        int finished;
+        finished = -1;
+        for (int t = 0; t < 32; t++) begin
+          if (tag_timer[lane][t] > 0) begin
+            tag_timer[lane][t]--;
+          end
+        end
+        if (failing[lane]) begin
+          for (int t = 0; t < 32; t++) begin
+            if (finished < 0 && tag_state[lane][t] != 0) begin
+              finished = t;
+            end
+          end
+          if (finished >= 0) begin
+            if (tag_state[lane][finished] >= 3) begin
+              reissue_wanted[finished] = 1'b1;
+              reissue_lba[finished] = tag_lba[lane][finished];
+              reissue_count[finished] = tag_count[lane][finished];
+              reissue_sector[finished] = tag_sector[lane][finished];
+            end
+            tag_state[lane][finished] = 0;
+            lane_done_valid[lane] <= 1'b1;
+            lane_done_tag[lane] <= 5'(finished);
+            lane_done_error[lane] <= 1'b1;
+          end else begin
+            failed_level[lane] <= 1'b1;
+          end
+        end else begin
+          for (int t = 0; t < 32; t++) begin
+            if (data_tag[lane] < 0 && tag_state[lane][t] == 1 && $urandom_range(3) == 0) begin
+              data_tag[lane] = t;
+            end
+            if (tag_state[lane][t] == 3 && tag_timer[lane][t] == 0) begin
+              logic [5:0] sector;
+              sector = tag_sector[lane][t];
+              for (int i = 0; i < tag_count[lane][t]; i++) begin
+                buffer[sector] = media[lane][tag_lba[lane][t] + 48'(i)];
+                sector = sector_next(sector);
+              end
+              tag_state[lane][t] = 4;
+              tag_timer[lane][t] = int'($urandom_range(lane_delay[lane]));
+            end
+          end
+          for (int t = 31; t >= 0; t--) begin
+            if ((tag_state[lane][t] == 2 || tag_state[lane][t] == 4) && tag_timer[lane][t] == 0 && $urandom_range(1) == 0) begin
+              finished = t;
+            end
+          end
+          if (finished >= 0) begin
+            tag_state[lane][finished] = 0;
+            lane_done_valid[lane] <= 1'b1;
+            lane_done_tag[lane] <= 5'(finished);
+            lane_done_error[lane] <= 1'b0;
+          end
+        end
+        if (lane_restart[lane]) begin
+          failing[lane] <= 1'b0;
+          failed_level[lane] <= 1'b0;
+        end
+      end
+
+      // Feed write data to every lane that asks for it
+      if (feed_valid) begin
+        queue_sector.push_back(feed_sector);
+        queue_count.push_back(int'(feed_count));
+        queue_lanes.push_back(feed_lanes);
+        queue_tag.push_back(feed_tag);
+      end
+      if (queue_tag.size() != 0) begin
+        logic ready;
+        ready = 1'b1;
+        for (int lane = 0; lane < 2; lane++) begin
+          if (queue_lanes[0][lane] && !failing[lane] && !failed_level[lane] && data_tag[lane] != int'(queue_tag[0])) begin
+            ready = 1'b0;
+          end
+        end
+        feed_timer = ready ? feed_timer + 1 : 0;
+        if (feed_timer == 4) begin
+          logic [5:0] sector;
+          logic [4:0] tag;
+          feed_timer = 0;
+          tag = queue_tag.pop_front();
+          for (int lane = 0; lane < 2; lane++) begin
+            if (queue_lanes[0][lane] && !failing[lane] && !failed_level[lane]) begin
+              sector = queue_sector[0];
+              for (int i = 0; i < queue_count[0]; i++) begin
+                media[lane][tag_lba[lane][tag] + 48'(i)] = buffer[sector];
+                sector = sector_next(sector);
+              end
+              tag_state[lane][tag] = 2;
+              data_tag[lane] = -1;
+            end
+          end
+          sector = queue_sector.pop_front();
+          for (int i = queue_count.pop_front(); i > 0; i--) begin
+            release_sector(sector);
+            sector = sector_next(sector);
+          end
+          void'(queue_lanes.pop_front());
+          feed_done_valid <= 1'b1;
+          feed_done_tag <= tag;
+        end
+      end
+    end
+  end
+
+  // Host command helpers
+  int serial = 0;
+  logic next_lun = 1'b0;
+
+  task automatic command(input logic [4:0] slot, input logic write, input int lba, input int blocks);
+    serial++;
+    slot_lba[slot] = 48'(lba);
+    slot_serial[slot] = serial;
+    slot_status[slot] = -1;
+    @(negedge clk);
+    cmd_valid = 1'b1;
+    cmd_slot = slot;
+    cmd_write = write;
+    cmd_lun = next_lun;
+    cmd_lba = 48'(lba);
+    cmd_blocks = 16'(blocks);
+    while (!cmd_ready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    cmd_valid = 1'b0;
+  endtask
+
+  task automatic wait_status(input logic [4:0] slot, input int code, input string name);
+    int cycles;
+    cycles = 0;
+    while (slot_status[slot] < 0 && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (slot_status[slot] != code) begin
+      $display("ERROR: %s slot %0d status %0d, expected %0d", name, slot, slot_status[slot], code);
+      errors++;
+    end else begin
+      $display("%s: status %0d after %0d cycles", name, code, cycles);
+    end
+  endtask
+
+  // Drive the register bus on the falling edge
+  task automatic register_write(input logic [6:0] address, input logic [31:0] data);
+    @(negedge clk);
+    reg_valid = 1'b1;
+    reg_write = 1'b1;
+    reg_address = address;
+    reg_write_data = data;
+    @(negedge clk);
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+  endtask
+
+  task automatic register_read(input logic [6:0] address, output logic [31:0] data);
+    @(negedge clk);
+    reg_valid = 1'b1;
+    reg_address = address;
+    @(negedge clk);
+    reg_valid = 1'b0;
+    data = reg_read_data;
+  endtask
+
+  task automatic compare_drives(input int first, input int last, input string name);
+    int mismatches;
+    mismatches = 0;
+    for (int lba = first; lba <= last; lba++) begin
+      if (media[0][lba] != media[1][lba] || media[0][lba] != expected[lba]) begin
+        mismatches++;
+      end
+    end
+    if (mismatches != 0) begin
+      $display("ERROR: %s: %0d LBAs differ between the drives", name, mismatches);
+      errors++;
+    end else begin
+      $display("%s: drives equal over LBA %0d..%0d", name, first, last);
+    end
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    for (int c = 0; c < 3; c++) begin
+      ring_next[c] = ring_first[c];
+      ring_oldest[c] = ring_first[c];
+      ring_used[c] = 0;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      data_tag[lane] = -1;
+      for (int t = 0; t < 32; t++) begin
+        tag_state[lane][t] = 0;
+        tag_timer[lane][t] = 0;
+      end
+      for (int lba = 0; lba < MEDIA; lba++) begin
+        media[lane][lba] = lba;
+      end
+    end
+    for (int lba = 0; lba < MEDIA; lba++) begin
+      expected[lba] = lba;
+    end
+    repeat (4) @(posedge clk);
+    rst = 1'b0;
+    repeat (2) @(posedge clk);
+
+    // Mirrored write of two chunks, then a read of it
+    $display("test: mirrored write");
+    command(5'd1, 1'b1, 100, 20);
+    wait_status(5'd1, 0, "mirrored write");
+    compare_drives(0, MEDIA - 1, "mirrored write");
+    $display("test: read");
+    command(5'd2, 1'b0, 96, 30);
+    wait_status(5'd2, 0, "read");
+
+    // Overlapping writes wait for each other
+    $display("test: overlapping writes");
+    command(5'd3, 1'b1, 10, 8);
+    command(5'd4, 1'b1, 14, 8);
+    wait_status(5'd3, 0, "first overlapping write");
+    wait_status(5'd4, 0, "second overlapping write");
+    compare_drives(0, MEDIA - 1, "overlapping writes");
+
+    // Rebuild drive 1 while a write straddles two window positions
+    $display("test: straddling write during rebuild");
+    for (int lba = 0; lba < MEDIA; lba++) begin
+      media[1][lba] = -1;
+    end
+    lane_delay[1] = 60;
+    register_write(7'h18, 32'h0000_0004);
+    register_write(7'h1B, 32'd64);
+    register_write(7'h1C, 32'd0);
+    register_write(7'h1A, 32'h0000_0001);
+    do begin
+      register_read(7'h1D, value);
+    end while (value < 32'd8);
+    command(5'd5, 1'b1, int'(value) + 4, 8);
+    command(5'd6, 1'b0, 0, 4);
+    wait_status(5'd5, 0, "straddling write");
+    wait_status(5'd6, 0, "read during rebuild");
+    do begin
+      register_read(7'h1A, value);
+    end while (value[8]);
+    register_read(7'h18, value);
+    if (value[3:0] != 4'b0000) begin
+      $display("ERROR: drive states %0h after rebuild", value[3:0]);
+      errors++;
+    end
+    compare_drives(0, 63, "rebuild");
+    register_write(7'h1F, 32'h0000_000F);
+
+    // Drive 1 fails with a write and read chunks outstanding on it
+    $display("test: drive failure");
+    lane_delay[1] = 3000;
+    command(5'd7, 1'b1, 150, 16);
+    command(5'd8, 1'b0, 0, 4);
+    command(5'd10, 1'b0, 8, 4);
+    command(5'd11, 1'b0, 16, 4);
+    command(5'd12, 1'b0, 24, 4);
+    repeat (100) @(posedge clk);
+    failing[1] = 1'b1;
+    wait_status(5'd7, 0, "write with failing drive");
+    wait_status(5'd8, 0, "read 1 with failing drive");
+    wait_status(5'd10, 0, "read 2 with failing drive");
+    wait_status(5'd11, 0, "read 3 with failing drive");
+    wait_status(5'd12, 0, "read 4 with failing drive");
+    if (reissued == 0 || reissue_wanted != '0) begin
+      $display("ERROR: %0d read chunks reissued, %0h still wanted", reissued, reissue_wanted);
+      errors++;
+    end else begin
+      $display("reissue: %0d read chunks moved to the survivor", reissued);
+    end
+    repeat (4) @(posedge clk);
+    if (!irq) begin
+      $display("ERROR: no interrupt for the failed drive");
+      errors++;
+    end
+    register_read(7'h18, value);
+    if (value[3:2] != 2'd1) begin
+      $display("ERROR: drive 1 state %0d, expected failed", value[3:2]);
+      errors++;
+    end
+    command(5'd9, 1'b1, 200, 4);
+    wait_status(5'd9, 0, "write on the survivor");
+    if (media[0][200] != expected[200]) begin
+      $display("ERROR: survivor misses the write");
+      errors++;
+    end
+
+    // Restart drive 1 and run both drives as JBOD
+    $display("test: jbod");
+    lane_delay[1] = 20;
+    register_write(7'h1F, 32'h0000_000F);
+    register_write(7'h19, 32'h0000_0002);
+    repeat (20) @(posedge clk);
+    register_write(7'h18, 32'h0000_0000);
+    register_read(7'h1F, value);
+    if (!value[16]) begin
+      $display("ERROR: engine not idle before the JBOD switch");
+      errors++;
+    end
+    jbod = 1'b1;
+    next_lun = 1'b0;
+    command(5'd13, 1'b1, 40, 8);
+    wait_status(5'd13, 0, "jbod write to LUN 0");
+    next_lun = 1'b1;
+    command(5'd14, 1'b1, 40, 8);
+    wait_status(5'd14, 0, "jbod write to LUN 1");
+    for (int lba = 40; lba < 48; lba++) begin
+      if (media[0][lba] != slot_serial[13] * 65536 + lba || media[1][lba] != slot_serial[14] * 65536 + lba) begin
+        $display("ERROR: jbod LBA %0d holds %0h and %0h", lba, media[0][lba], media[1][lba]);
+        errors++;
+      end
+    end
+    value = 32'(lane_commands[1]);
+    command(5'd15, 1'b0, 40, 8);
+    wait_status(5'd15, 0, "jbod read from LUN 1");
+    if (lane_commands[1] != int'(value) + 1) begin
+      $display("ERROR: jbod read of LUN 1 did not go to drive 1");
+      errors++;
+    end
+    for (int lba = 40; lba < 48; lba++) begin
+      expected[lba] = slot_serial[13] * 65536 + lba;
+    end
+    next_lun = 1'b0;
+    value = 32'(lane_commands[0]);
+    command(5'd16, 1'b0, 40, 8);
+    wait_status(5'd16, 0, "jbod read from LUN 0");
+    if (lane_commands[0] != int'(value) + 1) begin
+      $display("ERROR: jbod read of LUN 0 did not go to drive 0");
+      errors++;
+    end
+
+    repeat (20) @(posedge clk);
+    register_read(7'h1F, value);
+    if (!value[16]) begin
+      $display("ERROR: engine not idle at the end");
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #10ms;
+    $display("BENCH FAIL (timeout)");
+    $finish;
+  end
+
+endmodule
