@@ -48,14 +48,42 @@ module lane_feeder #(
   logic                     issue;
   logic                     lanes_ready;
   logic                     move;
+  logic                     active_next;
+  logic                     issue_done_next;
+  logic [COUNT_WIDTH-1:0]   credits_next;
 
   assign feed_ready = ~active;
   assign start = feed_valid & ~active;
 
   // Issue reads while a FIFO slot is free for each of them
-  assign req_valid = active & ~issue_done & (credits_used < COUNT_WIDTH'(DEPTH));
+  // req_valid is computed a cycle ahead into its own flop, because it crosses the die.
   assign req_address = {issue_sector, issue_word};
   assign issue = req_valid & req_ready;
+  assign credits_next = credits_used + COUNT_WIDTH'(issue) - COUNT_WIDTH'(move);
+
+  always_comb begin
+    active_next = active;
+    issue_done_next = issue_done;
+    if (start) begin
+      active_next = 1'b1;
+      issue_done_next = 1'b0;
+    end else begin
+      if (move && output_word == 6'd63 && output_remaining == 5'd1) begin
+        active_next = 1'b0;
+      end
+      if (issue && issue_word == 6'd63 && issue_remaining == 5'd1) begin
+        issue_done_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
+    end else begin
+      req_valid <= active_next & ~issue_done_next & (credits_next < COUNT_WIDTH'(DEPTH));
+    end
+  end
 
   // Move a word when every lane of the chunk can take it
   assign lanes_ready = &(lane_data_ready | ~lanes);
@@ -112,7 +140,7 @@ module lane_feeder #(
     if (rst) begin
       credits_used <= '0;
     end else begin
-      credits_used <= credits_used + COUNT_WIDTH'(issue) - COUNT_WIDTH'(move);
+      credits_used <= credits_next;
     end
   end
 

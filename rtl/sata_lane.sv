@@ -94,7 +94,22 @@ module sata_lane
   logic [7:0] error_status;
   logic [7:0] error_code;
 
+  logic tx_ready;
+  logic phy_up;
+
   assign link_up = run;
+
+  // Capture the PHY strobes first, since they arrive late in the cycle
+  // The lane then loads its next dword a cycle after the PHY took one; strobes are three or more cycles apart.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_ready <= 1'b0;
+      phy_up <= 1'b0;
+    end else begin
+      tx_ready <= phy_tx_ready;
+      phy_up <= phy_link_up;
+    end
+  end
 
   // Bring-up and failure handling
   always_comb begin
@@ -107,7 +122,7 @@ module sata_lane
   ) u_control (
     .clk(clk),
     .rst(rst),
-    .phy_link_up(phy_link_up),
+    .phy_link_up(phy_up),
     .phy_comreset(phy_comreset),
     .drive_present(drive_present),
     .restart(restart),
@@ -130,7 +145,7 @@ module sata_lane
     .enable(link_enable),
     .phy_tx_data(phy_tx_data),
     .phy_tx_is_k(phy_tx_is_k),
-    .phy_tx_ready(phy_tx_ready),
+    .phy_tx_ready(tx_ready),
     .phy_rx_data(phy_rx_data),
     .phy_rx_is_k(phy_rx_is_k),
     .phy_rx_valid(phy_rx_valid),

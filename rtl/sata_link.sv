@@ -66,6 +66,7 @@ module sata_link
   primitive_t in_primitive;
   primitive_t rx_primitive;
   logic cont_active;
+  logic sync_seen;
   logic in_strobe;
   logic data_strobe;
 
@@ -87,7 +88,8 @@ module sata_link
   logic [31:0] mask;
   logic [31:0] crc;
 
-  // Capture the receive dword
+  // Capture the receive dword with no logic ahead of the flops, because it arrives late
+  // in_data and in_is_k are used only while in_valid is set.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_data <= '0;
@@ -95,10 +97,8 @@ module sata_link
       in_valid <= 1'b0;
     end else begin
       in_valid <= phy_rx_valid;
-      if (phy_rx_valid) begin
-        in_data <= phy_rx_data;
-        in_is_k <= phy_rx_is_k;
-      end
+      in_data <= phy_rx_data;
+      in_is_k <= phy_rx_is_k;
     end
   end
 
@@ -135,6 +135,15 @@ module sata_link
       if (in_primitive != PRIM_CONT) begin
         rx_primitive <= in_primitive;
       end
+    end
+  end
+
+  // Hold a SYNC until the next transmit strobe, because the drive may send only one before X_RDY
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sync_seen <= 1'b0;
+    end else begin
+      sync_seen <= (in_strobe && (in_primitive == PRIM_SYNC)) || (sync_seen && !phy_tx_ready);
     end
   end
 
@@ -295,7 +304,7 @@ module sata_link
         end
       end
       default: begin
-        if (rx_primitive == PRIM_SYNC) begin
+        if ((rx_primitive == PRIM_SYNC) || sync_seen) begin
           phase_next = PHASE_IDLE;
         end else begin
           send = result_good ? SEND_R_OK : SEND_R_ERR;

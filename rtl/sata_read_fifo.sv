@@ -19,6 +19,7 @@ module sata_read_fifo (
   logic [75:0] entry [DEPTH];
   logic [1:0] slot;
   logic push;
+  logic [1:0] count_next;
 
   // Keep the head in entry 0 so the buffer port is driven from flops
   assign push = push_valid && ((count != 2'(DEPTH)) || pop);
@@ -41,15 +42,19 @@ module sata_read_fifo (
     end
   end
 
+  // Keep head_valid in a flop of its own, because it drives the crossbar across the die
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       count <= '0;
+      head_valid <= 1'b0;
     end else begin
-      count <= count + {1'b0, push} - {1'b0, pop};
+      count <= count_next;
+      head_valid <= count_next != 2'd0;
     end
   end
 
-  assign head_valid = (count != 2'd0);
   assign head_address = entry[0][75:64];
   assign head_data = entry[0][63:0];
 

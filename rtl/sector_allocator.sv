@@ -1,17 +1,17 @@
 // Sector ring allocator
 module sector_allocator (
-  input  logic           clk,
-  input  logic           rst,
-  input  logic           reserve_valid,
-  input  logic [1:0]     reserve_class,
-  input  logic [4:0]     reserve_count,
-  output logic           reserve_ready,
-  output logic [5:0]     reserve_sector,
-  input  logic [1:0]     release_valid,
-  input  logic [1:0][5:0] release_sector,
-  output logic [5:0]     free_write,
-  output logic [5:0]     free_read,
-  output logic [5:0]     free_rebuild
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  reserve_valid,
+  input  logic [1:0]            reserve_class,
+  input  logic [4:0]            reserve_count,
+  output logic                  reserve_ready,
+  output logic [5:0]            reserve_sector,
+  input  logic [1:0]            release_valid,
+  input  logic [1:0][5:0]       release_sector,
+  output logic [5:0]            free_write,
+  output logic [5:0]            free_read,
+  output logic [5:0]            free_rebuild
 );
 
   import uddevalla_pkg::*;

@@ -46,11 +46,14 @@ module uas_data_mover (
   logic [5:0]  word;
   logic [63:0] data;
   logic        last_word;
+  logic        read_ahead;
 
   assign last_word = word == 6'd63;
 
   // Move one 64-bit word per pass
   // Data-out reads two packet words, then writes the sector; data-in reads the sector, then writes two packet words.
+  // Data-out reads the next word's halves while the current word waits at the crossbar. The low half then stays
+  // in the buffer's read register through any wait, because the high half is read only once the word is taken.
   always_ff @(posedge clk) begin
     if (rst) begin
       step <= STEP_IDLE;
@@ -60,6 +63,8 @@ module uas_data_mover (
       word <= '0;
       data <= '0;
       done <= 1'b0;
+      req_valid <= 1'b0;
+      req_write <= 1'b0;
     end else begin
       done <= 1'b0;
       case (step)
@@ -71,6 +76,8 @@ module uas_data_mover (
             word <= '0;
             data <= '0;
             step <= mode == MODE_OUT ? STEP_READ_LOW : STEP_REQUEST;
+            req_valid <= mode != MODE_OUT;
+            req_write <= mode != MODE_IN;
           end
         end
         STEP_READ_LOW: begin
@@ -86,17 +93,21 @@ module uas_data_mover (
         STEP_CAPTURE_HIGH: begin
           data[63:32] <= out_read_data;
           step <= STEP_REQUEST;
+          req_valid <= 1'b1;
         end
         STEP_REQUEST: begin
           if (req_ready) begin
             if (copy_mode == MODE_IN) begin
               step <= STEP_WAIT;
+              req_valid <= 1'b0;
             end else if (last_word) begin
               done <= 1'b1;
               step <= STEP_IDLE;
+              req_valid <= 1'b0;
             end else begin
               word <= word + 6'd1;
-              step <= copy_mode == MODE_OUT ? STEP_READ_LOW : STEP_REQUEST;
+              step <= copy_mode == MODE_OUT ? STEP_CAPTURE_LOW : STEP_REQUEST;
+              req_valid <= copy_mode != MODE_OUT;
             end
           end
         end
@@ -116,6 +127,7 @@ module uas_data_mover (
           end else begin
             word <= word + 6'd1;
             step <= STEP_REQUEST;
+            req_valid <= 1'b1;
           end
         end
       endcase
@@ -123,15 +135,16 @@ module uas_data_mover (
   end
 
   // Packet buffer ports
-  assign out_read_enable = step == STEP_READ_LOW || step == STEP_READ_HIGH;
-  assign out_read_address = {packet_slot, word, step == STEP_READ_HIGH};
+  assign read_ahead = copy_mode == MODE_OUT && !last_word &&
+                      (step == STEP_CAPTURE_HIGH || (step == STEP_REQUEST && req_ready));
+  assign out_read_enable = step == STEP_READ_LOW || step == STEP_READ_HIGH || read_ahead;
+  assign out_read_address = read_ahead ? {packet_slot, word + 6'd1, step == STEP_REQUEST}
+                                       : {packet_slot, word, step == STEP_READ_HIGH};
   assign in_write_enable = step == STEP_WRITE_LOW || step == STEP_WRITE_HIGH;
   assign in_write_address = {packet_slot, word, step == STEP_WRITE_HIGH};
   assign in_write_data = step == STEP_WRITE_HIGH ? data[63:32] : data[31:0];
 
-  // Sector buffer requests
-  assign req_valid = step == STEP_REQUEST;
-  assign req_write = copy_mode != MODE_IN;
+  // Sector buffer requests, valid and write held in flops of their own
   assign req_address = {copy_sector, word};
   assign req_write_data = data;
 
