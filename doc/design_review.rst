@@ -156,4 +156,5 @@ Second review
      - high
      - The USB PHY has a lock output. Both clock domains stay in reset while rst_n or the
        lock is low, and rst_n does not stop the PLL.
-     - Bench (every run starts with rst_n released before the lock)
+     - Bench run ``idle``, which releases rst_n before the PHY's clocks start and reads
+       the register port before and during the lock

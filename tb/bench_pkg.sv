@@ -21,17 +21,23 @@ package bench_pkg;
   localparam logic [6:0] REG_ENDPOINT_CONTROL = 7'h10;
   localparam logic [6:0] REG_ANSWER_STATUS = 7'h11;
   localparam logic [6:0] REG_ANSWER_CONTROL = 7'h12;
-  localparam logic [6:0] REG_MIRROR_CONTROL = 7'h18;
-  localparam logic [6:0] REG_MIRROR_STATE = 7'h19;
-  localparam logic [6:0] REG_REBUILD_WINDOW = 7'h1A;
-  localparam logic [6:0] REG_REBUILD_END = 7'h1B;
-  localparam logic [6:0] REG_LANE0_CONTROL = 7'h20;
-  localparam logic [6:0] REG_LANE1_CONTROL = 7'h24;
+  localparam logic [6:0] REG_DRIVE_STATE = 7'h18;
+  localparam logic [6:0] REG_LANE_RESTART = 7'h19;
+  localparam logic [6:0] REG_REBUILD_CONTROL = 7'h1A;
+  localparam logic [6:0] REG_REBUILD_END_LOW = 7'h1B;
+  localparam logic [6:0] REG_REBUILD_END_HIGH = 7'h1C;
+  localparam logic [6:0] REG_WINDOW_LOW = 7'h1D;
+  localparam logic [6:0] REG_WINDOW_HIGH = 7'h1E;
+  localparam logic [6:0] REG_MIRROR_STATUS = 7'h1F;
+  localparam logic [6:0] REG_LANE0_STATUS = 7'h20;
+  localparam logic [6:0] REG_LANE1_STATUS = 7'h24;
   localparam logic [6:0] REG_DRIVE_CONTROL = 7'h28;
   localparam logic [6:0] REG_DRIVE_STATUS = 7'h29;
   localparam logic [6:0] REG_LED_CONTROL = 7'h2A;
   localparam logic [6:0] REG_BIST_CONTROL = 7'h30;
   localparam logic [6:0] REG_BIST_STATUS = 7'h31;
+  localparam logic [6:0] REG_BIST_FIRST_FAIL = 7'h32;
+  localparam logic [6:0] REG_BIST_RESERVED = 7'h33;
 
   // CONTROL bits
   localparam int CONTROL_JBOD = 0;
@@ -40,6 +46,28 @@ package bench_pkg;
   localparam int CONTROL_FAST_TIMERS = 3;
   localparam int CONTROL_CORE_RESET = 8;
   localparam int CONTROL_UTMI_RESET = 9;
+
+  // Mirror engine fields
+  localparam int DRIVE_MEMBER = 0;
+  localparam int DRIVE_FAILED = 1;
+  localparam int DRIVE_REBUILDING = 2;
+  localparam int DRIVE_ABSENT = 3;
+  localparam int REBUILD_START = 0;
+  localparam int REBUILD_STOP = 1;
+  localparam int REBUILD_SOURCE = 4;
+  localparam int REBUILD_ACTIVE = 8;
+  localparam int REBUILD_WINDOW_VALID = 9;
+  localparam int MIRROR_CAUSE_FAILED = 0;
+  localparam int MIRROR_CAUSE_DONE = 2;
+  localparam int MIRROR_CAUSE_STOPPED = 3;
+  localparam int MIRROR_IDLE = 16;
+
+  // Memory BIST fields
+  localparam int BIST_START = 0;
+  localparam int BIST_MODE = 1;
+  localparam int BIST_DONE = 0;
+  localparam int BIST_RUNNING = 1;
+  localparam int BIST_FAIL = 2;
 
   // IRQ_STATUS bits
   localparam int IRQ_SETUP = 0;
@@ -99,6 +127,7 @@ package bench_pkg;
   localparam byte unsigned SCSI_GOOD = 8'h00;
   localparam byte unsigned SCSI_CHECK_CONDITION = 8'h02;
   localparam byte unsigned SCSI_TASK_SET_FULL = 8'h28;
+  localparam byte unsigned RESPONSE_OVERLAPPED_TAG = 8'h0A;
   localparam byte unsigned SENSE_MEDIUM_ERROR = 8'h03;
   localparam byte unsigned SENSE_ABORTED_COMMAND = 8'h0B;
 

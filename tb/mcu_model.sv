@@ -16,13 +16,15 @@ module mcu_model (
   int unsigned errors;
   int unsigned frames;
   realtime last_rise;
-  realtime last_select;
   bit miso_checked;
 
   // Events seen by the interrupt service
   int unsigned setups_seen;
   int unsigned drive_failures;
   int unsigned rebuilds_done;
+  int unsigned rebuilds_stopped;
+  int unsigned rebuild_causes;
+  logic [31:0] last_mirror_status;
   int unsigned bist_done_seen;
   int unsigned bus_resets;
   int unsigned presence_changes;
@@ -49,12 +51,10 @@ module mcu_model (
     end
   endfunction
 
-  // MISO may change only at a rising spi_sck or when spi_cs_n falls
+  // MISO may change only up to 22 ns after a rising spi_sck, also between frames
   always @(spi_miso) begin
-    if (miso_checked && spi_cs_n === 1'b0) begin
-      if ($realtime - last_rise > 22ns && $realtime - last_select > 22ns) begin
-        fault($sformatf("spi_miso changed %0t after the rising spi_sck edge", $realtime - last_rise));
-      end
+    if (miso_checked && $realtime - last_rise > 22ns) begin
+      fault($sformatf("spi_miso changed %0t after the rising spi_sck edge (spi_cs_n %b)", $realtime - last_rise, spi_cs_n));
     end
   end
 
@@ -71,7 +71,6 @@ module mcu_model (
     int bit_count;
     in_bytes.delete();
     spi_cs_n = 1'b0;
-    last_select = $realtime;
     miso_checked = 1'b1;
     bit_count = 0;
     foreach (out_bytes[i]) begin
@@ -100,7 +99,6 @@ module mcu_model (
       end
     end
     #(HALF_PERIOD);
-    miso_checked = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     frames++;
@@ -112,6 +110,11 @@ module mcu_model (
     acquire();
     frame('{{1'b0, address}, data[31:24], data[23:16], data[15:8], data[7:0]}, in_bytes);
     busy = 1'b0;
+
+    // Ignore the first bit, which holds the previous frame's last bit
+    if ({in_bytes[0][6:0], in_bytes[1], in_bytes[2], in_bytes[3], in_bytes[4]} != 39'h0) begin
+      fault($sformatf("spi_miso not low during a write of %02h", address));
+    end
   endtask
 
   task read_register(logic [6:0] address, output logic [31:0] data);
@@ -119,8 +122,8 @@ module mcu_model (
     acquire();
     frame('{{1'b1, address}, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, in_bytes);
     busy = 1'b0;
-    if (in_bytes[1] != 8'h00) begin
-      fault($sformatf("turnaround byte of a read of %02h is %02h", address, in_bytes[1]));
+    if (in_bytes[0][6:0] != 7'h00 || in_bytes[1] != 8'h00) begin
+      fault($sformatf("command and turnaround bytes of a read of %02h are %02h %02h", address, in_bytes[0], in_bytes[1]));
     end
     data = {in_bytes[2], in_bytes[3], in_bytes[4], in_bytes[5]};
   endtask
@@ -178,8 +181,25 @@ module mcu_model (
         note("drive failure reported");
       end
       if (status[IRQ_REBUILD_DONE]) begin
-        rebuilds_done++;
         note("rebuild done");
+      end
+
+      // Clear the mirror engine's own causes, so that the next one raises its interrupt again
+      if (status[IRQ_DRIVE_FAILED] || status[IRQ_REBUILD_DONE]) begin
+        read_register(REG_MIRROR_STATUS, last_mirror_status);
+        if (last_mirror_status != REGISTER_ERROR) begin
+          if (last_mirror_status[MIRROR_CAUSE_DONE]) begin
+            rebuild_causes++;
+          end
+          if (last_mirror_status[MIRROR_CAUSE_STOPPED]) begin
+            rebuilds_stopped++;
+            note("rebuild stopped early");
+          end
+          write_register(REG_MIRROR_STATUS, {28'h0, last_mirror_status[3:0]});
+        end
+      end
+      if (status[IRQ_REBUILD_DONE]) begin
+        rebuilds_done++;
       end
       if (status[IRQ_BIST_DONE]) begin
         bist_done_seen++;

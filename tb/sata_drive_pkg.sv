@@ -8,6 +8,7 @@ package sata_drive_pkg;
     logic [31:0] dw[$];
     int tag;
     bit read_data;
+    bit corrupt;
     int retries;
   endclass
 
@@ -44,7 +45,11 @@ package sata_drive_pkg;
     int hold_percent = 0;
     int rerr_count = 0;
     bit rerr_on_data = 1'b0;
+    int crc_error_count = 0;
+    int auto_activate_percent = 0;
     int ncq_error_after = -1;
+    int hold_tag = -1;
+    int hold_release_after = -1;
     bit one_write_pending_check = 1'b1;
     bit quiet = 1'b0;
     int trace = 0;
@@ -59,8 +64,13 @@ package sata_drive_pkg;
     int unsigned resets_seen;
     int unsigned ncq_errors_sent;
     int unsigned rerr_sent;
+    int unsigned crc_errors_sent;
+    int unsigned rerr_received;
+    int unsigned auto_activates;
+    int unsigned aborted_after_error;
     int unsigned unexpected_commands;
     longint unsigned write_lbas[$];
+    ncq_command command_log[$];
 
     // Link layer
     link_state_t state;
@@ -78,6 +88,7 @@ package sata_drive_pkg;
     logic [31:0] last_primitive;
     int primitive_repeats;
     int own_hold;
+    int idle_dwords;
     longint unsigned strobes;
     int unsigned seen_oob;
 
@@ -87,6 +98,8 @@ package sata_drive_pkg;
     bit active_write_waiting;
     int completions[$];
     longint unsigned completion_at;
+    int held_tag = -1;
+    longint unsigned release_at;
     bit error_state;
 
     function new(int lane_number, int seed);
@@ -132,9 +145,11 @@ package sata_drive_pkg;
       active = null;
       active_write_waiting = 1'b0;
       completions.delete();
+      held_tag = -1;
       error_state = 1'b0;
       primitive_repeats = 0;
       own_hold = 0;
+      idle_dwords = 0;
       resets_seen++;
       signature = new;
       signature.dw = '{32'h0150_0034, 32'h0000_0001, 32'h0, 32'h0000_0001, 32'h0};
@@ -154,7 +169,9 @@ package sata_drive_pkg;
         receive(word);
       end
       schedule();
-      if (lane_to_host[lane].size() < 2) begin
+
+      // Keep one dword ahead inside a frame, so that the lane's HOLD stops data within two dwords
+      if (lane_to_host[lane].size() < ((state == LINK_TX_DATA) ? 1 : 2)) begin
         lane_to_host[lane].push_back(transmit());
       end
       if (trace > 0 && state != traced_state) begin
@@ -223,8 +240,12 @@ package sata_drive_pkg;
           if (value == PRIM_EOF) begin
             frame_received();
           end else if (value == PRIM_SYNC) begin
-            fault("host ended a frame with SYNC");
+            // The lane cuts its frame with SYNC only when it fails the drive
+            if (!error_state) begin
+              fault("host ended a frame with SYNC");
+            end
             state = LINK_IDLE;
+            idle_dwords = 0;
           end else if (value == PRIM_WTRM) begin
             fault("WTRM without EOF");
           end else if (value != PRIM_HOLD && value != PRIM_HOLDA && value != PRIM_X_RDY && value != PRIM_SOF) begin
@@ -234,6 +255,7 @@ package sata_drive_pkg;
         LINK_RX_END: begin
           if (value == PRIM_SYNC) begin
             state = LINK_IDLE;
+            idle_dwords = 0;
           end
         end
         LINK_TX_READY: begin
@@ -243,6 +265,12 @@ package sata_drive_pkg;
             tx_index = -1;
             tx_scrambler.restart();
             tx_crc = SATA_CRC_SEED;
+            if (crc_error_count > 0 && !tx_current.read_data && tx_current.dw[0][7:0] != FIS_DATA) begin
+              crc_error_count--;
+              crc_errors_sent++;
+              tx_current.corrupt = 1'b1;
+              note($sformatf("bad CRC sent on FIS %02h", tx_current.dw[0][7:0]));
+            end
           end
         end
         LINK_TX_DATA: begin
@@ -255,13 +283,17 @@ package sata_drive_pkg;
           if (value == PRIM_R_OK) begin
             frame_sent(1'b1);
             state = LINK_IDLE;
+            idle_dwords = 0;
           end else if (value == PRIM_R_ERR) begin
+            rerr_received++;
             frame_sent(1'b0);
             state = LINK_IDLE;
+            idle_dwords = 0;
           end else if (value == PRIM_SYNC) begin
             fault("host answered a drive frame with SYNC");
             frame_sent(1'b0);
             state = LINK_IDLE;
+            idle_dwords = 0;
           end
         end
         default: begin
@@ -305,10 +337,12 @@ package sata_drive_pkg;
       code = PRIM_SYNC;
       case (state)
         LINK_IDLE: begin
-          if (tx_queue.size() > 0) begin
+          // Send SYNC at least twice after a frame before the next X_RDY, as a drive's link returns to idle
+          if (tx_queue.size() > 0 && idle_dwords >= 2) begin
             state = LINK_TX_READY;
             code = PRIM_X_RDY;
           end
+          idle_dwords++;
         end
         LINK_RX_READY: code = PRIM_R_RDY;
         LINK_RX_DATA: begin
@@ -372,7 +406,7 @@ package sata_drive_pkg;
         tx_crc = sata_crc_step(tx_crc, tx_current.dw[tx_index]);
         word.data = tx_current.dw[tx_index] ^ tx_scrambler.next();
       end else if (tx_index == length) begin
-        word.data = tx_crc ^ tx_scrambler.next();
+        word.data = (tx_crc ^ 32'(tx_current.corrupt)) ^ tx_scrambler.next();
       end else begin
         word.is_k = 1'b1;
         word.data = PRIM_EOF;
@@ -388,6 +422,7 @@ package sata_drive_pkg;
       tx_current = null;
       if (!good) begin
         frame.retries++;
+        frame.corrupt = 1'b0;
         if (frame.read_data) begin
           fault($sformatf("host answered R_ERR to the Data FIS of tag %0d", frame.tag));
         end else if (frame.retries > 3) begin
@@ -451,12 +486,19 @@ package sata_drive_pkg;
       command.lba = {rx_frame[2][23:0], rx_frame[1][23:0]};
       command.ready_at = strobes + latency_min + $urandom() % (latency_max - latency_min + 1);
       commands_taken++;
+
+      // Abort a command that crossed the NCQ error on the wire, as a drive does until the host reads the log
       if (error_state) begin
-        fault($sformatf("command for tag %0d after an NCQ error", command.tag));
+        aborted_after_error++;
+        note($sformatf("tag %0d aborted after the NCQ error", command.tag));
+        send_fis('{32'h0441_4034, 32'h0, 32'h0, 32'h0, 32'h0}, -1, 1'b0);
         return;
       end
-      if (!rx_frame[1][30]) begin
-        fault($sformatf("FPDMA command for tag %0d without the LBA bit", command.tag));
+      if (rx_frame[1][31:24] != 8'h40) begin
+        fault($sformatf("FPDMA command for tag %0d with Device %02h, not 40", command.tag, rx_frame[1][31:24]));
+      end
+      if (rx_frame[3][2:0] != 3'b000 || rx_frame[3][31:8] != 24'h0 || rx_frame[4] != 32'h0) begin
+        fault($sformatf("FPDMA command for tag %0d with nonzero reserved fields (%08h %08h)", command.tag, rx_frame[3], rx_frame[4]));
       end
       if (command.count < 1 || command.count > 16) begin
         fault($sformatf("FPDMA command for tag %0d with %0d sectors", command.tag, command.count));
@@ -468,6 +510,7 @@ package sata_drive_pkg;
         fault($sformatf("tag %0d issued while still queued", command.tag));
       end
       queue[command.tag] = command;
+      command_log.push_back(command);
 
       // Hold the mirror's rule of one write waiting for its data phase
       pending_writes = 0;
@@ -524,6 +567,11 @@ package sata_drive_pkg;
     endfunction
 
     function void queue_completion(int tag);
+      if (tag == hold_tag && held_tag < 0) begin
+        held_tag = tag;
+        release_at = (hold_release_after >= 0) ? strobes + hold_release_after : 64'hFFFF_FFFF_FFFF_FFFF;
+        return;
+      end
       if (completions.size() == 0) begin
         completion_at = strobes + $urandom() % (completion_delay_max + 1);
       end
@@ -538,6 +586,13 @@ package sata_drive_pkg;
       logic [31:0] frame[$];
       if (error_state) begin
         return;
+      end
+      if (held_tag >= 0 && strobes >= release_at) begin
+        if (completions.size() == 0) begin
+          completion_at = strobes;
+        end
+        completions.push_back(held_tag);
+        held_tag = -1;
       end
       if (completions.size() > 0 && strobes >= completion_at && tx_queue.size() == 0) begin
         bitmap = 32'h0;
@@ -563,8 +618,13 @@ package sata_drive_pkg;
       queue.delete(pick);
       if (active.write) begin
         active_write_waiting = 1'b1;
-        send_fis('{32'h0000_0041, 32'(active.tag), 32'h0, 32'h0, 32'h0, 32'(active.count * 512), 32'h0}, active.tag, 1'b0);
-        send_fis('{32'h0000_0039}, active.tag, 1'b0);
+        if (($urandom() % 100) < auto_activate_percent) begin
+          auto_activates++;
+          send_fis('{32'h0000_8041, 32'(active.tag), 32'h0, 32'h0, 32'h0, 32'(active.count * 512), 32'h0}, active.tag, 1'b0);
+        end else begin
+          send_fis('{32'h0000_0041, 32'(active.tag), 32'h0, 32'h0, 32'h0, 32'(active.count * 512), 32'h0}, active.tag, 1'b0);
+          send_fis('{32'h0000_0039}, active.tag, 1'b0);
+        end
       end else begin
         send_fis('{32'h0000_2041, 32'(active.tag), 32'h0, 32'h0, 32'h0, 32'(active.count * 512), 32'h0}, active.tag, 1'b0);
         frame.push_back(32'h0000_0046);
@@ -580,6 +640,11 @@ package sata_drive_pkg;
     // Queue state for the checks
     function int queued();
       return queue.size() + (active != null ? 1 : 0);
+    endfunction
+
+    // Let a held completion go after a number of dwords
+    function void release_held(int delay);
+      release_at = strobes + delay;
     endfunction
 
   endclass

@@ -14,6 +14,7 @@ package uddevalla_ref_pkg;
     realtime issued_at;
     realtime completed_at;
     bit ready_seen;
+    bit sense_waiting;
     bit done;
     byte unsigned iu_type;
     byte unsigned status;

@@ -112,9 +112,18 @@ module uddevalla_tb;
   `include "uddevalla_tb_tasks.svh"
   `include "uddevalla_tb_runs.svh"
 
-  // Watchdog
+  // Watchdog, about twice each run's length
   initial begin
-    watchdog_us = 6000;
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "spi": watchdog_us = 500;
+      "idle", "bist", "reset_spi": watchdog_us = 2000;
+      "jbod", "jbod_read": watchdog_us = 3000;
+      "reset_core", "reset_utmi", "hazard", "drive_fail": watchdog_us = 5000;
+      default: watchdog_us = 7000;
+    endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1us);
     $display("ERROR watchdog: run %s still going after %0d us", test_name, watchdog_us);

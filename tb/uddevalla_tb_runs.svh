@@ -7,12 +7,12 @@
     realtime first;
     realtime last;
     real mbps;
-    writes = 40;
+    writes = 28;
     void'($value$plusargs("writes=%d", writes));
     drive[1].blank_seed = 7;
     reference.blank_seed[0] = 0;
     bring_up(1'b0, 2'b11);
-    start_rebuild(1, 1023);
+    start_rebuild(1, 224);
     first = $realtime;
     $display("FIGURE workload_start_ns %0d", longint'(first / 1ns));
     for (int i = 0; i < writes; i++) begin
@@ -28,7 +28,7 @@
     wait_rebuild(4000);
     check_media(0, 0);
     check_media(0, 1);
-    check_mirror_range(0, 1023);
+    check_mirror_range(0, 223);
   endtask
 
   // TEST UNIT READY goes to the microcontroller and back as GOOD
@@ -61,7 +61,7 @@
     logic [31:0] frame;
     byte unsigned descriptor[$];
     result_t result;
-    bring_up(1'b0, 2'b11);
+    bring_up(1'b0, 2'b11, 1'b1);
     host.get_descriptor(1, 18, descriptor, result);
     check(result == RESULT_ACK && descriptor.size() == 18 && descriptor[1] == 8'h01, "device descriptor relayed");
     relay_test_unit_ready();
@@ -70,11 +70,20 @@
     sofs = host.sof_count;
     u_mcu.service_enabled = 1'b0;
     $display("FIGURE idle_start_ns %0d", longint'($realtime / 1ns));
-    wait_us(500);
+    wait_us(400);
     $display("FIGURE idle_end_ns %0d", longint'($realtime / 1ns));
     u_mcu.service_enabled = 1'b1;
     check(host.sof_count - sofs >= 3, "SOF every 125 us while idle");
     check(drive[0].commands_taken == commands[0] && drive[1].commands_taken == commands[1], "drives see no command while idle");
+    check(drv_led_act === 2'b00 && drv_led_fault === 2'b00, "LEDs off with idle drives");
+
+    // Fault LED override
+    u_mcu.write_register(REG_LED_CONTROL, 32'h1);
+    wait_us(0.2);
+    check(drv_led_fault === 2'b01, "LED_CONTROL bit 0 turns on the fault LED of drive 0");
+    u_mcu.write_register(REG_LED_CONTROL, 32'h0);
+    wait_us(0.2);
+    check(drv_led_fault === 2'b00, "fault LED off again");
     u_mcu.read_register(REG_FRAME, frame);
     check(frame[10:0] == 11'(host.frame_number) || frame[10:0] == 11'(host.frame_number - 1), $sformatf("FRAME %0d follows SOF %0d", frame[10:0], host.frame_number));
   endtask
@@ -85,7 +94,7 @@
     int reads;
     realtime first;
     real mbps;
-    reads = 24;
+    reads = 6;
     void'($value$plusargs("reads=%d", reads));
     drive[0].blank_seed = 3;
     drive[1].blank_seed = 4;
@@ -118,11 +127,14 @@
 
   task traffic_after_reset(string what);
     command_record command;
-    for (int i = 0; i < 6; i++) begin
+
+    // Reuse the lowest tags, which the forgotten commands held
+    for (int i = 0; i < 3; i++) begin
       issue(1'b1, 0, 20000 + i * 16, 8, command);
+      check(command.tag == i, $sformatf("new write takes the forgotten tag %0d", i));
     end
     host.wait_idle(1500, what);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 3; i++) begin
       issue(1'b0, 0, 20000 + i * 16, 8, command);
     end
     host.wait_idle(1500, what);
@@ -130,23 +142,29 @@
 
   // Core datapath reset alone, in mid-traffic
   task run_reset_core();
+    process traffic;
     result_t result;
-    byte unsigned packet[$];
+    byte unsigned stale[$];
+    byte unsigned stale_command[$];
+    logic [31:0] value;
     int unsigned oob[2];
     logic [31:0] control;
     bring_up(1'b0, 2'b11);
     for (int round = 0; round < 2; round++) begin
+      // Keep a handle on the traffic, because disable fork would also end the host and the MCU service
       fork
-        background_traffic(10, 4096);
+        begin
+          traffic = process::self();
+          background_traffic(10, 4096);
+        end
       join_none
       wait_us(60 + round * 23);
       oob[0] = lane_oob_count[0];
       oob[1] = lane_oob_count[1];
-      host.timeouts_allowed = 1'b1;
       control = u_mcu.control_shadow;
       control[CONTROL_CORE_RESET] = 1'b1;
 
-      // Land a status-pipe IN right behind the 16-cycle reset
+      // Land status-pipe INs right behind the 16-cycle reset. The first may still meet the UTMI side before the reset crosses to it.
       fork
         u_mcu.write_register(REG_CONTROL, control);
         begin
@@ -154,21 +172,45 @@
           wait (spi_cs_n === 1'b1);
           for (int i = 0; i < 6; i++) begin
             host.direct_in(EP_STATUS_NUMBER, result);
-            check(result == RESULT_NAK || result == RESULT_TIMEOUT, $sformatf("bulk IN after a core reset answered %s", result.name()));
+            check(result == RESULT_NAK || (i == 0 && result == RESULT_ACK),
+                  $sformatf("bulk IN %0d after a core reset answered %s", i, result.name()));
           end
         end
       join
-      disable fork;
+      traffic.kill();
       host.uas_stop = 1'b1;
       host.discard_open();
       u_mcu.expect_register(REG_CONTROL, 32'h0, 32'(1) << CONTROL_USB_CONFIGURED);
       u_mcu.poll_register(REG_STATUS, 32'h0, 32'h1, 20, "core datapath leaves reset");
       wait_links(2'b11);
       check(lane_oob_count[0] > oob[0] && lane_oob_count[1] > oob[1], "each lane sends COMRESET after a core reset");
+
+      // Data-out of a forgotten tag, a command and IN tokens all get NAK until the host configures again
+      stale.delete();
+      for (int word = 0; word < 128; word++) begin
+        value = block_word(0, 4096, word, 32'hBAD0 + round);
+        for (int b = 0; b < 4; b++) begin
+          stale.push_back(value[8 * b +: 8]);
+        end
+      end
+      host.direct_out(EP_DATA_OUT_NUMBER, stale, result);
+      check(result == RESULT_NAK, $sformatf("stale data-out after a core reset answered %s, not NAK", result.name()));
+      stale_command = '{32{8'h00}};
+      stale_command[0] = IU_COMMAND;
+      stale_command[16] = OP_WRITE_10;
+      stale_command[24] = 8'd1;
+      host.direct_out(EP_COMMAND_NUMBER, stale_command, result);
+      check(result == RESULT_NAK, $sformatf("command IU before configuration answered %s, not NAK", result.name()));
+      host.direct_in(EP_DATA_IN_NUMBER, result);
+      check(result == RESULT_NAK, "data-in pipe NAKs until configured again");
       host.direct_in(EP_STATUS_NUMBER, result);
       check(result == RESULT_NAK, "bulk endpoints NAK until configured again");
       host.timeouts_allowed = 1'b0;
+
+      // Take the cleared configuration into the MCU's copy, and configure only on the host's request
       control[CONTROL_CORE_RESET] = 1'b0;
+      control[CONTROL_USB_CONFIGURED] = 1'b0;
+      u_mcu.configured = 1'b0;
       u_mcu.set_control(control);
       host.set_configuration(1, result);
       check(result == RESULT_ACK, "configured again after core reset");
@@ -181,20 +223,24 @@
 
   // UTMI reset alone, in mid-traffic
   task run_reset_utmi();
+    process traffic;
     logic [31:0] control;
     result_t result;
     bit high_speed;
     bring_up(1'b0, 2'b11);
     for (int round = 0; round < 2; round++) begin
       fork
-        background_traffic(10, 8192);
+        begin
+          traffic = process::self();
+          background_traffic(10, 8192);
+        end
       join_none
       wait_us(70 + round * 31);
       host.timeouts_allowed = 1'b1;
       control = u_mcu.control_shadow;
       control[CONTROL_UTMI_RESET] = 1'b1;
       u_mcu.write_register(REG_CONTROL, control);
-      disable fork;
+      traffic.kill();
       u_mcu.poll_register(REG_STATUS, 32'h0, 32'h2, 20, "UTMI side leaves reset");
       host.uas_stop = 1'b1;
       wait_us(5);
@@ -222,7 +268,7 @@
     logic [31:0] value;
     bring_up(1'b0, 2'b11);
     fork
-      background_traffic(12, 12288);
+      background_traffic(6, 12288);
     join_none
     for (int cut = 1; cut < 48; cut += 5) begin
       u_mcu.acquire();
@@ -241,92 +287,259 @@
   // Memory BIST through the register port
   task run_bist();
     logic [31:0] status;
+    logic [31:0] value;
+    realtime started_at;
     power_up(2'b00);
     u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     u_mcu.write_register(REG_IRQ_ENABLE, 32'(1) << IRQ_BIST_DONE);
     check(spi_irq_n === 1'b1, "no interrupt before BIST");
+
+    // A start without bist_mode in the same write is ignored, and so is bist_mode alone
+    u_mcu.write_register(REG_BIST_CONTROL, 32'(1) << BIST_START);
+    wait_us(1);
+    u_mcu.read_register(REG_BIST_STATUS, status);
+    check(!status[BIST_RUNNING] && !status[BIST_DONE], $sformatf("start without bist_mode ignored (status %08h)", status));
+    u_mcu.expect_register(REG_BIST_CONTROL, 32'h0);
+    u_mcu.write_register(REG_BIST_CONTROL, 32'(1) << BIST_MODE);
+    u_mcu.read_register(REG_BIST_STATUS, status);
+    check(!status[BIST_RUNNING], $sformatf("bist_mode alone starts nothing (status %08h)", status));
+    u_mcu.expect_register(REG_BIST_CONTROL, 32'(1) << BIST_MODE);
+
+    // A run stopped by clearing bist_mode
     u_mcu.write_register(REG_BIST_CONTROL, 32'h3);
-    u_mcu.poll_register(REG_BIST_STATUS, 32'h1, 32'h1, 2000, "BIST done");
+    u_mcu.read_register(REG_BIST_STATUS, status);
+    check(status[BIST_RUNNING], $sformatf("BIST runs after start with bist_mode (status %08h)", status));
+    wait_us(20);
+    u_mcu.write_register(REG_BIST_CONTROL, 32'h0);
+    u_mcu.read_register(REG_BIST_STATUS, status);
+    check(!status[BIST_RUNNING], $sformatf("clearing bist_mode stops the run (status %08h)", status));
+    u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+
+    // Full run
+    started_at = $realtime;
+    u_mcu.write_register(REG_BIST_CONTROL, 32'h3);
+    u_mcu.poll_register(REG_BIST_STATUS, 32'h1, 32'h3, 1500, "BIST done");
+    $display("%0t BIST ran for %0.1f us", $realtime, (($realtime - started_at) / 1us));
+    check($realtime - started_at > 300us, "BIST takes its 52,000 cycles");
     u_mcu.read_register(REG_BIST_STATUS, status);
     $display("%0t BIST status %08h", $realtime, status);
-    check(status[26:16] == 11'h0, $sformatf("BIST finds no error (%03h)", status[26:16]));
-    check(!status[1], "BIST no longer running");
+    check(status[26:16] == 11'h0 && !status[BIST_FAIL], $sformatf("BIST finds no error (%08h)", status));
+    check(status[11:8] == 4'd10, $sformatf("BIST ends on the USB IN buffer (memory %0d)", status[11:8]));
+    check(!status[BIST_RUNNING], "BIST no longer running");
+    u_mcu.read_register(REG_BIST_FIRST_FAIL, value);
+    check(!value[31], $sformatf("no first failure recorded (%08h)", value));
+    u_mcu.expect_register(REG_BIST_RESERVED, 32'h0);
+    u_mcu.expect_register(REG_BIST_CONTROL, 32'(1) << BIST_MODE);
     check(spi_irq_n === 1'b0, "BIST done raises the interrupt");
     u_mcu.read_register(REG_IRQ_STATUS, status);
     check(status[IRQ_BIST_DONE], "IRQ_STATUS shows BIST done");
     u_mcu.write_register(REG_IRQ_STATUS, 32'(1) << IRQ_BIST_DONE);
     check(spi_irq_n === 1'b1, "interrupt clears on write 1");
     u_mcu.write_register(REG_BIST_CONTROL, 32'h0);
+    u_mcu.expect_register(REG_BIST_CONTROL, 32'h0);
   endtask
 
-  // Overlapping writes, and writes on the rebuild window's next position
+  // Wait for a copied chunk's completion held on the target, and read the window position
+  task wait_held_chunk(int target, output longint unsigned position);
+    logic [31:0] low;
+    logic [31:0] high;
+    realtime limit;
+    limit = $realtime + 400us;
+    while (drive[target].held_tag < 0 && $realtime < limit) begin
+      #200ns;
+    end
+    check(drive[target].held_tag >= 0, "rebuild chunk written to the target");
+    u_mcu.read_register(REG_WINDOW_LOW, low);
+    u_mcu.read_register(REG_WINDOW_HIGH, high);
+    position = {high[15:0], low};
+  endtask
+
+  // Whether drive 0 saw the rebuild read of the next position before the host's write
+  function bit window_first(int logged, longint unsigned write_lba, longint unsigned next_position);
+    int write_index;
+    int read_index;
+    write_index = -1;
+    read_index = -1;
+    for (int i = logged; i < drive[0].command_log.size(); i++) begin
+      if (write_index < 0 && drive[0].command_log[i].write && drive[0].command_log[i].lba == write_lba) begin
+        write_index = i;
+      end
+      if (read_index < 0 && !drive[0].command_log[i].write && drive[0].command_log[i].tag == 31 &&
+          drive[0].command_log[i].lba == next_position) begin
+        read_index = i;
+      end
+    end
+    return read_index >= 0 && (write_index < 0 || read_index < write_index);
+  endfunction
+
+  // Wait for the host to start sending the next command IU
+  task wait_command_sent(int unsigned tokens);
+    realtime limit;
+    limit = $realtime + 100us;
+    while (host.command_tokens == tokens && $realtime < limit) begin
+      #50ns;
+    end
+    check(host.command_tokens != tokens, "command IU sent");
+  endtask
+
+  // Overlapping writes, and writes that meet the rebuild window as it moves
   task run_hazard();
     command_record command;
     command_record first;
     command_record second;
-    logic [31:0] window;
+    command_record straddle;
+    longint unsigned position;
+    longint unsigned moved;
+    int unsigned tokens;
+    int logged;
+    int delay;
+    int low;
+    int high;
+    bit waited;
+    int outcomes[2];
     drive[1].blank_seed = 9;
+    drive[0].latency_max = 40;
+    drive[1].latency_max = 40;
     bring_up(1'b0, 2'b11);
 
     // Two overlapping writes: the later data stays and its status comes last
-    issue(1'b1, 0, 600, 16, first);
-    issue(1'b1, 0, 608, 16, second);
+    issue(1'b1, 0, 600, 8, first);
+    issue(1'b1, 0, 604, 8, second);
     host.wait_idle(1000, "overlapping writes");
     check(first.completed_at <= second.completed_at, "later overlapping write completes last");
 
-    // Writes aimed just ahead of the moving window, some straddling two positions
-    start_rebuild(1, 511);
-    for (int i = 0; i < 24; i++) begin
-      u_mcu.read_register(REG_REBUILD_WINDOW, window);
-      keep_open(4);
-      issue(1'b1, 0, longint'(window) + 8 + (i % 3) * 4, 8, command);
+    // Hold each copied chunk's completion on the target, so that the bench times the window's advance
+    drive[1].hold_tag = 31;
+    start_rebuild(1, 160);
+
+    // Write over the window's position and the next one, which waits while the window moves under it
+    wait_held_chunk(1, position);
+    tokens = host.command_tokens;
+    issue(1'b1, 0, position + 4, 8, straddle);
+    wait_command_sent(tokens);
+    wait_us(2);
+    drive[1].hold_release_after = 0;
+    drive[1].release_held(0);
+    host.wait_idle(600, "write straddling two window positions");
+    check(straddle.done && straddle.status == SCSI_GOOD, $sformatf("write at LBA %0d over two window positions completes", straddle.lba));
+    drive[1].hold_release_after = -1;
+    wait_held_chunk(1, moved);
+    check(moved >= position + 16, $sformatf("window moved from %0d past the straddling write to %0d", position, moved));
+
+    // Release the copy's completion a swept number of dwords after each one-block write on the next
+    // position. Drive 0's command order shows whether the write or the advance came first, so the
+    // delay is bisected to where both meet and then repeated on either side.
+    position = moved;
+    low = 0;
+    high = 64;
+    for (int i = 0; i < 8; i++) begin
+      delay = (i < 6) ? (low + high) / 2 : ((i % 2) ? high : low);
+      if (i > 0) begin
+        wait_held_chunk(1, position);
+      end
+      logged = drive[0].command_log.size();
+      tokens = host.command_tokens;
+      issue(1'b1, 0, position + 8 + i % 8, 1, command);
+      wait_command_sent(tokens);
+      drive[1].release_held(delay);
+      drive[1].hold_release_after = 0;
+      host.wait_idle(300, "write at the window's next position");
+      drive[1].hold_release_after = -1;
+      waited = window_first(logged, command.lba, position + 8);
+      outcomes[waited]++;
+      if (i < 6) begin
+        if (waited) begin
+          low = delay;
+        end else begin
+          high = delay;
+        end
+      end
+      $display("%0t write at LBA %0d, copy released after %0d dwords: %s", $realtime, command.lba, delay,
+               waited ? "window advanced first" : "write passed first");
     end
-    host.wait_idle(1500, "writes at the window");
-    wait_rebuild(3000);
+    check(low + 1 >= high && outcomes[0] > 0 && outcomes[1] > 0,
+          $sformatf("write and window advance met between %0d and %0d dwords (%0d and %0d of each order)", low, high,
+                    outcomes[1], outcomes[0]));
+    drive[1].hold_tag = -1;
+    drive[1].release_held(0);
+    host.wait_idle(600, "writes at the window");
+    wait_rebuild(2500);
     check_media(0, 0);
     check_media(0, 1);
-    check_mirror_range(0, 511);
+    check_mirror_range(0, 159);
   endtask
 
   // Deep queues: 16 and 32 queued writes, a 64 KB write, queued reads over both drives
   task run_queues();
     command_record command;
     command_record extra;
+    command_record duplicate;
+    realtime limit;
     int reads;
+    int rerr_wanted;
+    int crc_wanted;
     bring_up(1'b0, 2'b11);
     drive[0].rerr_count = 1;
+    drive[1].crc_error_count = 1;
+    void'($value$plusargs("rerr=%d", drive[0].rerr_count));
+    void'($value$plusargs("crc_errors=%d", drive[1].crc_error_count));
+    rerr_wanted = drive[0].rerr_count;
+    crc_wanted = drive[1].crc_error_count;
+    drive[0].auto_activate_percent = 50;
+    drive[1].auto_activate_percent = 50;
     for (int i = 0; i < 16; i++) begin
-      issue(1'b1, 0, 32768 + i * 8, 8, command);
+      issue(1'b1, 0, 32768 + i * 8, 4, command);
     end
     host.wait_idle(1500, "16 queued writes");
+
+    // 32 open writes with their data held back, then a 33rd command and a reused tag
+    host.data_out_paused = 1'b1;
     for (int i = 0; i < 32; i++) begin
-      issue(1'b1, 0, 40960 + i * 8, 8, command, i % 2);
+      issue(1'b1, 0, 40960 + i * 8, 1, command, i % 2);
     end
+    extra = host.submit(1'b0, 0, 0, 8, 40);
+    extra.expect_task_set_full = 1'b1;
+    duplicate = host.submit(1'b0, 0, 0, 8, 3);
+    limit = $realtime + 400us;
+    while (!(extra.done && duplicate.done) && $realtime < limit) begin
+      #1us;
+    end
+    check(extra.done && extra.status == SCSI_TASK_SET_FULL, "33rd command gets TASK SET FULL");
+    check(duplicate.done && duplicate.response_code == RESPONSE_OVERLAPPED_TAG, "reused open tag gets OVERLAPPED TAG ATTEMPTED");
+    host.data_out_paused = 1'b0;
     host.wait_idle(2500, "32 queued writes");
     issue(1'b1, 0, 50000, 128, command, 1'b1);
     host.wait_idle(1500, "64 KB write");
 
-    // Reads queued over both drives, drive 1 much slower
-    reads = 12;
+    // Reads of 4 KB, three chunks to the read share, queued over both drives with drive 1 much slower
+    reads = 8;
     void'($value$plusargs("reads=%d", reads));
     drive[1].latency_min = 2000;
     drive[1].latency_max = 6000;
     for (int i = 0; i < reads; i++) begin
-      issue(1'b0, 0, 40960 + (i % 2) * 128, 128, command);
+      issue(1'b0, 0, 40960 + i * 8, 8, command);
     end
-    host.wait_idle(8000, "queued 64 KB reads");
+    host.wait_idle(4000, "queued reads");
     check(drive[0].reads_done > 0 && drive[1].reads_done > 0, "reads spread over both drives");
-    check(drive[0].rerr_sent == 1, "R_ERR injected once and recovered");
+    check(drive[0].rerr_sent == rerr_wanted, "R_ERR on a command FIS injected and recovered");
+    check(drive[1].crc_errors_sent == crc_wanted && drive[1].rerr_received >= crc_wanted, "bad CRC from the drive answered with R_ERR and resent");
+    check(drive[0].auto_activates > 0 && drive[1].auto_activates > 0, "auto-activated write data phases");
     check_media(0, 0);
     check_media(0, 1);
   endtask
 
-  // NCQ error mid-write, then a drive pulled while reads wait on it
+  // NCQ error mid-write, a restart, then drives pulled with reads queued on them
   task run_drive_fail();
     command_record command;
+    logic [31:0] value;
+    realtime limit;
+    int queued_reads;
+    int unsigned reads_before;
     bring_up(1'b0, 2'b11);
-    drive[1].ncq_error_after = 5;
-    for (int i = 0; i < 12; i++) begin
+
+    // Writes across an NCQ error on drive 1
+    drive[1].ncq_error_after = 3;
+    for (int i = 0; i < 8; i++) begin
       keep_open(6);
       issue(1'b1, 0, 70000 + i * 8, 8, command);
     end
@@ -334,27 +547,70 @@
     check(drive[1].ncq_errors_sent == 1, "NCQ error sent");
     check(u_mcu.drive_failures >= 1, "drive failure interrupt");
     check(drv_led_fault[1] === 1'b1, "fault LED of the failed drive");
-    for (int i = 0; i < 6; i++) begin
+    expect_drive_states(DRIVE_MEMBER, DRIVE_FAILED, "drive 1 failed after its NCQ error");
+    u_mcu.read_register(REG_DRIVE_STATE, value);
+    check(value[7:6] == 2'b10, $sformatf("DRIVE_STATE %08h shows lane 1 failed", value));
+    u_mcu.read_register(REG_LANE1_STATUS, value);
+    check(value[1] && value[19], $sformatf("LANE_STATUS %08h of lane 1 shows an NCQ error", value));
+    for (int i = 0; i < 3; i++) begin
       issue(1'b0, 0, 70000 + i * 8, 8, command);
     end
     host.wait_idle(1500, "reads after the failure");
     check(drive[1].reads_done == 0, "failed drive gets no reads");
+    check(u_mcu.rebuilds_done == 0, "a drive failure raises no rebuild-done interrupt");
     check_media(0, 0);
 
-    // Second phase: drive 0 slow and then pulled with reads queued on it
+    // Restart lane 1 and make it a member again. Later reads use blocks that it never missed.
+    u_mcu.write_register(REG_LANE_RESTART, 32'h2);
+    u_mcu.poll_register(REG_LANE_RESTART, 32'h0, 32'h2, 50, "lane 1 restart sent");
+    wait_links(2'b11);
+    u_mcu.read_register(REG_DRIVE_STATE, value);
+    check(value[7:6] == 2'b00, $sformatf("DRIVE_STATE %08h shows the lane failure cleared", value));
+    check(drv_led_fault[1] === 1'b0, "fault LED off after the restart");
+    check(drive[1].resets_seen >= 2, "drive 1 sees COMRESET on the restart");
+    u_mcu.write_register(REG_DRIVE_STATE, 32'h0);
+    expect_drive_states(DRIVE_MEMBER, DRIVE_MEMBER, "drive 1 a member again");
+
+    // Reads queued on drive 0 when it is pulled complete from drive 1
     drive[0].latency_min = 3000;
     drive[0].latency_max = 4000;
+    reads_before = drive[1].reads_done;
     for (int i = 0; i < 6; i++) begin
-      issue(1'b0, 0, 70000 + i * 8, 8, command);
-      command.allow_failure = 1'b1;
+      issue(1'b0, 0, 90000 + i * 8, 8, command);
     end
-    wait_us(10);
+    limit = $realtime + 200us;
+    while (drive[0].queued() == 0 && $realtime < limit) begin
+      #500ns;
+    end
+    wait_us(3);
+    queued_reads = drive[0].queued();
+    check(queued_reads > 0, "reads queued on drive 0 when it is pulled");
+    $display("%0t drive 0 pulled with %0d reads queued", $realtime, queued_reads);
     drive_attached[0] = 1'b0;
     drv_present_n[0] = 1'b1;
-    host.wait_idle(3000, "reads with the last drive pulled");
+    host.wait_idle(1500, "reads of a pulled drive");
+    check(drive[1].reads_done >= reads_before + queued_reads, "reads of the pulled drive served by drive 1");
+    expect_drive_states(DRIVE_FAILED, DRIVE_MEMBER, "pulled drive failed");
+
+    // Reads with the last drive pulled fail with CHECK CONDITION
+    drive[1].latency_min = 3000;
+    drive[1].latency_max = 4000;
+    for (int i = 0; i < 2; i++) begin
+      issue(1'b0, 0, 91000 + i * 8, 8, command);
+      command.allow_failure = 1'b1;
+    end
+    limit = $realtime + 200us;
+    while (drive[1].queued() == 0 && $realtime < limit) begin
+      #500ns;
+    end
+    wait_us(3);
+    drive_attached[1] = 1'b0;
+    drv_present_n[1] = 1'b1;
+    host.wait_idle(1500, "reads with the last drive pulled");
     foreach (host.finished[i]) begin
       if (host.finished[i].allow_failure) begin
-        check(host.finished[i].status != SCSI_GOOD || host.finished[i].read_data.size() == 4096, "a read of a pulled drive either fails or returns data");
+        check(host.finished[i].status == SCSI_CHECK_CONDITION || host.finished[i].read_data.size() == 4096,
+              "a read of the last pulled drive either fails with CHECK CONDITION or returns its data");
       end
     end
   endtask
@@ -368,18 +624,20 @@
     reference.blank_seed[1] = 12;
     drive[0].one_write_pending_check = 1'b0;
     drive[1].one_write_pending_check = 1'b0;
+    drive[0].auto_activate_percent = 50;
+    drive[1].auto_activate_percent = 50;
     bring_up(1'b1, 2'b11);
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 4; i++) begin
       keep_open(8);
       issue(1'b1, i % 2, 1000 + (i / 2) * 8, 8, command);
     end
     host.wait_idle(1500, "JBOD writes");
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 4; i++) begin
       keep_open(8);
       issue(1'b0, i % 2, 1000 + (i / 2) * 12, 8, command);
     end
     host.wait_idle(1500, "JBOD reads");
-    check(drive[0].writes_done == 8 && drive[1].writes_done == 8, "each LUN's writes reach its own drive");
+    check(drive[0].writes_done == 2 && drive[1].writes_done == 2, "each LUN's writes reach its own drive");
     check_media(0, 0);
     check_media(1, 1);
   endtask

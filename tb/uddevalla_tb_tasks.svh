@@ -47,9 +47,45 @@
     u_mcu.poll_register(REG_ID, CHIP_ID, 32'hFFFF_FFFF, 20, "chip ID after reset");
   endtask
 
+  // Release rst_n while the USB PHY's PLL is still unlocked, and check that the chip still resets
+  task power_up_early(bit [1:0] drives);
+    logic [31:0] value;
+    for (int n = 0; n < 2; n++) begin
+      drive_attached[n] = drives[n];
+    end
+    drv_present_n = ~drives;
+    usb_lock_cycles = 600;
+    rst_n = 1'b0;
+    wait_us(0.3);
+    rst_n = 1'b1;
+    $display("%0t rst_n released before the PLL runs", $realtime);
+    check(!usb_clocks_running && !usb_pll_locked, "rst_n released before the USB PHY's clocks run");
+
+    // Register port in reset while the lock is low, with and without the core clock
+    u_mcu.read_register(REG_ID, value);
+    check(value == REGISTER_ERROR, $sformatf("ID read before the PLL lock returns %08h, not DEAD_DEAD", value));
+    u_mcu.write_register(REG_SCRATCH, 32'h5A5A_0001);
+    u_mcu.write_register(REG_CONTROL, 32'h0000_000F);
+    u_mcu.read_register(REG_ID, value);
+    check(value == REGISTER_ERROR, $sformatf("ID read while the PLL locks returns %08h, not DEAD_DEAD", value));
+    check(usb_clocks_running && !usb_pll_locked, "register accesses fell between clock start and lock");
+
+    // Reset values once the lock has come
+    wait (usb_pll_locked);
+    $display("%0t PLL locked", $realtime);
+    u_mcu.poll_register(REG_ID, CHIP_ID, 32'hFFFF_FFFF, 20, "chip ID after the PLL lock");
+    u_mcu.expect_register(REG_SCRATCH, 32'h0);
+    u_mcu.expect_register(REG_CONTROL, 32'h0);
+    u_mcu.expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FF3F);
+    u_mcu.expect_register(REG_USB_ADDRESS, 32'h0);
+    u_mcu.poll_register(REG_STATUS, 32'h0, 32'h3, 20, "both domains leave reset after the lock");
+    u_mcu.expect_register(REG_DRIVE_STATE, 32'h0, 32'h0000_00CF);
+    check(device_op_mode == 2'b01 && device_term_select === 1'b0, "USB device stays off the bus after reset");
+  endtask
+
   task enable_interrupts();
     u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
-    u_mcu.write_register(REG_IRQ_ENABLE, 32'h0000_00CF);
+    u_mcu.write_register(REG_IRQ_ENABLE, 32'h0000_00DF);
     u_mcu.service_enabled = 1'b1;
   endtask
 
@@ -80,11 +116,15 @@
   endtask
 
   // Every run but bist starts here
-  task bring_up(bit jbod_mode, bit [1:0] drives);
+  task bring_up(bit jbod_mode, bit [1:0] drives, bit early_reset = 1'b0);
     logic [31:0] control;
     jbod = jbod_mode;
     reference.jbod = jbod_mode;
-    power_up(drives);
+    if (early_reset) begin
+      power_up_early(drives);
+    end else begin
+      power_up(drives);
+    end
     enable_interrupts();
     u_mcu.write_register(REG_DRIVE_CONTROL, {30'h0, drives});
     control = 32'h0;
@@ -166,18 +206,42 @@
     check(bad == 0, $sformatf("drives equal over LBA %0d to %0d (%0d blocks differ)", first, last, bad));
   endtask
 
-  // Rebuild from one drive onto the other
+  // Mirror state of both drives
+  task expect_drive_states(int state0, int state1, string what);
+    logic [31:0] value;
+    u_mcu.read_register(REG_DRIVE_STATE, value);
+    check(value[1:0] == 2'(state0) && value[3:2] == 2'(state1),
+          $sformatf("%s: DRIVE_STATE %08h, expected drive states %0d and %0d", what, value, state0, state1));
+  endtask
+
+  // Rebuild from the other drive onto the target, LBA 0 up to end_lba - 1
   task start_rebuild(int target, longint unsigned end_lba);
-    u_mcu.write_register(REG_REBUILD_END, 32'(end_lba));
-    u_mcu.write_register(REG_MIRROR_CONTROL, 32'h1 | (32'(target) << 4));
-    $display("%0t rebuild of drive %0d up to LBA %0d started", $realtime, target, end_lba);
+    logic [31:0] control;
+    u_mcu.write_register(REG_REBUILD_END_LOW, end_lba[31:0]);
+    u_mcu.write_register(REG_REBUILD_END_HIGH, {16'h0, end_lba[47:32]});
+    control = 32'h0;
+    control[REBUILD_START] = 1'b1;
+    control[REBUILD_SOURCE] = 1'(1 - target);
+    u_mcu.write_register(REG_REBUILD_CONTROL, control);
+    $display("%0t rebuild of drive %0d over LBA 0 to %0d started", $realtime, target, end_lba - 1);
+    u_mcu.read_register(REG_REBUILD_CONTROL, control);
+    check(control[REBUILD_ACTIVE] && control[REBUILD_SOURCE] == 1'(1 - target),
+          $sformatf("REBUILD_CONTROL %08h shows the rebuild from drive %0d", control, 1 - target));
+    expect_drive_states(target == 0 ? DRIVE_REBUILDING : DRIVE_MEMBER, target == 1 ? DRIVE_REBUILDING : DRIVE_MEMBER,
+                        "target rebuilding");
   endtask
 
   task wait_rebuild(int timeout_us);
     realtime limit;
+    logic [31:0] control;
     limit = $realtime + timeout_us * 1us;
     while (u_mcu.rebuilds_done == 0 && $realtime < limit) begin
       wait_us(5);
     end
     check(u_mcu.rebuilds_done != 0, "rebuild done interrupt");
+    check(u_mcu.rebuild_causes != 0, "MIRROR_STATUS shows rebuild done");
+    check(u_mcu.rebuilds_stopped == 0, "rebuild not stopped early");
+    u_mcu.read_register(REG_REBUILD_CONTROL, control);
+    check(!control[REBUILD_ACTIVE], $sformatf("REBUILD_CONTROL %08h shows no rebuild after done", control));
+    expect_drive_states(DRIVE_MEMBER, DRIVE_MEMBER, "rebuilt drive is a member");
   endtask

@@ -50,6 +50,7 @@ package usb_host_pkg;
   localparam int REQUEST_CONTROL = 0;
   localparam int REQUEST_IN = 1;
   localparam int REQUEST_RESET = 2;
+  localparam int REQUEST_OUT = 3;
 
   class usb_host;
     uddevalla_ref reference;
@@ -70,6 +71,9 @@ package usb_host_pkg;
     event work_event;
     event done_event;
     event tick_event;
+    event command_sent;
+    int unsigned command_tokens;
+    bit data_out_paused;
 
     // Counters for the report and the checks
     int unsigned sof_count;
@@ -88,6 +92,7 @@ package usb_host_pkg;
     command_record data_in_queue[$];
     command_record data_out_queue[$];
     command_record finished[$];
+    command_record duplicates[int];
     int status_wanted;
     byte unsigned relayed_ius[$][$];
     bit uas_stop;
@@ -304,9 +309,12 @@ package usb_host_pkg;
       if (length > max_packet) begin
         fault($sformatf("endpoint %0d sent %0d bytes, above its %0d", endpoint, length, max_packet));
       end
+      // A packet cut by a reset fails its CRC, which a host retries like a lost answer
       crc = usb_crc16(answer.data, 1, length);
       if (crc != {answer.data[length + 2], answer.data[length + 1]}) begin
-        fault($sformatf("CRC16 error on endpoint %0d", endpoint));
+        if (!timeouts_allowed) begin
+          fault($sformatf("CRC16 error on endpoint %0d", endpoint));
+        end
         result = RESULT_ERROR;
         return;
       end
@@ -437,6 +445,17 @@ package usb_host_pkg;
       result = request.result;
     endtask
 
+    // One OUT transaction outside the UAS pipes, without a PING first
+    task direct_out(int endpoint, byte unsigned payload[$], output result_t result);
+      bus_request request;
+      request = new;
+      request.kind = REQUEST_OUT;
+      request.endpoint = endpoint;
+      request.out_data = payload;
+      perform(request);
+      result = request.result;
+    endtask
+
     // One IN transaction outside the UAS pipes
     task direct_in(int endpoint, output result_t result);
       bus_request request;
@@ -464,7 +483,7 @@ package usb_host_pkg;
         PIPE_COMMAND: return !uas_stop && command_queue.size() > 0;
         PIPE_STATUS: return !uas_stop && (open_commands.size() > 0 || status_wanted > 0);
         PIPE_DATA_IN: return !uas_stop && data_in_queue.size() > 0;
-        PIPE_DATA_OUT: return !uas_stop && data_out_queue.size() > 0;
+        PIPE_DATA_OUT: return !uas_stop && !data_out_paused && data_out_queue.size() > 0;
         default: return 1'b0;
       endcase
     endfunction
@@ -529,6 +548,10 @@ package usb_host_pkg;
       end else if (request.kind == REQUEST_IN) begin
         in_transaction(request.endpoint, 512, payload, request.result);
         request.in_data = payload;
+        request.done = 1'b1;
+      end else if (request.kind == REQUEST_OUT) begin
+        ping_needed[request.endpoint] = 1'b0;
+        out_transaction(request.endpoint, request.out_data, 0, request.out_data.size(), request.result);
         request.done = 1'b1;
       end else begin
         reset_sequence(request.high_speed);
@@ -674,6 +697,7 @@ package usb_host_pkg;
       command_iu(command, iu);
       if (open_commands.exists(tag)) begin
         command.expect_overlapped_tag = 1'b1;
+        duplicates[tag] = command;
       end else begin
         open_commands[tag] = command;
       end
@@ -711,9 +735,11 @@ package usb_host_pkg;
       case (pipe)
         PIPE_COMMAND: begin
           payload = command_queue[0];
+          command_tokens++;
           out_transaction(EP_COMMAND_NUMBER, payload, 0, payload.size(), result);
           if (result == RESULT_ACK || result == RESULT_NYET) begin
             void'(command_queue.pop_front());
+            -> command_sent;
           end
         end
         PIPE_STATUS: begin
@@ -734,7 +760,14 @@ package usb_host_pkg;
             end
             if (command.read_data.size() >= command.blocks * 512) begin
               void'(data_in_queue.pop_front());
+              if (command.sense_waiting) begin
+                finish(command);
+              end
             end
+          end else if (result == RESULT_NAK && command.sense_waiting) begin
+            // Every data-in packet was committed ahead of the Sense IU, so a NAK means no more data
+            void'(data_in_queue.pop_front());
+            finish(command);
           end
         end
         default: begin
@@ -763,6 +796,21 @@ package usb_host_pkg;
         return;
       end
       tag = {iu[2], iu[3]};
+
+      // A second command on an open tag is refused, and the first goes on
+      if (iu[0] == IU_RESPONSE && duplicates.exists(tag)) begin
+        command = duplicates[tag];
+        duplicates.delete(tag);
+        command.done = 1'b1;
+        command.iu_type = IU_RESPONSE;
+        command.response_code = (iu.size() > 7) ? iu[7] : 8'hFF;
+        command.completed_at = $realtime;
+        if (iu.size() != 8 || command.response_code != RESPONSE_OVERLAPPED_TAG) begin
+          fault($sformatf("tag %0d used twice: Response IU of %0d bytes with code %02h, not OVERLAPPED TAG ATTEMPTED",
+                          tag, iu.size(), command.response_code));
+        end
+        return;
+      end
       if (!open_commands.exists(tag)) begin
         if (status_wanted > 0 && (iu[0] == IU_SENSE || iu[0] == IU_RESPONSE)) begin
           status_wanted--;
@@ -800,6 +848,13 @@ package usb_host_pkg;
           command.iu_type = IU_SENSE;
           command.status = iu[6];
           command.sense_key = (iu.size() > 18) ? (iu[18] & 8'h0F) : 8'h00;
+          check_sense(iu);
+
+          // Finish a read at its Sense IU only once its data-in packets are in, because the two pipes can pass each other
+          if (!command.write && data_in_queue.size() > 0 && data_in_queue[0] == command) begin
+            command.sense_waiting = 1'b1;
+            return;
+          end
           finish(command);
         end
         IU_RESPONSE: begin
@@ -809,6 +864,29 @@ package usb_host_pkg;
         end
         default: fault($sformatf("unknown IU %02h on the status pipe", iu[0]));
       endcase
+    endfunction
+
+    // Sense data only with CHECK CONDITION, fixed format, with the codes of the two failure kinds
+    function void check_sense(const ref byte unsigned iu[$]);
+      int tag;
+      int sense_length;
+      tag = {iu[2], iu[3]};
+      sense_length = {iu[14], iu[15]};
+      if (iu[6] != SCSI_CHECK_CONDITION) begin
+        if (iu.size() != 16 || sense_length != 0) begin
+          fault($sformatf("tag %0d Sense IU with status %02h has %0d bytes and sense length %0d", tag, iu[6], iu.size(), sense_length));
+        end
+        return;
+      end
+      if (iu.size() != 34 || sense_length != 18 || iu[16] != 8'h70 || iu[23] != 8'h0A) begin
+        fault($sformatf("tag %0d CHECK CONDITION Sense IU of %0d bytes, sense length %0d, response code %02h, additional length %02h",
+                        tag, iu.size(), sense_length, iu.size() > 16 ? iu[16] : 8'h00, iu.size() > 23 ? iu[23] : 8'h00));
+        return;
+      end
+      if (!((iu[18][3:0] == SENSE_MEDIUM_ERROR && iu[28] == 8'h11 && iu[29] == 8'h00) ||
+            (iu[18][3:0] == SENSE_ABORTED_COMMAND && iu[28] == 8'h00 && iu[29] == 8'h00))) begin
+        fault($sformatf("tag %0d sense key %0h with ASC %02h ASCQ %02h", tag, iu[18][3:0], iu[28], iu[29]));
+      end
     endfunction
 
     function void finish(command_record command);
@@ -847,6 +925,7 @@ package usb_host_pkg;
         end
       end
       open_commands.delete();
+      duplicates.delete();
       data_in_queue.delete();
       data_out_queue.delete();
       command_queue.delete();
@@ -865,10 +944,10 @@ package usb_host_pkg;
     task wait_idle(int timeout_us, string what);
       realtime limit;
       limit = $realtime + timeout_us * 1us;
-      while ((open_commands.size() > 0 || command_queue.size() > 0) && $realtime < limit) begin
+      while ((open_commands.size() > 0 || command_queue.size() > 0 || duplicates.size() > 0) && $realtime < limit) begin
         #1us;
       end
-      if (open_commands.size() > 0 || command_queue.size() > 0) begin
+      if (open_commands.size() > 0 || command_queue.size() > 0 || duplicates.size() > 0) begin
         fault($sformatf("%s: %0d commands still open after %0d us", what, open_commands.size(), timeout_us));
         foreach (open_commands[tag]) begin
           $display("  open tag %0d %s LBA %0d blocks %0d ready %0d moved %0d", tag, open_commands[tag].write ? "write" : "read",

@@ -35,6 +35,7 @@ package phy_link_pkg;
   event usb_event;
   bit usb_clocks_running;
   bit usb_pll_locked;
+  int unsigned usb_lock_cycles = 40;
   logic [1:0] device_op_mode;
   logic [1:0] device_xcvr_select;
   logic device_term_select;

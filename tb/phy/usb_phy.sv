@@ -81,7 +81,7 @@ module usb_phy (
         end
       end
     join_none
-    repeat (40) @(posedge clk_utmi);
+    repeat (usb_lock_cycles) @(posedge clk_utmi);
     pll_lock = 1'b1;
     usb_pll_locked = 1'b1;
   end
