@@ -29,6 +29,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_max_fanout 8 [current_design]
 
+# Derate the USB PHY and the analog pads by 10%
+# Their Liberty gives the same delays at every corner, so it counts as a
+# typical view.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/usb_phy */sg13g2_IOPadAnalog}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/usb_phy */sg13g2_IOPadAnalog}]
+
 # Board drivers and loads
 # Every digital input is driven by a 4 mA output pad of the board's part,
 # through 2 pF of trace, and every output drives 5 pF of trace and receiver.
@@ -86,6 +92,14 @@ set_false_path -hold -to [get_ports spi_irq_n]
 
 # Scan outputs outside shift
 # The last flop of each chain also drives scan_out, which the tester reads
-# only in shift, so the functional path is bounded to one clk_core period.
-set_max_delay 8.333 -ignore_clock_latency -to [get_ports scan_out*]
+# only in shift. Nothing samples it in this mode, so the path is bounded to
+# the 50 ns test_clk period at which shift reads it.
+set_max_delay 50.0 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
+
+# Scan inputs outside shift
+# scan_in reaches only the scan data pin of each chain's first flop, which
+# scan_en deselects in this mode. The tester leaves the pad static, so it is
+# bounded to one clk_core period without hold.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]

@@ -56,3 +56,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# Board drivers and loads
+[[timing.port]]
+name = "*"
+driver = "sg13g2_IOPadOut4mA"
+load_ff = 5000
+
+# Scan ports in shift, against the test_clk pin
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [5.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.analog_port]]
+name = ["usb_dp", "usb_dm", "usb_vbus", "usb_rref", "usb_avdd33", "usb_avdd", "usb_avss",
+        "sata0_txp", "sata0_txn", "sata0_rxp", "sata0_rxn", "sata1_txp", "sata1_txn", "sata1_rxp", "sata1_rxn",
+        "sata_rref", "sata_avdd", "sata_avss"]
+reason = "PHY line, reference and supply pins, joined to the PHY macros through analog pads with no digital timing"
+
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_spi_irq_n/pad", "u_pad_drv_pwr_en_*/pad", "u_pad_drv_led_act_*/pad",
+        "u_pad_drv_led_fault_*/pad", "u_pad_scan_out_*/pad"]
+reason = "the board load of 5 pF lies above the output pad's max_capacitance (0.66 pF at the slow corner, 1.69 pF at the fast one) but inside its delay tables, which reach 10 pF"
+
+[[timing.macro_pin]]
+name = ["u_pad_spi_sck/pad", "u_pad_spi_cs_n/pad", "u_pad_spi_mosi/pad", "u_pad_drv_present_n_*/pad",
+        "u_pad_ref_clk/pad", "u_pad_rst_n/pad", "u_pad_test_clk/pad", "u_pad_test_mode/pad", "u_pad_scan_en/pad",
+        "u_pad_scan_in_*/pad"]
+reason = "a board driver like a 4 mA pad through 2 pF gives edges of about 3.4 ns at the slow corner, above the 1.2 ns default limit of the port but inside the input pad's tables, which reach 3.5 ns"

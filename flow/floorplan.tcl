@@ -1,0 +1,301 @@
+# Chip floorplan
+
+source [file join [file dirname [info script]] libraries.tcl]
+set out $::env(FLOW_OUT)
+file mkdir $out
+
+# Read the netlist
+read_verilog $::env(FLOW_NETLIST)
+link_design uddevalla
+read_sdc $root/constraints/func.sdc
+source $platform/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc micron {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Sum the cell area with every flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    set twin [$db findMaster [regsub {^sg13g2_(dfrbpq?_\d)$} [$master getName] {sg13g2_s\1}]]
+    if {$twin ne "NULL"} {
+      set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Derive the square core at 52% utilization
+# Clock tree, repair buffers and hold padding add about 17.5% to the cells
+# after synthesis. The outline is fixed at RTL freeze through FLOW_CORE_SIDE.
+# The side is a whole number of sites and rows (30.24 um).
+set utilization 0.52
+set growth 1.175
+set site_width 0.48
+set row_height 3.78
+set derived_side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]
+set core_side [expr {[info exists ::env(FLOW_CORE_SIDE)] ? $::env(FLOW_CORE_SIDE) : $derived_side}]
+set grid_step 30.24
+set core_side [expr {round($core_side / $grid_step) * $grid_step}]
+puts [format "floorplan: cells %.0f um2 (scan flops), macros %.0f um2, derived core %.1f um, used %.1f um" \
+  $cell_area $macro_area $derived_side $core_side]
+
+# Place the core inside the pad ring
+# Each side holds the seal-ring offset (70 um), the bond pad (70 um), the pad
+# cell (180 um) and a 30 um gap for the supply ring.
+set io_offset 140.0
+set pad_depth 180.0
+set ring_gap 30.0
+set margin [expr {ceil(($io_offset + $pad_depth + $ring_gap) / $site_width) * $site_width}]
+set die_side [expr {$core_side + 2 * $margin}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]]
+puts [format "floorplan: die %.1f x %.1f um" $die_side $die_side]
+
+# Make routing tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Core geometry
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_side}]
+set core_y1 [expr {$margin + $core_side}]
+set core_middle [expr {$margin + $core_side / 2}]
+
+proc place_block {name x y orient} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "floorplan: no instance $name"
+  }
+  set x [expr {$::core_x0 + floor(($x - $::core_x0) / $::site_width + 1e-6) * $::site_width}]
+  set y [expr {$::core_y0 + floor(($y - $::core_y0) / $::row_height + 1e-6) * $::row_height}]
+  $inst setOrient $orient
+  $inst setLocation [micron $x] [micron $y]
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+proc block_size {name} {
+  set master [[$::block findInst $name] getMaster]
+  return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+}
+
+# Put the USB PHY against the west edge, centred, with digital pins east
+lassign [block_size u_usb_phy] usb_width usb_height
+set usb_y [expr {$core_middle - $usb_height / 2}]
+place_block u_usb_phy $core_x0 $usb_y R0
+
+# Put the SATA PHY against the east edge, centred, with digital pins west
+lassign [block_size u_sata_phy] sata_width sata_height
+place_block u_sata_phy [expr {$core_x1 - $sata_width}] [expr {$core_middle - $sata_height / 2}] R0
+
+# Put the packet buffers above and below the USB PHY
+# Their pins lie on the bottom edge: the upper buffer faces down and the
+# lower one is mirrored to face up, both towards the USB logic.
+set halo 10.0
+set buffers [lmap inst [$block getInsts] {
+  if {[string match *u_usb_*_buffer.u_macro [$inst getName]]} { $inst getName } else continue
+}]
+set out_buffer [lsearch -inline $buffers *u_usb_out_buffer*]
+set in_buffer [lsearch -inline $buffers *u_usb_in_buffer*]
+lassign [block_size $out_buffer] buffer_width buffer_height
+place_block $out_buffer $core_x0 [expr {$usb_y + $usb_height + 2 * $halo}] R0
+place_block $in_buffer $core_x0 [expr {$usb_y - 2 * $halo - $buffer_height}] MX
+
+# Stack the eight banks as one central column of four facing pairs
+# The lower bank of each pair is mirrored so that its pins face up into the
+# 80 um channel, where the bank pipelines and capture flops sit. Pairs meet
+# back to back.
+set banks [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[string match *u_buffer_crossbar.u_bank?.u_macro [$inst getName]]} { $inst getName } else continue
+}]]
+if {[llength $banks] != 8} {
+  error "floorplan: found [llength $banks] banks, not 8"
+}
+lassign [block_size [lindex $banks 0]] bank_width bank_height
+set channel 80.0
+set back_gap 40.0
+set pair_height [expr {2 * $bank_height + $channel}]
+set column_height [expr {4 * $pair_height + 3 * $back_gap}]
+set column_x [expr {$core_middle - $bank_width / 2}]
+set column_y [expr {$core_middle - $column_height / 2}]
+set channels {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set pair_y [expr {$column_y + $pair * ($pair_height + $back_gap)}]
+  place_block [lindex $banks [expr {2 * $pair}]] $column_x $pair_y MX
+  place_block [lindex $banks [expr {2 * $pair + 1}]] $column_x [expr {$pair_y + $bank_height + $channel}] R0
+  lappend channels [list [expr {$pair_y + $bank_height}] [expr {$pair_y + $bank_height + $channel}]]
+}
+
+# Put the tag context in the north band, facing down into the core
+set tag [lindex [lmap inst [$block getInsts] {
+  if {[string match *u_tag_context.u_macro [$inst getName]]} { $inst getName } else continue
+}] 0]
+lassign [block_size $tag] tag_width tag_height
+place_block $tag $column_x [expr {$core_y1 - $tag_height}] R0
+
+# Keep cells off a halo around every macro
+# The back-to-back gaps between bank pairs hold no cells, since every bank pin
+# faces a channel; they carry only wires and supply straps.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - [micron $halo], [micron $core_x0])}] [expr {max([$box yMin] - [micron $halo], [micron $core_y0])}] \
+    [expr {min([$box xMax] + [micron $halo], [micron $core_x1])}] [expr {min([$box yMax] + [micron $halo], [micron $core_y1])}]
+}
+for {set pair 0} {$pair < 3} {incr pair} {
+  set gap_y [expr {$column_y + ($pair + 1) * $pair_height + $pair * $back_gap}]
+  odb::dbBlockage_create $block [micron $column_x] [micron $gap_y] \
+    [micron [expr {$column_x + $bank_width}]] [micron [expr {$gap_y + $back_gap}]]
+}
+
+# Remove rows under the macros
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Pad rows
+make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
+make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
+
+proc pad_name {signal} {
+  return u_pad_[regsub -all {\[(\d+)\]} $signal {_\1}]
+}
+
+# Place a pad by its centre along the row
+proc place_pad_at {row center pad} {
+  set width [expr {[[[$::block findInst $pad] getMaster] getWidth] / double($::dbu)}]
+  place_pad -row $row -location [expr {$center - $width / 2}] $pad
+}
+
+proc supply_pads {edge} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+        && [string match "u_pad_*_$edge*" [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort $found]
+}
+
+proc pad_center {pad} {
+  set box [[$::block findInst $pad] getBBox]
+  return [list [expr {($box xMin + $box xMax) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Spread pads evenly along a row, with the supply pads interleaved
+proc spread_pads {row signals supplies} {
+  set count [expr {[llength $signals] + [llength $supplies]}]
+  set order [lmap signal $signals { pad_name $signal }]
+  set step [expr {double($count) / [llength $supplies]}]
+  for {set k 0} {$k < [llength $supplies]} {incr k} {
+    set order [linsert $order [expr {int(($k + 0.5) * $step)}] [lindex $supplies $k]]
+  }
+  set first [expr {$::io_offset + $::pad_depth}]
+  set length [expr {$::die_side - 2 * $first}]
+  set pitch [expr {$length / $count}]
+  for {set k 0} {$k < $count} {incr k} {
+    place_pad_at $row [expr {$first + ($k + 0.5) * $pitch}] [lindex $order $k]
+  }
+}
+
+# Align line pads with the PHY pins that they feed
+proc align_pads {row phy signals} {
+  set phy_inst [$::block findInst $phy]
+  foreach signal $signals {
+    set term [$phy_inst findITerm $signal]
+    set box [$term getBBox]
+    place_pad_at $row [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}] [pad_name $signal]
+  }
+}
+
+# West edge: USB line pads facing the PHY, supplies above and below
+align_pads IO_WEST u_usb_phy {usb_dp usb_dm usb_vbus usb_rref usb_avdd33 usb_avdd usb_avss}
+set west_supplies [supply_pads west]
+set supply_step 100.0
+for {set k 0} {$k < [llength $west_supplies]} {incr k} {
+  set side [expr {$k % 2 ? -1 : 1}]
+  set rank [expr {$k / 2}]
+  set offset [expr {$usb_height / 2 + $supply_step * (1 + $rank)}]
+  place_pad_at IO_WEST [expr {$core_middle + $side * $offset}] [lindex $west_supplies $k]
+}
+
+# East edge: SATA line pads facing the PHY, supplies above and below
+align_pads IO_EAST u_sata_phy {sata0_txp sata0_txn sata0_rxp sata0_rxn sata_rref sata_avdd sata_avss sata1_txp sata1_txn sata1_rxp sata1_rxn}
+set east_supplies [supply_pads east]
+for {set k 0} {$k < [llength $east_supplies]} {incr k} {
+  set side [expr {$k % 2 ? -1 : 1}]
+  set rank [expr {$k / 2}]
+  set offset [expr {600.0 + $supply_step * (1 + $rank)}]
+  place_pad_at IO_EAST [expr {$core_middle + $side * $offset}] [lindex $east_supplies $k]
+}
+
+# North edge: SPI and drive controls
+spread_pads IO_NORTH {spi_sck spi_cs_n spi_mosi spi_miso spi_irq_n drv_pwr_en[0] drv_pwr_en[1]
+  drv_present_n[0] drv_present_n[1] drv_led_act[0] drv_led_act[1] drv_led_fault[0] drv_led_fault[1]} [supply_pads north]
+
+# South edge: reference clock, reset and test pins
+spread_pads IO_SOUTH {ref_clk rst_n test_clk test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+  scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+  scan_out[5] scan_out[6] scan_out[7]} [supply_pads south]
+
+# Corners and fillers, found by their LEF class
+set corner_cell ""
+set fillers {}
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] ne "PAD_SPACER"} continue
+    if {[$master getWidth] == [$master getHeight]} {
+      set corner_cell [$master getName]
+    } else {
+      lappend fillers [list [$master getWidth] [$master getName]]
+    }
+  }
+}
+set fillers [lmap filler [lsort -integer -decreasing -index 0 $fillers] { lindex $filler 1 }]
+place_corners $corner_cell
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$fillers
+}
+
+# Join the pad ring buses to the chip supplies, then abut them
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+connect_by_abutment
+place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
+remove_io_rows
+
+# Save the floorplan
+write_db $out/1_floorplan.odb
+write_def $out/1_floorplan.def
+
+# Swap in the scan flops before the grid
+source $root/flow/scan.tcl
+swap_scan_flops
+write_db $out/2_scan.odb
+write_def $out/2_scan.def
+
+# Build the power grid
+source $root/flow/pdn.tcl
+write_db $out/3_grid.odb
+write_def $out/3_grid.def

@@ -1,0 +1,49 @@
+# Synthesis, floorplan and placement
+
+include tools/tools.mk
+
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+NETLIST := $(SYNTH_DIR)/uddevalla.v
+RTL := $(wildcard rtl/*.sv)
+VIEWS := $(wildcard views/*.lef views/*.lib)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+.PHONY: synth floorplan place flow-checks picture check-floorplan check-views
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/3_grid.odb
+place: $(FLOW_DIR)/6_place.odb flow-checks
+picture: runs/layout.png
+
+$(NETLIST): $(RTL) $(VIEWS) $(CONSTRAINTS) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	$(call SYNTH,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	@tail -12 $(SYNTH_DIR)/synth.log
+
+$(FLOW_DIR)/3_grid.odb: $(NETLIST) flow/libraries.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+	@mkdir -p $(FLOW_DIR)
+	FLOW_NETLIST=$(NETLIST) FLOW_OUT=$(FLOW_DIR) $(PNR) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; false)
+	@grep -E "^(floorplan|scan|pdn):" $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/3_grid.odb flow/place.tcl
+	FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) $(PNR) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; false)
+	@grep -E "^(scan|place):" $(FLOW_DIR)/place.log
+	@cat $(FLOW_DIR)/6_place_summary.rpt
+
+# Stop on an unconstrained endpoint, an unmatched pattern, an illegal macro or a floating supply
+flow-checks: $(FLOW_DIR)/6_place.odb flow/checks.tcl $(CONSTRAINTS)
+	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/checks.tcl > $(FLOW_DIR)/checks.log 2>&1; status=$$?; \
+	  grep "^checks:" $(FLOW_DIR)/checks.log; exit $$status
+
+runs/layout.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; false)
+
+check-floorplan: $(FLOW_DIR)/6_place.odb
+	FLOW_OUT=$(FLOW_DIR) $(PNR) tests/floorplan/check_floorplan.tcl
+
+check-views:
+	python3 tests/views/check_views.py views
+
+include tools/equivalence.mk

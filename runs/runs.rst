@@ -1,0 +1,39 @@
+Layout runs
+===========
+
+Each run below took the chip from synthesis through global placement, scan
+stitching, design repair and legalization with ``make place``, which ends
+with the checks of ``flow/checks.tcl``. Timing is at the slow corner with
+ideal clocks and placement parasitics, before any timing repair, so hold
+figures include the SATA PHY's internal clock latency that the clock tree has
+yet to meet. Overflow is that of the last global placement. No run has been
+routed, so there is no DRC count yet.
+
+Runs named ``stub-`` replace the mirror engine and the memory BIST with
+stand-ins that have their ports and a small register mix, because their RTL
+did not exist yet.
+
+=======  =========  ========  ==========  ========  ========  ===  ==========  =====  =====================
+Run      Stage      WNS (ns)  TNS (ns)    Hold      Overflow  DRC  Area (um2)  Util.  Cells after synthesis
+=======  =========  ========  ==========  ========  ========  ===  ==========  =====  =====================
+stub-a   placement  -3.16     -480.14     not kept  0.0995    --   2,697,379   51%    26,145
+stub-b   placement  -1.55     -254.84     not kept  0.0991    --   2,698,735   51%    26,107
+stub-c   placement  -4.11     -356.25     -2.90     0.0996    --   2,699,181   51%    26,241
+chip-1   placement  -3.81     -1,796.94   -2.91     0.0987    --   3,338,917   51%    53,070
+chip-2   placement  -5.30     -1,475.52   -2.89     0.0990    --   3,131,689   51%    46,491
+=======  =========  ========  ==========  ========  ========  ===  ==========  =====  =====================
+
+Area is the design area that the placement reports, macros and pads
+included, and utilization is its share of the core. The RTL changed between
+the runs, so their timing is not comparable.
+
+Records
+-------
+
+- ``stub-b.rst``: the checks after placement find lockup latches without
+  supplies and unbounded scan and reset inputs.
+- ``stub-c.rst``: the constraints pass the early sign-off.
+- ``chip-1.rst``: the first whole chip holds 53,070 cells, nearly half of
+  its registers in the mirror engine.
+- ``chip-2.rst``: the mirror engine's write pointer sets the worst paths,
+  and the equivalence check compares this run's netlist with the RTL.

@@ -1,0 +1,219 @@
+# Floorplan and scan check
+
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(FLOW_OUT)/6_place.odb"}]
+set failures {}
+
+proc check {condition message} {
+  if {![uplevel 1 [list expr $condition]]} {
+    lappend ::failures $message
+  }
+}
+
+if {![file exists $database]} {
+  puts "FAIL $database is missing"
+  puts "FLOORPLAN FAIL"
+  exit 1
+}
+puts "checking $database"
+read_db $database
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Square die and 52% utilization
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {BLOCK CORE}} {
+    set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "die %.1f x %.1f um, core %.1f x %.1f um, utilization %.1f%%" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $utilization]
+check {[$die dx] == [$die dy] && abs([$core dx] - [$core dy]) <= round(3.78 * $dbu)} "die or core is not square"
+check {abs($utilization - 52.0) <= 3.0} [format "utilization %.1f%% is not within 3 points of 52%%" $utilization]
+
+# Macros: R0 or MX, inside the core, with a clear halo
+set halo [expr {round(10.0 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  lappend macros $inst
+  set box [$inst getBBox]
+  check {[$inst getOrient] in {R0 MX}} "[$inst getName] is placed [$inst getOrient]"
+  check {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} \
+    "[$inst getName] lies outside the core"
+}
+puts "checking keep-outs around [llength $macros] macros"
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+        && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} {
+        lappend failures "[$inst getName] lies within 10 um of [$macro getName]"
+      }
+    }
+  }
+}
+check {$intruders == 0} "$intruders cells inside macro keep-outs"
+
+# Mean position of an instance's signal pins
+proc pin_center {inst} {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$term getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  return [list [expr {$xs / max($count, 1)}] [expr {$ys / max($count, 1)}]]
+}
+
+# Bank pairs face each other across an 80 um channel
+set banks [lsort -dictionary [lmap inst $macros { if {[string match *u_bank?.u_macro [$inst getName]]} { set inst } else continue }]]
+check {[llength $banks] == 8} "found [llength $banks] banks, not 8"
+set banks [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $banks]
+for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
+  set lower [lindex $banks [expr {2 * $pair}]]
+  set upper [lindex $banks [expr {2 * $pair + 1}]]
+  set lower_pins [lindex [pin_center $lower] 1]
+  set upper_pins [lindex [pin_center $upper] 1]
+  set lower_box [$lower getBBox]
+  set upper_box [$upper getBBox]
+  check {$lower_pins > ([$lower_box yMin] + [$lower_box yMax]) / 2.0} "[$lower getName] does not face up"
+  check {$upper_pins < ([$upper_box yMin] + [$upper_box yMax]) / 2.0} "[$upper getName] does not face down"
+  set channel [expr {([$upper_box yMin] - [$lower_box yMax]) / $dbu}]
+  check {abs($channel - 80.0) < 4.0} [format "channel under [$upper getName] is %.1f um, not 80" $channel]
+  check {[$lower_box xMin] == [$upper_box xMin]} "bank pair $pair is not one column"
+}
+
+# PHYs against their edges, digital pins towards the core
+foreach {name edge} {u_usb_phy west u_sata_phy east} {
+  set phy [$block findInst $name]
+  check {$phy ne "NULL"} "$name is missing"
+  if {$phy eq "NULL"} continue
+  set box [$phy getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set digital_x {}
+  set analog_x {}
+  foreach term [$phy getITerms] {
+    set mterm [$term getMTerm]
+    set pin_box [$term getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    if {[$mterm getSigType] eq "ANALOG"} { lappend analog_x $x } else { lappend digital_x $x }
+  }
+  if {$edge eq "west"} {
+    check {[$box xMin] == [$core xMin]} "$name is not against the west core edge"
+    check {[tcl::mathfunc::min {*}$digital_x] > $middle && [tcl::mathfunc::max {*}$analog_x] < $middle} "$name pins face the wrong sides"
+  } else {
+    check {[$box xMax] == [$core xMax]} "$name is not against the east core edge"
+    check {[tcl::mathfunc::max {*}$digital_x] < $middle && [tcl::mathfunc::min {*}$analog_x] > $middle} "$name pins face the wrong sides"
+  }
+}
+
+# Pads by edge
+foreach {edge names} {
+  west {usb_dp usb_dm usb_vbus usb_rref usb_avdd33 usb_avdd usb_avss}
+  east {sata0_txp sata0_rxn sata1_txp sata1_rxn sata_rref sata_avdd sata_avss}
+  north {spi_sck spi_cs_n spi_mosi spi_miso spi_irq_n drv_pwr_en_0 drv_present_n_1 drv_led_act_0 drv_led_fault_1}
+  south {ref_clk rst_n test_clk test_mode scan_en scan_in_0 scan_in_7 scan_out_0 scan_out_7}} {
+  foreach name $names {
+    set pad [$block findInst u_pad_$name]
+    check {$pad ne "NULL"} "pad u_pad_$name is missing"
+    if {$pad eq "NULL"} continue
+    set box [$pad getBBox]
+    set side [switch $edge {
+      west { expr {[$box xMax] <= [$core xMin]} }
+      east { expr {[$box xMin] >= [$core xMax]} }
+      north { expr {[$box yMin] >= [$core yMax]} }
+      south { expr {[$box yMax] <= [$core yMin]} }
+    }]
+    check $side "pad u_pad_$name is not on the $edge edge"
+  }
+}
+
+# Trace every chain from its scan_in pad to its scan_out pad
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+# Find the scan sink of a net, through the buffers that repair added
+proc scan_sink {net chain} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set pin [[$term getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+        return [list flop $inst]
+      } elseif {[string match sg13g2_dll* $master] && $pin eq "D"} {
+        return [list latch $inst]
+      } elseif {[$inst getName] eq "u_pad_scan_out_$chain" && $pin eq "c2p"} {
+        return [list end $inst]
+      } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master] && $pin eq "A"} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return {}
+}
+
+set lengths {}
+set on_chains 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set pad [$block findInst u_pad_scan_in_$chain]
+  set net [expr {$pad eq "NULL" ? "NULL" : [[$pad findITerm p2c] getNet]}]
+  set length 0
+  set last ""
+  set ended 0
+  for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+    lassign [scan_sink $net $chain] kind inst
+    if {$kind eq "end"} {
+      set ended 1
+      break
+    }
+    if {$kind eq ""} break
+    if {$kind eq "flop"} {
+      incr length
+      set last [$inst getName]
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  check $ended "chain $chain does not reach scan_out\[$chain\]"
+  check {![string match *_sync* $last]} "chain $chain ends on the synchronizer $last"
+  lappend lengths $length
+  incr on_chains $length
+}
+puts "chains: [join $lengths { }] flops of $scan_flops"
+check {$on_chains == $scan_flops && $scan_flops > 0} "$on_chains of $scan_flops scan flops are on chains"
+if {[llength $lengths] == 8 && $on_chains > 0} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  check {$spread <= max(2, 0.02 * $on_chains / 8)} "chain lengths differ by $spread flops"
+}
+
+# Signal layers of the flow settings
+set settings [open $root/flow/place.tcl]
+set text [read $settings]
+close $settings
+check {[regexp {set_routing_layers -signal Metal\d-Metal5\M} $text]} "the flow does not route signals on Metal1 to Metal5"
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+puts [expr {[llength $failures] ? "FLOORPLAN FAIL" : "FLOORPLAN PASS"}]
+exit [expr {[llength $failures] ? 1 : 0}]
