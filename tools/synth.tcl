@@ -11,7 +11,7 @@ set_thread_count $threads
 # Read the slow corner, cells first so that they set the units
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# Read the pads from a copy without the analog pad's loop arc
+# Copy the pad library without the analog pad's loop arc
 # The arc from pad to pad of sg13g2_IOPadAnalog stops mapping (MAP-001), and
 # the pad has no logic to build.
 set io_file [open $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
@@ -23,12 +23,23 @@ set arc_end [string first "pin (padres)" $io_text $arc_start]
 set io_copy [open $out_dir/sg13g2_io_slow.lib w]
 puts $io_copy "[string range $io_text 0 [expr {$arc_start - 1}]]\n        \}\n        [string range $io_text $arc_end end]"
 close $io_copy
-read_liberty -dont_use {sg13g2_IOPad*} $out_dir/sg13g2_io_slow.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
-read_liberty $root/views/usb_phy_slow_1p08V_125C.lib
-read_liberty $root/views/sata_phy_slow_1p08V_125C.lib
+
+# Read the pads and PHYs, or the one-way boxes of the equivalence check
+# The inout line pins of the PHYs and the analog pads leave a net with two
+# drivers, and synthesis then writes no stages for the check (FLOW-008). A
+# second run with SYNTH_BOXES set reads the boxes of the check instead, and
+# only its hints are used.
+set boxes [expr {[info exists ::env(SYNTH_BOXES)] ? $::env(SYNTH_BOXES) : ""}]
+if {$boxes eq ""} {
+  read_liberty -dont_use {sg13g2_IOPad*} $out_dir/sg13g2_io_slow.lib
+  read_liberty $root/views/usb_phy_slow_1p08V_125C.lib
+  read_liberty $root/views/sata_phy_slow_1p08V_125C.lib
+} else {
+  read_liberty -dont_use {sg13g2_IOPad*} $boxes/pads.lib
+}
 
 # Estimate wires from the metal stack, not the wire load model
 read_lef -tech $platform/lef/sg13g2_tech.lef
@@ -47,7 +58,13 @@ set_design_rules -same_polarity
 
 # Read the design flat, with the PHYs as black boxes
 set sources [expr {[info exists ::env(SYNTH_SOURCES)] ? $::env(SYNTH_SOURCES) : [lsort [glob $root/rtl/*.sv]]}]
-read_rtl -top uddevalla -blackbox usb_phy -blackbox sata_phy {*}$sources
+if {$boxes eq ""} {
+  read_rtl -top uddevalla -blackbox usb_phy -blackbox sata_phy {*}$sources
+} else {
+  set sources [lsearch -all -inline -not -regexp $sources {/(usb|sata)_phy\.sv$}]
+  read_rtl -top uddevalla -blackbox usb_phy -blackbox sata_phy -blackbox sg13g2_IOPadAnalog \
+    {*}$sources $boxes/usb_phy.sv $boxes/sata_phy.sv $boxes/analog_pad.v
+}
 link_design uddevalla
 read_sdc $root/constraints/func.sdc
 
@@ -57,9 +74,10 @@ set_dont_touch [get_cells u_pad_*]
 # Infer clock gates with the scan-enabled cell
 set_clock_gating -cells sg13g2_slgcp_1
 
-# Build the netlist
+# Build the netlist with the equivalence hints
 synthesize -stages $out_dir/stages
 write_netlist -flat $out_dir/uddevalla.v
+write_hints $out_dir/hints
 
 # Report area and timing
 report_cell_usage > $out_dir/cells.rpt
