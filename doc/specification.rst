@@ -207,7 +207,12 @@ stage A, so back-to-back writes issue one a cycle. A write that overlaps waits i
 H and checks again every cycle, and every command behind it waits too.
 
 The rebuild window covers the eight LBAs that the rebuild is copying. It advances only
-when no write in the tracker or in stage A overlaps its next position. In the cycle of
+when no write in the tracker or in stage A overlaps its next position. The tracker is
+compared with the next position one entry a cycle, because an advance is not urgent (a
+chunk copy takes tens of microseconds) and one comparator pair per entry is saved. The
+scan starts again whenever stage A holds a write on the next position, so a clear scan
+stays valid until the advance, which comes at least TRACKED_WRITES + 2 cycles after the
+copy is done. The window takes its first position in the same way. In the cycle of
 an advance, stage H compares its write against the next position as well and holds it
 on an overlap. A write that has passed stage H can therefore never be overtaken by the
 window, and a write that straddles two window positions cannot block the window that it
@@ -266,8 +271,85 @@ engine, the rebuild and two drives that complete out of order, with a drive that
 or aborts its queue mid-write. The hazard model covers stages D, H and A cycle by cycle
 with the tracker and the window. Both check that the drives hold equal data behind the
 window, that status follows both completions, that a sector is freed only after every
-member lane has taken it, and that nothing deadlocks. Their findings and what they
-leave out are in the model's own notes (model/murphi).
+member lane has taken it, and that nothing deadlocks. The document Mirror engine models, in its
+section What the models leave out, lists the sizes at which they run.
+
+What the models found
+^^^^^^^^^^^^^^^^^^^^^
+
+Each row is a rule of the engine, the failing case that a model found on a variant of
+the engine without the rule, and the bench run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Counterexample without it
+     - Bench run
+   * - While the window is ready to advance, stage H also compares against
+       the next position. The advance itself uses a clear flag registered one
+       cycle earlier from the tracker scan and stage A, which this rule makes
+       safe.
+     - Hazard model, four cycles: a write reaches stage H in the cycle the
+       window takes position 0, passes its check against the old window and
+       sits in stage A on the held position.
+     - ``hazard``: writes to the window's next position, timed so that one
+       reaches stage H in the cycle the window advances
+   * - The tracker is compared with the next position one entry a cycle.
+       The scan starts again whenever the window is not ready or stage A
+       holds a write on the next position, so a clear scan stays valid until
+       the advance.
+     - Hazard model, with the scan left running while stage A holds such a
+       write: the entry is scanned before the write leaves stage A, and the
+       window advances onto the tracked write.
+     - ``hazard`` (not yet timed to hold stage A while the window becomes ready)
+   * - The advance is blocked only by the tracker and stage A, not by stage H.
+     - Hazard model, liveness: the window holds position 1 with its copy done,
+       a write to positions 1 and 2 waits in stage H on position 1 and blocks
+       the advance to 2, so neither moves.
+     - ``hazard``: a write over two window positions during a rebuild
+   * - The window takes its first position like an advance, after every
+       tracked write that overlaps it has completed.
+     - Message model: a write issued before the start is overwritten on the
+       rebuilding drive by the copy of the same position.
+     - not yet covered by a bench run
+   * - A drive has at most one write chunk whose data phase is still to come.
+     - Message model: a drive asks for the data of a tag that the feeder is
+       not serving.
+     - ``queues``: queued mirrored writes with drives that reorder
+   * - A chunk id is reused only after its join and its feeder pass are both
+       done, because an error completion can arrive before the feeder has
+       passed the chunk.
+     - Message model: the feeder reaches a chunk that the join has already
+       freed.
+     - ``drive_fail``: an NCQ error during mirrored writes
+   * - A replaced drive's lane is restarted only when the feeder holds no
+       chunk for it.
+     - Message model, deadlock: the feeder waits for a restarted lane that
+       no longer knows the tag.
+     - ``drive_fail``: a drive pulled, restarted and rebuilt
+   * - A failed drive leaves every completion join, and a completion it sent
+       before failing is discarded.
+     - Message model: drive 0 completes a write, fails and is replaced before
+       drive 1 completes, and the join counts the old completion of a drive
+       that no longer holds the data.
+     - not yet covered by a bench run
+
+Other decisions in the models:
+
+* A read chunk of a failed drive is reissued to the survivor with the same
+  sectors and keeps its place in data-in order, which the ring order and
+  data asserts check. The bench run ``drive_fail`` pulls a drive with a read
+  chunk queued on it.
+* A feed command with no lanes releases its sectors without moving data. The
+  engine uses it for a dropped rebuild chunk and for a write chunk with no
+  drive in service, because the engine has no release port of its own.
+* Writes go to both the member and the rebuilding drive on either side of the
+  window. Reads at or ahead of the window go to the member.
+* If the rebuild source fails, the rebuild stops and the target is failed too.
+* A write chunk that completes on no drive in service ends its command with
+  CHECK CONDITION MEDIUM ERROR.
+
 
 Clocks
 ------
