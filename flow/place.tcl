@@ -40,6 +40,11 @@ write_def $out/5_stitched.def
 estimate_parasitics -placement
 repair_design
 
+# Repair setup by sizing and buffering
+# Pin swaps and rebuilt logic cones are left out, so that the placed netlist
+# stays gate for gate with synthesis and the equivalence check stays quick.
+repair_timing -setup -skip_pin_swap
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -22,15 +22,12 @@ module sram_1p_512x64 (
 );
 
   logic        bist_active;
-  logic        read_request;
-  logic        capture_pending;
-  logic        capture_select;
   logic        observe;
   logic [63:0] macro_read_data;
   logic [63:0] bypass_data;
+  logic [63:0] capture;
 
   assign bist_active = bist_mode & bist_select;
-  assign read_request = bist_active ? bist_read : (enable & ~write);
 
   // Macro
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
@@ -53,17 +50,6 @@ module sram_1p_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // Track reads for the capture flop
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      capture_pending <= 1'b0;
-    end else begin
-      capture_pending <= read_request;
-    end
-  end
-
-  assign capture_select = capture_pending & ~test_mode;
-
   // Observe macro inputs for scan
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -73,20 +59,25 @@ module sram_1p_512x64 (
     end
   end
 
-  assign bypass_data = write_data ^ {63'd0, observe};
-
-  // Capture read data at the macro
-  // The macro output arrives about 6.5 ns into the cycle at the slow corner,
-  // so it takes the last mux level and reset acts one cycle after capture_pending clears.
+  // Hold the bypass word for test mode
   always_ff @(posedge clk) begin
-    if (capture_select) begin
-      read_data <= macro_read_data;
-    end else if (rst) begin
-      read_data <= '0;
-    end else if (test_mode) begin
-      read_data <= bypass_data;
+    if (rst) begin
+      bypass_data <= '0;
+    end else begin
+      bypass_data <= write_data ^ {63'd0, observe};
     end
   end
+
+  // Capture read data straight from the macro.
+  // The read data arrives about 6.8 ns into the 8.333 ns cycle at the slow
+  // corner, so this flop has no reset and no logic in front of it. The macro
+  // holds its output until the next read (A_REN is low on writes), so capturing
+  // every cycle keeps the last read's word.
+  always_ff @(posedge clk) begin
+    capture <= macro_read_data;
+  end
+
+  assign read_data = test_mode ? bypass_data : capture;
 
   // Compare for the memory test
   always_ff @(posedge clk_bist) begin
