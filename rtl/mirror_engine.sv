@@ -67,6 +67,7 @@ module mirror_engine
   output logic [4:0]       reserve_count,
   input  logic             reserve_ready,
   input  logic [5:0]       reserve_sector,
+  input  logic [5:0]       free_read,
 
   input  logic             reg_valid,
   input  logic             reg_write,
@@ -74,7 +75,8 @@ module mirror_engine
   input  logic [31:0]      reg_write_data,
   output logic [31:0]      reg_read_data,
 
-  output logic             irq
+  output logic             irq,
+  output logic             rebuild_done
 );
 
   localparam int ENTRY_BITS = $clog2(TRACKED_WRITES);
@@ -409,7 +411,10 @@ module mirror_engine
   logic             free_tag_found;
   logic [4:0]       free_tag;
   logic [4:0]       head_chunk_count;
+  logic [4:0]       head_full_count;
   logic             head_chunk_last;
+  logic             head_split;
+  logic             read_room_partial;
   logic             planner_wants;
   logic             planner_grant;
 
@@ -424,8 +429,21 @@ module mirror_engine
     end
   end
 
-  assign head_chunk_last = queue_blocks[0] <= 16'd16;
-  assign head_chunk_count = head_chunk_last ? queue_blocks[0][4:0] : 5'd16;
+  // Note whether the read share has room for an 8-sector chunk only.
+  // The flag is a cycle old, which is safe because the allocator still checks the count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_room_partial <= 1'b0;
+    end else begin
+      read_room_partial <= free_read >= 6'd8 && free_read < 6'd16;
+    end
+  end
+
+  // Split a read chunk to 8 sectors when only that much of the share is free
+  assign head_full_count = queue_blocks[0] <= 16'd16 ? queue_blocks[0][4:0] : 5'd16;
+  assign head_split = !queue_write[0] && read_room_partial && queue_blocks[0] > 16'd8;
+  assign head_chunk_last = queue_blocks[0] <= 16'd16 && !head_split;
+  assign head_chunk_count = head_split ? 5'd8 : head_full_count;
   assign planner_wants = queue_count != 2'd0 && free_tag_found
                          && (queue_write[0] ? !fill_valid && write_pending != 4'(WRITE_CHUNKS)
                                             : read_pending != 3'(READ_CHUNKS));
@@ -466,8 +484,8 @@ module mirror_engine
           queue_started[0] <= queue_started[1];
           queue_push_count = queue_count - 2'd1;
         end else begin
-          queue_lba[0] <= queue_lba[0] + 48'd16;
-          queue_blocks[0] <= queue_blocks[0] - 16'd16;
+          queue_lba[0] <= queue_lba[0] + 48'(head_chunk_count);
+          queue_blocks[0] <= queue_blocks[0] - 16'(head_chunk_count);
           queue_started[0] <= 1'b1;
         end
       end
@@ -570,9 +588,13 @@ module mirror_engine
   end
 
   assign host_write_ready = write_filled != 4'd0 && (data_pending & host_write_lanes) == 2'b00;
-  assign load_rebuild = !slot_valid && rebuild_issue_valid && feed_space
-                        && (!rebuild_issue_write || !data_pending[rebuild_target]);
-  assign load_write = !slot_valid && !load_rebuild && host_write_ready && feed_space;
+
+  // Give host writes the slot ahead of the rebuild, which only uses the lanes' spare time.
+  // A rebuild read also waits for a host write's data phase on its lane, because the drive
+  // may send the read data first and hold up the mirrored feed.
+  assign load_write = !slot_valid && host_write_ready && feed_space;
+  assign load_rebuild = !slot_valid && !load_write && rebuild_issue_valid && feed_space
+                        && !data_pending[rebuild_issue_write ? rebuild_target : rebuild_source];
   assign load_read = !slot_valid && !load_rebuild && !load_write && read_candidate_found && read_eligible != 2'b00;
   assign read_unserved = !slot_valid && !load_rebuild && !load_write && read_candidate_found && read_eligible == 2'b00;
 
@@ -1116,7 +1138,10 @@ module mirror_engine
       rebuild_end <= '0;
       irq_cause <= '0;
       irq <= 1'b0;
+      rebuild_done <= 1'b0;
     end else begin
+      rebuild_done <= 1'b0;
+
       // Mark failed drives
       for (int i = 0; i < 2; i++) begin
         if (newly_failed[i]) begin
@@ -1135,6 +1160,7 @@ module mirror_engine
       if (rebuild_finished && drive_state[rebuild_target] == DRIVE_REBUILDING) begin
         drive_state[rebuild_target] <= DRIVE_MEMBER;
         irq_cause[2] <= 1'b1;
+        rebuild_done <= 1'b1;
       end
       if (rebuild_aborted) begin
         irq_cause[3] <= 1'b1;

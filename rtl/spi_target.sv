@@ -19,6 +19,8 @@ module spi_target (
 
   logic        frame_clear;
   logic        request_clear;
+  logic        read_clear;
+  logic        read_requested;
   logic [5:0]  bit_count;
   logic [6:0]  command_shift;
   logic [31:0] miso_shift;
@@ -86,6 +88,19 @@ module spi_target (
     end
   end
 
+  // Mark a read passed to the core in this frame.
+  // A core held in reset (or without a clock) leaves the toggle still, so a
+  // matching acknowledge alone would send stale read data.
+  assign read_clear = (spi_cs_n | rst) & ~test_mode;
+
+  always_ff @(posedge spi_sck or posedge read_clear) begin
+    if (read_clear) begin
+      read_requested <= 1'b0;
+    end else if (bit_count == 6'd7 && command_shift[6]) begin
+      read_requested <= 1'b1;
+    end
+  end
+
   // Synchronize the acknowledge into spi_sck
   sync_2ff u_acknowledge_sync (
     .clk(spi_sck),
@@ -95,15 +110,15 @@ module spi_target (
   );
 
   // Load read data at the end of the turnaround byte.
-  // read_hold is stable once the acknowledge matches the request; without a
-  // matching acknowledge the core did not answer and the error value is sent.
+  // read_hold is stable once the acknowledge matches this frame's request;
+  // otherwise the core did not answer and the error value is sent.
   // The shift register is not cleared by spi_cs_n, so no path runs from
   // spi_cs_n to spi_miso; its stale bits show only during the command byte.
   always_ff @(posedge spi_sck) begin
     if (bit_count < 6'd15) begin
       miso_shift <= '0;
     end else if (bit_count == 6'd15 && !request_write) begin
-      if (acknowledge_sck == request_toggle) begin
+      if (read_requested && acknowledge_sck == request_toggle) begin
         miso_shift <= read_hold;
       end else begin
         miso_shift <= REGISTER_ERROR;

@@ -169,6 +169,10 @@ module uas_command (
   logic [4:0]  fill_current_slot;
   logic [5:0]  fill_current_sector;
   logic [4:0]  fill_remaining;
+  logic        fill_next_valid;
+  logic [4:0]  fill_next_slot;
+  logic [5:0]  fill_next_sector;
+  logic [4:0]  fill_next_count;
   logic        send_busy;
   logic [4:0]  send_current_slot;
   logic [5:0]  send_current_sector;
@@ -265,6 +269,7 @@ module uas_command (
   logic        in_free;
   logic        draining;
   logic        fill_open;
+  logic        fill_early;
   logic        send_open;
   logic        send_skip;
   logic        status_blocked;
@@ -282,6 +287,11 @@ module uas_command (
   assign in_free = in_ready && !relay_in_grant && in_settle == 2'd0;
   assign draining = drain_count != 6'd0 || utmi_in_reset;
   assign fill_open = open[fill_current_slot];
+
+  // Take the next fill once the last packet of the current one has arrived, so that
+  // its WRITE READY goes out ahead of the last sector copy
+  assign fill_early = fill_valid && fill_busy && !fill_next_valid && !iu_busy && fill_open
+                      && fill_remaining == 5'd1 && head_free && !draining && out_endpoint == EP_DATA_OUT;
   assign send_open = open[send_current_slot];
   assign send_skip = send_failed || !send_open;
   assign status_blocked = send_busy && send_current_slot == status_slot;
@@ -320,6 +330,10 @@ module uas_command (
       fill_current_slot <= '0;
       fill_current_sector <= '0;
       fill_remaining <= '0;
+      fill_next_valid <= 1'b0;
+      fill_next_slot <= '0;
+      fill_next_sector <= '0;
+      fill_next_count <= '0;
       send_busy <= 1'b0;
       send_current_slot <= '0;
       send_current_sector <= '0;
@@ -454,6 +468,9 @@ module uas_command (
           end else if (fill_busy && !fill_open) begin
             job <= JOB_MOVE;
             move_mode <= MOVE_ZERO;
+          end else if (fill_early) begin
+            job <= JOB_ACCEPT;
+            accept_kind <= ACCEPT_FILL;
           end else if (fill_busy && head_free && !draining && out_endpoint == EP_DATA_OUT) begin
             job <= JOB_MOVE;
             move_mode <= MOVE_OUT;
@@ -596,9 +613,15 @@ module uas_command (
               fill_current_sector <= sector_next(fill_current_sector);
               fill_remaining <= fill_remaining - 5'd1;
               if (fill_remaining == 5'd1) begin
-                fill_busy <= 1'b0;
+                fill_busy <= fill_next_valid;
                 fill_done_valid <= 1'b1;
                 fill_done_slot <= fill_current_slot;
+                fill_next_valid <= 1'b0;
+                if (fill_next_valid) begin
+                  fill_current_slot <= fill_next_slot;
+                  fill_current_sector <= fill_next_sector;
+                  fill_remaining <= fill_next_count;
+                end
               end
             end
           end
@@ -612,9 +635,15 @@ module uas_command (
                 ACCEPT_FILL: begin
                   job_slot <= fill_slot;
                   job_count <= fill_count;
-                  fill_current_slot <= fill_slot;
-                  fill_current_sector <= fill_sector;
-                  fill_remaining <= fill_count;
+                  if (fill_busy) begin
+                    fill_next_slot <= fill_slot;
+                    fill_next_sector <= fill_sector;
+                    fill_next_count <= fill_count;
+                  end else begin
+                    fill_current_slot <= fill_slot;
+                    fill_current_sector <= fill_sector;
+                    fill_remaining <= fill_count;
+                  end
                 end
                 ACCEPT_SEND: begin
                   job_slot <= send_slot;
@@ -663,6 +692,8 @@ module uas_command (
               if (accept_kind == ACCEPT_SEND) begin
                 send_busy <= 1'b1;
                 data_in_open <= job_open && !job_last;
+              end else if (fill_busy) begin
+                fill_next_valid <= 1'b1;
               end else begin
                 fill_busy <= 1'b1;
               end

@@ -243,13 +243,16 @@ module uddevalla_core (
   logic [5:0]  reserve_sector;
   logic [1:0]  release_valid;
   logic [1:0][5:0] release_sector;
-  // Free counts are left for observation, since the engine asks reserve_ready alone
+  logic [5:0]  free_read;
+
+  // Leave these for observation: the engine asks reserve_ready for the other shares,
+  // and IRQ_STATUS bit 4 takes its rebuild_done pulse rather than its level request.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]  free_write;
-  logic [5:0]  free_read;
   logic [5:0]  free_rebuild;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        mirror_irq;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        rebuild_done;
 
   // Lane feeder to lanes
   logic [63:0] lane_data;
@@ -340,7 +343,7 @@ module uddevalla_core (
   assign irq_source[1] = ep0_event;
   assign irq_source[2] = iu_event;
   assign irq_source[3] = failure_raised;
-  assign irq_source[4] = mirror_irq;
+  assign irq_source[4] = rebuild_done;
   assign irq_source[5] = bist_done;
   assign irq_source[6] = usb_bus_reset;
   assign irq_source[7] = presence_changed;
@@ -742,12 +745,14 @@ module uddevalla_core (
     .reserve_count(reserve_count),
     .reserve_ready(reserve_ready),
     .reserve_sector(reserve_sector),
+    .free_read(free_read),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
     .reg_read_data(unit_read_data[1]),
-    .irq(mirror_irq)
+    .irq(mirror_irq),
+    .rebuild_done(rebuild_done)
   );
 
   // Sector rings

@@ -112,6 +112,8 @@ module usb_protocol (
   logic        data_end;
   logic        ack_end;
   logic        toggle_match;
+  logic        link_lost;
+  logic        link_kept;
 
   // Apply the configuration, holding address 0 after a bus reset
   assign device_address = address_hold ? 7'd0 : config_address;
@@ -165,6 +167,21 @@ module usb_protocol (
   end
 
   assign toggle_match = (data_toggle == out_toggle);
+
+  // Note a reset handshake between a token and the end of its transaction.
+  // The bridge is cleared meanwhile, so an OUT packet accepted at the token is refused
+  // at its end, and an IN packet acknowledged after it releases no slot.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_lost <= 1'b0;
+    end else if (addressed) begin
+      link_lost <= 1'b0;
+    end else if (!link_ready) begin
+      link_lost <= 1'b1;
+    end
+  end
+
+  assign link_kept = link_ready && !link_lost;
 
   // Check the data length against the maximum packet size
   assign length_ok = (endpoint == 4'd0) ? (data_length <= 10'd64) : (data_length <= 10'd512);
@@ -272,7 +289,7 @@ module usb_protocol (
           TARGET_SLOT: begin
             if (length_ok) begin
               send_handshake <= 1'b1;
-              if (!link_ready) begin
+              if (!link_kept) begin
                 send_pid <= PID_NAK;
               end else if (toggle_match && !out_space_next && high_speed) begin
                 send_pid <= PID_NYET;
@@ -338,7 +355,7 @@ module usb_protocol (
       out_commit_endpoint <= 4'd0;
       out_commit_length <= 10'd0;
     end else begin
-      commit_pending <= data_end && writing_slot && length_ok && link_ready && toggle_match;
+      commit_pending <= data_end && writing_slot && length_ok && link_kept && toggle_match;
       out_commit <= commit_pending;
       if (data_end) begin
         out_commit_endpoint <= endpoint;
@@ -425,7 +442,7 @@ module usb_protocol (
       frame_number <= 11'd0;
     end else begin
       setup_received <= data_end && (target == TARGET_SETUP) && (pid == PID_DATA0) && (data_length == 10'd8) && link_ready;
-      in_release <= ack_end && !ack_status;
+      in_release <= ack_end && !ack_status && link_kept;
       ep0_in_done <= ack_end && !ack_status && (endpoint == 4'd0);
       ep0_status_done <= (ack_end && ack_status) || (data_end && (target == TARGET_STATUS) && link_ready && config_ep0_status_ready);
       sof <= token_packet && (pid == PID_SOF);

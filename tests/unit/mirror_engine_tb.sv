@@ -70,10 +70,20 @@ module mirror_engine_tb;
   logic [31:0]      reg_write_data = '0;
   logic [31:0]      reg_read_data;
   logic             irq;
+  logic             rebuild_done;
+  logic [5:0]       free_read;
 
   mirror_engine #(.TRACKED_WRITES(8)) dut (.*, .lane_link_up(2'b11));
 
   int errors = 0;
+  int rebuilds_done = 0;
+
+  // Count rebuild-done pulses
+  always @(posedge clk) begin
+    if (!rst && rebuild_done) begin
+      rebuilds_done++;
+    end
+  end
 
   // Sector buffer and drive media
   int buffer [64];
@@ -89,6 +99,7 @@ module mirror_engine_tb;
 
   assign reserve_ready = reserve_valid && ring_used[reserve_class] + int'(reserve_count) <= ring_size[reserve_class];
   assign reserve_sector = ring_next[reserve_class];
+  assign free_read = 6'(ring_size[1] - ring_used[1]);
 
   function automatic logic [5:0] advance(logic [5:0] sector, int count);
     for (int i = 0; i < count; i++) begin
@@ -493,6 +504,10 @@ module mirror_engine_tb;
       errors++;
     end
     compare_drives(0, 63, "rebuild");
+    if (rebuilds_done != 1) begin
+      $display("ERROR: %0d rebuild-done pulses after one rebuild", rebuilds_done);
+      errors++;
+    end
     register_write(7'h1F, 32'h0000_000F);
 
     // Drive 1 fails with a write and read chunks outstanding on it
@@ -519,6 +534,10 @@ module mirror_engine_tb;
     repeat (4) @(posedge clk);
     if (!irq) begin
       $display("ERROR: no interrupt for the failed drive");
+      errors++;
+    end
+    if (rebuilds_done != 1) begin
+      $display("ERROR: a drive failure gave a rebuild-done pulse");
       errors++;
     end
     register_read(7'h18, value);
