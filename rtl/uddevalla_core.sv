@@ -688,7 +688,9 @@ module uddevalla_core (
   );
 
   // Mirror engine
-  mirror_engine u_mirror_engine (
+  mirror_engine #(
+    .TRACKED_WRITES(uddevalla_pkg::TRACKED_WRITES)
+  ) u_mirror_engine (
     .clk(clk_core),
     .rst(core_rst),
     .jbod(cfg_jbod),

@@ -8,6 +8,9 @@ package uddevalla_pkg;
   localparam int CHUNK_SECTORS = 16;
   localparam int TAG_SLOTS = 32;
 
+  // Tracked mirrored writes, 8 to 32; each entry costs about 600 cells
+  localparam int TRACKED_WRITES = 8;
+
   // Sector rings per class
   localparam logic [5:0] WRITE_FIRST = 6'd0;
   localparam logic [5:0] WRITE_LAST = 6'd31;
