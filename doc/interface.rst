@@ -309,7 +309,9 @@ UTMI reset alone         The device gives no handshake and releases the bus
 Each domain's reset must last at least 16 cycles of its own clock. The two
 sides exchange done and clearing flags, and a side leaves its cleared state
 only after it has seen the other side clear, so no slot toggle from before a
-reset can be taken as a new packet afterwards.
+reset can be taken as a new packet afterwards. An OUT data packet whose token
+came before a core reset and whose data ends after it gets NAK and is not
+stored, and an IN packet acknowledged across such a reset frees no slot.
 
 UAS command handling
 --------------------

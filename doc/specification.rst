@@ -37,8 +37,11 @@ completed on every member drive.
 
 A read is split into chunks in the same way. In RAID-1 each chunk goes to the member
 drive with fewer queued commands, but only once its sectors are reserved in the read
-share, in the order in which the data-in pipe will send them. The drive's data is
-written into those sectors by its lane. When the chunk has completed, the UAS command
+share, in the order in which the data-in pipe will send them. When fewer than 16 read
+sectors are free but at least 8 are, a chunk is cut to 8 sectors, so that a 16-sector
+and an 8-sector chunk can be outstanding together, one on each drive. At most four read
+chunks are outstanding, and at most eight write chunks wait for issue. The drive's data
+is written into those sectors by its lane. When the chunk has completed, the UAS command
 unit sends READ READY (at the first chunk of the command), copies each sector into an
 IN packet and sends it on the data-in pipe, and frees the sector. Status follows the
 last data packet.
@@ -63,7 +66,8 @@ traffic can take the sectors that another needs to drain:
      - 56 to 63
      - rebuild copies, one 8-sector chunk at a time
 
-Each share is used as a ring. Sectors are reserved in ring order and released in the
+Each share is used as a ring, which replaces the plan's free list and reference
+counts. Sectors are reserved in ring order and released in the
 same order, because each share has exactly one consumer that takes its sectors in order
 (the lane feeder for the write and rebuild shares, the data-in pipe for the read
 share). The sector allocator therefore keeps a head, a tail and a free count per share.
@@ -216,8 +220,9 @@ copy is done. The window takes its first position in the same way. In the cycle 
 an advance, stage H compares its write against the next position as well and holds it
 on an overlap. A write that has passed stage H can therefore never be overtaken by the
 window, and a write that straddles two window positions cannot block the window that it
-waits for. The number of tracker entries, ``TRACKED_WRITES``, is 16 (8 to 32 are
-allowed) and equals the number of outstanding mirrored writes. An entry is freed when
+waits for. The number of tracker entries, ``TRACKED_WRITES``, is 8 (8 to 32 are
+allowed) and equals the number of outstanding mirrored writes. It was set after the
+first synthesis of the whole chip, as the section on size explains. An entry is freed when
 every member drive has completed every chunk of its write, and the status IU is queued
 then.
 
@@ -246,7 +251,9 @@ Each drive has a mirror state:
 
 A lane error that the link cannot recover, an NCQ error (which aborts the drive's whole
 queue), loss of presence or a command timeout ends every outstanding tag of that lane as
-failed and marks the drive failed. The drive then leaves every completion join. A write
+failed and marks the drive failed. The engine has no presence input of its own, so a
+drive that is pulled becomes failed, not absent. The microcontroller writes the absent
+state when it sees the presence change. The drive then leaves every completion join. A write
 chunk that the failed drive had not taken is fed to the surviving member alone, and the
 lane of the failed drive accepts and drops the words that the lane feeder pushes to it,
 so the sectors are freed. Each unfinished read chunk of the failed drive is issued again
@@ -484,6 +491,16 @@ address, so the register data can cross from clk_core before its first bit. Requ
 and acknowledges cross between spi_sck and clk_core as toggles. The core side takes
 the synchronized request's value as its own at reset, so a stale toggle from before a
 reset never starts an access.
+
+Size
+----
+
+The plan estimated about 32,000 cells, with the write tracker's size as the knob that
+brings the count there. The first synthesis of the whole chip at ``TRACKED_WRITES`` = 16
+gave 47,056 cells (9,736 registers), so the parameter was set to the bottom of its range,
+8. The chip is still well above the estimate at 8, because the mirror engine, the
+crossbar and the lanes are each larger than planned. The function was not cut to reach
+the figure. The counts at each layout run are in the run records.
 
 Derived sizes and margins
 -------------------------
