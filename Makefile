@@ -17,6 +17,7 @@ help:
 	@echo "make model            run the Murphi models of the mirror protocol"
 	@echo "make synth            synthesize the chip with scan flops and clock gates"
 	@echo "make place            floorplan, power grid, scan and placement"
+	@echo "make cts route eco gds  clock tree, routing, repair on the routed layout, GDS"
 	@echo "make check-views      hold the PHY views to the interface budgets"
 	@echo "make check-floorplan  hold the placed chip to the floorplan and scan targets"
 	@echo "make equivalence      prove the placed netlist equal to the RTL"
@@ -25,6 +26,7 @@ help:
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/backend.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include tests/unit/unit.mk

@@ -1,0 +1,32 @@
+# Clock tree, routing, ECO and GDS
+
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+BACKEND_TCL := flow/backend.tcl $(CONSTRAINTS)
+
+.PHONY: cts route eco gds
+
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/8_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
+gds: $(FLOW_DIR)/uddevalla.gds
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_place.odb flow/cts.tcl $(BACKEND_TCL)
+	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; false)
+	@grep -E "^(cts|7_cts):" $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl $(BACKEND_TCL)
+	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; false)
+	@grep -E "^(8_global|8_route):" $(FLOW_DIR)/route.log
+
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl $(BACKEND_TCL)
+	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; false)
+	@grep -E "^(eco|9_eco|9_eco_before):" $(FLOW_DIR)/eco.log
+
+# The ECO's output is the final layout that sign-off reads
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/9_eco.odb
+	cp $(FLOW_DIR)/9_eco.def $@
+	cp $(FLOW_DIR)/9_eco.v $(FLOW_DIR)/final.v
+
+$(FLOW_DIR)/uddevalla.gds: $(FLOW_DIR)/final.def flow/finish.py
+	$(PYTHON) flow/finish.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; false)
+	@grep "^finish:" $(FLOW_DIR)/finish.log

@@ -1,0 +1,248 @@
+# Clock tree
+
+source [file join [file dirname [info script]] backend.tcl]
+set out $::env(FLOW_OUT)
+
+# Read the placed design
+# The tree is built at the slow corner alone.
+read_db $out/6_place.odb
+read_modes func_slow
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc pin_location {inst_name pin_name} {
+  set box [[[$::block findInst $inst_name] findITerm $pin_name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc move_to {inst x y} {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  error "cts: [$inst getName] drives no net"
+}
+
+proc input_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      return [$term getNet]
+    }
+  }
+  error "cts: [$inst getName] has no input net"
+}
+
+# Spread points every spacing um along a line, ending on the far point
+proc points_along {from to spacing} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)))}]
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    lappend points [list [expr {$x0 + ($x1 - $x0) * $k / $count}] [expr {$y0 + ($y1 - $y0) * $k / $count}]]
+  }
+  return $points
+}
+
+# Chain buffers from a net's driver to its loads through the given points
+# Each buffer goes in right after the driver of the loads, so the loads end
+# up on the last buffer of the chain.
+proc build_chain {net_name points name} {
+  set buffers {}
+  foreach point $points {
+    set buffer [insert_buffer -buffer_cell $::trunk_cell -net $net_name -location $point \
+      -buffer_name ${name}_[llength $buffers] -net_name ${name}_[llength $buffers]]
+    set buffer [$::block findInst [get_full_name $buffer]]
+    lappend buffers $buffer
+    set net_name [[output_net $buffer] getName]
+  }
+  return $buffers
+}
+
+# Name the nets between the buffers of a chain
+proc inner_nets {buffers} {
+  return [lmap buffer [lrange $buffers 1 end] {[input_net $buffer] getName}]
+}
+
+# Find the clock roots by their sources
+# The test-clock mux of clk_core takes the PLL output pin. The root gates of
+# the crossbar and the BIST, and the mux that moves the packet buffers' port
+# A to clk_core, take the mux output.
+set pll_net [[[$block findInst u_usb_phy] findITerm clk_pll] getNet]
+set core_mux ""
+foreach term [$pll_net getITerms] {
+  if {[$term isInputSignal] && [string match sg13g2_mux2_* [[[$term getInst] getMaster] getName]]} {
+    set core_mux [$term getInst]
+  }
+}
+if {$core_mux eq ""} {
+  error "cts: no test-clock mux on the PLL output"
+}
+set core_net [output_net $core_mux]
+set root_cells {}
+foreach term [$core_net getITerms] {
+  set inst [$term getInst]
+  if {[$term isInputSignal] && [string match *u_clock_reset.* [$inst getName]]
+      && [[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_mux2_2}} {
+    lappend root_cells $inst
+  }
+}
+puts "cts: clk_core mux [$core_mux getName], roots [lmap inst $root_cells {$inst getName}]"
+
+# Put the test-clock mux and the roots at the PLL pin
+lassign [pin_location u_usb_phy clk_pll] pll_x pll_y
+set row_height 3.78
+move_to $core_mux [expr {$pll_x + 15.0}] $pll_y
+set offset 1
+foreach inst $root_cells {
+  move_to $inst [expr {$pll_x + 30.0}] [expr {$pll_y + ($offset % 2 ? 1 : -1) * (($offset + 1) / 2) * $row_height}]
+  incr offset
+}
+
+# Core centre and the bank column that fills it
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set column_west 1e9
+set column_east 0
+foreach inst [$block getInsts] {
+  if {![string match *u_buffer_crossbar.u_bank?.u_macro [$inst getName]]} continue
+  set column_west [expr {min($column_west, [[$inst getBBox] xMin] / double($dbu))}]
+  set column_east [expr {max($column_east, [[$inst getBBox] xMax] / double($dbu))}]
+}
+set column_margin 15.0
+
+# Give the SATA PHY clock pin its own branch from the mux output
+# Its dword registers lag the pin by 3 ns, so the pin is fed ahead of the
+# root gates and the tree, along the channel across the bank column.
+set trunk_cell sg13g2_buf_16
+set spacing 350.0
+set lane_pin [get_pins u_sata_phy/clk]
+lassign [pin_location u_sata_phy clk] lane_x lane_y
+set lane_root [insert_buffer -buffer_cell $trunk_cell -load_pins $lane_pin \
+  -location [list [expr {$pll_x + 30.0}] $pll_y] -buffer_name lane_clock_root -net_name lane_clock]
+set lane_root [$block findInst [get_full_name $lane_root]]
+set west_point [list [expr {$column_west - $column_margin}] $lane_y]
+set east_point [list [expr {$column_east + $column_margin}] $lane_y]
+set lane_points [concat [points_along [location $lane_root] $west_point $spacing] [list $east_point] \
+  [points_along $east_point [list [expr {$lane_x - $column_margin}] $lane_y] $spacing]]
+set lane_buffers [linsert [build_chain [[output_net $lane_root] getName] $lane_points lane_clock] 0 $lane_root]
+puts "cts: SATA PHY branch of [llength $lane_buffers] buffers"
+
+# Carry clk_core on a trunk from the mux to the core centre
+# Everything but the roots and the SATA branch moves onto
+# the trunk, whose last buffer stands nearest the centre that the bank column
+# leaves free.
+set trunk_loads {}
+foreach term [$core_net getITerms] {
+  set inst [$term getInst]
+  if {![$term isInputSignal] || $inst in $root_cells || $inst eq $lane_root} continue
+  lappend trunk_loads [get_pins [$inst getName]/[[$term getMTerm] getName]]
+}
+set trunk_root [insert_buffer -buffer_cell $trunk_cell -load_pins $trunk_loads \
+  -location [list [expr {$pll_x + 45.0}] $pll_y] -buffer_name core_trunk_root -net_name core_trunk]
+set trunk_root [$block findInst [get_full_name $trunk_root]]
+set core_buffers [linsert [build_chain [[output_net $trunk_root] getName] \
+  [points_along [location $trunk_root] [list $centre_x $centre_y] $spacing] core_trunk] 0 $trunk_root]
+puts "cts: clk_core trunk of [llength $core_buffers] buffers, [llength $trunk_loads] loads at its end"
+
+# Carry the crossbar clock on a trunk of its own to the bank column
+set buffer_gate [lsearch -inline -glob [lmap inst $root_cells {$inst getName}] *u_buffer_gate*]
+set buffer_net [[output_net [$block findInst $buffer_gate]] getName]
+set buffer_points [points_along [location [$block findInst $buffer_gate]] [list $centre_x $centre_y] $spacing]
+set buffer_buffers [build_chain $buffer_net $buffer_points buffer_trunk]
+puts "cts: crossbar clock trunk of [llength $buffer_buffers] buffers"
+
+# Legalize the moved roots and the new buffers, then fix the roots
+# Repair would otherwise move the root gates towards their loads, which
+# lengthens the mux output and slows every branch.
+detailed_placement
+foreach inst [concat $core_mux $root_cells] {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst [concat $core_mux $root_cells] {$inst getName}]
+foreach name {lane core buffer} {
+  set last [lindex [set ${name}_buffers] end]
+  puts "cts: $name branch ends at [location $last]"
+}
+
+# Keep the trunks to themselves on the upper metals
+# Nets between trunk buffers are fixed and get double width and spacing, and
+# so does the whole SATA PHY branch. The tree builder starts from the last
+# net of each trunk, which keeps the rule.
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set_routing_rules
+set trunk_ends [list [[output_net [lindex $core_buffers end]] getName] [[output_net [lindex $buffer_buffers end]] getName]]
+set fixed_nets [concat [inner_nets $lane_buffers] [[output_net [lindex $lane_buffers end]] getName] \
+  [inner_nets $core_buffers] [[input_net [lindex $buffer_buffers 0]] getName] [inner_nets $buffer_buffers]]
+foreach net [concat $fixed_nets $trunk_ends] {
+  assign_ndr -ndr clock_trunk -net $net
+}
+set_dont_touch [concat [lmap inst [concat $lane_buffers $core_buffers $buffer_buffers] {$inst getName}] $fixed_nets]
+
+# Leave the mux output unbuffered as well, or the builder delays the SATA
+# branch to balance it against the trunk. It drives only the trunk, the
+# branch, the root gates and the BIST mux.
+set_cts_config -skip_nets [concat $fixed_nets [$core_net getName]]
+puts "cts: [llength $fixed_nets] fixed trunk nets, trees start at $trunk_ends"
+
+# Save the trunks for trials of the tree
+write_db $out/7_cts_trunk.odb
+
+# Build the trees
+# Leaves drive eight sinks at most, the fanout limit of the cell library.
+# Skew is bounded, or the builder spends it on timing.
+puts "cts: building the trees"
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+
+# Buffer the test clock from its pad to the test-clock muxes
+# It reaches only the three muxes, so it gets no tree of its own.
+set test_net [[[$block findInst u_pad_test_clk] findITerm p2c] getNet]
+set test_pad [location [$block findInst u_pad_test_clk]]
+set test_far $test_pad
+foreach term [$test_net getITerms] {
+  if {[$term isInputSignal]} {
+    lassign [location [$term getInst]] x y
+    if {abs($x - [lindex $test_pad 0]) + abs($y - [lindex $test_pad 1]) > abs([lindex $test_far 0] - [lindex $test_pad 0]) + abs([lindex $test_far 1] - [lindex $test_pad 1])} {
+      set test_far [list $x $y]
+    }
+  }
+}
+set test_buffers [build_chain [$test_net getName] [points_along $test_pad $test_far $spacing] test_clock]
+puts "cts: test clock chain of [llength $test_buffers] buffers"
+detailed_placement
+
+# Time with the built tree
+# The constraints are read again, so that port delays and clocks follow the
+# propagated tree.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_stage 7_cts_tree
+
+# Repair slew, setup and hold
+# Hold is repaired with 0.1 ns in hand, which the memories' inputs need at
+# the fast corner.
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# Save the design with its tree
+write_db $out/7_cts.odb
+write_def $out/7_cts.def
+estimate_parasitics -placement
+report_stage 7_cts
