@@ -10,24 +10,41 @@ RTL := $(wildcard rtl/*.sv)
 VIEWS := $(wildcard views/*.lef views/*.lib)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place flow-checks picture check-floorplan check-views
+.PHONY: synth floorplan place flow-checks picture check-floorplan check-views FORCE
+
+# Redo a stage when the content of its inputs changes, not their dates
+STAMPS := $(BUILD)/stamps
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(sort $(1)) | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL) $(VIEWS) $(CONSTRAINTS) tools/synth.tcl)
+
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/libraries.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl)
+
+$(STAMPS)/place.sha: $(FLOW_DIR)/3_grid.odb FORCE
+	$(call stamp,$(FLOW_DIR)/3_grid.odb flow/libraries.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS))
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_grid.odb
 place: $(FLOW_DIR)/6_place.odb flow-checks
 picture: runs/layout.png
 
-$(NETLIST): $(RTL) $(VIEWS) $(CONSTRAINTS) tools/synth.tcl
+$(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(call SYNTH,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	@tail -12 $(SYNTH_DIR)/synth.log
 
-$(FLOW_DIR)/3_grid.odb: $(NETLIST) flow/libraries.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+$(FLOW_DIR)/3_grid.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(FLOW_DIR)
 	FLOW_NETLIST=$(NETLIST) FLOW_OUT=$(FLOW_DIR) $(PNR) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; false)
 	@grep -E "^(floorplan|scan|pdn):" $(FLOW_DIR)/floorplan.log
 
-$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/3_grid.odb flow/place.tcl
+$(FLOW_DIR)/6_place.odb: $(STAMPS)/place.sha
 	FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) $(PNR) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; false)
 	@grep -E "^(scan|place):" $(FLOW_DIR)/place.log
 	@cat $(FLOW_DIR)/6_place_summary.rpt

@@ -17,6 +17,41 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Fence each bank's capture flops against its pin edge
+# The read data leaves the macro about 6.8 ns into the cycle at the slow
+# corner, so its capture flops must sit close to the A_DOUT pins, which lie
+# on the edge that faces the bank channel. The fence is a strip 14 um deep
+# just outside the macro's 10 um keep-out; other cells may share it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keep_out [expr {round(10 * $dbu)}]
+set depth [expr {round(14 * $dbu)}]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    continue
+  }
+  set bank [string range [$macro getName] 0 end-[string length ".u_macro"]]
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "MX"} {
+    set y0 [expr {[$box yMax] + $keep_out}]
+    set y1 [expr {$y0 + $depth}]
+  } else {
+    set y1 [expr {[$box yMin] - $keep_out}]
+    set y0 [expr {$y1 - $depth}]
+  }
+  set region [odb::dbRegion_create $block "${bank}_capture"]
+  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+  set group [odb::dbGroup_create $region "${bank}_capture"]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first "${bank}.capture" [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "place: $members capture flops fenced at [$macro getName]"
+}
+
 # Place once to learn where the flops sit
 set density 0.60
 global_placement -density $density

@@ -269,13 +269,18 @@ module buffer_crossbar (
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_valid <= '0;
-      rsp_read_data <= '0;
     end else begin
       rsp_valid <= response_pending;
-      for (int requester = 0; requester < 4; requester++) begin
-        if (response_pending[requester]) begin
-          rsp_read_data[requester] <= bank_read_data[response_bank[requester]];
-        end
+    end
+  end
+
+  // Register the read word itself.
+  // The word is read only with rsp_valid, so it has no reset; a reset here put
+  // the core reset net on 256 flops spread along the crossbar's length.
+  always_ff @(posedge clk) begin
+    for (int requester = 0; requester < 4; requester++) begin
+      if (response_pending[requester]) begin
+        rsp_read_data[requester] <= bank_read_data[response_bank[requester]];
       end
     end
   end

@@ -61,16 +61,17 @@ module sram_1p_512x64 (
 
   assign bypass_data = write_data ^ {63'd0, observe};
 
-  // Capture read data at the macro.
+  // Capture read data straight from the macro.
   // The read data arrives about 6.8 ns into the 8.333 ns cycle at the slow
-  // corner, so only the test-mode mux stands in front of this flop, which has
-  // no reset. The macro holds its output until the next read (A_REN is low on
-  // writes), so capturing every cycle keeps the last read's word.
+  // corner, so this flop has no reset and no logic in front of it, and the
+  // test-mode bypass is selected after it. The macro holds its output until
+  // the next read (A_REN is low on writes), so capturing every cycle keeps the
+  // last read's word.
   always_ff @(posedge clk) begin
-    capture <= test_mode ? bypass_data : macro_read_data;
+    capture <= macro_read_data;
   end
 
-  assign read_data = capture;
+  assign read_data = test_mode ? bypass_data : capture;
 
   // Compare for the memory test
   always_ff @(posedge clk_bist) begin
