@@ -16,5 +16,6 @@ read_lef $root/views/usb_phy.lef
 read_lef $root/views/sata_phy.lef
 read_def $::env(PICTURE_DEF)
 
-# Draw the whole die at 3 um a pixel
+# Draw the whole die at 3 um a pixel, and a small copy at 8 um a pixel
 save_image -resolution 3.0 $::env(PICTURE_FILE)
+save_image -resolution 8.0 [file rootname $::env(PICTURE_FILE)]_small.png

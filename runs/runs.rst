@@ -4,8 +4,9 @@ Layout runs
 Each run below took the chip from synthesis through global placement, scan
 stitching, design repair and legalization with ``make place``, which ends
 with the checks of ``flow/checks.tcl``. Timing is at the slow corner with
-ideal clocks and placement parasitics, before any timing repair, so hold
-figures include the SATA PHY's internal clock latency that the clock tree has
+ideal clocks and placement parasitics. Runs up to chip-3 stop before any
+timing repair; from chip-4 on, placement repairs setup by sizing and
+buffering. Hold figures include the SATA PHY's internal clock latency that the clock tree has
 yet to meet. Overflow is that of the last global placement. No run has been
 routed, so there is no DRC count yet.
 
@@ -21,6 +22,12 @@ stub-b   placement  -1.55     -254.84     not kept  0.0991    --   2,698,735   5
 stub-c   placement  -4.11     -356.25     -2.90     0.0996    --   2,699,181   51%    26,241
 chip-1   placement  -3.81     -1,796.94   -2.91     0.0987    --   3,338,917   51%    53,070
 chip-2   placement  -5.30     -1,475.52   -2.89     0.0990    --   3,131,689   51%    46,491
+chip-3   placement  -6.07     -2,217.53   -2.88     0.0996   --   3,139,238   51%    47,056
+chip-4   placement  -0.59     -0.92       -2.88     0.0996   --   3,122,615   51%    47,056
+chip-5   placement  -1.79     -4.27       -2.94     0.0996   --   3,154,089   50%    47,650
+chip-6   placement  -1.10     -17.75      -2.89     0.0994   --   2,993,664   51%    39,656
+chip-7   placement  -1.71     -16.48      -2.94     0.1028   --   2,994,547   51%    39,656
+chip-8   placement  -0.07     -0.07       -2.94     0.1027   --   2,991,044   51%    39,436
 =======  =========  ========  ==========  ========  ========  ===  ==========  =====  =====================
 
 Area is the design area that the placement reports, macros and pads
@@ -37,3 +44,9 @@ Records
   its registers in the mirror engine.
 - ``chip-2.rst``: the mirror engine's write pointer sets the worst paths,
   and the equivalence check compares this run's netlist with the RTL.
+- ``chip-4.rst``: timing repair at placement takes the mirror engine's
+  30-level paths from -6.07 to met, and leaves a bank read path.
+- ``chip-8.rst``: the bank read data reaches its capture flop at the macro
+  pins, and placement meets -0.42 ns with 0.35 ns to spare.
+- ``backend-1.rst``: the first clock tree, routing, ECO and GDS on the
+  chip-2 placement.
