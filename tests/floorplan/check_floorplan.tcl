@@ -150,23 +150,27 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-# Find the scan sink of a net, through the buffers that repair added
+# Find the scan sink of a net, through the buffers and inverter pairs that
+# repair added; a sink reached through an odd number of inverters is no sink
 proc scan_sink {net chain} {
-  set queue [list $net]
+  set queue [list [list $net 0]]
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue item]
+    lassign $item net inverted
     foreach term [$net getITerms] {
       set inst [$term getInst]
       set pin [[$term getMTerm] getName]
       set master [[$inst getMaster] getName]
-      if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+      if {[string match sg13g2_sdf* $master] && $pin eq "SCD" && !$inverted} {
         return [list flop $inst]
-      } elseif {[string match sg13g2_dll* $master] && $pin eq "D"} {
+      } elseif {[string match sg13g2_dll* $master] && $pin eq "D" && !$inverted} {
         return [list latch $inst]
-      } elseif {[$inst getName] eq "u_pad_scan_out_$chain" && $pin eq "c2p"} {
+      } elseif {[$inst getName] eq "u_pad_scan_out_$chain" && $pin eq "c2p" && !$inverted} {
         return [list end $inst]
       } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master] && $pin eq "A"} {
-        lappend queue [[$inst findITerm X] getNet]
+        lappend queue [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {[regexp {^sg13g2_inv_} $master] && $pin eq "A"} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
       }
     }
   }
