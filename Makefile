@@ -6,8 +6,7 @@ BUILD := build
 THREADS ?= 8
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all help lint bench model synth floorplan place picture check-views check-floorplan \
-        equivalence early ci-signoff signoff clean
+.PHONY: all help ci signoff clean
 
 all: place
 
@@ -30,6 +29,13 @@ help:
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include tests/unit/unit.mk
+
+ci:
+	bash .ci/run
+
+# Rebuild to GDS and judge the result
+signoff: gds
+	signoff run signoff/uddevalla.toml
 
 clean:
 	rm -rf $(BUILD)/*
