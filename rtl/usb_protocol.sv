@@ -322,8 +322,14 @@ module usb_protocol (
       end else if (data_valid && (writing_slot || writing_setup) && !byte_count[9]) begin
         byte_count <= byte_count + 10'd1;
       end
+      // Steer the byte with constant lane selects, because a variable part-select on the
+      // left turns into a negative-offset shift in the netlist, which simulators read as X.
       if (data_valid && writing_slot && !byte_count[9]) begin
-        out_write_data[8 * byte_count[1:0] +: 8] <= data_byte;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (byte_count[1:0] == 2'(lane)) begin
+            out_write_data[8 * lane +: 8] <= data_byte;
+          end
+        end
       end
       if (data_valid && writing_setup && (byte_count < 10'd8)) begin
         setup_data <= {data_byte, setup_data[63:8]};
