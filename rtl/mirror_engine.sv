@@ -226,6 +226,25 @@ module mirror_engine
   logic [TAGS-1:0][1:0]   chunk_good;
   logic [TAGS-1:0]        chunk_fed;
 
+  // Chunk table as read by a tag, zero past the last row
+  // A tag has five bits and can name a row that the table lacks, such as the
+  // rebuild tag, so each read gets a defined value there.
+  logic [31:0][2:0]            chunk_state_read;
+  logic [31:0]                 chunk_write_read;
+  logic [31:0][ENTRY_BITS-1:0] chunk_entry_read;
+  logic [31:0][1:0]            chunk_issued_read;
+
+  always_comb begin
+    chunk_state_read = '0;
+    chunk_write_read = '0;
+    chunk_entry_read = '0;
+    chunk_issued_read = '0;
+    chunk_state_read[TAGS-1:0] = chunk_state;
+    chunk_write_read[TAGS-1:0] = chunk_write;
+    chunk_entry_read[TAGS-1:0] = chunk_entry;
+    chunk_issued_read[TAGS-1:0] = chunk_issued;
+  end
+
   // Write chunks waiting for issue, in command order
   logic [WRITE_CHUNKS-1:0][4:0] write_tag;
   logic [WRITE_CHUNKS-1:0][5:0] write_sector;
@@ -340,7 +359,7 @@ module mirror_engine
     .allocate_index(tracker_index),
     .release_valid(tracker_release),
     .release_index(tracker_release_index),
-    .read_index(chunk_entry[write_head_tag]),
+    .read_index(chunk_entry_read[write_head_tag]),
     .read_first(tracker_first),
     .used_count(tracker_used)
   );
@@ -555,7 +574,7 @@ module mirror_engine
     read_candidate = '0;
     read_position = '0;
     for (int p = READ_CHUNKS - 1; p >= 0; p--) begin
-      if (3'(p) < read_pending && chunk_state[read_tag[read_head + 2'(p)]] == CHUNK_WAIT) begin
+      if (3'(p) < read_pending && chunk_state_read[read_tag[read_head + 2'(p)]] == CHUNK_WAIT) begin
         read_candidate_found = 1'b1;
         read_candidate = read_tag[read_head + 2'(p)];
         read_position = read_head + 2'(p);
@@ -581,7 +600,7 @@ module mirror_engine
   always_comb begin
     if (jbod) begin
       host_write_lanes = '0;
-      host_write_lanes[entry_lun[chunk_entry[write_head_tag]]] = in_service[entry_lun[chunk_entry[write_head_tag]]];
+      host_write_lanes[entry_lun[chunk_entry_read[write_head_tag]]] = in_service[entry_lun[chunk_entry_read[write_head_tag]]];
     end else begin
       host_write_lanes = in_service;
     end
@@ -673,7 +692,7 @@ module mirror_engine
   assign write_issue_lba = write_first[write_head] ? tracker_first : write_lba + 48'd16;
   assign fill_done_match = fill_done_valid
                            && write_pending != write_filled
-                           && entry_slot[chunk_entry[write_tag[write_head + write_filled[2:0]]]] == fill_done_slot;
+                           && entry_slot[chunk_entry_read[write_tag[write_head + write_filled[2:0]]]] == fill_done_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -712,7 +731,7 @@ module mirror_engine
   assign read_push = planner_grant && !queue_write[0];
   assign read_head_tag = read_tag[read_head];
   assign send_load = (!send_loaded || send_taken) && read_pending != 3'd0
-                     && (chunk_state[read_head_tag] == CHUNK_READY || chunk_state[read_head_tag] == CHUNK_FAILED);
+                     && (chunk_state_read[read_head_tag] == CHUNK_READY || chunk_state_read[read_head_tag] == CHUNK_FAILED);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -775,7 +794,7 @@ module mirror_engine
         send_sector <= read_sector[read_head];
         send_count <= read_count[read_head];
         send_first <= read_first[read_head];
-        send_error <= chunk_state[read_head_tag] == CHUNK_FAILED;
+        send_error <= chunk_state_read[read_head_tag] == CHUNK_FAILED;
         send_last <= read_last[read_head];
       end else if (send_taken) begin
         send_loaded <= 1'b0;
@@ -1039,8 +1058,8 @@ module mirror_engine
       // Take completions; a failed read goes back to wait for the survivor
       for (int i = 0; i < 2; i++) begin
         if (lane_done_valid[i] && lane_done_tag[i] < 5'(TAGS)
-            && chunk_state[lane_done_tag[i]] == CHUNK_ISSUED && chunk_issued[lane_done_tag[i]][i]) begin
-          if (chunk_write[lane_done_tag[i]]) begin
+            && chunk_state_read[lane_done_tag[i]] == CHUNK_ISSUED && chunk_issued_read[lane_done_tag[i]][i]) begin
+          if (chunk_write_read[lane_done_tag[i]]) begin
             chunk_done[lane_done_tag[i]][i] <= 1'b1;
             chunk_good[lane_done_tag[i]][i] <= !lane_done_error[i];
           end else if (lane_done_error[i]) begin
