@@ -19,27 +19,33 @@ def cut_cell(text, cell):
             return text[:start] + text[position:]
 
 
+def quoted(items):
+    return ", ".join(f"'{item}'" for item in items)
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--netlist", required=True)
 parser.add_argument("--pad-lib", required=True)
 parser.add_argument("--rtl", required=True)
 parser.add_argument("--out", required=True)
-parser.add_argument("--job", required=True)
 parser.add_argument("--libs", nargs="+", required=True)
 parser.add_argument("--clocks", nargs="+", required=True)
-parser.add_argument("--wall", type=int, default=1800)
+parser.add_argument("--wall", type=int, default=900)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--reset", nargs="+", required=True, help="NAME=VALUE of the core reset")
+parser.add_argument("--reset-cycles", type=int, default=4)
+parser.add_argument("--golden-x", default="free", choices=["free", "dont_care"])
 args = parser.parse_args()
 out = Path(args.out)
-out.mkdir(parents=True, exist_ok=True)
+inputs = out / "in"
+inputs.mkdir(parents=True, exist_ok=True)
 
 # Read pads as plain buffers, since eqcheck takes a pad_cell for a box
-# whose output is free, and scan_en would then not reach the scan flops.
+# whose output is free, and the core ports would then lose their pads.
 # The analog pad leaves the library and becomes a box of its own.
 pads = Path(args.pad_lib).read_text()
 pads = cut_cell(pads, "sg13g2_IOPadAnalog")
 pads = re.sub(r"^\s*pad_cell\s*:\s*true\s*;\n", "", pads, flags=re.M)
-(out / "pads.lib").write_text(pads)
+(inputs / "pads.lib").write_text(pads)
 print("equivalence: pad library without pad_cell and the analog pad")
 
 # Turn the line and supply pins of the boxes into inputs
@@ -47,42 +53,50 @@ print("equivalence: pad library without pad_cell and the analog pad")
 # drives. These pins carry no logic, so the analog pad drives each as a box.
 for phy in ("usb_phy", "sata_phy"):
     source = Path(args.rtl, f"{phy}.sv").read_text()
-    (out / f"{phy}.sv").write_text(re.sub(r"^(\s*)inout\b", r"\1input", source, flags=re.M))
-(out / "analog_pad.v").write_text(
+    (inputs / f"{phy}.sv").write_text(re.sub(r"^(\s*)inout\b", r"\1input", source, flags=re.M))
+(inputs / "analog_pad.v").write_text(
     "module sg13g2_IOPadAnalog (input pad, output padres);\nendmodule\n")
 print("equivalence: PHY and analog pad boxes with one-way pins")
 
-# Copy the netlist without the scan outputs and their pads
-netlist = Path(args.netlist).read_text()
-header_end = netlist.index(");")
-header = re.sub(r",\s*scan_out\b", "", netlist[:header_end])
-netlist = header + netlist[header_end:]
-netlist, outputs = re.subn(r"^(\s*)output(\s+\[7:0\]\s+scan_out;)", r"\1wire\2", netlist, count=1, flags=re.M)
-netlist, removed = re.subn(r"\n\s*\w+\s+u_pad_scan_out_\d+\s*\([^;]*\);", "", netlist)
-if outputs != 1 or removed != 8:
-    raise SystemExit(f"equivalence: found {outputs} scan_out ports and {removed} of 8 scan_out pads")
-(out / "net.v").write_text(netlist)
-print("equivalence: netlist without scan_out and its 8 pads")
-
-# Write the job
-libs = ", ".join(f"'{path}'" for path in [*args.libs, str(out / "pads.lib")])
-clocks = ", ".join(f"'{name}'" for name in args.clocks)
-folder = out.name
-Path(args.job).write_text(f"""input_paths:
-  - ['{folder}/ref.v', '{folder}/ref.v.boxes']
-  - ['{folder}/net.v', '{folder}/ref.v.boxes']
-verilog_design1_top: 'uddevalla'
-verilog_design2_top: 'uddevalla'
-liberty_files: [{libs}]
-mode: replace
-golden_x: free
+# Write the job of the top, with the core as a box
+libs = quoted(args.libs)
+common = f"""mode: replace
 coarse_cells: true
-clock: [{clocks}]
-control_rule: off
-constants: {{scan_en: 0, test_mode: 0}}
 budget_wall_s: {args.wall}
 threads: {args.threads}
-report_json: 'report.json'
-log_file: 'equivalence.log'
+"""
+(out / "top.yaml").write_text(f"""input_paths:
+  - ['in/top_ref.v', 'in/top_ref.v.boxes']
+  - ['in/top_net.v', 'in/top_ref.v.boxes']
+verilog_design1_top: 'uddevalla'
+verilog_design2_top: 'uddevalla'
+liberty_files: [{libs}, 'in/pads.lib']
+golden_x: free
+{common}report_json: 'top.json'
+log_file: 'top.log'
 """)
-print(f"equivalence: job {args.job}")
+
+# Write the job of the core
+# The job starts from the reset, and registers without one (data stages,
+# read data and toggle synchronizers) may take any value after it. The stages
+# of the core synthesized alone guide the search.
+reset = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.reset))
+(out / "core.yaml").write_text(f"""input_paths:
+  - ['in/core_ref.v', 'in/core_ref.v.boxes']
+  - ['in/core_net.v', 'in/core_ref.v.boxes']
+verilog_design1_top: 'uddevalla_core'
+verilog_design2_top: 'uddevalla_core'
+liberty_files: [{libs}]
+golden_x: {args.golden_x}
+{common}clock: [{quoted(args.clocks)}]
+control_rule: off
+clock_gates: as_enables
+constants: {{scan_en: 0, test_mode: 0}}
+reset: {{{reset}}}
+reset_cycles: {args.reset_cycles}
+unset_registers: chosen_after_reset
+hints: ['in/stages']
+report_json: 'core.json'
+log_file: 'core.log'
+""")
+print(f"equivalence: jobs {out / 'top.yaml'} and {out / 'core.yaml'}")

@@ -27,19 +27,10 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
-# Read the pads and PHYs, or the one-way boxes of the equivalence check
-# The inout line pins of the PHYs and the analog pads leave a net with two
-# drivers, and synthesis then writes no stages for the check (FLOW-008). A
-# second run with SYNTH_BOXES set reads the boxes of the check instead, and
-# only its hints are used.
-set boxes [expr {[info exists ::env(SYNTH_BOXES)] ? $::env(SYNTH_BOXES) : ""}]
-if {$boxes eq ""} {
-  read_liberty -dont_use {sg13g2_IOPad*} $out_dir/sg13g2_io_slow.lib
-  read_liberty $root/views/usb_phy_slow_1p08V_125C.lib
-  read_liberty $root/views/sata_phy_slow_1p08V_125C.lib
-} else {
-  read_liberty -dont_use {sg13g2_IOPad*} $boxes/pads.lib
-}
+# Read the pads and PHYs
+read_liberty -dont_use {sg13g2_IOPad*} $out_dir/sg13g2_io_slow.lib
+read_liberty $root/views/usb_phy_slow_1p08V_125C.lib
+read_liberty $root/views/sata_phy_slow_1p08V_125C.lib
 
 # Estimate wires from the metal stack, not the wire load model
 read_lef -tech $platform/lef/sg13g2_tech.lef
@@ -58,25 +49,29 @@ set_design_rules -same_polarity
 
 # Read the design flat, with the PHYs as black boxes
 set sources [expr {[info exists ::env(SYNTH_SOURCES)] ? $::env(SYNTH_SOURCES) : [lsort [glob $root/rtl/*.sv]]}]
-if {$boxes eq ""} {
-  read_rtl -top uddevalla -blackbox usb_phy -blackbox sata_phy {*}$sources
-} else {
-  set sources [lsearch -all -inline -not -regexp $sources {/(usb|sata)_phy\.sv$}]
-  read_rtl -top uddevalla -blackbox usb_phy -blackbox sata_phy -blackbox sg13g2_IOPadAnalog \
-    {*}$sources $boxes/usb_phy.sv $boxes/sata_phy.sv $boxes/analog_pad.v
-}
-link_design uddevalla
-read_sdc $root/constraints/func.sdc
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "uddevalla"}]
+read_rtl -top $top -blackbox usb_phy -blackbox sata_phy {*}$sources
+link_design $top
 
-# Keep every pad, also those that only the scan chains will read
-set_dont_touch [get_cells u_pad_*]
+# Constrain the chip and keep every pad, also those that only the scan chains will read
+# A run with SYNTH_TOP set to the core only guides the equivalence check of
+# the core. The stages of the chip have other ports, and synthesis writes
+# none for the chip anyway, because the inout line pins of the PHYs and the
+# analog pads leave nets with two drivers (FLOW-008). The core run takes the
+# clocks of the chip at the core ports, so that it gates the same registers.
+if {$top eq "uddevalla"} {
+  read_sdc $root/constraints/func.sdc
+  set_dont_touch [get_cells u_pad_*]
+} else {
+  read_sdc $root/constraints/core_alone.sdc
+}
 
 # Infer clock gates with the scan-enabled cell
 set_clock_gating -cells sg13g2_slgcp_1
 
 # Build the netlist with the equivalence hints
 synthesize -stages $out_dir/stages
-write_netlist -flat $out_dir/uddevalla.v
+write_netlist -flat $out_dir/$top.v
 write_hints $out_dir/hints
 
 # Report area and timing
