@@ -622,6 +622,56 @@ remaining bandwidth. It is the workload whose activity sign-off uses for power a
 drop. Idle is a configured device with start-of-frame traffic only and idle drives. The
 partial load is one-drive JBOD reads at the USB line rate.
 
+Verification
+------------
+
+The self-checking chip testbench drives the chip at its pads. It holds a
+high-speed USB host with the UAS pipes, two SATA drives at the PHY's dword port
+with out-of-order FPDMA completion, latency and error injection, and a
+microcontroller on the SPI port. A transaction-level reference model serves as
+its scoreboard. Each run is chosen with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - full load: mirrored 4 KB writes at the USB line rate with a rebuild using
+       the lanes' remaining bandwidth; prints ``FIGURE mirror_write_mbps``
+   * - ``idle``
+     - a configured device with start-of-frame traffic only; rst_n released
+       before the PHY's PLL locks, with register reads before and during the lock
+   * - ``jbod_read``
+     - one-drive JBOD reads at the USB line rate
+   * - ``reset_core``, ``reset_utmi``, ``reset_spi``
+     - each clock domain's reset alone in mid-traffic, and an access in the first
+       cycle after it ends
+   * - ``bist``
+     - the memory BIST through the register port
+   * - ``hazard``
+     - a write reaching stage H as the window advances, and a write over two
+       window positions during a rebuild
+   * - ``queues``
+     - queued mirrored writes and reads over both drives, TASK SET FULL and
+       OVERLAPPED TAG ATTEMPTED
+   * - ``drive_fail``
+     - an NCQ error and a drive pulled mid-traffic with a read chunk queued on it,
+       a lane restart and a rebuild
+   * - ``jbod``
+     - reads and writes to both LUNs in JBOD mode, checked per drive
+   * - ``spi``
+     - aborted frames followed by a write and a read, and the first frame after
+       rst_n
+
+Two cases of the second design review wait for the behaviour that the next
+section lists as not built. When NCQ error recovery is built, a run must make
+the healthy drive of a half-rebuilt mirror report one unreadable sector and check
+that only that command gets MEDIUM ERROR and the drive stays a member. When the
+ATA pass-through is built, a run must send SYNCHRONIZE CACHE while FPDMA writes
+are outstanding and check that each drive receives FLUSH CACHE EXT after its
+queue has drained.
+
 Open items
 ----------
 
