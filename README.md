@@ -7,17 +7,21 @@ dual-lane SATA PHY as black boxes, eleven SRAMs and the standard-cell logic betw
 
 ![Placed chip](runs/layout_small.png)
 
-**The design is not signed off.** It is placed and meets setup at placement, and the
-testbench passes, but the layout does not route yet and the sign-off command has not been
-run in full. The table gives each target against what has been measured, and where.
+**The design is not signed off.** It is placed and nearly meets setup at placement, and
+the testbench passes, but the layout does not route yet and the sign-off command has not
+been run in full. RTL freeze has not been declared. The table gives each target against
+what has been measured, and where.
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), slow corner, 0.25 ns setup uncertainty | placed WNS -0.07 ns, ideal clocks | run chip-8, commit fb413d5 |
-| Mirrored 4 KB writes at the USB line rate | at least 45 MB/s | 46.9 MB/s | bench run `workload`, commit e68f0c1 onwards |
-| Bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, commit e68f0c1 onwards |
-| Size | about 32,000 cells | 39,436 cells after synthesis, TRACKED_WRITES = 8 | run chip-8 |
-| Utilization, square die | 52% | 51.2%, die 3,120 x 3,120 um | run chip-8, floorplan check |
+| Core clock | 120 MHz (8.333 ns), slow corner, 0.25 ns setup uncertainty | placed WNS -0.07 ns, TNS -0.07 ns, ideal clocks | CI flow at commit f67a06c (run chip-8) |
+| Mirrored 4 KB writes at the USB line rate | at least 45 MB/s | 46.9 MB/s | bench run `workload`, commit f67a06c |
+| Bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, commit f67a06c |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 70% (21 of 30), 80% (16 of 20) | sign-off `mutants`, commit f67a06c, run mutants-1 |
+| Equivalence of the placed netlist | proved | pad and PHY wiring proved; the core stays undecided | `make equivalence`, commit f67a06c |
+| Size | about 32,000 cells | 39,436 cells after synthesis at TRACKED_WRITES = 8 (47,056 at 16) | CI flow at commit f67a06c, run chip-3 |
+| Utilization, square die | 52% | 51.2%, die 3,120 x 3,120 um | CI floorplan check at commit f67a06c |
+| Scan | 8 chains of about equal length | 8 chains of 1,088 or 1,089 flops | CI floorplan check at commit f67a06c |
 | clk_core insertion delay | at most 3.0 ns, slow corner | 3.03 ns (first pass, older placement) | run backend-1 |
 | Setup and hold in every mode and corner | no negative slack | setup -0.83 ns, hold -0.07 ns (routing not closed) | run backend-1 |
 | Idle standard-cell power | at most 15% of full load | not measured | |
