@@ -14,8 +14,8 @@ module memory_bist (
   output logic        bist_write,
   output logic        bist_read,
   output logic [8:0]  bist_address,
-  output logic [63:0] bist_write_data,
-  output logic [63:0] bist_expect,
+  output logic [10:0] bist_write_value,
+  output logic [10:0] bist_expect_value,
   output logic        bist_compare,
   output logic        bist_clear,
   input  logic [10:0] bist_error
@@ -201,6 +201,8 @@ module memory_bist (
   end
 
   // Drive the memory pins
+  // Each memory gets its own copy of the data and expected values, because one
+  // flop cannot reach the compare logic of all eleven within a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_select <= '0;
@@ -208,7 +210,7 @@ module memory_bist (
       bist_write <= 1'b0;
       bist_read <= 1'b0;
       bist_address <= '0;
-      bist_write_data <= '0;
+      bist_write_value <= '0;
       bist_clear <= 1'b0;
     end else begin
       bist_clear <= start;
@@ -220,7 +222,7 @@ module memory_bist (
       bist_write <= (state == MARCH) & operation_write;
       bist_read <= (state == MARCH) & operation_read;
       bist_address <= address;
-      bist_write_data <= {64{write_value}};
+      bist_write_value <= {11{write_value}};
     end
   end
 
@@ -230,12 +232,12 @@ module memory_bist (
       compare_pending <= 1'b0;
       compare_value <= 1'b0;
       bist_compare <= 1'b0;
-      bist_expect <= '0;
+      bist_expect_value <= '0;
     end else begin
       compare_pending <= bist_read;
       compare_value <= read_value;
       bist_compare <= compare_pending;
-      bist_expect <= {64{compare_value}};
+      bist_expect_value <= {11{compare_value}};
     end
   end
 

@@ -15,8 +15,8 @@ module sram_1p_64x64 (
   input  logic        bist_write,
   input  logic        bist_read,
   input  logic [8:0]  bist_address,
-  input  logic [63:0] bist_write_data,
-  input  logic [63:0] bist_expect,
+  input  logic        bist_write_value,
+  input  logic        bist_expect_value,
   input  logic        bist_compare,
   input  logic        bist_clear,
   output logic        bist_error
@@ -52,7 +52,7 @@ module sram_1p_64x64 (
     .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (bist_read),
     .A_BIST_ADDR (bist_address[5:0]),
-    .A_BIST_DIN  (bist_write_data),
+    .A_BIST_DIN  ({64{bist_write_value}}),
     .A_BIST_BM   ({64{1'b1}})
   );
 
@@ -95,7 +95,7 @@ module sram_1p_64x64 (
   always_ff @(posedge clk_bist) begin
     if (rst | bist_clear) begin
       bist_error <= 1'b0;
-    end else if (bist_active & bist_compare & (read_data != bist_expect)) begin
+    end else if (bist_active & bist_compare & (read_data != {64{bist_expect_value}})) begin
       bist_error <= 1'b1;
     end
   end

@@ -22,8 +22,8 @@ module sram_2p_256x32 (
   input  logic        bist_write,
   input  logic        bist_read,
   input  logic [8:0]  bist_address,
-  input  logic [63:0] bist_write_data,
-  input  logic [63:0] bist_expect,
+  input  logic        bist_write_value,
+  input  logic        bist_expect_value,
   input  logic        bist_compare,
   input  logic        bist_clear,
   output logic        bist_error
@@ -45,11 +45,11 @@ module sram_2p_256x32 (
   logic [31:0] bypass_data_a;
   logic [31:0] bypass_data_b;
   logic [31:0] bist_read_data;
-  logic        unused_bist_bits;
+  logic        unused_bist_address;
 
   assign bist_active = bist_mode & bist_select;
   assign bist_access = bist_write | bist_read;
-  assign unused_bist_bits = ^{bist_address[8], bist_write_data[63:32], bist_expect[63:32]};
+  assign unused_bist_address = bist_address[8];
 
   // Macro
   // Both ports switch to the BIST pins together, so functional traffic on the idle port cannot disturb the test.
@@ -69,7 +69,7 @@ module sram_2p_256x32 (
     .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (bist_read),
     .A_BIST_ADDR (bist_address[7:0]),
-    .A_BIST_DIN  (bist_write_data[31:0]),
+    .A_BIST_DIN  ({32{bist_write_value}}),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk_b),
     .B_MEN       (b_enable),
@@ -86,7 +86,7 @@ module sram_2p_256x32 (
     .B_BIST_WEN  (bist_write),
     .B_BIST_REN  (bist_read),
     .B_BIST_ADDR (bist_address[7:0]),
-    .B_BIST_DIN  (bist_write_data[31:0]),
+    .B_BIST_DIN  ({32{bist_write_value}}),
     .B_BIST_BM   ({32{1'b1}})
   );
 
@@ -177,7 +177,7 @@ module sram_2p_256x32 (
   always_ff @(posedge clk_bist) begin
     if (rst_b | bist_clear) begin
       bist_error <= 1'b0;
-    end else if (bist_active & bist_compare & (bist_read_data != bist_expect[31:0])) begin
+    end else if (bist_active & bist_compare & (bist_read_data != {32{bist_expect_value}})) begin
       bist_error <= 1'b1;
     end
   end

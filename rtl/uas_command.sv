@@ -101,8 +101,8 @@ module uas_command (
   input  logic        bist_write,
   input  logic        bist_read,
   input  logic [8:0]  bist_address,
-  input  logic [63:0] bist_write_data,
-  input  logic [63:0] bist_expect,
+  input  logic        bist_write_value,
+  input  logic        bist_expect_value,
   input  logic        bist_compare,
   input  logic        bist_clear,
   output logic        bist_error
@@ -863,8 +863,8 @@ module uas_command (
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data),
-    .bist_expect     (bist_expect),
+    .bist_write_value (bist_write_value),
+    .bist_expect_value (bist_expect_value),
     .bist_compare    (bist_compare),
     .bist_clear      (bist_clear),
     .bist_error      (bist_error)

@@ -82,8 +82,8 @@ module usb_packet_bridge (
   input  logic        bist_write,
   input  logic        bist_read,
   input  logic [8:0]  bist_address,
-  input  logic [63:0] bist_write_data,
-  input  logic [63:0] bist_expect,
+  input  logic [1:0]  bist_write_value,
+  input  logic [1:0]  bist_expect_value,
   input  logic        bist_compare,
   input  logic        bist_clear,
   output logic [1:0]  bist_error
@@ -618,8 +618,8 @@ module usb_packet_bridge (
     .bist_write(bist_write),
     .bist_read(bist_read),
     .bist_address(bist_address),
-    .bist_write_data(bist_write_data),
-    .bist_expect(bist_expect),
+    .bist_write_value(bist_write_value[0]),
+    .bist_expect_value(bist_expect_value[0]),
     .bist_compare(bist_compare),
     .bist_clear(bist_clear),
     .bist_error(bist_error[0])
@@ -648,8 +648,8 @@ module usb_packet_bridge (
     .bist_write(bist_write),
     .bist_read(bist_read),
     .bist_address(bist_address),
-    .bist_write_data(bist_write_data),
-    .bist_expect(bist_expect),
+    .bist_write_value(bist_write_value[1]),
+    .bist_expect_value(bist_expect_value[1]),
     .bist_compare(bist_compare),
     .bist_clear(bist_clear),
     .bist_error(bist_error[1])

@@ -44,8 +44,8 @@ module buffer_crossbar_tb;
     .bist_write      (1'b0),
     .bist_read       (1'b0),
     .bist_address    (9'd0),
-    .bist_write_data (64'd0),
-    .bist_expect     (64'd0),
+    .bist_write_value (8'd0),
+    .bist_expect_value (8'd0),
     .bist_compare    (1'b0),
     .bist_clear      (1'b0),
     .bist_error      (bist_error)

@@ -17,8 +17,8 @@ module memory_bist_tb;
   logic        bist_write;
   logic        bist_read;
   logic [8:0]  bist_address;
-  logic [63:0] bist_write_data;
-  logic [63:0] bist_expect;
+  logic [10:0] bist_write_value;
+  logic [10:0] bist_expect_value;
   logic        bist_compare;
   logic        bist_clear;
   logic [10:0] bist_error;
@@ -57,8 +57,8 @@ module memory_bist_tb;
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data),
-    .bist_expect     (bist_expect),
+    .bist_write_value (bist_write_value),
+    .bist_expect_value (bist_expect_value),
     .bist_compare    (bist_compare),
     .bist_clear      (bist_clear),
     .bist_error      (bist_error)
@@ -80,8 +80,8 @@ module memory_bist_tb;
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data),
-    .bist_expect     (bist_expect),
+    .bist_write_value (bist_write_value[7:0]),
+    .bist_expect_value (bist_expect_value[7:0]),
     .bist_compare    (bist_compare),
     .bist_clear      (bist_clear),
     .bist_error      (bist_error[7:0])
@@ -103,8 +103,8 @@ module memory_bist_tb;
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data),
-    .bist_expect     (bist_expect),
+    .bist_write_value (bist_write_value[8]),
+    .bist_expect_value (bist_expect_value[8]),
     .bist_compare    (bist_compare),
     .bist_clear      (bist_clear),
     .bist_error      (bist_error[8])
@@ -134,8 +134,8 @@ module memory_bist_tb;
       .bist_write      (bist_write),
       .bist_read       (bist_read),
       .bist_address    (bist_address),
-      .bist_write_data (bist_write_data),
-      .bist_expect     (bist_expect),
+      .bist_write_value (bist_write_value[9 + buffer]),
+      .bist_expect_value (bist_expect_value[9 + buffer]),
       .bist_compare    (bist_compare),
       .bist_clear      (bist_clear),
       .bist_error      (bist_error[9 + buffer])

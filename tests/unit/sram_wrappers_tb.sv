@@ -41,8 +41,8 @@ module sram_wrappers_tb;
     .bist_write      (1'b0),
     .bist_read       (1'b0),
     .bist_address    (9'd0),
-    .bist_write_data (64'd0),
-    .bist_expect     (64'd0),
+    .bist_write_value (1'b0),
+    .bist_expect_value (1'b0),
     .bist_compare    (1'b0),
     .bist_clear      (1'b0),
     .bist_error      (tag_error)
@@ -71,8 +71,8 @@ module sram_wrappers_tb;
     .bist_write      (1'b0),
     .bist_read       (1'b0),
     .bist_address    (9'd0),
-    .bist_write_data (64'd0),
-    .bist_expect     (64'd0),
+    .bist_write_value (1'b0),
+    .bist_expect_value (1'b0),
     .bist_compare    (1'b0),
     .bist_clear      (1'b0),
     .bist_error      (packet_error)
