@@ -541,16 +541,30 @@ Floorplan
 ---------
 
 The floorplan follows the data flow from west to east. The USB PHY sits against the
-west edge facing its pads, with the USB engine, the two packet buffers (above and below
-the PHY) and the UAS command unit in the west band. The eight banks form one column at
-the centre in four facing pairs. The lower bank of each pair is mirrored (MX) so that its
-pins face up, the upper one faces down, and the 80 um channel between them holds the
-pair's bank pipelines and capture flops. The crossbar runs through these four channels
-from the USB side to the lanes. The mirror engine and the two lanes sit in the east
-band, lane 0 north and lane 1 south, facing the SATA PHY's lane pins. The SATA PHY sits
-against the east edge. The tag context SRAM, the register port and drive control sit in
-the north band near their pads, and BIST and test control in the south band. Macros keep
-R0 or MX orientation.
+west edge facing its pads, with the USB engine and the UAS command unit in the west band.
+The two packet buffers sit in the north-west and south-west corners, the upper one facing
+down and the lower one mirrored to face up. Placed directly above and below the PHY, as
+first planned, they closed the west band off from the bank column except for a passage
+about 100 um wide, which global routing could not fit (run record chip-9).
+
+The eight banks form one column at the centre in four facing pairs. The lower bank of
+each pair is mirrored (MX) so that its pins face up, the upper one faces down, and the
+channel between them holds the pair's bank pipelines and capture flops. Pairs meet back
+to back with only their 10 um keep-outs between them. Because the banks block Metal2 to
+Metal4, every wire into a channel enters at one of its two ends, on Metal3 or Metal5.
+Each channel carries about 450 such wires at the least (192 write-data bits of three
+requesters, their addresses, 128 read bits and the BIST and test controls), and
+placement roughly doubles that, so the channel is 170 um tall rather than the 80 um first
+planned. The channel is fenced for the pair's own logic, which keeps the response
+multiplexers, whose inputs come from all four channels, outside the column. The
+crossbar runs through these four channels from the USB side to the lanes.
+
+The mirror engine and the two lanes sit in the east band, lane 0 north and lane 1 south,
+facing the SATA PHY's lane pins. The SATA PHY sits against the east edge. The tag context
+SRAM sits in the north-east corner above the SATA PHY, because above the column its pins
+would face a strip that wires can reach only from its ends. The register port and drive
+control sit in the north band near their pads, and BIST and test control in the south
+band. Macros keep R0 or MX orientation.
 
 .. list-table::
    :header-rows: 1

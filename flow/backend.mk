@@ -1,11 +1,12 @@
 # Clock tree, routing, ECO and GDS
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
-BACKEND_TCL := flow/backend.tcl $(CONSTRAINTS)
+BACKEND_TCL := flow/backend.tcl flow/channels.tcl $(CONSTRAINTS)
 
-.PHONY: cts route eco gds
+.PHONY: cts global-route route eco gds
 
 cts: $(FLOW_DIR)/7_cts.odb
+global-route: $(FLOW_DIR)/8_global.odb
 route: $(FLOW_DIR)/8_route.odb
 eco: $(FLOW_DIR)/9_eco.odb
 gds: $(FLOW_DIR)/uddevalla.gds
@@ -14,9 +15,13 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_place.odb flow/cts.tcl $(BACKEND_TCL)
 	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; false)
 	@grep -E "^(cts|7_cts):" $(FLOW_DIR)/cts.log
 
-$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl $(BACKEND_TCL)
+$(FLOW_DIR)/8_global.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl $(BACKEND_TCL)
+	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/global_route.tcl > $(FLOW_DIR)/global_route.log 2>&1 || (tail -20 $(FLOW_DIR)/global_route.log; false)
+	@grep -E "^8_global:" $(FLOW_DIR)/global_route.log
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_global.odb flow/route.tcl $(BACKEND_TCL)
 	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; false)
-	@grep -E "^(8_global|8_route):" $(FLOW_DIR)/route.log
+	@grep -E "^8_route:" $(FLOW_DIR)/route.log
 
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl $(BACKEND_TCL)
 	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; false)

@@ -109,7 +109,8 @@ proc time_routed_wires {stage} {
 proc set_routing_rules {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal3 0.25
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
 }
+source $root/flow/channels.tcl

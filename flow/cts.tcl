@@ -222,6 +222,7 @@ foreach term [$test_net getITerms] {
 }
 set test_buffers [build_chain [$test_net getName] [points_along $test_pad $test_far $spacing] test_clock]
 puts "cts: test clock chain of [llength $test_buffers] buffers"
+join_fences
 detailed_placement
 
 # Time with the built tree
@@ -238,6 +239,7 @@ report_stage 7_cts_tree
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
+join_fences
 detailed_placement
 check_placement -verbose
 

@@ -70,12 +70,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Core geometry
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_side}]
-set core_y1 [expr {$margin + $core_side}]
-set core_middle [expr {$margin + $core_side / 2}]
+# Core geometry, as the rows were made
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_middle [expr {($core_y0 + $core_y1) / 2}]
 
 proc place_block {name x y orient} {
   set inst [$::block findInst $name]
@@ -104,9 +105,11 @@ place_block u_usb_phy $core_x0 $usb_y R0
 lassign [block_size u_sata_phy] sata_width sata_height
 place_block u_sata_phy [expr {$core_x1 - $sata_width}] [expr {$core_middle - $sata_height / 2}] R0
 
-# Put the packet buffers above and below the USB PHY
+# Put the packet buffers in the north-west and south-west corners
 # Their pins lie on the bottom edge: the upper buffer faces down and the
-# lower one is mirrored to face up, both towards the USB logic.
+# lower one is mirrored to face up, both towards the USB logic. Next to the
+# PHY they would wall off the west band from the bank column, leaving one
+# narrow passage for every wire from north to south.
 set halo 10.0
 set buffers [lmap inst [$block getInsts] {
   if {[string match *u_usb_*_buffer.u_macro [$inst getName]]} { $inst getName } else continue
@@ -114,13 +117,15 @@ set buffers [lmap inst [$block getInsts] {
 set out_buffer [lsearch -inline $buffers *u_usb_out_buffer*]
 set in_buffer [lsearch -inline $buffers *u_usb_in_buffer*]
 lassign [block_size $out_buffer] buffer_width buffer_height
-place_block $out_buffer $core_x0 [expr {$usb_y + $usb_height + 2 * $halo}] R0
-place_block $in_buffer $core_x0 [expr {$usb_y - 2 * $halo - $buffer_height}] MX
+place_block $out_buffer $core_x0 [expr {$core_y1 - $buffer_height}] R0
+place_block $in_buffer $core_x0 $core_y0 MX
 
 # Stack the eight banks as one central column of four facing pairs
 # The lower bank of each pair is mirrored so that its pins face up into the
-# 80 um channel, where the bank pipelines and capture flops sit. Pairs meet
-# back to back.
+# channel, where the bank pipelines and capture flops sit. Pairs meet back to
+# back, with only their keep-outs between them. Every wire into a channel
+# enters at its two ends, since the banks block Metal2 to Metal4, so the
+# channel is as tall as the column leaves room for (170 um, not 80 um).
 set banks [lsort -dictionary [lmap inst [$block getInsts] {
   if {[string match *u_buffer_crossbar.u_bank?.u_macro [$inst getName]]} { $inst getName } else continue
 }]]
@@ -128,11 +133,11 @@ if {[llength $banks] != 8} {
   error "floorplan: found [llength $banks] banks, not 8"
 }
 lassign [block_size [lindex $banks 0]] bank_width bank_height
-set channel 80.0
-set back_gap 40.0
+set channel 170.0
+set back_gap [expr {2 * $halo}]
 set pair_height [expr {2 * $bank_height + $channel}]
 set column_height [expr {4 * $pair_height + 3 * $back_gap}]
-set column_x [expr {$core_middle - $bank_width / 2}]
+set column_x [expr {($core_x0 + $core_x1) / 2 - $bank_width / 2}]
 set column_y [expr {$core_middle - $column_height / 2}]
 set channels {}
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -142,12 +147,14 @@ for {set pair 0} {$pair < 4} {incr pair} {
   lappend channels [list [expr {$pair_y + $bank_height}] [expr {$pair_y + $bank_height + $channel}]]
 }
 
-# Put the tag context in the north band, facing down into the core
+# Put the tag context in the north-east corner, above the SATA PHY
+# Above the bank column its pins would face a strip that wires can reach
+# only from its two ends.
 set tag [lindex [lmap inst [$block getInsts] {
   if {[string match *u_tag_context.u_macro [$inst getName]]} { $inst getName } else continue
 }] 0]
 lassign [block_size $tag] tag_width tag_height
-place_block $tag $column_x [expr {$core_y1 - $tag_height}] R0
+place_block $tag [expr {$core_x1 - $tag_width}] [expr {$core_y1 - $tag_height}] R0
 
 # Keep cells off a halo around every macro
 # The back-to-back gaps between bank pairs hold no cells, since every bank pin

@@ -13,15 +13,17 @@ source $platform/setRC.tcl
 # Route signals on Metal2 to Metal5
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+source $root/flow/channels.tcl
 
 # Fence each bank's capture flops against its pin edge
 # The read data leaves the macro about 6.8 ns into the cycle at the slow
 # corner, so its capture flops must sit close to the A_DOUT pins, which lie
 # on the edge that faces the bank channel. The fence is a strip 14 um deep
-# just outside the macro's 10 um keep-out; other cells may share it.
+# just outside the macro's 10 um keep-out, and holds nothing else, or the
+# multiplexers of the response path fill it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set keep_out [expr {round(10 * $dbu)}]
@@ -40,6 +42,7 @@ foreach macro [$block getInsts] {
     set y0 [expr {$y1 - $depth}]
   }
   set region [odb::dbRegion_create $block "${bank}_capture"]
+  $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
   set group [odb::dbGroup_create $region "${bank}_capture"]
   set members 0
@@ -50,6 +53,90 @@ foreach macro [$block getInsts] {
     }
   }
   puts "place: $members capture flops fenced at [$macro getName]"
+}
+
+# Keep each bank channel to its own pair's logic
+# Wires reach a channel only through its two ends, so logic that serves
+# several channels (the response multiplexers above all) must sit outside the
+# column, or its inputs crowd the ends. The channel between the two capture
+# strips is an exclusive fence for the pair's registers and for every cell
+# whose loads all lie in the pair, found by sweeping back from the registers
+# and the macro pins.
+proc pair_member {inst prefixes} {
+  set name [$inst getName]
+  foreach prefix $prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc sweep_pair {members pattern} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $inside [$inst getName]] || [$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set loads 0
+      set outside 0
+      foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach load [[$term getNet] getITerms] {
+          if {$load eq $term} continue
+          set other [$load getInst]
+          incr loads
+          if {!([dict exists $inside [$other getName]] || [pair_member $other $pattern])} {
+            incr outside
+          }
+        }
+      }
+      if {$loads > 0 && $outside == 0} {
+        dict set inside [$inst getName] 1
+        lappend members $inst
+        set changed 1
+      }
+    }
+  }
+  return $members
+}
+
+set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+  [lmap macro [$block getInsts] {
+    if {[[$macro getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} { set macro } else continue
+  }]]
+set strip [expr {$keep_out + $depth}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set lower [lindex $banks [expr {2 * $pair}]]
+  set upper [lindex $banks [expr {2 * $pair + 1}]]
+  set names [lmap macro [list $lower $upper] {string range [$macro getName] 0 end-[string length ".u_macro"]}]
+  regexp {u_bank(\d)} [lindex $names 0] -> first_bank
+  set channel_name [regsub {u_bank\d$} [lindex $names 0] "g_channel\\\[[expr {$first_bank / 2}]\\\].u_channel"]
+  set pattern [lmap name [concat $names [list $channel_name]] {string cat $name .}]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [pair_member $inst $pattern] && [$inst getGroup] eq "NULL"} {
+      lappend members $inst
+    }
+  }
+  set registers [llength $members]
+  set members [sweep_pair $members $pattern]
+  set region [odb::dbRegion_create $block "bank_pair${pair}_channel"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [[$lower getBBox] xMin] [expr {[[$lower getBBox] yMax] + $strip}] \
+    [[$upper getBBox] xMax] [expr {[[$upper getBBox] yMin] - $strip}]
+  set group [odb::dbGroup_create $region "bank_pair${pair}_channel"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "place: [llength $members] cells fenced in channel $pair, $registers of them named in the pair"
 }
 
 # Place once to learn where the flops sit
@@ -80,7 +167,14 @@ repair_design
 # stays gate for gate with synthesis and the equivalence check stays quick.
 repair_timing -setup -skip_pin_swap
 
-# Legalize
+# Legalize, then repair what legalization moved
+# Cells that repair put inside a fence they do not belong to are pushed out
+# of it, which stretches their nets, so a second round repairs those paths.
+join_fences
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose
