@@ -74,10 +74,13 @@ module sram_1p_512x64 (
   assign read_data = test_mode ? bypass_data : capture;
 
   // Compare for the memory test
+  // The compare reads the captured word, not the bypass mux after it, so that
+  // it stays beside the capture flops in the bank channel. The memory test
+  // runs with test_mode low, where the two are equal.
   always_ff @(posedge clk_bist) begin
     if (rst | bist_clear) begin
       bist_error <= 1'b0;
-    end else if (bist_active & bist_compare & (read_data != {64{bist_expect_value}})) begin
+    end else if (bist_active & bist_compare & (capture != {64{bist_expect_value}})) begin
       bist_error <= 1'b1;
     end
   end
