@@ -59,9 +59,10 @@ foreach macro [$block getInsts] {
 # Wires reach a channel only through its two ends, so logic that serves
 # several channels (the response multiplexers above all) must sit outside the
 # column, or its inputs crowd the ends. The channel between the two capture
-# strips is an exclusive fence for the pair's registers and for every cell
-# whose loads all lie in the pair, found by sweeping back from the registers
-# and the macro pins.
+# strips is an exclusive fence for the pair's registers, for every cell whose
+# loads all lie in the pair and for every cell fed only from the pair (nets of
+# more than 32 pins, such as test_mode and the selects, aside), found by
+# sweeping out from the registers and the macro pins.
 proc pair_member {inst prefixes} {
   set name [$inst getName]
   foreach prefix $prefixes {
@@ -98,7 +99,23 @@ proc sweep_pair {members pattern} {
           }
         }
       }
-      if {$loads > 0 && $outside == 0} {
+      set from_pair 0
+      set from_outside 0
+      foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL" || [$term isClocked]} continue
+        set net [$term getNet]
+        if {[llength [$net getITerms]] > 32} continue
+        foreach source [$net getITerms] {
+          if {![$source isOutputSignal]} continue
+          set other [$source getInst]
+          if {[dict exists $inside [$other getName]] || [pair_member $other $pattern]} {
+            incr from_pair
+          } else {
+            incr from_outside
+          }
+        }
+      }
+      if {($loads > 0 && $outside == 0) || ($from_pair > 0 && $from_outside == 0)} {
         dict set inside [$inst getName] 1
         lappend members $inst
         set changed 1
