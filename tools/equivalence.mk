@@ -2,7 +2,6 @@
 # The check runs in the real build folder with its inputs one folder below,
 # because eqcheck refuses paths through links and inputs beside the job.
 EQUIV_DIR = $(shell realpath -m $(BUILD))/equivalence
-EQUIV_HINTS = $(shell realpath -m $(BUILD))/core_synth
 EQUIV_NETLIST ?= $(FLOW_DIR)/6_place.v
 EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIBS = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -11,13 +10,10 @@ EQUIV_LIBS = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 EQUIV_SOURCES = $(filter-out %/usb_phy.sv %/sata_phy.sv,$(if $(SYNTH_SOURCES),$(SYNTH_SOURCES),$(wildcard $(CURDIR)/rtl/*.sv)))
 EQUIV_BOXES = $(addprefix $(EQUIV_DIR)/in/,usb_phy.sv sata_phy.sv analog_pad.v)
 EQUIV_CLOCKS = utmi_pll_clk utmi_clk spi_sck test_clk
-EQUIV_RESET = rst_n=0 spi_cs_n=1
-EQUIV_RESET_CYCLES ?= 4
-EQUIV_GOLDEN_X ?= free
 
 # Run a job and keep its verdict lines; only exit 0 passes
 EQUIV_RUN = cd $(EQUIV_DIR) && start=$$(date +%s); $(EQUIV_TOOL) --config $(1).yaml > $(1).run 2>&1; status=$$?; \
-  grep -E "Verdict|diagnosis: (points|suspect)" $(1).run | head -8; \
+  grep -E "Verdict|diagnosis: (points|suspect|registers|not decided)" $(1).run | cut -c1-400 | head -8; \
   echo "equivalence: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 .PHONY: equivalence equivalence-top
@@ -27,8 +23,7 @@ equivalence-top: $(FLOW_DIR)/6_place.odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
 	python3 tools/equivalence_inputs.py --pad-lib $(SYNTH_DIR)/sg13g2_io_slow.lib --rtl rtl --out $(EQUIV_DIR) \
-	  --libs $(EQUIV_LIBS) --clocks $(EQUIV_CLOCKS) --threads $(THREADS) \
-	  --reset $(EQUIV_RESET) --reset-cycles $(EQUIV_RESET_CYCLES) --golden-x $(EQUIV_GOLDEN_X)
+	  --libs $(EQUIV_LIBS) --clocks $(EQUIV_CLOCKS) --threads $(THREADS)
 	$(SYNTH_TOOL) ref --top uddevalla $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_DIR)/in/pads.lib) \
 	  --blackbox uddevalla_core --blackbox usb_phy --blackbox sata_phy --blackbox sg13g2_IOPadAnalog \
 	  --findings $(EQUIV_DIR)/in/top_ref.findings -o $(EQUIV_DIR)/in/top_ref.v $(EQUIV_SOURCES) $(EQUIV_BOXES) \
@@ -38,14 +33,12 @@ equivalence-top: $(FLOW_DIR)/6_place.odb
 	  --core-out $(EQUIV_DIR)/in/core_net.v --top-out $(EQUIV_DIR)/in/top_net.v
 	$(call EQUIV_RUN,top)
 
-# Then the core, guided by the stages of a synthesis of the core alone
+# Then the core, register by register
+# Registers pair by name because synthesis keeps the names of the RTL.
 equivalence: equivalence-top
-	rm -rf $(EQUIV_HINTS)
-	SYNTH_TOP=uddevalla_core $(call SYNTH,$(EQUIV_HINTS)) > $(EQUIV_DIR)/core_synth.log 2>&1 \
-	  || (tail -20 $(EQUIV_DIR)/core_synth.log; false)
-	cp -r $(EQUIV_HINTS)/stages $(EQUIV_DIR)/in/stages
 	$(SYNTH_TOOL) ref --top uddevalla_core $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/core_ref.findings -o $(EQUIV_DIR)/in/core_ref.v $(EQUIV_SOURCES) \
 	  > $(EQUIV_DIR)/core_ref.log 2>&1 || (grep -E "ERROR" $(EQUIV_DIR)/core_ref.log; false)
-	@echo "equivalence: core reference written, $$(grep -c . $(EQUIV_DIR)/in/core_ref.findings) findings"
+	python3 tools/equivalence_pair.py --reference $(EQUIV_DIR)/in/core_ref.v --netlist $(EQUIV_DIR)/in/core_net.v \
+	  --libs $(EQUIV_LIBS)
 	$(call EQUIV_RUN,core)

@@ -29,11 +29,8 @@ parser.add_argument("--rtl", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--libs", nargs="+", required=True)
 parser.add_argument("--clocks", nargs="+", required=True)
-parser.add_argument("--wall", type=int, default=900)
+parser.add_argument("--wall", type=int, default=600)
 parser.add_argument("--threads", type=int, default=4)
-parser.add_argument("--reset", nargs="+", required=True, help="NAME=VALUE of the core reset")
-parser.add_argument("--reset-cycles", type=int, default=4)
-parser.add_argument("--golden-x", default="free", choices=["free", "dont_care"])
 args = parser.parse_args()
 out = Path(args.out)
 inputs = out / "in"
@@ -60,8 +57,7 @@ print("equivalence: PHY and analog pad boxes with one-way pins")
 
 # Write the job of the top, with the core as a box
 libs = quoted(args.libs)
-common = f"""mode: replace
-coarse_cells: true
+common = f"""coarse_cells: true
 budget_wall_s: {args.wall}
 threads: {args.threads}
 """
@@ -72,30 +68,26 @@ verilog_design1_top: 'uddevalla'
 verilog_design2_top: 'uddevalla'
 liberty_files: [{libs}, 'in/pads.lib']
 golden_x: free
+mode: replace
 {common}report_json: 'top.json'
 log_file: 'top.log'
 """)
 
 # Write the job of the core
-# The job starts from the reset, and registers without one (data stages,
-# read data and toggle synchronizers) may take any value after it. The stages
-# of the core synthesized alone guide the search.
-reset = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.reset))
+# Registers pair one to one by name, so the claim holds from any state and
+# needs no reset. Test mode and scan shift are held off.
 (out / "core.yaml").write_text(f"""input_paths:
   - ['in/core_ref.v', 'in/core_ref.v.boxes']
   - ['in/core_net.v', 'in/core_ref.v.boxes']
 verilog_design1_top: 'uddevalla_core'
 verilog_design2_top: 'uddevalla_core'
 liberty_files: [{libs}]
-golden_x: {args.golden_x}
+golden_x: free
+registers: paired
 {common}clock: [{quoted(args.clocks)}]
 control_rule: off
 clock_gates: as_enables
 constants: {{scan_en: 0, test_mode: 0}}
-reset: {{{reset}}}
-reset_cycles: {args.reset_cycles}
-unset_registers: chosen_after_reset
-hints: ['in/stages']
 report_json: 'core.json'
 log_file: 'core.log'
 """)

@@ -49,29 +49,19 @@ set_design_rules -same_polarity
 
 # Read the design flat, with the PHYs as black boxes
 set sources [expr {[info exists ::env(SYNTH_SOURCES)] ? $::env(SYNTH_SOURCES) : [lsort [glob $root/rtl/*.sv]]}]
-set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "uddevalla"}]
-read_rtl -top $top -blackbox usb_phy -blackbox sata_phy {*}$sources
-link_design $top
+read_rtl -top uddevalla -blackbox usb_phy -blackbox sata_phy {*}$sources
+link_design uddevalla
 
 # Constrain the chip and keep every pad, also those that only the scan chains will read
-# A run with SYNTH_TOP set to the core only guides the equivalence check of
-# the core. The stages of the chip have other ports, and synthesis writes
-# none for the chip anyway, because the inout line pins of the PHYs and the
-# analog pads leave nets with two drivers (FLOW-008). The core run takes the
-# clocks of the chip at the core ports, so that it gates the same registers.
-if {$top eq "uddevalla"} {
-  read_sdc $root/constraints/func.sdc
-  set_dont_touch [get_cells u_pad_*]
-} else {
-  read_sdc $root/constraints/core_alone.sdc
-}
+read_sdc $root/constraints/func.sdc
+set_dont_touch [get_cells u_pad_*]
 
 # Infer clock gates with the scan-enabled cell
 set_clock_gating -cells sg13g2_slgcp_1
 
 # Build the netlist with the equivalence hints
 synthesize -stages $out_dir/stages
-write_netlist -flat $out_dir/$top.v
+write_netlist -flat $out_dir/uddevalla.v
 write_hints $out_dir/hints
 
 # Report area and timing
