@@ -203,9 +203,53 @@ write_db $out/7_cts_trunk.odb
 
 # Build the trees
 # Leaves drive eight sinks at most, the fanout limit of the cell library.
-# Skew is bounded, or the builder spends it on timing.
+# Skew is bounded, or the builder spends it on timing. The builder is told
+# not to balance the time behind the clock gates against the ungated sinks:
+# doing so put two extra levels in front of every bank's clock pin, 0.6 ns
+# after the bank's own registers, and hold repair then padded each bank
+# input with four delay cells in the channels.
+# Take the bank clock pins off the crossbar clock while the tree is built
+set bank_macros [lmap inst [$block getInsts] {
+  if {[string match *u_buffer_crossbar.u_bank?.u_macro [$inst getName]]} { set inst } else continue
+}]
+set bank_root_net [[[lindex $bank_macros 0] findITerm A_CLK] getNet]
+foreach macro $bank_macros {
+  [$macro findITerm A_CLK] disconnect
+}
+
 puts "cts: building the trees"
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none -no_insertion_delay
+
+# Clock the banks early, from the trunk end
+# A bank needs its inputs held 0.4 ns past its clock at the fast corner,
+# and its read data arrives 6.8 ns after the clock at the slow corner. On
+# the tree its clock came as late as its own registers', and hold repair
+# padded every bank input with delay cells in the channels. One buffer at the
+# trunk end drives a buffer beside each bank's clock pin, so that the banks
+# are clocked about a nanosecond before their registers.
+set db [ord::get_db]
+set bank_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] bank_clock_root]
+set bank_net [odb::dbNet_create $block bank_clock]
+$bank_net setSigType CLOCK
+[$bank_root findITerm A] connect $bank_root_net
+[$bank_root findITerm X] connect $bank_net
+lassign [location [lindex $buffer_buffers end]] root_x root_y
+move_to $bank_root $root_x $root_y
+foreach macro $bank_macros {
+  set bank [string range [$macro getName] 0 end-[string length ".u_macro"]]
+  regexp {u_bank(\d)} $bank -> number
+  set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] bank_clock_$number]
+  set leaf_net [odb::dbNet_create $block bank_clock_$number]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $bank_net
+  [$leaf findITerm X] connect $leaf_net
+  [$macro findITerm A_CLK] connect $leaf_net
+  lassign [pin_location [$macro getName] A_CLK] pin_x pin_y
+  set side [expr {[$macro getOrient] eq "MX" ? 1 : -1}]
+  move_to $leaf $pin_x [expr {$pin_y + $side * 30.0}]
+  [$block findGroup "bank_pair[expr {$number / 2}]_channel"] addInst $leaf
+}
+puts "cts: [llength $bank_macros] banks clocked from the trunk end"
 
 # Buffer the test clock from its pad to the test-clock muxes
 # It reaches only the three muxes, so it gets no tree of its own.
