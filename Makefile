@@ -20,6 +20,7 @@ help:
 	@echo "make check-views      hold the PHY views to the interface budgets"
 	@echo "make check-floorplan  hold the placed chip to the floorplan and scan targets"
 	@echo "make equivalence      prove the placed netlist equal to the RTL"
+	@echo "make -k checks        scan shift, reset, clock, power and utilization checks of the final layout"
 	@echo "make ci               the checks that run on every landing"
 	@echo "make signoff          rebuild every level to GDS and run the sign-off command"
 
@@ -29,13 +30,17 @@ help:
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include tests/unit/unit.mk
+-include tests/signoff.mk
 
 ci:
 	bash .ci/run
 
-# Rebuild to GDS and judge the result
+# Rebuild to GDS, judge the result, then run the project's own checks
+# The checks read the sign-off command's extracted parasitics, so they come
+# second, and every one of them runs even when the sign-off fails.
 signoff: gds
-	signoff run signoff/uddevalla.toml
+	status=0; signoff run signoff/uddevalla.toml || status=$$?; \
+	$(MAKE) -k checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
