@@ -11,9 +11,9 @@ module memory_bist (
   output logic        irq_done,
   output logic [10:0] bist_select,
   output logic        bist_port_b,
-  output logic        bist_write,
-  output logic        bist_read,
-  output logic [8:0]  bist_address,
+  output logic [10:0] bist_write,
+  output logic [10:0] bist_read,
+  output logic [10:0][8:0] bist_address,
   output logic [10:0] bist_write_value,
   output logic [10:0] bist_expect_value,
   output logic        bist_compare,
@@ -201,14 +201,15 @@ module memory_bist (
   end
 
   // Drive the memory pins
-  // Each memory gets its own copy of the data and expected values, because one
-  // flop cannot reach the compare logic of all eleven within a cycle.
+  // Each memory gets its own copy of the pin values and the expected value,
+  // because one flop cannot reach all eleven within a cycle. The copies are
+  // equal, and the sequencer reads those of memory 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_select <= '0;
       bist_port_b <= 1'b0;
-      bist_write <= 1'b0;
-      bist_read <= 1'b0;
+      bist_write <= '0;
+      bist_read <= '0;
       bist_address <= '0;
       bist_write_value <= '0;
       bist_clear <= 1'b0;
@@ -219,9 +220,9 @@ module memory_bist (
         bist_select[memory] <= 1'b1;
       end
       bist_port_b <= port_b;
-      bist_write <= (state == MARCH) & operation_write;
-      bist_read <= (state == MARCH) & operation_read;
-      bist_address <= address;
+      bist_write <= {11{(state == MARCH) & operation_write}};
+      bist_read <= {11{(state == MARCH) & operation_read}};
+      bist_address <= {11{address}};
       bist_write_value <= {11{write_value}};
     end
   end
@@ -234,7 +235,7 @@ module memory_bist (
       bist_compare <= 1'b0;
       bist_expect_value <= '0;
     end else begin
-      compare_pending <= bist_read;
+      compare_pending <= bist_read[0];
       compare_value <= read_value;
       bist_compare <= compare_pending;
       bist_expect_value <= {11{compare_value}};
@@ -257,7 +258,7 @@ module memory_bist (
       fail_element <= '0;
     end else begin
       error_seen <= bist_error;
-      address_history <= {address_history[1:0], bist_address};
+      address_history <= {address_history[1:0], bist_address[0]};
       memory_history <= {memory_history[2:0], memory};
       port_history <= {port_history[2:0], port_b};
       element_history <= {element_history[2:0], element};

@@ -280,9 +280,9 @@ module uddevalla_core (
   logic        bist_mode;
   logic [10:0] bist_select;
   logic        bist_port_b;
-  logic        bist_write;
-  logic        bist_read;
-  logic [8:0]  bist_address;
+  logic [10:0] bist_write;
+  logic [10:0] bist_read;
+  logic [10:0][8:0] bist_address;
   logic [10:0] bist_write_value;
   logic [10:0] bist_expect_value;
   logic        bist_compare;
@@ -533,9 +533,9 @@ module uddevalla_core (
     .bist_mode(bist_mode),
     .bist_select(bist_select[10:9]),
     .bist_port_b(bist_port_b),
-    .bist_write(bist_write),
-    .bist_read(bist_read),
-    .bist_address(bist_address),
+    .bist_write(bist_write[10:9]),
+    .bist_read(bist_read[10:9]),
+    .bist_address(bist_address[10:9]),
     .bist_write_value(bist_write_value[10:9]),
     .bist_expect_value(bist_expect_value[10:9]),
     .bist_compare(bist_compare),
@@ -677,9 +677,9 @@ module uddevalla_core (
     .discard_event(discard_event),
     .bist_mode(bist_mode),
     .bist_select(bist_select[8]),
-    .bist_write(bist_write),
-    .bist_read(bist_read),
-    .bist_address(bist_address),
+    .bist_write(bist_write[8]),
+    .bist_read(bist_read[8]),
+    .bist_address(bist_address[8]),
     .bist_write_value(bist_write_value[8]),
     .bist_expect_value(bist_expect_value[8]),
     .bist_compare(bist_compare),
@@ -787,9 +787,9 @@ module uddevalla_core (
     .rsp_read_data(rsp_read_data),
     .bist_mode(bist_mode),
     .bist_select(bist_select[7:0]),
-    .bist_write(bist_write),
-    .bist_read(bist_read),
-    .bist_address(bist_address),
+    .bist_write(bist_write[7:0]),
+    .bist_read(bist_read[7:0]),
+    .bist_address(bist_address[7:0]),
     .bist_write_value(bist_write_value[7:0]),
     .bist_expect_value(bist_expect_value[7:0]),
     .bist_compare(bist_compare),

@@ -14,9 +14,9 @@ module memory_bist_tb;
   logic        irq_done;
   logic [10:0] bist_select;
   logic        bist_port_b;
-  logic        bist_write;
-  logic        bist_read;
-  logic [8:0]  bist_address;
+  logic [10:0] bist_write;
+  logic [10:0] bist_read;
+  logic [10:0][8:0] bist_address;
   logic [10:0] bist_write_value;
   logic [10:0] bist_expect_value;
   logic        bist_compare;
@@ -77,9 +77,9 @@ module memory_bist_tb;
     .rsp_read_data   (unused_bank_data),
     .bist_mode       (bist_mode),
     .bist_select     (bist_select[7:0]),
-    .bist_write      (bist_write),
-    .bist_read       (bist_read),
-    .bist_address    (bist_address),
+    .bist_write      (bist_write[7:0]),
+    .bist_read       (bist_read[7:0]),
+    .bist_address    (bist_address[7:0]),
     .bist_write_value (bist_write_value[7:0]),
     .bist_expect_value (bist_expect_value[7:0]),
     .bist_compare    (bist_compare),
@@ -100,9 +100,9 @@ module memory_bist_tb;
     .clk_bist        (clk),
     .bist_mode       (bist_mode),
     .bist_select     (bist_select[8]),
-    .bist_write      (bist_write),
-    .bist_read       (bist_read),
-    .bist_address    (bist_address),
+    .bist_write      (bist_write[8]),
+    .bist_read       (bist_read[8]),
+    .bist_address    (bist_address[8]),
     .bist_write_value (bist_write_value[8]),
     .bist_expect_value (bist_expect_value[8]),
     .bist_compare    (bist_compare),
@@ -131,9 +131,9 @@ module memory_bist_tb;
       .bist_mode       (bist_mode),
       .bist_select     (bist_select[9 + buffer]),
       .bist_port_b     (bist_port_b),
-      .bist_write      (bist_write),
-      .bist_read       (bist_read),
-      .bist_address    (bist_address),
+      .bist_write      (bist_write[9 + buffer]),
+      .bist_read       (bist_read[9 + buffer]),
+      .bist_address    (bist_address[9 + buffer]),
       .bist_write_value (bist_write_value[9 + buffer]),
       .bist_expect_value (bist_expect_value[9 + buffer]),
       .bist_compare    (bist_compare),
@@ -149,10 +149,10 @@ module memory_bist_tb;
     end
     for (int memory = 0; memory < 11; memory++) begin
       if (bist_select[memory]) begin
-        if (bist_read) begin
+        if (bist_read[memory]) begin
           reads[memory][bist_port_b]++;
         end
-        if (bist_write) begin
+        if (bist_write[memory]) begin
           writes[memory][bist_port_b]++;
         end
       end
