@@ -29,10 +29,10 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/usb_phy */sg13g2_IOP
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/usb_phy */sg13g2_IOPadAnalog}]
 
 # Board drivers and loads
-# The tester drives like a 4 mA pad through 2 pF, and every output sees 5 pF.
+# The tester drives like a 30 mA pad through 2 pF, and every output sees 5 pF.
 set digital_inputs [get_ports {spi_sck spi_cs_n spi_mosi drv_present_n* ref_clk rst_n test_clk test_mode scan_en scan_in*}]
 set digital_outputs [get_ports {spi_miso spi_irq_n drv_pwr_en* drv_led_act* drv_led_fault* scan_out*}]
-set_driving_cell -lib_cell sg13g2_IOPadOut4mA -pin pad $digital_inputs
+set_driving_cell -lib_cell sg13g2_IOPadOut30mA -pin pad $digital_inputs
 set_load 2.0 $digital_inputs
 set_load 5.0 $digital_outputs
 

@@ -102,6 +102,10 @@ Timing at the pads
      - asynchronous; hold it low until ref_clk runs; the chip also waits for the USB
        PHY's PLL lock before any domain leaves reset
 
+Every digital input is timed as driven through 2 pF of board trace by a driver like the
+kit's 30 mA output pad, and every digital output as driving 5 pF of trace and receiver.
+A 4 mA driver is too weak for this: its own limit is 0.66 pF at the slow corner.
+
 USB device behaviour
 --------------------
 

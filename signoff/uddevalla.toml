@@ -100,7 +100,7 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 # Board drivers and loads
 [[timing.port]]
 name = "*"
-driver = "sg13g2_IOPadOut4mA"
+driver = "sg13g2_IOPadOut30mA"
 load_ff = 5000
 
 # Scan ports in shift, against the test_clk pin
@@ -129,4 +129,4 @@ reason = "the board load of 5 pF lies above the output pad's max_capacitance (0.
 name = ["u_pad_spi_sck/pad", "u_pad_spi_cs_n/pad", "u_pad_spi_mosi/pad", "u_pad_drv_present_n_*/pad",
         "u_pad_ref_clk/pad", "u_pad_rst_n/pad", "u_pad_test_clk/pad", "u_pad_test_mode/pad", "u_pad_scan_en/pad",
         "u_pad_scan_in_*/pad"]
-reason = "a board driver like a 4 mA pad through 2 pF gives edges of about 3.4 ns at the slow corner, above the 1.2 ns default limit of the port but inside the input pad's tables, which reach 3.5 ns"
+reason = "a board driver like a 30 mA pad through 2 pF gives edges above the 1.2 ns default limit of the port at the slow corner, but inside the input pad's tables, which reach 3.5 ns"
