@@ -25,7 +25,7 @@ $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_global.odb flow/route.tcl $(BACKEND_TCL)
 
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl $(BACKEND_TCL)
 	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; false)
-	@grep -E "^(eco|9_eco|9_eco_before):" $(FLOW_DIR)/eco.log
+	@grep -E "^(eco|9_eco[a-z_0-9]*):" $(FLOW_DIR)/eco.log
 
 # The ECO's output is the final layout that sign-off reads
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/9_eco.odb

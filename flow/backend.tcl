@@ -93,10 +93,12 @@ proc report_stage {stage} {
 }
 
 # Time the routed wires
-# Extraction refuses a route that still has shorts, and the global routes
-# then stand in, with a warning in the log.
+# The extraction goes straight to the timer (without -for_timing it is only
+# checked, and the timer keeps its estimates). Extraction refuses a route
+# that still has shorts, and the global routes then stand in, with a warning
+# in the log.
 proc time_routed_wires {stage} {
-  if {[catch {extract_parasitics -ext_model_file $::platform/rcx_patterns.rules} message]} {
+  if {[catch {extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing} message]} {
     puts "$stage: WARNING extraction refused the wires ($message), timing from the global routes"
     estimate_parasitics -global_routing
   }

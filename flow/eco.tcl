@@ -17,50 +17,64 @@ set_routing_rules
 time_routed_wires eco
 report_stage 9_eco_before
 
-# Note where every cell stands before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+# Repair on the extracted wires, then route what changed
+# Rerouted nets can detour and leave new misses, so a second round follows.
+proc eco_round {round} {
+  set block [ord::get_db_block]
 
-# Repair slew, setup and hold on the routed design
-# Fill goes first, so that the repairs find room in the rows.
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.05
-detailed_placement
+  # Note where every cell stands before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
 
-# Drop the wires of nets whose cells were added, moved or resized
-# The router then connects them again from their new pins.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Repair slew, setup and hold on the routed design
+  # Fill goes first, so that the repairs find room in the rows.
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.0
+  repair_timing -hold -hold_margin 0.05
+  join_fences
+  detailed_placement
+
+  # Drop the wires of nets whose cells were added, moved or resized
+  # The router then connects them again from their new pins.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+  puts "eco: round $round, [dict size $touched] nets to route again"
+  global_route -end_incremental
 
-# Fill the rows again and route the changed nets
-# FLOW_ROUTE_ITERATIONS cuts the search short, as in the routing stage.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-set iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 64}]
-detailed_route -output_drc $out/9_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+  # Fill the rows again and route the changed nets
+  # FLOW_ROUTE_ITERATIONS cuts the search short, as in the routing stage.
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  set iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 64}]
+  detailed_route -output_drc $::env(FLOW_OUT)/9_eco_drc_$round.rpt -droute_end_iter $iterations -verbose 1
+
+  # Time the new wires
+  time_routed_wires eco
+  report_stage 9_eco_round$round
+}
+
+eco_round 1
+eco_round 2
 check_antennas -report_file $out/9_eco_antenna.rpt
 
 # Save the repaired design

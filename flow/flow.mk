@@ -54,8 +54,10 @@ flow-checks: $(FLOW_DIR)/6_place.odb flow/checks.tcl $(CONSTRAINTS)
 	FLOW_OUT=$(FLOW_DIR) $(PNR) flow/checks.tcl > $(FLOW_DIR)/checks.log 2>&1; status=$$?; \
 	  grep "^checks:" $(FLOW_DIR)/checks.log; exit $$status
 
+# Draw the final layout where there is one, else the placed one
+PICTURE_SOURCE = $(if $(wildcard $(FLOW_DIR)/final.def),$(FLOW_DIR)/final.def,$(FLOW_DIR)/6_place.def)
 runs/layout.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; false)
+	PICTURE_DEF=$(PICTURE_SOURCE) PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; false)
 
 check-floorplan: $(FLOW_DIR)/6_place.odb
 	FLOW_OUT=$(FLOW_DIR) $(PNR) tests/floorplan/check_floorplan.tcl

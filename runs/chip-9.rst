@@ -20,6 +20,8 @@ Step   Change                                                       Overflow  Pl
 5      Metal3 cut by 0.25, channels 170 um                          2,978     -2.36
 6      one BIST data and expected bit for each memory, a second     5,226     -0.03
        round of repair after legalization
+7      the BIST compare reads the capture flops, and the fence      810       0.00
+       takes every cell fed only from its pair
 =====  ===========================================================  ========  ==========
 
 The channels are open only at their ends, because the banks block Metal2 to
@@ -45,8 +47,14 @@ Step 5 is most of the gain, and much of it is accounting: with Metal3 cut by
 there to shorten detailed routing, not for room, so the trade is run time.
 A region adjustment over the channels alone was tried first and did not change
 their capacity in the report, so it was dropped. Step 6 brought setup at
-placement back to -0.03 ns; its extra repair buffers raised the overflow, which
-stays at the channel ends of pairs 1 and 2 (130% at worst, 1% of the die above
-100%).
+placement back to -0.03 ns; its extra repair buffers raised the overflow, at
+the channel ends of pairs 1 and 2.
 
-Not done here: detailed routing, which waits for less overflow after the tree.
+At step 6 a net of each bank's read data still left its channel to the
+test-mode bypass mux outside, and came back to the BIST compare inside. The
+compare now reads the capture flops, which equal the mux output whenever the
+memory test runs, and the fence also takes each cell whose inputs all come
+from the pair (nets of more than 32 pins, such as test_mode, aside), which
+brings the bypass mux in. The nets into the four channels fell from about
+3,200 to 1,744, near the function's 450 a channel, and placed setup was met.
+The clock tree and routing of this placement are in run record backend-2.

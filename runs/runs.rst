@@ -7,8 +7,8 @@ with the checks of ``flow/checks.tcl``. Timing is at the slow corner with
 ideal clocks and placement parasitics. Runs up to chip-3 stop before any
 timing repair; from chip-4 on, placement repairs setup by sizing and
 buffering. Hold figures include the SATA PHY's internal clock latency that the clock tree has
-yet to meet. Overflow is that of the last global placement. No run has been
-routed, so there is no DRC count yet.
+yet to meet. Overflow is that of the last global placement. Routed runs
+have records of their own (backend-).
 
 Runs named ``stub-`` replace the mirror engine and the memory BIST with
 stand-ins that have their ports and a small register mix, because their RTL
@@ -28,6 +28,7 @@ chip-5   placement  -1.79     -4.27       -2.94     0.0996   --   3,154,089   50
 chip-6   placement  -1.10     -17.75      -2.89     0.0994   --   2,993,664   51%    39,656
 chip-7   placement  -1.71     -16.48      -2.94     0.1028   --   2,994,547   51%    39,656
 chip-8   placement  -0.07     -0.07       -2.94     0.1027   --   2,991,044   51%    39,436
+chip-9   placement  0.00      0.00        -2.94     --        --   2,982,556   51%    38,805
 =======  =========  ========  ==========  ========  ========  ===  ==========  =====  =====================
 
 Area is the design area that the placement reports, macros and pads
@@ -50,3 +51,8 @@ Records
   pins, and placement meets -0.42 ns with 0.35 ns to spare.
 - ``backend-1.rst``: the first clock tree, routing, ECO and GDS on the
   chip-2 placement.
+- ``chip-9.rst``: wider bank channels, fenced for each pair's own logic,
+  and the packet buffers in the west corners take global routing after
+  placement from 22,484 tracks of overflow to 810.
+- ``backend-2.rst``: with the banks clocked early, the chip-9 placement
+  routes with no violation after the sixth pass.
