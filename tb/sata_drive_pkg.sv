@@ -21,6 +21,9 @@ package sata_drive_pkg;
     longint unsigned ready_at;
   endclass
 
+  // Set Device Bits FIS of a good completion
+  localparam logic [31:0] SDB_COMPLETION = 32'h0040_40A1;
+
   typedef enum int {
     LINK_IDLE,
     LINK_RX_READY,
@@ -41,6 +44,7 @@ package sata_drive_pkg;
     int latency_min = 30;
     int latency_max = 300;
     int completion_delay_max = 40;
+    bit hold_completions = 1'b0;
     bit use_cont = 1'b1;
     int hold_percent = 0;
     int rerr_count = 0;
@@ -71,6 +75,7 @@ package sata_drive_pkg;
     int unsigned unexpected_commands;
     longint unsigned write_lbas[$];
     ncq_command command_log[$];
+    realtime block_done_at[longint unsigned];
 
     // Link layer
     link_state_t state;
@@ -97,6 +102,7 @@ package sata_drive_pkg;
     ncq_command active;
     bit active_write_waiting;
     int completions[$];
+    ncq_command finished[int];
     longint unsigned completion_at;
     int held_tag = -1;
     longint unsigned release_at;
@@ -145,6 +151,7 @@ package sata_drive_pkg;
       active = null;
       active_write_waiting = 1'b0;
       completions.delete();
+      finished.delete();
       held_tag = -1;
       error_state = 1'b0;
       primitive_repeats = 0;
@@ -435,8 +442,21 @@ package sata_drive_pkg;
       if (frame.read_data && active != null && active.tag == frame.tag) begin
         reads_done++;
         blocks_read += active.count;
+        finished[active.tag] = active;
         queue_completion(active.tag);
         active = null;
+      end
+
+      // Note when each block's command was reported complete
+      if (frame.dw[0] == SDB_COMPLETION) begin
+        for (int tag = 0; tag < 32; tag++) begin
+          if (frame.dw[1][tag] && finished.exists(tag)) begin
+            for (int block = 0; block < finished[tag].count; block++) begin
+              block_done_at[finished[tag].lba + block] = $realtime;
+            end
+            finished.delete(tag);
+          end
+        end
       end
     endfunction
 
@@ -538,6 +558,7 @@ package sata_drive_pkg;
       active = null;
       active_write_waiting = 1'b0;
       completions.delete();
+      finished.delete();
       error_state = 1'b1;
       send_fis('{32'h0441_40A1, 32'h0}, -1, 1'b0);
     endfunction
@@ -561,6 +582,7 @@ package sata_drive_pkg;
       end
       writes_done++;
       blocks_written += active.count;
+      finished[active.tag] = active;
       queue_completion(active.tag);
       active = null;
       active_write_waiting = 1'b0;
@@ -594,13 +616,13 @@ package sata_drive_pkg;
         completions.push_back(held_tag);
         held_tag = -1;
       end
-      if (completions.size() > 0 && strobes >= completion_at && tx_queue.size() == 0) begin
+      if (completions.size() > 0 && !hold_completions && strobes >= completion_at && tx_queue.size() == 0) begin
         bitmap = 32'h0;
         foreach (completions[i]) begin
           bitmap[completions[i]] = 1'b1;
         end
         completions.delete();
-        send_fis('{32'h0040_40A1, bitmap}, -1, 1'b0);
+        send_fis('{SDB_COMPLETION, bitmap}, -1, 1'b0);
       end
       if (active != null || tx_queue.size() > 0) begin
         return;

@@ -58,16 +58,20 @@
   task run_idle();
     int unsigned commands[2];
     int unsigned sofs;
-    logic [31:0] frame;
     byte unsigned descriptor[$];
     result_t result;
-    bring_up(1'b0, 2'b11, 1'b1);
+
+    // Start the host's frame count high, so that every FRAME bit is seen at both levels
+    host.frame_number = 11'h2AA;
+    bring_up(1'b0, 2'b11, 1'b1, 1'b1);
     host.get_descriptor(1, 18, descriptor, result);
     check(result == RESULT_ACK && descriptor.size() == 18 && descriptor[1] == 8'h01, "device descriptor relayed");
     relay_test_unit_ready();
     commands[0] = drive[0].commands_taken;
     commands[1] = drive[1].commands_taken;
     sofs = host.sof_count;
+    expect_frame("FRAME before the idle time");
+    host.frame_number = 11'h555;
     u_mcu.service_enabled = 1'b0;
     $display("FIGURE idle_start_ns %0d", longint'($realtime / 1ns));
     wait_us(400);
@@ -76,6 +80,8 @@
     check(host.sof_count - sofs >= 3, "SOF every 125 us while idle");
     check(drive[0].commands_taken == commands[0] && drive[1].commands_taken == commands[1], "drives see no command while idle");
     check(drv_led_act === 2'b00 && drv_led_fault === 2'b00, "LEDs off with idle drives");
+    expect_tracker(0, 1'b1, "idle mirror engine");
+    expect_frame("FRAME after the idle time");
 
     // Fault LED override
     u_mcu.write_register(REG_LED_CONTROL, 32'h1);
@@ -84,8 +90,18 @@
     u_mcu.write_register(REG_LED_CONTROL, 32'h0);
     wait_us(0.2);
     check(drv_led_fault === 2'b00, "fault LED off again");
-    u_mcu.read_register(REG_FRAME, frame);
-    check(frame[10:0] == 11'(host.frame_number) || frame[10:0] == 11'(host.frame_number - 1), $sformatf("FRAME %0d follows SOF %0d", frame[10:0], host.frame_number));
+
+    // Test mode puts test_clk in place of every clock, so with test_clk still the device must not answer
+    host.direct_in(2, result);
+    check(result == RESULT_NAK, "status pipe answers NAK before test mode");
+    host.timeouts_allowed = 1'b1;
+    test_mode = 1'b1;
+    host.direct_in(2, result);
+    check(result == RESULT_TIMEOUT, $sformatf("no answer while test mode holds test_clk still (result %s)", result.name()));
+    test_mode = 1'b0;
+    host.timeouts_allowed = 1'b0;
+    host.direct_in(2, result);
+    check(result == RESULT_NAK, "status pipe answers NAK again after test mode");
   endtask
 
   // One-drive JBOD reads at the line rate
@@ -225,8 +241,12 @@
   task run_reset_utmi();
     process traffic;
     logic [31:0] control;
+    logic [31:0] value;
     result_t result;
     bit high_speed;
+
+    // Start the host's frame count away from zero, where a cleared FRAME would hide
+    host.frame_number = 11'h5A5;
     bring_up(1'b0, 2'b11);
     for (int round = 0; round < 2; round++) begin
       fork
@@ -244,6 +264,11 @@
       u_mcu.poll_register(REG_STATUS, 32'h0, 32'h2, 20, "UTMI side leaves reset");
       host.uas_stop = 1'b1;
       wait_us(5);
+
+      // FRAME keeps the last SOF's number, and an SOF lost in the reset can leave it one frame behind
+      u_mcu.read_register(REG_FRAME, value);
+      check(value[10:0] == 11'(last_sof_frame()) || value[10:0] == 11'(last_sof_frame() - 1),
+            $sformatf("FRAME %08h after a UTMI reset, last SOF frame %0d", value, last_sof_frame()));
       host.discard_open();
       u_mcu.control_shadow[CONTROL_FAST_TIMERS] = 1'b1;
       u_mcu.write_register(REG_CONTROL, u_mcu.control_shadow);
@@ -407,6 +432,21 @@
     issue(1'b1, 0, 604, 8, second);
     host.wait_idle(1000, "overlapping writes");
     check(first.completed_at <= second.completed_at, "later overlapping write completes last");
+    expect_tracker(0, 1'b1, "no write open");
+
+    // Two writes kept open by a slow drive 1 hold two tracker entries
+    drive[1].latency_min = 8000;
+    drive[1].latency_max = 8000;
+    issue(1'b1, 0, 700, 8, first);
+    wait_tracker(1, 100, "one write open");
+    expect_tracker(1, 1'b0, "one write open");
+    issue(1'b1, 0, 720, 8, second);
+    wait_tracker(2, 100, "two writes open");
+    expect_tracker(2, 1'b0, "two writes open");
+    host.wait_idle(1000, "writes held by drive 1");
+    expect_tracker(0, 1'b1, "both held writes done");
+    drive[1].latency_min = 30;
+    drive[1].latency_max = 40;
 
     // Hold each copied chunk's completion on the target, so that the bench times the window's advance
     drive[1].hold_tag = 31;
@@ -467,6 +507,19 @@
     check_media(0, 0);
     check_media(0, 1);
     check_mirror_range(0, 159);
+
+    // Run a second rebuild over two chunks that drive 1 has lost
+    for (longint unsigned lba = 0; lba < 16; lba++) begin
+      for (int word = 0; word < 128; word++) begin
+        drive[1].write_word(lba, word, ~drive[0].read_word(lba, word));
+      end
+    end
+    check(differing_blocks(0, 15) == 16, "drive 1 differs over LBA 0 to 15 before the second rebuild");
+    u_mcu.rebuilds_done = 0;
+    u_mcu.rebuild_causes = 0;
+    start_rebuild(1, 16);
+    wait_rebuild(400);
+    check_mirror_range(0, 15);
   endtask
 
   // Deep queues: 16 and 32 queued writes, a 64 KB write, queued reads over both drives
@@ -478,6 +531,10 @@
     int reads;
     int rerr_wanted;
     int crc_wanted;
+    command_record held[$];
+    int first_command;
+    int unsigned reads_before;
+    int highest_tag;
     bring_up(1'b0, 2'b11);
     drive[0].rerr_count = 1;
     drive[1].crc_error_count = 1;
@@ -491,6 +548,37 @@
       issue(1'b1, 0, 32768 + i * 8, 4, command);
     end
     host.wait_idle(1500, "16 queued writes");
+
+    // Eight writes held open by one drive and four reads sent to the other take tags 0 to 11 at once
+    for (int slow = 0; slow < 2; slow++) begin
+      drive[slow].hold_completions = 1'b1;
+      first_command = drive[1 - slow].command_log.size();
+      reads_before = drive[1 - slow].reads_done;
+      held.delete();
+      for (int i = 0; i < 8; i++) begin
+        issue(1'b1, 0, 36864 + slow * 64 + i * 8, 1, command);
+        held.push_back(command);
+      end
+      wait_tracker(8, 400, $sformatf("eight writes held by drive %0d", slow));
+      for (int i = 0; i < 4; i++) begin
+        issue(1'b0, 0, 32768 + i * 8, 4, command);
+      end
+      limit = $realtime + 300us;
+      while (drive[1 - slow].reads_done < reads_before + 4 && $realtime < limit) begin
+        #1us;
+      end
+      drive[slow].hold_completions = 1'b0;
+      host.wait_idle(1000, $sformatf("writes held by drive %0d, reads on drive %0d", slow, 1 - slow));
+      highest_tag = -1;
+      for (int i = first_command; i < drive[1 - slow].command_log.size(); i++) begin
+        if (!drive[1 - slow].command_log[i].write && drive[1 - slow].command_log[i].tag > highest_tag) begin
+          highest_tag = drive[1 - slow].command_log[i].tag;
+        end
+      end
+      check(highest_tag == 11, $sformatf("reads beside eight held writes use tags up to %0d on drive %0d, not 11",
+                                         highest_tag, 1 - slow));
+      expect_status_after_drives(held, $sformatf("writes held by drive %0d", slow));
+    end
 
     // 32 open writes with their data held back, then a 33rd command and a reused tag
     host.data_out_paused = 1'b1;
@@ -535,6 +623,8 @@
     realtime limit;
     int queued_reads;
     int unsigned reads_before;
+    int unsigned presence_changes;
+    realtime pulled_at;
     bring_up(1'b0, 2'b11);
 
     // Writes across an NCQ error on drive 1
@@ -552,6 +642,17 @@
     check(value[7:6] == 2'b10, $sformatf("DRIVE_STATE %08h shows lane 1 failed", value));
     u_mcu.read_register(REG_LANE1_STATUS, value);
     check(value[1] && value[19], $sformatf("LANE_STATUS %08h of lane 1 shows an NCQ error", value));
+
+    // A failed lane accepts no commands, so its link reads down while lane 0 stays up
+    check(!value[0], $sformatf("LANE_STATUS %08h of lane 1 shows no link while failed", value));
+    u_mcu.read_register(REG_STATUS, value);
+    check(value[5:4] == 2'b01, $sformatf("STATUS %08h shows only lane 0 linked while lane 1 is failed", value));
+    u_mcu.read_register(REG_DRIVE_STATE, value);
+    check(value[5:4] == 2'b01, $sformatf("DRIVE_STATE %08h shows only lane 0 linked while lane 1 is failed", value));
+    u_mcu.read_register(REG_LANE0_STATUS, value);
+    check(value[0] && !value[1], $sformatf("LANE_STATUS %08h of lane 0 stays up", value));
+    u_mcu.read_register(REG_LANE1_STATUS + 7'd2, value);
+    check(value[23:16] == 8'd1, $sformatf("LANE_ERRORS %08h of lane 1 counts one failure", value));
     for (int i = 0; i < 3; i++) begin
       issue(1'b0, 0, 70000 + i * 8, 8, command);
     end
@@ -586,11 +687,29 @@
     queued_reads = drive[0].queued();
     check(queued_reads > 0, "reads queued on drive 0 when it is pulled");
     $display("%0t drive 0 pulled with %0d reads queued", $realtime, queued_reads);
+    presence_changes = u_mcu.presence_changes;
+    pulled_at = $realtime;
     drive_attached[0] = 1'b0;
     drv_present_n[0] = 1'b1;
     host.wait_idle(1500, "reads of a pulled drive");
     check(drive[1].reads_done >= reads_before + queued_reads, "reads of the pulled drive served by drive 1");
     expect_drive_states(DRIVE_FAILED, DRIVE_MEMBER, "pulled drive failed");
+
+    // Presence changes only after 2^16 core cycles of a stable pin
+    if ($realtime - pulled_at < 400us) begin
+      u_mcu.read_register(REG_DRIVE_STATUS, value);
+      check(value[1:0] == 2'b11 && u_mcu.presence_changes == presence_changes,
+            $sformatf("DRIVE_STATUS %08h still shows drive 0 present during the debounce", value));
+    end
+    if ($realtime - pulled_at < 600us) begin
+      #(600us - ($realtime - pulled_at));
+    end
+    u_mcu.read_register(REG_DRIVE_STATUS, value);
+    check(value[1:0] == 2'b10, $sformatf("DRIVE_STATUS %08h shows drive 0 absent after the debounce", value));
+    u_mcu.read_register(REG_STATUS, value);
+    check(value[7:6] == 2'b10, $sformatf("STATUS %08h shows drive 0 absent after the debounce", value));
+    check(u_mcu.presence_changes == presence_changes + 1,
+          $sformatf("IRQ_STATUS bit 7 reports the presence change once (%0d seen)", u_mcu.presence_changes - presence_changes));
 
     // Reads with the last drive pulled fail with CHECK CONDITION
     drive[1].latency_min = 3000;
@@ -627,7 +746,9 @@
     drive[0].auto_activate_percent = 50;
     drive[1].auto_activate_percent = 50;
     bring_up(1'b1, 2'b11);
-    for (int i = 0; i < 4; i++) begin
+
+    // Six writes in a row alternate the LUN, so commands of both LUNs wait in the engine's stages together
+    for (int i = 0; i < 6; i++) begin
       keep_open(8);
       issue(1'b1, i % 2, 1000 + (i / 2) * 8, 8, command);
     end
@@ -637,7 +758,7 @@
       issue(1'b0, i % 2, 1000 + (i / 2) * 12, 8, command);
     end
     host.wait_idle(1500, "JBOD reads");
-    check(drive[0].writes_done == 2 && drive[1].writes_done == 2, "each LUN's writes reach its own drive");
+    check(drive[0].writes_done == 3 && drive[1].writes_done == 3, "each LUN's writes reach its own drive");
     check_media(0, 0);
     check_media(1, 1);
   endtask

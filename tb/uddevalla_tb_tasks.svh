@@ -81,6 +81,45 @@
     u_mcu.poll_register(REG_STATUS, 32'h0, 32'h3, 20, "both domains leave reset after the lock");
     u_mcu.expect_register(REG_DRIVE_STATE, 32'h0, 32'h0000_00CF);
     check(device_op_mode == 2'b01 && device_term_select === 1'b0, "USB device stays off the bus after reset");
+    expect_lane_reset(0);
+    expect_lane_reset(1);
+  endtask
+
+  // Lane words after reset, with the drives still unpowered
+  task expect_lane_reset(int lane);
+    logic [6:0] base;
+    logic [31:0] value;
+    base = REG_LANE0_STATUS + 7'(4 * lane);
+    u_mcu.read_register(base, value);
+    check((value & 32'hFFFF_FFE6) == 32'h0, $sformatf("LANE_STATUS %08h of lane %0d after reset: not failed, idle, no cause", value, lane));
+    u_mcu.read_register(base + 7'd1, value);
+    check(value == 32'h0, $sformatf("LANE_OUTSTANDING %08h of lane %0d after reset", value, lane));
+    u_mcu.read_register(base + 7'd2, value);
+    check(value == 32'h0, $sformatf("LANE_ERRORS %08h of lane %0d after reset: no errors, no failures", value, lane));
+    u_mcu.read_register(base + 7'd3, value);
+    check(value[31:16] == 16'h0, $sformatf("LANE_DRIVE_STATUS %08h of lane %0d has no bits above 15", value, lane));
+  endtask
+
+  // Frame number of the last SOF that the host finished sending
+  function int unsigned last_sof_frame();
+    return host.microframe == 0 ? (host.frame_number + 2047) % 2048 : host.frame_number;
+  endfunction
+
+  task expect_frame(string what);
+    int unsigned earlier;
+    logic [31:0] frame;
+    earlier = last_sof_frame();
+    u_mcu.read_register(REG_FRAME, frame);
+    check(frame[31:11] == 21'h0 && (frame[10:0] == 11'(earlier) || frame[10:0] == 11'(last_sof_frame())),
+          $sformatf("%s: FRAME %08h follows the last SOF's frame number %0d", what, frame, last_sof_frame()));
+  endtask
+
+  // Tracker entries in use and the engine's idle bit
+  task expect_tracker(int entries, bit idle, string what);
+    logic [31:0] value;
+    u_mcu.read_register(REG_MIRROR_STATUS, value);
+    check(value[13:8] == 6'(entries) && value[MIRROR_IDLE] == idle,
+          $sformatf("%s: MIRROR_STATUS %08h, expected %0d tracker entries and idle %0d", what, value, entries, idle));
   endtask
 
   task enable_interrupts();
@@ -90,10 +129,19 @@
   endtask
 
   // Connect, bus reset, chirp, address and configuration
-  task enumerate(int usb_address = 5);
+  task enumerate(int usb_address = 5, bit full_speed_first = 1'b0);
     bit high_speed;
     result_t result;
     host.wait_connect(100);
+
+    // Reset once as a full-speed host, which leaves the device at full speed until the next reset
+    if (full_speed_first) begin
+      host.full_speed_only = 1'b1;
+      host.bus_reset(high_speed);
+      host.full_speed_only = 1'b0;
+      check(!high_speed && device_xcvr_select == 2'b01 && device_term_select === 1'b1 && device_op_mode == 2'b00,
+            "device stays at full speed after a reset without host chirps");
+    end
     host.bus_reset(high_speed);
     u_mcu.expect_register(REG_STATUS, 32'h4, 32'h4);
 
@@ -116,7 +164,7 @@
   endtask
 
   // Every run but bist starts here
-  task bring_up(bit jbod_mode, bit [1:0] drives, bit early_reset = 1'b0);
+  task bring_up(bit jbod_mode, bit [1:0] drives, bit early_reset = 1'b0, bit full_speed_first = 1'b0);
     logic [31:0] control;
     jbod = jbod_mode;
     reference.jbod = jbod_mode;
@@ -133,7 +181,7 @@
     control[CONTROL_FAST_TIMERS] = 1'b1;
     u_mcu.set_control(control);
     check(drv_pwr_en == drives, "drive power follows the register");
-    enumerate();
+    enumerate(5, full_speed_first);
     wait_links(drives);
   endtask
 
@@ -245,3 +293,44 @@
     check(!control[REBUILD_ACTIVE], $sformatf("REBUILD_CONTROL %08h shows no rebuild after done", control));
     expect_drive_states(DRIVE_MEMBER, DRIVE_MEMBER, "rebuilt drive is a member");
   endtask
+
+  // Poll the tracker's entry count, with a time limit
+  task wait_tracker(int entries, int timeout_us, string what);
+    u_mcu.poll_register(REG_MIRROR_STATUS, 32'(entries) << 8, 32'h0000_3F00, timeout_us, what);
+  endtask
+
+  // Mirrored write status only after both drives reported every block complete
+  task expect_status_after_drives(command_record commands[$], string what);
+    int unsigned early;
+    early = 0;
+    foreach (commands[c]) begin
+      for (int n = 0; n < 2; n++) begin
+        for (longint unsigned lba = commands[c].lba; lba < commands[c].lba + commands[c].blocks; lba++) begin
+          if (!drive[n].block_done_at.exists(lba) || drive[n].block_done_at[lba] > commands[c].completed_at) begin
+            early++;
+            if (early < 4) begin
+              $display("ERROR %0t tag %0d write of LBA %0d: status at %0t before drive %0d completed it", $realtime,
+                       commands[c].tag, lba, commands[c].completed_at, n);
+            end
+            break;
+          end
+        end
+      end
+    end
+    check(early == 0, $sformatf("%s: status follows both drives' completions (%0d early)", what, early));
+  endtask
+
+  // Blocks that differ between the drives
+  function int unsigned differing_blocks(longint unsigned first, longint unsigned last);
+    int unsigned count;
+    count = 0;
+    for (longint unsigned lba = first; lba <= last; lba++) begin
+      for (int word = 0; word < 128; word += 17) begin
+        if (drive[0].read_word(lba, word) != drive[1].read_word(lba, word)) begin
+          count++;
+          break;
+        end
+      end
+    end
+    return count;
+  endfunction

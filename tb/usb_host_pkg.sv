@@ -74,6 +74,7 @@ package usb_host_pkg;
     event command_sent;
     int unsigned command_tokens;
     bit data_out_paused;
+    bit full_speed_only;
 
     // Counters for the report and the checks
     int unsigned sof_count;
@@ -584,6 +585,23 @@ package usb_host_pkg;
       end
       if (device_chirp_end - device_chirp_start < 1000 * 60 / 64) begin
         fault($sformatf("device chirp K lasted %0d cycles, below 1 ms scaled", device_chirp_end - device_chirp_start));
+      end
+
+      // As a full-speed host, send no chirps: the device must fall back to full speed while SE0 lasts
+      if (full_speed_only) begin
+        delay_cycles(1500 + 200);
+        if (device_xcvr_select !== 2'b01 || device_term_select !== 1'b1 || device_op_mode !== 2'b00) begin
+          fault($sformatf("no host chirp: device shows xcvr %b term %b op %b during SE0, not full speed 01 1 00",
+                          device_xcvr_select, device_term_select, device_op_mode));
+        end
+        host_drive = HOST_IDLE;
+        delay_cycles(100);
+        if (device_xcvr_select !== 2'b01 || device_term_select !== 1'b1 || device_op_mode !== 2'b00) begin
+          fault($sformatf("no host chirp: device shows xcvr %b term %b op %b after the reset, not full speed 01 1 00",
+                          device_xcvr_select, device_term_select, device_op_mode));
+        end
+        note("bus reset done, full speed");
+        return;
       end
 
       // Alternate K and J until the device switches to high speed

@@ -44,6 +44,12 @@ module usb_phy (
   int tx_wait;
   bit in_chirp;
 
+  // Mode pin checks
+  host_drive_t last_drive = HOST_IDLE;
+  bit chirped;
+  bit high_speed_operation;
+  int unsigned mode_bad_cycles;
+
   initial begin
     clk_utmi = 1'b0;
     clk_pll = 1'b0;
@@ -191,7 +197,18 @@ module usb_phy (
     case (rx_state)
       0: begin
         if (!device_busy && usb_to_device.size() > 0 && utmi_cycle >= bus_free_cycle) begin
-          if (utmi_cycle >= usb_to_device[0].not_before) begin
+          if (utmi_cycle >= usb_to_device[0].not_before && xcvr_select !== 2'b00) begin
+            // A full-speed transceiver does not receive the host's high-speed packets, so they go unanswered
+            rx_packet = usb_to_device.pop_front();
+            rx_packet.start_cycle = utmi_cycle;
+            rx_packet.end_cycle = utmi_cycle + rx_packet.data.size();
+            rx_packet.done = 1'b1;
+            if (rx_packet.wants_answer) begin
+              answer_wait = rx_packet;
+            end
+            bus_free_cycle = rx_packet.end_cycle + 1;
+            notify = 1'b1;
+          end else if (utmi_cycle >= usb_to_device[0].not_before) begin
             rx_packet = usb_to_device.pop_front();
             rx_packet.start_cycle = utmi_cycle;
             rx_index = 0;
@@ -228,6 +245,35 @@ module usb_phy (
         notify = 1'b1;
       end
     endcase
+
+    // Check the mode pins once a bus reset with the chirp handshake ends, and then while at high speed
+    if (host_drive == HOST_CHIRP_K || host_drive == HOST_CHIRP_J) begin
+      chirped = 1'b1;
+    end
+    if (host_drive != HOST_IDLE) begin
+      high_speed_operation = 1'b0;
+    end else if (last_drive == HOST_SE0 && chirped) begin
+      chirped = 1'b0;
+      if (xcvr_select !== 2'b00 || term_select !== 1'b0 || op_mode !== 2'b00) begin
+        fault($sformatf("usb_phy: high-speed bus reset ends with xcvr %b term %b op %b, not 00 0 00", xcvr_select, term_select, op_mode));
+      end
+      high_speed_operation = 1'b1;
+      mode_bad_cycles = 0;
+    end else if (high_speed_operation) begin
+      // Leaving high speed is allowed only into full-speed attach or the non-driving mode
+      if ((xcvr_select === 2'b01 && term_select === 1'b1 && op_mode === 2'b00) || op_mode === 2'b01) begin
+        high_speed_operation = 1'b0;
+      end else if (xcvr_select !== 2'b00 || term_select !== 1'b0 || op_mode !== 2'b00) begin
+        mode_bad_cycles++;
+        if (mode_bad_cycles >= 4) begin
+          fault($sformatf("usb_phy: xcvr %b term %b op %b at high speed, not 00 0 00", xcvr_select, term_select, op_mode));
+          high_speed_operation = 1'b0;
+        end
+      end else begin
+        mode_bad_cycles = 0;
+      end
+    end
+    last_drive = host_drive;
 
     // Line state for connect, reset, chirp and high-speed idle
     if (device_chirp_k) begin
