@@ -7,6 +7,30 @@
 # loads all lie in one group joins that group.
 proc join_fences {} {
   set block [ord::get_db_block]
+
+  # Release the buffers that no longer drive only their own fence
+  # Later repairs move loads between buffers, and a buffer held in a fence
+  # far from its new loads would drive them over the whole die.
+  set released 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+    set stays 1
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+      foreach load [[$term getNet] getITerms] {
+        if {$load ne $term && [[$load getInst] getGroup] ne $group} {
+          set stays 0
+        }
+      }
+    }
+    if {!$stays} {
+      $group removeInst $inst
+      incr released
+    }
+  }
+  puts "channels: $released buffers released from fences that no longer hold their loads"
+
   set joined 0
   set changed 1
   while {$changed} {

@@ -226,9 +226,10 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none -no_i
 # the tree its clock came as late as its own registers', and hold repair
 # padded every bank input with delay cells in the channels. One buffer at the
 # trunk end drives a buffer beside each bank's clock pin, so that the banks
-# are clocked about a nanosecond before their registers.
+# are clocked about a nanosecond before their registers. Buffers and nets
+# take different names, since parasitics files share one name space.
 set db [ord::get_db]
-set bank_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] bank_clock_root]
+set bank_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] bank_clock_buffer]
 set bank_net [odb::dbNet_create $block bank_clock]
 $bank_net setSigType CLOCK
 [$bank_root findITerm A] connect $bank_root_net
@@ -238,7 +239,7 @@ move_to $bank_root $root_x $root_y
 foreach macro $bank_macros {
   set bank [string range [$macro getName] 0 end-[string length ".u_macro"]]
   regexp {u_bank(\d)} $bank -> number
-  set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] bank_clock_$number]
+  set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] bank_clock_buffer_$number]
   set leaf_net [odb::dbNet_create $block bank_clock_$number]
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect $bank_net

@@ -30,10 +30,16 @@ proc eco_round {round} {
 
   # Repair slew, setup and hold on the routed design
   # Fill goes first, so that the repairs find room in the rows.
+  # Slew and capacitance are repaired in the shift mode as well, where the
+  # scan enable is no constant. Slew, capacitance and setup keep margins for
+  # the sign-off command's maximum RC, which is 1.12 times the extraction's.
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0.0
+  foreach mode {shift func} {
+    set_mode $mode
+    repair_design -slew_margin 15 -cap_margin 15
+  }
+  repair_timing -setup -setup_margin 0.15
   repair_timing -hold -hold_margin 0.05
   join_fences
   detailed_placement
