@@ -655,12 +655,15 @@ its scoreboard. Each run is chosen with ``+test=NAME``:
        the lanes' remaining bandwidth; prints ``FIGURE mirror_write_mbps``
    * - ``idle``
      - a configured device with start-of-frame traffic only; rst_n released
-       before the PHY's PLL locks, with register reads before and during the lock
+       before the PHY's PLL locks, with register reads before and during the lock;
+       a bus reset without chirps falls back to full speed; no IN token is answered
+       while test_mode is high and test_clk is still
    * - ``jbod_read``
      - one-drive JBOD reads at the USB line rate
    * - ``reset_core``, ``reset_utmi``, ``reset_spi``
      - each clock domain's reset alone in mid-traffic, and an access in the first
-       cycle after it ends
+       cycle after it ends; FRAME keeps the last SOF's frame number across a UTMI
+       reset
    * - ``bist``
      - the memory BIST through the register port
    * - ``hazard``
@@ -668,12 +671,14 @@ its scoreboard. Each run is chosen with ``+test=NAME``:
        window positions during a rebuild
    * - ``queues``
      - queued mirrored writes and reads over both drives, TASK SET FULL and
-       OVERLAPPED TAG ATTEMPTED
+       OVERLAPPED TAG ATTEMPTED; tags 0 to 11 held open on each drive in turn, with
+       each write's status only after both drives complete
    * - ``drive_fail``
      - an NCQ error and a drive pulled mid-traffic with a read chunk queued on it,
        a lane restart and a rebuild
    * - ``jbod``
-     - reads and writes to both LUNs in JBOD mode, checked per drive
+     - reads and writes to both LUNs in JBOD mode, checked per drive, with six
+       writes in a row alternating the LUN
    * - ``spi``
      - aborted frames followed by a write and a read, and the first frame after
        rst_n
