@@ -813,7 +813,7 @@ first word.
        Response IU). Bit 3: your IN packet is open. Bit 4: an IN packet is requested and
        not yet open. Bit 5: an answer is waiting to be taken. Bit 6: EP0 stall. Bit 7:
        EP0 status stage ready. Bits 11:8: count of SETUP packets received, modulo 16.
-       Bits 25:16: length of the held OUT packet in bytes.
+       Bits 25:16: length of the held OUT packet in bytes, 0 while bit 0 is clear.
    * - 0x09
      - SETUP_LOW
      - R
@@ -1107,7 +1107,11 @@ To run it, you write BIST_CONTROL with start and bist_mode both set. The test wa
 cycles before its first access, so that the clock muxes of the packet buffers have moved port A
 to the core clock. The run ends with done set in BIST_STATUS and an interrupt (IRQ_STATUS bit
 5), and bist_mode stays set until you clear it. No functional access to any SRAM may be made while bist_mode is set, and bist_mode must
-only be set while the datapath is idle. Writing BIST_CONTROL with bist_mode clear stops a run.
+only be set while the datapath is idle. Because the host, not you, starts OUT packets, keep
+the device disconnected (CONTROL.usb_connect clear) while bist_mode is set, and do not reset
+the UTMI domain (CONTROL.utmi_reset) during a run: its reset reaches the packet buffers'
+port A registers, which run on the core clock in BIST, and can fail the test falsely.
+Writing BIST_CONTROL with bist_mode clear stops a run.
 
 .. list-table::
    :header-rows: 1

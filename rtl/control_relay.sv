@@ -264,7 +264,9 @@ module control_relay (
         read_value[6] = ep0_stall;
         read_value[7] = ep0_status_ready;
         read_value[11:8] = setup_count;
-        read_value[25:16] = relay_out_length;
+        // Read the length only while a packet is held: the slot's descriptor
+        // belongs to the UTMI side until then, and may change under the read.
+        read_value[25:16] = relay_out_valid ? relay_out_length : 10'd0;
       end
       ADDRESS_SETUP_LOW: read_value = setup_data[31:0];
       ADDRESS_SETUP_HIGH: read_value = setup_data[63:32];
