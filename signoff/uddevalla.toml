@@ -130,3 +130,158 @@ name = ["u_pad_spi_sck/pad", "u_pad_spi_cs_n/pad", "u_pad_spi_mosi/pad", "u_pad_
         "u_pad_ref_clk/pad", "u_pad_rst_n/pad", "u_pad_test_clk/pad", "u_pad_test_mode/pad", "u_pad_scan_en/pad",
         "u_pad_scan_in_*/pad"]
 reason = "a board driver like a 30 mA pad through 2 pF gives edges above the 1.2 ns default limit of the port at the slow corner, but inside the input pad's tables, which reach 3.5 ns"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Scan stitching puts a lockup latch where a chain passes from one clock root to the next. Each one is open while its launching clock is low and drives only the next scan data pin, so it holds the shifted bit for half a test_clk cycle and does nothing outside shift."
+
+# Clock-domain crossings
+
+# Reset pad into each domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.u_core_reset_sync.meta", "u_core.u_clock_reset.u_utmi_reset_sync.meta"]
+gated_by = ["u_usb_phy.pll_lock"]
+reason = "The pad rst_n is asynchronous. It is combined with the USB PHY's pll_lock and released into clk_core and clk_utmi through u_core_reset_sync and u_utmi_reset_sync, two flops each, as the Resets section of the specification describes."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.u_core_reset_sync.q", "u_core.u_clock_reset.u_utmi_reset_sync.q"]
+reason = "The reset synchronizers clear both flops synchronously, so rst_n also reaches the output flop. Only assertion takes that path, where the output can at worst resolve one cycle late because rst_n stays low for many cycles. Release always passes through the first flop."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_core_reset_sync.q"]
+to = ["u_core.u_spi_target.request_toggle", "u_core.u_spi_target.read_requested"]
+reason = "core_sys_rst clears request_toggle and read_requested asynchronously, because spi_sck runs only during frames. Their next value differs from the cleared one only at the eighth spi_sck edge of a read frame (and the fortieth of a write for the toggle), so only a release at that edge can leave one unsettled. The toggle is then resampled by u_request_sync, and read_requested is not used before the sixteenth edge."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["drv_present_n"]
+gated_by = ["u_core.u_clock_reset.u_core_reset_sync.q"]
+reason = "The drive presence pins are asynchronous board inputs. They pass through u_present_sync in drive_control, cleared by core_sys_rst, and a presence change is taken only after 2^16 stable cycles."
+
+# Toggle handshakes without reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.utmi_soft_toggle", "u_core.u_clock_reset.utmi_soft_ack"]
+reason = "The UTMI soft reset request and its acknowledge are toggles, synchronized by u_utmi_soft_request_sync into clk_utmi and u_utmi_soft_ack_sync into clk_core. These synchronizers have no reset, so each side follows the other from any start state."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_target.request_toggle", "u_core.u_spi_target.acknowledge_toggle"]
+reason = "Register accesses from the SPI port cross as a request toggle, synchronized into clk_core by u_request_sync, and an acknowledge toggle, synchronized into spi_sck by u_acknowledge_sync. Neither synchronizer has a reset, and the core side takes the synchronized request as seen while it is in reset."
+
+# Packet bridge, reset handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_usb_packet_bridge.utmi_done", "u_core.u_usb_packet_bridge.utmi_clearing"]
+gated_by = ["u_core.u_clock_reset.core_rst"]
+reason = "The UTMI half of the packet bridge reports its reset state as two levels, synchronized into clk_core by u_utmi_done_sync and u_utmi_clearing_sync, which core_rst clears. The core half stays cleared until both show the UTMI side done."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_usb_packet_bridge.core_done", "u_core.u_usb_packet_bridge.core_clearing"]
+gated_by = ["u_core.u_clock_reset.utmi_rst"]
+reason = "The core half of the packet bridge reports its reset state as two levels, synchronized into clk_utmi by u_core_done_sync and u_core_clearing_sync, which utmi_rst clears. The UTMI half stays cleared until both show the core side done."
+
+# Packet bridge, slot and event toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_usb_packet_bridge.out_fill", "u_core.u_usb_packet_bridge.in_free"]
+gated_by = ["u_core.u_clock_reset.core_rst"]
+reason = "Each packet slot has a fill toggle and a free toggle, one bit per slot. The OUT fill toggles and the IN free toggles enter clk_core through u_out_fill_sync and u_in_free_sync, which core_rst clears, and each bit is compared with its own partner toggle."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_usb_packet_bridge.in_fill", "u_core.u_usb_packet_bridge.out_free"]
+gated_by = ["u_core.u_clock_reset.utmi_rst"]
+reason = "Each packet slot has a fill toggle and a free toggle, one bit per slot. The IN fill toggles and the OUT free toggles enter clk_utmi through u_in_fill_sync and u_out_free_sync, which utmi_rst clears, and each bit is compared with its own partner toggle."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_usb_packet_bridge.setup_toggle", "u_core.u_usb_packet_bridge.in_done_toggle", "u_core.u_usb_packet_bridge.status_done_toggle", "u_core.u_usb_packet_bridge.frame_toggle"]
+gated_by = ["u_core.u_clock_reset.core_rst"]
+reason = "SETUP received, EP0 IN done, EP0 status done and start of frame are each a toggle in clk_utmi. The four bits enter clk_core through u_event_sync, which core_rst clears, and the core side turns each change back into a pulse."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_usb_device.u_bus_control.high_speed", "u_core.u_usb_device.u_bus_control.bus_reset"]
+gated_by = ["u_core.u_clock_reset.core_rst"]
+reason = "The high-speed flag and the USB bus reset are levels of the UTMI bus control that last far longer than a clk_core cycle. They enter clk_core through u_high_speed_sync and u_bus_reset_sync, which core_rst clears."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_usb_packet_bridge.config_request"]
+gated_by = ["u_core.u_clock_reset.utmi_rst"]
+reason = "The configuration word is handed over by a request toggle, synchronized into clk_utmi by u_config_request_sync, which utmi_rst clears."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_usb_packet_bridge.config_acknowledge"]
+gated_by = ["u_core.u_clock_reset.core_rst"]
+reason = "The UTMI side acknowledges each configuration word with a toggle, synchronized into clk_core by u_config_acknowledge_sync, which core_rst clears. The core reloads the word only after this acknowledge."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_memory_bist.bist_mode"]
+gated_by = ["u_core.u_clock_reset.utmi_rst"]
+reason = "In functional mode port A of each packet buffer runs on clk_utmi, and the BIST mode bit reaches it through u_bist_mode_sync in the wrapper, which the port's reset utmi_rst clears. In BIST mode port A moves to clk_core and this is no longer a crossing."
+
+# Held data qualified by a synchronized flag
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_target.request_address", "u_core.u_spi_target.request_write", "u_core.u_spi_target.request_data"]
+reason = "The SPI request registers are loaded at or before the spi_sck edge that flips request_toggle and change again no earlier than the eighth edge of the next frame. clk_core copies them into host_address, host_write and host_write_data only when u_request_sync shows the toggle changed, a few core cycles after that edge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_target.read_hold"]
+reason = "read_hold is loaded with the register data one clk_core cycle before acknowledge_toggle changes, and stays until the next read request or a core reset, which clears read_requested a cycle before it. The SPI side loads it into miso_shift at the sixteenth spi_sck edge only when u_acknowledge_sync shows the acknowledge for this frame's request, and sends the error value otherwise."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_usb_packet_bridge.config_hold"]
+reason = "config_hold is loaded in the cycle that config_request flips and is not reloaded until the acknowledge has come back. The UTMI side copies it into the device_config registers and config_toggle_flag only in the cycle that the request from u_config_request_sync differs from its acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_usb_device.u_protocol.setup_data", "u_core.u_usb_device.u_protocol.frame_number"]
+reason = "The SETUP bytes and the frame number are complete before the setup and frame toggles flip, and change only with the next SETUP packet or start of frame, tens of UTMI cycles later at the earliest. The core captures them only in the cycle that u_event_sync shows the matching toggle changed."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_usb_packet_bridge.out_descriptor_endpoint", "u_core.u_usb_packet_bridge.out_descriptor_length"]
+to = ["u_core.u_uas_command.*", "u_core.u_control_relay.out_word", "u_core.u_control_relay.reg_read_data"]
+reason = "An OUT slot's endpoint and length are written in the UTMI cycle that its fill toggle flips, and are held until the core has freed the slot and the free toggle has come back. The core reads them only while out_valid, which follows from u_out_fill_sync, marks the head slot full."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_usb_packet_bridge.in_descriptor_endpoint", "u_core.u_usb_packet_bridge.in_descriptor_length"]
+reason = "An IN slot's endpoint and length are written in the clk_core cycle that its fill toggle flips, and are held until the UTMI side has released the slot and the free toggle has come back. The USB engine uses them only through in_full, which follows from u_in_fill_sync."
+
+# Port A of the packet buffers in BIST mode
+[[crossing]]
+scheme = "static"
+modes = ["bist"]
+from = ["u_core.u_clock_reset.utmi_rst"]
+to = ["u_core.u_usb_packet_bridge.u_usb_out_buffer.*", "u_core.u_usb_packet_bridge.u_usb_in_buffer.*"]
+reason = "In BIST mode port A of both packet buffers runs on clk_core but keeps utmi_rst as its reset. rst_n and loss of PLL lock also reset the core, which clears bist_mode, so utmi_rst changes during a run only on a write of CONTROL.utmi_reset, which the memory test procedure does not make."
+
+[[crossing]]
+scheme = "static"
+modes = ["bist"]
+from = ["u_core.u_usb_device.u_protocol.*", "u_core.u_usb_device.u_transmitter.*", "u_core.u_usb_packet_bridge.out_pointer"]
+to = ["u_core.u_usb_packet_bridge.u_usb_out_buffer.*", "u_core.u_usb_packet_bridge.u_usb_in_buffer.*"]
+reason = "In BIST mode port A of both packet buffers runs on clk_core while the USB engine that drives its address, enable and data stays on clk_utmi. No functional SRAM access is made while bist_mode is set (interface document, memory test registers), so these inputs hold still, and the macro takes its BIST pins for the memory under test."
+
+[[crossing]]
+scheme = "other"
+modes = ["bist"]
+from = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.a_read_data"]
+to = ["u_core.u_usb_device.u_transmitter.current_word"]
+reason = "In BIST mode the IN buffer's port A read data is captured on clk_core. The USB transmitter loads it into current_word only while it sends an IN data packet, and no IN packet is queued while bist_mode is set because the datapath must be idle."
