@@ -18,7 +18,7 @@ time_routed_wires eco
 report_stage 9_eco_before
 
 # Repair on the extracted wires, then route what changed
-# Rerouted nets can detour and leave new misses, so a second round follows.
+# Rerouted nets can detour and leave new misses, so two more rounds follow.
 proc eco_round {round} {
   set block [ord::get_db_block]
 
@@ -37,9 +37,9 @@ proc eco_round {round} {
   global_route -start_incremental
   foreach mode {shift func} {
     set_mode $mode
-    repair_design -slew_margin 15 -cap_margin 15
+    repair_design -slew_margin 30 -cap_margin 20
   }
-  repair_timing -setup -setup_margin 0.15
+  repair_timing -setup -setup_margin 0.3
   repair_timing -hold -hold_margin 0.05
   join_fences
   detailed_placement
@@ -81,6 +81,7 @@ proc eco_round {round} {
 
 eco_round 1
 eco_round 2
+eco_round 3
 check_antennas -report_file $out/9_eco_antenna.rpt
 
 # Save the repaired design

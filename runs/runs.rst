@@ -56,3 +56,5 @@ Records
   placement from 22,484 tracks of overflow to 810.
 - ``backend-2.rst``: with the banks clocked early, the chip-9 placement
   routes with no violation after the sixth pass.
+- ``mutants-1.rst``, ``mutants-2.rst``: the mutant check before and after the
+  tests for its survivors.
