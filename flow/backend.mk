@@ -32,6 +32,6 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/9_eco.odb
 	cp $(FLOW_DIR)/9_eco.def $@
 	cp $(FLOW_DIR)/9_eco.v $(FLOW_DIR)/final.v
 
-$(FLOW_DIR)/uddevalla.gds: $(FLOW_DIR)/final.def flow/finish.py
+$(FLOW_DIR)/uddevalla.gds: $(FLOW_DIR)/final.def flow/finish.py flow/fill.py
 	$(PYTHON) flow/finish.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; false)
 	@grep "^finish:" $(FLOW_DIR)/finish.log

@@ -73,7 +73,9 @@ for cell in list(layout.top_cells()):
 # keeps its pin shapes and labels, so that the checks find the nets there.
 # Their outline is marked as no-fill on every fill layer, because their own
 # metal is unknown here.
-fill_layers = [1, 5, 8, 10, 30, 50, 67, 126, 134]
+# GatPoly gets no marker of its own: the kit limits a GatPoly no-fill area to
+# 400 um a side (GFil.i), and the Activ marker keeps the fill's poly off anyway.
+fill_layers = [1, 8, 10, 30, 50, 67, 126, 134]
 for name in black_boxes:
     cell = layout.cell(name)
     if cell is None:
@@ -123,11 +125,6 @@ subprocess.run(
     env=environment, check=True)
 log(f"wrote {sealed_file}")
 
-# Fill the metals inside the seal ring
-# The kit's Activ and poly fill does not finish on a die of this size, so
-# only the metals are filled.
-subprocess.run(
-    ["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
-     "-rd", f"output_file={out_file}", "-rd", "no_activ", sealed_file],
-    env=environment, check=True)
+# Fill every layer inside the seal ring
+subprocess.run([sys.executable, os.path.join(root, "flow", "fill.py"), sealed_file, out_file], check=True)
 log(f"wrote {out_file}")

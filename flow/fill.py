@@ -1,0 +1,267 @@
+# Chip fill
+
+import multiprocessing
+import os
+import sys
+import time
+
+import klayout.db as db
+
+input_file, output_file = sys.argv[1], sys.argv[2]
+workers = int(os.environ.get("FILL_THREADS", "4"))
+start = time.time()
+
+
+def log(message):
+    print(f"fill: {message} ({time.time() - start:.0f} s)", flush=True)
+
+
+layout = db.Layout()
+layout.read(input_file)
+top = layout.top_cells()[0]
+dbu = layout.dbu
+log(f"read {input_file}: top {top.name}")
+
+
+def units(value):
+    return int(round(value / dbu))
+
+
+def layer(number, datatype):
+    return layout.layer(number, datatype)
+
+
+# Fill patterns
+# Each fill cell has a fill box of one pitch. Its shapes keep an inset from
+# the box, so that any two boxes keep the filler space rules, and the
+# keep-out around drawn shapes is the rule's distance less the inset.
+# Activ and GatPoly share one cell, with the bar beside the square and never
+# over it, so that no transistor is formed (AFil.a, AFil.b, GFil.a to GFil.c).
+patterns = {
+    "feol": {"pitch": (6.0, 5.0), "shapes": {(1, 22): (0.25, 0.25, 4.25, 4.75), (5, 22): (4.55, 0.45, 5.85, 4.55)}},
+}
+metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+top_metals = {"TopMetal1": 126, "TopMetal2": 134}
+
+# Metal fill (MFil.a1, MFil.a2, MFil.b)
+# Metal1 and Metal2 get a denser large square, because their routing is
+# sparse. Small Metal1 fill is 2.4 um tall to fit between the rails of the
+# filler cells.
+for name, number in metals.items():
+    side = 4.2 if name in ("Metal1", "Metal2") else 3.6
+    inset = (4.8 - side) / 2
+    patterns[f"{name}_large"] = {"pitch": (4.8, 4.8), "shapes": {(number, 22): (inset, inset, inset + side, inset + side)}}
+    if name == "Metal1":
+        patterns[f"{name}_small"] = {"pitch": (1.6, 2.9), "shapes": {(number, 22): (0.25, 0.25, 1.35, 2.65)}}
+    else:
+        patterns[f"{name}_small"] = {"pitch": (1.6, 1.6), "shapes": {(number, 22): (0.25, 0.25, 1.35, 1.35)}}
+
+# Top metal filler is 5 to 10 um wide and 3 um apart (TM1Fil, TM2Fil)
+for name, number in top_metals.items():
+    patterns[f"{name}_large"] = {"pitch": (10.0, 10.0), "shapes": {(number, 22): (1.6, 1.6, 8.4, 8.4)}}
+    patterns[f"{name}_small"] = {"pitch": (8.0, 8.0), "shapes": {(number, 22): (1.5, 1.5, 6.5, 6.5)}}
+
+for pattern in patterns.values():
+    width, height = pattern["pitch"]
+    pattern["inset"] = min(min(x1, y1, width - x2, height - y2) for x1, y1, x2, y2 in pattern["shapes"].values())
+
+# Keep-out rules
+# Distances are the kit's filler rules (MFil.c, MFil.d, TM1Fil.c, TM2Fil.c).
+# Activ and GatPoly fill take the largest front-end one (AFil.i, 1.5 um)
+# from every layer that AFil and GFil name.
+front_end_layers = [(1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
+groups = {
+    "feol": {"patterns": ["feol"], "layers": [1, 5], "drawn": front_end_layers, "distance": 1.5,
+             "keep": [((1, 23), 0.0), ((5, 23), 0.0)]},
+}
+for name, number in metals.items():
+    groups[name] = {
+        "patterns": [f"{name}_large", f"{name}_small"],
+        "layers": [number],
+        "drawn": [(number, 0), (number, 2)],
+        "distance": 0.42,
+        "keep": [((26, 0), 1.0), ((number, 23), 0.0), ((number, 24), 0.0), ((160, 0), 0.0)],
+    }
+for name, number in top_metals.items():
+    groups[name] = {
+        "patterns": [f"{name}_large", f"{name}_small"],
+        "layers": [number],
+        "drawn": [(number, 0), (number, 2)],
+        "distance": 3.0,
+        "keep": [((26, 0), 4.9), ((number, 23), 0.0), ((number, 24), 0.0)],
+    }
+search_margin = units(6.0)
+
+# Take the cells as solid boxes
+# Each cell in the top cell is cleared as the box of what it draws on a
+# group's layers, so that no tile flattens a memory or a row of cells.
+# Filler cells keep their shapes on the metals, since Metal1 fill fits
+# between their rails. The boxes go on scratch layers, deleted before writing.
+for number, datatype in front_end_layers:
+    if not top.shapes(layer(number, datatype)).is_empty():
+        raise SystemExit(f"fill: front-end shapes on {number}/{datatype} in the top cell")
+for group_name, group in groups.items():
+    boxes = {}
+    for index in top.each_child_cell():
+        cell = layout.cell(index)
+        if not cell.bbox_per_layer(layer(39, 0)).empty():
+            continue
+        if group_name != "feol" and cell.name.startswith("sg13g2_fill_"):
+            continue
+        box = db.Box()
+        for spec in group["drawn"]:
+            box += cell.bbox_per_layer(layer(*spec))
+        if not box.empty():
+            boxes[index] = box
+    group["boxed"] = list(boxes)
+    group["box_layer"] = layout.insert_layer(db.LayerInfo())
+    for index, box in boxes.items():
+        layout.cell(index).shapes(group["box_layer"]).insert(box)
+
+# Find the area inside the seal ring
+# Fill keeps 6 um clear of the ring's inner edge, beyond every seal ring rule.
+seal = db.Region(top.begin_shapes_rec(layer(39, 0))).merged()
+if seal.is_empty():
+    raise SystemExit("fill: no seal ring (39/0) in the layout")
+fill_area = seal.holes().sized(-units(6.0))
+die = top.bbox()
+log(f"fill area inside the seal ring: {fill_area.bbox().to_dtype(dbu)}")
+
+# Keep fill off the pads and memories
+# Pads are cleared on every layer. A memory is cleared on the layers that it
+# draws, so that Metal5 and the top metals are still filled over it.
+fill_layers = sorted({number for group in groups.values() for number in group["layers"]})
+blocked = {number: db.Region() for number in fill_layers}
+counts = {"pad": 0, "memory": 0}
+for instance in top.each_inst():
+    cell = instance.cell
+    if cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")):
+        kind = "pad"
+    elif cell.name.startswith("RM_IHPSG13_"):
+        kind = "memory"
+    else:
+        continue
+    counts[kind] += instance.size()
+    drawn = {layout.get_info(index).layer for index in layout.layer_indexes()
+             if layout.get_info(index).datatype == 0 and not cell.bbox_per_layer(index).empty()}
+    for member in instance.cell_inst.each_trans():
+        box = cell.bbox().transformed(member)
+        for number in fill_layers:
+            if kind == "pad" or number in drawn:
+                blocked[number].insert(box)
+log(f"{counts['pad']} pads and {counts['memory']} memories kept clear")
+
+
+def shapes(box, spec, skipped=()):
+    found = db.RecursiveShapeIterator(layout, top, layer(*spec), box, False)
+    found.unselect_cells(list(skipped))
+    return db.Region(found)
+
+
+def cell_boxes(box, group):
+    found = db.RecursiveShapeIterator(layout, top, group["box_layer"], box, False)
+    found.max_depth = 1
+    return db.Region(found)
+
+
+# Fill one tile
+# The arrays that fill_region places in a scratch layout are handed back by
+# position. Each free polygon gets its own grid origin, which the insets allow.
+def fill_tile(box):
+    scratch = db.Layout()
+    scratch.dbu = dbu
+    scratch_top = scratch.create_cell("tile")
+    cells = {}
+    for name, pattern in patterns.items():
+        cell = scratch.create_cell(name)
+        for (number, datatype), (x1, y1, x2, y2) in pattern["shapes"].items():
+            cell.shapes(scratch.layer(number, datatype)).insert(db.DBox(x1, y1, x2, y2))
+        cells[name] = cell.cell_index()
+
+    tile = db.Region(box)
+    search = box.enlarged(db.Vector(search_margin, search_margin))
+    area = fill_area & tile
+    fills = []
+    for group in groups.values():
+        # Collect the shapes to clear
+        found = {group["distance"]: cell_boxes(search, group)}
+        for spec in group["drawn"]:
+            found[group["distance"]].insert(shapes(search, spec, group["boxed"]))
+        for spec, distance in group["keep"]:
+            found.setdefault(distance, db.Region()).insert(shapes(search, spec))
+
+        region = area.dup()
+        for number in group["layers"]:
+            region -= blocked[number]
+
+        # Fill the large pattern first, then the small one in what is left
+        remaining = None
+        for pattern_name in group["patterns"]:
+            pattern = patterns[pattern_name]
+            target = region.dup()
+            for distance, found_shapes in found.items():
+                clearance = units(max(distance - pattern["inset"], 0.0))
+                target -= found_shapes.sized(clearance) if clearance > 0 else found_shapes
+            if remaining is not None:
+                target &= remaining
+            if target.is_empty():
+                break
+            # Add the polygons that took no fill, which come back apart
+            remaining = db.Region()
+            unfilled = db.Region()
+            width, height = (units(value) for value in pattern["pitch"])
+            scratch_top.fill_region(target, cells[pattern_name], db.Box(0, 0, width, height),
+                                    None, remaining, db.Vector(0, 0), unfilled)
+            remaining += unfilled
+            for instance in scratch_top.each_inst():
+                array = instance.cell_inst
+                fills.append((pattern_name, array.trans.disp.x, array.trans.disp.y, array.a.x, array.a.y,
+                              array.b.x, array.b.y, max(array.na, 1), max(array.nb, 1)))
+            scratch_top.clear_insts()
+    return fills
+
+
+# Fill every tile in parallel
+# The workers are forked after the layout is read and share it read-only.
+tile_size = units(240.0)
+tiles = [db.Box(x, y, x + tile_size, y + tile_size)
+         for x in range(die.left, die.right, tile_size)
+         for y in range(die.bottom, die.top, tile_size)]
+log(f"filling {len(tiles)} tiles of {tile_size * dbu:.0f} um on {workers} workers")
+placed = []
+with multiprocessing.get_context("fork").Pool(workers) as pool:
+    for done, fills in enumerate(pool.imap_unordered(fill_tile, tiles), 1):
+        placed += fills
+        if done % 20 == 0 or done == len(tiles):
+            log(f"{done} of {len(tiles)} tiles done")
+for group in groups.values():
+    layout.delete_layer(group["box_layer"])
+
+# Place the fill cells in the top cell
+fill_cells = {}
+for name, pattern in patterns.items():
+    cell = layout.create_cell(f"fill_{name}")
+    for (number, datatype), (x1, y1, x2, y2) in pattern["shapes"].items():
+        cell.shapes(layer(number, datatype)).insert(db.DBox(x1, y1, x2, y2))
+    fill_cells[name] = cell
+fill_count = {name: 0 for name in patterns}
+for name, x, y, ax, ay, bx, by, na, nb in placed:
+    array = db.CellInstArray(fill_cells[name].cell_index(), db.Trans(db.Vector(x, y)),
+                             db.Vector(ax, ay), db.Vector(bx, by), na, nb)
+    top.insert(array)
+    fill_count[name] += na * nb
+
+# Report the fill density that each layer gains
+names = {1: "Activ", 5: "GatPoly", **{number: name for name, number in {**metals, **top_metals}.items()}}
+for number in fill_layers:
+    added = 0.0
+    cells = 0
+    for name, count in fill_count.items():
+        for (shape_layer, _), (x1, y1, x2, y2) in patterns[name]["shapes"].items():
+            if shape_layer == number:
+                added += count * (x2 - x1) * (y2 - y1) / dbu / dbu
+                cells += count
+    log(f"{names[number]}: {cells} fill shapes, {100 * added / die.area():.1f}% of the die")
+
+layout.write(output_file)
+log(f"wrote {output_file}")
