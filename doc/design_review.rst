@@ -69,7 +69,8 @@ First review
      - The SPI shift logic is cleared asynchronously while spi_cs_n is high (held off by
        test_mode), and a read has a turnaround byte.
      - Bench runs ``spi`` and ``reset_spi``; gate-level runs from random start states
-       (sign-off gatesim, not run yet)
+       (sign-off gatesim, run signoff-1) fail earlier, on a USB PHY model fault in the
+       first UTMI cycles, so they do not reach this case yet
    * - DR-7
      - There is no JBOD path, so a read of LUN 1 can go to drive 0.
      - high
@@ -80,15 +81,16 @@ First review
      - high
      - MISO is launched on the rising edge, and the first bit is driven when spi_cs_n
        falls, which leaves 28 ns.
-     - Sign-off port budget on spi_miso at every corner (needs a routed layout, not run
-       yet); bench run ``spi``
+     - Sign-off port budget on spi_miso at every corner, run signoff-1: 18.2 ns of slack
+       at the slow corner against the 22 ns budget; bench run ``spi``
    * - DR-9
      - A 2.95 mm die cannot hold a 2.33 mm core with a 320 um pad ring, and scan flops
        make the cells nearer 0.9 mm2.
      - medium
      - The die is derived as the core plus the pad ring on each side, near 3.07 mm, and
        the outline is fixed at RTL freeze.
-     - Floorplan check (``make check-floorplan``) in CI
+     - Floorplan check (``make check-floorplan``) in CI: die 3,120 um, core 2,419 um at
+       51% placed; 52.9% after routing (utilization check, run signoff-1)
    * - DR-10
      - The SATA PHY's 3.0 ns internal latency behind the root gates fails hold on about 70
        lane-to-PHY bits by about 1.4 ns.
@@ -96,13 +98,15 @@ First review
      - The SATA PHY clock pin is fed from the test-clock mux output ahead of the root
        gates, the lanes' registers are aimed near the 3.0 ns cap, and hold padding is
        budgeted.
-     - Sign-off hold at the fast corner (needs a clock tree, not run yet)
+     - Sign-off hold at the fast corner, run signoff-1: the worst lane-to-PHY bit
+       (lane 1 COMRESET) holds with 0.24 ns
    * - DR-11
      - In BIST the 2P buffers' port A is read by clk_core, but the macro's Liberty times
        A_DOUT from A_CLK only, which is on clk_utmi.
      - medium
      - In BIST a clock mux moves A_CLK to clk_core.
-     - Sign-off timing in mode bist (not run yet); bench run ``bist``
+     - Sign-off timing in mode bist, run signoff-1: port A of the packet buffers meets
+       setup with 0.09 ns and hold with 0.09 ns; bench run ``bist``
 
 Second review
 -------------

@@ -5,32 +5,46 @@ Uddevalla-RAID is a USB 2.0 high-speed UAS to dual-SATA bridge that mirrors two 
 desktop enclosure: a 72-pad chip in IHP SG13G2 at 120 MHz with the USB PHY and the
 dual-lane SATA PHY as black boxes, eleven SRAMs and the standard-cell logic between them.
 
-![Placed chip](runs/layout_small.png)
+![Routed chip](runs/layout_small.png)
 
-**The design is not signed off.** It is placed and nearly meets setup at placement, and
-the testbench passes, but the layout does not route yet and the sign-off command has not
-been run in full. RTL freeze has not been declared. The table gives each target against
-what has been measured, and where.
+**The design is not signed off.** The chip is laid out to GDS at 120 MHz and routes with
+no violation, and the sign-off command has run on it in full, in every mode at every
+corner (run record signoff-1). Its verdict is SIGNOFF FAIL: the items that still miss
+stand in `signoff/pending`, each with its figure, and the table below gives every target
+against what was measured and where. RTL freeze is declared below.
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), slow corner, 0.25 ns setup uncertainty | placed WNS -0.07 ns, TNS -0.07 ns, ideal clocks | CI flow at commit f67a06c (run chip-8) |
-| Mirrored 4 KB writes at the USB line rate | at least 45 MB/s | 46.9 MB/s | bench run `workload`, commit f67a06c |
-| Bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, commit f67a06c |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 70% (21 of 30), 80% (16 of 20) | sign-off `mutants`, commit f67a06c, run mutants-1 |
-| Equivalence of the placed netlist | proved | pad and PHY wiring proved; the core stays undecided | `make equivalence`, commit f67a06c |
-| Size | about 32,000 cells | 39,436 cells after synthesis at TRACKED_WRITES = 8 (47,056 at 16) | CI flow at commit f67a06c, run chip-3 |
-| Utilization, square die | 52% | 51.2%, die 3,120 x 3,120 um | CI floorplan check at commit f67a06c |
-| Scan | 8 chains of about equal length | 8 chains of 1,088 or 1,089 flops | CI floorplan check at commit f67a06c |
-| clk_core insertion delay | at most 3.0 ns, slow corner | 3.03 ns (first pass, older placement) | run backend-1 |
-| Setup and hold in every mode and corner | no negative slack | setup -0.83 ns, hold -0.07 ns (routing not closed) | run backend-1 |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| JBOD read power, SRAMs included | at most 50% of full load | not measured | |
-| Static IR drop | 1.6% at full load | not measured | |
-| DRC and LVS | clean | not run | |
+| Setup and hold, every mode and corner | no negative slack | setup -0.152 ns at 9 of 20,259 endpoints (slow corner, func and bist); hold met at every corner | sign-off `slack`, run signoff-1 |
+| Slew, capacitance and fanout | within Liberty's limits | 38 pins over the slew limit at the slow corner (worst 3.67 ns against 2.51 ns), one output at 322 fF against 300 fF | sign-off `electrical`, run signoff-1 |
+| Mirrored 4 KB writes at the USB line rate | at least 45 MB/s | 46.9 MB/s | sign-off `bench`, run signoff-1 |
+| Bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, run signoff-1 |
+| Line and branch coverage | 90% each | COVERAGE_FIGURE | sign-off `coverage`, run signoff-1 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants`, run mutants-2 |
+| Bench on the netlists | passes from random starts | fails: the USB PHY model sees TxValid in the first UTMI cycles | sign-off `gatesim`, run signoff-1 |
+| Equivalence of the placed netlist | proved | proved, pads, PHY wiring and core | `make equivalence` in CI |
+| Routing | no violation | no violation, open or short; the 52 pad ports on the TopMetal2 bond pads count as nets above Metal5 | sign-off `routing`, run signoff-1 |
+| DRC and LVS | clean | DRC_FIGURE | sign-off `drc`, `lvs`, run signoff-1 |
+| clk_core insertion delay | at most 3.0 ns, slow corner | 4.34 ns (4.13 ns without the 5% derate) | `make check-clock`, run signoff-1 |
+| Idle standard-cell power | at most 15% of full load | 55.9% | `make check-power`, run signoff-1 |
+| JBOD read power, SRAMs included | at most 50% of full load | 79.1% | `make check-power`, run signoff-1 |
+| Static IR drop | 1.6% at full load | not measured: the PHY views have no supply pins | sign-off `ir`, run signoff-1 |
+| Size | about 32,000 cells | 39,052 cells after synthesis at TRACKED_WRITES = 8, its lower end | synthesis at commit 9bf4ab0 |
+| Utilization, square die | 52% | 52.9% | `make check-utilization`, run signoff-1 |
+| Scan | 8 chains of about equal length | 7 chains of 1,088 flops and one of 1,089, each shifted end to end | `make check-scan`, run signoff-1 |
 
-Open items stand in `signoff/pending`, each with its figure. Runs and their records are
-in `runs/`.
+The figures come from the runs that the last column names; `runs/` holds their records
+and short excerpts of the reports. Run signoff-1 judged the layout that the flow of commit
+ba1916a built from the RTL of commit 501bcb5. The commits after it add the crossing
+entries that it found missing, qualify one register read that it found unsynchronized
+(9bf4ab0), repair the routed layout with more margin and fill the GDS with the project's
+own fill; no layout of the final commit has been judged yet.
+
+RTL freeze is declared at commit 9bf4ab0. From there on an RTL change needs a reason from a
+report, a review or a failing test. The die outline that follows from it is 3,120 um by
+3,120 um (9,734,400 um2): the measured cells after routing, with scan, the clock tree
+and repair included, the SRAMs and the PHYs fill 52.9% of the 2,419 um core, and
+each side adds 350.4 um for the pad ring and its gap.
 
 ## Building
 
@@ -45,10 +59,12 @@ this design: only its verdict SIGNOFF PASS means signed off.
 | `make bench` | the chip testbench, all twelve runs |
 | `make model` | the Murphi models of the mirror protocol (needs Debian's `rumur`) |
 | `make place` | synthesis, floorplan, scan, power grid and placement, then the flow checks |
-| `make cts route eco gds` | clock tree, routing, repair of the routed layout, GDS |
+| `make cts global-route route eco gds` | clock tree, routing, repair of the routed layout, GDS |
 | `make check-views` | the PHY views against the interface budgets |
 | `make check-floorplan` | the placed chip against the floorplan and scan targets |
 | `make equivalence` | the placed netlist against the RTL |
+| `make -k checks` | scan shift, four-state reset, clock, power and utilization checks of the final layout |
+| `make signoff` | everything to GDS, then the sign-off command and the checks above |
 | `bash .ci/run` | everything that runs on each landing |
 
 Build results go to `build/`, and each flow stage is redone when the content of its
@@ -65,11 +81,11 @@ whole chip, and no script of the project's stands in for it.
 | `doc/` | the specification, the interface, the design review table |
 | `rtl/` | the chip, one module per file |
 | `tb/` | the chip testbench, the PHY models and the reference model |
-| `tests/` | unit benches, the PHY view test, the floorplan check |
+| `tests/` | unit benches, the PHY view test, the floorplan check and the checks of the final layout |
 | `model/murphi/` | protocol models of the mirror engine |
 | `views/` | the PHYs' LEF and Liberty, and the script that writes them |
 | `constraints/` | the SDC of the modes func, bist and shift |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO and GDS |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO, fill and GDS |
 | `tools/` | the tool include, the synthesis script, the equivalence scripts and the tool notes |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the table of layout runs, a record of each run that decided something, the layout picture |
