@@ -285,3 +285,10 @@ modes = ["bist"]
 from = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.a_read_data"]
 to = ["u_core.u_usb_device.u_transmitter.current_word"]
 reason = "In BIST mode the IN buffer's port A read data is captured on clk_core. The USB transmitter loads it into current_word only while it sends an IN data packet, and no IN packet is queued while bist_mode is set because the datapath must be idle."
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.a_read_data"]
+to = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.bist_error"]
+reason = "In function mode port A of the IN packet buffer runs on clk_utmi and its read data reaches the BIST compare only through the port select. The compare flop takes a value only while bist_active and bist_compare are both set, and bist_active needs bist_mode, which moves port A to clk_core first; in function mode the flop holds."
