@@ -36,11 +36,12 @@ foreach inst [$block getInsts] {
 }
 
 # Derive the square core at 52% utilization
-# Clock tree, repair buffers and hold padding add about 17.5% to the cells
-# after synthesis. The outline is fixed at RTL freeze through FLOW_CORE_SIDE.
-# The side is a whole number of sites and rows (30.24 um).
+# Clock tree, repair buffers and hold padding add 19.3% to the cells after
+# synthesis, as measured on the routed layout at RTL freeze (run signoff-1:
+# 1.028 mm2 of cells against 0.862 mm2 synthesized with scan flops). The
+# side is a whole number of sites and rows (30.24 um), the step nearest 52%.
 set utilization 0.52
-set growth 1.175
+set growth 1.193
 set site_width 0.48
 set row_height 3.78
 set derived_side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]

@@ -14,22 +14,22 @@ Runs named ``stub-`` replace the mirror engine and the memory BIST with
 stand-ins that have their ports and a small register mix, because their RTL
 did not exist yet.
 
-=======  =========  ========  ==========  ========  ========  ===  ==========  =====  =====================
-Run      Stage      WNS (ns)  TNS (ns)    Hold      Overflow  DRC  Area (um2)  Util.  Cells after synthesis
-=======  =========  ========  ==========  ========  ========  ===  ==========  =====  =====================
-stub-a   placement  -3.16     -480.14     not kept  0.0995    --   2,697,379   51%    26,145
-stub-b   placement  -1.55     -254.84     not kept  0.0991    --   2,698,735   51%    26,107
-stub-c   placement  -4.11     -356.25     -2.90     0.0996    --   2,699,181   51%    26,241
-chip-1   placement  -3.81     -1,796.94   -2.91     0.0987    --   3,338,917   51%    53,070
-chip-2   placement  -5.30     -1,475.52   -2.89     0.0990    --   3,131,689   51%    46,491
-chip-3   placement  -6.07     -2,217.53   -2.88     0.0996   --   3,139,238   51%    47,056
-chip-4   placement  -0.59     -0.92       -2.88     0.0996   --   3,122,615   51%    47,056
-chip-5   placement  -1.79     -4.27       -2.94     0.0996   --   3,154,089   50%    47,650
-chip-6   placement  -1.10     -17.75      -2.89     0.0994   --   2,993,664   51%    39,656
-chip-7   placement  -1.71     -16.48      -2.94     0.1028   --   2,994,547   51%    39,656
-chip-8   placement  -0.07     -0.07       -2.94     0.1027   --   2,991,044   51%    39,436
-chip-9   placement  0.00      0.00        -2.94     --        --   2,982,556   51%    38,805
-=======  =========  ========  ==========  ========  ========  ===  ==========  =====  =====================
+======  =========  ========  =========  ========  ========  ===  ==========  =====  =====================
+Run     Stage      WNS (ns)  TNS (ns)   Hold      Overflow  DRC  Area (um2)  Util.  Cells after synthesis
+======  =========  ========  =========  ========  ========  ===  ==========  =====  =====================
+stub-a  placement  -3.16     -480.14    not kept  0.0995    --   2,697,379   51%    26,145
+stub-b  placement  -1.55     -254.84    not kept  0.0991    --   2,698,735   51%    26,107
+stub-c  placement  -4.11     -356.25    -2.90     0.0996    --   2,699,181   51%    26,241
+chip-1  placement  -3.81     -1,796.94  -2.91     0.0987    --   3,338,917   51%    53,070
+chip-2  placement  -5.30     -1,475.52  -2.89     0.0990    --   3,131,689   51%    46,491
+chip-3  placement  -6.07     -2,217.53  -2.88     0.0996    --   3,139,238   51%    47,056
+chip-4  placement  -0.59     -0.92      -2.88     0.0996    --   3,122,615   51%    47,056
+chip-5  placement  -1.79     -4.27      -2.94     0.0996    --   3,154,089   50%    47,650
+chip-6  placement  -1.10     -17.75     -2.89     0.0994    --   2,993,664   51%    39,656
+chip-7  placement  -1.71     -16.48     -2.94     0.1028    --   2,994,547   51%    39,656
+chip-8  placement  -0.07     -0.07      -2.94     0.1027    --   2,991,044   51%    39,436
+chip-9  placement  0.00      0.00       -2.94     --        --   2,982,556   51%    38,805
+======  =========  ========  =========  ========  ========  ===  ==========  =====  =====================
 
 Area is the design area that the placement reports, macros and pads
 included, and utilization is its share of the core. The RTL changed between
@@ -58,3 +58,7 @@ Records
   routes with no violation after the sixth pass.
 - ``mutants-1.rst``, ``mutants-2.rst``: the mutant check before and after the
   tests for its survivors.
+- ``signoff-1.rst``: the first full sign-off run, in every mode at every
+  corner, and the project's checks of the same layout.
+- ``backend-3.rst``: the ECO's margins for the sign-off timing, and the first
+  layout of the final RTL, whose ECO reroute does not close.

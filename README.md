@@ -19,32 +19,38 @@ against what was measured and where. RTL freeze is declared below.
 | Slew, capacitance and fanout | within Liberty's limits | 38 pins over the slew limit at the slow corner (worst 3.67 ns against 2.51 ns), one output at 322 fF against 300 fF | sign-off `electrical`, run signoff-1 |
 | Mirrored 4 KB writes at the USB line rate | at least 45 MB/s | 46.9 MB/s | sign-off `bench`, run signoff-1 |
 | Bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, run signoff-1 |
-| Line and branch coverage | 90% each | COVERAGE_FIGURE | sign-off `coverage`, run signoff-1 |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants`, run mutants-2 |
+| Line and branch coverage | 90% each | 95.0% of lines, 93.2% of branches | sign-off `coverage`, CI of commit 5cef1d9 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants`, runs mutants-2 and signoff-1 |
 | Bench on the netlists | passes from random starts | fails: the USB PHY model sees TxValid in the first UTMI cycles | sign-off `gatesim`, run signoff-1 |
 | Equivalence of the placed netlist | proved | proved, pads, PHY wiring and core | `make equivalence` in CI |
+| Clock-domain crossings | every crossing listed with its scheme | all listed; structure and crossings pass on the final RTL's netlist | sign-off `crossings`, run backend-3 |
 | Routing | no violation | no violation, open or short; the 52 pad ports on the TopMetal2 bond pads count as nets above Metal5 | sign-off `routing`, run signoff-1 |
-| DRC and LVS | clean | DRC_FIGURE | sign-off `drc`, `lvs`, run signoff-1 |
+| DRC and LVS | clean | LVS clean (29 of 29 items); DRC had not finished when this table was written | sign-off `drc`, `lvs`, run signoff-1 |
 | clk_core insertion delay | at most 3.0 ns, slow corner | 4.34 ns (4.13 ns without the 5% derate) | `make check-clock`, run signoff-1 |
 | Idle standard-cell power | at most 15% of full load | 55.9% | `make check-power`, run signoff-1 |
 | JBOD read power, SRAMs included | at most 50% of full load | 79.1% | `make check-power`, run signoff-1 |
 | Static IR drop | 1.6% at full load | not measured: the PHY views have no supply pins | sign-off `ir`, run signoff-1 |
 | Size | about 32,000 cells | 39,052 cells after synthesis at TRACKED_WRITES = 8, its lower end | synthesis at commit 9bf4ab0 |
-| Utilization, square die | 52% | 52.9% | `make check-utilization`, run signoff-1 |
+| Utilization, square die | 52% | 52.9% on the 3,120 um die after routing; 49.9% placed on the final 3,150.24 um die | `make check-utilization`, run signoff-1; CI floorplan check |
 | Scan | 8 chains of about equal length | 7 chains of 1,088 flops and one of 1,089, each shifted end to end | `make check-scan`, run signoff-1 |
 
 The figures come from the runs that the last column names; `runs/` holds their records
 and short excerpts of the reports. Run signoff-1 judged the layout that the flow of commit
 ba1916a built from the RTL of commit 501bcb5. The commits after it add the crossing
 entries that it found missing, qualify one register read that it found unsynchronized
-(9bf4ab0), repair the routed layout with more margin and fill the GDS with the project's
-own fill; no layout of the final commit has been judged yet.
+(9bf4ab0), repair the routed layout with more margin, fill the GDS with the project's own
+fill and fix the die outline. The first layout of the final RTL (run backend-3) passed
+the sign-off structure and crossings checks, but its ECO reroute did not close.
 
 RTL freeze is declared at commit 9bf4ab0. From there on an RTL change needs a reason from a
-report, a review or a failing test. The die outline that follows from it is 3,120 um by
-3,120 um (9,734,400 um2): the measured cells after routing, with scan, the clock tree
-and repair included, the SRAMs and the PHYs fill 52.9% of the 2,419 um core, and
-each side adds 350.4 um for the pad ring and its gap.
+report, a review or a failing test. At freeze the die is derived from 52% utilization of
+the cells measured on the routed layout of run signoff-1 (1.028 mm2 with scan, clock tree
+and repair, 19.3% above synthesis), the SRAMs and the PHYs (2.064 mm2): the core is
+2,449.44 um square, the row and site step nearest 52%, and each side adds 350.4 um for the
+pad ring and its gap. **The die is 3,150.24 um square, 9,924,012 um2.** The flow places
+the chip on this outline (49.9% placed, floorplan check in CI); runs signoff-1 and
+backend-3 were laid out on the earlier 3,120 um outline, and no layout on the final
+outline has been routed yet.
 
 ## Building
 
