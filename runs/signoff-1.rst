@@ -70,7 +70,14 @@ ir and macros
   PHYs' current and did not run the drop analysis, and bondpad_70x70 has no
   Liberty view or model in the configuration.
 
-DRC_LVS_PARAGRAPH
+lvs and drc
+  LVS passed, 29 of 29 items: every pin and port of the GDS is on the net
+  that the database gives it. The DRC decks were still running when this
+  record was written, over 90 minutes in, on the GDS with the fill of the
+  then uncommitted fill step; the kit's density deck alone, run apart on the
+  same fill, left only the 800 um windows over the PHY black boxes short
+  (AFil.g2 and Metal2 to Metal5 fill density) and GFil.i at the PHYs'
+  GatPoly no-fill markers, which commit d7b45bc removes.
 
 The project's checks
 --------------------
