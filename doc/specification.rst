@@ -657,7 +657,10 @@ its scoreboard. Each run is chosen with ``+test=NAME``:
      - a configured device with start-of-frame traffic only; rst_n released
        before the PHY's PLL locks, with register reads before and during the lock;
        a bus reset without chirps falls back to full speed; no IN token is answered
-       while test_mode is high and test_clk is still
+       while test_mode is high and test_clk is still; packets the device must ignore
+       (wrong endpoint or address, bad CRC or PID check, receive errors, oversize),
+       endpoint halt and toggle reset, control reads and writes and a stall, suspend
+       and resume
    * - ``jbod_read``
      - one-drive JBOD reads at the USB line rate
    * - ``reset_core``, ``reset_utmi``, ``reset_spi``
@@ -672,16 +675,22 @@ its scoreboard. Each run is chosen with ``+test=NAME``:
    * - ``queues``
      - queued mirrored writes and reads over both drives, TASK SET FULL and
        OVERLAPPED TAG ATTEMPTED; tags 0 to 11 held open on each drive in turn, with
-       each write's status only after both drives complete
+       each write's status only after both drives complete; relayed commands with
+       READ READY, sense data and OVERLAPPED TAG, OUT slots full (NYET, then NAK), and a
+       LOGICAL UNIT RESET that discards held writes
    * - ``drive_fail``
      - an NCQ error and a drive pulled mid-traffic with a read chunk queued on it,
-       a lane restart and a rebuild
+       a lane restart and a rebuild; rebuild starts that must be refused, a rebuild
+       stopped by the register, by R_ERR and by an NCQ error, reads ahead of the
+       window, the lane error counters, and commands with no drive in service
    * - ``jbod``
      - reads and writes to both LUNs in JBOD mode, checked per drive, with six
-       writes in a row alternating the LUN
+       writes in a row alternating the LUN; a drive that sends HOLD while the lane
+       transmits and cuts every seventh frame with SYNC
    * - ``spi``
      - aborted frames followed by a write and a read, and the first frame after
-       rst_n
+       rst_n; control registers read back with the pins that follow them, long frames
+       whose extra bytes are ignored, and a read cut by rst_n
 
 Two cases of the second design review wait for the behaviour that the next
 section lists as not built. When NCQ error recovery is built, a run must make

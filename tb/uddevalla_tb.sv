@@ -1,4 +1,6 @@
 // Chip testbench
+`include "sata_flow_drive.svh"
+
 module uddevalla_tb;
   import bench_pkg::*;
   import phy_link_pkg::*;
@@ -111,6 +113,11 @@ module uddevalla_tb;
 
   `include "uddevalla_tb_tasks.svh"
   `include "uddevalla_tb_runs.svh"
+  `include "uddevalla_tb_usb.svh"
+  `include "uddevalla_tb_relay.svh"
+  `include "uddevalla_tb_mirror.svh"
+  `include "uddevalla_tb_registers.svh"
+  `include "uddevalla_tb_flow.svh"
 
   // Watchdog, about twice each run's length
   initial begin

@@ -102,6 +102,10 @@
     host.timeouts_allowed = 1'b0;
     host.direct_in(2, result);
     check(result == RESULT_NAK, "status pipe answers NAK again after test mode");
+    usb_check("ignored packets");
+    usb_check("endpoint halt");
+    usb_check("control endpoint");
+    usb_check("bus states");
   endtask
 
   // One-drive JBOD reads at the line rate
@@ -614,6 +618,8 @@
     check(drive[0].auto_activates > 0 && drive[1].auto_activates > 0, "auto-activated write data phases");
     check_media(0, 0);
     check_media(0, 1);
+    relay_check("relayed IUs");
+    relay_check("tag discard");
   endtask
 
   // NCQ error mid-write, a restart, then drives pulled with reads queued on them
@@ -659,6 +665,7 @@
     host.wait_idle(1500, "reads after the failure");
     check(drive[1].reads_done == 0, "failed drive gets no reads");
     check(u_mcu.rebuilds_done == 0, "a drive failure raises no rebuild-done interrupt");
+    mirror_check("rebuild refused");
     check_media(0, 0);
 
     // Restart lane 1 and make it a member again. Later reads use blocks that it never missed.
@@ -669,6 +676,7 @@
     check(value[7:6] == 2'b00, $sformatf("DRIVE_STATE %08h shows the lane failure cleared", value));
     check(drv_led_fault[1] === 1'b0, "fault LED off after the restart");
     check(drive[1].resets_seen >= 2, "drive 1 sees COMRESET on the restart");
+    mirror_check("rebuild stops");
     u_mcu.write_register(REG_DRIVE_STATE, 32'h0);
     expect_drive_states(DRIVE_MEMBER, DRIVE_MEMBER, "drive 1 a member again");
 
@@ -732,11 +740,13 @@
               "a read of the last pulled drive either fails with CHECK CONDITION or returns its data");
       end
     end
+    mirror_check("no drive in service");
   endtask
 
   // JBOD: each LUN on its own drive
   task run_jbod();
     command_record command;
+    flow_check("flow drives");
     drive[0].blank_seed = 11;
     drive[1].blank_seed = 12;
     reference.blank_seed[0] = 11;
@@ -761,6 +771,7 @@
     check(drive[0].writes_done == 3 && drive[1].writes_done == 3, "each LUN's writes reach its own drive");
     check_media(0, 0);
     check_media(1, 1);
+    flow_check("flow checks");
   endtask
 
   // SPI: first frame after rst_n, aborted frames, register rules
@@ -803,4 +814,7 @@
     u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     check(spi_irq_n === 1'b1, "no interrupt with every cause disabled");
     u_mcu.expect_register(REG_STATUS, 32'h0, 32'h3);
+    register_check("readback");
+    register_check("long frames");
+    register_check("read cut by reset");
   endtask

@@ -1,0 +1,169 @@
+// Rebuilds that are refused or stop early, and commands with no drive in service
+
+  task write_rebuild_control(int source, bit start, bit stop);
+    logic [31:0] control;
+    control = 32'h0;
+    control[REBUILD_START] = start;
+    control[REBUILD_STOP] = stop;
+    control[REBUILD_SOURCE] = 1'(source);
+    u_mcu.write_register(REG_REBUILD_CONTROL, control);
+  endtask
+
+  task wait_rebuild_inactive(int timeout_us, string what);
+    u_mcu.poll_register(REG_REBUILD_CONTROL, 32'h0, 32'(1) << REBUILD_ACTIVE, timeout_us, what);
+  endtask
+
+  // Start refused while the target's lane is failed or the source is not a member
+  task check_rebuild_refused();
+    logic [31:0] state;
+    logic [31:0] value;
+    $display("%0t rebuild starts that must be refused", $realtime);
+    u_mcu.read_register(REG_DRIVE_STATE, state);
+    u_mcu.write_register(REG_REBUILD_END_LOW, 32'd64);
+    u_mcu.write_register(REG_REBUILD_END_HIGH, 32'h0);
+    write_rebuild_control(0, 1'b1, 1'b0);
+    u_mcu.read_register(REG_REBUILD_CONTROL, value);
+    check(!value[REBUILD_ACTIVE], $sformatf("rebuild onto a failed lane refused (REBUILD_CONTROL %08h)", value));
+    write_rebuild_control(1, 1'b1, 1'b0);
+    u_mcu.read_register(REG_REBUILD_CONTROL, value);
+    check(!value[REBUILD_ACTIVE], $sformatf("rebuild from a failed drive refused (REBUILD_CONTROL %08h)", value));
+    u_mcu.read_register(REG_DRIVE_STATE, value);
+    check(value[3:0] == state[3:0], $sformatf("refused rebuilds leave DRIVE_STATE %08h as %08h", value, state));
+  endtask
+
+  // Restart a failed lane and wait for both links
+  task restart_lane(int lane);
+    u_mcu.write_register(REG_LANE_RESTART, 32'(1) << lane);
+    u_mcu.poll_register(REG_LANE_RESTART, 32'h0, 32'(1) << lane, 50, $sformatf("lane %0d restart sent", lane));
+    wait_links(2'b11);
+  endtask
+
+  // Rebuilds of drive 1 stopped by the register, by a target error and by a source error
+  task check_rebuild_stops();
+    command_record command;
+    logic [31:0] value;
+    longint unsigned end_lba;
+    int unsigned stopped;
+    int unsigned done;
+    bit read_on_target;
+    realtime limit;
+    $display("%0t rebuilds that stop early", $realtime);
+    done = u_mcu.rebuilds_done;
+
+    // End LBA above 32 bits, read back
+    end_lba = 64'h0000_0001_0000_0100;
+    start_rebuild(1, end_lba);
+    u_mcu.expect_register(REG_REBUILD_END_LOW, end_lba[31:0]);
+    u_mcu.expect_register(REG_REBUILD_END_HIGH, {16'h0, end_lba[47:32]});
+
+    // A read ahead of the window goes to the member
+    issue(1'b0, 0, 95000, 8, command);
+    host.wait_idle(300, "read ahead of the window");
+    read_on_target = 1'b0;
+    foreach (drive[1].command_log[i]) begin
+      read_on_target |= !drive[1].command_log[i].write && drive[1].command_log[i].lba == 95000;
+    end
+    check(!read_on_target, "read ahead of the rebuild window goes to the member, not the rebuilding drive");
+
+    // Stop after two chunks: the target becomes failed and MIRROR_STATUS shows the stop
+    limit = $realtime + 300us;
+    do begin
+      u_mcu.read_register(REG_WINDOW_LOW, value);
+    end while (value < 16 && $realtime < limit);
+    check(value >= 16, $sformatf("window moves during the rebuild (WINDOW_LOW %0d)", value));
+    write_rebuild_control(0, 1'b0, 1'b1);
+    wait_rebuild_inactive(300, "rebuild stops");
+    expect_drive_states(DRIVE_MEMBER, DRIVE_FAILED, "target failed after a stopped rebuild");
+    u_mcu.read_register(REG_MIRROR_STATUS, value);
+    check(value[MIRROR_CAUSE_STOPPED] && !value[MIRROR_CAUSE_DONE],
+          $sformatf("MIRROR_STATUS %08h shows the rebuild stopped, not done", value));
+    u_mcu.write_register(REG_MIRROR_STATUS, 32'(1) << MIRROR_CAUSE_STOPPED);
+    u_mcu.read_register(REG_MIRROR_STATUS, value);
+    check(!value[MIRROR_CAUSE_STOPPED], $sformatf("MIRROR_STATUS %08h after write 1 to clear", value));
+    check(u_mcu.rebuilds_done == done, "a stopped rebuild raises no rebuild-done interrupt");
+
+    // R_ERR on a Data FIS that the rebuild writes to drive 1 fails the target and stops the rebuild
+    stopped = u_mcu.rebuilds_stopped;
+    drive[1].rerr_on_data = 1'b1;
+    drive[1].rerr_count = 1;
+    start_rebuild(1, end_lba);
+    u_mcu.poll_register(REG_DRIVE_STATE, 32'h80, 32'hC0, 300, "lane 1 fails on R_ERR to its Data FIS");
+    wait_rebuild_inactive(300, "rebuild stops when the target fails");
+    drive[1].rerr_on_data = 1'b0;
+    expect_drive_states(DRIVE_MEMBER, DRIVE_FAILED, "target failed by a link error");
+    u_mcu.read_register(REG_LANE1_STATUS, value);
+    check(value[1] && value[20], $sformatf("LANE_STATUS %08h of lane 1 shows a link error", value));
+    u_mcu.read_register(REG_MIRROR_STATUS, value);
+    check(value[MIRROR_CAUSE_STOPPED] || u_mcu.rebuilds_stopped > stopped,
+          $sformatf("MIRROR_STATUS %08h shows the stop on the target's error", value));
+    u_mcu.write_register(REG_MIRROR_STATUS, 32'hF);
+    restart_lane(1);
+
+    // An NCQ error on the source stops the rebuild and fails the target too
+    drive[0].ncq_error_after = 0;
+    write_rebuild_control(0, 1'b1, 1'b0);
+    u_mcu.poll_register(REG_DRIVE_STATE, 32'h40, 32'hC0, 300, "lane 0 fails on the NCQ error");
+    wait_rebuild_inactive(300, "rebuild stops when the source fails");
+    expect_drive_states(DRIVE_FAILED, DRIVE_FAILED, "source and target failed");
+    u_mcu.write_register(REG_MIRROR_STATUS, 32'hF);
+    restart_lane(0);
+    check(u_mcu.rebuilds_done == done, "rebuilds stopped early raise no rebuild-done interrupt");
+
+    // Lane 1 refused one Data FIS and failed twice in this run, lane 0 once; the counts clear by writing 1
+    u_mcu.read_register(REG_LANE1_STATUS + 7'd2, value);
+    check(value[15:8] == 8'd1 && value[23:16] == 8'd2,
+          $sformatf("LANE_ERRORS %08h of lane 1 counts one refused frame and two failures", value));
+    u_mcu.read_register(REG_LANE0_STATUS + 7'd2, value);
+    check(value[23:16] == 8'd1, $sformatf("LANE_ERRORS %08h of lane 0 counts one failure", value));
+    u_mcu.write_register(REG_LANE1_STATUS + 7'd2, 32'h0001_0100);
+    u_mcu.write_register(REG_LANE0_STATUS + 7'd2, 32'h0001_0000);
+    u_mcu.read_register(REG_LANE1_STATUS + 7'd2, value);
+    check(value[23:8] == 16'h0, $sformatf("LANE_ERRORS %08h of lane 1 after write 1 to bits 8 and 16", value));
+    u_mcu.read_register(REG_LANE0_STATUS + 7'd2, value);
+    check(value[23:16] == 8'h0, $sformatf("LANE_ERRORS %08h of lane 0 after write 1 to bit 16", value));
+  endtask
+
+  // With every drive out of service, a write and a read end with CHECK CONDITION
+  task check_no_drive_in_service();
+    command_record write_command;
+    command_record read_command;
+    $display("%0t commands with no drive in service", $realtime);
+    issue(1'b1, 0, 92000, 8, write_command);
+    write_command.allow_failure = 1'b1;
+    issue(1'b0, 0, 92000, 8, read_command);
+    read_command.allow_failure = 1'b1;
+    host.wait_idle(300, "commands with no drive in service");
+    check(write_command.done && write_command.status == SCSI_CHECK_CONDITION && write_command.sense_key == SENSE_MEDIUM_ERROR,
+          $sformatf("write with no drive in service: status %02h sense key %0h, expected MEDIUM ERROR", write_command.status,
+                    write_command.sense_key));
+    check(read_command.done && read_command.status == SCSI_CHECK_CONDITION && !read_command.ready_seen &&
+          read_command.read_data.size() == 0,
+          $sformatf("read with no drive in service: status %02h, READ READY %0d, %0d bytes", read_command.status,
+                    read_command.ready_seen, read_command.read_data.size()));
+  endtask
+
+  // Run these checks in a process of their own. The simulator's C++ compiler slows down sharply on one
+  // very long initial block, and every task that the run calls is expanded into it.
+  string mirror_check_name;
+  bit mirror_check_busy;
+  event mirror_check_start;
+
+  initial begin
+    forever begin
+      @(mirror_check_start);
+      case (mirror_check_name)
+        "rebuild refused": check_rebuild_refused();
+        "rebuild stops": check_rebuild_stops();
+        "no drive in service": check_no_drive_in_service();
+        default: check(1'b0, {"unknown check ", mirror_check_name});
+      endcase
+      mirror_check_busy = 1'b0;
+    end
+  end
+
+  task mirror_check(string name);
+    mirror_check_name = name;
+    mirror_check_busy = 1'b1;
+    -> mirror_check_start;
+    wait (!mirror_check_busy);
+  endtask
