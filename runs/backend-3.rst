@@ -13,6 +13,7 @@ Run   Routed database             ECO                              Setup (own)  
 b4    signoff-1's (ba1916a flow)  3 rounds, 0.3 ns setup, 30% slew  +0.247       +0.043      0
 b5    final RTL (9bf4ab0)         as b4, with a 1.2 ns slew aim     -1.752       --          stopped
 b6    b5's                        as b4                            +0.264       +0.049      1,057
+b8    final RTL, 3,150 um die     as b4                            -1.607       +0.037      1,411
 ====  ==========================  ===============================  ===========  ==========  ==============
 
 Setup and hold are the router's, at the slow and fast corner on its own
@@ -31,5 +32,12 @@ reported that the count fell too slowly to reach zero. This layout is not a
 candidate for sign-off. On its netlist the sign-off command's structure and
 crossings checks pass with the entries of commit 3d82d2a.
 
-Not run on b6: DRC, LVS and the rest of the sign-off, and the project's
-checks.
+b8 is the first layout on the die outline fixed at RTL freeze (commit
+a2e3c02). Global routing after the tree overflowed by 9,428 tracks, and
+detailed routing closed with no violation at -0.50 ns of setup and -0.09 ns
+of hold. Its ECO rounds stopped as b6's did, with 1,136 and then 1,411
+violations, and the second round's setup fell to -1.61 ns, so it was stopped
+after two rounds.
+
+Not run on b6 and b8: DRC, LVS and the rest of the sign-off, and the
+project's checks.

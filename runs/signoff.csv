@@ -1,0 +1,22 @@
+name,figure,value
+uddevalla,bench_idle_end_ns,692132
+uddevalla,bench_idle_start_ns,292132
+uddevalla,bench_jbod_read_end_ns,1.25522e+06
+uddevalla,bench_jbod_read_mbps,43.2
+uddevalla,bench_jbod_read_start_ns,118222
+uddevalla,bench_mirror_write_mbps,46.9
+uddevalla,bench_workload_end_ns,2.57245e+06
+uddevalla,bench_workload_start_ns,129447
+uddevalla,cell_area_um2,1.02795e+06
+uddevalla,core_area_um2,5.84338e+06
+uddevalla,die_area_um2,9.7344e+06
+uddevalla,excepted_endpoints,1600
+uddevalla,exceptions,31
+uddevalla,hold_slack_ns,0.026123
+uddevalla,max_delays_ns,58.333
+uddevalla,period_ns,40
+uddevalla,power_mw,30.0578
+uddevalla,setup_slack_ns,-0.151783
+uddevalla,synth_cells,38962
+uddevalla,timed_endpoints,60770
+uddevalla,wire_length_um,6.70097e+06

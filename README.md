@@ -9,23 +9,24 @@ dual-lane SATA PHY as black boxes, eleven SRAMs and the standard-cell logic betw
 
 **The design is not signed off.** The chip is laid out to GDS at 120 MHz and routes with
 no violation, and the sign-off command has run on it in full, in every mode at every
-corner (run record signoff-1). Its verdict is SIGNOFF FAIL: the items that still miss
-stand in `signoff/pending`, each with its figure, and the table below gives every target
-against what was measured and where. RTL freeze is declared below.
+corner (run record signoff-1): 20 checks passed, among them LVS, and its verdict is
+SIGNOFF FAIL. The items that still miss stand in `signoff/pending`, each with its figure,
+and the table below gives every target against what was measured and where. RTL freeze
+is declared below.
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
 | Setup and hold, every mode and corner | no negative slack | setup -0.152 ns at 9 of 20,259 endpoints (slow corner, func and bist); hold met at every corner | sign-off `slack`, run signoff-1 |
 | Slew, capacitance and fanout | within Liberty's limits | 38 pins over the slew limit at the slow corner (worst 3.67 ns against 2.51 ns), one output at 322 fF against 300 fF | sign-off `electrical`, run signoff-1 |
 | Mirrored 4 KB writes at the USB line rate | at least 45 MB/s | 46.9 MB/s | sign-off `bench`, run signoff-1 |
-| Bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, run signoff-1 |
-| Line and branch coverage | 90% each | 95.0% of lines, 93.2% of branches | sign-off `coverage`, CI of commit 5cef1d9 |
+| Bench runs on the RTL | all pass, under 40 s together | 12 of 12, 30 to 36 s | sign-off `bench`, run signoff-1 and commit 6d148ae |
+| Line and branch coverage | 90% each | 98.1% of lines, 97.6% of branches | sign-off `coverage` on the bench of commit 6d148ae |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants`, runs mutants-2 and signoff-1 |
 | Bench on the netlists | passes from random starts | fails: the USB PHY model sees TxValid in the first UTMI cycles | sign-off `gatesim`, run signoff-1 |
 | Equivalence of the placed netlist | proved | proved, pads, PHY wiring and core | `make equivalence` in CI |
 | Clock-domain crossings | every crossing listed with its scheme | all listed; structure and crossings pass on the final RTL's netlist | sign-off `crossings`, run backend-3 |
 | Routing | no violation | no violation, open or short; the 52 pad ports on the TopMetal2 bond pads count as nets above Metal5 | sign-off `routing`, run signoff-1 |
-| DRC and LVS | clean | LVS clean (29 of 29 items); DRC had not finished when this table was written | sign-off `drc`, `lvs`, run signoff-1 |
+| DRC and LVS | clean | LVS clean (29 of 29 items); DRC finds only fill density: the 800 um windows over the PHY black boxes (AFil.g2, M2Fil.h to M5Fil.h, 2 to 4 windows each) and GFil.i at the PHYs' GatPoly no-fill markers, which commit d7b45bc removes | sign-off `drc`, `lvs`, run signoff-1 |
 | clk_core insertion delay | at most 3.0 ns, slow corner | 4.34 ns (4.13 ns without the 5% derate) | `make check-clock`, run signoff-1 |
 | Idle standard-cell power | at most 15% of full load | 55.9% | `make check-power`, run signoff-1 |
 | JBOD read power, SRAMs included | at most 50% of full load | 79.1% | `make check-power`, run signoff-1 |
@@ -48,9 +49,10 @@ the cells measured on the routed layout of run signoff-1 (1.028 mm2 with scan, c
 and repair, 19.3% above synthesis), the SRAMs and the PHYs (2.064 mm2): the core is
 2,449.44 um square, the row and site step nearest 52%, and each side adds 350.4 um for the
 pad ring and its gap. **The die is 3,150.24 um square, 9,924,012 um2.** The flow places
-the chip on this outline (49.9% placed, floorplan check in CI); runs signoff-1 and
-backend-3 were laid out on the earlier 3,120 um outline, and no layout on the final
-outline has been routed yet.
+the chip on this outline (49.9% placed, floorplan check in CI), and a layout on it routes
+with no violation (setup -0.50 ns and hold -0.09 ns on the router's extraction before
+repair), but its ECO reroute does not close (run backend-3). Run signoff-1 judged the
+earlier 3,120 um outline.
 
 ## Building
 
