@@ -7,14 +7,14 @@ because it times at 1.12 times the extracted capacitance. Three layouts
 tried the ECO's margins; each restarted from a routed database, so the
 rest of the flow is that of the run named.
 
-====  ==========================  ===============================  ===========  ==========  ==============
-Run   Routed database             ECO                              Setup (own)  Hold (own)  ECO violations
-====  ==========================  ===============================  ===========  ==========  ==============
-b4    signoff-1's (ba1916a flow)  3 rounds, 0.3 ns setup, 30% slew  +0.247       +0.043      0
-b5    final RTL (9bf4ab0)         as b4, with a 1.2 ns slew aim     -1.752       --          stopped
-b6    b5's                        as b4                            +0.264       +0.049      1,057
-b8    final RTL, 3,150 um die     as b4                            -1.607       +0.037      1,411
-====  ==========================  ===============================  ===========  ==========  ==============
+===  ==========================  ================================  ===========  ==========  ==============
+Run  Routed database             ECO                               Setup (own)  Hold (own)  ECO violations
+===  ==========================  ================================  ===========  ==========  ==============
+b4   signoff-1's (ba1916a flow)  3 rounds, 0.3 ns setup, 30% slew  +0.247       +0.043      0
+b5   final RTL (9bf4ab0)         as b4, 1.2 ns slew aim            -1.752       --          stopped
+b6   b5's                        as b4                             +0.264       +0.049      1,057
+b8   final RTL, 3,150 um die     as b4                             -1.607       +0.037      1,411
+===  ==========================  ================================  ===========  ==========  ==============
 
 Setup and hold are the router's, at the slow and fast corner on its own
 extraction; b5 was stopped after its first round. The sign-off command timed b4 at -0.052 ns (2 endpoints) and

@@ -79,14 +79,14 @@ fault was in the model, not in the RTL.
 Figures
 -------
 
-=============================  ================  ================
-Figure                         mutants-1         mutants-2
-=============================  ================  ================
-Mutants caught, all modules    21 of 30 (70%)    27 of 30 (90%)
-Mutants caught, control        16 of 20 (80%)    18 of 20 (90%)
-Twelve runs, one after another 20 to 24 s        22 to 24 s
-Mutant check                   642 s on 6 cores  929 to 1047 s on 3 cores
-=============================  ================  ================
+==============================  ================  ========================
+Figure                          mutants-1         mutants-2
+==============================  ================  ========================
+Mutants caught, all modules     21 of 30 (70%)    27 of 30 (90%)
+Mutants caught, control         16 of 20 (80%)    18 of 20 (90%)
+Twelve runs, one after another  20 to 24 s        22 to 24 s
+Mutant check                    642 s on 6 cores  929 to 1047 s on 3 cores
+==============================  ================  ========================
 
 The run times were taken on a shared machine and vary by about 2 s between
 repeats. The idle run now starts its 400 us idle window at 292 us instead of

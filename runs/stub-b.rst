@@ -44,7 +44,7 @@ Check                      stub-b  stub-c
 Supply pins on no net      8       0
 Unbounded endpoints, func  8       0
 Unbounded endpoints, bist  8       0
-Unbounded endpoints, shift 2       0
+Unbounded endpoints, shif  2       0
 =========================  ======  ======
 
 Not checked here: timing repair, the clock tree and routing, which the flow
