@@ -38,14 +38,14 @@ constraints bound ``rst_n``, ``spi_mosi`` and ``drv_present_n``. The shift
 mode also holds both USB PHY clocks at 0, so that the UTMI clock pin of the
 PHY counts as stopped and not as unclocked. Run stub-c shows the result.
 
-=========================  ======  ======
-Check                      stub-b  stub-c
-=========================  ======  ======
-Supply pins on no net      8       0
-Unbounded endpoints, func  8       0
-Unbounded endpoints, bist  8       0
-Unbounded endpoints, shif  2       0
-=========================  ======  ======
+==========================  ======  ======
+Check                       stub-b  stub-c
+==========================  ======  ======
+Supply pins on no net       8       0
+Unbounded endpoints, func   8       0
+Unbounded endpoints, bist   8       0
+Unbounded endpoints, shift  2       0
+==========================  ======  ======
 
 Not checked here: timing repair, the clock tree and routing, which the flow
 does not reach yet.
