@@ -86,81 +86,6 @@ lvs and drc
   are kept free of fill. GFil.i comes from the GatPoly no-fill markers over
   the PHYs, which commit d7b45bc removes.
 
-The project's checks of the final layout
-(``make -k checks``) ran on the same layout afterwards, with the command's
-extracted parasitics. The verdict was SIGNOFF FAIL.
-
-Checks that passed
-------------------
-
-lock, design, size, placement, antenna, bench (12 runs, mirror_write_mbps
-46.9), grid, equiv, parasitics, coverage, corners, exceptions, clocks,
-constrained, sdc, power, mutants and rtl.
-
-Checks that failed, and what was done
--------------------------------------
-
-structure and crossings
-  The configuration had no entry for the scan lockup latches and none for
-  any clock-domain crossing (1,137 unlisted in func). Commit 788071b adds
-  one latch allowance and 24 crossing entries, and with them structure
-  passed and crossings left only 20 crossings in func and bist: the
-  RELAY_STATUS read of the held OUT packet's length, which sampled the UTMI
-  side's descriptor with no qualifier. Commit 9bf4ab0 qualifies that read.
-
-slack
-  55 of 57 items passed. Setup at the slow corner, in func and bist,
-  missed by 0.152 ns at 9 endpoints (0.54 ns in all):
-
-  ::
-
-    fail setup/func/slow_1p08V_125C: -0.15178 ns (at least 0),
-      u_core.u_uas_command.u_data_mover.copy_sector[2]$_DFFE_PP_/Q to
-      u_core.u_usb_packet_bridge.u_usb_out_buffer.observe_b$_DFF_P_/D;
-      9 of 20259 endpoints miss, by 0.5401 ns in all
-
-  Hold met at every corner in every mode. The ECO had left +0.09 ns on
-  the router's own extraction at nominal RC; the command times at 1.12 times
-  that capacitance. Commit e63de62 repairs with 0.3 ns in hand.
-
-electrical
-  38 pins over their slew limit at the slow corner (worst 3.67 ns against
-  2.51 ns at the far end of a 2 mm data net across the bank column), and one
-  register output over its 300 fF limit (321.7 fF). The router's extraction
-  gives the same capacitance for that net but 1.53 ns of slew.
-
-routing
-  No router violation, no open and no short. The top-layer item failed on
-  52 pad nets, whose ports are the TopMetal2 bond pads:
-
-  ::
-
-    fail top_layer: 52 nets above Metal5: drv_led_act[0] on TopMetal2 at
-      2082.000 3015.000 um, ...
-
-gatesim
-  0 of 24 runs passed on either netlist. Each fails in the first UTMI
-  cycles, before the UTMI reset has reached its registers:
-
-  ::
-
-    ERROR 1989.9 ns usb_phy: packet sent outside high-speed mode
-      (xcvr 11 term 1 op 11)
-
-ir and macros
-  The PHY views have no supply pins, so the command could not count the
-  PHYs' current and did not run the drop analysis, and bondpad_70x70 has no
-  Liberty view or model in the configuration.
-
-lvs and drc
-  LVS passed, 29 of 29 items: every pin and port of the GDS is on the net
-  that the database gives it. The DRC decks were still running when this
-  x, on the GDS with the fill of the
-  then uncommitted fill step; the kit's density deck alone, run apart on the
-  same fill, left only the 800 um windows over the PHY black boxes short
-  (AFil.g2 and Metal2 to Metal5 fill density) and GFil.i at the PHYs'
-  GatPoly no-fill markers, which commit d7b45bc removes.
-
 The project's checks
 --------------------
 
