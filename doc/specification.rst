@@ -469,7 +469,7 @@ Liberty times A_DOUT from A_CLK alone.
 Scan uses rising-edge scan flops in eight chains of about equal length, ``scan_in[7:0]``
 to ``scan_out[7:0]``, shifted by test_clk at 20 MHz. The chains are stitched by
 placement after a first global placement, with lockup latches where a chain passes
-between clock roots. No chain ends on a synchronizer's first stage. Clock gates take
+between clock roots. Every chain ends on a register with a reset value that is not a synchronizer stage, so scan_out is known after reset. Clock gates take
 scan_en as their test enable.
 
 SPI register port
