@@ -586,10 +586,11 @@ band. Macros keep R0 or MX orientation.
      - ref_clk, rst_n, test_clk, test_mode, scan_en, scan_in[7:0], scan_out[7:0], two
        core VDD and two VSS, one IOVDD and IOVSS
 
-The PHY line and supply pads are analog pad cells wired to the PHY macro, and the PHY
-supplies do not join the core grid. The core grid is a ring and mesh on TopMetal1 and
-TopMetal2 fed only by the six VDD and six VSS pads, with Metal5 straps over each SRAM's
-Metal4 supply pins and Metal1 rails. Signals route on Metal1 to Metal5.
+The PHY line and supply pads are analog pad cells wired to the PHY macro, and the PHYs'
+line supplies do not join the core grid. Each PHY takes core VDD and VSS for its digital
+port, on Metal5 straps across its body that the TopMetal1 stripes reach by vias. The core
+grid is a ring and mesh on TopMetal1 and TopMetal2 fed only by the six VDD and six VSS
+pads, with Metal5 straps over each SRAM's Metal4 supply pins and Metal1 rails. Signals route on Metal1 to Metal5.
 
 Budgets
 -------

@@ -28,6 +28,13 @@ add_pdn_stripe -grid memories -layer Metal5 -width 4.0 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
+# Drop vias from the TopMetal1 stripes onto the PHYs' core supply straps
+# The PHY abstracts bring VDD and VSS for their digital ports as Metal5 straps
+# across the body. Their line supplies are analog pins wired to their own
+# pads, so they stay off this grid.
+define_pdn_grid -name phys -macro -cells {usb_phy sata_phy}
+add_pdn_connect -grid phys -layers {Metal5 TopMetal1}
+
 pdngen
 
 # Keep the ring's pad connections at the core supply pads only

@@ -43,6 +43,8 @@ model = ["tb/phy/phy_link_pkg.sv", "tb/phy/sata_phy.sv"]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { typical = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
 
 [[macro]]
 name = "sg13g2_Corner"

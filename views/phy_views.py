@@ -30,6 +30,21 @@ PIN_DEPTH = 2.0
 PIN_WIDTH = 0.5
 OBS_INSET = 2.5
 
+# Core supply straps
+# Both PHYs take VDD and VSS from the core grid for their digital ports. The
+# UTMI and dword pins are driven and sampled by core flops at the core
+# voltage, and the chip has no level shifters, so the PHYs' drivers and
+# receivers on these pins must sit on the core rails. The line supplies stay
+# analog pins wired to their own pads and never join the core grid. The
+# straps run across the body on Metal5, under the grid's TopMetal1 stripes,
+# which reach them by vias wherever they cross, and stop short of both pin
+# faces.
+STRAP_LAYER = "Metal5"
+STRAP_WIDTH = 4.0
+STRAP_PITCH = 100.0
+STRAP_INSET = 10.0
+STRAP_CLEARANCE = 1.0
+
 
 def bits(name, width):
     return [f"{name}[{i}]" for i in range(width - 1, -1, -1)]
@@ -67,6 +82,8 @@ def usb_phy():
         kinds[name] = "input"
     for name in outputs_sync:
         kinds[name] = "output"
+    pins += core_straps(250.0, 800.0)
+    kinds.update(VDD="power", VSS="ground")
     return {"name": "usb_phy", "width": 250.0, "height": 800.0, "pins": pins, "kinds": kinds, "arcs": arcs}
 
 
@@ -107,20 +124,53 @@ def sata_phy():
         kinds[name] = "input"
     for name in analog_north + analog_middle + analog_south:
         kinds[name] = "analog"
+    pins += core_straps(300.0, 1400.0)
+    kinds.update(VDD="power", VSS="ground")
     return {"name": "sata_phy", "width": 300.0, "height": 1400.0, "pins": pins, "kinds": kinds, "arcs": arcs}
 
 
 def side_pin(name, side, y, width, size):
     x0 = 0.0 if side == "W" else width - PIN_DEPTH
-    return {"name": name, "side": side, "rect": (x0, y - size / 2, x0 + PIN_DEPTH, y + size / 2)}
+    return {"name": name, "shapes": [(PIN_LAYER, (x0, y - size / 2, x0 + PIN_DEPTH, y + size / 2))]}
+
+
+# Alternate VDD and VSS straps from the bottom edge up
+def strap_rows(height):
+    rows = []
+    for k in range(int(height // STRAP_PITCH)):
+        rows += [("VDD", STRAP_PITCH * k + STRAP_PITCH / 4), ("VSS", STRAP_PITCH * k + 3 * STRAP_PITCH / 4)]
+    return rows
+
+
+def core_straps(width, height):
+    pins = []
+    for net in ("VDD", "VSS"):
+        shapes = [(STRAP_LAYER, (STRAP_INSET, y - STRAP_WIDTH / 2, width - STRAP_INSET, y + STRAP_WIDTH / 2))
+                  for name, y in strap_rows(height) if name == net]
+        pins.append({"name": net, "shapes": shapes})
+    return pins
+
+
+# Cover Metal5 but for the straps and their clearance
+def strap_obstructions(width, height):
+    rects = []
+    bottom = 0.0
+    for _, y in strap_rows(height):
+        low, high = y - STRAP_WIDTH / 2 - STRAP_CLEARANCE, y + STRAP_WIDTH / 2 + STRAP_CLEARANCE
+        rects.append((0.0, bottom, width, low))
+        rects.append((0.0, low, STRAP_INSET - STRAP_CLEARANCE, high))
+        rects.append((width - STRAP_INSET + STRAP_CLEARANCE, low, width, high))
+        bottom = high
+    rects.append((0.0, bottom, width, height))
+    return rects
 
 
 def lef_direction(kind):
-    return {"clock_out": "OUTPUT", "output": "OUTPUT", "clock_in": "INPUT", "input": "INPUT", "analog": "INOUT"}[kind]
+    return {"clock_out": "OUTPUT", "output": "OUTPUT", "clock_in": "INPUT", "input": "INPUT"}.get(kind, "INOUT")
 
 
 def lef_use(kind):
-    return {"clock_out": "CLOCK", "clock_in": "CLOCK", "analog": "ANALOG"}.get(kind, "SIGNAL")
+    return {"clock_out": "CLOCK", "clock_in": "CLOCK", "analog": "ANALOG", "power": "POWER", "ground": "GROUND"}.get(kind, "SIGNAL")
 
 
 def write_lef(macro):
@@ -130,15 +180,16 @@ def write_lef(macro):
              f"  FOREIGN {macro['name']} 0 0 ;", f"  SIZE {width:.3f} BY {height:.3f} ;", "  SYMMETRY X Y ;"]
     for pin in macro["pins"]:
         kind = macro["kinds"][pin["name"]]
-        x0, y0, x1, y1 = pin["rect"]
-        lines += [f"  PIN {pin['name']}", f"    DIRECTION {lef_direction(kind)} ;", f"    USE {lef_use(kind)} ;",
-                  "    PORT", f"      LAYER {PIN_LAYER} ;", f"        RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;",
-                  "    END", f"  END {pin['name']}"]
+        lines += [f"  PIN {pin['name']}", f"    DIRECTION {lef_direction(kind)} ;", f"    USE {lef_use(kind)} ;"]
+        for layer, (x0, y0, x1, y1) in pin["shapes"]:
+            lines += ["    PORT", f"      LAYER {layer} ;", f"        RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;", "    END"]
+        lines.append(f"  END {pin['name']}")
 
     # Pull the pin layers back from the pin faces so that the router reaches the pins
     lines.append("  OBS")
-    for layer in ("Metal1", "Metal5"):
-        lines += [f"    LAYER {layer} ;", f"      RECT 0.000 0.000 {width:.3f} {height:.3f} ;"]
+    lines += ["    LAYER Metal1 ;", f"      RECT 0.000 0.000 {width:.3f} {height:.3f} ;"]
+    lines.append(f"    LAYER {STRAP_LAYER} ;")
+    lines += [f"      RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;" for x0, y0, x1, y1 in strap_obstructions(width, height)]
     for layer in ("Metal2", "Metal3", "Metal4"):
         lines += [f"    LAYER {layer} ;", f"      RECT {OBS_INSET:.3f} 0.000 {width - OBS_INSET:.3f} {height:.3f} ;"]
     lines += ["  END", f"END {macro['name']}", "", "END LIBRARY", ""]
@@ -165,6 +216,10 @@ def pin_group(macro, name, corner, indent):
         lines += [f"{pad}  direction : inout;", f"{pad}  capacitance : {INPUT_CAPACITANCE};"]
     if kind.startswith("clock"):
         lines.append(f"{pad}  clock : true;")
+
+    # Hang the digital pins on the core supplies and leave the line pins on their own
+    if kind != "analog":
+        lines += [f"{pad}  related_power_pin : VDD;", f"{pad}  related_ground_pin : VSS;"]
     arc = macro["arcs"].get(name)
     transition = CORNERS[corner]["transition"]
     if arc and arc[0] == "out":
@@ -195,7 +250,8 @@ def write_liberty(macro, corner, notes):
              f"  nom_voltage : {settings['voltage']};", f"  nom_temperature : {settings['temperature']};",
              f"  operating_conditions ({corner}) {{", "    process : 1;",
              f"    temperature : {settings['temperature']};", f"    voltage : {settings['voltage']};", "  }",
-             f"  default_operating_conditions : {corner};"]
+             f"  default_operating_conditions : {corner};",
+             f"  voltage_map (VDD, {settings['voltage']});", "  voltage_map (VSS, 0.0);"]
     buses = {}
     for pin in macro["pins"]:
         key = bus_key(pin["name"])
@@ -209,9 +265,13 @@ def write_liberty(macro, corner, notes):
               "    is_macro_cell : true;", "    dont_touch : true;", "    dont_use : true;"]
     for note in notes(corner):
         lines.append(f"    /* {note} */")
+    lines += ["    pg_pin (VDD) {", "      voltage_name : VDD;", "      pg_type : primary_power;", "    }",
+              "    pg_pin (VSS) {", "      voltage_name : VSS;", "      pg_type : primary_ground;", "    }"]
     done = set()
     for pin in macro["pins"]:
         key = bus_key(pin["name"])
+        if macro["kinds"][pin["name"]] in ("power", "ground"):
+            continue
         if key is None:
             lines += pin_group(macro, pin["name"], corner, 4)
         elif key not in done:

@@ -99,6 +99,7 @@ for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
 }
 
 # PHYs against their edges, digital pins towards the core
+# VDD and VSS are straps across the body, on no face, so they are left out.
 foreach {name edge} {u_usb_phy west u_sata_phy east} {
   set phy [$block findInst $name]
   check {$phy ne "NULL"} "$name is missing"
@@ -109,6 +110,7 @@ foreach {name edge} {u_usb_phy west u_sata_phy east} {
   set analog_x {}
   foreach term [$phy getITerms] {
     set mterm [$term getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
     set pin_box [$term getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
     if {[$mterm getSigType] eq "ANALOG"} { lappend analog_x $x } else { lappend digital_x $x }

@@ -10,12 +10,25 @@ PIN_LAYERS = {"Metal2", "Metal3", "Metal4"}
 BODY_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SLOW_LATENCY = 3.0
 TOLERANCE = 1e-6
+CORNER_VOLTAGES = {"slow_1p08V_125C": 1.08, "typ_1p20V_25C": 1.20, "fast_1p32V_m40C": 1.32}
+
+# Core supply straps under the grid's TopMetal1 stripes
+# Each strap must be long enough that two stripes of its net cross it wherever
+# the PHY lands, and must keep clear of both pin faces.
+STRAP_LAYER = "Metal5"
+GRID_PITCH = 75.6
+FACE_CLEARANCE = 5.0
+CORE_SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+PG_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
 
 # Outlines and faces from the floorplan: digital pins face the core, line and
-# supply pins face the pads
+# line supply pins face the pads. The line supplies are analog pins, which
+# the chip wires to their own pads, never supply pins.
 MACROS = {
-    "usb_phy": {"size": (250.0, 800.0), "digital": "E", "analog": "W"},
-    "sata_phy": {"size": (300.0, 1400.0), "digital": "W", "analog": "E"},
+    "usb_phy": {"size": (250.0, 800.0), "digital": "E", "analog": "W",
+                "line_supplies": ["usb_avdd33", "usb_avdd", "usb_avss"]},
+    "sata_phy": {"size": (300.0, 1400.0), "digital": "W", "analog": "E",
+                 "line_supplies": ["sata_avdd", "sata_avss"]},
 }
 
 failures = []
@@ -49,15 +62,28 @@ def parse_lef(path):
             if token.group(1):
                 layer = token.group(1)
             else:
-                x0, y0, x1, y1 = [float(v) for v in token.group(2).split()]
-                obs[layer] = obs.get(layer, 0.0) + (x1 - x0) * (y1 - y0)
+                obs.setdefault(layer, []).append([float(v) for v in token.group(2).split()])
     return (float(size.group(1)), float(size.group(2))) if size else None, pins, obs
+
+
+def area(rects):
+    return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in rects)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
 def parse_liberty(path):
     text = path.read_text()
+    voltages = {name: float(value) for name, value in re.findall(r"voltage_map\s*\(\s*(\w+)\s*,\s*([-\d.]+)\s*\)", text)}
+    supplies = {}
+    for name, body in re.findall(r"\bpg_pin\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S):
+        kind = re.search(r"pg_type\s*:\s*(\w+)", body)
+        voltage = re.search(r"voltage_name\s*:\s*(\w+)", body)
+        supplies[name] = {"type": kind.group(1) if kind else None, "voltage": voltage.group(1) if voltage else None}
     pins = {}
-    for match in re.finditer(r'pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
+    for match in re.finditer(r'(?<!\w)pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
         name = match.group(1)
         depth = 1
         position = match.end()
@@ -66,6 +92,8 @@ def parse_liberty(path):
             position += 1
         body = text[match.end():position]
         direction = re.search(r"direction\s*:\s*(\w+)", body).group(1)
+        rails = [re.search(rf"related_{rail}_pin\s*:\s*\"?(\w+)", body) for rail in ("power", "ground")]
+        rails = tuple(found.group(1) if found else None for found in rails)
         arcs = []
         for arc in re.finditer(r"timing\s*\(\s*\)\s*\{(.*?)\n\s*\}", body, re.S):
             arc_text = arc.group(1)
@@ -73,8 +101,8 @@ def parse_liberty(path):
             related = re.search(r'related_pin\s*:\s*"?(\w+)"?', arc_text).group(1)
             values = [float(v) for v in re.findall(r'(?:cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(\w+\)\s*\{\s*values\s*\(\s*"([-\d.]+)"', arc_text)]
             arcs.append((kind, related, values))
-        pins[name] = {"direction": direction, "arcs": arcs}
-    return pins
+        pins[name] = {"direction": direction, "arcs": arcs, "rails": rails}
+    return pins, supplies, voltages
 
 
 def one_value(pin, kind, related):
@@ -94,9 +122,34 @@ def check_lef(views, name, spec):
     width, height = spec["size"]
     check(size is not None and abs(size[0] - width) < TOLERANCE and abs(size[1] - height) < TOLERANCE,
           f"{name}: outline {size} is not {width} x {height}")
+    straps = [shape for pin in CORE_SUPPLIES for layer, shape in pins.get(pin, {}).get("shapes", []) if layer == STRAP_LAYER]
     for layer in BODY_LAYERS:
-        check(obs.get(layer, 0.0) >= 0.95 * width * height, f"{name}: OBS on {layer} covers under 95% of the body")
+        covered = area(obs.get(layer, [])) + (area(straps) if layer == STRAP_LAYER else 0.0)
+        check(covered >= 0.95 * width * height, f"{name}: OBS on {layer} covers under 95% of the body")
+
+    # Supply pins: VDD and VSS alone, as straps under the grid
+    found = {pin: data["use"] for pin, data in pins.items() if data["use"] in ("POWER", "GROUND")}
+    check(found == CORE_SUPPLIES, f"{name}: supply pins {found}, not {CORE_SUPPLIES}")
+    for pin in CORE_SUPPLIES:
+        shapes = pins.get(pin, {}).get("shapes", [])
+        check(shapes, f"{name}/{pin}: no shapes")
+        for layer, shape in shapes:
+            x0, y0, x1, y1 = shape
+            check(layer == STRAP_LAYER, f"{name}/{pin}: strap on {layer}, not {STRAP_LAYER}")
+            check(FACE_CLEARANCE <= x0 and x1 <= width - FACE_CLEARANCE and 0 <= y0 < y1 <= height,
+                  f"{name}/{pin}: strap {shape} reaches a pin face or leaves the outline")
+            check(x1 - x0 >= 2 * GRID_PITCH, f"{name}/{pin}: strap {shape} is shorter than two grid pitches")
+            check(not any(overlap(shape, other) for other in obs.get(layer, [])), f"{name}/{pin}: strap {shape} lies under OBS")
+
+    # Line supplies: analog pins at the pads
+    for pin in spec["line_supplies"]:
+        data = pins.get(pin, {})
+        check(data.get("use") == "ANALOG" and data.get("direction") == "INOUT",
+              f"{name}/{pin}: line supply is {data.get('direction')} {data.get('use')}, not INOUT ANALOG")
+
     for pin, data in pins.items():
+        if pin in CORE_SUPPLIES:
+            continue
         face = spec["analog"] if data["use"] == "ANALOG" else spec["digital"]
         for layer, (x0, y0, x1, y1) in data["shapes"]:
             check(layer in PIN_LAYERS, f"{name}/{pin}: pin on {layer}")
@@ -112,12 +165,27 @@ def check_liberty(views, name, corner, lef_pins):
     if not path.exists():
         check(False, f"{path} is missing")
         return None
-    pins = parse_liberty(path)
-    lef_directions = {pin: data["direction"].lower() for pin, data in lef_pins.items()}
+    pins, supplies, voltages = parse_liberty(path)
+    lef_directions = {pin: data["direction"].lower() for pin, data in lef_pins.items() if pin not in CORE_SUPPLIES}
     check(set(pins) == set(lef_directions), f"{path.name}: pins differ from the LEF: {sorted(set(pins) ^ set(lef_directions))}")
     for pin, direction in lef_directions.items():
         if pin in pins:
             check(pins[pin]["direction"] == direction, f"{path.name}/{pin}: direction {pins[pin]['direction']}, LEF {direction}")
+
+    # VDD and VSS are the only pg_pins, at the corner's core voltage
+    check(set(supplies) == set(CORE_SUPPLIES), f"{path.name}: pg_pins {sorted(supplies)}, not VDD and VSS")
+    for pin, kind in PG_TYPES.items():
+        if pin in supplies:
+            check(supplies[pin]["type"] == kind, f"{path.name}/{pin}: pg_type {supplies[pin]['type']}, not {kind}")
+            check(supplies[pin]["voltage"] in voltages, f"{path.name}/{pin}: voltage {supplies[pin]['voltage']} has no voltage_map")
+    check(abs(voltages.get("VDD", 0.0) - CORNER_VOLTAGES[corner]) < TOLERANCE and voltages.get("VSS") == 0.0,
+          f"{path.name}: voltage_map {voltages}, not VDD {CORNER_VOLTAGES[corner]} and VSS 0")
+
+    # Digital pins hang on VDD and VSS, line pins on neither
+    for pin, data in pins.items():
+        analog = lef_pins.get(pin, {}).get("use") == "ANALOG"
+        wanted = (None, None) if analog else ("VDD", "VSS")
+        check(data["rails"] == wanted, f"{path.name}/{pin}: related power and ground pins {data['rails']}, not {wanted}")
     return pins
 
 
