@@ -410,7 +410,10 @@ Resets
 Every flip-flop has a synchronous reset, except the SPI shift logic (see the SPI
 section). The pad rst_n and the USB PHY's ``pll_lock`` are combined, so both clock
 domains stay in reset while rst_n or the lock is low, and the reset is synchronized into
-each domain. rst_n does not stop the PHY's PLL.
+each domain. rst_n does not stop the PHY's PLL. The PHY clocks run for some cycles
+before the lock rises, and the synchronized reset reaches the registers only a few edges
+later, so TxValid is held low while the UTMI domain is in reset and while the lock is
+low, and the SPI port's clears also act while the lock is low.
 
 .. list-table::
    :header-rows: 1

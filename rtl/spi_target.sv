@@ -2,6 +2,7 @@
 module spi_target (
   input  logic        clk,
   input  logic        rst,
+  input  logic        pll_lock,
   input  logic        spi_sck,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -74,8 +75,9 @@ module spi_target (
 
   // Clear the request toggle only while the core side is in reset, where the
   // core takes the synchronized value as seen; the frame clear never reaches it,
-  // so the core side sees each change once.
-  assign request_clear = rst & ~test_mode;
+  // so the core side sees each change once. A low PLL lock also clears it,
+  // because the core reset needs core clock edges that do not come before lock.
+  assign request_clear = (rst | ~pll_lock) & ~test_mode;
 
   // Toggle the request after the address of a read or the last bit of a write
   always_ff @(posedge spi_sck or posedge request_clear) begin
@@ -91,7 +93,7 @@ module spi_target (
   // Mark a read passed to the core in this frame.
   // A core held in reset (or without a clock) leaves the toggle still, so a
   // matching acknowledge alone would send stale read data.
-  assign read_clear = (spi_cs_n | rst) & ~test_mode;
+  assign read_clear = (spi_cs_n | rst | ~pll_lock) & ~test_mode;
 
   always_ff @(posedge spi_sck or posedge read_clear) begin
     if (read_clear) begin

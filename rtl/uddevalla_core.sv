@@ -325,6 +325,7 @@ module uddevalla_core (
   spi_target u_spi_target (
     .clk(clk_core),
     .rst(core_sys_rst),
+    .pll_lock(utmi_pll_lock),
     .spi_sck(spi_sck_root),
     .spi_cs_n(spi_cs_n),
     .spi_mosi(spi_mosi),
@@ -407,6 +408,7 @@ module uddevalla_core (
   usb_device u_usb_device (
     .clk(clk_utmi),
     .rst(utmi_rst),
+    .pll_lock(utmi_pll_lock),
     .utmi_rx_data(utmi_rx_data),
     .utmi_rx_valid(utmi_rx_valid),
     .utmi_rx_active(utmi_rx_active),

@@ -2,6 +2,7 @@
 module usb_device (
   input  logic        clk,
   input  logic        rst,
+  input  logic        pll_lock,
 
   input  logic [7:0]  utmi_rx_data,
   input  logic        utmi_rx_valid,
@@ -172,8 +173,11 @@ module usb_device (
 
   assign in_lookup_endpoint = token_endpoint;
 
-  // Chirp K is TxValid with data 00h while the transmitter is idle
-  assign utmi_tx_valid = transmit_valid || chirp;
+  // Chirp K is TxValid with data 00h while the transmitter is idle.
+  // Hold TxValid low in reset and until the PLL locks, because the clocks run
+  // for some cycles before the first reset edge, while the flops behind it
+  // still hold their power-up values.
+  assign utmi_tx_valid = (transmit_valid || chirp) && !rst && pll_lock;
 
   // Keep the PHY out of suspend because its PLL also clocks the core
   assign utmi_suspend_m = 1'b1;

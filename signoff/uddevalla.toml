@@ -159,7 +159,7 @@ reason = "The reset synchronizers clear both flops synchronously, so rst_n also 
 scheme = "other"
 from = ["u_core.u_clock_reset.u_core_reset_sync.q"]
 to = ["u_core.u_spi_target.request_toggle", "u_core.u_spi_target.read_requested"]
-reason = "core_sys_rst clears request_toggle and read_requested asynchronously, because spi_sck runs only during frames. Their next value differs from the cleared one only at the eighth spi_sck edge of a read frame (and the fortieth of a write for the toggle), so only a release at that edge can leave one unsettled. The toggle is then resampled by u_request_sync, and read_requested is not used before the sixteenth edge."
+reason = "core_sys_rst clears request_toggle and read_requested asynchronously, because spi_sck runs only during frames. The USB PHY's pll_lock clears them too while it is low, because core_sys_rst needs clk_core edges, which do not come before the PLL runs. Their next value differs from the cleared one only at the eighth spi_sck edge of a read frame (and the fortieth of a write for the toggle), so only a release at that edge can leave one unsettled. The toggle is then resampled by u_request_sync, and read_requested is not used before the sixteenth edge."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -291,6 +291,6 @@ reason = "In BIST mode the IN buffer's port A read data is captured on clk_core.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.a_read_data"]
-to = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.bist_error"]
-reason = "In function mode port A of the IN packet buffer runs on clk_utmi and its read data reaches the BIST compare only through the port select. The compare flop takes a value only while bist_active and bist_compare are both set, and bist_active needs bist_mode, which moves port A to clk_core first; in function mode the flop holds."
+from = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.a_read_data", "u_core.u_usb_packet_bridge.u_usb_out_buffer.a_read_data"]
+to = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.bist_error", "u_core.u_usb_packet_bridge.u_usb_out_buffer.bist_error"]
+reason = "In function mode port A of each packet buffer runs on clk_utmi and its read data reaches the BIST compare only through the port select. The compare flop takes a value only while bist_active and bist_compare are both set, and bist_active needs bist_mode, which moves port A to clk_core first; in function mode the flop holds."

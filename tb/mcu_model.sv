@@ -82,9 +82,11 @@ module mcu_model (
         spi_mosi = out_bytes[i][b];
         #(HALF_PERIOD);
 
-        // Sample MISO just ahead of the rising edge
+        // Sample MISO just ahead of the rising edge.
+        // The first bit of a frame holds the previous frame's last bit, which
+        // is undefined after power-up and carries no data.
         value[b] = spi_miso;
-        if (spi_miso !== 1'b0 && spi_miso !== 1'b1) begin
+        if (spi_miso !== 1'b0 && spi_miso !== 1'b1 && !(i == 0 && b == 7)) begin
           fault($sformatf("spi_miso is %b in byte %0d bit %0d", spi_miso, i, b));
         end
         spi_sck = 1'b1;
