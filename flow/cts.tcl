@@ -159,10 +159,15 @@ set core_buffers [linsert [build_chain [[output_net $trunk_root] getName] \
 puts "cts: clk_core trunk of [llength $core_buffers] buffers, [llength $trunk_loads] loads at its end"
 
 # Carry the crossbar clock on a trunk of its own to the bank column
+# A buffer beside the root gate takes the trunk's first stretch, which the
+# gate alone drove with a slow edge.
 set buffer_gate [lsearch -inline -glob [lmap inst $root_cells {$inst getName}] *u_buffer_gate*]
 set buffer_net [[output_net [$block findInst $buffer_gate]] getName]
-set buffer_points [points_along [location [$block findInst $buffer_gate]] [list $centre_x $centre_y] $spacing]
-set buffer_buffers [build_chain $buffer_net $buffer_points buffer_trunk]
+set buffer_root [insert_buffer -buffer_cell $trunk_cell -net $buffer_net \
+  -location [list [expr {$pll_x + 45.0}] [expr {$pll_y - 2 * $row_height}]] -buffer_name buffer_trunk_root -net_name buffer_trunk]
+set buffer_root [$block findInst [get_full_name $buffer_root]]
+set buffer_points [points_along [location $buffer_root] [list $centre_x $centre_y] $spacing]
+set buffer_buffers [linsert [build_chain [[output_net $buffer_root] getName] $buffer_points buffer_trunk] 0 $buffer_root]
 puts "cts: crossbar clock trunk of [llength $buffer_buffers] buffers"
 
 # Legalize the moved roots and the new buffers, then fix the roots
@@ -195,8 +200,21 @@ set_dont_touch [concat [lmap inst [concat $lane_buffers $core_buffers $buffer_bu
 # Leave the mux output unbuffered as well, or the builder delays the SATA
 # branch to balance it against the trunk. It drives only the trunk, the
 # branch, the root gates and the BIST mux.
-set_cts_config -skip_nets [concat $fixed_nets [$core_net getName]]
-puts "cts: [llength $fixed_nets] fixed trunk nets, trees start at $trunk_ends"
+# Leave the outputs of the clock gates that synthesis inferred out of the
+# trees as well. Each gate holds at most eight registers near it. The
+# builder balanced every gate's registers against the deepest branch, with
+# up to six levels of delay behind a gate of six registers, and the latest
+# crossbar registers came 4.3 ns after the PLL pin. A buffer beside each
+# gate drives its registers instead, once the trees stand.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ni $root_cells} {
+    lappend gates $inst
+  }
+}
+set gate_nets [lmap inst $gates {[output_net $inst] getName}]
+set_cts_config -skip_nets [concat $fixed_nets [$core_net getName] $gate_nets]
+puts "cts: [llength $fixed_nets] fixed trunk nets, trees start at $trunk_ends, [llength $gates] gates left to their own buffers"
 
 # Save the trunks for trials of the tree
 write_db $out/7_cts_trunk.odb
@@ -251,6 +269,38 @@ foreach macro $bank_macros {
   [$block findGroup "bank_pair[expr {$number / 2}]_channel"] addInst $leaf
 }
 puts "cts: [llength $bank_macros] banks clocked from the trunk end"
+
+# Drive the registers behind each inferred clock gate from one buffer
+# The buffer stands between the gate and its registers' centre, and joins
+# the gate's fence.
+set gate_number 0
+foreach inst $gates {
+  set net [output_net $inst]
+  set sinks 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [location [$term getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {$sinks == 0} continue
+  lassign [location $inst] gate_x gate_y
+  set point [list [expr {($gate_x + $sum_x / $sinks) / 2}] [expr {($gate_y + $sum_y / $sinks) / 2}]]
+  set cell [expr {$sinks > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location $point \
+    -buffer_name gate_clock_buffer_$gate_number -net_name gate_clock_$gate_number]
+  set buffer [$block findInst [get_full_name $buffer]]
+  [output_net $buffer] setSigType CLOCK
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  incr gate_number
+}
+puts "cts: $gate_number clock gates given a buffer"
 
 # Buffer the test clock from its pad to the test-clock muxes
 # It reaches only the three muxes, so it gets no tree of its own.

@@ -18,7 +18,8 @@ time_routed_wires eco
 report_stage 9_eco_before
 
 # Repair on the extracted wires, then route what changed
-# Rerouted nets can detour and leave new misses, so two more rounds follow.
+# Rerouted nets can detour and leave new misses, so up to two more rounds
+# follow.
 proc eco_round {round} {
   set block [ord::get_db_block]
 
@@ -45,7 +46,10 @@ proc eco_round {round} {
   detailed_placement
 
   # Drop the wires of nets whose cells were added, moved or resized
-  # The router then connects them again from their new pins.
+  # The router then connects them again from their new pins. Where a round
+  # touches many nets, every signal wire is dropped and the design is routed
+  # again from global routing: the incremental route of some thousand nets
+  # stalled at the bank corners, where a route from scratch closes.
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -57,14 +61,29 @@ proc eco_round {round} {
       }
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set whole [expr {[dict size $touched] > 500}]
+  if {$whole} {
+    global_route -end_incremental
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
+    puts "eco: round $round, [dict size $touched] nets changed, routing every net again"
+    global_route -congestion_iterations 50 -allow_congestion
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+  } else {
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: round $round, [dict size $touched] nets to route again"
+    global_route -end_incremental
   }
-  puts "eco: round $round, [dict size $touched] nets to route again"
-  global_route -end_incremental
 
   # Fill the rows again and route the changed nets
   # FLOW_ROUTE_ITERATIONS cuts the search short, as in the routing stage.
@@ -79,9 +98,25 @@ proc eco_round {round} {
   report_stage 9_eco_round$round
 }
 
-eco_round 1
-eco_round 2
-eco_round 3
+# Stop after the first round that ends met and clean
+# Each round routes its nets anew, and a round after a met one can lose
+# more on new detours than its repairs gain.
+proc round_met {round} {
+  foreach delay {max min} {
+    set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$worst ne "" && [get_property $worst slack] < 0} {
+      return 0
+    }
+  }
+  return [expr {[file size $::env(FLOW_OUT)/9_eco_drc_$round.rpt] == 0}]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  eco_round $round
+  if {[round_met $round]} {
+    puts "eco: round $round ends met with no routing violation"
+    break
+  }
+}
 check_antennas -report_file $out/9_eco_antenna.rpt
 
 # Save the repaired design
