@@ -62,3 +62,6 @@ Records
   corner, and the project's checks of the same layout.
 - ``backend-3.rst``: the ECO's margins for the sign-off timing, and the first
   layout of the final RTL, whose ECO reroute does not close.
+- ``backend-4.rst``: the registers behind each inferred clock gate get one
+  buffer in place of a balanced tree, repair moves to global routing, and the
+  ECO routes every net again and stops once met.
