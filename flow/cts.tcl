@@ -170,6 +170,39 @@ set buffer_points [points_along [location $buffer_root] [list $centre_x $centre_
 set buffer_buffers [linsert [build_chain [[output_net $buffer_root] getName] $buffer_points buffer_trunk] 0 $buffer_root]
 puts "cts: crossbar clock trunk of [llength $buffer_buffers] buffers"
 
+# Move each inferred clock gate to its registers
+# Placement can leave a gate near the logic of its enable, up to 900 um
+# from the registers that it clocks, and the gate alone then drives that
+# wire with a slow edge. The enable is a data path with a whole cycle.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ni $root_cells} {
+    lappend gates $inst
+  }
+}
+set moved_gates 0
+foreach inst $gates {
+  set sinks 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term [[output_net $inst] getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [location [$term getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {$sinks == 0} continue
+  lassign [location $inst] gate_x gate_y
+  set sink_x [expr {$sum_x / $sinks}]
+  set sink_y [expr {$sum_y / $sinks}]
+  if {abs($gate_x - $sink_x) + abs($gate_y - $sink_y) > 50.0} {
+    move_to $inst $sink_x $sink_y
+    incr moved_gates
+  }
+}
+puts "cts: $moved_gates clock gates moved to their registers"
+
 # Legalize the moved roots and the new buffers, then fix the roots
 # Repair would otherwise move the root gates towards their loads, which
 # lengthens the mux output and slows every branch.
@@ -206,12 +239,6 @@ set_dont_touch [concat [lmap inst [concat $lane_buffers $core_buffers $buffer_bu
 # up to six levels of delay behind a gate of six registers, and the latest
 # crossbar registers came 4.3 ns after the PLL pin. A buffer beside each
 # gate drives its registers instead, once the trees stand.
-set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ni $root_cells} {
-    lappend gates $inst
-  }
-}
 set gate_nets [lmap inst $gates {[output_net $inst] getName}]
 set_cts_config -skip_nets [concat $fixed_nets [$core_net getName] $gate_nets]
 puts "cts: [llength $fixed_nets] fixed trunk nets, trees start at $trunk_ends, [llength $gates] gates left to their own buffers"
