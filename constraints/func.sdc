@@ -78,17 +78,19 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Static drive pins
 # Presence inputs are synchronized and debounced, and power and LED outputs
-# are levels that the board reads at leisure. Both are bounded to one
-# clk_core period without hold.
+# are levels that the board reads at leisure. The inputs are bounded to one
+# clk_core period without hold. The outputs get two periods, because their
+# 4 mA pad alone takes 7.4 to 7.7 ns into the board's 5 pF, and no receiver
+# on the board has a clock.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports drv_present_n*]
 set_false_path -hold -from [get_ports drv_present_n*]
-set_max_delay 8.333 -ignore_clock_latency -to [get_ports {drv_pwr_en* drv_led_act* drv_led_fault*}]
+set_max_delay 16.667 -ignore_clock_latency -to [get_ports {drv_pwr_en* drv_led_act* drv_led_fault*}]
 set_false_path -hold -to [get_ports {drv_pwr_en* drv_led_act* drv_led_fault*}]
 
 # Interrupt output
 # spi_irq_n is a registered clk_core level that the microcontroller samples
-# asynchronously, so it gets the same bound as the drive pins.
-set_max_delay 8.333 -ignore_clock_latency -to [get_ports spi_irq_n]
+# asynchronously, so it gets the same bound as the drive outputs.
+set_max_delay 16.667 -ignore_clock_latency -to [get_ports spi_irq_n]
 set_false_path -hold -to [get_ports spi_irq_n]
 
 # Scan outputs outside shift
