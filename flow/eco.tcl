@@ -98,23 +98,29 @@ proc eco_round {round} {
   report_stage 9_eco_round$round
 }
 
-# Stop after the first round that ends met and clean
+# Repair only a routed design that misses, and stop after the first round
+# that ends met and clean
 # Each round routes its nets anew, and a round after a met one can lose
-# more on new detours than its repairs gain.
-proc round_met {round} {
+# more on new detours than its repairs gain: in run b14 the routed design
+# met setup by 0.47 ns, and two rounds for the margins took it to -1.25 ns.
+proc design_met {report} {
   foreach delay {max min} {
     set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
     if {$worst ne "" && [get_property $worst slack] < 0} {
       return 0
     }
   }
-  return [expr {[file size $::env(FLOW_OUT)/9_eco_drc_$round.rpt] == 0}]
+  return [expr {[file size $report] == 0}]
 }
-for {set round 1} {$round <= 3} {incr round} {
-  eco_round $round
-  if {[round_met $round]} {
-    puts "eco: round $round ends met with no routing violation"
-    break
+if {[design_met $out/8_route_drc.rpt]} {
+  puts "eco: the routed design meets timing with no routing violation, so nothing is repaired"
+} else {
+  for {set round 1} {$round <= 3} {incr round} {
+    eco_round $round
+    if {[design_met $out/9_eco_drc_$round.rpt]} {
+      puts "eco: round $round ends met with no routing violation"
+      break
+    }
   }
 }
 check_antennas -report_file $out/9_eco_antenna.rpt
