@@ -252,7 +252,9 @@ write_db $out/7_cts_trunk.odb
 # not to balance the time behind the clock gates against the ungated sinks:
 # doing so put two extra levels in front of every bank's clock pin, 0.6 ns
 # after the bank's own registers, and hold repair then padded each bank
-# input with four delay cells in the channels.
+# input with four delay cells in the channels. The tree takes only the
+# strong buffers and inverters: with the weak ones it padded branches to
+# balance them, and the latest register came 0.22 ns later.
 # Take the bank clock pins off the crossbar clock while the tree is built
 set bank_macros [lmap inst [$block getInsts] {
   if {[string match *u_buffer_crossbar.u_bank?.u_macro [$inst getName]]} { set inst } else continue
@@ -263,7 +265,8 @@ foreach macro $bank_macros {
 }
 
 puts "cts: building the trees"
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none -no_insertion_delay
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none -no_insertion_delay \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 
 # Clock the banks early, from the trunk end
 # A bank needs its inputs held 0.4 ns past its clock at the fast corner,
@@ -299,35 +302,94 @@ puts "cts: [llength $bank_macros] banks clocked from the trunk end"
 
 # Drive the registers behind each inferred clock gate from one buffer
 # The buffer stands between the gate and its registers' centre, and joins
-# the gate's fence.
-set gate_number 0
-foreach inst $gates {
-  set net [output_net $inst]
-  set sinks 0
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    lassign [location [$term getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr sinks
-  }
-  if {$sinks == 0} continue
-  lassign [location $inst] gate_x gate_y
-  set point [list [expr {($gate_x + $sum_x / $sinks) / 2}] [expr {($gate_y + $sum_y / $sinks) / 2}]]
-  set cell [expr {$sinks > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location $point \
-    -buffer_name gate_clock_buffer_$gate_number -net_name gate_clock_$gate_number]
-  set buffer [$block findInst [get_full_name $buffer]]
+# the gate's fence. Placement can split a gate's registers across the bank
+# column: registers more than 150 um from the rest of their gate's then get
+# a buffer of their own, and one strong buffer beside the gate drives the
+# group buffers. One buffer for a split gate gave 237 ps of clock slew at
+# the far registers in the typical corner, against 150 ps.
+proc clock_buffer {cell net point name group} {
+  set buffer [insert_buffer -buffer_cell $cell -net $net -location $point -buffer_name $name -net_name $name]
+  set buffer [$::block findInst [get_full_name $buffer]]
   [output_net $buffer] setSigType CLOCK
-  set group [$inst getGroup]
   if {$group ne "NULL"} {
     $group addInst $buffer
   }
+  return $buffer
+}
+set gate_number 0
+set split_gates 0
+foreach inst $gates {
+  set net [output_net $inst]
+  set group [$inst getGroup]
+
+  # Gather the registers into groups by distance
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend sinks [list $term {*}[location [$term getInst]]]
+    }
+  }
+  if {[llength $sinks] == 0} continue
+  set clusters {}
+  foreach sink $sinks {
+    lassign $sink term x y
+    set home -1
+    for {set k 0} {$k < [llength $clusters]} {incr k} {
+      foreach other [lindex $clusters $k] {
+        if {abs($x - [lindex $other 1]) + abs($y - [lindex $other 2]) <= 150.0} {
+          set home $k
+          break
+        }
+      }
+      if {$home >= 0} break
+    }
+    if {$home < 0} {
+      lappend clusters [list $sink]
+    } else {
+      lset clusters $home [concat [lindex $clusters $home] [list $sink]]
+    }
+  }
+
+  # Buffer one group beside its gate, or each group at its centre
+  lassign [location $inst] gate_x gate_y
+  if {[llength $clusters] == 1} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set count [llength $sinks]
+    set point [list [expr {($gate_x + $sum_x / $count) / 2}] [expr {($gate_y + $sum_y / $count) / 2}]]
+    set cell [expr {$count > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    clock_buffer $cell [$net getName] $point gate_clock_buffer_$gate_number $group
+  } else {
+    set part 0
+    foreach cluster $clusters {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $cluster {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set count [llength $cluster]
+      set pins [lmap sink $cluster {
+        set term [lindex $sink 0]
+        get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
+      }]
+      set name gate_clock_buffer_${gate_number}_$part
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name $name -net_name $name]
+      set buffer [$block findInst [get_full_name $buffer]]
+      [output_net $buffer] setSigType CLOCK
+      incr part
+    }
+    clock_buffer sg13g2_buf_16 [$net getName] [list $gate_x $gate_y] gate_clock_buffer_$gate_number $group
+    incr split_gates
+  }
   incr gate_number
 }
-puts "cts: $gate_number clock gates given a buffer"
+puts "cts: $gate_number clock gates given a buffer, $split_gates of them split into groups"
 
 # Buffer the test clock from its pad to the test-clock muxes
 # It reaches only the three muxes, so it gets no tree of its own.
