@@ -98,38 +98,64 @@ proc eco_round {round} {
   report_stage 9_eco_round$round
 }
 
-# Repair only a routed design that misses, and stop after the first round
-# that ends met and clean
-# Each round routes its nets anew, and a round after a met one can lose
-# more on new detours than its repairs gain: in run b14 the routed design
-# met setup by 0.47 ns, and two rounds for the margins took it to -1.25 ns.
-proc design_met {report} {
+# Repair only a routed design that misses, stop after the first round that
+# ends met and clean, and keep the best design of all rounds
+# Each round routes its nets anew, and a round can lose more on new detours
+# than its repairs gain: in run b14 the routed design met setup by 0.47 ns,
+# and two rounds for the margins took it to -1.25 ns; in run b18 three
+# rounds took -0.39 ns to -2.78 ns. A design counts as better when it has
+# no routing violation and its worst slack, setup or hold, is higher.
+proc design_score {report} {
+  set score 1e9
   foreach delay {max min} {
     set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-    if {$worst ne "" && [get_property $worst slack] < 0} {
-      return 0
+    if {$worst ne ""} {
+      set score [expr {min($score, [get_property $worst slack])}]
     }
   }
-  return [expr {[file size $report] == 0}]
+  if {[file size $report] > 0} {
+    set score [expr {$score - 1e6}]
+  }
+  return $score
 }
-if {[design_met $out/8_route_drc.rpt]} {
+proc save_design {name} {
+  set out $::env(FLOW_OUT)
+  write_db $out/$name.odb
+  write_def $out/$name.def
+  write_verilog -remove_cells {bondpad_70x70 sg13g2_fill_*} $out/$name.v
+}
+set best_score [design_score $out/8_route_drc.rpt]
+set best_name 8_route
+puts [format "eco: the routed design scores %.3f" $best_score]
+if {$best_score >= 0} {
   puts "eco: the routed design meets timing with no routing violation, so nothing is repaired"
 } else {
   for {set round 1} {$round <= 3} {incr round} {
     eco_round $round
-    if {[design_met $out/9_eco_drc_$round.rpt]} {
+    check_antennas -report_file $out/9_eco_antenna_$round.rpt
+    set score [design_score $out/9_eco_drc_$round.rpt]
+    puts [format "eco: round %d scores %.3f" $round $score]
+    if {$score > $best_score} {
+      set best_score $score
+      set best_name 9_eco_round$round
+      save_design $best_name
+    }
+    if {$score >= 0} {
       puts "eco: round $round ends met with no routing violation"
       break
     }
   }
 }
-check_antennas -report_file $out/9_eco_antenna.rpt
 
-# Save the repaired design
-write_db $out/9_eco.odb
-write_def $out/9_eco.def
-write_verilog -remove_cells {bondpad_70x70 sg13g2_fill_*} $out/9_eco.v
-
-# Report timing on the new wires
-time_routed_wires eco
-report_stage 9_eco
+# Save the best design as the repaired one
+# The routed design and each better round were written as they stood, so
+# the best one is copied, with its antenna report.
+puts "eco: keeping $best_name"
+foreach kind {odb def v} {
+  file copy -force $out/$best_name.$kind $out/9_eco.$kind
+}
+if {$best_name eq "8_route"} {
+  file copy -force $out/8_antenna.rpt $out/9_eco_antenna.rpt
+} else {
+  file copy -force $out/9_eco_antenna_[string index $best_name end].rpt $out/9_eco_antenna.rpt
+}
