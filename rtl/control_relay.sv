@@ -114,9 +114,7 @@ module control_relay (
         out_fetch <= 1'b1;
       end
       if (!relay_out_valid) begin
-        if (out_word != '0) begin
-          out_word <= '0;
-        end
+        out_word <= '0;
       end else if (fetch_valid[1]) begin
         out_word <= fetch_beyond ? 32'd0 : relay_read_data;
       end
@@ -289,7 +287,7 @@ module control_relay (
       reg_read_data <= '0;
     end else if (register_read) begin
       reg_read_data <= read_value;
-    end else if (reg_read_data != '0) begin
+    end else begin
       reg_read_data <= '0;
     end
   end

@@ -64,9 +64,7 @@ module drive_control (
           debounce_count[drive] <= '0;
           drive_present[drive] <= present_sync[drive];
         end else if (present_sync[drive] == drive_present[drive]) begin
-          if (debounce_count[drive] != '0) begin
-            debounce_count[drive] <= '0;
-          end
+          debounce_count[drive] <= '0;
         end else if (debounce_count[drive] == 16'hFFFF) begin
           debounce_count[drive] <= '0;
           drive_present[drive] <= present_sync[drive];
@@ -106,7 +104,7 @@ module drive_control (
         ADDRESS_LED_CONTROL: reg_read_data <= {30'd0, fault_override};
         default: reg_read_data <= '0;
       endcase
-    end else if (reg_read_data != '0) begin
+    end else begin
       reg_read_data <= '0;
     end
   end

@@ -717,12 +717,8 @@ module mirror_engine
         write_head <= write_head + 3'd1;
         write_lba <= write_issue_lba;
       end
-      if (write_push != load_write) begin
-        write_pending <= write_pending + 4'(write_push) - 4'(load_write);
-      end
-      if (fill_done_match != load_write) begin
-        write_filled <= write_filled + 4'(fill_done_match) - 4'(load_write);
-      end
+      write_pending <= write_pending + 4'(write_push) - 4'(load_write);
+      write_filled <= write_filled + 4'(fill_done_match) - 4'(load_write);
     end
   end
 
@@ -767,9 +763,7 @@ module mirror_engine
       if (send_load) begin
         read_head <= read_head + 2'd1;
       end
-      if (read_push != send_load) begin
-        read_pending <= read_pending + 3'(read_push) - 3'(send_load);
-      end
+      read_pending <= read_pending + 3'(read_push) - 3'(send_load);
 
       // Clear read hints when a new rebuild starts
       if (rebuild_start) begin
@@ -843,12 +837,10 @@ module mirror_engine
       entry_created <= '0;
       entry_error <= '0;
     end else begin
-      if ((planner_grant && queue_write[0]) || retire) begin
-        for (int e = 0; e < TRACKED_WRITES; e++) begin
-          entry_open[e] <= entry_open[e]
-                           + 6'(planner_grant && queue_write[0] && queue_entry[0] == ENTRY_BITS'(e))
-                           - 6'(retire && retire_entry == ENTRY_BITS'(e));
-        end
+      for (int e = 0; e < TRACKED_WRITES; e++) begin
+        entry_open[e] <= entry_open[e]
+                         + 6'(planner_grant && queue_write[0] && queue_entry[0] == ENTRY_BITS'(e))
+                         - 6'(retire && retire_entry == ENTRY_BITS'(e));
       end
       if (planner_grant && queue_write[0] && head_chunk_last) begin
         entry_created[queue_entry[0]] <= 1'b1;
@@ -998,9 +990,7 @@ module mirror_engine
     end else begin
       lane_restart <= '0;
       for (int i = 0; i < 2; i++) begin
-        if (lane_cmd_valid[i] != lane_done_valid[i]) begin
-          outstanding[i] <= outstanding[i] + 6'(lane_cmd_valid[i]) - 6'(lane_done_valid[i]);
-        end
+        outstanding[i] <= outstanding[i] + 6'(lane_cmd_valid[i]) - 6'(lane_done_valid[i]);
         if (feed_done_valid && data_pending[i] && pending_tag[i] == feed_done_tag) begin
           data_pending[i] <= 1'b0;
         end
@@ -1018,104 +1008,6 @@ module mirror_engine
   end
 
   // Chunk table updates
-  // The next table is built apart and loaded under one condition, so that
-  // one clock gate serves the table and its clock stops between events.
-  logic [TAGS-1:0][2:0]   chunk_state_next;
-  logic [TAGS-1:0]        chunk_write_next;
-  logic [TAGS-1:0][ENTRY_BITS-1:0] chunk_entry_next;
-  logic [TAGS-1:0][1:0]   chunk_issued_next;
-  logic [TAGS-1:0][1:0]   chunk_done_next;
-  logic [TAGS-1:0][1:0]   chunk_good_next;
-  logic [TAGS-1:0]        chunk_fed_next;
-  logic                   chunk_update;
-
-  always_comb begin
-    chunk_state_next = chunk_state;
-    chunk_write_next = chunk_write;
-    chunk_entry_next = chunk_entry;
-    chunk_issued_next = chunk_issued;
-    chunk_done_next = chunk_done;
-    chunk_good_next = chunk_good;
-    chunk_fed_next = chunk_fed;
-
-    // Create a chunk with its reserved sectors
-    if (planner_grant) begin
-      chunk_state_next[free_tag] = CHUNK_WAIT;
-      chunk_write_next[free_tag] = queue_write[0];
-      chunk_entry_next[free_tag] = queue_entry[0];
-      chunk_issued_next[free_tag] = '0;
-      chunk_done_next[free_tag] = '0;
-      chunk_good_next[free_tag] = '0;
-      chunk_fed_next[free_tag] = 1'b0;
-    end
-
-    // Move chunks into the issue slot
-    if (load_write) begin
-      chunk_state_next[write_head_tag] = CHUNK_SLOT;
-    end
-    if (load_read) begin
-      chunk_state_next[read_candidate] = CHUNK_SLOT;
-    end
-    if (read_unserved) begin
-      chunk_state_next[read_candidate] = CHUNK_FAILED;
-    end
-
-    // Leave the slot
-    if (slot_kind == ISSUE_HOST_WRITE || slot_kind == ISSUE_HOST_READ) begin
-      if (slot_transfer) begin
-        chunk_state_next[slot_tag] = CHUNK_ISSUED;
-        chunk_issued_next[slot_tag] = slot_lanes_now;
-      end
-      if (slot_empty_write) begin
-        chunk_state_next[slot_tag] = CHUNK_ISSUED;
-        chunk_issued_next[slot_tag] = 2'b00;
-      end
-      if (slot_dropped) begin
-        chunk_state_next[slot_tag] = CHUNK_WAIT;
-      end
-    end
-
-    // Take completions; a failed read goes back to wait for the survivor
-    for (int i = 0; i < 2; i++) begin
-      if (lane_done_valid[i] && lane_done_tag[i] < 5'(TAGS)
-          && chunk_state_read[lane_done_tag[i]] == CHUNK_ISSUED && chunk_issued_read[lane_done_tag[i]][i]) begin
-        if (chunk_write_read[lane_done_tag[i]]) begin
-          chunk_done_next[lane_done_tag[i]][i] = 1'b1;
-          chunk_good_next[lane_done_tag[i]][i] = !lane_done_error[i];
-        end else if (lane_done_error[i]) begin
-          chunk_state_next[lane_done_tag[i]] = CHUNK_WAIT;
-        end else begin
-          chunk_state_next[lane_done_tag[i]] = CHUNK_READY;
-        end
-      end
-    end
-
-    if (feed_done_valid && feed_done_tag < 5'(TAGS)) begin
-      chunk_fed_next[feed_done_tag] = 1'b1;
-    end
-
-    // A failed drive leaves every join, and its earlier completions no longer count
-    for (int i = 0; i < 2; i++) begin
-      if (newly_failed[i]) begin
-        for (int t = 0; t < TAGS; t++) begin
-          chunk_good_next[t][i] = 1'b0;
-        end
-      end
-    end
-
-    // Free tags
-    if (retire) begin
-      chunk_state_next[retire_tag] = CHUNK_FREE;
-    end
-    if (send_taken) begin
-      chunk_state_next[send_tag] = CHUNK_FREE;
-    end
-  end
-
-  assign chunk_update = planner_grant || load_write || load_read || read_unserved || slot_transfer
-                        || slot_empty_write || slot_dropped || (|lane_done_valid) || feed_done_valid
-                        || (|newly_failed) || retire || send_taken;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       chunk_state <= '0;
@@ -1125,14 +1017,79 @@ module mirror_engine
       chunk_done <= '0;
       chunk_good <= '0;
       chunk_fed <= '0;
-    end else if (chunk_update) begin
-      chunk_state <= chunk_state_next;
-      chunk_write <= chunk_write_next;
-      chunk_entry <= chunk_entry_next;
-      chunk_issued <= chunk_issued_next;
-      chunk_done <= chunk_done_next;
-      chunk_good <= chunk_good_next;
-      chunk_fed <= chunk_fed_next;
+    end else begin
+      // Create a chunk with its reserved sectors
+      if (planner_grant) begin
+        chunk_state[free_tag] <= CHUNK_WAIT;
+        chunk_write[free_tag] <= queue_write[0];
+        chunk_entry[free_tag] <= queue_entry[0];
+        chunk_issued[free_tag] <= '0;
+        chunk_done[free_tag] <= '0;
+        chunk_good[free_tag] <= '0;
+        chunk_fed[free_tag] <= 1'b0;
+      end
+
+      // Move chunks into the issue slot
+      if (load_write) begin
+        chunk_state[write_head_tag] <= CHUNK_SLOT;
+      end
+      if (load_read) begin
+        chunk_state[read_candidate] <= CHUNK_SLOT;
+      end
+      if (read_unserved) begin
+        chunk_state[read_candidate] <= CHUNK_FAILED;
+      end
+
+      // Leave the slot
+      if (slot_kind == ISSUE_HOST_WRITE || slot_kind == ISSUE_HOST_READ) begin
+        if (slot_transfer) begin
+          chunk_state[slot_tag] <= CHUNK_ISSUED;
+          chunk_issued[slot_tag] <= slot_lanes_now;
+        end
+        if (slot_empty_write) begin
+          chunk_state[slot_tag] <= CHUNK_ISSUED;
+          chunk_issued[slot_tag] <= 2'b00;
+        end
+        if (slot_dropped) begin
+          chunk_state[slot_tag] <= CHUNK_WAIT;
+        end
+      end
+
+      // Take completions; a failed read goes back to wait for the survivor
+      for (int i = 0; i < 2; i++) begin
+        if (lane_done_valid[i] && lane_done_tag[i] < 5'(TAGS)
+            && chunk_state_read[lane_done_tag[i]] == CHUNK_ISSUED && chunk_issued_read[lane_done_tag[i]][i]) begin
+          if (chunk_write_read[lane_done_tag[i]]) begin
+            chunk_done[lane_done_tag[i]][i] <= 1'b1;
+            chunk_good[lane_done_tag[i]][i] <= !lane_done_error[i];
+          end else if (lane_done_error[i]) begin
+            chunk_state[lane_done_tag[i]] <= CHUNK_WAIT;
+          end else begin
+            chunk_state[lane_done_tag[i]] <= CHUNK_READY;
+          end
+        end
+      end
+
+      if (feed_done_valid && feed_done_tag < 5'(TAGS)) begin
+        chunk_fed[feed_done_tag] <= 1'b1;
+      end
+
+      // A failed drive leaves every join, and its earlier completions no longer count
+      for (int i = 0; i < 2; i++) begin
+        if (newly_failed[i]) begin
+          for (int t = 0; t < TAGS; t++) begin
+            chunk_good[t][i] <= 1'b0;
+          end
+        end
+      end
+
+      // Free tags
+      if (retire) begin
+        chunk_state[retire_tag] <= CHUNK_FREE;
+      end
+      if (send_taken) begin
+        chunk_state[send_tag] <= CHUNK_FREE;
+      end
     end
   end
 
@@ -1261,20 +1218,21 @@ module mirror_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_read_data <= '0;
-    end else if (reg_valid && !reg_write) begin
-      case (reg_address)
-        7'h18: reg_read_data <= {24'd0, lane_failed, lane_link_up, drive_state[1], drive_state[0]};
-        7'h19: reg_read_data <= {30'd0, restart_request};
-        7'h1A: reg_read_data <= {22'd0, rebuild_holding, rebuild_active, 3'd0, rebuild_source, 4'd0};
-        7'h1B: reg_read_data <= rebuild_end[31:0];
-        7'h1C: reg_read_data <= {16'd0, rebuild_end[47:32]};
-        7'h1D: reg_read_data <= window_lba[31:0];
-        7'h1E: reg_read_data <= {16'd0, window_lba[47:32]};
-        7'h1F: reg_read_data <= {15'd0, engine_idle, 2'd0, 6'(tracker_used), 4'd0, irq_cause};
-        default: reg_read_data <= '0;
-      endcase
-    end else if (reg_read_data != '0) begin
+    end else begin
       reg_read_data <= '0;
+      if (reg_valid && !reg_write) begin
+        case (reg_address)
+          7'h18: reg_read_data <= {24'd0, lane_failed, lane_link_up, drive_state[1], drive_state[0]};
+          7'h19: reg_read_data <= {30'd0, restart_request};
+          7'h1A: reg_read_data <= {22'd0, rebuild_holding, rebuild_active, 3'd0, rebuild_source, 4'd0};
+          7'h1B: reg_read_data <= rebuild_end[31:0];
+          7'h1C: reg_read_data <= {16'd0, rebuild_end[47:32]};
+          7'h1D: reg_read_data <= window_lba[31:0];
+          7'h1E: reg_read_data <= {16'd0, window_lba[47:32]};
+          7'h1F: reg_read_data <= {15'd0, engine_idle, 2'd0, 6'(tracker_used), 4'd0, irq_cause};
+          default: reg_read_data <= '0;
+        endcase
+      end
     end
   end
 

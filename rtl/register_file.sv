@@ -89,7 +89,7 @@ module register_file #(
   always_ff @(posedge clk) begin
     if (rst) begin
       irq_source_last <= '0;
-    end else if (irq_source_last != irq_source) begin
+    end else begin
       irq_source_last <= irq_source;
     end
   end
@@ -102,7 +102,7 @@ module register_file #(
       irq_status <= '0;
     end else if (local_write && reg_address == ADDRESS_IRQ_STATUS) begin
       irq_status <= (irq_status & ~reg_write_data[7:0]) | irq_event;
-    end else if (irq_event != '0) begin
+    end else begin
       irq_status <= irq_status | irq_event;
     end
   end
@@ -168,7 +168,7 @@ module register_file #(
         ADDRESS_FRAME[2:0]: local_read_data <= {21'd0, frame_number};
         default: local_read_data <= scratch;
       endcase
-    end else if (local_read_data != '0) begin
+    end else begin
       local_read_data <= '0;
     end
   end

@@ -90,12 +90,9 @@ module sata_control
   end
 
   // Count cycles without a completion while tags are outstanding
-  // The count is cleared only when it is not already zero, so that its clock stops between commands.
   always_ff @(posedge clk) begin
     if (rst || (state != STATE_RUN) || !busy || completion) begin
-      if (rst || (idle_count != '0)) begin
-        idle_count <= '0;
-      end
+      idle_count <= '0;
     end else if (!timeout) begin
       idle_count <= idle_count + 1'b1;
     end

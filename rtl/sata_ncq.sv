@@ -29,8 +29,6 @@ module sata_ncq (
   logic [31:0] write_tag;
   logic [4:0] first_sector [32];
   logic [31:0] finished;
-  logic [31:0] outstanding_next;
-  logic [31:0] finished_next;
   logic [4:0] pick;
   logic pick_valid;
   logic load;
@@ -64,33 +62,23 @@ module sata_ncq (
   end
 
   // Track outstanding and finished tags
-  // Both words are loaded whole under one condition, so that one clock gate serves them.
-  always_comb begin
-    outstanding_next = outstanding;
-    finished_next = finished;
-    for (int t = 0; t < 32; t++) begin
-      if (load && (pick == 5'(t))) begin
-        outstanding_next[t] = 1'b0;
-        finished_next[t] = 1'b0;
-      end else if (issue_valid && (issue_tag == 5'(t))) begin
-        outstanding_next[t] = 1'b1;
-      end else if (abort_all && outstanding[t]) begin
-        finished_next[t] = 1'b1;
-      end else if (complete_valid && complete_mask[t] && outstanding[t]) begin
-        finished_next[t] = 1'b1;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
       finished <= '0;
       outstanding_count <= '0;
     end else begin
-      if (load || issue_valid || abort_all || complete_valid) begin
-        outstanding <= outstanding_next;
-        finished <= finished_next;
+      for (int t = 0; t < 32; t++) begin
+        if (load && (pick == 5'(t))) begin
+          outstanding[t] <= 1'b0;
+          finished[t] <= 1'b0;
+        end else if (issue_valid && (issue_tag == 5'(t))) begin
+          outstanding[t] <= 1'b1;
+        end else if (abort_all && outstanding[t]) begin
+          finished[t] <= 1'b1;
+        end else if (complete_valid && complete_mask[t] && outstanding[t]) begin
+          finished[t] <= 1'b1;
+        end
       end
       if (issue_valid && !load) begin
         outstanding_count <= outstanding_count + 6'd1;

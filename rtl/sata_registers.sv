@@ -77,10 +77,8 @@ module sata_registers #(
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_read_data <= '0;
-    end else if (hit && !reg_write) begin
-      reg_read_data <= read_value;
-    end else if (reg_read_data != 32'b0) begin
-      reg_read_data <= 32'b0;
+    end else begin
+      reg_read_data <= (hit && !reg_write) ? read_value : 32'b0;
     end
   end
 

@@ -111,7 +111,7 @@ module sector_allocator (
       free_write <= 6'd32;
       free_read <= 6'd24;
       free_rebuild <= 6'd8;
-    end else if (reserve_taken || (released_write != '0) || (released_read != '0) || (released_rebuild != '0)) begin
+    end else begin
       free_write <= free_write - taken_write + 6'(released_write);
       free_read <= free_read - taken_read + 6'(released_read);
       free_rebuild <= free_rebuild - taken_rebuild + 6'(released_rebuild);
