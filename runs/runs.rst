@@ -29,6 +29,7 @@ chip-6  placement  -1.10     -17.75     -2.89     0.0994    --   2,993,664   51%
 chip-7  placement  -1.71     -16.48     -2.94     0.1028    --   2,994,547   51%    39,656
 chip-8  placement  -0.07     -0.07      -2.94     0.1027    --   2,991,044   51%    39,436
 chip-9  placement  0.00      0.00       -2.94     --        --   2,982,556   51%    38,805
+b14     placement  -0.05     -0.05      -2.94     0.0973    --   2,992,715   50%    39,017
 ======  =========  ========  =========  ========  ========  ===  ==========  =====  =====================
 
 Area is the design area that the placement reports, macros and pads
@@ -65,3 +66,5 @@ Records
 - ``backend-4.rst``: the registers behind each inferred clock gate get one
   buffer in place of a balanced tree, repair moves to global routing, and the
   ECO routes every net again and stops once met.
+- ``signoff-2.rst``: the full sign-off of layout b14 on the final outline, and
+  four of its checks on layout b16 with the split clock-gate buffers.

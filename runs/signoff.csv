@@ -7,16 +7,16 @@ uddevalla,bench_jbod_read_start_ns,118222
 uddevalla,bench_mirror_write_mbps,46.9
 uddevalla,bench_workload_end_ns,2.57245e+06
 uddevalla,bench_workload_start_ns,129447
-uddevalla,cell_area_um2,1.02795e+06
-uddevalla,core_area_um2,5.84338e+06
-uddevalla,die_area_um2,9.7344e+06
+uddevalla,cell_area_um2,1.0431e+06
+uddevalla,core_area_um2,5.9905e+06
+uddevalla,die_area_um2,9.92401e+06
 uddevalla,excepted_endpoints,1600
 uddevalla,exceptions,31
-uddevalla,hold_slack_ns,0.026123
-uddevalla,max_delays_ns,58.333
+uddevalla,hold_slack_ns,-0.001258
+uddevalla,max_delays_ns,75
 uddevalla,period_ns,40
-uddevalla,power_mw,30.0578
-uddevalla,setup_slack_ns,-0.151783
-uddevalla,synth_cells,38962
+uddevalla,power_mw,29.2296
+uddevalla,setup_slack_ns,-0.195511
+uddevalla,synth_cells,38984
 uddevalla,timed_endpoints,60770
-uddevalla,wire_length_um,6.70097e+06
+uddevalla,wire_length_um,7.17103e+06
