@@ -131,8 +131,10 @@ power check read idle at 51.6% of full load and JBOD reads at 76.7%. Its
 detailed routing did not close (977 violations after the sixth pass, where
 b14 and b16 closed), and the ECO's rerouted rounds ended at -1.45 ns, then
 with 2,260 and 2,314 violations. The flow now keeps the best of the routed
-design and the rounds (commit d47989c), and commit 1fea28c takes the RTL
-change back.
+design and the rounds (commit d47989c): run again with it on b18, the ECO
+scored the routed design and rounds 2 and 3 below round 1 for their routing
+violations and kept round 1, with no violation and setup at -1.45 ns.
+Commit 1fea28c takes the RTL change back.
 
 b19 took b18's placement through a flow that barred the weakest buffers and
 inverters from repair, since b18's worst path after the ECO ran through ten
