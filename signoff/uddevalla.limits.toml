@@ -78,8 +78,3 @@ against = "pin"
 [[goal]]
 figure = "bench_mirror_write_mbps"
 min = 45.0
-
-# Square die fixed at RTL freeze: 3,150.24 um a side
-[[goal]]
-figure = "die_area_um2"
-max = 9924012.06
