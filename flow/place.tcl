@@ -62,7 +62,9 @@ foreach macro [$block getInsts] {
 # strips is an exclusive fence for the pair's registers, for every cell whose
 # loads all lie in the pair and for every cell fed only from the pair (nets of
 # more than 32 pins, such as test_mode and the selects, aside), found by
-# sweeping out from the registers and the macro pins.
+# sweeping out from the registers and the macro pins. The sweep leaves the
+# capture flops in their own fences: it took them into the channel fence
+# before (layouts up to b16), where they stood up to 130 um from their pins.
 proc pair_member {inst prefixes} {
   set name [$inst getName]
   foreach prefix $prefixes {
@@ -83,7 +85,8 @@ proc sweep_pair {members pattern} {
     set changed 0
     foreach inst [$::block getInsts] {
       set master [$inst getMaster]
-      if {[dict exists $inside [$inst getName]] || [$master isBlock] || [$master getType] ne "CORE"} {
+      if {[dict exists $inside [$inst getName]] || [$master isBlock] || [$master getType] ne "CORE"
+          || [$inst getGroup] ne "NULL"} {
         continue
       }
       set loads 0
