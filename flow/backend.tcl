@@ -16,6 +16,25 @@ foreach memory $memories {
 read_lef $root/views/usb_phy.lef
 read_lef $root/views/sata_phy.lef
 
+# Keep the kit's via resistances for extraction
+# The platform's RC settings give every via a resistance of a few
+# milliohms where the technology LEF gives 2.2 to 22 ohms, and extraction
+# takes the value that they leave. On layout b28 a BIST address pin met hold
+# by 0.09 ns in the flow's timing and missed it at sign-off, which extracts
+# with the LEF's values. The wire settings stay the platform's.
+set via_resistance [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set via_resistance [$layer getName] [$layer getResistance]
+  }
+}
+proc set_wire_rc_of_kit {} {
+  source $::platform/setRC.tcl
+  dict for {name ohms} $::via_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+}
+
 # Read the slow and the fast corner
 # The memories' fast view is characterized at -55 C, the cells' at -40 C.
 set corner_libraries {}

@@ -7,7 +7,7 @@ set out $::env(FLOW_OUT)
 # The tree is built at the slow corner alone.
 read_db $out/6_place.odb
 read_modes func_slow
-source $platform/setRC.tcl
+set_wire_rc_of_kit
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -145,6 +145,11 @@ puts "cts: SATA PHY branch of [llength $lane_buffers] buffers"
 # Everything but the roots and the SATA branch moves onto
 # the trunk, whose last buffer stands nearest the centre that the bank column
 # leaves free.
+# Its buffers stand up to 1,100 um apart. The buffers cost insertion delay
+# more than the wire does: at 350 um on layout b16 each of the four took
+# 0.13 to 0.20 ns at the slow corner, while a double-width Metal4 and Metal5
+# wire of 1,100 um has an Elmore delay near 50 ps.
+set trunk_spacing 1100.0
 set trunk_loads {}
 foreach term [$core_net getITerms] {
   set inst [$term getInst]
@@ -155,7 +160,7 @@ set trunk_root [insert_buffer -buffer_cell $trunk_cell -load_pins $trunk_loads \
   -location [list [expr {$pll_x + 45.0}] $pll_y] -buffer_name core_trunk_root -net_name core_trunk]
 set trunk_root [$block findInst [get_full_name $trunk_root]]
 set core_buffers [linsert [build_chain [[output_net $trunk_root] getName] \
-  [points_along [location $trunk_root] [list $centre_x $centre_y] $spacing] core_trunk] 0 $trunk_root]
+  [points_along [location $trunk_root] [list $centre_x $centre_y] $trunk_spacing] core_trunk] 0 $trunk_root]
 puts "cts: clk_core trunk of [llength $core_buffers] buffers, [llength $trunk_loads] loads at its end"
 
 # Carry the crossbar clock on a trunk of its own to the bank column
@@ -166,42 +171,98 @@ set buffer_net [[output_net [$block findInst $buffer_gate]] getName]
 set buffer_root [insert_buffer -buffer_cell $trunk_cell -net $buffer_net \
   -location [list [expr {$pll_x + 45.0}] [expr {$pll_y - 2 * $row_height}]] -buffer_name buffer_trunk_root -net_name buffer_trunk]
 set buffer_root [$block findInst [get_full_name $buffer_root]]
-set buffer_points [points_along [location $buffer_root] [list $centre_x $centre_y] $spacing]
+set buffer_points [points_along [location $buffer_root] [list $centre_x $centre_y] $trunk_spacing]
 set buffer_buffers [linsert [build_chain [[output_net $buffer_root] getName] $buffer_points buffer_trunk] 0 $buffer_root]
 puts "cts: crossbar clock trunk of [llength $buffer_buffers] buffers"
+
+# Gather the registers on a gate's output into groups by distance
+# Registers within 150 um of a member join its group.
+proc sink_clusters {net} {
+  set clusters {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [location [$term getInst]] x y
+    set home -1
+    for {set k 0} {$k < [llength $clusters]} {incr k} {
+      foreach other [lindex $clusters $k] {
+        if {abs($x - [lindex $other 1]) + abs($y - [lindex $other 2]) <= 150.0} {
+          set home $k
+          break
+        }
+      }
+      if {$home >= 0} break
+    }
+    if {$home < 0} {
+      lappend clusters [list [list $term $x $y]]
+    } else {
+      lset clusters $home [concat [lindex $clusters $home] [list [list $term $x $y]]]
+    }
+  }
+  return $clusters
+}
+
+proc cluster_centre {cluster} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $cluster {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  return [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+}
 
 # Move each inferred clock gate to its registers
 # Placement can leave a gate near the logic of its enable, up to 900 um
 # from the registers that it clocks, and the gate alone then drives that
 # wire with a slow edge. The enable is a data path with a whole cycle.
+# Placement can also split a gate's registers across the bank column. Each
+# group of registers then gets a copy of the gate at its centre, with the
+# same clock, enable and test enable, so that the tree reaches every group
+# directly. A strong buffer behind the gate that fanned out to the groups
+# put the latest crossbar registers 3.117 ns after the PLL pin on layout
+# b16, one buffer level over the others.
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ni $root_cells} {
     lappend gates $inst
   }
 }
+set db [ord::get_db]
+set gate_master [$db findMaster sg13g2_slgcp_1]
 set moved_gates 0
+set gate_copies {}
 foreach inst $gates {
-  set sinks 0
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach term [[output_net $inst] getITerms] {
-    if {![$term isInputSignal]} continue
-    lassign [location [$term getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr sinks
-  }
-  if {$sinks == 0} continue
+  set net [output_net $inst]
+  set clusters [sink_clusters $net]
+  if {[llength $clusters] == 0} continue
   lassign [location $inst] gate_x gate_y
-  set sink_x [expr {$sum_x / $sinks}]
-  set sink_y [expr {$sum_y / $sinks}]
+  lassign [cluster_centre [lindex $clusters 0]] sink_x sink_y
   if {abs($gate_x - $sink_x) + abs($gate_y - $sink_y) > 50.0} {
     move_to $inst $sink_x $sink_y
     incr moved_gates
   }
+  set part 1
+  foreach cluster [lrange $clusters 1 end] {
+    set name [$inst getName]_copy$part
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block ${name}_clock]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $cluster {
+      set term [lindex $sink 0]
+      $term disconnect
+      $term connect $copy_net
+    }
+    move_to $copy {*}[cluster_centre $cluster]
+    lappend gate_copies $copy
+    incr part
+  }
 }
-puts "cts: $moved_gates clock gates moved to their registers"
+set gates [concat $gates $gate_copies]
+join_fences
+puts "cts: $moved_gates clock gates moved to their registers, [llength $gate_copies] copies of split gates"
 
 # Legalize the moved roots and the new buffers, then fix the roots
 # Repair would otherwise move the root gates towards their loads, which
@@ -302,11 +363,11 @@ puts "cts: [llength $bank_macros] banks clocked from the trunk end"
 
 # Drive the registers behind each inferred clock gate from one buffer
 # The buffer stands between the gate and its registers' centre, and joins
-# the gate's fence. Placement can split a gate's registers across the bank
-# column: registers more than 150 um from the rest of their gate's then get
-# a buffer of their own, and one strong buffer beside the gate drives the
-# group buffers. One buffer for a split gate gave 237 ps of clock slew at
-# the far registers in the typical corner, against 150 ps.
+# the gate's fence. Should a gate's registers still lie in groups more than
+# 150 um apart, each group gets a buffer of its own, and one strong buffer
+# beside the gate drives the group buffers. One buffer for a split gate gave
+# 237 ps of clock slew at the far registers in the typical corner, against
+# 150 ps.
 proc clock_buffer {cell net point name group} {
   set buffer [insert_buffer -buffer_cell $cell -net $net -location $point -buffer_name $name -net_name $name]
   set buffer [$::block findInst [get_full_name $buffer]]
@@ -321,65 +382,26 @@ set split_gates 0
 foreach inst $gates {
   set net [output_net $inst]
   set group [$inst getGroup]
-
-  # Gather the registers into groups by distance
-  set sinks {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      lappend sinks [list $term {*}[location [$term getInst]]]
-    }
-  }
-  if {[llength $sinks] == 0} continue
-  set clusters {}
-  foreach sink $sinks {
-    lassign $sink term x y
-    set home -1
-    for {set k 0} {$k < [llength $clusters]} {incr k} {
-      foreach other [lindex $clusters $k] {
-        if {abs($x - [lindex $other 1]) + abs($y - [lindex $other 2]) <= 150.0} {
-          set home $k
-          break
-        }
-      }
-      if {$home >= 0} break
-    }
-    if {$home < 0} {
-      lappend clusters [list $sink]
-    } else {
-      lset clusters $home [concat [lindex $clusters $home] [list $sink]]
-    }
-  }
+  set clusters [sink_clusters $net]
+  if {[llength $clusters] == 0} continue
 
   # Buffer one group beside its gate, or each group at its centre
   lassign [location $inst] gate_x gate_y
   if {[llength $clusters] == 1} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $sinks {
-      set sum_x [expr {$sum_x + [lindex $sink 1]}]
-      set sum_y [expr {$sum_y + [lindex $sink 2]}]
-    }
-    set count [llength $sinks]
-    set point [list [expr {($gate_x + $sum_x / $count) / 2}] [expr {($gate_y + $sum_y / $count) / 2}]]
-    set cell [expr {$count > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    lassign [cluster_centre [lindex $clusters 0]] sink_x sink_y
+    set point [list [expr {($gate_x + $sink_x) / 2}] [expr {($gate_y + $sink_y) / 2}]]
+    set cell [expr {[llength [lindex $clusters 0]] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     clock_buffer $cell [$net getName] $point gate_clock_buffer_$gate_number $group
   } else {
     set part 0
     foreach cluster $clusters {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach sink $cluster {
-        set sum_x [expr {$sum_x + [lindex $sink 1]}]
-        set sum_y [expr {$sum_y + [lindex $sink 2]}]
-      }
-      set count [llength $cluster]
       set pins [lmap sink $cluster {
         set term [lindex $sink 0]
         get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
       }]
       set name gate_clock_buffer_${gate_number}_$part
       set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name $name -net_name $name]
+        -location [cluster_centre $cluster] -buffer_name $name -net_name $name]
       set buffer [$block findInst [get_full_name $buffer]]
       [output_net $buffer] setSigType CLOCK
       incr part

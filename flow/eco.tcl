@@ -7,7 +7,7 @@ set out $::env(FLOW_OUT)
 read_db $out/8_route.odb
 set ::clock_tree_built 1
 read_modes
-source $platform/setRC.tcl
+set_wire_rc_of_kit
 set block [ord::get_db_block]
 
 # Route as the routing stage does
@@ -29,19 +29,41 @@ proc eco_round {round} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  # Repair slew, setup and hold on the routed design
-  # Fill goes first, so that the repairs find room in the rows.
-  # Slew and capacitance are repaired in the shift mode as well, where the
-  # scan enable is no constant. Slew, capacitance and setup keep margins for
-  # the sign-off command's maximum RC, which is 1.12 times the extraction's.
+  # Repair what misses on the routed design
+  # Fill goes first, so that the repairs find room in the rows. Each repair
+  # runs only where its own check misses, because every net that a round
+  # touches is routed again. Slew and capacitance are repaired in the shift
+  # mode as well, where the scan enable is no constant. Slew, capacitance and
+  # setup keep margins for the sign-off command's maximum RC, which is 1.12
+  # times the extraction's.
+  set misses [electrical_misses]
+  set setup_slack [worst_slack max]
+  set hold_slack [worst_slack min]
+  puts [format "eco: round %d repairs %d electrical misses, setup %.3f, hold %.3f" $round $misses $setup_slack $hold_slack]
   remove_fillers
   global_route -start_incremental
-  foreach mode {shift func} {
-    set_mode $mode
-    repair_design -slew_margin 30 -cap_margin 20
+  if {$misses > 0} {
+    foreach mode {shift func} {
+      set_mode $mode
+      repair_design -slew_margin 30 -cap_margin 20
+    }
   }
-  repair_timing -setup -setup_margin 0.3
-  repair_timing -hold -hold_margin 0.05
+  if {$setup_slack < $::setup_margin} {
+    repair_timing -setup -setup_margin $::setup_margin
+  }
+  if {$hold_slack < $::hold_margin} {
+    repair_timing -hold -hold_margin $::hold_margin
+    join_fences
+    detailed_placement
+
+    # Repair slew again on the legalized hold buffers
+    if {[electrical_misses] > 0} {
+      foreach mode {shift func} {
+        set_mode $mode
+        repair_design -slew_margin 30 -cap_margin 20
+      }
+    }
+  }
   join_fences
   detailed_placement
 
@@ -103,19 +125,56 @@ proc eco_round {round} {
 # Each round routes its nets anew, and a round can lose more on new detours
 # than its repairs gain: in run b14 the routed design met setup by 0.47 ns,
 # and two rounds for the margins took it to -1.25 ns; in run b18 three
-# rounds took -0.39 ns to -2.78 ns. A design counts as better when it has
-# no routing violation and its worst slack, setup or hold, is higher.
-proc design_score {report} {
-  set score 1e9
-  foreach delay {max min} {
-    set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-    if {$worst ne ""} {
-      set score [expr {min($score, [get_property $worst slack])}]
+# rounds took -0.39 ns to -2.78 ns. A design counts as met when setup and
+# hold keep margins of 0.3 ns and 0.05 ns and no pin breaks a slew or load
+# limit. The margins are what the sign-off command's timing took from the
+# router's: on layout b16 the routed design met setup by 0.24 ns and missed
+# it by 0.06 ns at sign-off, with 18 slew misses at bank inputs that nothing
+# repaired, and on layout b26 hold met by 0.021 ns and missed by 0.027 ns.
+# A hold margin of 0.1 ns (layout b29) made the first round touch 4,037 nets
+# and took setup to -0.73 ns in the second. A
+# design counts as better when it has no routing violation and its score is
+# higher: the lower of the two slacks less their margins, less 10 ps for
+# each electrical miss.
+set ::setup_margin 0.3
+set ::hold_margin 0.05
+
+# Count slew and load misses at pins that sign-off judges
+# Pad pins that face the board or the PHYs' analog lines, and the chip's
+# ports, carry the board's loads and are judged by the sign-off
+# configuration's own limits.
+proc electrical_misses {} {
+  set report $::env(FLOW_OUT)/9_eco_misses.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set misses 0
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![string match "*(VIOLATED)" $line]} continue
+    set pin [lindex $line 0]
+    if {[string first / $pin] < 0 || [string match u_pad_*/pad $pin] || [string match u_pad_*/padres $pin]} {
+      continue
     }
+    incr misses
+  }
+  close $stream
+  return $misses
+}
+
+proc worst_slack {delay} {
+  set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  return [expr {$worst eq "" ? 1e9 : [get_property $worst slack]}]
+}
+
+proc design_score {report} {
+  set score [expr {min([worst_slack max] - $::setup_margin, [worst_slack min] - $::hold_margin)}]
+  set misses [electrical_misses]
+  if {$misses > 0} {
+    set score [expr {min($score, 0.0) - 0.01 * $misses}]
   }
   if {[file size $report] > 0} {
     set score [expr {$score - 1e6}]
   }
+  puts [format "eco: score %.3f with %d electrical misses" $score $misses]
   return $score
 }
 proc save_design {name} {
@@ -128,7 +187,7 @@ set best_score [design_score $out/8_route_drc.rpt]
 set best_name 8_route
 puts [format "eco: the routed design scores %.3f" $best_score]
 if {$best_score >= 0} {
-  puts "eco: the routed design meets timing with no routing violation, so nothing is repaired"
+  puts "eco: the routed design meets timing and its limits with no routing violation, so nothing is repaired"
 } else {
   for {set round 1} {$round <= 3} {incr round} {
     eco_round $round

@@ -7,7 +7,7 @@ set out $::env(FLOW_OUT)
 read_db $out/7_cts.odb
 set ::clock_tree_built 1
 read_modes
-source $platform/setRC.tcl
+set_wire_rc_of_kit
 
 # Route signals on Metal2 to Metal5
 set_routing_rules
@@ -36,6 +36,16 @@ foreach mode {shift func} {
 }
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
+join_fences
+detailed_placement
+
+# Repair slew again on the legalized hold buffers
+# Hold repair inserts buf_1 and delay cells, and legalization can move them
+# away from their loads.
+foreach mode {shift func} {
+  set_mode $mode
+  repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 2500
+}
 join_fences
 detailed_placement
 check_placement -verbose

@@ -7,7 +7,7 @@ set out $::env(FLOW_OUT)
 read_db $out/8_global.odb
 set ::clock_tree_built 1
 read_modes
-source $platform/setRC.tcl
+set_wire_rc_of_kit
 set_routing_rules
 
 # Repair antennas on the global routes
