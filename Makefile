@@ -3,7 +3,9 @@
 SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := build
-THREADS ?= 8
+
+# Layouts repeat exactly only at the thread count that made them
+THREADS ?= 4
 export PDK_ROOT ?= /opt/pdk
 
 .PHONY: all help ci signoff clean
