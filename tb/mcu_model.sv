@@ -1,5 +1,7 @@
 // Microcontroller on the SPI register port
-module mcu_model (
+// Its tasks are automatic, because the interrupt service and the run call them at the same time.
+// With static tasks a call waiting for the bus takes the address that a later call wrote.
+module automatic mcu_model (
   output logic spi_sck,
   output logic spi_cs_n,
   output logic spi_mosi,

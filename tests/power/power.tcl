@@ -113,7 +113,7 @@ foreach run $runs {
   close $channel
   puts [format "POWER %s slice_us %.1f to %.1f, %s with %d errors" $run [expr {$from_ns / 1000.0}] [expr {$to_ns / 1000.0}] \
     [expr {$verdict eq "" ? "no bench verdict" : $verdict}] $errors]
-  if {$verdict ne "BENCH PASS"} {
+  if {$verdict ne "PASS"} {
     fail "$run: the bench run on the netlist did not pass, so its activity is not the workload's"
   }
 
