@@ -228,11 +228,12 @@ from = ["u_core.u_usb_packet_bridge.config_acknowledge"]
 gated_by = ["u_core.u_clock_reset.core_rst"]
 reason = "The UTMI side acknowledges each configuration word with a toggle, synchronized into clk_core by u_config_acknowledge_sync, which core_rst clears. The core reloads the word only after this acknowledge."
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_memory_bist.bist_mode"]
-gated_by = ["u_core.u_clock_reset.utmi_rst"]
-reason = "In functional mode port A of each packet buffer runs on clk_utmi, and the BIST mode bit reaches it through u_bist_mode_sync in the wrapper, which the port's reset utmi_rst clears. In BIST mode port A moves to clk_core and this is no longer a crossing."
+# The BIST mode bit into the packet buffers' u_bist_mode_sync is listed for
+# no mode. The functional mode's case analysis holds the port A clock mux's
+# select at 0, and in layout b30 that select shares its net with the path to
+# u_bist_mode_sync, so the bit reaches the synchronizer as a constant there.
+# In BIST mode both sides run on clk_core. A layout whose buffering splits
+# that net shows the crossing again, as layout b16 did.
 
 # Held data qualified by a synchronized flag
 [[crossing]]
