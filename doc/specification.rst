@@ -394,10 +394,15 @@ through a two-flop synchronizer, or is data held stable while a synchronized fla
 qualifies it, and is bounded in timing to one period of the faster clock. The packet
 buffers carry data between clk_utmi and clk_core inside the macro.
 
-clk_core leaves the USB PHY on the west edge. Its test-clock mux and root gates sit at
-the pin, a Metal5 trunk with a non-default rule carries it to the core centre, and
-branches with a gate at each unit reach the registers and the SRAM clock pins. The
-insertion delay from the PHY pin to every clk_core register and macro clock pin must be
+clk_core leaves the USB PHY on the west edge. Its test-clock mux and two root gates sit
+at the pin: the buffer crossbar's gate is open while a requester has a request or data
+to drain, and the memory BIST's while BIST runs or a register access is in progress.
+Trunks on Metal4 and Metal5 with a non-default rule carry the clock and the crossbar's
+gated clock to the core centre, and trees from there reach the registers, the SRAM
+clock pins and the clock gates that synthesis infers from register enables. Each
+inferred gate stands at its registers and drives them through one buffer, and the
+banks are clocked from the trunk end, ahead of their registers. No unit has a gate of
+its own. The insertion delay from the PHY pin to every clk_core register and macro clock pin must be
 at most 3.0 ns at the slow corner, to stay balanced with the SATA PHY's internal
 latency. The SATA PHY's clock pin is fed from the test-clock mux output ahead of the
 root gates, on a branch of its own, and its dword registers lag that pin by 3.0 ns. The

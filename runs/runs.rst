@@ -68,3 +68,9 @@ Records
   ECO routes every net again and stops once met.
 - ``signoff-2.rst``: the full sign-off of layout b14 on the final outline, and
   four of its checks on layout b16 with the split clock-gate buffers.
+- ``backend-5.rst``: the capture flops back in their fences, buffers at the
+  bank inputs kept in their channels, copies of split clock gates, shorter
+  clock trunks, the kit's via resistances in the router's extraction, and an
+  ECO that repairs slew and load misses too; layouts b20 to b31.
+- ``signoff-3.rst``: the full sign-off of layout b30, and the project's
+  checks of the same layout.
