@@ -37,9 +37,11 @@ proc eco_round {round} {
   # setup keep margins for the sign-off command's maximum RC, which is 1.12
   # times the extraction's.
   set misses [electrical_misses]
+  set macro_pins [macro_slew_misses]
   set setup_slack [worst_slack max]
   set hold_slack [worst_slack min]
-  puts [format "eco: round %d repairs %d electrical misses, setup %.3f, hold %.3f" $round $misses $setup_slack $hold_slack]
+  puts [format "eco: round %d repairs %d electrical misses and %d SRAM inputs, setup %.3f, hold %.3f" \
+    $round $misses [llength $macro_pins] $setup_slack $hold_slack]
   remove_fillers
   global_route -start_incremental
   if {$misses > 0} {
@@ -47,6 +49,9 @@ proc eco_round {round} {
       set_mode $mode
       repair_design -slew_margin 30 -cap_margin 20
     }
+  }
+  if {[llength $macro_pins] > 0} {
+    size_up_drivers $macro_pins
   }
   if {$setup_slack < $::setup_margin} {
     repair_timing -setup -setup_margin $::setup_margin
@@ -126,8 +131,8 @@ proc eco_round {round} {
 # than its repairs gain: in run b14 the routed design met setup by 0.47 ns,
 # and two rounds for the margins took it to -1.25 ns; in run b18 three
 # rounds took -0.39 ns to -2.78 ns. A design counts as met when setup and
-# hold keep margins of 0.3 ns and 0.05 ns and no pin breaks a slew or load
-# limit. The margins are what the sign-off command's timing took from the
+# hold keep margins of 0.3 ns and 0.05 ns, no pin breaks a slew or load
+# limit, and no SRAM input comes within 11% of its slew limit. The margins are what the sign-off command's timing took from the
 # router's: on layout b16 the routed design met setup by 0.24 ns and missed
 # it by 0.06 ns at sign-off, with 18 slew misses at bank inputs that nothing
 # repaired, and on layout b26 hold met by 0.021 ns and missed by 0.027 ns.
@@ -160,6 +165,61 @@ proc electrical_misses {} {
   return $misses
 }
 
+# Count SRAM inputs whose slew leaves no margin for the sign-off command
+# Every input of the kit's SRAMs has a Liberty limit of 0.595 ns at the
+# slow corner, and the sign-off command's maximum RC is 1.12 times the
+# router's extraction, so an SRAM input above 0.53 ns here counts as a
+# miss. On layout b30 bank 2's A_DIN[34] read 0.586 ns here and 0.636 ns
+# at sign-off: a scan flop of the smallest size drove it and a 324 um
+# branch, and repair_design, which judges nets by its own estimate after
+# the incremental route starts, had left it.
+set ::macro_input_slew 0.53
+proc macro_slew_misses {} {
+  set misses {}
+  foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $::macro_input_slew} {
+        lappend misses $pin
+      }
+    }
+  }
+  return $misses
+}
+
+# Give the driver of each of these pins the next larger size of its cell
+# The pins' nets are looked up again, since repair_design may have put a
+# buffer ahead of a pin.
+proc size_up_drivers {pins} {
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      puts "eco: [get_full_name $pin] has no cell driver, left as it is"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} {
+      puts "eco: [get_full_name $pin] is driven by $master, which has no sizes"
+      continue
+    }
+    set next {}
+    foreach cell [get_lib_cells */${base}_*] {
+      if {[regexp "^${base}_(\\d+)\$" [get_name $cell] -> other] && $other > $size
+          && ($next eq "" || $other < [lindex $next 0])} {
+        set next [list $other $cell]
+      }
+    }
+    if {$next eq ""} {
+      puts "eco: [get_full_name $pin] is driven by $master, the largest of its cell"
+      continue
+    }
+    replace_cell $inst [lindex $next 1]
+    puts "eco: [get_full_name $inst] sized from $master to [get_name [lindex $next 1]] for [get_full_name $pin]"
+  }
+}
+
 proc worst_slack {delay} {
   set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
   return [expr {$worst eq "" ? 1e9 : [get_property $worst slack]}]
@@ -167,7 +227,7 @@ proc worst_slack {delay} {
 
 proc design_score {report} {
   set score [expr {min([worst_slack max] - $::setup_margin, [worst_slack min] - $::hold_margin)}]
-  set misses [electrical_misses]
+  set misses [expr {[electrical_misses] + [llength [macro_slew_misses]]}]
   if {$misses > 0} {
     set score [expr {min($score, 0.0) - 0.01 * $misses}]
   }
