@@ -72,5 +72,11 @@ Records
   bank inputs kept in their channels, copies of split clock gates, shorter
   clock trunks, the kit's via resistances in the router's extraction, and an
   ECO that repairs slew and load misses too; layouts b20 to b31.
-- ``signoff-3.rst``: the full sign-off of layout b30, and the project's
-  checks of the same layout.
+- ``signoff-3.rst``: the full sign-off of layout b30, cut by the machine's
+  shutdown during the design rule check, and the project's checks of the
+  same layout.
+- ``backend-6.rst``: layout b32, whose ECO holds SRAM inputs to a slew
+  margin, and the fill density windows over the PHYs.
+- ``signoff-4.rst``: the full sign-off of layout b32, open only on the
+  top-layer count of the bond pads and on fill density over the PHYs, and
+  the project's checks of the same layout.

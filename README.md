@@ -8,39 +8,43 @@ dual-lane SATA PHY as black boxes, eleven SRAMs and the standard-cell logic betw
 ![Routed chip](runs/layout_small.png)
 
 **The design is not signed off.** The chip is laid out to GDS on its final 3,150.24 um die
-at 120 MHz and routes with no violation, and the sign-off command has run on it in full, in
-every mode at every corner (run record signoff-2, layout b14 of commit 31b196f). Its verdict
-is SIGNOFF FAIL with 23 checks passed: two checks failed that later commits fix (crossings
-and clock slew, both passing on layout b16 of commit bbad9f6), and slack, electrical, routing and DRC are open.
-The items that still miss stand in `signoff/pending`, each with its figure, and the table
-below gives every target against what was measured and where.
+at 120 MHz, and the sign-off command has run on it in full, in every mode at every corner
+(run record signoff-4, layout b32, built by the flow of commit 2739b12). Its verdict is
+SIGNOFF OPEN: 27 checks pass, and two stay open. `routing` counts the 52 bond pads on
+TopMetal2 as nets above Metal5, which the command's own rule makes a miss though no signal
+wire lies above Metal5 (a 'tool:' row, tried again in this run), and `drc` finds only fill
+density short in the 800 um windows that hold a PHY black box, which has no layout. Setup,
+hold, slew, load, clock slew, LVS, IR drop and the bench pass, and clk_core insertion is
+2.821 ns against 3.0 ns. Both power ratios of the project's own check miss by far. The items
+that still miss stand in `signoff/pending`, each with its figure, and the table below gives
+every target against what was measured and where.
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Setup and hold, every mode and corner | no negative slack | b16: setup -0.060 ns at 1 of 20,260 endpoints (slow corner, func and bist), hold met; b14: setup -0.196 ns at 11 endpoints, hold -0.001 ns at 1 | sign-off `slack`, run signoff-2 |
-| Slew, capacitance and fanout | within Liberty's limits | b16: 18 pins over the slew limit at the slow corner, all SRAM inputs (worst 1.91 ns against 0.595 ns), 8 outputs over their load limit (worst 380.8 fF against 300 fF); b14: 32 and 9 | sign-off `electrical`, run signoff-2 |
-| Clock slew at registers | at most 150 ps, typical corner | b16: met; b14: 11 pins over, worst 237 ps | sign-off `clocks`, run signoff-2 |
-| Mirrored 4 KB writes at the USB line rate | at least 45 MB/s | 46.9 MB/s | sign-off `bench`, run signoff-2 |
-| Bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, run signoff-2 |
-| Line and branch coverage | 90% each | 98.1% of lines, 97.6% of branches | sign-off `coverage`, run signoff-2 |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | sign-off `mutants`, run signoff-2 |
-| Bench on the netlists | passes from random starts | 24 of 24 runs | sign-off `gatesim`, run signoff-2 |
-| Equivalence | proved | the final netlist against the RTL, and the placed netlist in CI | sign-off `equiv`, run signoff-2; `make equivalence` |
-| Clock-domain crossings | every crossing listed with its scheme | b16: 29 of 29 with commit abe1ee9; b14: one stale entry | sign-off `crossings`, run signoff-2 |
-| Routing | no violation | no violation, open or short; the 52 pad ports on the TopMetal2 bond pads count as nets above Metal5 | sign-off `routing`, run signoff-2 |
-| DRC and LVS | clean | LVS clean (29 of 29 items); DRC finds only fill density, in the 800 um windows over the PHY black boxes (AFil.g2 in 4 windows, Metal2 to Metal5 fill in 1 to 5 each); every width, spacing and enclosure rule passes | sign-off `drc`, `lvs`, run signoff-2 |
-| Static IR drop | 1.6% at full load | VDD 1.14% (13.6 mV), VSS 0.39%; the PHYs' own current is not counted, since their views give no power | sign-off `ir`, run signoff-2 |
-| clk_core insertion delay | at most 3.0 ns, slow corner | b16: 3.117 ns (2.969 ns without the 5% derate); b14: 3.398 ns | `make check-clock`, run signoff-2 |
-| Idle standard-cell power | at most 15% of full load | 57.0% on b14 | `make check-power`, run signoff-2 |
-| JBOD read power, SRAMs included | at most 50% of full load | 79.5% on b14 | `make check-power`, run signoff-2 |
-| Four-state reset | no control output unknown | none unknown | `make check-reset`, run signoff-2 |
-| Size | about 32,000 cells | 39,017 cells after synthesis | synthesis at commit 8a804b9, the RTL of the last commit |
-| Utilization, square die | 52% | 51.9% on the final die after routing | `make check-utilization`, run signoff-2 |
-| Scan | 8 chains of about equal length | 7 chains of 1,088 flops and one of 1,089, each shifted end to end, each ending on a register with a reset value | `make check-scan`, run signoff-2 |
+| Setup and hold, every mode and corner | no negative slack | setup +0.554 ns, hold +0.078 ns (57 of 57 items) | sign-off `slack`, run signoff-4 |
+| Slew, capacitance and fanout | within Liberty's limits | no pin over in any mode or corner (28 of 28 items) | sign-off `electrical`, run signoff-4 |
+| Clock slew at registers | at most 150 ps, typical corner | 63.2 ps (15 of 15 items) | sign-off `clocks`, run signoff-4 |
+| Mirrored 4 KB writes at the USB line rate | at least 45 MB/s | 46.9 MB/s | sign-off `bench`, run signoff-4 |
+| Bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, run signoff-4 |
+| Line and branch coverage | 90% each | lines 98.1%, branches 97.6% | sign-off `coverage`, run signoff-4 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30) and 90% (18 of 20) | sign-off `mutants`, run signoff-4 |
+| Bench on the netlists | passes from random starts | 24 of 24 runs, synthesized and final netlist | sign-off `gatesim`, run signoff-4 |
+| Equivalence | proved | the final netlist against the synthesized one (6 of 6 items) and against the RTL (7 of 7; 2 of 29,422 points on random cycles), and the placed netlist in CI | sign-off `equiv`, `rtl`, run signoff-4; `make equivalence` |
+| Clock-domain crossings | every crossing listed with its scheme | 28 of 28 | sign-off `crossings`, run signoff-4 |
+| Routing | no violation | no violation, open or short; the 52 bond pads on TopMetal2 counted as nets above Metal5 | sign-off `routing`, run signoff-4 |
+| DRC and LVS | clean | LVS clean (29 of 29); DRC clean but fill density in the windows that hold a PHY (AFil.g2, M2Fil.h to M5Fil.h) | sign-off `drc`, `lvs`, run signoff-4 |
+| Static IR drop | 1.6% at full load | VDD 1.18%, VSS 0.43% | sign-off `ir`, run signoff-4 |
+| clk_core insertion delay | at most 3.0 ns, slow corner | 2.821 ns (2.686 ns without the 5% derate) | `make check-clock`, run signoff-4 |
+| Idle standard-cell power | at most 15% of full load | 55.3% (14.06 mW against 25.42 mW) | `make check-power`, run signoff-4 |
+| JBOD read power, SRAMs included | at most 50% of full load | 79.2% (22.30 mW against 28.17 mW) | `make check-power`, run signoff-4 |
+| Four-state reset | no control output unknown | none unknown | `make check-reset`, run signoff-4 |
+| Size | about 32,000 cells | 39,028 cells after synthesis (36,699 without buffers and ties) | sign-off `size`, run signoff-4 |
+| Utilization, square die | 52% | 51.6% on the final die after routing | `make check-utilization`, run signoff-4 |
+| Scan | 8 chains of about equal length | 7 chains of 1,088 flops and one of 1,089, each shifted end to end, each ending on a register with a reset value | `make check-scan`, run signoff-4 |
 
 The figures come from the runs that the last column names; `runs/` holds their records
-and short excerpts of the reports. Layouts b14 and b16 are those of run records backend-4
-and signoff-2.
+and short excerpts of the reports. Layout b32 is that of run records backend-6 and
+signoff-4, and the commits after 2739b12 change only documents and records.
 
 RTL freeze is declared at commit 9bf4ab0. From there on an RTL change needs a reason from a
 report, a review or a failing test. Commit 8a804b9 holds TxValid low and clears the SPI port
@@ -49,39 +53,56 @@ cycles; layouts b14 and b16 carry it, and the gate-level runs pass. Commit 6ab48
 registers only when their value changes, so that synthesis could gate their clocks, for the
 power check of run signoff-1 (idle from 0.579 to 0.516 of full load on a clock-tree layout);
 its layout b18 did not close detailed routing, and commit 1fea28c takes it back, so the RTL
-of the last commit is that of 8a804b9.
+of the last commit is that of 8a804b9. Commit a75ee26 changes the bench's microcontroller
+model, whose register tasks two processes shared: the four-state workload run on the
+netlist failed on it, and now passes.
 
 At freeze the die is derived from 52% utilization of the cells measured on the routed layout
 of run signoff-1 (1.028 mm2 with scan, clock tree and repair, 19.3% above synthesis), the
 SRAMs and the PHYs (2.064 mm2): the core is 2,449.44 um square, the row and site step nearest
 52%, and each side adds 350.4 um for the pad ring and its gap. **The die is 3,150.24 um
 square, 9,924,012 um2**, a goal on `die_area_um2` in the sign-off configuration, beside the
-limits of the specification. Layout b14 is laid out on it.
+limits of the specification. Layouts b14 to b32 are laid out on it. The goal is not in the
+locked limits file, which holds only the specification's limits.
 
 The chip is one flat level, so flat timing is the sign-off command's own timing of the
 whole chip, and no script of the project's stands in for it.
 
 Known weaknesses, found by runs and by reading:
 
-- The JBOD ratio cannot reach 50% by clock gating alone: on the layout of run signoff-1 a JBOD read at line
-  rate adds 7.0 mW over idle and full load adds 12.2 mW, so even with no idle power the ratio
-  would be 57%. Idle would need whole-unit gates; a trial of such gates for the mirror
-  engine, the UAS unit and the lane feeder reached 31% on a clock-tree layout but put the gated units' clocks
-  1.1 to 1.7 ns later, against the insertion cap.
-- The router's extraction under-reads the slew at SRAM inputs and on long wires against the
-  sign-off command's, so repair does not see the electrical misses above.
-- Each ECO round routes every net again, and a round can lose a nanosecond of setup on new
-  detours; the ECO therefore repairs only a routed design that misses, and keeps the best
+- Idle power is the clock: on layout b30, of 14.06 mW of idle standard-cell power, the
+  clock network takes 9.53 mW and the registers, nearly all through their clock pins,
+  4.31 mW. No unit has a gate of its own, and the inferred gates stop only registers whose
+  enables are off. A trial of whole-unit gates for the mirror engine, the UAS unit and the
+  lane feeder reached 31% idle on a clock-tree layout but put the gated units' clocks 1.1
+  to 1.7 ns later, against the insertion cap, which b30 and b32 meet with 0.18 ns to spare.
+- The JBOD ratio cannot reach 50% by clock gating alone: on the layout of run signoff-1 a
+  JBOD read at line rate added 7.0 mW over idle and full load 12.2 mW, so even with no idle
+  power the ratio would be 57%.
+- The router's extraction reads slew below the sign-off command's maximum RC (1.12 times
+  the capacitance). The ECO holds SRAM inputs to a margin for it, since one of them broke
+  its limit on b30, but judges every other pin by its Liberty limit alone.
+- Fill cannot bring the 800 um windows that hold a PHY to the kit's density minimum: the
+  PHYs are black boxes with no layout, and the routed core beside the SATA PHY would need
+  40% of Metal3 for its windows to reach 25% (run record backend-6). Those windows are
+  judged for real only once the PHYs' own layout is merged.
+- Two of the RTL's 29,422 compare points, lane 0's CRC bits 25 and 28, rest on 20,000
+  random cycles in the sign-off command's RTL check, not on a proof.
+- An ECO round that touches more than 500 nets routes every net again, and such a round can
+  lose setup on new detours; the ECO therefore repairs only what misses, and keeps the best
   of the routed design and its rounds.
-- The workload bench run on the final netlist in four states ends with 7 errors (reads of
-  IRQ_STATUS and the rebuild state), though it passes on the RTL and from random starts in
-  two states; its cause is not found.
+- Whether the BIST mode bit's crossing into the packet buffers shows in the functional mode
+  depends on the buffering of one net (see the sign-off configuration), so another layout
+  may need that crossing listed again.
 - The layout has little room left at the bank channels' mouths: with the register enables
   of commit 6ab4885 (taken back) detailed routing no longer closed.
 - The SRAM wrappers' capture flops are never clock-gated, because their enable includes the
   untimed test_mode.
 - The mirror engine's unit bench updates its allocator stand-in with blocking assignments on
   the clock edge, and passes only because the engine samples after them.
+- The chip bench's own tasks (issue, keep_open, wait_us) are static. No run calls one from
+  two processes at once; one that did would share its arguments, as the microcontroller
+  model's tasks did until commit a75ee26.
 
 ## Building
 
