@@ -81,7 +81,7 @@ First review
      - high
      - MISO is launched on the rising edge, and the first bit is driven when spi_cs_n
        falls, which leaves 28 ns.
-     - Sign-off port budget on spi_miso at every corner, run signoff-3: 17.2 ns of slack
+     - Sign-off port budget on spi_miso at every corner, run signoff-4: 17.2 ns of slack
        at the slow corner against the 22 ns budget; bench run ``spi``
    * - DR-9
      - A 2.95 mm die cannot hold a 2.33 mm core with a 320 um pad ring, and scan flops
@@ -90,7 +90,7 @@ First review
      - The die is derived as the core plus the pad ring on each side, near 3.07 mm, and
        the outline is fixed at RTL freeze.
      - Floorplan check (``make check-floorplan``) in CI: die 3,150.24 um, core
-       2,449.44 um at 50% placed; 51.6% after routing (utilization check, run signoff-3)
+       2,449.44 um at 50% placed; 51.6% after routing (utilization check, run signoff-4)
    * - DR-10
      - The SATA PHY's 3.0 ns internal latency behind the root gates fails hold on about 70
        lane-to-PHY bits by about 1.4 ns.
@@ -98,14 +98,14 @@ First review
      - The SATA PHY clock pin is fed from the test-clock mux output ahead of the root
        gates, the lanes' registers are aimed near the 3.0 ns cap, and hold padding is
        budgeted.
-     - Sign-off hold at the fast corner, run signoff-3: the worst lane-to-PHY bit
+     - Sign-off hold at the fast corner, run signoff-4: the worst lane-to-PHY bit
        (lane 0 tx_data[29]) holds with 0.26 ns
    * - DR-11
      - In BIST the 2P buffers' port A is read by clk_core, but the macro's Liberty times
        A_DOUT from A_CLK only, which is on clk_utmi.
      - medium
      - In BIST a clock mux moves A_CLK to clk_core.
-     - Sign-off timing in mode bist, run signoff-3: port A read data of the packet
+     - Sign-off timing in mode bist, run signoff-4: port A read data of the packet
        buffers meets setup with 0.65 ns, and their BIST inputs hold with 0.086 ns at the
        fast corner; bench run ``bist``
 
