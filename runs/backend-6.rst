@@ -58,26 +58,44 @@ The kit's density deck, run on its own over b32's GDS (``run_drc.py
 hold a PHY. The PHYs are black boxes: the GDS carries only their pins, and
 the fill keeps off their outlines, because their own metal is unknown here.
 
-=======  ==============================  ========  =======
-Rule     Window (um)                     Density   Minimum
-=======  ==============================  ========  =======
-AFil.g2  (2000, 1200) to (2800, 2000)    21.9%     25%
-AFil.g2  (2000, 800) to (2800, 1600)     23.4%     25%
-AFil.g2  (2350, 1200) to (3150, 2000)    23.9%     25%
-AFil.g2  (400, 1200) to (1200, 2000)     24.4%     25%
-AFil.g2  (2000, 1600) to (2800, 2400)    24.4%     25%
-M2Fil.h  six windows, x from 2000        17.3% to 23.2%
-M3Fil.h  three windows, x 2000 to 2800   16.8% to 18.3%
-M4Fil.h  three windows, x 2000 to 2800   18.8% to 21.0%
-M5Fil.h  (2000, 1200) to (2800, 2000)    24.5%     25%
-=======  ==============================  ========  =======
+=======  ==============================  ==============  =======
+Rule     Window (um)                     Density         Minimum
+=======  ==============================  ==============  =======
+AFil.g2  (2000, 1200) to (2800, 2000)    21.9%           25%
+AFil.g2  (2000, 800) to (2800, 1600)     23.4%           25%
+AFil.g2  (2350, 1200) to (3150, 2000)    23.9%           25%
+AFil.g2  (400, 1200) to (1200, 2000)     24.4%           25%
+AFil.g2  (2000, 1600) to (2800, 2400)    24.4%           25%
+M2Fil.h  six windows, x from 2000        17.3% to 23.2%  25%
+M3Fil.h  three windows, x 2000 to 2800   16.8% to 18.3%  25%
+M4Fil.h  three windows, x 2000 to 2800   18.8% to 21.0%  25%
+M5Fil.h  (2000, 1200) to (2800, 2000)    24.5%           25%
+=======  ==============================  ==============  =======
 
 The SATA PHY stands at x 2499.84 to 2799.84 um and y 873.18 to 2273.18 um,
-so it takes 37.5% of a window from x 2000 to 2800. The rest of such a window
-is routed core, which would need 40% of Metal3 on average for the window to
-reach 25%; it has 27% with fill. No denser fill was tried: the strip would
-need half as much Metal3 again as it has, in a routed core. Fill over the
-PHY would meet the PHY's own layout when that is merged, so the misses stay
-open, with the windows above as their figures.
+so it takes 37.5% of any window from x 2000 to 2800, and wherever a 300 um
+wide block stands, one window of the 400 um grid holds its whole width. The
+rest of such a window is routed core, which would need 40% of each metal on
+average for the window to reach 25%. ``flow/density_window.py`` counts
+b32's GDS in the window from (2000, 1200) to (2800, 2000), merged shapes
+clipped to the window, with the core strip west of the PHY:
+
+=======  ============  ===========  ======  ==================================
+Layer    Drawn (um2)   Fill (um2)   Window  The core strip, x 2000 to 2499.84
+=======  ============  ===========  ======  ==================================
+Activ    137,614       2,826        21.9%   35.1%
+Metal2   46,621        63,890       17.3%   27.6%
+Metal3   47,292        60,131       16.8%   26.9%
+Metal4   99,452        21,182       18.8%   30.2%
+Metal5   48,666        107,903      24.5%   39.2%
+=======  ============  ===========  ======  ==================================
+
+Metal3 would need 160,000 um2 in the window. Its fill patterns cover 47%
+to 56% of the room they take, so that room is about 107,000 to 128,000
+um2, and even solid metal there would bring the window only to 24% to 27%.
+No denser fill was tried. Fill over the PHY would meet the PHY's own layout
+when that is merged, so the misses stay open, with the windows above as
+their figures.
+
 The window at x 400 to 1200 holds the USB PHY and misses Activ by 0.6
 points.
