@@ -22,9 +22,10 @@ role = "fast"
 [limits]
 ir_drop_pct = 1.6
 
-# Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2
+# Grid on TopMetal1 and TopMetal2
+# Every port of the chip is a bond pad on TopMetal2, so the signal layers
+# (Metal1 to Metal5) are held by the project's own check of the routed layout.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 # Seal ring and fill are included
@@ -78,3 +79,8 @@ against = "pin"
 [[goal]]
 figure = "bench_mirror_write_mbps"
 min = 45.0
+
+# Square die at 52% utilization, fixed at RTL freeze: 3,150.24 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 9924012.06

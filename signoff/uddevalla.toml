@@ -296,7 +296,3 @@ from = ["u_core.u_usb_packet_bridge.u_usb_*_buffer.a_read_data"]
 to = ["u_core.u_usb_packet_bridge.u_usb_*_buffer.bist_error"]
 reason = "In function mode port A of each packet buffer runs on clk_utmi and its read data reaches the BIST compare only through the port select. Which of the two buffers keeps such a path depends on how synthesis shares the compare, so both are named by one pattern. The compare flop takes a value only while bist_active and bist_compare are both set, and bist_active needs bist_mode, which moves port A to clk_core first; in function mode the flop holds."
 
-# Square die fixed at RTL freeze: 3,150.24 um a side
-[[goal]]
-figure = "die_area_um2"
-max = 9924012.06

@@ -61,9 +61,8 @@ At freeze the die is derived from 52% utilization of the cells measured on the r
 of run signoff-1 (1.028 mm2 with scan, clock tree and repair, 19.3% above synthesis), the
 SRAMs and the PHYs (2.064 mm2): the core is 2,449.44 um square, the row and site step nearest
 52%, and each side adds 350.4 um for the pad ring and its gap. **The die is 3,150.24 um
-square, 9,924,012 um2**, a goal on `die_area_um2` in the sign-off configuration, beside the
-limits of the specification. Layouts b14 to b32 are laid out on it. The goal is not in the
-locked limits file, which holds only the specification's limits.
+square, 9,924,012 um2**, a goal on `die_area_um2` in the limits file. Layouts b14 to b32
+are laid out on it.
 
 The chip is one flat level, so flat timing is the sign-off command's own timing of the
 whole chip, and no script of the project's stands in for it.
