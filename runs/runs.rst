@@ -32,6 +32,46 @@ chip-9  placement  0.00      0.00       -2.94     --        --   2,982,556   51%
 b14     placement  -0.05     -0.05      -2.94     0.0973    --   2,992,715   50%    39,017
 ======  =========  ========  =========  ========  ========  ===  ==========  =====  =====================
 
+Routed layouts
+--------------
+
+Layouts from b16 on went through the clock tree and, unless the row says
+otherwise, routing, the ECO and GDS on the 3,150.24 um die. WNS is the worst
+setup slack and hold the worst hold slack in the functional mode, from the
+sign-off command's timing where it ran (``so``) and from the router's timing
+after the ECO otherwise (``flow``). TNS was not kept for these runs, only
+the endpoint counts that the records give. DRC is the detailed router's
+violation count after its last pass. The design area is 3.09 mm2 (52% of the
+core) on every layout of the final outline. Numbers with no row (b15, b17)
+were not used.
+
+======  ==============  ==================  ==================  ===============  ============  ========================  =========================
+Layout  Stage reached   WNS (ns)            TNS                 Hold (ns)        Overflow      DRC                       Record
+======  ==============  ==================  ==================  ===============  ============  ========================  =========================
+b16     GDS             -0.060 so           1 endpoint          met so           not kept      0                         signoff-2, backend-5
+b18     ECO             -1.45 flow          not kept            not kept         not kept      977, then 0 in round 1    signoff-2
+b19     routing         +0.29 global route  not kept            not kept         not kept      533, stopped              signoff-2
+b20     global route    -1.96 global route  not kept            not kept         not kept      not routed                backend-5
+b21     clock tree      not kept            not kept            not kept         not kept      not routed                backend-5
+b22     global route    -0.5 to -2.2        not kept            not kept         not kept      not routed                backend-5
+b23     routing         -0.5 to -2.2        not kept            not kept         not kept      stopped                   backend-5
+b24     GDS             +0.220 so           met                 +0.088 so        not kept      0                         backend-5
+b25     ECO             +0.483 flow         met                 +0.048 flow      not kept      7 pins over in the flow   backend-5
+b26     GDS             +0.081 so           met                 -0.027 so        not kept      0                         backend-5
+b27     clock tree      not kept            not kept            not kept         not kept      not routed                backend-5
+b28     ECO on b26      +0.326 flow         met                 -0.0005 so       (b26)         0                         backend-5
+b29     ECO on b26      -0.73 lost          not kept            not kept         (b26)         not kept                  backend-5
+b30     GDS             +0.554 so           met                 +0.077 so        2,586 tracks  0                         backend-5, signoff-3
+b31     ECO, stopped    not kept            not kept            not kept         not kept      not kept                  backend-5
+b32     GDS             +0.554 so           met                 +0.0776 so       2,586 tracks  0                         backend-6, signoff-4
+======  ==============  ==================  ==================  ===============  ============  ========================  =========================
+
+The overflow of b30 and b32 is that of global routing's final congestion
+report (2,586 tracks on 1,620 gcell edges, each with free tracks left, 0.7%
+of the die above 100%; read from the rebuild of b32 by the flow of commit
+2739b12); the records before b30 did not keep it. The sign-off DRC of b32 failed only on fill density in
+18 windows over the PHYs (run signoff-4); b30's sign-off DRC did not finish.
+
 Area is the design area that the placement reports, macros and pads
 included, and utilization is its share of the core. The RTL changed between
 the runs, so their timing is not comparable.
