@@ -75,7 +75,8 @@ check-power: $(foreach run,$(POWER_RUNS),$(CHECK_DIR)/power/$(run).vcd)
 # Run the bench on the netlist, then again to dump a slice from the middle of its workload
 # The first run gives the workload's window and the verdict. The second one
 # follows it exactly up to the slice, since the bench and the simulation are
-# deterministic, and ends there.
+# deterministic, and ends there. Where the run also gives a rebuild, the slice
+# is centred in the part of the window that the rebuild covers.
 $(CHECK_DIR)/power/%.vcd: $(CHECK_NETLIST) tests/power/activity_window.sv
 	@mkdir -p $(CHECK_DIR)/power && $(write_models)
 	@echo "power: bench run $* on $(CHECK_NETLIST)"
@@ -85,9 +86,19 @@ $(CHECK_DIR)/power/%.vcd: $(CHECK_NETLIST) tests/power/activity_window.sv
 	@start=$$(awk '$$1 == "FIGURE" && $$2 == "$*_start_ns" {print $$3}' $(CHECK_DIR)/power/$*.log); \
 	end=$$(awk '$$1 == "FIGURE" && $$2 == "$*_end_ns" {print $$3}' $(CHECK_DIR)/power/$*.log); \
 	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "power: FAIL run $* gave no workload window"; exit 1; fi; \
+	low=$$start; high=$$end; \
+	rebuild=$$(awk '$$1 == "FIGURE" && $$2 == "rebuild_start_ns" {first = $$3} $$1 == "FIGURE" && $$2 == "rebuild_end_ns" {last = $$3} \
+	  END {if (first != "" && last != "") printf "%d %d", first, last}' $(CHECK_DIR)/power/$*.log); \
+	if [ -n "$$rebuild" ]; then \
+	  set -- $$rebuild; \
+	  if [ $$1 -lt $$high ] && [ $$2 -gt $$low ]; then \
+	    if [ $$1 -gt $$low ]; then low=$$1; fi; \
+	    if [ $$2 -lt $$high ]; then high=$$2; fi; \
+	  fi; \
+	fi; \
 	slice=$$(( $(POWER_SLICE_US) * 1000 )); \
-	if [ $$(( end - start )) -lt $$slice ]; then slice=$$(( end - start )); fi; \
-	from=$$(( (start + end - slice) / 2 )); \
+	if [ $$(( high - low )) -lt $$slice ]; then slice=$$(( high - low )); fi; \
+	from=$$(( (low + high - slice) / 2 )); \
 	echo "$$from $$(( from + slice ))" > $(CHECK_DIR)/power/$*.window; \
 	echo "power: dumping run $* from $$from ns to $$(( from + slice )) ns"; \
 	$(call GATE_SIM,uddevalla_tb activity_window,$(CHECK_MODELS) tb/bench_files.f,$(CHECK_NETLIST) \
