@@ -279,7 +279,7 @@ if {[dict size $figures] == [llength $runs]} {
   set jbod_ratio [expr {[dict get $figures jbod_read core] / [dict get $full core]}]
   puts [format "POWER idle_std_cell_ratio %.3f (at most %.2f)" $idle_ratio $idle_limit]
   puts [format "POWER jbod_read_core_ratio %.3f (at most %.2f%s)" $jbod_ratio $jbod_limit \
-    [expr {$jbod_counts ? "" : ", not counted below the JBOD read rate"}]]
+    [expr {$jbod_counts ? "" : ", not counted without the JBOD read rate"}]]
   if {$idle_ratio > $idle_limit} {
     fail [format "idle standard-cell power is %.1f%% of full load" [expr {100.0 * $idle_ratio}]]
   }

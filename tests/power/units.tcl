@@ -1,7 +1,6 @@
 # Units, clock roots and clock domains of the flat netlist
 
 set block [ord::get_db_block]
-set root_prefix u_core.u_clock_reset.
 
 # Standard cells with a function, as against pads, fill, PHYs and SRAMs
 proc logic_cell {inst} {
@@ -9,10 +8,13 @@ proc logic_cell {inst} {
   return [expr {[string match CORE* $type] && $type ne "CORE_SPACER"}]
 }
 
+# Name the root that a clock gate or clock mux wrapper forms, else nothing
+# Copies of a gate that the flow makes to split its load join its root.
 proc root_name {name} {
-  set name [string range $name [string length $::root_prefix] end]
-  regsub {\.u_cell$} $name {} name
-  return $name
+  if {[regexp {^(?:u_core\.)?(.+)\.u_cell(?:_copy[0-9]+)?$} $name -> root]} {
+    return $root
+  }
+  return ""
 }
 
 # Find the net at a clock's source pin or port
@@ -28,8 +30,9 @@ proc source_net {name} {
 
 # Trace every clock from its source through buffers, muxes and clock gates
 # A clock cell belongs to the nearest root above it. The roots are the
-# clock cells of the clock and reset unit (test-clock muxes and root gates),
-# so a new root gate there is found without a list. Cells between a clock's
+# instances of the clock gate and clock mux wrappers (test-clock muxes and
+# root gates), so a new gate is found without a list, while the gates that
+# synthesis infers stay in the tree of their root. Cells between a clock's
 # source and its first root form that clock's input.
 array set net_label {}
 array set net_driver {}
@@ -72,7 +75,10 @@ for {set head 0} {$head < [llength $queue]} {incr head} {
     if {[info exists clock_cell($name)]} {
       continue
     }
-    set label [expr {[string match $root_prefix* $name] ? [root_name $name] : $net_label($net_name)}]
+    set label [root_name $name]
+    if {$label eq ""} {
+      set label $net_label($net_name)
+    }
     set clock_cell($name) $label
     set clock_input($name) $net_driver($net_name)
     lappend clock_order $name
@@ -95,7 +101,7 @@ foreach clock [all_clocks] {
 }
 foreach name $clock_order {
   set label $clock_cell($name)
-  if {$label ne [root_name $name]} {
+  if {$label ne [root_name $name] || [dict exists $root_clocks $label]} {
     continue
   }
   set clocks {}
