@@ -23,12 +23,14 @@ help:
 	@echo "make check-floorplan  hold the placed chip to the floorplan and scan targets"
 	@echo "make equivalence      prove the placed netlist equal to the RTL"
 	@echo "make -k checks        scan shift, reset, clock, power and utilization checks of the final layout"
+	@echo "make handoff          write the hand-off views of the final layout and read each one back"
 	@echo "make ci               the checks that run on every landing"
 	@echo "make signoff          rebuild every level to GDS and run the sign-off command"
 
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include handoff/handoff.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include tests/unit/unit.mk
