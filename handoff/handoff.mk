@@ -4,10 +4,11 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/uddevalla
 HANDOFF_LAYOUT := $(FLOW_DIR)/final.def
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-HANDOFF_STAMP = layout $(notdir $(realpath $(BUILD))), commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo ' with changes')
+HANDOFF_LAYOUT_NAME = $(notdir $(realpath $(BUILD)))
+HANDOFF_STAMP = layout $(HANDOFF_LAYOUT_NAME), written at commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo ' with changes')
 HANDOFF_ENV = HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_STAMP="$(HANDOFF_STAMP)"
 
-.PHONY: handoff handoff-views handoff-readback
+.PHONY: handoff handoff-views handoff-readback pad-list
 
 # Write every view, then read each one back
 handoff: handoff-views
@@ -63,3 +64,7 @@ handoff-readback:
 	done; \
 	if [ $$status -eq 0 ]; then echo "handoff: every view read back"; else echo "handoff: FAIL a read-back failed"; fi; \
 	exit $$status
+
+# Write the pad list of the integration notes from the final DEF
+pad-list: $(HANDOFF_LAYOUT)
+	$(PYTHON) handoff/pad_list.py $(HANDOFF_LAYOUT) doc/pads.rst "the final DEF of layout $(HANDOFF_LAYOUT_NAME)"
