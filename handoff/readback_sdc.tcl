@@ -11,7 +11,28 @@ read_abstracts
 set libraries [read_corner $corner]
 read_def $::env(HANDOFF_LAYOUT)
 
-# Read the parasitics and stop on a net that they leave out
+# Read each mode's constraints and stop on an unmatched object
+foreach mode {func bist shift} {
+  set sdc $out/uddevalla_$mode.sdc
+  set_mode $mode
+  sta::redirect_string_begin
+  set status [catch {read_sdc $sdc} message]
+  set log [sta::redirect_string_end]
+  if {$status} {
+    fail sdc "$sdc does not read: $message"
+  }
+  foreach line [split $log \n] {
+    if {[regexp {WARNING|ERROR} $line]} {
+      fail sdc "$sdc: $line"
+    }
+  }
+  define_scene ${mode}_$corner -mode $mode -liberty $libraries
+}
+
+# Read the parasitics once every scene is defined
+# A scene defined after read_spef is timed without wires: bist and shift
+# then read hold misses of -0.24 ns at an SRAM address at the fast corner
+# that the parasitics remove.
 sta::redirect_string_begin
 set status [catch {read_spef $spef} message]
 set log [sta::redirect_string_end]
@@ -66,24 +87,6 @@ if {$failures > 0 || $partial > 0} {
 set unwired [lsort -unique $unwired]
 puts "spef: [llength $unwired] nets without wires have no parasitics: [join $unwired { }]"
 puts "spef: PASS $spef annotates every net that has a wire"
-
-# Read each mode's constraints and stop on an unmatched object
-foreach mode {func bist shift} {
-  set sdc $out/uddevalla_$mode.sdc
-  set_mode $mode
-  sta::redirect_string_begin
-  set status [catch {read_sdc $sdc} message]
-  set log [sta::redirect_string_end]
-  if {$status} {
-    fail sdc "$sdc does not read: $message"
-  }
-  foreach line [split $log \n] {
-    if {[regexp {WARNING|ERROR} $line]} {
-      fail sdc "$sdc: $line"
-    }
-  }
-  define_scene ${mode}_$corner -mode $mode -liberty $libraries
-}
 
 # Report the worst slack of each mode
 foreach mode {func bist shift} {
