@@ -24,6 +24,7 @@ help:
 	@echo "make equivalence      prove the placed netlist equal to the RTL"
 	@echo "make -k checks        scan shift, reset, clock, power and utilization checks of the final layout"
 	@echo "make handoff          write the hand-off views of the final layout and read each one back"
+	@echo "make pad-list         write the pad list of the integration notes from the final DEF"
 	@echo "make ci               the checks that run on every landing"
 	@echo "make signoff          rebuild every level to GDS and run the sign-off command"
 

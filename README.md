@@ -121,6 +121,7 @@ this design: only its verdict SIGNOFF PASS means signed off.
 | `make check-floorplan` | the placed chip against the floorplan and scan targets |
 | `make equivalence` | the placed netlist against the RTL |
 | `make -k checks` | scan shift, four-state reset, clock, power and utilization checks of the final layout |
+| `make handoff` | the hand-off views of the final layout, each read back (see below) |
 | `make signoff` | everything to GDS, then the sign-off command and the checks above |
 | `bash .ci/run` | everything that runs on each landing |
 
@@ -131,11 +132,21 @@ script names only the step (synthesis, the router, the simulator).
 The chip is one flat level, so flat timing is the sign-off command's own timing of the
 whole chip, and no script of the project's stands in for it.
 
+## Hand-off views
+
+`make handoff` writes into `build/handoff/` every view that chip integration takes, from
+the final layout: the GDS with seal ring and fill, the LEF abstract, a Liberty model at
+the slow, typical and fast corners, the netlists with and without physical-only cells and
+the power-connected one, the SPEF of each corner, and the SDC of the modes func, bist and
+shift for the final netlist. It then reads each view back and fails when one of them does
+not read cleanly. `doc/integration.rst` is the integrator's guide to the chip and to
+these views.
+
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, the interface, the design review table |
+| `doc/` | the specification, the interface, the design review table, the integration notes |
 | `rtl/` | the chip, one module per file |
 | `tb/` | the chip testbench, the PHY models and the reference model |
 | `tests/` | unit benches, the PHY view test, the floorplan check and the checks of the final layout |
@@ -143,6 +154,7 @@ whole chip, and no script of the project's stands in for it.
 | `views/` | the PHYs' LEF and Liberty, and the script that writes them |
 | `constraints/` | the SDC of the modes func, bist and shift |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO, fill and GDS |
+| `handoff/` | the scripts of the hand-off views, their read-backs and the pad list |
 | `tools/` | the tool include, the synthesis script, the equivalence scripts and the tool notes |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the table of layout runs, a record of each run that decided something, the layout picture |
