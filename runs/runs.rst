@@ -80,3 +80,5 @@ Records
 - ``signoff-4.rst``: the full sign-off of layout b32, open only on the
   top-layer count of the bond pads and on fill density over the PHYs, and
   the project's checks of the same layout.
+- ``handoff-1.rst``: the hand-off views of layout b33, their read-backs, and
+  each read-back seen to fail on a bad input.
