@@ -35,8 +35,8 @@ puts "model: wrote $out/uddevalla_$name.lib"
 # Note the flat timing of every port that a clock at a port times
 set_port_conditions
 set flat [open $check/flat_$name.txt w]
-foreach {port check slack} [port_slacks] {
-  puts $flat "$port $check $slack"
-  puts [format "model: flat %-16s %-5s %8.3f" $port $check $slack]
+foreach {port kind slack} [port_slacks] {
+  puts $flat "$port $kind $slack"
+  puts [format "model: flat %-16s %-5s %8.3f" $port $kind $slack]
 }
 close $flat

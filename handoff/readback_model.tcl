@@ -81,17 +81,17 @@ foreach line [split [string trim [read $stream]] \n] {
 close $stream
 set seen [dict create]
 set failures 0
-foreach {port check slack} [port_slacks] {
-  dict set seen "$port $check" $slack
-  if {![dict exists $flat "$port $check"]} {
-    puts "model: FAIL $port $check slack $slack in the model, none in the flat chip"
+foreach {port kind slack} [port_slacks] {
+  dict set seen "$port $kind" $slack
+  if {![dict exists $flat "$port $kind"]} {
+    puts "model: FAIL $port $kind slack $slack in the model, none in the flat chip"
     incr failures
     continue
   }
-  set expected [dict get $flat "$port $check"]
+  set expected [dict get $flat "$port $kind"]
   set difference [expr {$slack - $expected}]
   set verdict [expr {abs($difference) <= $tolerance ? "ok" : "FAIL"}]
-  puts [format "model: %-4s %-16s %-5s model %8.3f flat %8.3f difference %7.3f" $verdict $port $check $slack $expected $difference]
+  puts [format "model: %-4s %-16s %-5s model %8.3f flat %8.3f difference %7.3f" $verdict $port $kind $slack $expected $difference]
   if {$verdict ne "ok"} {
     incr failures
   }

@@ -42,7 +42,7 @@ write_verilog $out/uddevalla_physical.v
 write_verilog -remove_cells $removed $out/uddevalla.v
 if {$::env(HANDOFF_PG_NETLIST) eq ""} {
   write_verilog -include_pwr_gnd -remove_cells $removed $out/uddevalla_pg.v
-  puts "views: wrote the power-connected netlist here, since no sign-off export is newer than the layout"
+  puts "views: wrote the power-connected netlist here, since no sign-off run judged this layout"
 }
 puts "views: wrote the netlists"
 
