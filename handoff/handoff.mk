@@ -44,22 +44,24 @@ handoff-views: $(FLOW_DIR)/uddevalla.gds
 	@cat $(HANDOFF_DIR)/check/sources.txt
 
 # Read each view back with the tool that takes it
-# Every read-back runs, and the target fails when one of them does.
+# Every read-back runs, and the target fails when one of them fails or
+# ends without its verdict.
 handoff-readback:
 	@status=0; \
 	$(PYTHON) handoff/check_gds.py $(HANDOFF_DIR)/uddevalla.gds $(FLOW_DIR)/uddevalla.gds $(HANDOFF_LAYOUT) \
-	  > $(HANDOFF_DIR)/check/gds.log 2>&1 || status=1; \
+	  > $(HANDOFF_DIR)/check/gds.log 2>&1 && grep -q "^gds: PASS" $(HANDOFF_DIR)/check/gds.log || status=1; \
 	grep "^gds:" $(HANDOFF_DIR)/check/gds.log; \
 	$(HANDOFF_ENV) HANDOFF_LEF=$(HANDOFF_DIR)/uddevalla.lef $(PNR) handoff/readback_lef.tcl \
-	  > $(HANDOFF_DIR)/check/lef.log 2>&1 || status=1; \
+	  > $(HANDOFF_DIR)/check/lef.log 2>&1 && grep -q "^lef: PASS" $(HANDOFF_DIR)/check/lef.log || status=1; \
 	grep "^lef:" $(HANDOFF_DIR)/check/lef.log; \
 	for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%:*}; name=$${pair#*:}; \
 	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/uddevalla_$$name.spef $(PNR) handoff/readback_sdc.tcl \
-	    > $(HANDOFF_DIR)/check/sdc_$$name.log 2>&1 || status=1; \
+	    > $(HANDOFF_DIR)/check/sdc_$$name.log 2>&1 && grep -q "^spef: PASS" $(HANDOFF_DIR)/check/sdc_$$name.log \
+	    && grep -q "^sdc: PASS" $(HANDOFF_DIR)/check/sdc_$$name.log || status=1; \
 	  grep -E "^(spef|sdc):" $(HANDOFF_DIR)/check/sdc_$$name.log; \
 	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODEL=$(HANDOFF_DIR)/uddevalla_$$name.lib $(PNR) handoff/readback_model.tcl \
-	    > $(HANDOFF_DIR)/check/readback_$$name.log 2>&1 || status=1; \
+	    > $(HANDOFF_DIR)/check/readback_$$name.log 2>&1 && grep -q "^model: PASS" $(HANDOFF_DIR)/check/readback_$$name.log || status=1; \
 	  grep -E "^model:" $(HANDOFF_DIR)/check/readback_$$name.log; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "handoff: every view read back"; else echo "handoff: FAIL a read-back failed"; fi; \
