@@ -53,22 +53,23 @@ run folder with ``HANDOFF_SIGNOFF``. Otherwise they are written from the layout,
      - with the model, as above
    * - ``uddevalla.v``
      - netlist without physical-only cells (fill, corner, pad filler and supply pads)
-     - linked in every timing session of the read-back
+     - OpenROAD: linked with every abstract and Liberty with no unknown cell, pin or
+       undriven net, and as many instances and ports as the layout has
    * - ``uddevalla_physical.v``
      - netlist with every placed instance
-     -
+     - the same
    * - ``uddevalla_pg.v``
-     - power-connected netlist, as the sign-off command's layout export writes it for
-       LVS
-     -
+     - power-connected netlist of the sign-off command's layout export, from which the
+       physical-only cells are left out
+     - the same
    * - ``uddevalla_<corner>.spef``
      - parasitics of each corner
-     - OpenSTA, on the final layout: every net that has a wire is annotated
+     - OpenSTA, on ``uddevalla.v``: every net that has a wire in the layout is annotated
    * - ``uddevalla_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
      - constraints of each mode for the final netlist, with propagated clocks, and the
        reason of every command as a comment above it
-     - OpenSTA, at each corner with that corner's SPEF: no unmatched object, and the
-       worst setup and hold slack of each mode in the log
+     - OpenSTA, on ``uddevalla.v`` at each corner with that corner's SPEF: no unmatched
+       object, and the worst setup and hold slack of each mode in the log
 
 The constraints are written by the timer from ``constraints/`` after the final netlist is
 read, so every pattern is expanded to the objects that it matched, and library cells are

@@ -54,6 +54,11 @@ handoff-readback:
 	$(HANDOFF_ENV) HANDOFF_LEF=$(HANDOFF_DIR)/uddevalla.lef $(PNR) handoff/readback_lef.tcl \
 	  > $(HANDOFF_DIR)/check/lef.log 2>&1 && grep -q "^lef: PASS" $(HANDOFF_DIR)/check/lef.log || status=1; \
 	grep "^lef:" $(HANDOFF_DIR)/check/lef.log; \
+	for kind in physical:uddevalla_physical logical:uddevalla pg:uddevalla_pg; do \
+	  $(HANDOFF_ENV) HANDOFF_KIND=$${kind%:*} HANDOFF_NETLIST=$(HANDOFF_DIR)/$${kind#*:}.v $(PNR) handoff/readback_netlist.tcl \
+	    > $(HANDOFF_DIR)/check/netlist_$${kind%:*}.log 2>&1 && grep -q "^netlist: PASS" $(HANDOFF_DIR)/check/netlist_$${kind%:*}.log || status=1; \
+	  grep "^netlist:" $(HANDOFF_DIR)/check/netlist_$${kind%:*}.log; \
+	done; \
 	for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%:*}; name=$${pair#*:}; \
 	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/uddevalla_$$name.spef $(PNR) handoff/readback_sdc.tcl \

@@ -6,10 +6,22 @@ set name [corner_name $corner]
 set out $::env(HANDOFF_OUT)
 set spef $::env(HANDOFF_SPEF)
 
-# Read the final layout
-read_abstracts
+# Read the final netlist as an integrator would, and stop on a link warning
 set libraries [read_corner $corner]
-read_def $::env(HANDOFF_LAYOUT)
+sta::redirect_string_begin
+set status [catch {
+  read_verilog $out/uddevalla.v
+  link_design uddevalla
+} message]
+set log [sta::redirect_string_end]
+if {$status} {
+  fail sdc "$out/uddevalla.v does not link: $message"
+}
+foreach line [split $log \n] {
+  if {[regexp {WARNING STA-|ERROR} $line]} {
+    fail sdc "$out/uddevalla.v: $line"
+  }
+}
 
 # Read each mode's constraints and stop on an unmatched object
 foreach mode {func bist shift} {
@@ -52,10 +64,10 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
   fail spef "no annotation count in the report: $report"
 }
 
-# Excuse only nets that have no wire to extract
-# A port's net runs from the bond pad to the pad cell's pin beneath it, by
-# abutment, so it has no wire and no parasitics.
-set block [ord::get_db_block]
+# Excuse only nets that have no wire in the layout
+set stream [open $out/check/unwired_nets.txt]
+set no_wire [split [string trim [read $stream]] \n]
+close $stream
 set listing 0
 set unwired {}
 set failures 0
@@ -70,15 +82,14 @@ foreach line [split $report \n] {
     set object [get_pins -quiet $driver]
   }
   set net [get_nets -quiet -of_objects $object]
-  set db_net [expr {$net eq "" ? "NULL" : [$block findNet [get_full_name $net]]}]
-  if {$db_net eq "NULL"} {
-    puts "spef: FAIL unannotated driver $driver has no net in the layout"
+  if {$net eq ""} {
+    puts "spef: FAIL unannotated driver $driver has no net"
     incr failures
-  } elseif {[$db_net getWire] ne "NULL" || [llength [$db_net getSWires]] > 0} {
-    puts "spef: FAIL net [$db_net getName] of $driver has wires and no parasitics"
+  } elseif {[get_full_name $net] ni $no_wire} {
+    puts "spef: FAIL net [get_full_name $net] of $driver has wires and no parasitics"
     incr failures
   } else {
-    lappend unwired [$db_net getName]
+    lappend unwired [get_full_name $net]
   }
 }
 if {$failures > 0 || $partial > 0} {

@@ -37,6 +37,34 @@ set used [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}
 set removed [lmap name $physical {expr {$name in $used ? $name : [continue]}}]
 puts "views: [llength $removed] physical-only cells used: [join $removed { }]"
 
+# Note what the netlists must hold, and the nets that have no wire
+# A port's net runs from its bond pad to the pad cell's pin beneath it by
+# abutment, so it has no wire to extract.
+set logical 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $removed} {
+    incr logical
+  }
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+set layout_facts [open $out/check/layout.txt w]
+puts $layout_facts "physical [llength [$block getInsts]] $signal_ports"
+puts $layout_facts "logical $logical $signal_ports"
+puts $layout_facts "pg $logical [llength [$block getBTerms]]"
+close $layout_facts
+set unwired [open $out/check/unwired_nets.txt w]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getSWires]] == 0} {
+    puts $unwired [$net getName]
+  }
+}
+close $unwired
+
 # Write the netlists
 write_verilog $out/uddevalla_physical.v
 write_verilog -remove_cells $removed $out/uddevalla.v

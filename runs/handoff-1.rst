@@ -27,7 +27,9 @@ Each pair is setup, then hold. These come from the read-back session, not
 from a sign-off run. The Liberty model agreed with the flat chip within
 10 ps on all six SPI port checks at every corner. The 52 port nets, which
 join the bond pad to the pad cell by abutment, have no wire and no
-parasitics, and every other net is annotated.
+parasitics, and every other net is annotated. The three netlists link with
+no unknown cell or undriven net, with the layout's 265,984 instances
+(54,231 without physical-only cells) and its ports.
 
 Two decisions
 -------------
@@ -61,12 +63,14 @@ one routed net cut from the SPEF  ``spef: FAIL`` net _00002_ has wires and no pa
 spi_irq_n cut from the model      ``model: FAIL`` the cell has no pin spi_irq_n
 spi_mosi setup arcs 0.3 ns more   ``model: FAIL`` spi_mosi setup differs by -0.300 ns
 an exception with no comment      ``sdc: FAIL`` no reason for set_false_path -hold -from rst_n
+one buffer cut from the netlist    ``netlist: FAIL`` STA-9702, nothing drives net _02013_
+an unknown cell in the netlist     ``netlist: FAIL`` the netlist does not link
 ================================  ============================================================
 
 Not checked
 -----------
 
-The netlists are read back only by linking them in the timing sessions.
-The power-connected netlist is copied from the sign-off command's layout
-export and is not read back. The full sign-off of b33 has not run, so no
-figure here is a sign-off figure.
+The netlists are read back by linking them and counting their instances
+and ports against the layout, not by comparing their connections with
+the DEF. The full sign-off of b33 has not run, so no figure here is a
+sign-off figure.
