@@ -298,9 +298,10 @@ Port timing in the Liberty model
 
 Only the SPI port is timed against a clock at a pin, so the model holds setup and hold
 arcs for spi_mosi and spi_cs_n and clock-to-output arcs for spi_miso, all against
-spi_sck, with spi_sck's clock tree inside the chip as clock tree arcs. Every other
-digital pin is synchronized inside, or faces the PHYs, and has only its capacitance and
-limits in the model. Read the model with ``uddevalla_boundary.sdc``, which keeps the
+spi_sck, with spi_sck's clock tree inside the chip as clock tree arcs. The model covers
+the func mode. Every other digital pin is synchronized inside or used only in test, and
+has only its capacitance and limits in the model, and the analog pins appear as inout
+pins without arcs. Read the model with ``uddevalla_boundary.sdc``, which keeps the
 clocks propagated and applies the 5% derate, because the model's clock-to-output arcs
 are written without it (spi_miso read 0.48 ns better than flat at the slow corner
 without it).
