@@ -22,7 +22,7 @@ help:
 	@echo "make check-views      hold the PHY views to the interface budgets"
 	@echo "make check-floorplan  hold the placed chip to the floorplan and scan targets"
 	@echo "make equivalence      prove the placed netlist equal to the RTL"
-	@echo "make -k checks        scan shift, reset, clock, power and utilization checks of the final layout"
+	@echo "make -k checks        scan shift, reset, memory BIST, clock, power and utilization checks of the final layout"
 	@echo "make handoff          write the hand-off views of the final layout and read each one back"
 	@echo "make pad-list         write the pad list of the integration notes from the final DEF"
 	@echo "make ci               the checks that run on every landing"

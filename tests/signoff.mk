@@ -22,11 +22,20 @@ write_models = mkdir -p $(CHECK_DIR) && printf '%s\n' $(BENCH_KIT_FILES) > $(CHE
 POWER_RUNS := workload idle jbod_read
 POWER_SLICE_US ?= 250
 
-.PHONY: checks check-scan check-reset check-clock check-power check-utilization
+# Memory BIST runs: clean, then one stuck bit in a macro of each type
+BIST_RUNS := clean bank5 tag_context usb_out_buffer
+BIST_FAULT_clean :=
+BIST_FAULT_bank5 := +stuck=bank5 +stuck_word=300 +stuck_bit=41 +stuck_value=0
+BIST_FAULT_tag_context := +stuck=tag_context +stuck_word=37 +stuck_bit=63 +stuck_value=1
+BIST_FAULT_usb_out_buffer := +stuck=usb_out_buffer +stuck_word=200 +stuck_bit=7 +stuck_value=0
+BIST_TIMEOUT_US ?= 1000
+BIST_FILES := tb/phy/phy_link_pkg.sv tb/bench_pkg.sv tb/phy/usb_phy.sv tb/phy/sata_phy.sv tb/mcu_model.sv
+
+.PHONY: checks check-scan check-reset check-clock check-power check-utilization check-bist
 
 # Run every check
 # With make -k every check runs, and the target still fails when one of them does.
-checks: check-scan check-reset check-clock check-power check-utilization
+checks: check-scan check-reset check-clock check-power check-utilization check-bist
 	@echo "checks: all passed"
 
 # Scan shift through every chain
@@ -49,6 +58,25 @@ check-reset:
 	  > $(CHECK_DIR)/reset/reset.log 2>&1; \
 	status=$$?; grep -E '^(RESET|ERROR)|start:|locked:' $(CHECK_DIR)/reset/reset.log | head -40; \
 	[ $$status -eq 0 ] && grep -q '^RESET PASS' $(CHECK_DIR)/reset/reset.log
+
+# Memory BIST through the register port, one run per line of BIST_RUNS
+# Every run goes on after a failing one, and the target fails if any did.
+bist_run = echo "bist: run $(1) on $(CHECK_NETLIST)"; start=$$(date +%s); \
+	$(call GATE_SIM,bist_netlist_tb,$(CHECK_MODELS),$(BIST_FILES) $(CHECK_NETLIST) tests/bist/bist_netlist_tb.sv \
+	  +timeout_us=$(BIST_TIMEOUT_US) $(BIST_FAULT_$(1))) > $(CHECK_DIR)/bist/$(1).log 2>&1; \
+	code=$$?; grep -E '^(BIST|ERROR)' $(CHECK_DIR)/bist/$(1).log | head -40; \
+	grep -q '^BIST' $(CHECK_DIR)/bist/$(1).log || tail -n 5 $(CHECK_DIR)/bist/$(1).log; \
+	if [ $$code -eq 0 ] && grep -q '^BIST PASS' $(CHECK_DIR)/bist/$(1).log; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	echo "bist: run $(1) $$verdict in $$(( $$(date +%s) - start )) s";
+
+check-bist:
+	@mkdir -p $(CHECK_DIR)/bist && $(write_models)
+	@test -f $(CHECK_NETLIST) || { echo "bist: FAIL $(CHECK_NETLIST) is missing"; exit 1; }
+	@test -n "$(strip $(BIST_RUNS))" || { echo "bist: FAIL no runs listed"; exit 1; }
+	@$(foreach run,$(filter-out clean,$(BIST_RUNS)),test -n "$(BIST_FAULT_$(run))" \
+	  || { echo "bist: FAIL run $(run) has no stuck bit"; exit 1; };) true
+	@failed=0; $(foreach run,$(BIST_RUNS),$(call bist_run,$(run))) \
+	if [ $$failed -eq 0 ]; then echo "BIST PASS $(words $(BIST_RUNS)) runs"; else echo "BIST FAIL"; exit 1; fi
 
 # Core clock insertion delay at the slow corner
 check-clock:
