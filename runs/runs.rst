@@ -122,3 +122,5 @@ Records
   the project's checks of the same layout.
 - ``handoff-1.rst``: the hand-off views of layout b33, their read-backs, and
   each read-back seen to fail on a bad input.
+- ``bist-1.rst``: the memory BIST on the final netlist of layout b33, clean
+  and with a stuck bit in one macro of each type, and the check seen to fail.
