@@ -488,3 +488,29 @@ README:
   because the PHYs have no layout here (AFil.g2 and M2Fil.h to M5Fil.h, run signoff-4).
 - NCQ error recovery, ATA pass-through for the microcontroller, and full-speed USB are
   not built (specification, section Open items).
+
+Memory test on the final netlist
+--------------------------------
+
+``make check-bist`` runs the memory BIST on the final netlist (``CHECK_NETLIST``) with the
+kit's SRAM models, in four states from X and without delays. A model of the
+microcontroller starts it through the register port as described above and reads
+BIST_STATUS and BIST_FIRST_FAIL after the interrupt. The check makes four runs, one clean
+and one each with a storage bit held stuck in bank 5, the tag context and the USB OUT
+buffer, and passes only if the clean run passes every memory and each other run flags
+exactly the memory with the stuck bit. On layout b33 all four pass (run record bist-1).
+The testbench counts the cycles, because the registers give no count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Core cycles
+   * - each bank (512x64)
+     - 5,128
+   * - tag context (64x64)
+     - 648
+   * - each packet buffer (256x32, both ports)
+     - 5,139
+   * - whole run, start frame to interrupt
+     - 52,016
