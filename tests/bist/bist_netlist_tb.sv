@@ -368,7 +368,7 @@ module bist_netlist_tb;
       if (status[16 + m] === expected[m] && complete) begin
         verdict = expected[m] ? "fails as injected" : "pass";
       end else begin
-        verdict = status[16 + m] === 1'b1 ? "FAIL" : (expected[m] ? "MISSED" : "INCOMPLETE");
+        verdict = !complete ? "INCOMPLETE" : (expected[m] ? "MISSED" : "FAIL");
         failed++;
       end
       $display("BIST memory %0d %s %s flag %b cycles %0d%s %s", m, names[m], macros[m], status[16 + m],
