@@ -11,7 +11,7 @@ model of the chip bench started each run through the register port and read
 BIST_STATUS and BIST_FIRST_FAIL after the done interrupt.
 
 The check made four runs: one clean, and one with a storage bit held stuck
-in the kit's model of one macro of each type. All four passed, in 96 s for
+in the kit's model of one macro of each type. All four passed, in 109 s for
 the whole target at two threads.
 
 Results
@@ -37,10 +37,10 @@ Whole run        52,016
 ==============  =====================================  ===========  ===============  ======  ====
 Run             Stuck bit                              BIST_STATUS  BIST_FIRST_FAIL  Result  Time
 ==============  =====================================  ===========  ===============  ======  ====
-clean           none                                   00001a01     00000000         pass    23 s
-bank5           bank 5, word 300, bit 41, at 0         00201a05     8205012c         pass    24 s
-tag_context     tag context, word 37, bit 63, at 1     01001a05     81080025         pass    23 s
-usb_out_buffer  USB OUT buffer, word 200, bit 7, at 0  02001a05     820900c8         pass    26 s
+clean           none                                   00001a01     00000000         pass    27 s
+bank5           bank 5, word 300, bit 41, at 0         00201a05     8205012c         pass    27 s
+tag_context     tag context, word 37, bit 63, at 1     01001a05     81080025         pass    28 s
+usb_out_buffer  USB OUT buffer, word 200, bit 7, at 0  02001a05     820900c8         pass    27 s
 ==============  =====================================  ===========  ===============  ======  ====
 
 Each faulty run flagged only its memory, and BIST_FIRST_FAIL gave its
@@ -58,7 +58,7 @@ three runs. From the bank5 run:
   BIST stuck bank5 word 300 bit 41 at 0, 2 writes overridden
   BIST expected 00000100000 reported 00000100000
   BIST PASS
-  bist: run bank5 pass in 24 s
+  bist: run bank5 pass in 27 s
   BIST PASS 4 runs
 
 Seen to fail
@@ -84,7 +84,7 @@ run read:
   ERROR 450604.6 ns mcu: BIST_STATUS fail bit 0, expected 1
   BIST memory 5 bank5 RM_IHPSG13_1P_512x64 flag 0 cycles 5128 port A 2560 reads 2560 writes MISSED
   BIST FAIL 1 memories, 3 register port errors, 0 PHY model errors
-  bist: run bank5 FAIL in 23 s
+  bist: run bank5 FAIL in 26 s
   BIST FAIL
 
 Not checked
