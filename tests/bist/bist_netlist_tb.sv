@@ -176,7 +176,6 @@ module bist_netlist_tb;
   int unsigned reads[PORTS];
   int unsigned writes[PORTS];
   int unsigned unknown_pins;
-  int unsigned selected;
 
   // Reference clock, 25 MHz
   initial begin
