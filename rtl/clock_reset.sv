@@ -1,6 +1,9 @@
 // Clocks and resets
-module clock_reset #(
-  parameter int BUFFER_DRAIN_CYCLES = 8
+module clock_reset
+  import uddevalla_pkg::*;
+#(
+  parameter int BUFFER_DRAIN_CYCLES = 8,
+  parameter int HOLD_CYCLES = 8
 ) (
   input  logic utmi_pll_clk,
   input  logic utmi_clk,
@@ -13,14 +16,21 @@ module clock_reset #(
   input  logic core_soft_reset,
   input  logic utmi_soft_reset,
   input  logic bist_mode,
-  input  logic register_access,
-  input  logic buffer_request,
+  input  logic [GATES-1:0] gate_request,
   output logic clk_core,
   output logic lane_clk,
   output logic clk_utmi,
   output logic spi_sck,
+  output logic clk_uas,
+  output logic clk_mirror,
+  output logic clk_feeder,
+  output logic clk_allocator,
+  output logic clk_lane0,
+  output logic clk_lane1,
   output logic clk_buffer,
   output logic clk_bist,
+  output logic [GATES-1:0] gate_enable,
+  output logic bist_mode_crossing,
   output logic clk_port_a,
   output logic core_sys_rst,
   output logic core_rst,
@@ -28,8 +38,6 @@ module clock_reset #(
   output logic core_soft_active,
   output logic utmi_soft_pending
 );
-
-  localparam int DRAIN_WIDTH = $clog2(BUFFER_DRAIN_CYCLES + 1);
 
   logic reset_request;
   logic core_ready;
@@ -42,10 +50,7 @@ module clock_reset #(
   logic utmi_soft_ack;
   logic [4:0] utmi_soft_count;
   logic utmi_hard_rst;
-  logic [DRAIN_WIDTH-1:0] buffer_drain_count;
-  logic register_access_last;
-  logic buffer_enable;
-  logic bist_enable;
+  logic gate_force;
 
   // Select the test clock at every root
   clock_mux u_core_test_mux (
@@ -180,42 +185,85 @@ module clock_reset #(
     end
   end
 
-  // Keep the buffer clock running until reads in flight have returned
+  // Copy the BIST mode for the packet buffers' synchronizers alone
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
-      buffer_drain_count <= '0;
-    end else if (buffer_request) begin
-      buffer_drain_count <= DRAIN_WIDTH'(BUFFER_DRAIN_CYCLES);
-    end else if (buffer_drain_count != '0) begin
-      buffer_drain_count <= buffer_drain_count - 1'b1;
+    if (core_sys_rst) begin
+      bist_mode_crossing <= 1'b0;
+    end else begin
+      bist_mode_crossing <= bist_mode;
     end
   end
 
-  assign buffer_enable = buffer_request | (buffer_drain_count != '0) | bist_mode | core_rst;
+  // Open every gate through each reset and in BIST
+  // core_soft_active leads core_rst by one cycle, so the registered enables
+  // cover every cycle of a soft reset and the cycle after it.
+  assign gate_force = core_soft_active || core_rst || bist_mode;
 
-  // Gate the buffer banks and crossbar
+  // Register the enables at the root
+  for (genvar gate = 0; gate < GATES; gate++) begin : gen_enable
+    clock_enable #(
+      .HOLD_CYCLES(gate == GATE_BUFFER ? BUFFER_DRAIN_CYCLES : HOLD_CYCLES)
+    ) u_enable (
+      .clk(clk_core),
+      .rst(core_sys_rst),
+      .request(gate_force || gate_request[gate]),
+      .enable(gate_enable[gate])
+    );
+  end
+
+  // Gate each unit at the root
+  clock_gate u_uas_gate (
+    .clk_in(clk_core),
+    .enable(gate_enable[GATE_UAS]),
+    .scan_en(scan_en),
+    .clk_out(clk_uas)
+  );
+
+  clock_gate u_mirror_gate (
+    .clk_in(clk_core),
+    .enable(gate_enable[GATE_MIRROR]),
+    .scan_en(scan_en),
+    .clk_out(clk_mirror)
+  );
+
+  clock_gate u_feeder_gate (
+    .clk_in(clk_core),
+    .enable(gate_enable[GATE_FEEDER]),
+    .scan_en(scan_en),
+    .clk_out(clk_feeder)
+  );
+
+  clock_gate u_allocator_gate (
+    .clk_in(clk_core),
+    .enable(gate_enable[GATE_ALLOCATOR]),
+    .scan_en(scan_en),
+    .clk_out(clk_allocator)
+  );
+
+  clock_gate u_lane0_gate (
+    .clk_in(clk_core),
+    .enable(gate_enable[GATE_LANE0]),
+    .scan_en(scan_en),
+    .clk_out(clk_lane0)
+  );
+
+  clock_gate u_lane1_gate (
+    .clk_in(clk_core),
+    .enable(gate_enable[GATE_LANE1]),
+    .scan_en(scan_en),
+    .clk_out(clk_lane1)
+  );
+
   clock_gate u_buffer_gate (
     .clk_in(clk_core),
-    .enable(buffer_enable),
+    .enable(gate_enable[GATE_BUFFER]),
     .scan_en(scan_en),
     .clk_out(clk_buffer)
   );
 
-  // Keep the BIST clock for two cycles of each register access
-  always_ff @(posedge clk_core) begin
-    if (core_sys_rst) begin
-      register_access_last <= 1'b0;
-    end else begin
-      register_access_last <= register_access;
-    end
-  end
-
-  assign bist_enable = bist_mode | register_access | register_access_last | core_rst;
-
-  // Gate the BIST controller
   clock_gate u_bist_gate (
     .clk_in(clk_core),
-    .enable(bist_enable),
+    .enable(gate_enable[GATE_BIST]),
     .scan_en(scan_en),
     .clk_out(clk_bist)
   );

@@ -51,7 +51,8 @@ module control_relay (
   // Interrupt causes
   output logic        setup_event,
   output logic        ep0_event,
-  output logic        iu_event
+  output logic        iu_event,
+  output logic        busy
 );
 
   localparam logic [6:0] ADDRESS_STATUS = 7'h08;
@@ -291,5 +292,10 @@ module control_relay (
       reg_read_data <= '0;
     end
   end
+
+  // Ask for the clock while a fetch, a handshake or an event is under way
+  assign busy = out_fetch || fetch_valid != 2'b00 || (relay_out_valid != out_owned_last) || relay_out_release
+                || relay_in_request || relay_in_write_enable || relay_in_commit || relay_in_cancel
+                || relay_answer_valid || relay_discard || toggle_reset || setup_event || ep0_event || iu_event;
 
 endmodule

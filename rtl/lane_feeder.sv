@@ -22,7 +22,9 @@ module lane_feeder #(
   output logic        release_valid,
   output logic [5:0]  release_sector,
   output logic        feed_done_valid,
-  output logic [4:0]  feed_done_tag
+  output logic [4:0]  feed_done_tag,
+  output logic        busy,
+  output logic [1:0]  lane_request
 );
 
   import uddevalla_pkg::*;
@@ -203,5 +205,11 @@ module lane_feeder #(
       end
     end
   end
+
+  // Ask for the clock while a chunk or a read is in flight
+  assign busy = active || req_valid || credits_used != '0 || fifo_count != '0 || release_valid || feed_done_valid;
+
+  // Wake the lanes that a held word waits for, because lane_data_valid follows their ready
+  assign lane_request = (fifo_count != '0) ? lanes : 2'b00;
 
 endmodule

@@ -76,7 +76,9 @@ module mirror_engine
   output logic [31:0]      reg_read_data,
 
   output logic             irq,
-  output logic             rebuild_done
+  output logic             rebuild_done,
+  output logic             busy,
+  output logic [1:0]       issue_lanes
 );
 
   localparam int ENTRY_BITS = $clog2(TRACKED_WRITES);
@@ -1235,5 +1237,14 @@ module mirror_engine
       end
     end
   end
+
+  // Ask for the clock while any work is in flight
+  assign busy = !engine_idle || tracker_used != '0 || write_pending != '0 || read_pending != '0
+                || data_pending != '0 || restart_request != '0 || lane_restart != '0 || newly_failed != '0
+                || fill_valid || rebuild_active || rebuild_done || rebuild_finished || rebuild_aborted
+                || rebuild_issue_valid || rebuild_drop_valid;
+
+  // Lanes that the issue slot waits for, because lane_cmd_valid follows their ready
+  assign issue_lanes = slot_valid ? slot_lanes_now : 2'b00;
 
 endmodule

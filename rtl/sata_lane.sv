@@ -6,6 +6,7 @@ module sata_lane
   parameter int TIMEOUT_BITS = 24
 ) (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst,
   output logic [31:0] phy_tx_data,
   output logic        phy_tx_is_k,
@@ -40,6 +41,7 @@ module sata_lane
   output logic        failed,
   output logic        link_up,
   output logic        busy,
+  output logic        idle,
   output logic [31:0] outstanding,
   input  logic        reg_valid,
   input  logic        reg_write,
@@ -267,6 +269,24 @@ module sata_lane
 
   assign rx_hold = (fifo_count == 2'd2) || (head_wait == 3'd4);
   assign drain_done = (fifo_count == 2'd0);
+
+  // Wake the lane's clock on the free-running clock
+  // The lane may stop only when it runs or has failed, has nothing outstanding
+  // or pending, and holds a SYNC in its transmit register, which the PHY then
+  // repeats.
+  sata_wake u_wake (
+    .clk(clk_free),
+    .rst(rst),
+    .phy_rx_code(phy_rx_data[23:8]),
+    .phy_rx_is_k(phy_rx_is_k),
+    .phy_rx_valid(phy_rx_valid),
+    .phy_link_up(phy_link_up),
+    .drive_present(drive_present),
+    .settled(!phy_comreset && (run || failed) && !restart),
+    .quiet(!busy && !buf_valid && !cmd_valid && !write_data_valid && !tx_request && !link_receiving
+           && phy_tx_is_k && (phy_tx_data == PRIM_SYNC_WORD)),
+    .idle(idle)
+  );
 
   // Register words of this lane
   sata_registers #(

@@ -3,6 +3,7 @@ module sram_1p_512x64 (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -22,6 +23,7 @@ module sram_1p_512x64 (
 );
 
   logic        bist_active;
+  logic        macro_clk;
   logic        observe;
   logic [63:0] macro_read_data;
   logic [63:0] bypass_data;
@@ -29,9 +31,17 @@ module sram_1p_512x64 (
 
   assign bist_active = bist_mode & bist_select;
 
+  // Clock the macro only when it is selected
+  clock_gate u_clock_gate (
+    .clk_in(clk),
+    .enable(enable | bist_active),
+    .scan_en(scan_en),
+    .clk_out(macro_clk)
+  );
+
   // Macro
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (enable),
     .A_WEN       (write),
     .A_REN       (~write),

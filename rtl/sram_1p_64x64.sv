@@ -3,6 +3,7 @@ module sram_1p_64x64 (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  address,
@@ -23,6 +24,7 @@ module sram_1p_64x64 (
 );
 
   logic        bist_active;
+  logic        macro_clk;
   logic        read_request;
   logic        capture_pending;
   logic        capture_select;
@@ -35,9 +37,17 @@ module sram_1p_64x64 (
   assign read_request = bist_active ? bist_read : (enable & ~write);
   assign unused_bist_address = bist_address[8:6];
 
+  // Clock the macro only when it is selected
+  clock_gate u_clock_gate (
+    .clk_in(clk),
+    .enable(enable | bist_active),
+    .scan_en(scan_en),
+    .clk_out(macro_clk)
+  );
+
   // Macro
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (enable),
     .A_WEN       (write),
     .A_REN       (~write),

@@ -15,8 +15,10 @@ module sram_2p_256x32 (
   input  logic [31:0] b_write_data,
   output logic [31:0] b_read_data,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        clk_bist,
   input  logic        bist_mode,
+  input  logic        bist_mode_crossing,
   input  logic        bist_select,
   input  logic        bist_port_b,
   input  logic        bist_write,
@@ -30,6 +32,8 @@ module sram_2p_256x32 (
 );
 
   logic        bist_active;
+  logic        macro_clk_a;
+  logic        macro_clk_b;
   logic        bist_access;
   logic        bist_mode_a;
   logic        read_request_a;
@@ -51,10 +55,25 @@ module sram_2p_256x32 (
   assign bist_access = bist_write | bist_read;
   assign unused_bist_address = bist_address[8];
 
+  // Clock each port of the macro only when it is selected
+  clock_gate u_clock_gate_a (
+    .clk_in(clk_a),
+    .enable(a_enable | bist_active),
+    .scan_en(scan_en),
+    .clk_out(macro_clk_a)
+  );
+
+  clock_gate u_clock_gate_b (
+    .clk_in(clk_b),
+    .enable(b_enable | bist_active),
+    .scan_en(scan_en),
+    .clk_out(macro_clk_b)
+  );
+
   // Macro
   // Both ports switch to the BIST pins together, so functional traffic on the idle port cannot disturb the test.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-    .A_CLK       (clk_a),
+    .A_CLK       (macro_clk_a),
     .A_MEN       (a_enable),
     .A_WEN       (a_write),
     .A_REN       (~a_write),
@@ -71,7 +90,7 @@ module sram_2p_256x32 (
     .A_BIST_ADDR (bist_address[7:0]),
     .A_BIST_DIN  ({32{bist_write_value}}),
     .A_BIST_BM   ({32{1'b1}}),
-    .B_CLK       (clk_b),
+    .B_CLK       (macro_clk_b),
     .B_MEN       (b_enable),
     .B_WEN       (b_write),
     .B_REN       (~b_write),
@@ -91,10 +110,12 @@ module sram_2p_256x32 (
   );
 
   // Bring the test mode into the port A clock
+  // The synchronizer takes a copy of the mode bit that drives nothing else, so
+  // the crossing stays separate from the port A clock mux select.
   sync_2ff u_bist_mode_sync (
     .clk (clk_a),
     .rst (rst_a),
-    .d   (bist_mode),
+    .d   (bist_mode_crossing),
     .q   (bist_mode_a)
   );
 

@@ -3,6 +3,7 @@ module uas_command (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // Packet bridge, OUT side
   input  logic        out_valid,
@@ -105,7 +106,8 @@ module uas_command (
   input  logic        bist_expect_value,
   input  logic        bist_compare,
   input  logic        bist_clear,
-  output logic        bist_error
+  output logic        bist_error,
+  output logic        busy
 );
 
   import uddevalla_pkg::*;
@@ -851,6 +853,7 @@ module uas_command (
     .clk             (clk),
     .rst             (rst),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .enable          (sram_enable),
     .write           (sram_write),
     .address         (sram_address),
@@ -1008,5 +1011,12 @@ module uas_command (
       in_length = 10'd512;
     end
   end
+
+  // Ask for the clock while a job, a tag, a data phase or a settle count is open
+  assign busy = job != JOB_IDLE || job_step != 3'd7 || queue_count != '0 || fill_busy || fill_next_valid || send_busy
+                || data_in_open || iu_pending || answer_take || relay_out_owned || relay_iu_open || relay_data_open
+                || relay_in_grant || head_relay_wait || discard_pending || discard_full || discard_event
+                || drain_count != '0 || head_settle != '0 || in_settle != '0 || out_release || move_commit || cmd_valid
+                || fill_done_valid || release_valid || sram_enable || open != '0 || utmi_in_reset != utmi_in_reset_last;
 
 endmodule

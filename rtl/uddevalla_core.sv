@@ -55,9 +55,16 @@ module uddevalla_core (
   logic clk_core;
   logic clk_utmi;
   logic spi_sck_root;
+  logic clk_uas;
+  logic clk_mirror;
+  logic clk_feeder;
+  logic clk_allocator;
+  logic clk_lane0;
+  logic clk_lane1;
   logic clk_buffer;
   logic clk_bist;
   logic clk_port_a;
+  logic bist_mode_crossing;
   logic core_sys_rst;
   logic core_rst;
   logic utmi_rst;
@@ -65,6 +72,38 @@ module uddevalla_core (
   logic utmi_soft_reset;
   logic core_soft_active;
   logic utmi_soft_pending;
+
+  // Root gate requests and enables
+  logic [uddevalla_pkg::GATES-1:0] gate_request;
+  logic [uddevalla_pkg::GATES-1:0] gate_enable;
+  logic        register_wake;
+  logic        uas_busy;
+  logic        relay_busy;
+  logic        mirror_busy;
+  logic        feeder_busy;
+  logic [1:0]  lane_idle;
+  logic [1:0]  issue_lanes;
+  logic [1:0]  feeder_lanes;
+  logic [3:0]  mirror_levels;
+  logic [3:0]  mirror_levels_last;
+  logic        jbod_last;
+  logic        setup_valid_held;
+  logic        ep0_in_done_held;
+  logic        ep0_status_done_held;
+  logic        usb_bus_reset_held;
+  logic [1:0]  lane_restart_held;
+
+  // Ready outputs before they are qualified by their unit's enable
+  logic        mirror_cmd_ready;
+  logic        uas_fill_ready;
+  logic        uas_send_ready;
+  logic        uas_status_ready;
+  logic [1:0]  lane_cmd_ready_raw;
+  logic [1:0]  mirror_done_ready;
+  logic        feeder_feed_ready;
+  logic        allocator_reserve_ready;
+  logic [3:0]  crossbar_req_ready;
+  logic [1:0]  lane_data_ready_raw;
 
   // SPI target to register file
   logic        host_valid;
@@ -305,20 +344,105 @@ module uddevalla_core (
     .core_soft_reset(core_soft_reset),
     .utmi_soft_reset(utmi_soft_reset),
     .bist_mode(bist_mode),
-    .register_access(reg_valid),
-    .buffer_request(|req_valid),
+    .gate_request(gate_request),
     .clk_core(clk_core),
     .lane_clk(lane_clk),
     .clk_utmi(clk_utmi),
     .spi_sck(spi_sck_root),
+    .clk_uas(clk_uas),
+    .clk_mirror(clk_mirror),
+    .clk_feeder(clk_feeder),
+    .clk_allocator(clk_allocator),
+    .clk_lane0(clk_lane0),
+    .clk_lane1(clk_lane1),
     .clk_buffer(clk_buffer),
     .clk_bist(clk_bist),
+    .gate_enable(gate_enable),
+    .bist_mode_crossing(bist_mode_crossing),
     .clk_port_a(clk_port_a),
     .core_sys_rst(core_sys_rst),
     .core_rst(core_rst),
     .utmi_rst(utmi_rst),
     .core_soft_active(core_soft_active),
     .utmi_soft_pending(utmi_soft_pending)
+  );
+
+  // Wake every unit with registers one cycle ahead of the register bus
+  assign register_wake = host_valid || reg_valid;
+
+  // Watch the levels that the mirror engine follows
+  assign mirror_levels = {lane_failed, lane_link_up};
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      mirror_levels_last <= '0;
+      jbod_last <= 1'b0;
+    end else begin
+      mirror_levels_last <= mirror_levels;
+      jbod_last <= cfg_jbod;
+    end
+  end
+
+  // Request each root gate
+  always_comb begin
+    gate_request[uddevalla_pkg::GATE_UAS] = uas_busy || relay_busy || register_wake || out_valid || fill_valid
+                                            || send_valid || status_valid || setup_valid_held || ep0_in_done_held
+                                            || ep0_status_done_held || usb_bus_reset_held;
+    gate_request[uddevalla_pkg::GATE_MIRROR] = mirror_busy || register_wake || cmd_valid || lane_done_valid != 2'b00
+                                               || feed_done_valid || fill_done_valid
+                                               || mirror_levels != mirror_levels_last || cfg_jbod != jbod_last;
+    gate_request[uddevalla_pkg::GATE_FEEDER] = feeder_busy || feed_valid;
+    gate_request[uddevalla_pkg::GATE_ALLOCATOR] = gate_request[uddevalla_pkg::GATE_UAS]
+                                                  || gate_request[uddevalla_pkg::GATE_MIRROR]
+                                                  || gate_request[uddevalla_pkg::GATE_FEEDER]
+                                                  || reserve_valid || release_valid != 2'b00;
+    gate_request[uddevalla_pkg::GATE_LANE0] = !lane_idle[0] || issue_lanes[0] || feeder_lanes[0]
+                                              || lane_restart_held[0] || register_wake;
+    gate_request[uddevalla_pkg::GATE_LANE1] = !lane_idle[1] || issue_lanes[1] || feeder_lanes[1]
+                                              || lane_restart_held[1] || register_wake;
+    gate_request[uddevalla_pkg::GATE_BUFFER] = req_valid != 4'b0000;
+    gate_request[uddevalla_pkg::GATE_BIST] = register_wake;
+  end
+
+  // Take a ready only from a unit whose clock runs in that cycle
+  assign cmd_ready = mirror_cmd_ready && gate_enable[uddevalla_pkg::GATE_MIRROR];
+  assign fill_ready = uas_fill_ready && gate_enable[uddevalla_pkg::GATE_UAS];
+  assign send_ready = uas_send_ready && gate_enable[uddevalla_pkg::GATE_UAS];
+  assign status_ready = uas_status_ready && gate_enable[uddevalla_pkg::GATE_UAS];
+  assign lane_cmd_ready = lane_cmd_ready_raw
+                          & {gate_enable[uddevalla_pkg::GATE_LANE1], gate_enable[uddevalla_pkg::GATE_LANE0]};
+  assign lane_done_ready = mirror_done_ready & {2{gate_enable[uddevalla_pkg::GATE_MIRROR]}};
+  assign feed_ready = feeder_feed_ready && gate_enable[uddevalla_pkg::GATE_FEEDER];
+  assign reserve_ready = allocator_reserve_ready && gate_enable[uddevalla_pkg::GATE_ALLOCATOR];
+  assign req_ready = crossbar_req_ready & {4{gate_enable[uddevalla_pkg::GATE_BUFFER]}};
+  assign lane_data_ready = lane_data_ready_raw
+                           & {gate_enable[uddevalla_pkg::GATE_LANE1], gate_enable[uddevalla_pkg::GATE_LANE0]};
+
+  // Hold pulses from running units until the receiving clock runs
+  pulse_hold #(
+    .WIDTH(4)
+  ) u_uas_pulse_hold (
+    .clk(clk_core),
+    .rst(core_rst),
+    .enable(gate_enable[uddevalla_pkg::GATE_UAS]),
+    .pulse({usb_bus_reset, ep0_status_done, ep0_in_done, setup_valid}),
+    .held({usb_bus_reset_held, ep0_status_done_held, ep0_in_done_held, setup_valid_held})
+  );
+
+  pulse_hold u_lane0_pulse_hold (
+    .clk(clk_core),
+    .rst(core_rst),
+    .enable(gate_enable[uddevalla_pkg::GATE_LANE0]),
+    .pulse(lane_restart[0]),
+    .held(lane_restart_held[0])
+  );
+
+  pulse_hold u_lane1_pulse_hold (
+    .clk(clk_core),
+    .rst(core_rst),
+    .enable(gate_enable[uddevalla_pkg::GATE_LANE1]),
+    .pulse(lane_restart[1]),
+    .held(lane_restart_held[1])
   );
 
   // SPI register port
@@ -465,6 +589,7 @@ module uddevalla_core (
     .core_rst(core_rst),
     .clk_port_a(clk_port_a),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .device_link_ready(device_link_ready),
     .device_config_connect(device_config_connect),
     .device_config_configured(device_config_configured),
@@ -533,6 +658,7 @@ module uddevalla_core (
     .utmi_in_reset(utmi_in_reset),
     .clk_bist(clk_bist),
     .bist_mode(bist_mode),
+    .bist_mode_crossing(bist_mode_crossing),
     .bist_select(bist_select[10:9]),
     .bist_port_b(bist_port_b),
     .bist_write(bist_write[10:9]),
@@ -547,19 +673,19 @@ module uddevalla_core (
 
   // Control endpoint and relayed IUs
   control_relay u_control_relay (
-    .clk(clk_core),
+    .clk(clk_uas),
     .rst(core_rst),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
     .reg_read_data(unit_read_data[0]),
-    .setup_valid(setup_valid),
+    .setup_valid(setup_valid_held),
     .setup_data(setup_data),
     .ep0_stall(ep0_stall),
     .ep0_status_ready(ep0_status_ready),
-    .ep0_in_done(ep0_in_done),
-    .ep0_status_done(ep0_status_done),
+    .ep0_in_done(ep0_in_done_held),
+    .ep0_status_done(ep0_status_done_held),
     .cfg_stall(cfg_stall),
     .toggle_reset(toggle_reset),
     .relay_out_valid(relay_out_valid),
@@ -590,14 +716,16 @@ module uddevalla_core (
     .discard_event(discard_event),
     .setup_event(setup_event),
     .ep0_event(ep0_event),
-    .iu_event(iu_event)
+    .iu_event(iu_event),
+    .busy(relay_busy)
   );
 
   // UAS command unit, requester 0 and release port 1
   uas_command u_uas_command (
-    .clk(clk_core),
+    .clk(clk_uas),
     .rst(core_rst),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .out_valid(out_valid),
     .out_endpoint(out_endpoint),
     .out_length(out_length),
@@ -614,7 +742,7 @@ module uddevalla_core (
     .in_commit(in_commit),
     .in_endpoint(in_endpoint),
     .in_length(in_length),
-    .usb_bus_reset(usb_bus_reset),
+    .usb_bus_reset(usb_bus_reset_held),
     .utmi_in_reset(utmi_in_reset),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
@@ -624,7 +752,7 @@ module uddevalla_core (
     .cmd_lba(cmd_lba),
     .cmd_blocks(cmd_blocks),
     .fill_valid(fill_valid),
-    .fill_ready(fill_ready),
+    .fill_ready(uas_fill_ready),
     .fill_slot(fill_slot),
     .fill_sector(fill_sector),
     .fill_count(fill_count),
@@ -632,14 +760,14 @@ module uddevalla_core (
     .fill_done_valid(fill_done_valid),
     .fill_done_slot(fill_done_slot),
     .send_valid(send_valid),
-    .send_ready(send_ready),
+    .send_ready(uas_send_ready),
     .send_slot(send_slot),
     .send_sector(send_sector),
     .send_count(send_count),
     .send_first(send_first),
     .send_error(send_error),
     .status_valid(status_valid),
-    .status_ready(status_ready),
+    .status_ready(uas_status_ready),
     .status_slot(status_slot),
     .status_code(status_code),
     .req_valid(req_valid[0]),
@@ -686,18 +814,19 @@ module uddevalla_core (
     .bist_expect_value(bist_expect_value[8]),
     .bist_compare(bist_compare),
     .bist_clear(bist_clear),
-    .bist_error(bist_error[8])
+    .bist_error(bist_error[8]),
+    .busy(uas_busy)
   );
 
   // Mirror engine
   mirror_engine #(
     .TRACKED_WRITES(uddevalla_pkg::TRACKED_WRITES)
   ) u_mirror_engine (
-    .clk(clk_core),
+    .clk(clk_mirror),
     .rst(core_rst),
     .jbod(cfg_jbod),
     .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
+    .cmd_ready(mirror_cmd_ready),
     .cmd_slot(cmd_slot),
     .cmd_write(cmd_write),
     .cmd_lun(cmd_lun),
@@ -730,7 +859,7 @@ module uddevalla_core (
     .lane_cmd_count(lane_cmd_count),
     .lane_cmd_sector(lane_cmd_sector),
     .lane_done_valid(lane_done_valid),
-    .lane_done_ready(lane_done_ready),
+    .lane_done_ready(mirror_done_ready),
     .lane_done_tag(lane_done_tag),
     .lane_done_error(lane_done_error),
     .lane_failed(lane_failed),
@@ -756,17 +885,19 @@ module uddevalla_core (
     .reg_write_data(reg_write_data),
     .reg_read_data(unit_read_data[1]),
     .irq(mirror_irq),
-    .rebuild_done(rebuild_done)
+    .rebuild_done(rebuild_done),
+    .busy(mirror_busy),
+    .issue_lanes(issue_lanes)
   );
 
   // Sector rings
   sector_allocator u_sector_allocator (
-    .clk(clk_core),
+    .clk(clk_allocator),
     .rst(core_rst),
     .reserve_valid(reserve_valid),
     .reserve_class(reserve_class),
     .reserve_count(reserve_count),
-    .reserve_ready(reserve_ready),
+    .reserve_ready(allocator_reserve_ready),
     .reserve_sector(reserve_sector),
     .release_valid(release_valid),
     .release_sector(release_sector),
@@ -780,11 +911,12 @@ module uddevalla_core (
     .clk(clk_buffer),
     .rst(core_rst),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .req_valid(req_valid),
     .req_write(req_write),
     .req_address(req_address),
     .req_write_data(req_write_data),
-    .req_ready(req_ready),
+    .req_ready(crossbar_req_ready),
     .rsp_valid(rsp_valid),
     .rsp_read_data(rsp_read_data),
     .bist_mode(bist_mode),
@@ -801,10 +933,10 @@ module uddevalla_core (
 
   // Write and rebuild sectors to the lanes, requester 3 and release port 0
   lane_feeder u_lane_feeder (
-    .clk(clk_core),
+    .clk(clk_feeder),
     .rst(core_rst),
     .feed_valid(feed_valid),
-    .feed_ready(feed_ready),
+    .feed_ready(feeder_feed_ready),
     .feed_sector(feed_sector),
     .feed_count(feed_count),
     .feed_lanes(feed_lanes),
@@ -821,7 +953,9 @@ module uddevalla_core (
     .release_valid(release_valid[0]),
     .release_sector(release_sector[0]),
     .feed_done_valid(feed_done_valid),
-    .feed_done_tag(feed_done_tag)
+    .feed_done_tag(feed_done_tag),
+    .busy(feeder_busy),
+    .lane_request(feeder_lanes)
   );
 
   // The feeder only reads
@@ -832,7 +966,8 @@ module uddevalla_core (
   sata_lane #(
     .LANE(0)
   ) u_lane0 (
-    .clk(clk_core),
+    .clk(clk_lane0),
+    .clk_free(clk_core),
     .rst(core_rst),
     .phy_tx_data(lane0_tx_data),
     .phy_tx_is_k(lane0_tx_is_k),
@@ -843,7 +978,7 @@ module uddevalla_core (
     .phy_comreset(lane0_comreset),
     .phy_link_up(lane0_link_up),
     .cmd_valid(lane_cmd_valid[0]),
-    .cmd_ready(lane_cmd_ready[0]),
+    .cmd_ready(lane_cmd_ready_raw[0]),
     .cmd_write(lane_cmd_write),
     .cmd_tag(lane_cmd_tag),
     .cmd_lba(lane_cmd_lba),
@@ -851,7 +986,7 @@ module uddevalla_core (
     .cmd_sector(lane_cmd_sector),
     .write_data(lane_data),
     .write_data_valid(lane_data_valid[0]),
-    .write_data_ready(lane_data_ready[0]),
+    .write_data_ready(lane_data_ready_raw[0]),
     .write_data_tag(lane_data_tag),
     .buf_valid(req_valid[1]),
     .buf_write(req_write[1]),
@@ -863,10 +998,11 @@ module uddevalla_core (
     .done_tag(lane_done_tag[0]),
     .done_error(lane_done_error[0]),
     .drive_present(drive_present[0]),
-    .restart(lane_restart[0]),
+    .restart(lane_restart_held[0]),
     .failed(lane_failed[0]),
     .link_up(lane_link_up[0]),
     .busy(lane_busy[0]),
+    .idle(lane_idle[0]),
     .outstanding(lane_outstanding[0]),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
@@ -879,7 +1015,8 @@ module uddevalla_core (
   sata_lane #(
     .LANE(1)
   ) u_lane1 (
-    .clk(clk_core),
+    .clk(clk_lane1),
+    .clk_free(clk_core),
     .rst(core_rst),
     .phy_tx_data(lane1_tx_data),
     .phy_tx_is_k(lane1_tx_is_k),
@@ -890,7 +1027,7 @@ module uddevalla_core (
     .phy_comreset(lane1_comreset),
     .phy_link_up(lane1_link_up),
     .cmd_valid(lane_cmd_valid[1]),
-    .cmd_ready(lane_cmd_ready[1]),
+    .cmd_ready(lane_cmd_ready_raw[1]),
     .cmd_write(lane_cmd_write),
     .cmd_tag(lane_cmd_tag),
     .cmd_lba(lane_cmd_lba),
@@ -898,7 +1035,7 @@ module uddevalla_core (
     .cmd_sector(lane_cmd_sector),
     .write_data(lane_data),
     .write_data_valid(lane_data_valid[1]),
-    .write_data_ready(lane_data_ready[1]),
+    .write_data_ready(lane_data_ready_raw[1]),
     .write_data_tag(lane_data_tag),
     .buf_valid(req_valid[2]),
     .buf_write(req_write[2]),
@@ -910,10 +1047,11 @@ module uddevalla_core (
     .done_tag(lane_done_tag[1]),
     .done_error(lane_done_error[1]),
     .drive_present(drive_present[1]),
-    .restart(lane_restart[1]),
+    .restart(lane_restart_held[1]),
     .failed(lane_failed[1]),
     .link_up(lane_link_up[1]),
     .busy(lane_busy[1]),
+    .idle(lane_idle[1]),
     .outstanding(lane_outstanding[1]),
     .reg_valid(reg_valid),
     .reg_write(reg_write),

@@ -35,6 +35,17 @@ package uddevalla_pkg;
   localparam logic [3:0] EP_DATA_IN = 4'd3;
   localparam logic [3:0] EP_DATA_OUT = 4'd4;
 
+  // Root clock gates of clk_core, in enable vector order
+  localparam int GATE_UAS = 0;
+  localparam int GATE_MIRROR = 1;
+  localparam int GATE_FEEDER = 2;
+  localparam int GATE_ALLOCATOR = 3;
+  localparam int GATE_LANE0 = 4;
+  localparam int GATE_LANE1 = 5;
+  localparam int GATE_BUFFER = 6;
+  localparam int GATE_BIST = 7;
+  localparam int GATES = 8;
+
   // Register port
   localparam logic [31:0] CHIP_ID = 32'h5544_5231;
   localparam logic [31:0] REGISTER_ERROR = 32'hDEAD_DEAD;

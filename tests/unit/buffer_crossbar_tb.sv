@@ -32,6 +32,7 @@ module buffer_crossbar_tb;
     .clk             (clk),
     .rst             (rst),
     .test_mode       (1'b0),
+    .scan_en         (1'b0),
     .req_valid       (req_valid),
     .req_write       (req_write),
     .req_address     (req_address),

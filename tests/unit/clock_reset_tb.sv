@@ -3,6 +3,8 @@
 
 module clock_reset_tb;
 
+  import uddevalla_pkg::*;
+
   logic utmi_pll_clk = 1'b0;
   logic utmi_clk = 1'b0;
   logic spi_sck_pin = 1'b0;
@@ -14,12 +16,21 @@ module clock_reset_tb;
   logic core_soft_reset = 1'b0;
   logic utmi_soft_reset = 1'b0;
   logic bist_mode = 1'b0;
-  logic register_access = 1'b0;
-  logic buffer_request = 1'b0;
+  logic [GATES-1:0] test_request = '0;
+  logic [GATES-1:0] gate_request;
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gated_clock;
+  logic bist_mode_crossing;
   logic clk_core;
   logic lane_clk;
   logic clk_utmi;
   logic spi_sck;
+  logic clk_uas;
+  logic clk_mirror;
+  logic clk_feeder;
+  logic clk_allocator;
+  logic clk_lane0;
+  logic clk_lane1;
   logic clk_buffer;
   logic clk_bist;
   logic clk_port_a;
@@ -28,8 +39,7 @@ module clock_reset_tb;
   logic utmi_rst;
   logic core_soft_active;
   logic utmi_soft_pending;
-  int buffer_edges = 0;
-  int bist_edges = 0;
+  int gate_edges [GATES];
   int port_a_edges = 0;
   int core_edges = 0;
   int failures = 0;
@@ -50,14 +60,21 @@ module clock_reset_tb;
     .core_soft_reset(core_soft_reset),
     .utmi_soft_reset(utmi_soft_reset),
     .bist_mode(bist_mode),
-    .register_access(register_access),
-    .buffer_request(buffer_request),
+    .gate_request(gate_request),
     .clk_core(clk_core),
     .lane_clk(lane_clk),
     .clk_utmi(clk_utmi),
     .spi_sck(spi_sck),
+    .clk_uas(clk_uas),
+    .clk_mirror(clk_mirror),
+    .clk_feeder(clk_feeder),
+    .clk_allocator(clk_allocator),
+    .clk_lane0(clk_lane0),
+    .clk_lane1(clk_lane1),
     .clk_buffer(clk_buffer),
     .clk_bist(clk_bist),
+    .gate_enable(gate_enable),
+    .bist_mode_crossing(bist_mode_crossing),
     .clk_port_a(clk_port_a),
     .core_sys_rst(core_sys_rst),
     .core_rst(core_rst),
@@ -66,11 +83,113 @@ module clock_reset_tb;
     .utmi_soft_pending(utmi_soft_pending)
   );
 
+  assign gated_clock[GATE_UAS] = clk_uas;
+  assign gated_clock[GATE_MIRROR] = clk_mirror;
+  assign gated_clock[GATE_FEEDER] = clk_feeder;
+  assign gated_clock[GATE_ALLOCATOR] = clk_allocator;
+  assign gated_clock[GATE_LANE0] = clk_lane0;
+  assign gated_clock[GATE_LANE1] = clk_lane1;
+  assign gated_clock[GATE_BUFFER] = clk_buffer;
+  assign gated_clock[GATE_BIST] = clk_bist;
+
   // Count edges of the derived clocks
-  always @(posedge clk_buffer) buffer_edges++;
-  always @(posedge clk_bist) bist_edges++;
+  for (genvar gate = 0; gate < GATES; gate++) begin : gen_count
+    initial gate_edges[gate] = 0;
+    always @(posedge gated_clock[gate]) gate_edges[gate]++;
+  end
+
   always @(posedge clk_port_a) port_a_edges++;
   always @(posedge clk_core) core_edges++;
+
+  // Check each enable in every cycle in which a reset reaches the units
+  int reset_cycles = 0;
+  int reset_misses = 0;
+  int core_cycles = 0;
+
+  always @(posedge clk_core) begin
+    core_cycles++;
+    if (core_cycles > 3 && core_rst) begin
+      reset_cycles++;
+      if (gate_enable != '1) begin
+        $display("gates %b closed in a reset cycle at %0t (core_rst %b, soft %b, sys %b)", ~gate_enable, $time,
+                 core_rst, core_soft_active, core_sys_rst);
+        reset_misses++;
+      end
+    end
+  end
+
+  // Feed a held valid into the mirror gate's unit, whose own ready is always set
+  localparam int STREAM_ITEMS = 200;
+  logic stream_active = 1'b0;
+  logic stream_valid = 1'b0;
+  logic stream_ready;
+  int stream_item = 0;
+  int stream_sent = 0;
+  int stream_received = 0;
+  int stream_expected = 0;
+  int stream_order_errors = 0;
+  int stream_wakes = 0;
+  int stream_open_takes = 0;
+  int stream_gap = 0;
+
+  assign stream_ready = gate_enable[GATE_MIRROR];
+
+  always @(posedge clk_core) begin
+    if (stream_valid && stream_ready) begin
+      stream_sent <= stream_sent + 1;
+      stream_item <= stream_item + 1;
+      stream_valid <= 1'b0;
+      stream_gap = $urandom_range(0, 14);
+    end else if (stream_active && !stream_valid && stream_sent < STREAM_ITEMS) begin
+      if (stream_gap == 0) begin
+        stream_valid <= 1'b1;
+        if (gate_enable[GATE_MIRROR]) begin
+          stream_open_takes++;
+        end else begin
+          stream_wakes++;
+        end
+      end else begin
+        stream_gap--;
+      end
+    end
+  end
+
+  always @(posedge clk_mirror) begin
+    if (stream_valid && stream_ready) begin
+      stream_received++;
+      if (stream_item != stream_expected) begin
+        stream_order_errors++;
+      end
+      stream_expected = stream_item + 1;
+    end
+  end
+
+
+  // Hold a pulse for the feeder gate's unit until its clock runs
+  logic pulse_in = 1'b0;
+  logic pulse_held;
+  int pulse_seen = 0;
+
+  pulse_hold u_pulse_hold (
+    .clk(clk_core),
+    .rst(core_rst),
+    .enable(gate_enable[GATE_FEEDER]),
+    .pulse(pulse_in),
+    .held(pulse_held)
+  );
+
+  always @(posedge clk_feeder) begin
+    if (pulse_held) begin
+      pulse_seen++;
+    end
+  end
+
+  // Request the mirror gate for the stream and the feeder gate for the pulse
+  always_comb begin
+    gate_request = test_request;
+    gate_request[GATE_MIRROR] = test_request[GATE_MIRROR] || stream_valid;
+    gate_request[GATE_FEEDER] = test_request[GATE_FEEDER] || pulse_held;
+  end
 
   task automatic check(input string name, input logic condition);
     if (!condition) begin
@@ -103,6 +222,7 @@ module clock_reset_tb;
   initial begin
     int cycles;
     int edges;
+    int edges_before [GATES];
     logic core_sys_seen;
 
     // Hold reset while the lock is low
@@ -196,49 +316,103 @@ module clock_reset_tb;
     #1;
     check("no soft reset left after rst_n", !core_rst && !core_soft_active && !utmi_rst);
 
-    // Buffer clock gate
-    $display("step: buffer clock gate");
+    // Every gate closes once its requests are gone
+    $display("step: gates close when idle");
     repeat (20) @(posedge clk_core);
-    edges = buffer_edges;
+    edges_before = gate_edges;
     repeat (20) @(posedge clk_core);
-    check("buffer clock stopped while idle", buffer_edges == edges);
-    @(posedge clk_core);
-    #1;
-    buffer_request = 1'b1;
-    repeat (4) @(posedge clk_core);
-    #1;
-    buffer_request = 1'b0;
-    repeat (30) @(posedge clk_core);
-    $display("buffer clock edges for a 4-cycle request: %0d", buffer_edges - edges);
-    check("buffer clock runs through the request and drain", buffer_edges - edges == 12);
-    edges = buffer_edges;
-    scan_en = 1'b1;
-    repeat (10) @(posedge clk_core);
-    scan_en = 1'b0;
-    check("scan_en forces the buffer clock", buffer_edges - edges >= 9);
+    for (int gate = 0; gate < GATES; gate++) begin
+      check($sformatf("gate %0d stopped while idle", gate), gate_edges[gate] == edges_before[gate]);
+    end
 
-    // BIST clock gate and port A clock
-    $display("step: bist clocks");
-    repeat (5) @(posedge clk_core);
-    edges = bist_edges;
+    // A request opens its gate for the next cycle and the hold after it
+    $display("step: request timing");
+    for (int gate = 0; gate < GATES; gate++) begin
+      @(posedge clk_core);
+      #1;
+      edges_before = gate_edges;
+      test_request[gate] = 1'b1;
+      check($sformatf("gate %0d closed in the request cycle", gate), gate_enable[gate] === 1'b0);
+      @(posedge clk_core);
+      #1;
+      check($sformatf("gate %0d open one cycle after the request", gate), gate_enable[gate] === 1'b1);
+      repeat (3) @(posedge clk_core);
+      #1;
+      test_request[gate] = 1'b0;
+      repeat (30) @(posedge clk_core);
+      $display("gate %0d edges for a 4-cycle request: %0d", gate, gate_edges[gate] - edges_before[gate]);
+      check($sformatf("gate %0d runs through the request and the hold", gate),
+            gate_edges[gate] - edges_before[gate] == 4 + 8);
+      for (int other = 0; other < GATES; other++) begin
+        if (other != gate) begin
+          check($sformatf("gate %0d stays closed for a request of gate %0d", other, gate),
+                gate_edges[other] == edges_before[other]);
+        end
+      end
+    end
+
+    // A stream into a stopped unit is neither lost nor duplicated
+    $display("step: handshake into a stopped unit");
+    stream_active = 1'b1;
+    wait (stream_sent == STREAM_ITEMS);
+    repeat (20) @(posedge clk_core);
+    stream_active = 1'b0;
+    $display("stream: %0d sent, %0d received, %0d out of order", stream_sent, stream_received, stream_order_errors);
+    check("every stream item received once", stream_received == STREAM_ITEMS);
+    check("stream items in order", stream_order_errors == 0);
+    check("stream crossed both open and closed gates", stream_wakes > 0 && stream_open_takes > 0);
+
+    // A pulse into a stopped unit reaches it once
+    $display("step: pulse into a stopped unit");
+    repeat (20) @(posedge clk_core);
+    pulse_seen = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      @(posedge clk_core);
+      #1;
+      pulse_in = 1'b1;
+      @(posedge clk_core);
+      #1;
+      pulse_in = 1'b0;
+      repeat (trial % 12) @(posedge clk_core);
+    end
+    repeat (20) @(posedge clk_core);
+    $display("pulses: 40 sent, %0d seen", pulse_seen);
+    check("every pulse seen once by the gated unit", pulse_seen == 40);
+
+    // Every gate runs in BIST and in shift
+    $display("step: bist and shift");
     @(posedge clk_core);
     #1;
-    register_access = 1'b1;
-    @(posedge clk_core);
-    #1;
-    register_access = 1'b0;
-    repeat (10) @(posedge clk_core);
-    $display("bist clock edges for one access: %0d", bist_edges - edges);
-    check("register access opens the bist clock for two edges", bist_edges - edges == 2);
-    edges = port_a_edges;
-    cycles = core_edges;
     bist_mode = 1'b1;
+    @(posedge clk_core);
+    edges_before = gate_edges;
+    repeat (40) @(posedge clk_core);
+    #1;
+    for (int gate = 0; gate < GATES; gate++) begin
+      check($sformatf("gate %0d runs every cycle in bist (%0d edges in 40 cycles)", gate, gate_edges[gate] - edges_before[gate]),
+            gate_edges[gate] - edges_before[gate] == 40);
+    end
+    edges = port_a_edges;
     repeat (40) @(posedge clk_core);
     check("port A clock follows clk_core in bist", port_a_edges - edges >= 39);
+    check("bist mode copy follows bist mode", bist_mode_crossing === 1'b1);
     bist_mode = 1'b0;
+    repeat (20) @(posedge clk_core);
     edges = port_a_edges;
     repeat (40) @(posedge clk_core);
     check("port A clock follows clk_utmi otherwise", port_a_edges - edges >= 19 && port_a_edges - edges <= 21);
+    check("bist mode copy clears", bist_mode_crossing === 1'b0);
+    edges_before = gate_edges;
+    scan_en = 1'b1;
+    repeat (10) @(posedge clk_core);
+    scan_en = 1'b0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      check($sformatf("scan_en forces gate %0d", gate), gate_edges[gate] - edges_before[gate] >= 9);
+    end
+
+    // Every enable was set in every reset cycle
+    $display("reset cycles checked: %0d, without an open gate: %0d", reset_cycles, reset_misses);
+    check("every gate open through every reset", reset_cycles > 100 && reset_misses == 0);
 
     // Test clock at every root
     $display("step: test mode");

@@ -67,6 +67,7 @@ module lane_feeder_tb;
     .clk             (clk),
     .rst             (rst),
     .test_mode       (1'b0),
+    .scan_en         (1'b0),
     .req_valid       ({u_feeder_req_valid, req_valid[2:0]}),
     .req_write       (req_write),
     .req_address     ({u_feeder_req_address, req_address[2], req_address[1], req_address[0]}),

@@ -26,15 +26,15 @@ kit_files=(
 # Design files of each bench, after the package
 declare -A sources=(
   [spi_register_tb]="sync_2ff spi_target register_file"
-  [clock_reset_tb]="sync_2ff clock_mux clock_gate clock_reset"
-  [sram_wrappers_tb]="sync_2ff sram_1p_64x64 sram_2p_256x32"
-  [buffer_crossbar_tb]="sram_1p_512x64 bank_channel buffer_crossbar"
+  [clock_reset_tb]="sync_2ff clock_mux clock_gate clock_enable pulse_hold clock_reset"
+  [sram_wrappers_tb]="sync_2ff clock_gate sram_1p_64x64 sram_2p_256x32"
+  [buffer_crossbar_tb]="clock_gate sram_1p_512x64 bank_channel buffer_crossbar"
   [sector_allocator_tb]="sector_allocator"
-  [lane_feeder_tb]="sram_1p_512x64 bank_channel buffer_crossbar lane_feeder"
-  [memory_bist_tb]="sync_2ff sram_1p_512x64 sram_1p_64x64 sram_2p_256x32 bank_channel buffer_crossbar memory_bist"
-  [usb_device_tb]="sync_2ff sram_2p_256x32 usb_crc5 usb_crc16 usb_receiver usb_transmitter usb_protocol usb_bus_control usb_packet_bridge usb_device"
-  [uas_command_tb]="sram_1p_64x64 uas_tag_table uas_iu_parser uas_iu_builder uas_data_mover uas_command control_relay"
-  [sata_lane_tb]="sata_pkg sata_crc32 sata_scrambler sata_link sata_transport sata_registers sata_read_fifo sata_ncq sata_control sata_lane"
+  [lane_feeder_tb]="clock_gate sram_1p_512x64 bank_channel buffer_crossbar lane_feeder"
+  [memory_bist_tb]="sync_2ff clock_gate sram_1p_512x64 sram_1p_64x64 sram_2p_256x32 bank_channel buffer_crossbar memory_bist"
+  [usb_device_tb]="sync_2ff clock_gate sram_2p_256x32 usb_crc5 usb_crc16 usb_receiver usb_transmitter usb_protocol usb_bus_control usb_packet_bridge usb_device"
+  [uas_command_tb]="clock_gate sram_1p_64x64 uas_tag_table uas_iu_parser uas_iu_builder uas_data_mover uas_command control_relay"
+  [sata_lane_tb]="sata_pkg sata_crc32 sata_scrambler sata_link sata_transport sata_registers sata_read_fifo sata_ncq sata_control sata_wake sata_lane"
   [mirror_engine_tb]="write_tracker rebuild_window mirror_engine"
 )
 

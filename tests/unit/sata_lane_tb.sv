@@ -72,6 +72,8 @@ module sata_lane_tb;
     .LANE(1),
     .TIMEOUT_BITS(13)
   ) dut (
+    .clk_free(clk),
+    .idle(),
     .*
   );
 

@@ -120,6 +120,7 @@ module uas_command_tb;
     .clk                          (clk),
     .rst                          (rst),
     .test_mode                    (1'b0),
+    .scan_en                      (1'b0),
     .out_valid                    (out_valid),
     .out_endpoint                 (out_endpoint),
     .out_length                   (out_length),
