@@ -228,12 +228,11 @@ from = ["u_core.u_usb_packet_bridge.config_acknowledge"]
 gated_by = ["u_core.u_clock_reset.core_rst"]
 reason = "The UTMI side acknowledges each configuration word with a toggle, synchronized into clk_core by u_config_acknowledge_sync, which core_rst clears. The core reloads the word only after this acknowledge."
 
-# The BIST mode bit into the packet buffers' u_bist_mode_sync is listed for
-# no mode. The functional mode's case analysis holds the port A clock mux's
-# select at 0, and in layout b30 that select shares its net with the path to
-# u_bist_mode_sync, so the bit reaches the synchronizer as a constant there.
-# In BIST mode both sides run on clk_core. A layout whose buffering splits
-# that net shows the crossing again, as layout b16 did.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.bist_mode_crossing"]
+gated_by = ["u_core.u_clock_reset.utmi_rst"]
+reason = "The BIST mode bit reaches port A of each packet buffer through u_bist_mode_sync, which utmi_rst clears. Its source is a clk_core register of its own in clock_reset that drives only these two synchronizers, so the crossing does not share a net with the port A clock mux select, which the functional mode's case analysis holds at 0, and is seen in every layout. The mode changes only while the datapath is idle, and in BIST mode both sides run on clk_core."
 
 # Held data qualified by a synchronized flag
 [[crossing]]
