@@ -5,6 +5,7 @@
     "rtl/uddevalla_pkg.sv",
     "rtl/bank_channel.sv",
     "rtl/buffer_crossbar.sv",
+    "rtl/clock_enable.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_reset.sv",
@@ -13,6 +14,7 @@
     "rtl/lane_feeder.sv",
     "rtl/memory_bist.sv",
     "rtl/mirror_engine.sv",
+    "rtl/pulse_hold.sv",
     "rtl/rebuild_window.sv",
     "rtl/register_file.sv",
     "rtl/sata_control.sv",
@@ -25,6 +27,7 @@
     "rtl/sata_registers.sv",
     "rtl/sata_scrambler.sv",
     "rtl/sata_transport.sv",
+    "rtl/sata_wake.sv",
     "rtl/sector_allocator.sv",
     "rtl/spi_target.sv",
     "rtl/sram_1p_512x64.sv",
