@@ -1298,6 +1298,15 @@ CONT is ignored until the next primitive other than CONT. Inside a frame the dri
 therefore send a primitive (HOLD, for example) before it resumes data after a CONT.
 DMAT is ignored.
 
+An idle lane stops its clock while it sends SYNC, and the PHY repeats that SYNC. When
+the drive sends X_RDY to a stopped lane, the lane may miss that first X_RDY dword: it
+starts again two cycles after the dword's strobe and answers from the next X_RDY, so its
+first R_RDY can come one received dword later than on a running lane. The drive must
+therefore repeat X_RDY until it sees R_RDY, as SATA requires, and send X_RDY at least
+twice before a CONT. Every other primitive, and a data dword that does not follow a CONT,
+also wakes the lane, as does a change of ``link_up`` or of the drive's presence. The lane
+does not stop while a command is outstanding, so its command timeout is never paused.
+
 The lane sends HOLD while it receives a Data FIS when a word has waited more than four
 cycles at the buffer port, or when its two-word read FIFO is full. With the round-robin
 buffer arbitration of this chip this does not happen in normal operation. Once the lane
@@ -1467,6 +1476,30 @@ raises ``failed``. A frame that the lane is receiving still gets its R_OK or R_E
 frame that it is sending is cut off with SYNC, and from then on the lane sends only SYNC. Write data from the lane feeder is accepted and
 dropped. A ``restart`` pulse while ``failed`` is set clears it, sends COMRESET and brings
 the drive up again. A restart at any other time is ignored.
+
+Clock gating at the ports
+-------------------------
+
+The units of the core datapath stop their clocks when they are idle (specification,
+section on clock gating). This changes no timing at the pads or in the registers except
+as listed here. A register access wakes every unit ahead of the access, so register
+reads and writes keep their timing. The USB engine and the core side of the packet
+bridge never stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event after an idle period
+     - Change
+   * - Drive sends X_RDY to an idle lane
+     - R_RDY at most one received dword later (see the lane's link rules)
+   * - Command IU or data packet for a stopped UAS command unit
+     - taken one clk_core cycle later
+   * - First buffer request after the crossbar has been idle for 8 cycles
+     - taken one clk_core cycle later, so that first read returns in five cycles
+       instead of four
+   * - Any other request into a stopped unit
+     - taken one clk_core cycle later
 
 Requests that meet on one resource
 ----------------------------------

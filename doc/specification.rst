@@ -89,39 +89,40 @@ Units
      - both
      - two 2-port packet buffers, packet descriptors and reset state between domains
    * - ``control_relay``
-     - clk_core
+     - clk_uas
      - control endpoint relay and relayed IUs, through registers
    * - ``uas_command``
-     - clk_core
+     - clk_uas
      - command IUs, READY and status IUs for 32 tags, tag context SRAM, data mover
    * - ``mirror_engine``
-     - clk_core
+     - clk_mirror
      - chunking, write tracker, hazard check, read selection, rebuild window, drive
        states, completion join, JBOD routing
    * - ``sector_allocator``
-     - clk_core
+     - clk_allocator
      - the three sector rings
    * - ``buffer_crossbar``
-     - clk_core
+     - clk_buffer
      - four requesters by eight banks, 64 bits, bank pipelines
    * - ``lane_feeder``
-     - clk_core
+     - clk_feeder
      - one read of each write and rebuild sector, pushed to every member lane
    * - ``sata_lane`` (two)
-     - clk_core
+     - clk_lane0, clk_lane1; wake detector on clk_core
      - link layer (primitives, CRC32, scrambler), transport layer (FIS), NCQ tags
    * - ``spi_target``, ``register_file``
      - spi_sck, clk_core
      - SPI mode 0 target, registers, interrupt
    * - ``memory_bist``
-     - clk_core
+     - clk_bist
      - March test of all eleven SRAMs
    * - ``drive_control``
      - clk_core
      - drive power enables, presence synchronizers and debounce, LEDs
    * - ``clock_reset``
      - all
-     - test-clock muxes, root clock gates, BIST clock mux, reset synchronizers
+     - test-clock muxes, root clock gates and their enables, BIST clock mux, reset
+       synchronizers
 
 Every SRAM sits behind a wrapper (``sram_2p_256x32``, ``sram_1p_64x64``,
 ``sram_1p_512x64``), and every clock gate, clock mux and synchronizer behind a cell
@@ -155,6 +156,16 @@ from the clock. Of the 8.333 ns cycle, 0.25 ns of setup uncertainty, about 0.35 
 derate and the capture flop's setup leave about 1.2 ns, so the read data pins go
 straight into the capture flops in the bank channel, and the bank's clock pin must not
 be clocked later than those flops.
+
+Each wrapper also holds a clock gate (``u_clock_gate``, or ``u_clock_gate_a`` and
+``u_clock_gate_b`` for the two ports of a 2-port buffer) in front of the macro's clock
+pin. Its enable is the macro's chip select (A_MEN or B_MEN) or the BIST select, and its
+test enable is scan_en. The macro samples its enable, address, data and write inputs
+only at a rising A_CLK or B_CLK edge with the chip select high, and does nothing at an
+edge with it low, so the gated clock gives the same accesses on the same edges as the
+free one. The read data stays on the macro's outputs until the next read, so the capture
+flops, which stay on the unit's clock, see the same values as before. In BIST the macro
+takes A_BIST_CLK and B_BIST_CLK instead, which come from clk_bist.
 
 In test mode each wrapper bypasses the macro: the read data seen by the logic comes from
 a flop that captures the macro's write data input, and an XOR of the address and control
@@ -190,8 +201,9 @@ round-robin per word among the requesters that address them, so two requesters o
 bank alternate word by word, and the order between them within a cycle is free. A read
 returns in four cycles without contention: the request is registered at the bank input,
 the SRAM is accessed, the data is captured at the macro, and it is registered at the
-requester. Each requester moves at most one word a cycle, so a sector crosses in 64
-cycles. A SATA lane moves a dword every 3.2 cycles on average (150 MB/s), and the USB
+requester. When the crossbar's clock has been stopped, the first request waits one
+cycle while its gate opens, so that read returns in five cycles. Each requester moves
+at most one word a cycle, so a sector crosses in 64 cycles. A SATA lane moves a dword every 3.2 cycles on average (150 MB/s), and the USB
 side a byte every two core cycles, so the crossbar is far from saturated. A write and a
 read of the same word in one cycle by different requesters cannot occur, because a
 sector is owned by one producer until it is released.
@@ -394,20 +406,129 @@ through a two-flop synchronizer, or is data held stable while a synchronized fla
 qualifies it, and is bounded in timing to one period of the faster clock. The packet
 buffers carry data between clk_utmi and clk_core inside the macro.
 
-clk_core leaves the USB PHY on the west edge. Its test-clock mux and two root gates sit
-at the pin: the buffer crossbar's gate is open while a requester has a request or data
-to drain, and the memory BIST's while BIST runs or a register access is in progress.
-Trunks on Metal4 and Metal5 with a non-default rule carry the clock and the crossbar's
-gated clock to the core centre, and trees from there reach the registers, the SRAM
+clk_core leaves the USB PHY on the west edge. Its test-clock mux and the root gates sit
+at the pin. Trunks on Metal4 and Metal5 with a non-default rule carry the free clock and
+each gated clock to the core centre, and trees from there reach the registers, the SRAM
 clock pins and the clock gates that synthesis infers from register enables. Each
-inferred gate stands at its registers and drives them through one buffer, and the
-banks are clocked from the trunk end, ahead of their registers. No unit has a gate of
-its own. The insertion delay from the PHY pin to every clk_core register and macro clock pin must be
-at most 3.0 ns at the slow corner, to stay balanced with the SATA PHY's internal
-latency. The SATA PHY's clock pin is fed from the test-clock mux output ahead of the
-root gates, on a branch of its own, and its dword registers lag that pin by 3.0 ns. The
-lanes' registers are therefore aimed close to the 3.0 ns cap, and hold padding on the
-lane-to-PHY bits is budgeted in the east band.
+inferred gate stands at its registers and drives them through one buffer, and the banks
+are clocked from the trunk end, ahead of their registers. The insertion delay from the
+PHY pin to every clk_core register and macro clock pin must be at most 3.0 ns at the
+slow corner, to stay balanced with the SATA PHY's internal latency. The SATA PHY's clock
+pin is fed from the test-clock mux output ahead of the root gates, on a branch of its
+own, and its dword registers lag that pin by 3.0 ns. The lanes' registers are therefore
+aimed close to the 3.0 ns cap, and hold padding on the lane-to-PHY bits is budgeted in
+the east band.
+
+Clock gating
+~~~~~~~~~~~~
+
+Idle power is almost all clock network and register clock pins, so every clk_core unit
+that can be idle has a root gate of its own. The gates are ``clock_gate`` wrappers of
+sg13g2_slgcp_1 placed at the PLL pin beside the test-clock mux, and each drives its own
+clock net, so a gated unit has no more levels in its tree than the crossbar had before.
+Only clock_reset, the synchronizers, the core side of the packet bridge, the core side
+of the register port (``spi_target``, ``register_file``) and drive control run on the
+free clock.
+
+.. list-table:: Root gates of clk_core
+   :header-rows: 1
+
+   * - Clock
+     - Gate
+     - Units
+     - Busy while
+     - Woken by
+   * - clk_uas
+     - u_uas_gate
+     - ``uas_command`` with the tag context SRAM, ``control_relay``
+     - a job runs, a tag is open, a data phase, IU, discard, drain or settle count is
+       pending, the relay fetches or holds a handshake, or an output pulse is high
+     - a packet in the OUT head slot, a fill, send or status request, a SETUP, EP0 done
+       or bus reset pulse of the packet bridge, a change of utmi_in_reset, a register
+       access
+   * - clk_mirror
+     - u_mirror_gate
+     - ``mirror_engine`` with the write tracker and the rebuild window
+     - a command is in stage D, H or A, a write is tracked or queued, a chunk is not
+       free, a lane has commands outstanding or a data phase pending, a feed or status
+       queue is not empty, a restart is requested, or a rebuild runs
+     - a command, a lane completion, fill done, feed done, a change of a lane's
+       failed or link_up flag or of CONTROL.jbod, a register access
+   * - clk_feeder
+     - u_feeder_gate
+     - ``lane_feeder``
+     - a chunk is active, reads are in flight, words are held, or a release or done
+       pulse is high
+     - a feed request
+   * - clk_allocator
+     - u_allocator_gate
+     - ``sector_allocator``
+     - never on its own
+     - a request of clk_uas, clk_mirror or clk_feeder, a reservation, a release
+   * - clk_lane0, clk_lane1
+     - u_lane0_gate, u_lane1_gate
+     - ``sata_lane``
+     - the lane is not idle (below)
+     - a command for the lane in the mirror engine's issue slot, a restart, a
+       received dword other than SYNC, ALIGN or CONT filler, a change of link_up or
+       drive presence, a register access
+   * - clk_buffer
+     - u_buffer_gate
+     - ``buffer_crossbar`` with the eight banks
+     - a read is in flight (the hold below covers it)
+     - a request of any requester
+   * - clk_bist
+     - u_bist_gate
+     - ``memory_bist``
+     - BIST mode
+     - a register access
+
+Each gate's enable is a flop in clock_reset (``clock_enable``), set in the cycle after a
+request and kept for 8 cycles after the last one. The gate latches its enable while
+clk_core is low, so a unit gets the edge at the end of a cycle exactly when its enable
+flop is set during that cycle. Work raised in cycle t therefore reaches a stopped unit at
+the edge that ends cycle t+1, one cycle later than on a running unit. A register access
+wakes every unit with registers from ``host_valid``, one cycle ahead of ``reg_valid``, so
+register timing does not change. The 8-cycle hold covers the four-cycle read pipeline of
+the banks and lets every registered output pulse clear before its unit stops. A unit's
+busy output never falls while anything is in flight inside it, including an SRAM read.
+
+A stopped unit keeps its registers, so its ready outputs still show its state, but no
+transfer may complete on them because the unit gets no edge. The core therefore
+qualifies every ready that crosses between gated roots with the enable of the unit
+that gives it: cmd_ready, fill_ready, send_ready, status_ready, lane_cmd_ready,
+lane_done_ready, feed_ready, reserve_ready, the crossbar's req_ready and the lanes'
+write_data_ready. Every valid on these interfaces is held until it is taken and does not
+depend on the ready, so a request into a stopped unit waits one cycle while its gate
+opens and completes once. The mirror engine's lane_cmd_valid is the exception, because it
+follows the lanes' ready, so the engine reports the lanes that its issue slot waits for
+(``issue_lanes``) to wake them. Pulses from the free clock or from another gated unit
+into a stopped unit (SETUP, EP0 done and bus reset into clk_uas, a lane restart) are
+held by ``pulse_hold`` until the first cycle in which the receiving clock runs, and
+reach the unit exactly once. Pulses from gated units into the free clock clear before
+their unit stops, because they count as busy.
+
+A lane is idle when it runs or has failed (not in COMRESET, waiting for the link or
+failing), has no command outstanding or completion pending, has no read data waiting for
+the buffer, has no frame to send and is not receiving, no command or write data waits
+for it, and its transmit register holds SYNC. The PHY repeats that SYNC while the lane is
+stopped, so the drive sees an idle link. A wake detector (``sata_wake``) on the free
+clock captures bytes 1 and 2, the K flag and the strobe of each received dword, and wakes
+the lane on any primitive other than SYNC, ALIGN and CONT, on a data dword that does not
+follow a CONT, and on a change of link_up or drive presence. A drive starts every frame
+with X_RDY, which it repeats until it sees R_RDY, so the lane misses at most the first
+X_RDY: the strobe in cycle t is captured at its end, the request follows in cycle t+1,
+and the lane's first edge ends cycle t+2, before the next dword strobe at least three
+cycles later. The lane's command timeout runs only while commands are outstanding, and a
+lane with outstanding commands is busy, so a timeout is never stopped. COMRESET and link
+bring-up run with the lane awake, because the lane is busy until it runs or has failed.
+
+While a domain is in reset its units need edges, because every reset is synchronous.
+The enables are therefore set by core_sys_rst and forced on while core_soft_active,
+core_rst or bist_mode is high. core_soft_active leads core_rst by one cycle, so every
+cycle of a datapath reset, and the cycle after it, has an edge at every gated unit. In
+shift every gate passes test_clk, because the cells' test enable is scan_en. In BIST
+every gate is open, so the SRAM wrappers' capture flops run on every cycle.
 
 Resets
 ------
@@ -472,7 +593,11 @@ Modes
 
 BIST is started and read through the register port. In BIST mode the 2-port buffers'
 port A clock and both BIST clock pins are driven from clk_core, because the macro's
-Liberty times A_DOUT from A_CLK alone.
+Liberty times A_DOUT from A_CLK alone. The port A side of each 2-port buffer learns of BIST
+mode through a synchronizer whose source is a copy of the mode bit, registered on
+clk_core in clock_reset (``bist_mode_crossing``), that drives nothing else. The crossing
+therefore does not share a net with the port A clock mux select, which the functional
+mode holds at 0.
 
 Scan uses rising-edge scan flops in eight chains of about equal length, ``scan_in[7:0]``
 to ``scan_out[7:0]``, shifted by test_clk at 20 MHz. The chains are stitched by

@@ -71,10 +71,13 @@ Known weaknesses, found by runs and by reading:
 
 - Idle power is the clock: on layout b30, of 14.06 mW of idle standard-cell power, the
   clock network takes 9.53 mW and the registers, nearly all through their clock pins,
-  4.31 mW. No unit has a gate of its own, and the inferred gates stop only registers whose
-  enables are off. A trial of whole-unit gates for the mirror engine, the UAS unit and the
-  lane feeder reached 31% idle on a clock-tree layout but put the gated units' clocks 1.1
-  to 1.7 ns later, against the insertion cap, which b30 and b32 meet with 0.18 ns to spare.
+  4.31 mW. The RTL now gives every clk_core unit that can be idle a root gate of its own at
+  the PLL pin, and each SRAM wrapper gates its macro's clock by the chip select
+  (specification, section on clock gating). No layout has been built from it yet, so the
+  power figures above are still those of b32. An earlier trial of whole-unit gates placed
+  at the units put their clocks 1.1 to 1.7 ns later, against the insertion cap, which b30
+  and b32 meet with 0.18 ns to spare; the root gates are meant to avoid that, which a
+  layout still has to show. The core side of the packet bridge stays on the free clock.
 - The JBOD ratio cannot reach 50% by clock gating alone: on the layout of run signoff-1 a
   JBOD read at line rate added 7.0 mW over idle and full load 12.2 mW, so even with no idle
   power the ratio would be 57%.
