@@ -191,6 +191,45 @@ module clock_reset_tb;
     gate_request[GATE_FEEDER] = test_request[GATE_FEEDER] || pulse_held;
   end
 
+  // Lane wake detector on the free clock
+  logic [31:0] rx_data = 32'hB5B5_957C;
+  logic rx_is_k = 1'b1;
+  logic rx_valid = 1'b0;
+  logic link_up = 1'b1;
+  logic present = 1'b1;
+  logic lane_settled = 1'b1;
+  logic lane_quiet = 1'b1;
+  logic lane_idle;
+
+  sata_wake u_wake (
+    .clk(clk_core),
+    .rst(core_rst),
+    .phy_rx_code(rx_data[23:8]),
+    .phy_rx_is_k(rx_is_k),
+    .phy_rx_valid(rx_valid),
+    .phy_link_up(link_up),
+    .drive_present(present),
+    .settled(lane_settled),
+    .quiet(lane_quiet),
+    .idle(lane_idle)
+  );
+
+  // Send one dword with a one-cycle strobe and report whether the lane was woken
+  task automatic send_dword(input logic [31:0] data, input logic is_k, output logic woken);
+    @(posedge clk_core);
+    #1;
+    rx_data = data;
+    rx_is_k = is_k;
+    rx_valid = 1'b1;
+    @(posedge clk_core);
+    #1;
+    rx_valid = 1'b0;
+    woken = !lane_idle;
+    @(posedge clk_core);
+    #1;
+    woken = woken || !lane_idle;
+  endtask
+
   task automatic check(input string name, input logic condition);
     if (!condition) begin
       $display("FAIL: %s at %0t", name, $time);
@@ -224,6 +263,7 @@ module clock_reset_tb;
     int edges;
     int edges_before [GATES];
     logic core_sys_seen;
+    logic woken;
 
     // Hold reset while the lock is low
     $display("step: power-up with lock low");
@@ -413,6 +453,67 @@ module clock_reset_tb;
     // Every enable was set in every reset cycle
     $display("reset cycles checked: %0d, without an open gate: %0d", reset_cycles, reset_misses);
     check("every gate open through every reset", reset_cycles > 100 && reset_misses == 0);
+
+    // Lane wake detector
+    $display("step: lane wake detector");
+    repeat (4) @(posedge clk_core);
+    #1;
+    check("lane idle while settled and quiet", lane_idle === 1'b1);
+    send_dword(32'hB5B5_957C, 1'b1, woken);
+    check("SYNC leaves the lane stopped", !woken);
+    send_dword(32'h7B4A_4ABC, 1'b1, woken);
+    check("ALIGN leaves the lane stopped", !woken);
+    send_dword(32'h9999_AA7C, 1'b1, woken);
+    check("CONT leaves the lane stopped", !woken);
+    send_dword(32'h1234_5678, 1'b0, woken);
+    check("filler after CONT leaves the lane stopped", !woken);
+    send_dword(32'h5757_B57C, 1'b1, woken);
+    check("X_RDY wakes the lane", woken);
+    send_dword(32'hB5B5_957C, 1'b1, woken);
+    send_dword(32'h1234_5678, 1'b0, woken);
+    check("a data dword outside CONT wakes the lane", woken);
+    send_dword(32'h3737_B57C, 1'b1, woken);
+    check("SOF wakes the lane", woken);
+
+    // Time the wake from the strobe
+    @(posedge clk_core);
+    #1;
+    rx_data = 32'h5757_B57C;
+    rx_valid = 1'b1;
+    check("no wake in the strobe cycle", lane_idle === 1'b1);
+    @(posedge clk_core);
+    #1;
+    rx_valid = 1'b0;
+    check("wake in the cycle after the strobe", lane_idle === 1'b0);
+    @(posedge clk_core);
+    #1;
+    check("one wake cycle per strobe", lane_idle === 1'b1);
+    rx_data = 32'hB5B5_957C;
+
+    // Link, presence and the lane's own state
+    link_up = 1'b0;
+    @(posedge clk_core);
+    #1;
+    check("a link change wakes the lane", lane_idle === 1'b0);
+    @(posedge clk_core);
+    #1;
+    check("a steady link lets the lane stop", lane_idle === 1'b1);
+    present = 1'b0;
+    #1;
+    check("a presence change wakes the lane", lane_idle === 1'b0);
+    @(posedge clk_core);
+    #1;
+    check("steady presence lets the lane stop", lane_idle === 1'b1);
+    lane_settled = 1'b0;
+    #1;
+    check("an unsettled lane keeps running", lane_idle === 1'b0);
+    lane_settled = 1'b1;
+    lane_quiet = 1'b0;
+    #1;
+    check("a busy lane keeps running", lane_idle === 1'b0);
+    lane_quiet = 1'b1;
+    #1;
+    check("a settled quiet lane stops", lane_idle === 1'b1);
 
     // Test clock at every root
     $display("step: test mode");

@@ -26,7 +26,7 @@ kit_files=(
 # Design files of each bench, after the package
 declare -A sources=(
   [spi_register_tb]="sync_2ff spi_target register_file"
-  [clock_reset_tb]="sync_2ff clock_mux clock_gate clock_enable pulse_hold clock_reset"
+  [clock_reset_tb]="sata_pkg sync_2ff clock_mux clock_gate clock_enable pulse_hold sata_wake clock_reset"
   [sram_wrappers_tb]="sync_2ff clock_gate sram_1p_64x64 sram_2p_256x32"
   [buffer_crossbar_tb]="clock_gate sram_1p_512x64 bank_channel buffer_crossbar"
   [sector_allocator_tb]="sector_allocator"
