@@ -1495,9 +1495,6 @@ bridge never stop.
      - R_RDY at most one received dword later (see the lane's link rules)
    * - Command IU or data packet for a stopped UAS command unit
      - taken one clk_core cycle later
-   * - First buffer request after the crossbar has been idle for 8 cycles
-     - taken one clk_core cycle later, so that first read returns in five cycles
-       instead of four
    * - Any other request into a stopped unit
      - taken one clk_core cycle later
 

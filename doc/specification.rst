@@ -201,8 +201,9 @@ round-robin per word among the requesters that address them, so two requesters o
 bank alternate word by word, and the order between them within a cycle is free. A read
 returns in four cycles without contention: the request is registered at the bank input,
 the SRAM is accessed, the data is captured at the macro, and it is registered at the
-requester. When the crossbar's clock has been stopped, the first request waits one
-cycle while its gate opens, so that read returns in five cycles. Each requester moves
+requester. Each requester also announces its first request one cycle ahead, so the
+crossbar's gate is open when the request arrives and a read returns in four cycles
+after an idle period as well. Each requester moves
 at most one word a cycle, so a sector crosses in 64 cycles. A SATA lane moves a dword every 3.2 cycles on average (150 MB/s), and the USB
 side a byte every two core cycles, so the crossbar is far from saturated. A write and a
 read of the same word in one cycle by different requesters cannot occur, because a
@@ -476,7 +477,9 @@ free clock.
      - u_buffer_gate
      - ``buffer_crossbar`` with the eight banks
      - a read is in flight (the hold below covers it)
-     - a request of any requester
+     - a request of any requester, and one cycle ahead of it the UAS data mover's
+       start or activity, the lane feeder's chunk, or a lane pushing read data into its
+       FIFO
    * - clk_bist
      - u_bist_gate
      - ``memory_bist``
@@ -489,7 +492,8 @@ clk_core is low, so a unit gets the edge at the end of a cycle exactly when its 
 flop is set during that cycle. Work raised in cycle t therefore reaches a stopped unit at
 the edge that ends cycle t+1, one cycle later than on a running unit. A register access
 wakes every unit with registers from ``host_valid``, one cycle ahead of ``reg_valid``, so
-register timing does not change. The 8-cycle hold covers the four-cycle read pipeline of
+register timing does not change, and the crossbar is woken one cycle ahead of every
+requester's first request, so the four-cycle buffer read holds. The 8-cycle hold covers the four-cycle read pipeline of
 the banks and lets every registered output pulse clear before its unit stops. A unit's
 busy output never falls while anything is in flight inside it, including an SRAM read.
 

@@ -24,7 +24,8 @@ module lane_feeder #(
   output logic        feed_done_valid,
   output logic [4:0]  feed_done_tag,
   output logic        busy,
-  output logic [1:0]  lane_request
+  output logic [1:0]  lane_request,
+  output logic        buffer_wake
 );
 
   import uddevalla_pkg::*;
@@ -211,5 +212,8 @@ module lane_feeder #(
 
   // Wake the lanes that a held word waits for, because lane_data_valid follows their ready
   assign lane_request = (fifo_count != '0) ? lanes : 2'b00;
+
+  // Open the crossbar's gate a cycle ahead of the first read
+  assign buffer_wake = start || active;
 
 endmodule

@@ -42,6 +42,7 @@ module sata_lane
   output logic        link_up,
   output logic        busy,
   output logic        idle,
+  output logic        buffer_wake,
   output logic [31:0] outstanding,
   input  logic        reg_valid,
   input  logic        reg_write,
@@ -287,6 +288,9 @@ module sata_lane
            && phy_tx_is_k && (phy_tx_data == PRIM_SYNC_WORD)),
     .idle(idle)
   );
+
+  // Open the crossbar's gate in the cycle before the read FIFO presents a word
+  assign buffer_wake = push_valid && run;
 
   // Register words of this lane
   sata_registers #(

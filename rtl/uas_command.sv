@@ -107,7 +107,8 @@ module uas_command (
   input  logic        bist_compare,
   input  logic        bist_clear,
   output logic        bist_error,
-  output logic        busy
+  output logic        busy,
+  output logic        buffer_wake
 );
 
   import uddevalla_pkg::*;
@@ -260,6 +261,7 @@ module uas_command (
 
   logic        mover_start;
   logic        mover_done;
+  logic        mover_active;
   logic        mover_out_read_enable;
   logic [7:0]  mover_out_read_address;
   logic        mover_in_write_enable;
@@ -945,6 +947,7 @@ module uas_command (
     .out_slot         (out_slot),
     .in_slot          (in_slot),
     .done             (mover_done),
+    .active           (mover_active),
     .out_read_enable  (mover_out_read_enable),
     .out_read_address (mover_out_read_address),
     .out_read_data    (out_read_data),
@@ -1013,10 +1016,13 @@ module uas_command (
   end
 
   // Ask for the clock while a job, a tag, a data phase or a settle count is open
-  assign busy = job != JOB_IDLE || job_step != 3'd7 || queue_count != '0 || fill_busy || fill_next_valid || send_busy
+  assign busy = job != JOB_IDLE || queue_count != '0 || fill_busy || fill_next_valid || send_busy
                 || data_in_open || iu_pending || answer_take || relay_out_owned || relay_iu_open || relay_data_open
                 || relay_in_grant || head_relay_wait || discard_pending || discard_full || discard_event
                 || drain_count != '0 || head_settle != '0 || in_settle != '0 || out_release || move_commit || cmd_valid
                 || fill_done_valid || release_valid || sram_enable || open != '0 || utmi_in_reset != utmi_in_reset_last;
+
+  // Open the crossbar's gate a cycle ahead of the mover's first request
+  assign buffer_wake = mover_start || mover_active;
 
 endmodule

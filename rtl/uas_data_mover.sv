@@ -8,6 +8,7 @@ module uas_data_mover (
   input  logic        out_slot,
   input  logic        in_slot,
   output logic        done,
+  output logic        active,
   output logic        out_read_enable,
   output logic [7:0]  out_read_address,
   input  logic [31:0] out_read_data,
@@ -133,6 +134,8 @@ module uas_data_mover (
       endcase
     end
   end
+
+  assign active = step != STEP_IDLE;
 
   // Packet buffer ports
   assign read_ahead = copy_mode == MODE_OUT && !last_word &&

@@ -84,6 +84,9 @@ module uddevalla_core (
   logic [1:0]  lane_idle;
   logic [1:0]  issue_lanes;
   logic [1:0]  feeder_lanes;
+  logic        uas_buffer_wake;
+  logic        feeder_buffer_wake;
+  logic [1:0]  lane_buffer_wake;
   logic [3:0]  mirror_levels;
   logic [3:0]  mirror_levels_last;
   logic        jbod_last;
@@ -400,7 +403,8 @@ module uddevalla_core (
                                               || lane_restart_held[0] || register_wake;
     gate_request[uddevalla_pkg::GATE_LANE1] = !lane_idle[1] || issue_lanes[1] || feeder_lanes[1]
                                               || lane_restart_held[1] || register_wake;
-    gate_request[uddevalla_pkg::GATE_BUFFER] = req_valid != 4'b0000;
+    gate_request[uddevalla_pkg::GATE_BUFFER] = req_valid != 4'b0000 || uas_buffer_wake || feeder_buffer_wake
+                                               || lane_buffer_wake != 2'b00;
     gate_request[uddevalla_pkg::GATE_BIST] = register_wake;
   end
 
@@ -815,7 +819,8 @@ module uddevalla_core (
     .bist_compare(bist_compare),
     .bist_clear(bist_clear),
     .bist_error(bist_error[8]),
-    .busy(uas_busy)
+    .busy(uas_busy),
+    .buffer_wake(uas_buffer_wake)
   );
 
   // Mirror engine
@@ -955,7 +960,8 @@ module uddevalla_core (
     .feed_done_valid(feed_done_valid),
     .feed_done_tag(feed_done_tag),
     .busy(feeder_busy),
-    .lane_request(feeder_lanes)
+    .lane_request(feeder_lanes),
+    .buffer_wake(feeder_buffer_wake)
   );
 
   // The feeder only reads
@@ -1003,6 +1009,7 @@ module uddevalla_core (
     .link_up(lane_link_up[0]),
     .busy(lane_busy[0]),
     .idle(lane_idle[0]),
+    .buffer_wake(lane_buffer_wake[0]),
     .outstanding(lane_outstanding[0]),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
@@ -1052,6 +1059,7 @@ module uddevalla_core (
     .link_up(lane_link_up[1]),
     .busy(lane_busy[1]),
     .idle(lane_idle[1]),
+    .buffer_wake(lane_buffer_wake[1]),
     .outstanding(lane_outstanding[1]),
     .reg_valid(reg_valid),
     .reg_write(reg_write),

@@ -74,6 +74,7 @@ module sata_lane_tb;
   ) dut (
     .clk_free(clk),
     .idle(),
+    .buffer_wake(),
     .*
   );
 
