@@ -62,6 +62,9 @@ module sata_lane_tb;
   logic [6:0] reg_address;
   logic [31:0] reg_write_data;
   logic [31:0] reg_read_data;
+  logic idle;
+  int idle_cycles = 0;
+  int idle_errors = 0;
 
   int errors = 0;
 
@@ -73,10 +76,24 @@ module sata_lane_tb;
     .TIMEOUT_BITS(13)
   ) dut (
     .clk_free(clk),
-    .idle(),
+    .idle(idle),
     .buffer_wake(),
     .*
   );
+
+  // Let the lane's clock stop only when it runs or has failed, with nothing outstanding
+  always @(posedge clk) begin
+    if (!rst && idle) begin
+      idle_cycles++;
+      if (busy || phy_comreset || !(link_up || failed) || buf_valid || cmd_valid || write_data_valid) begin
+        idle_errors++;
+        if (idle_errors <= 5) begin
+          $display("FAIL: lane idle at %0t with busy %b comreset %b link_up %b failed %b buf_valid %b", $time, busy,
+                   phy_comreset, link_up, failed, buf_valid);
+        end
+      end
+    end
+  end
 
   // Report a failed check
   task automatic check(input bit condition, input string message);
@@ -759,6 +776,8 @@ module sata_lane_tb;
     read_register(7'h26, value);
     check(value[23:16] == 8'd3, $sformatf("failures counted %0d", value[23:16]));
 
+    $display("lane idle in %0d cycles, %0d of them with work in the lane", idle_cycles, idle_errors);
+    check(idle_cycles > 0 && idle_errors == 0, "lane idle only when settled and quiet");
     $display("HOLD %0d (%0d while receiving), HOLDA %0d, drive retries %0d", host_holds, host_holds_receiving,
              host_holdas, drive_retries);
     if (errors == 0) begin
