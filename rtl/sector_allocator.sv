@@ -21,8 +21,8 @@ module sector_allocator (
   logic [5:0] next_rebuild;
   logic       reserve_taken;
   logic [4:0] write_sum;
-  logic [5:0] read_sum;
-  logic [2:0] rebuild_sum;
+  logic [3:0] read_sum;
+  logic [3:0] rebuild_sum;
   logic [1:0] released_write;
   logic [1:0] released_read;
   logic [1:0] released_rebuild;
@@ -56,8 +56,8 @@ module sector_allocator (
 
   // Advance each ring past the reserved run
   assign write_sum = next_write[4:0] + reserve_count;
-  assign read_sum = {1'b0, next_read[4:0]} + {1'b0, reserve_count};
-  assign rebuild_sum = next_rebuild[2:0] + reserve_count[2:0];
+  assign read_sum = next_read[3:0] + reserve_count[3:0];
+  assign rebuild_sum = next_rebuild[3:0] + reserve_count[3:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,14 +70,10 @@ module sector_allocator (
           next_write <= {1'b0, write_sum};
         end
         CLASS_READ: begin
-          if (read_sum >= 6'd24) begin
-            next_read <= READ_FIRST + (read_sum - 6'd24);
-          end else begin
-            next_read <= READ_FIRST + read_sum;
-          end
+          next_read <= {2'b10, read_sum};
         end
         CLASS_REBUILD: begin
-          next_rebuild <= {3'b111, rebuild_sum};
+          next_rebuild <= {2'b11, rebuild_sum};
         end
         default: begin
         end
@@ -109,8 +105,8 @@ module sector_allocator (
   always_ff @(posedge clk) begin
     if (rst) begin
       free_write <= 6'd32;
-      free_read <= 6'd24;
-      free_rebuild <= 6'd8;
+      free_read <= 6'd16;
+      free_rebuild <= 6'd16;
     end else begin
       free_write <= free_write - taken_write + 6'(released_write);
       free_read <= free_read - taken_read + 6'(released_read);

@@ -15,8 +15,8 @@ package uddevalla_pkg;
   localparam logic [5:0] WRITE_FIRST = 6'd0;
   localparam logic [5:0] WRITE_LAST = 6'd31;
   localparam logic [5:0] READ_FIRST = 6'd32;
-  localparam logic [5:0] READ_LAST = 6'd55;
-  localparam logic [5:0] REBUILD_FIRST = 6'd56;
+  localparam logic [5:0] READ_LAST = 6'd47;
+  localparam logic [5:0] REBUILD_FIRST = 6'd48;
   localparam logic [5:0] REBUILD_LAST = 6'd63;
 
   localparam logic [1:0] CLASS_WRITE = 2'd0;

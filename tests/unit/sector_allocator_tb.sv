@@ -19,7 +19,7 @@ module sector_allocator_tb;
   logic [5:0] next_sector [3];
   logic [5:0] oldest_sector [3];
   int         reserved [3];
-  int         ring_size [3] = '{32, 24, 8};
+  int         ring_size [3] = '{32, 16, 16};
   int         errors = 0;
   int         reserves = 0;
   int         refusals = 0;
@@ -70,7 +70,7 @@ module sector_allocator_tb;
       // Pick this cycle's requests
       @(negedge clk);
       class_number = $urandom_range(2);
-      count = (step % 500 < 20) ? 16 : $urandom_range(1, class_number == 2 ? 8 : 16);
+      count = (step % 500 < 20) ? (class_number == 2 ? 8 : 16) : $urandom_range(1, class_number == 2 ? 8 : 16);
       reserve_valid = ($urandom_range(99) < 40);
       reserve_class = 2'(class_number);
       reserve_count = 5'(count);
