@@ -51,6 +51,7 @@ module mirror_engine
   input  logic [1:0]       lane_done_error,
   input  logic [1:0]       lane_failed,
   input  logic [1:0]       lane_link_up,
+  input  logic [1:0]       lane_passthrough_busy,
   output logic [1:0]       lane_restart,
 
   output logic             feed_valid,
@@ -76,6 +77,7 @@ module mirror_engine
   output logic [31:0]      reg_read_data,
 
   output logic             irq,
+  output logic             error_raised,
   output logic             rebuild_done
 );
 
@@ -126,19 +128,26 @@ module mirror_engine
   logic        rebuild_target;
   logic        rebuild_holding;
   logic        rebuild_ready;
+  logic        rebuild_advance;
   logic [44:0] window_position;
+  logic [44:0] trailing_position;
   logic [44:0] next_position;
   logic        next_clear;
   logic        rebuild_reserve_request;
   logic [4:0]  rebuild_reserve_count;
   logic        rebuild_reserve_grant;
-  logic        rebuild_issue_valid;
-  logic        rebuild_issue_write;
-  logic [47:0] rebuild_issue_lba;
-  logic [4:0]  rebuild_issue_count;
-  logic [5:0]  rebuild_issue_sector;
-  logic        rebuild_issue_taken;
-  logic        rebuild_issue_dropped;
+  logic        rebuild_read_valid;
+  logic [47:0] rebuild_read_lba;
+  logic [4:0]  rebuild_read_count;
+  logic [5:0]  rebuild_read_sector;
+  logic        rebuild_read_taken;
+  logic        rebuild_read_dropped;
+  logic        rebuild_write_valid;
+  logic [47:0] rebuild_write_lba;
+  logic [4:0]  rebuild_write_count;
+  logic [5:0]  rebuild_write_sector;
+  logic        rebuild_write_taken;
+  logic        rebuild_write_dropped;
   logic        rebuild_drop_valid;
   logic [5:0]  rebuild_drop_sector;
   logic [4:0]  rebuild_drop_count;
@@ -148,6 +157,7 @@ module mirror_engine
   logic        rebuild_read_error;
   logic        rebuild_write_error;
   logic        rebuild_fed;
+  logic        rebuild_read_failed;
   logic        rebuild_finished;
   logic        rebuild_aborted;
   logic        rebuild_start;
@@ -216,6 +226,7 @@ module mirror_engine
   logic [TRACKED_WRITES-1:0][5:0] entry_open;
   logic [TRACKED_WRITES-1:0]      entry_created;
   logic [TRACKED_WRITES-1:0]      entry_error;
+  logic [TRACKED_WRITES-1:0]      entry_medium;
 
   // Chunk table, one row per tag
   logic [TAGS-1:0][2:0]   chunk_state;
@@ -225,6 +236,7 @@ module mirror_engine
   logic [TAGS-1:0][1:0]   chunk_done;
   logic [TAGS-1:0][1:0]   chunk_good;
   logic [TAGS-1:0]        chunk_fed;
+  logic [TAGS-1:0]        chunk_medium;
 
   // Chunk table as read by a tag, zero past the last row
   // A tag has five bits and can name a row that the table lacks, such as the
@@ -233,16 +245,19 @@ module mirror_engine
   logic [31:0]                 chunk_write_read;
   logic [31:0][ENTRY_BITS-1:0] chunk_entry_read;
   logic [31:0][1:0]            chunk_issued_read;
+  logic [31:0][1:0]            chunk_done_read;
 
   always_comb begin
     chunk_state_read = '0;
     chunk_write_read = '0;
     chunk_entry_read = '0;
     chunk_issued_read = '0;
+    chunk_done_read = '0;
     chunk_state_read[TAGS-1:0] = chunk_state;
     chunk_write_read[TAGS-1:0] = chunk_write;
     chunk_entry_read[TAGS-1:0] = chunk_entry;
     chunk_issued_read[TAGS-1:0] = chunk_issued;
+    chunk_done_read[TAGS-1:0] = chunk_done;
   end
 
   // Write chunks waiting for issue, in command order
@@ -312,7 +327,10 @@ module mirror_engine
   logic [31:0] slot_error;
 
   // Registers
-  logic [3:0]  irq_cause;
+  logic [4:0]  irq_cause;
+  logic        rebuild_error_flag;
+  logic [1:0]  write_error_fail;
+  logic [1:0]  drive_dropped;
 
   // Stage D computes the last LBA
   assign cmd_ready = !d_valid;
@@ -350,7 +368,7 @@ module mirror_engine
     .check_last(h_last),
     .check_hit(tracker_hit),
     .next_position(next_position),
-    .scan_run(rebuild_ready && !a_next_hit),
+    .scan_run(rebuild_ready && !rebuild_advance && !a_next_hit),
     .scan_clear(tracker_scan_clear),
     .allocate_valid(a_moves && a_write),
     .allocate_first(a_first),
@@ -365,12 +383,12 @@ module mirror_engine
   );
 
   assign a_hit = a_valid && a_write && a_first <= h_last && h_first <= a_last;
-  assign window_hit = rebuild_holding && h_first[47:3] <= window_position && window_position <= h_last[47:3];
+  assign window_hit = rebuild_holding && h_first[47:3] <= window_position && trailing_position <= h_last[47:3];
 
   // While the window may advance, a write must also clear its next position
   assign next_hit = rebuild_ready && h_first[47:3] <= next_position && next_position <= h_last[47:3];
   assign h_stall = h_write && !jbod && (tracker_hit || a_hit || window_hit || next_hit);
-  assign h_behind = rebuild_holding && h_last[47:3] < window_position;
+  assign h_behind = rebuild_active && h_last[47:3] < trailing_position;
   assign h_moves = h_valid && !h_stall && (!a_valid || a_moves);
 
   always_ff @(posedge clk) begin
@@ -398,7 +416,8 @@ module mirror_engine
   // Stage A takes a tracker entry and hands the command to the planner
   assign a_moves = a_valid && queue_count != 2'd2 && (!a_write || tracker_ready);
 
-  // The tracker scan restarts while stage A holds a write on the next position
+  // The tracker scan restarts while stage A holds a write on the next position, and
+  // in the cycle of an advance, because the window stays ready while it holds one chunk
   assign a_next_hit = a_valid && a_write && a_first[47:3] <= next_position && next_position <= a_last[47:3];
   assign next_clear = tracker_scan_clear && !a_next_hit;
 
@@ -557,10 +576,13 @@ module mirror_engine
   logic [1:0] read_position;
   logic [1:0] read_eligible;
   logic       read_lane;
+  logic [READ_CHUNKS-1:0][1:0] position_eligible;
+  logic [READ_CHUNKS-1:0][1:0] position_free;
   logic       host_write_ready;
   logic [1:0] host_write_lanes;
   logic       feed_space;
-  logic       load_rebuild;
+  logic       load_rebuild_write;
+  logic       load_rebuild_read;
   logic       load_write;
   logic       load_read;
   logic       read_unserved;
@@ -568,13 +590,30 @@ module mirror_engine
   assign write_head_tag = write_tag[write_head];
   assign feed_space = feed_queue_count_used <= 3'd2;
 
-  // Pick the oldest read chunk waiting for a drive
+  // Drives that hold valid data for each read chunk
+  // A drive that reported a medium error on the chunk is left out, and a lane
+  // held by a pass-through is used only when no other drive can serve.
+  always_comb begin
+    for (int p = 0; p < READ_CHUNKS; p++) begin
+      if (jbod) begin
+        position_eligible[p] = '0;
+        position_eligible[p][read_lun[p]] = read_member[read_lun[p]];
+      end else begin
+        position_eligible[p] = read_member | (read_target & {2{read_behind[p]}});
+      end
+      position_eligible[p] = position_eligible[p] & ~chunk_done_read[read_tag[p]];
+      position_free[p] = position_eligible[p] & ~lane_passthrough_busy;
+    end
+  end
+
+  // Pick the oldest read chunk that a drive can take now, or that none can serve
   always_comb begin
     read_candidate_found = 1'b0;
     read_candidate = '0;
     read_position = '0;
     for (int p = READ_CHUNKS - 1; p >= 0; p--) begin
-      if (3'(p) < read_pending && chunk_state_read[read_tag[read_head + 2'(p)]] == CHUNK_WAIT) begin
+      if (3'(p) < read_pending && chunk_state_read[read_tag[read_head + 2'(p)]] == CHUNK_WAIT
+          && (position_free[read_head + 2'(p)] != 2'b00 || position_eligible[read_head + 2'(p)] == 2'b00)) begin
         read_candidate_found = 1'b1;
         read_candidate = read_tag[read_head + 2'(p)];
         read_position = read_head + 2'(p);
@@ -584,12 +623,7 @@ module mirror_engine
 
   // Pick the drive for a read chunk
   always_comb begin
-    if (jbod) begin
-      read_eligible = '0;
-      read_eligible[read_lun[read_position]] = read_member[read_lun[read_position]];
-    end else begin
-      read_eligible = read_member | (read_target & {2{read_behind[read_position]}});
-    end
+    read_eligible = position_free[read_position];
     if (read_eligible == 2'b11) begin
       read_lane = outstanding[1] < outstanding[0];
     end else begin
@@ -606,16 +640,21 @@ module mirror_engine
     end
   end
 
-  assign host_write_ready = write_filled != 4'd0 && (data_pending & host_write_lanes) == 2'b00;
+  assign host_write_ready = write_filled != 4'd0 && ((data_pending | lane_passthrough_busy) & host_write_lanes) == 2'b00;
 
   // Give host writes the slot ahead of the rebuild, which only uses the lanes' spare time.
   // A rebuild read also waits for a host write's data phase on its lane, because the drive
-  // may send the read data first and hold up the mirrored feed.
+  // may send the read data first and hold up the mirrored feed. Nothing is loaded for a
+  // lane held by a pass-through, so that the slot stays free for the other lane.
   assign load_write = !slot_valid && host_write_ready && feed_space;
-  assign load_rebuild = !slot_valid && !load_write && rebuild_issue_valid && feed_space
-                        && !data_pending[rebuild_issue_write ? rebuild_target : rebuild_source];
-  assign load_read = !slot_valid && !load_rebuild && !load_write && read_candidate_found && read_eligible != 2'b00;
-  assign read_unserved = !slot_valid && !load_rebuild && !load_write && read_candidate_found && read_eligible == 2'b00;
+  assign load_rebuild_write = !slot_valid && !load_write && rebuild_write_valid && feed_space
+                              && !data_pending[rebuild_target] && !lane_passthrough_busy[rebuild_target];
+  assign load_rebuild_read = !slot_valid && !load_write && !load_rebuild_write && rebuild_read_valid
+                             && !data_pending[rebuild_source] && !lane_passthrough_busy[rebuild_source];
+  assign load_read = !slot_valid && !load_rebuild_write && !load_rebuild_read && !load_write && read_candidate_found
+                     && read_eligible != 2'b00;
+  assign read_unserved = !slot_valid && !load_rebuild_write && !load_rebuild_read && !load_write && read_candidate_found
+                         && position_eligible[read_position] == 2'b00;
 
   // Lanes still able to take the slot's command
   always_comb begin
@@ -638,8 +677,10 @@ module mirror_engine
   assign lane_cmd_count = slot_count;
   assign lane_cmd_sector = slot_sector;
 
-  assign rebuild_issue_taken = slot_transfer && (slot_kind == ISSUE_COPY_READ || slot_kind == ISSUE_COPY_WRITE);
-  assign rebuild_issue_dropped = slot_dropped && (slot_kind == ISSUE_COPY_READ || slot_kind == ISSUE_COPY_WRITE);
+  assign rebuild_read_taken = slot_transfer && slot_kind == ISSUE_COPY_READ;
+  assign rebuild_read_dropped = slot_dropped && slot_kind == ISSUE_COPY_READ;
+  assign rebuild_write_taken = slot_transfer && slot_kind == ISSUE_COPY_WRITE;
+  assign rebuild_write_dropped = slot_dropped && slot_kind == ISSUE_COPY_WRITE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -654,14 +695,22 @@ module mirror_engine
       if (slot_transfer || slot_empty_write || slot_dropped) begin
         slot_valid <= 1'b0;
       end
-      if (load_rebuild) begin
+      if (load_rebuild_write) begin
         slot_valid <= 1'b1;
-        slot_kind <= rebuild_issue_write ? ISSUE_COPY_WRITE : ISSUE_COPY_READ;
+        slot_kind <= ISSUE_COPY_WRITE;
         slot_tag <= REBUILD_TAG;
-        slot_lba <= rebuild_issue_lba;
-        slot_count <= rebuild_issue_count;
-        slot_sector <= rebuild_issue_sector;
-        slot_lanes <= rebuild_issue_write ? {rebuild_target, !rebuild_target} : {rebuild_source, !rebuild_source};
+        slot_lba <= rebuild_write_lba;
+        slot_count <= rebuild_write_count;
+        slot_sector <= rebuild_write_sector;
+        slot_lanes <= {rebuild_target, !rebuild_target};
+      end else if (load_rebuild_read) begin
+        slot_valid <= 1'b1;
+        slot_kind <= ISSUE_COPY_READ;
+        slot_tag <= REBUILD_TAG;
+        slot_lba <= rebuild_read_lba;
+        slot_count <= rebuild_read_count;
+        slot_sector <= rebuild_read_sector;
+        slot_lanes <= {rebuild_source, !rebuild_source};
       end else if (load_write) begin
         slot_valid <= 1'b1;
         slot_kind <= ISSUE_HOST_WRITE;
@@ -836,6 +885,7 @@ module mirror_engine
       entry_open <= '0;
       entry_created <= '0;
       entry_error <= '0;
+      entry_medium <= '0;
     end else begin
       for (int e = 0; e < TRACKED_WRITES; e++) begin
         entry_open[e] <= entry_open[e]
@@ -847,12 +897,14 @@ module mirror_engine
       end
       if (retire && !retire_good) begin
         entry_error[retire_entry] <= 1'b1;
+        entry_medium[retire_entry] <= entry_medium[retire_entry] || chunk_medium[retire_tag];
       end
       if (a_moves && a_write) begin
         entry_slot[tracker_index] <= a_slot;
         entry_lun[tracker_index] <= a_lun;
         entry_created[tracker_index] <= 1'b0;
         entry_error[tracker_index] <= 1'b0;
+        entry_medium[tracker_index] <= 1'b0;
       end
     end
   end
@@ -865,7 +917,17 @@ module mirror_engine
 
   assign status_space = status_used <= 3'(STATUS_DEPTH - 2);
   assign status_push_write = retire_closes;
-  assign write_code = (entry_error[retire_entry] || !retire_good) ? STATUS_MEDIUM_ERROR : STATUS_GOOD;
+  // A write that a drive refused with a medium error reports a write error, and one
+  // that reached no drive in service an unrecovered error
+  always_comb begin
+    if (entry_medium[retire_entry] || (!retire_good && chunk_medium[retire_tag])) begin
+      write_code = STATUS_WRITE_ERROR;
+    end else if (entry_error[retire_entry] || !retire_good) begin
+      write_code = STATUS_MEDIUM_ERROR;
+    end else begin
+      write_code = STATUS_GOOD;
+    end
+  end
   assign status_push_read = send_taken && send_last;
   assign read_code = (send_error || slot_error[send_slot]) ? STATUS_MEDIUM_ERROR : STATUS_GOOD;
   assign status_valid = status_used != 3'd0;
@@ -980,6 +1042,22 @@ module mirror_engine
   assign rebuild_write_error = lane_done_error[rebuild_target];
   assign rebuild_fed = feed_done_valid && feed_done_tag == REBUILD_TAG;
 
+  // A write error fails the drive in RAID-1, unless the drive holds the last complete copy
+  logic [1:0] other_member;
+
+  assign other_member = {read_member[0], read_member[1]};
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      write_error_fail[i] = !jbod && lane_done_valid[i] && lane_done_error[i] && lane_done_tag[i] < 5'(TAGS)
+                            && chunk_write_read[lane_done_tag[i]] && chunk_state_read[lane_done_tag[i]] == CHUNK_ISSUED
+                            && chunk_issued_read[lane_done_tag[i]][i] && in_service[i]
+                            && !(drive_state[i] == DRIVE_MEMBER && !other_member[i]);
+      drive_dropped[i] = newly_failed[i] || write_error_fail[i]
+                         || (rebuild_aborted && rebuild_target == 1'(i) && drive_state[i] == DRIVE_REBUILDING);
+    end
+  end
+
   // Lane counters, data phases and restarts
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1017,6 +1095,7 @@ module mirror_engine
       chunk_done <= '0;
       chunk_good <= '0;
       chunk_fed <= '0;
+      chunk_medium <= '0;
     end else begin
       // Create a chunk with its reserved sectors
       if (planner_grant) begin
@@ -1027,6 +1106,7 @@ module mirror_engine
         chunk_done[free_tag] <= '0;
         chunk_good[free_tag] <= '0;
         chunk_fed[free_tag] <= 1'b0;
+        chunk_medium[free_tag] <= 1'b0;
       end
 
       // Move chunks into the issue slot
@@ -1055,14 +1135,20 @@ module mirror_engine
         end
       end
 
-      // Take completions; a failed read goes back to wait for the survivor
+      // Take completions. A write counts only on a drive still in service. A read
+      // with an error goes back to wait for another drive, and the drive that
+      // reported it is marked so that the chunk never returns to it.
       for (int i = 0; i < 2; i++) begin
         if (lane_done_valid[i] && lane_done_tag[i] < 5'(TAGS)
             && chunk_state_read[lane_done_tag[i]] == CHUNK_ISSUED && chunk_issued_read[lane_done_tag[i]][i]) begin
           if (chunk_write_read[lane_done_tag[i]]) begin
             chunk_done[lane_done_tag[i]][i] <= 1'b1;
-            chunk_good[lane_done_tag[i]][i] <= !lane_done_error[i];
+            chunk_good[lane_done_tag[i]][i] <= !lane_done_error[i] && in_service[i];
+            if (lane_done_error[i]) begin
+              chunk_medium[lane_done_tag[i]] <= 1'b1;
+            end
           end else if (lane_done_error[i]) begin
+            chunk_done[lane_done_tag[i]][i] <= 1'b1;
             chunk_state[lane_done_tag[i]] <= CHUNK_WAIT;
           end else begin
             chunk_state[lane_done_tag[i]] <= CHUNK_READY;
@@ -1076,7 +1162,7 @@ module mirror_engine
 
       // A failed drive leaves every join, and its earlier completions no longer count
       for (int i = 0; i < 2; i++) begin
-        if (newly_failed[i]) begin
+        if (drive_dropped[i]) begin
           for (int t = 0; t < TAGS; t++) begin
             chunk_good[t][i] <= 1'b0;
           end
@@ -1108,20 +1194,27 @@ module mirror_engine
     .target(rebuild_target),
     .holding(rebuild_holding),
     .ready(rebuild_ready),
+    .advance(rebuild_advance),
     .window_position(window_position),
+    .trailing_position(trailing_position),
     .next_position(next_position),
     .next_clear(next_clear),
     .reserve_request(rebuild_reserve_request),
     .reserve_count(rebuild_reserve_count),
     .reserve_grant(rebuild_reserve_grant),
     .reserve_sector(reserve_sector),
-    .issue_valid(rebuild_issue_valid),
-    .issue_write(rebuild_issue_write),
-    .issue_lba(rebuild_issue_lba),
-    .issue_count(rebuild_issue_count),
-    .issue_sector(rebuild_issue_sector),
-    .issue_taken(rebuild_issue_taken),
-    .issue_dropped(rebuild_issue_dropped),
+    .read_valid(rebuild_read_valid),
+    .read_lba(rebuild_read_lba),
+    .read_count(rebuild_read_count),
+    .read_sector(rebuild_read_sector),
+    .read_taken(rebuild_read_taken),
+    .read_dropped(rebuild_read_dropped),
+    .write_valid(rebuild_write_valid),
+    .write_lba(rebuild_write_lba),
+    .write_count(rebuild_write_count),
+    .write_sector(rebuild_write_sector),
+    .write_taken(rebuild_write_taken),
+    .write_dropped(rebuild_write_dropped),
     .drop_valid(rebuild_drop_valid),
     .drop_sector(rebuild_drop_sector),
     .drop_count(rebuild_drop_count),
@@ -1131,6 +1224,7 @@ module mirror_engine
     .write_done_valid(rebuild_write_done),
     .write_done_error(rebuild_write_error),
     .fed(rebuild_fed),
+    .read_error(rebuild_read_failed),
     .finished(rebuild_finished),
     .aborted(rebuild_aborted)
   );
@@ -1155,15 +1249,18 @@ module mirror_engine
       drive_state <= {DRIVE_MEMBER, DRIVE_MEMBER};
       restart_request <= '0;
       rebuild_end <= '0;
+      rebuild_error_flag <= 1'b0;
       irq_cause <= '0;
       irq <= 1'b0;
+      error_raised <= 1'b0;
       rebuild_done <= 1'b0;
     end else begin
       rebuild_done <= 1'b0;
+      error_raised <= write_error_fail != 2'b00 || rebuild_read_failed;
 
       // Mark failed drives
       for (int i = 0; i < 2; i++) begin
-        if (newly_failed[i]) begin
+        if (newly_failed[i] || write_error_fail[i]) begin
           drive_state[i] <= DRIVE_FAILED;
           irq_cause[i] <= 1'b1;
         end
@@ -1172,9 +1269,14 @@ module mirror_engine
         end
       end
 
-      // Rebuild start, finish and abort
+      // Rebuild start, finish, read error and abort
       if (rebuild_start) begin
         drive_state[!reg_write_data[4]] <= DRIVE_REBUILDING;
+        rebuild_error_flag <= 1'b0;
+      end
+      if (rebuild_read_failed) begin
+        rebuild_error_flag <= 1'b1;
+        irq_cause[4] <= 1'b1;
       end
       if (rebuild_finished && drive_state[rebuild_target] == DRIVE_REBUILDING) begin
         drive_state[rebuild_target] <= DRIVE_MEMBER;
@@ -1204,13 +1306,13 @@ module mirror_engine
             rebuild_end[47:32] <= reg_write_data[15:0];
           end
           7'h1F: begin
-            irq_cause <= irq_cause & ~reg_write_data[3:0];
+            irq_cause <= irq_cause & ~reg_write_data[4:0];
           end
           default: begin
           end
         endcase
       end
-      irq <= irq_cause != 4'd0;
+      irq <= irq_cause != 5'd0;
     end
   end
 
@@ -1224,12 +1326,12 @@ module mirror_engine
         case (reg_address)
           7'h18: reg_read_data <= {24'd0, lane_failed, lane_link_up, drive_state[1], drive_state[0]};
           7'h19: reg_read_data <= {30'd0, restart_request};
-          7'h1A: reg_read_data <= {22'd0, rebuild_holding, rebuild_active, 3'd0, rebuild_source, 4'd0};
+          7'h1A: reg_read_data <= {21'd0, rebuild_error_flag, rebuild_holding, rebuild_active, 3'd0, rebuild_source, 4'd0};
           7'h1B: reg_read_data <= rebuild_end[31:0];
           7'h1C: reg_read_data <= {16'd0, rebuild_end[47:32]};
           7'h1D: reg_read_data <= window_lba[31:0];
           7'h1E: reg_read_data <= {16'd0, window_lba[47:32]};
-          7'h1F: reg_read_data <= {15'd0, engine_idle, 2'd0, 6'(tracker_used), 4'd0, irq_cause};
+          7'h1F: reg_read_data <= {15'd0, engine_idle, 2'd0, 6'(tracker_used), 3'd0, irq_cause};
           default: reg_read_data <= '0;
         endcase
       end

@@ -675,8 +675,8 @@ module uas_command (
                   iu_relay <= 1'b0;
                   iu_kind <= KIND_SENSE;
                   iu_status <= job_code == STATUS_GOOD ? SCSI_GOOD : SCSI_CHECK_CONDITION;
-                  iu_sense_key <= job_code == STATUS_MEDIUM_ERROR ? 4'h3 : 4'hB;
-                  iu_sense_code <= job_code == STATUS_MEDIUM_ERROR ? 8'h11 : 8'h00;
+                  iu_sense_key <= (job_code == STATUS_MEDIUM_ERROR || job_code == STATUS_WRITE_ERROR) ? 4'h3 : 4'hB;
+                  iu_sense_code <= job_code == STATUS_MEDIUM_ERROR ? 8'h11 : (job_code == STATUS_WRITE_ERROR ? 8'h0C : 8'h00);
                   iu_sense_qualifier <= 8'h00;
                 end
               end

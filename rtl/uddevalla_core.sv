@@ -253,6 +253,7 @@ module uddevalla_core (
   logic        mirror_irq;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        rebuild_done;
+  logic        mirror_error_raised;
 
   // Lane feeder to lanes
   logic [63:0] lane_data;
@@ -343,7 +344,7 @@ module uddevalla_core (
   assign irq_source[0] = setup_event;
   assign irq_source[1] = ep0_event;
   assign irq_source[2] = iu_event;
-  assign irq_source[3] = failure_raised;
+  assign irq_source[3] = failure_raised || mirror_error_raised;
   assign irq_source[4] = rebuild_done;
   assign irq_source[5] = bist_done;
   assign irq_source[6] = usb_bus_reset;
@@ -735,6 +736,7 @@ module uddevalla_core (
     .lane_done_error(lane_done_error),
     .lane_failed(lane_failed),
     .lane_link_up(lane_link_up),
+    .lane_passthrough_busy(2'b00),
     .lane_restart(lane_restart),
     .feed_valid(feed_valid),
     .feed_ready(feed_ready),
@@ -756,6 +758,7 @@ module uddevalla_core (
     .reg_write_data(reg_write_data),
     .reg_read_data(unit_read_data[1]),
     .irq(mirror_irq),
+    .error_raised(mirror_error_raised),
     .rebuild_done(rebuild_done)
   );
 

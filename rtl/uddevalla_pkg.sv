@@ -27,6 +27,7 @@ package uddevalla_pkg;
   localparam logic [1:0] STATUS_GOOD = 2'd0;
   localparam logic [1:0] STATUS_MEDIUM_ERROR = 2'd1;
   localparam logic [1:0] STATUS_ABORTED = 2'd2;
+  localparam logic [1:0] STATUS_WRITE_ERROR = 2'd3;
 
   // USB endpoints
   localparam logic [3:0] EP_CONTROL = 4'd0;

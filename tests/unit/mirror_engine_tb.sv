@@ -51,6 +51,7 @@ module mirror_engine_tb;
   logic [1:0]       lane_done_error;
   logic [1:0]       lane_failed;
   logic [1:0]       lane_restart;
+  logic [1:0]       lane_passthrough_busy = '0;
   logic             feed_valid;
   logic             feed_ready;
   logic [5:0]       feed_sector;
@@ -70,6 +71,8 @@ module mirror_engine_tb;
   logic [31:0]      reg_write_data = '0;
   logic [31:0]      reg_read_data;
   logic             irq;
+  logic             error_raised;
+  int               errors_raised = 0;
   logic             rebuild_done;
   logic [5:0]       free_read;
 
@@ -78,10 +81,33 @@ module mirror_engine_tb;
   int errors = 0;
   int rebuilds_done = 0;
 
-  // Count rebuild-done pulses
+  // Count rebuild-done and error pulses
   always @(posedge clk) begin
     if (!rst && rebuild_done) begin
       rebuilds_done++;
+    end
+    if (!rst && error_raised) begin
+      errors_raised++;
+    end
+  end
+
+  // The window never holds a position that a tracked write or stage A overlaps
+  always @(posedge clk) begin
+    if (!rst && dut.rebuild_holding) begin
+      for (int e = 0; e < 8; e++) begin
+        if (dut.u_write_tracker.valid[e] && dut.u_write_tracker.first[e][47:3] <= dut.window_position
+            && dut.trailing_position <= dut.u_write_tracker.last[e][47:3]) begin
+          $display("ERROR: window at %0d..%0d over tracked write %0d..%0d", dut.trailing_position * 8,
+                   dut.window_position * 8 + 7, dut.u_write_tracker.first[e], dut.u_write_tracker.last[e]);
+          errors++;
+        end
+      end
+      if (dut.a_valid && dut.a_write && dut.a_first[47:3] <= dut.window_position
+          && dut.trailing_position <= dut.a_last[47:3]) begin
+        $display("ERROR: window at %0d..%0d over the write in stage A", dut.trailing_position * 8,
+                 dut.window_position * 8 + 7);
+        errors++;
+      end
     end
   end
 
@@ -94,8 +120,8 @@ module mirror_engine_tb;
   logic [5:0] ring_next [3];
   logic [5:0] ring_oldest [3];
   int         ring_used [3];
-  int         ring_size [3] = '{32, 24, 8};
-  logic [5:0] ring_first [3] = '{6'd0, 6'd32, 6'd56};
+  int         ring_size [3] = '{32, 16, 16};
+  logic [5:0] ring_first [3] = '{6'd0, 6'd32, 6'd48};
 
   assign reserve_ready = reserve_valid && ring_used[reserve_class] + int'(reserve_count) <= ring_size[reserve_class];
   assign reserve_sector = ring_next[reserve_class];
@@ -136,8 +162,20 @@ module mirror_engine_tb;
   int          reissued = 0;
   int          lane_commands [2] = '{0, 0};
 
+  // Medium errors, copies in flight and lanes held by a pass-through
+  int          bad_lba [2] = '{-1, -1};
+  logic        copy_in_flight [MEDIA];
+  int          copies_in_flight = 0;
+  int          most_copies_in_flight = 0;
+  int          medium_errors = 0;
+  logic [1:0]  held = '0;
+
   assign lane_failed = failed_level;
-  assign lane_cmd_ready = ~failing & ~failed_level;
+  assign lane_cmd_ready = ~failing & ~failed_level & ~held;
+
+  function automatic logic covers_bad(input int lane, input logic [47:0] lba, input int count);
+    return bad_lba[lane] >= 0 && int'(lba) <= bad_lba[lane] && bad_lba[lane] < int'(lba) + count;
+  endfunction
 
   // Lane feeder stand-in
   logic [5:0] queue_sector [$];
@@ -246,6 +284,30 @@ module mirror_engine_tb;
             $display("ERROR: lane %0d tag %0d reused", lane, lane_cmd_tag);
             errors++;
           end
+          if (held[lane]) begin
+            $display("ERROR: lane %0d took tag %0d while held", lane, lane_cmd_tag);
+            errors++;
+          end
+
+          // A host write must never meet a chunk that the rebuild copies
+          if (lane_cmd_write && lane_cmd_tag != 5'd31) begin
+            for (int lba = int'(lane_cmd_lba); lba < int'(lane_cmd_lba) + int'(lane_cmd_count) && lba < MEDIA; lba++) begin
+              if (copy_in_flight[lba]) begin
+                $display("ERROR: host write at LBA %0d issued while the rebuild copies LBA %0d", lane_cmd_lba, lba);
+                errors++;
+                break;
+              end
+            end
+          end
+          if (!lane_cmd_write && lane_cmd_tag == 5'd31) begin
+            for (int lba = int'(lane_cmd_lba); lba < int'(lane_cmd_lba) + int'(lane_cmd_count); lba++) begin
+              copy_in_flight[lba] = 1'b1;
+            end
+            copies_in_flight++;
+            if (copies_in_flight > most_copies_in_flight) begin
+              most_copies_in_flight = copies_in_flight;
+            end
+          end
           tag_state[lane][lane_cmd_tag] = lane_cmd_write ? 1 : 3;
           tag_lba[lane][lane_cmd_tag] = lane_cmd_lba;
           tag_count[lane][lane_cmd_tag] = int'(lane_cmd_count);
@@ -305,10 +367,21 @@ module mirror_engine_tb;
             end
           end
           if (finished >= 0) begin
+            logic bad;
+            bad = covers_bad(lane, tag_lba[lane][finished], tag_count[lane][finished]);
+            medium_errors += int'(bad);
+
+            // The copy ends at the target's completion, or at a failed read
+            if (finished == 31 && (tag_state[lane][finished] == 2 || bad)) begin
+              for (int i = 0; i < tag_count[lane][finished]; i++) begin
+                copy_in_flight[int'(tag_lba[lane][finished]) + i] = 1'b0;
+              end
+              copies_in_flight--;
+            end
             tag_state[lane][finished] = 0;
             lane_done_valid[lane] <= 1'b1;
             lane_done_tag[lane] <= 5'(finished);
-            lane_done_error[lane] <= 1'b0;
+            lane_done_error[lane] <= bad;
           end
         end
         if (lane_restart[lane]) begin
@@ -421,6 +494,48 @@ module mirror_engine_tb;
     data = reg_read_data;
   endtask
 
+  task automatic expect_register(input logic [6:0] address, input logic [31:0] mask, input logic [31:0] want,
+                                 input string name);
+    logic [31:0] value;
+    register_read(address, value);
+    if ((value & mask) != want) begin
+      $display("ERROR: %s: register %02h reads %08h, expected %08h under mask %08h", name, address, value, want, mask);
+      errors++;
+    end else begin
+      $display("%s: register %02h reads %08h", name, address, value);
+    end
+  endtask
+
+  task automatic wait_rebuild_end(input string name);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      register_read(7'h1A, value);
+      polls++;
+    end while (value[8] && polls < 20000);
+    if (value[8]) begin
+      $display("ERROR: %s: rebuild still active", name);
+      errors++;
+    end
+    for (int lba = 0; lba < MEDIA; lba++) begin
+      copy_in_flight[lba] = 1'b0;
+    end
+    copies_in_flight = 0;
+  endtask
+
+  task automatic start_rebuild(input int end_lba);
+    for (int lba = 0; lba < MEDIA; lba++) begin
+      media[1][lba] = -1;
+    end
+    register_write(7'h18, 32'h0000_0000);
+    register_write(7'h1F, 32'h0000_001F);
+    register_write(7'h18, 32'h0000_0004);
+    register_write(7'h1B, 32'(end_lba));
+    register_write(7'h1C, 32'd0);
+    register_write(7'h1A, 32'h0000_0001);
+  endtask
+
   task automatic compare_drives(input int first, input int last, input string name);
     int mismatches;
     mismatches = 0;
@@ -456,6 +571,7 @@ module mirror_engine_tb;
     end
     for (int lba = 0; lba < MEDIA; lba++) begin
       expected[lba] = lba;
+      copy_in_flight[lba] = 1'b0;
     end
     repeat (4) @(posedge clk);
     rst = 1'b0;
@@ -595,6 +711,170 @@ module mirror_engine_tb;
       $display("ERROR: jbod read of LUN 0 did not go to drive 0");
       errors++;
     end
+
+    // Two chunks in flight, with host writes into the window's path
+    $display("test: pipelined rebuild");
+    jbod = 1'b0;
+    register_write(7'h18, 32'h0000_0000);
+    lane_delay[0] = 20;
+    lane_delay[1] = 60;
+    most_copies_in_flight = 0;
+    start_rebuild(160);
+    for (int i = 0; i < 6; i++) begin
+      repeat (150) @(posedge clk);
+      command(5'(20 + i), 1'b1, 16 + i * 20, 6);
+    end
+    for (int i = 0; i < 6; i++) begin
+      wait_status(5'(20 + i), 0, "write during the pipelined rebuild");
+    end
+    wait_rebuild_end("pipelined rebuild");
+    expect_register(7'h18, 32'h0000_000F, 32'h0, "both members after the pipelined rebuild");
+    compare_drives(0, 159, "pipelined rebuild");
+    if (most_copies_in_flight != 2) begin
+      $display("ERROR: at most %0d rebuild chunks were in flight, expected 2", most_copies_in_flight);
+      errors++;
+    end else begin
+      $display("pipelined rebuild: two chunks in flight");
+    end
+
+    // A write on position 1 enters the tracker while the window takes position 0,
+    // and the window must not take position 1 while that write is open
+    $display("test: write on the next position at the start");
+    lane_delay[1] = 400;
+    start_rebuild(32);
+    command(5'd19, 1'b1, 8, 8);
+    wait_status(5'd19, 0, "write on position 1 at the start");
+    wait_rebuild_end("rebuild with a write on position 1");
+    compare_drives(0, 31, "rebuild with a write on position 1");
+    lane_delay[1] = 60;
+
+    // A source read error stops the rebuild and leaves the window on the chunk
+    $display("test: rebuild read error");
+    value = 32'(errors_raised);
+    bad_lba[0] = 75;
+    start_rebuild(160);
+    wait_rebuild_end("rebuild read error");
+    expect_register(7'h1A, 32'h0000_0700, 32'h0000_0400, "read error flag, rebuild inactive");
+    expect_register(7'h1F, 32'h0000_001F, 32'h0000_0018, "causes read error and stop");
+    expect_register(7'h1D, 32'hFFFF_FFFF, 32'd72, "window on the failed chunk");
+    expect_register(7'h18, 32'h0000_000F, 32'h0000_0004, "source member, target failed");
+    if (!irq || errors_raised != int'(value) + 1) begin
+      $display("ERROR: no interrupt for the rebuild read error (%0d error pulses)", errors_raised - int'(value));
+      errors++;
+    end
+    register_write(7'h1F, 32'h0000_0010);
+    expect_register(7'h1F, 32'h0000_0010, 32'h0, "read error cause cleared");
+    bad_lba[0] = -1;
+    start_rebuild(16);
+    expect_register(7'h1A, 32'h0000_0400, 32'h0, "read error flag cleared by a start");
+    wait_rebuild_end("rebuild after the read error");
+    expect_register(7'h18, 32'h0000_000F, 32'h0, "both members again");
+    for (int lba = 16; lba < MEDIA; lba++) begin
+      media[1][lba] = media[0][lba];
+    end
+
+    // A read error goes to the other member; a lane held by a pass-through is passed over
+    $display("test: read medium error with a held lane");
+    bad_lba[0] = 20;
+    held[1] = 1'b1;
+    lane_passthrough_busy[1] = 1'b1;
+    value = 32'(medium_errors);
+    command(5'd26, 1'b0, 16, 8);
+    repeat (400) @(posedge clk);
+    if (medium_errors != int'(value) + 1 || slot_status[26] >= 0) begin
+      $display("ERROR: read did not wait for the held lane after its error (%0d errors, status %0d)",
+               medium_errors - int'(value), slot_status[26]);
+      errors++;
+    end
+    held[1] = 1'b0;
+    lane_passthrough_busy[1] = 1'b0;
+    wait_status(5'd26, 0, "read served by the other member");
+    expect_register(7'h18, 32'h0000_000F, 32'h0, "a read error keeps both members");
+
+    // With no other copy the read ends with a medium error
+    register_write(7'h18, 32'h0000_0004);
+    command(5'd27, 1'b0, 16, 8);
+    wait_status(5'd27, int'(STATUS_MEDIUM_ERROR), "read error on the last copy");
+    expect_register(7'h18, 32'h0000_0003, 32'h0, "drive 0 stays a member");
+    bad_lba[0] = -1;
+
+    // A write error fails the drive unless it holds the last copy
+    $display("test: write medium errors");
+    register_write(7'h18, 32'h0000_0000);
+    register_write(7'h1F, 32'h0000_001F);
+    bad_lba[1] = 30;
+    value = 32'(errors_raised);
+    command(5'd28, 1'b1, 28, 8);
+    wait_status(5'd28, 0, "write with an error on one member");
+    if (errors_raised != int'(value) + 1) begin
+      $display("ERROR: %0d error pulses for a drive failed by its write error", errors_raised - int'(value));
+      errors++;
+    end
+    expect_register(7'h18, 32'h0000_000F, 32'h0000_0004, "drive 1 failed by its write error");
+    expect_register(7'h1F, 32'h0000_001F, 32'h0000_0002, "drive 1 failure cause");
+    bad_lba[1] = -1;
+    bad_lba[0] = 30;
+    command(5'd29, 1'b1, 28, 8);
+    value = 32'(errors_raised);
+    wait_status(5'd29, int'(STATUS_WRITE_ERROR), "write error on the last copy");
+    if (errors_raised != int'(value)) begin
+      $display("ERROR: a write error on the last copy raised an error pulse");
+      errors++;
+    end
+    expect_register(7'h18, 32'h0000_000F, 32'h0000_0004, "drive 0 stays a member");
+    bad_lba[0] = -1;
+
+    // A mirrored write waits for a held lane and then goes on
+    $display("test: mirrored write with a held lane");
+    register_write(7'h18, 32'h0000_0000);
+    register_write(7'h1F, 32'h0000_001F);
+    held[0] = 1'b1;
+    lane_passthrough_busy[0] = 1'b1;
+    value = 32'(lane_commands[1]);
+    command(5'd30, 1'b1, 100, 8);
+    command(5'd31, 1'b0, 140, 8);
+    wait_status(5'd31, 0, "read beside a held lane");
+    repeat (300) @(posedge clk);
+    if (slot_status[30] >= 0 || lane_commands[1] != int'(value) + 1) begin
+      $display("ERROR: mirrored write went ahead of the held lane (status %0d)", slot_status[30]);
+      errors++;
+    end
+    held[0] = 1'b0;
+    lane_passthrough_busy[0] = 1'b0;
+    wait_status(5'd30, 0, "mirrored write after the hold");
+    compare_drives(100, 107, "mirrored write after the hold");
+
+    // A rebuild whose source is held stands still and then finishes
+    $display("test: rebuild with a held source");
+    start_rebuild(96);
+    repeat (200) @(posedge clk);
+    held[0] = 1'b1;
+    lane_passthrough_busy[0] = 1'b1;
+    repeat (100) @(posedge clk);
+    register_read(7'h1D, value);
+    repeat (3000) @(posedge clk);
+    expect_register(7'h1D, 32'hFFFF_FFFF, value, "window stands while the source is held");
+    held[0] = 1'b0;
+    lane_passthrough_busy[0] = 1'b0;
+    wait_rebuild_end("rebuild after the hold");
+    expect_register(7'h18, 32'h0000_000F, 32'h0, "rebuilt after the hold");
+    compare_drives(0, 95, "rebuild after the hold");
+
+    // JBOD keeps a disk with a write error
+    $display("test: jbod write medium error");
+    register_read(7'h1F, value);
+    if (!value[16]) begin
+      $display("ERROR: engine not idle before the JBOD switch");
+      errors++;
+    end
+    jbod = 1'b1;
+    next_lun = 1'b1;
+    bad_lba[1] = 60;
+    command(5'd1, 1'b1, 56, 8);
+    wait_status(5'd1, int'(STATUS_WRITE_ERROR), "jbod write error");
+    expect_register(7'h18, 32'h0000_000F, 32'h0, "jbod disk stays a member");
+    bad_lba[1] = -1;
+    next_lun = 1'b0;
 
     repeat (20) @(posedge clk);
     register_read(7'h1F, value);
