@@ -885,6 +885,12 @@ module uas_command_tb;
     host_send(1, 32, buffer);
     wait_commands(first_command + 1);
 
+    // A write that the last copy refused ends with a write error
+    $display("uas_command_tb: write error");
+    engine_status(command_slot[first_command], STATUS_WRITE_ERROR);
+    sense_iu(16'h0500, 8'h02, 4'h3, 8'h0C);
+    expect_packet(EP_STATUS, 34, buffer, "Sense IU with MEDIUM ERROR and ASC 0Ch");
+
     // Read the SETUP bytes through the relay
     $display("uas_command_tb: SETUP relay");
     @(negedge clk);
