@@ -10,6 +10,7 @@ type
   window_t: 0..POSITIONS;
   entry_t: 0..TRACKED - 1;
   choice_t: 0..TRACKED;
+  held_t: 0..2;
 
   stage_r: record
     valid: boolean;
@@ -25,12 +26,14 @@ type
     last: lba_t;
   end;
 
+  -- The window holds up to two positions, trailing to position. While it
+  -- holds none, trailing is the next position to take.
   window_r: record
     started: boolean;
     active: boolean;
-    holding: boolean;
+    held: held_t;
+    trailing: window_t;
     position: window_t;
-    copied: boolean;
     next_free: boolean;
   end;
 
@@ -60,15 +63,20 @@ end;
 
 function next_position(): window_t;
 begin
-  if window.holding then
+  if window.held > 0 then
     return window.position + 1;
   end;
-  return window.position;
+  return window.trailing;
 end;
 
 function window_ready(): boolean;
 begin
-  return window.active & (!window.holding | window.copied);
+  return window.active & window.held < 2 & next_position() < POSITIONS;
+end;
+
+function window_covers(first: lba_t; last: lba_t): boolean;
+begin
+  return window.active & window.held > 0 & ranges_meet(first, last, window.trailing, window.position);
 end;
 
 -- Stage A holds a write on the next position
@@ -114,7 +122,7 @@ begin
      & ranges_meet(allocate.first, allocate.last, hazard.first, hazard.last) then
     return true;
   end;
-  if window.active & window.holding & overlaps(hazard.first, hazard.last, window.position) then
+  if window_covers(hazard.first, hazard.last) then
     return true;
   end;
   if window_ready() & next_position() < POSITIONS
@@ -142,8 +150,7 @@ begin
   undefine window;
   window.started := false;
   window.active := false;
-  window.holding := false;
-  window.copied := false;
+  window.held := 0;
   window.next_free := false;
   scan_index := 0;
   scan_clear := false;
@@ -155,7 +162,7 @@ ruleset arrive: boolean; write: boolean; first: lba_t; count: 1..LONGEST;
   rule "cycle"
     (arrive | (write & first = 0 & count = 1))
     & first + count <= POSITIONS
-    & (!copy_done | (window.active & window.holding & !window.copied))
+    & (!copy_done | (window.active & window.held > 0))
     & (!start | !window.started)
   ==>
   var advance: boolean;
@@ -175,9 +182,10 @@ ruleset arrive: boolean; write: boolean; first: lba_t; count: 1..LONGEST;
     -- evaluate this cycle from the registers
     -- the advance uses the clear flag registered in the cycle before
     -- the tracker is scanned one entry a cycle, and the scan restarts while
-    -- the window is not ready or stage A holds a write on the next position
+    -- the window is not ready, while stage A holds a write on the next position,
+    -- and in the cycle of an advance, after which the window can stay ready
     advance := window_ready() & window.next_free;
-    scan_run := window_ready() & !allocate_on_next();
+    scan_run := window_ready() & !allocate_on_next() & !advance;
     scan_now_hit := scan_hit();
     next_is_free := window_ready() & scan_clear & !allocate_on_next() & !advance;
     stall := hazard_stalls();
@@ -191,7 +199,7 @@ ruleset arrive: boolean; write: boolean; first: lba_t; count: 1..LONGEST;
     if hazard_moves then
       next_allocate := hazard;
       if !hazard.write then
-        next_allocate.behind := window.active & window.holding & hazard.last < window.position;
+        next_allocate.behind := window.active & hazard.last < window.trailing;
       end;
     elsif allocate_moves then
       clear_stage(next_allocate);
@@ -233,7 +241,7 @@ ruleset arrive: boolean; write: boolean; first: lba_t; count: 1..LONGEST;
           end;
         end;
       else
-        assert !allocate.behind | !window.active | allocate.last < window.position
+        assert !allocate.behind | !window.active | allocate.last < window.trailing
           "read sent to the rebuilding drive ahead of the window";
       end;
     end;
@@ -244,18 +252,24 @@ ruleset arrive: boolean; write: boolean; first: lba_t; count: 1..LONGEST;
       tracker[complete].valid := false;
     end;
 
-    -- move the rebuild window
+    -- the trailing chunk completes, then the window takes its next position
     if copy_done then
-      window.copied := true;
+      if window.held = 2 then
+        window.trailing := window.position;
+      else
+        window.trailing := window.position + 1;
+      end;
+      window.held := window.held - 1;
     end;
     if advance then
-      window.position := next_position();
-      window.holding := true;
-      window.copied := false;
-      if window.position = POSITIONS then
-        window.active := false;
-        window.holding := false;
+      if window.held = 0 then
+        window.trailing := next_position();
       end;
+      window.position := next_position();
+      window.held := window.held + 1;
+    end;
+    if window.active & window.held = 0 & window.trailing = POSITIONS then
+      window.active := false;
     end;
     window.next_free := next_is_free;
     if !scan_run | scan_now_hit then
@@ -271,9 +285,9 @@ ruleset arrive: boolean; write: boolean; first: lba_t; count: 1..LONGEST;
     if start then
       window.started := true;
       window.active := true;
-      window.holding := false;
+      window.held := 0;
+      window.trailing := 0;
       window.position := 0;
-      window.copied := false;
     end;
 
     allocate := next_allocate;
@@ -283,14 +297,16 @@ ruleset arrive: boolean; write: boolean; first: lba_t; count: 1..LONGEST;
 end;
 
 invariant "window never overtakes a tracked write"
-  window.active & window.holding
-  -> forall e: entry_t do
-       !tracker[e].valid | !overlaps(tracker[e].first, tracker[e].last, window.position)
-     end;
+  forall e: entry_t do
+    !tracker[e].valid | !window_covers(tracker[e].first, tracker[e].last)
+  end;
 
 invariant "window never overtakes a write in stage A"
-  (window.active & window.holding & allocate.valid & allocate.write)
-  -> !overlaps(allocate.first, allocate.last, window.position);
+  (allocate.valid & allocate.write) -> !window_covers(allocate.first, allocate.last);
+
+invariant "window holds at most two adjacent positions"
+  window.active & window.held > 0
+  -> window.position = window.trailing + window.held - 1;
 
 invariant "tracker entries never overlap"
   forall a: entry_t do forall b: entry_t do

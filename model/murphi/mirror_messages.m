@@ -8,10 +8,12 @@ const
   TRACKED: 2;
   WRITE_SECTORS: 2;
   READ_SECTORS: 1;
-  REBUILD_SECTORS: 1;
+  REBUILD_SECTORS: 2;
+  COPIES: 2;
   FAILURES: 2;
   REPLACEMENTS: 1;
   STALE: COMMANDS + 1;
+  REBUILD_TAG: TAGS;
 
 type
   lba_t: 0..LBAS - 1;
@@ -19,12 +21,18 @@ type
   drive_t: 0..1;
   slot_t: 0..SLOTS - 1;
   tag_t: 0..TAGS - 1;
+  qtag_t: 0..TAGS;
+  copy_t: 0..COPIES - 1;
   entry_t: 0..TRACKED - 1;
   value_t: 0..STALE;
   sector_t: 0..WRITE_SECTORS + READ_SECTORS + REBUILD_SECTORS - 1;
   class_t: enum { WRITE_CLASS, READ_CLASS, REBUILD_CLASS };
   ring_count_t: 0..WRITE_SECTORS;
   count_t: 0..TAGS;
+  done_index_t: 0..TAGS;
+  done_count_t: 0..TAGS + 1;
+  feed_index_t: 0..TAGS + COPIES - 1;
+  feed_count_t: 0..TAGS + COPIES;
 
   drive_state_t: enum { MEMBER, FAILED, REBUILDING };
 
@@ -45,8 +53,7 @@ type
   chunk_state_t: enum {
     CHUNK_FREE,
     WRITE_FILL, WRITE_FILLED, WRITE_ISSUED,
-    READ_ISSUE, READ_ISSUED, READ_READY, READ_FAILED,
-    COPY_READ, COPY_READ_ISSUED, COPY_WRITE, COPY_WRITE_ISSUED
+    READ_ISSUE, READ_ISSUED, READ_READY, READ_FAILED
   };
   chunk_r: record
     state: chunk_state_t;
@@ -83,29 +90,41 @@ type
   end;
 
   done_r: record
-    tag: tag_t;
+    tag: qtag_t;
     bad: boolean;
   end;
 
   lane_r: record
     failing: boolean;
     failed: boolean;
-    data_tag: tag_t;
-    queue: array [tag_t] of queued_r;
-    done: array [tag_t] of done_r;
-    done_count: count_t;
+    data_tag: qtag_t;
+    queue: array [qtag_t] of queued_r;
+    done: array [done_index_t] of done_r;
+    done_count: done_count_t;
     media: array [lba_t] of value_t;
   end;
 
+  -- Rebuild: copied is the first position not yet copied, and the window
+  -- holds the positions copied to next - 1, one copy each, oldest first.
   rebuild_r: record
     active: boolean;
     abort: boolean;
     source: drive_t;
     target: drive_t;
-    window: window_t;
-    entered: boolean;
-    busy: boolean;
-    tag: tag_t;
+    copied: window_t;
+    next: window_t;
+  end;
+
+  copy_state_t: enum {
+    COPY_IDLE, COPY_READ, COPY_READ_ISSUED, COPY_WRITE, COPY_WRITE_ISSUED, COPY_DROPPED
+  };
+  copy_r: record
+    state: copy_state_t;
+    lba: lba_t;
+    sector: sector_t;
+    done: boolean;
+    bad: boolean;
+    fed: boolean;
   end;
 
 var
@@ -119,9 +138,10 @@ var
   chunks: array [tag_t] of chunk_r;
   tracker: array [entry_t] of entry_r;
   drive_state: array [drive_t] of drive_state_t;
-  pending_write: array [drive_t] of tag_t;
+  pending_write: array [drive_t] of qtag_t;
   lanes: array [drive_t] of lane_r;
   rebuild: rebuild_r;
+  copies: array [copy_t] of copy_r;
   failures: 0..FAILURES;
   replacements: 0..REPLACEMENTS;
 
@@ -134,8 +154,8 @@ var
   write_count: count_t;
   read_fifo: array [tag_t] of tag_t;
   read_count: count_t;
-  feed_fifo: array [tag_t] of tag_t;
-  feed_count: count_t;
+  feed_fifo: array [feed_index_t] of qtag_t;
+  feed_count: feed_count_t;
   status_fifo: array [slot_t] of slot_t;
   status_count: 0..SLOTS;
   idle_phase: boolean;
@@ -204,16 +224,16 @@ end;
 
 -- FIFO helpers on tag queues
 
-procedure push_feed(tag: tag_t);
+procedure push_feed(tag: qtag_t);
 begin
-  assert feed_count < TAGS "feeder queue overflow";
+  assert feed_count < TAGS + COPIES "feeder queue overflow";
   feed_fifo[feed_count] := tag;
   feed_count := feed_count + 1;
 end;
 
 procedure pop_feed();
 begin
-  for i: 0..TAGS - 2 do
+  for i: 0..TAGS + COPIES - 2 do
     if i + 1 < feed_count then
       feed_fifo[i] := feed_fifo[i + 1];
     end;
@@ -257,7 +277,7 @@ end;
 
 procedure pop_done(d: drive_t);
 begin
-  for i: 0..TAGS - 2 do
+  for i: 0..TAGS - 1 do
     if i + 1 < lanes[d].done_count then
       lanes[d].done[i] := lanes[d].done[i + 1];
     end;
@@ -266,9 +286,9 @@ begin
   undefine lanes[d].done[lanes[d].done_count];
 end;
 
-procedure push_done(d: drive_t; tag: tag_t; bad: boolean);
+procedure push_done(d: drive_t; tag: qtag_t; bad: boolean);
 begin
-  assert lanes[d].done_count < TAGS "completion queue overflow";
+  assert lanes[d].done_count < TAGS + 1 "completion queue overflow";
   lanes[d].done[lanes[d].done_count].tag := tag;
   lanes[d].done[lanes[d].done_count].bad := bad;
   lanes[d].done_count := lanes[d].done_count + 1;
@@ -308,7 +328,13 @@ begin
   if drive_state[d] = MEMBER then
     return true;
   end;
-  return rebuild.active & lba < rebuild.window;
+  return rebuild.active & lba < rebuild.copied;
+end;
+
+-- The window holds a position while a copy of it is in flight
+function held(lba: lba_t): boolean;
+begin
+  return rebuild.active & rebuild.copied <= lba & lba < rebuild.next;
 end;
 
 function lowest_free(tag: tag_t): boolean;
@@ -383,34 +409,89 @@ begin
   end;
   undefine rebuild;
   rebuild.active := false;
-  rebuild.busy := false;
   rebuild.abort := false;
-  rebuild.entered := false;
-end;
-
--- Rebuild chunk finished or dropped
-procedure copy_finish(tag: tag_t; good: boolean);
-begin
-  free_chunk(tag);
-  rebuild.busy := false;
-  undefine rebuild.tag;
-  if good & !rebuild.abort then
-    rebuild.window := rebuild.window + 1;
-    rebuild.entered := false;
-    if rebuild.window = LBAS then
-      drive_state[rebuild.target] := MEMBER;
-      stop_rebuild();
-    end;
-  elsif rebuild.abort then
-    stop_rebuild();
+  for c: copy_t do
+    undefine copies[c];
+    copies[c].state := COPY_IDLE;
   end;
 end;
 
--- Hand a sector back through the feeder without moving data
-procedure feed_drop(tag: tag_t);
+-- Retire the older copy once the target has it and the feeder has passed it
+procedure copy_retire();
 begin
-  clear_lanes(tag);
-  push_feed(tag);
+  if copies[0].done & copies[0].fed then
+    if copies[0].bad then
+      rebuild.abort := true;
+    elsif !rebuild.abort then
+      rebuild.copied := rebuild.copied + 1;
+    end;
+    copies[0] := copies[1];
+    undefine copies[1];
+    copies[1].state := COPY_IDLE;
+  end;
+end;
+
+-- Leave or finish once no copy holds a sector or a command
+procedure copy_settle();
+begin
+  if forall c: copy_t do copies[c].state = COPY_IDLE end then
+    if rebuild.abort then
+      stop_rebuild();
+    elsif rebuild.copied = LBAS then
+      drive_state[rebuild.target] := MEMBER;
+      stop_rebuild();
+    end;
+  end;
+end;
+
+procedure copy_fed(c: copy_t);
+begin
+  if copies[c].state = COPY_DROPPED then
+    undefine copies[c];
+    copies[c].state := COPY_IDLE;
+    if c = 0 then
+      copies[0] := copies[1];
+      undefine copies[1];
+      copies[1].state := COPY_IDLE;
+    end;
+  else
+    assert copies[c].state = COPY_WRITE_ISSUED & c = 0 "feed of a copy that does not write";
+    copies[c].fed := true;
+    copy_retire();
+  end;
+  copy_settle();
+end;
+
+procedure copy_completion(d: drive_t; bad: boolean);
+var c: copy_t; found: boolean;
+begin
+  found := false;
+  if rebuild.active & d = rebuild.source then
+    for o: copy_t do
+      if copies[o].state = COPY_READ_ISSUED then
+        found := true;
+        c := o;
+      end;
+    end;
+    if found then
+      if bad | rebuild.abort then
+        rebuild.abort := true;
+        copies[c].state := COPY_READ;
+      else
+        copies[c].state := COPY_WRITE;
+      end;
+    end;
+  end;
+  if !found & rebuild.active & d = rebuild.target & copies[0].state = COPY_WRITE_ISSUED & !copies[0].done then
+    found := true;
+    copies[0].done := true;
+    copies[0].bad := bad;
+    copy_retire();
+  end;
+  if !found then
+    error "rebuild completion that no copy expects";
+  end;
+  copy_settle();
 end;
 
 procedure reset_all();
@@ -438,7 +519,7 @@ begin
     undefine lanes[d];
     lanes[d].failing := false;
     lanes[d].failed := false;
-    for t: tag_t do
+    for t: qtag_t do
       lanes[d].queue[t].state := TAG_NONE;
     end;
     lanes[d].done_count := 0;
@@ -448,9 +529,11 @@ begin
   end;
   undefine rebuild;
   rebuild.active := false;
-  rebuild.busy := false;
   rebuild.abort := false;
-  rebuild.entered := false;
+  for c: copy_t do
+    undefine copies[c];
+    copies[c].state := COPY_IDLE;
+  end;
   failures := 0;
   replacements := 0;
   for c: class_t do
@@ -488,7 +571,8 @@ begin
   rebuild.active := true;
   rebuild.source := 0;
   rebuild.target := 1;
-  rebuild.window := 0;
+  rebuild.copied := 0;
+  rebuild.next := 0;
 end;
 
 -- Command unit
@@ -582,10 +666,10 @@ rule "accept"
               & tracker[e].first <= slots[command_fifo[0]].lba + slots[command_fifo[0]].count - 1
               & slots[command_fifo[0]].lba <= tracker[e].last
             end)
-        & !(rebuild.active & rebuild.entered
-            & overlaps(slots[command_fifo[0]].lba,
-                       slots[command_fifo[0]].lba + slots[command_fifo[0]].count - 1,
-                       rebuild.window))))
+        & !(exists l: lba_t do
+              held(l)
+              & overlaps(slots[command_fifo[0]].lba, slots[command_fifo[0]].lba + slots[command_fifo[0]].count - 1, l)
+            end)))
 ==>
 var s: slot_t; placed: boolean;
 begin
@@ -710,54 +794,79 @@ end;
 
 -- Lane feeder
 
+-- The oldest copy that waits for a pass of the feeder
+function feeding_copy(): copy_t;
+begin
+  if (copies[0].state = COPY_WRITE_ISSUED & !copies[0].fed) | copies[0].state = COPY_DROPPED then
+    return 0;
+  end;
+  return 1;
+end;
+
+-- Whether a feed of this tag goes to lane d
+function feeds(tag: qtag_t; d: drive_t): boolean;
+begin
+  if tag = REBUILD_TAG then
+    return copies[feeding_copy()].state = COPY_WRITE_ISSUED & d = rebuild.target;
+  end;
+  return chunks[tag].feed[d];
+end;
+
 rule "feed"
   feed_count > 0
   & forall d: drive_t do
-      !chunks[feed_fifo[0]].feed[d]
+      !feeds(feed_fifo[0], d)
       | lanes[d].failing
       | (!isundefined(lanes[d].data_tag) & lanes[d].data_tag = feed_fifo[0])
     end
 ==>
-var tag: tag_t; sector: sector_t;
+var tag: qtag_t; sector: sector_t; lba: lba_t; c: copy_t;
 begin
   tag := feed_fifo[0];
-  sector := chunks[tag].sector;
+  if tag = REBUILD_TAG then
+    c := feeding_copy();
+    sector := copies[c].sector;
+    lba := copies[c].lba;
+  else
+    sector := chunks[tag].sector;
+    lba := chunks[tag].lba;
+  end;
   for d: drive_t do
-    if chunks[tag].feed[d] then
+    if feeds(tag, d) then
       if !lanes[d].failing then
-        lanes[d].media[chunks[tag].lba] := sectors[sector];
+        lanes[d].media[lba] := sectors[sector];
         lanes[d].queue[tag].state := TAG_WRITE_DATA;
         undefine lanes[d].data_tag;
       end;
-      chunks[tag].taken[d] := true;
       undefine pending_write[d];
     end;
   end;
-  for d: drive_t do
-    assert !chunks[tag].feed[d] | chunks[tag].taken[d] "sector freed before a lane took it";
-  end;
   release(sector);
   pop_feed();
-  chunks[tag].fed := true;
-  switch chunks[tag].state
-  case WRITE_ISSUED:
-    write_join(tag);
-  case COPY_WRITE_ISSUED:
-    if chunks[tag].done[rebuild.target] then
-      copy_finish(tag, !chunks[tag].bad[rebuild.target]);
-    end;
-  case COPY_READ, COPY_READ_ISSUED, COPY_WRITE:
-    copy_finish(tag, false);
-  case WRITE_FILLED, WRITE_FILL:
-    error "feed of a chunk that was not issued";
+  if tag = REBUILD_TAG then
+    copy_fed(c);
   else
-    error "feed of a chunk that is not a write";
+    for d: drive_t do
+      if chunks[tag].feed[d] then
+        chunks[tag].taken[d] := true;
+      end;
+      assert !chunks[tag].feed[d] | chunks[tag].taken[d] "sector freed before a lane took it";
+    end;
+    chunks[tag].fed := true;
+    switch chunks[tag].state
+    case WRITE_ISSUED:
+      write_join(tag);
+    case WRITE_FILLED, WRITE_FILL:
+      error "feed of a chunk that was not issued";
+    else
+      error "feed of a chunk that is not a write";
+    end;
   end;
 end;
 
 ruleset d: drive_t do
   rule "feeder waits on another tag"
-    feed_count > 0 & chunks[feed_fifo[0]].feed[d] & !lanes[d].failing
+    feed_count > 0 & feeds(feed_fifo[0], d) & !lanes[d].failing
     & !isundefined(lanes[d].data_tag) & lanes[d].data_tag != feed_fifo[0]
   ==>
   begin
@@ -767,7 +876,7 @@ end;
 
 -- Drives with NCQ in any order
 
-ruleset d: drive_t; tag: tag_t do
+ruleset d: drive_t; tag: qtag_t do
   rule "drive starts data phase"
     !lanes[d].failing & isundefined(lanes[d].data_tag)
     & lanes[d].queue[tag].state = TAG_WRITE_WAIT
@@ -805,7 +914,7 @@ ruleset d: drive_t do
     failures := failures + 1;
     lanes[d].failing := true;
     undefine lanes[d].data_tag;
-    for tag: tag_t do
+    for tag: qtag_t do
       if lanes[d].queue[tag].state != TAG_NONE then
         undefine lanes[d].queue[tag];
         lanes[d].queue[tag].state := TAG_NONE;
@@ -835,9 +944,7 @@ ruleset d: drive_t do
     end;
     if rebuild.active & (rebuild.source = d | rebuild.target = d) then
       rebuild.abort := true;
-      if !rebuild.busy then
-        stop_rebuild();
-      end;
+      copy_settle();
     end;
   end;
 end;
@@ -848,48 +955,43 @@ ruleset d: drive_t do
   rule "completion"
     lanes[d].done_count > 0
   ==>
-  var tag: tag_t; bad: boolean;
+  var tag: qtag_t; bad: boolean;
   begin
     tag := lanes[d].done[0].tag;
     bad := lanes[d].done[0].bad;
     pop_done(d);
-    if chunks[tag].state = CHUNK_FREE | !chunks[tag].lanes[d] | chunks[tag].done[d] then
-      error "completion for a tag the engine does not expect";
-    end;
-    chunks[tag].done[d] := true;
-    chunks[tag].bad[d] := bad;
-    switch chunks[tag].state
-    case WRITE_ISSUED:
-      write_join(tag);
-    case READ_ISSUED:
-      if bad then
-        -- reissue with the same sector and order
-        chunks[tag].lanes[d] := false;
-        chunks[tag].done[d] := false;
-        chunks[tag].bad[d] := false;
-        chunks[tag].state := READ_ISSUE;
-      else
-        chunks[tag].state := READ_READY;
-      end;
-    case COPY_READ_ISSUED:
-      if bad | rebuild.abort then
-        chunks[tag].state := COPY_READ;
-        feed_drop(tag);
-      else
-        clear_lanes(tag);
-        chunks[tag].state := COPY_WRITE;
-      end;
-    case COPY_WRITE_ISSUED:
-      if chunks[tag].fed then
-        copy_finish(tag, !bad);
-      end;
+    if tag = REBUILD_TAG then
+      copy_completion(d, bad);
     else
-      error "completion in a state that expects none";
+      if chunks[tag].state = CHUNK_FREE | !chunks[tag].lanes[d] | chunks[tag].done[d] then
+        error "completion for a tag the engine does not expect";
+      end;
+      chunks[tag].done[d] := true;
+      chunks[tag].bad[d] := bad;
+      switch chunks[tag].state
+      case WRITE_ISSUED:
+        write_join(tag);
+      case READ_ISSUED:
+        if bad then
+          -- reissue with the same sector and order
+          chunks[tag].lanes[d] := false;
+          chunks[tag].done[d] := false;
+          chunks[tag].bad[d] := false;
+          chunks[tag].state := READ_ISSUE;
+        else
+          chunks[tag].state := READ_READY;
+        end;
+      else
+        error "completion in a state that expects none";
+      end;
     end;
   end;
 end;
 
--- Rebuild behind the window
+-- Rebuild with two copies in flight
+-- The source serves one copy read at a time and the target one copy write,
+-- both under the one rebuild tag, so copy 0 (the older) writes while copy 1
+-- reads. A copy's sector goes back through the feeder in ring order.
 
 ruleset d: drive_t do
   rule "replace and start rebuild"
@@ -909,76 +1011,68 @@ ruleset d: drive_t do
     rebuild.abort := false;
     rebuild.source := 1 - d;
     rebuild.target := d;
-    rebuild.window := 0;
-    rebuild.entered := false;
-    rebuild.busy := false;
+    rebuild.copied := 0;
+    rebuild.next := 0;
   end;
 end;
 
-rule "window enters position"
-  rebuild.active & !rebuild.abort & !rebuild.entered & !rebuild.busy & !tracked(rebuild.window)
+-- Take the next position with its sector, once no tracked write overlaps it
+rule "window takes position"
+  rebuild.active & !rebuild.abort & rebuild.next < LBAS & rebuild.next - rebuild.copied < COPIES
+  & !tracked(rebuild.next)
 ==>
+var c: copy_t;
 begin
-  rebuild.entered := true;
+  c := rebuild.next - rebuild.copied;
+  assert copies[c].state = COPY_IDLE "window takes a position over a copy";
+  copies[c].state := COPY_READ;
+  copies[c].lba := rebuild.next;
+  copies[c].sector := reserve(REBUILD_CLASS);
+  copies[c].done := false;
+  copies[c].bad := false;
+  copies[c].fed := false;
+  rebuild.next := rebuild.next + 1;
 end;
 
-ruleset tag: tag_t do
-  rule "copy reserves"
-    rebuild.active & !rebuild.abort & rebuild.entered & !rebuild.busy
-    & lowest_free(tag) & rings[REBUILD_CLASS].used < REBUILD_SECTORS
+ruleset c: copy_t do
+  rule "copy reads source"
+    rebuild.active & !rebuild.abort & copies[c].state = COPY_READ
+    & (c = 0 | copies[0].state != COPY_READ)
+    & !(exists o: copy_t do copies[o].state = COPY_READ_ISSUED end)
+    & usable(rebuild.source)
   ==>
   begin
-    clear_lanes(tag);
-    chunks[tag].lba := rebuild.window;
-    chunks[tag].sector := reserve(REBUILD_CLASS);
-    chunks[tag].fed := false;
-    chunks[tag].state := COPY_READ;
-    rebuild.busy := true;
-    rebuild.tag := tag;
+    assert lanes[rebuild.source].queue[REBUILD_TAG].state = TAG_NONE "second copy read on the source";
+    copies[c].state := COPY_READ_ISSUED;
+    lanes[rebuild.source].queue[REBUILD_TAG].state := TAG_READ_WAIT;
+    lanes[rebuild.source].queue[REBUILD_TAG].lba := copies[c].lba;
+    lanes[rebuild.source].queue[REBUILD_TAG].sector := copies[c].sector;
   end;
-end;
 
-rule "copy reads source"
-  rebuild.busy & chunks[rebuild.tag].state = COPY_READ & chunks[rebuild.tag].fed = false
-  & !rebuild.abort & usable(rebuild.source)
-  & lanes[rebuild.source].queue[rebuild.tag].state = TAG_NONE
-==>
-var tag: tag_t;
-begin
-  tag := rebuild.tag;
-  chunks[tag].state := COPY_READ_ISSUED;
-  chunks[tag].lanes[rebuild.source] := true;
-  lanes[rebuild.source].queue[tag].state := TAG_READ_WAIT;
-  lanes[rebuild.source].queue[tag].lba := chunks[tag].lba;
-  lanes[rebuild.source].queue[tag].sector := chunks[tag].sector;
+  -- Hand the sector back without moving data, after the older copy's own pass
+  rule "copy dropped"
+    rebuild.abort & (copies[c].state = COPY_READ | copies[c].state = COPY_WRITE)
+    & (c = 0 | copies[0].state = COPY_IDLE | copies[0].state = COPY_DROPPED
+       | copies[0].state = COPY_WRITE_ISSUED)
+  ==>
+  begin
+    copies[c].state := COPY_DROPPED;
+    push_feed(REBUILD_TAG);
+  end;
 end;
 
 rule "copy writes target"
-  rebuild.busy & chunks[rebuild.tag].state = COPY_WRITE
-  & !rebuild.abort & usable(rebuild.target)
+  rebuild.active & !rebuild.abort & copies[0].state = COPY_WRITE & usable(rebuild.target)
   & isundefined(pending_write[rebuild.target])
-  & lanes[rebuild.target].queue[rebuild.tag].state = TAG_NONE
-==>
-var tag: tag_t;
-begin
-  tag := rebuild.tag;
-  chunks[tag].state := COPY_WRITE_ISSUED;
-  chunks[tag].lanes[rebuild.target] := true;
-  chunks[tag].feed[rebuild.target] := true;
-  pending_write[rebuild.target] := tag;
-  lanes[rebuild.target].queue[tag].state := TAG_WRITE_WAIT;
-  lanes[rebuild.target].queue[tag].lba := chunks[tag].lba;
-  lanes[rebuild.target].queue[tag].sector := chunks[tag].sector;
-  push_feed(tag);
-end;
-
-rule "copy dropped"
-  rebuild.busy & chunks[rebuild.tag].fed = false & rebuild.abort
-  & (chunks[rebuild.tag].state = COPY_READ | chunks[rebuild.tag].state = COPY_WRITE)
-  & !(exists i: tag_t do i < feed_count & feed_fifo[i] = rebuild.tag end)
 ==>
 begin
-  feed_drop(rebuild.tag);
+  assert lanes[rebuild.target].queue[REBUILD_TAG].state = TAG_NONE "second copy write on the target";
+  copies[0].state := COPY_WRITE_ISSUED;
+  pending_write[rebuild.target] := REBUILD_TAG;
+  lanes[rebuild.target].queue[REBUILD_TAG].state := TAG_WRITE_WAIT;
+  lanes[rebuild.target].queue[REBUILD_TAG].lba := copies[0].lba;
+  lanes[rebuild.target].queue[REBUILD_TAG].sector := copies[0].sector;
+  push_feed(REBUILD_TAG);
 end;
 
 -- Drained system, so that deadlock detection sees only stuck work
@@ -1016,3 +1110,16 @@ invariant "status only after every chunk"
        end
   end;
 
+invariant "copy commands only for the copy that issued them"
+  rebuild.active & rebuild.source != rebuild.target
+  -> ((lanes[rebuild.source].queue[REBUILD_TAG].state = TAG_NONE
+       | exists c: copy_t do copies[c].state = COPY_READ_ISSUED end)
+      & (lanes[rebuild.target].queue[REBUILD_TAG].state = TAG_NONE
+         | copies[0].state = COPY_WRITE_ISSUED));
+
+invariant "copies in window order"
+  rebuild.active
+  -> (rebuild.copied <= rebuild.next & rebuild.next - rebuild.copied <= COPIES
+      & forall c: copy_t do
+          copies[c].state = COPY_IDLE | rebuild.abort | copies[c].lba = rebuild.copied + c
+        end);
