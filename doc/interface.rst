@@ -420,6 +420,10 @@ the Sense IU as follows.
      - CHECK CONDITION (02h)
      - MEDIUM ERROR (3h)
      - 11h, 00h (unrecovered read error)
+   * - write error
+     - CHECK CONDITION (02h)
+     - MEDIUM ERROR (3h)
+     - 0Ch, 00h (write error)
    * - aborted, retryable
      - CHECK CONDITION (02h)
      - ABORTED COMMAND (Bh)
@@ -738,7 +742,8 @@ the same bit layout.
    * - 2
      - a relayed IU is waiting
    * - 3
-     - a lane has declared its drive failed
+     - a lane has declared its drive failed, the mirror engine has failed a drive for a
+       write error, or a rebuild read has failed (MIRROR_STATUS tells which)
    * - 4
      - a rebuild has finished
    * - 5
@@ -911,10 +916,19 @@ rebuilding to failed and sets its interrupt cause. You start a rebuild by
 writing the end LBA, then the start bit with the source drive. The source must
 be a member and the target lane must not be failed, or the start is ignored.
 The rebuild copies LBA 0 up to the end LBA minus one in chunks of 8 sectors,
-and the window position is the first LBA of the chunk being copied. When it
-finishes, the target becomes a member. When it stops early, the target becomes
-failed. Interrupt causes are cleared by writing 1, and the engine's interrupt
-request is asserted while any cause is set.
+with up to two chunks in flight, and the window position is the first LBA of
+the newer chunk being copied. When it finishes, the target becomes a member.
+When it stops early, the target becomes failed. When it stops because the
+source reported a medium error on a rebuild read, the read error flag and cause
+are set, the source stays a member, and the window position is the first LBA
+of the chunk whose read failed. A host write that the drive refuses with a
+medium error fails that drive, with its failure cause, unless the drive holds
+the last complete copy. Interrupt causes are cleared by writing 1, and the
+engine's interrupt request is asserted while any cause is set. That request does
+not reach IRQ_STATUS itself. A drive that the engine fails and a rebuild read
+error raise IRQ_STATUS bit 3, and a finished rebuild bit 4, so you read
+MIRROR_STATUS after those interrupts. A rebuild stopped by the register gives
+no interrupt.
 
 .. list-table::
    :header-rows: 1
@@ -961,6 +975,12 @@ request is asserted while any cause is set.
      - 8, 9
      - RO
      - Rebuild active, window holds a position.
+   * - 0x1A
+     - REBUILD_CONTROL
+     - 10
+     - RO
+     - Read error: the last rebuild stopped on a medium error of the source.
+       Cleared by the next start.
    * - 0x1B
      - REBUILD_END_LOW
      - 31:0
@@ -975,7 +995,8 @@ request is asserted while any cause is set.
      - WINDOW_LOW
      - 31:0
      - RO
-     - Window position bits 31:0.
+     - Window position bits 31:0, or the failed chunk's first LBA after a
+       read error.
    * - 0x1E
      - WINDOW_HIGH
      - 15:0
@@ -983,10 +1004,11 @@ request is asserted while any cause is set.
      - Window position bits 47:32.
    * - 0x1F
      - MIRROR_STATUS
-     - 3:0
+     - 4:0
      - W1C
      - Interrupt causes: drive 0 failed, drive 1 failed, rebuild done,
-       rebuild stopped.
+       rebuild stopped, rebuild read error. A read error also sets the
+       stopped cause.
    * - 0x1F
      - MIRROR_STATUS
      - 13:8
@@ -1484,9 +1506,14 @@ Requests that meet on one resource
      - The order is free. A read issued before the write completes may return the old or
        the new data for the overlapping blocks, as with a single SCSI disk under SIMPLE
        task attributes.
-   * - A write on the LBAs that the rebuild is about to copy
-     - The window does not advance over a tracked write, and a waiting write is held
-       while the window moves, so the rebuilt drive holds the write's data.
+   * - A write on the LBAs that the rebuild is about to copy or is copying
+     - The window does not take a position that a tracked write overlaps, and a write
+       that overlaps either chunk in flight waits until that chunk has completed on
+       the target, so the rebuilt drive holds the write's data.
+   * - A command for a lane that runs a pass-through
+     - A RAID-1 read goes to the other member when that drive holds the data. Other
+       commands for the lane wait, and are issued in their usual order once the
+       pass-through has ended.
    * - Two commands with the same host tag
      - The second gets a Response IU with OVERLAPPED TAG ATTEMPTED, and the first goes on.
    * - A 33rd open command

@@ -38,8 +38,9 @@ completed on every member drive.
 A read is split into chunks in the same way. In RAID-1 each chunk goes to the member
 drive with fewer queued commands, but only once its sectors are reserved in the read
 share, in the order in which the data-in pipe will send them. When fewer than 16 read
-sectors are free but at least 8 are, a chunk is cut to 8 sectors, so that a 16-sector
-and an 8-sector chunk can be outstanding together, one on each drive. At most four read
+sectors are free but at least 8 are, a chunk is cut to 8 sectors, so that the next
+chunk is read from a drive while the sectors of the one before are still being sent.
+At most four read
 chunks are outstanding, and at most eight write chunks wait for issue. The drive's data
 is written into those sectors by its lane. When the chunk has completed, the UAS command
 unit sends READ READY (at the first chunk of the command), copies each sector into an
@@ -60,11 +61,25 @@ traffic can take the sectors that another needs to drain:
      - 0 to 31
      - host writes, in command order
    * - read
-     - 32 to 55
+     - 32 to 47
      - host reads, in data-in order
    * - rebuild
-     - 56 to 63
-     - rebuild copies, one 8-sector chunk at a time
+     - 48 to 63
+     - rebuild copies, two 8-sector chunks
+
+The rebuild share holds two chunks, one that is written to the target while the next
+is read from the source (see Rebuild). Its eight extra sectors come from the read
+share and not from the write share, because a lane keeps only five bits of the sector
+number of a read and places every read in sectors 32 to 63. Sixteen read sectors
+still hold one 16-sector chunk, or an 8-sector chunk on each drive. The shares stay
+free of the two deadlocks that the design review found, a pool full of sectors that one
+lane still needs and a pool full of a later read's sectors, for the same reasons as
+before. Each share has one
+consumer that frees its sectors in order. A write chunk needs at most 16 of the 32 write
+sectors, and a read chunk is cut to 8 sectors when fewer than 16 read sectors are free,
+so the oldest chunk of each class always finds room once the chunks ahead of it drain.
+The older rebuild chunk never waits for the younger one, and neither waits for a
+sector of another class.
 
 Each share is used as a ring, which replaces the plan's free list and reference
 counts. Sectors are reserved in ring order and released in the
@@ -210,13 +225,20 @@ into the tracker and starts its chunking. Stage H also compares against the writ
 stage A, so back-to-back writes issue one a cycle. A write that overlaps waits in stage
 H and checks again every cycle, and every command behind it waits too.
 
-The rebuild window covers the eight LBAs that the rebuild is copying. It advances only
-when no write in the tracker or in stage A overlaps its next position. The tracker is
+The rebuild window covers the chunks that the rebuild is copying, at most two positions
+of eight LBAs each: the trailing position t, whose chunk is being written to the target
+or waits for that, and the window position w, whose chunk is being read. With two
+chunks in flight (w = t + 1) the window covers LBAs 8t to 8w + 7, and with one chunk
+(w = t) the eight LBAs of that chunk. Stage H holds every write that overlaps any LBA
+that the window covers, so a write that overlaps either chunk waits until that chunk
+has completed on the target and the lane feeder has passed it. The window takes the
+position after w only while it holds fewer than two chunks, and only when no write in
+the tracker or in stage A overlaps that position. The tracker is
 compared with the next position one entry a cycle, because an advance is not urgent (a
 chunk copy takes tens of microseconds) and one comparator pair per entry is saved. The
 scan starts again whenever stage A holds a write on the next position, so a clear scan
-stays valid until the advance, which comes at least TRACKED_WRITES + 2 cycles after the
-copy is done. The window takes its first position in the same way. In the cycle of
+stays valid until the advance, which comes at least TRACKED_WRITES + 2 cycles after a
+position is released. The window takes its first position in the same way. In the cycle of
 an advance, stage H compares its write against the next position as well and holds it
 on an overlap. A write that has passed stage H can therefore never be overtaken by the
 window, and a write that straddles two window positions cannot block the window that it
@@ -226,8 +248,84 @@ first synthesis of the whole chip, as the section on size explains. An entry is 
 every member drive has completed every chunk of its write, and the status IU is queued
 then.
 
-A read is checked against the rebuild window only. A read at or ahead of the window goes
-to the healthy drive, and a read behind it may go to either member.
+A read is checked against the rebuild window only. A read that ends below the trailing
+position (below 8w while nothing is held) is behind the window and may go to either
+drive. Any other read goes to the healthy drive.
+
+Rebuild
+~~~~~~~
+
+The rebuild copies LBA 0 up to the end LBA minus one in chunks of eight sectors, with
+NCQ tag 31 on both drives. The source serves at most one rebuild read and the target at
+most one rebuild write, so at most two chunks are in flight: the trailing chunk is
+written to the target while the chunk at the window position is read from the source.
+The newer chunk is read only after the read of the trailing chunk has completed, and it
+is written only after the trailing chunk has completed on the target and the lane
+feeder has passed it, when it becomes the trailing chunk. The window then takes its next
+position, and the next read starts. A position is released, and the trailing position
+moves past it, in the cycle in which its chunk completes.
+
+The issue slot serves host writes first, then the rebuild write, the rebuild read and
+host reads. A rebuild read waits while a host write on the source still has its data
+phase to come, because the drive may send the read data first and hold up the mirrored
+feed. A rebuild write waits while any write on the target has its data phase to come,
+because each drive has at most one such write chunk.
+
+A stop request, a lost source or target, a write error on the target and a read error
+on the source stop the rebuild, which then takes no new position. A chunk that has asked
+for its read or write still gets it, a read that completes after the stop is dropped
+instead of written, and the newer chunk is dropped without a read when the older one's
+read fails. Dropped chunks return their sectors through the lane feeder in ring order.
+Once no chunk is left, the target becomes failed. A read error on the source also sets
+the read error flag and cause in the mirror engine's registers, and the window position
+is set to the failed chunk, so that WINDOW_LOW and WINDOW_HIGH give its first LBA. The source stays a member. The rebuild stops rather than
+skip the chunk, because the target would otherwise become a member that never received
+those eight LBAs. You can have the host write the unreadable block again, which lets the
+drive reallocate it, and then start the rebuild again.
+
+Rebuild rate
+~~~~~~~~~~~~
+
+Full load is mirrored 4 KB writes at about 47 MB/s on both lanes, with the rebuild in
+the lanes' remaining time. Each lane moves 150 MB/s, one dword per 26.7 ns. The rate
+below is counted in dword times of the target lane, which carries the rebuild writes,
+and the source lane, which carries the rebuild reads, comes out within 1% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Dword times per 4 KB chunk
+   * - FIS dwords of a write: command (5), Register Device to Host (5), DMA Setup (7),
+       DMA Activate (1), Data (1 + 1024), Set Device Bits (2)
+     - 1,045
+   * - framing and handshakes of six frames, about 10 each (X_RDY and R_RDY, SOF, CRC,
+       EOF, WTRM and R_OK, SYNC)
+     - 60
+   * - the bench's drive model: command to data phase 30 to 300 dword times (mean 165),
+       and data to completion 0 to 40 (mean 20)
+     - 185
+   * - one rebuild write, which waits for the completion of the one before it
+     - 1,290
+   * - one host write, which holds the lane until the slower drive's data phase ends
+       (mean of the larger of two latencies, 210) and needs no completion before the next
+     - 1,315
+
+Host writes at 47 MB/s are 11,475 chunks a second and take 11,475 x 1,315 = 15.1 million
+of the lane's 37.5 million dword times a second, or 40%. The remaining 22.4 million
+dword times give 17,370 rebuild chunks a second, so the rebuild rate is
+**R = 71 MB/s** (10^6 bytes). A rebuild read costs 1,279 dword times on the source
+(no DMA Activate) and waits for the same host writes, so two chunks in flight, one read
+while one is written, keep both lanes busy. One chunk at a time would add the read to
+every write and reach about half of R.
+
+The floor that the chip bench's workload run holds the rebuild to,
+``rebuild_floor_mbps``, is 0.8 R = **57 MB/s**, measured as sectors copied over the
+workload window. The share of 20% below R covers the gaps that the derivation leaves
+out: the window's advance after each completion (a tracker scan and a reservation,
+under 20 core cycles), the issue slot's order, which lets a host write pass a waiting
+rebuild command, and the random drive latencies, which do not average out over the
+forty or so chunks of one window.
 
 Drive states
 ~~~~~~~~~~~~
@@ -261,6 +359,79 @@ to the surviving member with the same reserved sectors and the same place in the
 order. In RAID-1 status comes from the surviving member. The microcontroller is
 interrupted, and starts a rebuild once a drive has been replaced.
 
+Medium errors
+~~~~~~~~~~~~~
+
+A lane completes a tag with ``done_error`` set when the drive reports that command as
+failed with an unrecoverable medium error. The engine's answer depends on the command
+and on whether another drive holds the data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Case
+     - Drive that reported the error
+     - Result
+   * - host read
+     - another drive holds the LBAs (a RAID-1 member, or the rebuilding drive when
+       the read is behind the window)
+     - stays a member
+     - the chunk is issued again to that drive with the same sectors and the same
+       place in the data-in order, and never returns to the drive that failed it
+   * - host read
+     - no other drive holds them (JBOD, the other drive failed or absent, or the read
+       is not behind the window)
+     - stays a member
+     - the command ends with CHECK CONDITION, MEDIUM ERROR, ASC 11h
+   * - host write
+     - RAID-1, the other drive is a member in service
+     - failed, with its failure cause
+     - status comes from the other drive
+   * - host write
+     - RAID-1, the drive holds the last complete copy (the other drive is failed,
+       absent or rebuilding)
+     - stays a member
+     - the command ends with CHECK CONDITION, MEDIUM ERROR, ASC 0Ch (write error)
+   * - host write
+     - JBOD
+     - stays a member
+     - the command ends with CHECK CONDITION, MEDIUM ERROR, ASC 0Ch
+   * - rebuild read
+     - from the source
+     - stays a member
+     - the rebuild stops with its read error flag and cause (see Rebuild)
+   * - rebuild write
+     - to the target
+     - failed when the rebuild stops
+     - the rebuild stops
+
+Only the command whose chunk failed is affected, and the other chunks of that command
+go on. A write completion counts in the join only while its drive is in service, so a
+write that completed on a drive that has since been failed, or on a target whose
+rebuild stopped, cannot give GOOD status on its own.
+
+A lane that fails ends its outstanding tags with ``done_error`` set before it raises
+``failed``, and the engine cannot tell those completions from medium errors. The rules
+above are therefore chosen so that they also hold for a failing drive: a read goes to
+the other drive, a write fails the drive (which ``failed`` then confirms), and a write
+on the last complete copy waits for ``failed`` to mark the drive.
+
+ATA pass-through on a lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a lane runs a pass-through command for the microcontroller, it holds
+``lane_cmd_ready`` low and asserts ``lane_passthrough_busy``. The engine then loads no
+command for that lane into the issue slot, so the slot stays free for the other lane.
+A RAID-1 read goes to the other member when that drive holds the data, and waits
+otherwise. A mirrored write chunk waits for both members, and a rebuild read or write
+waits for its own lane. A command that was already in the slot when the hold began
+waits there until the lane takes it. When ``lane_passthrough_busy`` falls, the chunks
+that waited are issued in their usual order. The held lane drains its queue without
+anything from the issue slot, because the write data of its queued chunks comes from the
+lane feeder's queue, which holds only chunks already issued. The hold therefore always
+ends, and no chunk waits for ever.
+
 RAID-1 and JBOD
 ~~~~~~~~~~~~~~~
 
@@ -274,9 +445,10 @@ Model checking
 The ordering rules of the mirror are the main job of the block, so they were
 model-checked in Murphi before the mirror engine's RTL was written. ``make model``
 builds and runs both models. The message model covers the command unit, the mirror
-engine, the rebuild and two drives that complete out of order, with a drive that fails
-or aborts its queue mid-write. The hazard model covers stages D, H and A cycle by cycle
-with the tracker and the window. Both check that the drives hold equal data behind the
+engine, the rebuild with two chunks in flight and two drives that complete out of
+order, with a drive that fails or aborts its queue mid-write. The hazard model covers
+stages D, H and A cycle by cycle with the tracker and a window of up to two positions.
+Both check that the drives hold equal data behind the
 window, that status follows both completions, that a sector is freed only after every
 member lane has taken it, and that nothing deadlocks. The document Mirror engine models, in its
 section What the models leave out, lists the sizes at which they run.
@@ -285,7 +457,7 @@ What the models found
 ^^^^^^^^^^^^^^^^^^^^^
 
 Each row is a rule of the engine, the failing case that a model found on a variant of
-the engine without the rule, and the bench run that covers the case.
+the engine without the rule, and the test that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +492,22 @@ the engine without the rule, and the bench run that covers the case.
      - Message model: a write issued before the start is overwritten on the
        rebuilding drive by the copy of the same position.
      - not yet covered by a bench run
+   * - The tracker scan restarts in the cycle in which the window takes a
+       position, because a window that holds one chunk stays ready to take the
+       next.
+     - Hazard model, seven cycles: a write to position 1 reaches the tracker
+       while the window takes position 0, the scan's clear flag for position 0
+       carries over to position 1, and the window takes position 1 over the
+       tracked write. The first RTL of the two-chunk window had this fault.
+     - Unit bench of the mirror engine: a write on position 1 right after a
+       rebuild start, with a check in every cycle that no tracked write and no
+       write in stage A meets a held position
+   * - A copy's sectors go back in ring order: the newer copy drops its chunk
+       only after the older one has queued its own feed or drop.
+     - Message model, with the order left free: the newer copy's sector is
+       released ahead of the older one's.
+     - Unit bench of the mirror engine: a source read error with the newer
+       chunk reserved, whose allocator stand-in checks the release order
    * - A drive has at most one write chunk whose data phase is still to come.
      - Message model: a drive asks for the data of a tag that the feeder is
        not serving.
@@ -354,6 +542,18 @@ Other decisions in the models:
 * Writes go to both the member and the rebuilding drive on either side of the
   window. Reads at or ahead of the window go to the member.
 * If the rebuild source fails, the rebuild stops and the target is failed too.
+* The rebuild uses one tag on each drive, so the source never holds two copy
+  reads and the target never two copy writes. The older copy writes, the newer
+  one reads, and the newer one's read waits for the older one's.
+* A copy that has asked for its command waits for the engine to issue or drop
+  it, even when the rebuild stops, because the command may already sit in the
+  issue slot.
+
+The unit bench of the mirror engine found one more fault that the message model,
+which takes a reservation in one step, cannot show: a sector reserved for the
+newer chunk in the cycle in which the older chunk retired was lost in the shift
+from the newer to the older place. The chunk's next state, sector included, is now
+computed before the shift.
 * A write chunk that completes on no drive in service ends its command with
   CHECK CONDITION MEDIUM ERROR.
 
@@ -713,6 +913,12 @@ Open items
 ----------
 
 The following behaviour is not built, and is listed here so that you do not rely on it:
+
+- The mirror engine's interrupt request (any cause in MIRROR_STATUS) has no bit of its
+  own in IRQ_STATUS. The engine's own drive failures and rebuild read errors share bit
+  3 with the lanes' failures, and a rebuild stopped by the register raises no
+  interrupt.
+- ``lane_passthrough_busy`` is tied low at the mirror engine until the lanes drive it.
 
 - NCQ error recovery. An NCQ error marks the drive failed, even when it holds the last
   complete copy or is a JBOD disk. Only the failing command should report a medium
