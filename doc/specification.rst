@@ -549,11 +549,13 @@ Other decisions in the models:
   it, even when the rebuild stops, because the command may already sit in the
   issue slot.
 
-The unit bench of the mirror engine found one more fault that the message model,
-which takes a reservation in one step, cannot show: a sector reserved for the
-newer chunk in the cycle in which the older chunk retired was lost in the shift
-from the newer to the older place. The chunk's next state, sector included, is now
-computed before the shift.
+The unit bench of the mirror engine found two more faults in the first RTL. A sector
+reserved for the newer chunk in the cycle in which the older chunk retired was lost in
+the shift from the newer to the older place, which the message model, with its
+reservation in one step, cannot show. The chunk's next state, sector included, is now
+computed before the shift. And when the older chunk was dropped while the newer one
+had its data and waited to be written, the newer one waited for ever, because only the
+older chunk asks for a write. The model drops such a copy, and the RTL now does too.
 * A write chunk that completes on no drive in service ends its command with
   CHECK CONDITION MEDIUM ERROR.
 

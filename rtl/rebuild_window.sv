@@ -158,7 +158,8 @@ module rebuild_window (
   // Next state of each chunk before the older one retires
   // A chunk that has asked for its command waits until the engine has issued or
   // dropped it, even while the rebuild stops, because the command may already sit
-  // in the engine's issue slot.
+  // in the engine's issue slot. The newer chunk never asks for a write, so it drops
+  // its read data at once.
   copy_state_t [1:0] state_next;
   logic [1:0][5:0]   sector_next;
   logic              first_read_failed;
@@ -201,7 +202,7 @@ module rebuild_window (
             error_seen_next[c] = 1'b0;
             fed_seen_next[c] = 1'b0;
             state_next[c] = COPY_WRITE_WAIT;
-          end else if (c == 0 && write_dropped) begin
+          end else if ((c == 0 && write_dropped) || (c == 1 && stopping)) begin
             state_next[c] = COPY_DROP;
           end
         end

@@ -748,6 +748,41 @@ module mirror_engine_tb;
     compare_drives(0, 31, "rebuild with a write on position 1");
     lane_delay[1] = 60;
 
+    // The target fails with both chunks in flight, and the rebuild leaves
+    $display("test: target lost during the rebuild");
+    lane_delay[1] = 300;
+    start_rebuild(160);
+    do begin
+      register_read(7'h1D, value);
+    end while (value < 32'd24);
+    failing[1] = 1'b1;
+    wait_rebuild_end("rebuild with a lost target");
+    expect_register(7'h18, 32'h0000_000F, 32'h0000_0004, "target failed, source member");
+    expect_register(7'h1F, 32'h0000_000A, 32'h0000_000A, "causes drive 1 failed and rebuild stopped");
+    register_write(7'h1F, 32'h0000_001F);
+    register_write(7'h19, 32'h0000_0002);
+    repeat (20) @(posedge clk);
+    lane_delay[1] = 60;
+
+    // The target fails while both chunks wait to be written, behind a held lane
+    $display("test: target lost with both chunks read");
+    start_rebuild(160);
+    do begin
+      register_read(7'h1D, value);
+    end while (value < 32'd16);
+    held[1] = 1'b1;
+    lane_passthrough_busy[1] = 1'b1;
+    repeat (2000) @(posedge clk);
+    failing[1] = 1'b1;
+    repeat (200) @(posedge clk);
+    held[1] = 1'b0;
+    lane_passthrough_busy[1] = 1'b0;
+    wait_rebuild_end("rebuild with both chunks read and a lost target");
+    expect_register(7'h18, 32'h0000_000F, 32'h0000_0004, "target failed after both chunks were read");
+    register_write(7'h1F, 32'h0000_001F);
+    register_write(7'h19, 32'h0000_0002);
+    repeat (20) @(posedge clk);
+
     // A source read error stops the rebuild and leaves the window on the chunk
     $display("test: rebuild read error");
     value = 32'(errors_raised);
