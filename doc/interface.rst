@@ -963,7 +963,7 @@ no interrupt.
      - REBUILD_CONTROL
      - 1
      - W1
-     - Stop the rebuild after the chunk in flight.
+     - Stop the rebuild after the chunks in flight.
    * - 0x1A
      - REBUILD_CONTROL
      - 4
