@@ -11,6 +11,7 @@ module sata_control
   input  logic       drive_present,
   input  logic       restart,
   input  logic       busy,
+  input  logic       passthrough_waiting,
   input  logic       completion,
   input  logic [5:0] fail_request,
   input  logic       link_receiving,
@@ -32,12 +33,12 @@ module sata_control
 
   state_t state;
   logic [5:0] comreset_count;
-  logic [TIMEOUT_BITS-1:0] idle_count;
+  logic [TIMEOUT_BITS+5:0] idle_count;
   logic timeout;
   logic [5:0] cause;
 
-  // Gather the reasons to give up the drive
-  assign timeout = &idle_count;
+  // Gather the reasons to give up the drive; a pass-through command gets 64 times the queued command timeout
+  assign timeout = passthrough_waiting ? (&idle_count) : (&idle_count[TIMEOUT_BITS-1:0]);
 
   always_comb begin
     cause = fail_request;
@@ -89,9 +90,9 @@ module sata_control
     end
   end
 
-  // Count cycles without a completion while tags are outstanding
+  // Count cycles without a completion while tags are outstanding or a pass-through command runs
   always_ff @(posedge clk) begin
-    if (rst || (state != STATE_RUN) || !busy || completion) begin
+    if (rst || (state != STATE_RUN) || !(busy || passthrough_waiting) || completion) begin
       idle_count <= '0;
     end else if (!timeout) begin
       idle_count <= idle_count + 1'b1;

@@ -41,6 +41,8 @@ module sata_lane
   output logic        link_up,
   output logic        busy,
   output logic [31:0] outstanding,
+  output logic        passthrough_busy,
+  output logic        passthrough_done,
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [6:0]  reg_address,
@@ -94,6 +96,38 @@ module sata_lane
   logic [7:0] error_status;
   logic [7:0] error_code;
 
+  // NCQ error recovery and pass-through
+  logic queue_idle;
+  logic reissue_valid;
+  logic [4:0] reissue_tag;
+  logic reissue_write;
+  logic [47:0] reissue_lba;
+  logic [4:0] reissue_count;
+  logic reissue_take;
+  logic abort_queue;
+  logic write_started;
+  logic [7:0] log_word;
+  logic log_tag_aborted;
+  logic log_accept;
+  logic pt_start;
+  logic [7:0] pt_command;
+  logic [7:0] pt_device;
+  logic [15:0] pt_features;
+  logic [47:0] pt_lba;
+  logic [15:0] pt_count;
+  logic pt_pending;
+  logic pt_issued;
+  logic pt_waiting;
+  logic pt_end;
+  logic pt_end_failed;
+  logic pt_data_error;
+  logic [7:0] pt_status;
+  logic [7:0] pt_error;
+  logic fifo_head_valid;
+  logic fifo_pop;
+  logic window_valid;
+  logic window_pop;
+
   logic tx_ready;
   logic phy_up;
 
@@ -127,6 +161,7 @@ module sata_lane
     .drive_present(drive_present),
     .restart(restart),
     .busy(busy),
+    .passthrough_waiting(pt_waiting),
     .completion(completion),
     .fail_request(fail_request),
     .link_receiving(link_receiving),
@@ -178,7 +213,34 @@ module sata_lane
     .cmd_lba(cmd_lba),
     .cmd_count(cmd_count),
     .request_tag_free(request_tag_free),
+    .queue_idle(queue_idle),
     .issue_valid(issue_valid),
+    .reissue_valid(reissue_valid),
+    .reissue_tag(reissue_tag),
+    .reissue_write(reissue_write),
+    .reissue_lba(reissue_lba),
+    .reissue_count(reissue_count),
+    .reissue_take(reissue_take),
+    .abort_queue(abort_queue),
+    .write_started(write_started),
+    .log_word(log_word),
+    .log_tag_aborted(log_tag_aborted),
+    .log_accept(log_accept),
+    .pt_start(pt_start),
+    .pt_command(pt_command),
+    .pt_device(pt_device),
+    .pt_features(pt_features),
+    .pt_lba(pt_lba),
+    .pt_count(pt_count),
+    .pt_drained(drain_done),
+    .pt_pending(pt_pending),
+    .pt_issued(pt_issued),
+    .pt_waiting(pt_waiting),
+    .pt_end(pt_end),
+    .pt_end_failed(pt_end_failed),
+    .pt_data_error(pt_data_error),
+    .pt_status(pt_status),
+    .pt_error(pt_error),
     .lookup_tag(lookup_tag),
     .lookup_outstanding(lookup_outstanding),
     .lookup_write(lookup_write),
@@ -218,14 +280,27 @@ module sata_lane
     .issue_write(cmd_write),
     .issue_tag(cmd_tag),
     .issue_sector(cmd_sector),
+    .issue_lba(cmd_lba),
+    .issue_count(cmd_count),
     .request_tag(cmd_tag),
     .request_tag_free(request_tag_free),
     .lookup_tag(lookup_tag),
     .lookup_outstanding(lookup_outstanding),
     .lookup_write(lookup_write),
     .lookup_sector(lookup_sector),
+    .write_started(write_started),
     .complete_valid(complete_valid),
     .complete_mask(complete_mask),
+    .abort_queue(abort_queue),
+    .log_tag(log_word[4:0]),
+    .log_tag_aborted(log_tag_aborted),
+    .log_accept(log_accept),
+    .reissue_valid(reissue_valid),
+    .reissue_tag(reissue_tag),
+    .reissue_write(reissue_write),
+    .reissue_lba(reissue_lba),
+    .reissue_count(reissue_count),
+    .reissue_take(reissue_take),
     .abort_all(abort_all),
     .drain_done(drain_done),
     .done_valid(done_valid),
@@ -238,7 +313,7 @@ module sata_lane
     .busy(busy)
   );
 
-  // Read data towards the buffer
+  // Read data towards the buffer, or towards the register window during a pass-through
   sata_read_fifo u_read_fifo (
     .clk(clk),
     .rst(rst),
@@ -246,8 +321,8 @@ module sata_lane
     .push_valid(push_valid && run),
     .push_address(push_address),
     .push_data(push_data),
-    .pop(buf_valid && buf_ready),
-    .head_valid(buf_valid),
+    .pop(fifo_pop),
+    .head_valid(fifo_head_valid),
     .head_address(buf_address),
     .head_data(buf_write_data),
     .count(fifo_count),
@@ -255,10 +330,16 @@ module sata_lane
   );
 
   assign buf_write = 1'b1;
+  assign buf_valid = fifo_head_valid && !pt_issued;
+  assign window_valid = fifo_head_valid && pt_issued;
+  assign fifo_pop = pt_issued ? window_pop : (buf_valid && buf_ready);
+  assign queue_idle = !busy;
+  assign passthrough_busy = pt_pending;
 
   // Send HOLD only after the head word has waited longer than buffer arbitration allows
+  // The microcontroller reads the window far slower, so the drive is held through most of a pass-through Data FIS.
   always_ff @(posedge clk) begin
-    if (rst || !buf_valid || buf_ready) begin
+    if (rst || !fifo_head_valid || fifo_pop) begin
       head_wait <= '0;
     end else if (head_wait != 3'd4) begin
       head_wait <= head_wait + 3'd1;
@@ -291,7 +372,25 @@ module sata_lane
     .tx_r_err(tx_frame_done && !tx_frame_good),
     .failure(failure),
     .error_status(error_status),
-    .error_code(error_code)
+    .error_code(error_code),
+    .log_accept(log_accept),
+    .log_word(log_word),
+    .pt_pending(pt_pending),
+    .pt_end(pt_end),
+    .pt_end_failed(pt_end_failed),
+    .pt_data_error(pt_data_error),
+    .pt_status(pt_status),
+    .pt_error(pt_error),
+    .window_valid(window_valid),
+    .window_data(buf_write_data),
+    .pt_start(pt_start),
+    .pt_command(pt_command),
+    .pt_device(pt_device),
+    .pt_features(pt_features),
+    .pt_lba(pt_lba),
+    .pt_count(pt_count),
+    .window_pop(window_pop),
+    .pt_done(passthrough_done)
   );
 
 endmodule

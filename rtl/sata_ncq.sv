@@ -1,19 +1,34 @@
 // SATA native command queue state
-module sata_ncq (
+module sata_ncq #(
+  parameter int SLOTS = 16
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        issue_valid,
   input  logic        issue_write,
   input  logic [4:0]  issue_tag,
   input  logic [5:0]  issue_sector,
+  input  logic [47:0] issue_lba,
+  input  logic [4:0]  issue_count,
   input  logic [4:0]  request_tag,
   output logic        request_tag_free,
   input  logic [4:0]  lookup_tag,
   output logic        lookup_outstanding,
   output logic        lookup_write,
   output logic [5:0]  lookup_sector,
+  input  logic        write_started,
   input  logic        complete_valid,
   input  logic [31:0] complete_mask,
+  input  logic        abort_queue,
+  input  logic [4:0]  log_tag,
+  output logic        log_tag_aborted,
+  input  logic        log_accept,
+  output logic        reissue_valid,
+  output logic [4:0]  reissue_tag,
+  output logic        reissue_write,
+  output logic [47:0] reissue_lba,
+  output logic [4:0]  reissue_count,
+  input  logic        reissue_take,
   input  logic        abort_all,
   input  logic        drain_done,
   output logic        done_valid,
@@ -26,12 +41,33 @@ module sata_ncq (
   output logic        busy
 );
 
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
+  // Per-tag state
   logic [31:0] write_tag;
   logic [4:0] first_sector [32];
   logic [31:0] finished;
+  logic [31:0] aborted;
+  logic [31:0] error_end;
+  logic [31:0] data_sent;
+  logic [31:0] write_tag_next;
+  logic [31:0] outstanding_next;
+  logic [31:0] finished_next;
+  logic [31:0] aborted_next;
+  logic [31:0] error_end_next;
+  logic [31:0] data_sent_next;
+  logic tag_load;
   logic [4:0] pick;
   logic pick_valid;
   logic load;
+
+  // Command parameters, kept for a reissue after an NCQ error
+  logic [SLOTS-1:0] slot_valid;
+  logic [4:0] slot_tag [SLOTS];
+  logic [47:0] slot_lba [SLOTS];
+  logic [4:0] slot_count [SLOTS];
+  logic [SLOT_BITS-1:0] free_slot;
+  logic slot_free;
 
   // Find the lowest finished tag
   always_comb begin
@@ -48,48 +84,168 @@ module sata_ncq (
   // Move one finished tag a cycle into the completion slot
   assign load = pick_valid && drain_done && (!done_valid || done_ready);
 
-  // Record issued tags; reads use sectors 32 to 63, so bit 5 is not kept
+  // Find the lowest aborted tag to issue again
+  always_comb begin
+    reissue_tag = 5'd0;
+    reissue_valid = 1'b0;
+    for (int t = 31; t >= 0; t--) begin
+      if (aborted[t]) begin
+        reissue_tag = 5'(t);
+        reissue_valid = 1'b1;
+      end
+    end
+  end
+
+  // Record the first sector of each issued tag; reads use sectors 32 to 63, so bit 5 is not kept
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 32; t++) begin
+      if (rst) begin
+        first_sector[t] <= '0;
+      end else if (issue_valid && (issue_tag == 5'(t))) begin
+        first_sector[t] <= issue_sector[4:0];
+      end
+    end
+  end
+
+  // Step every tag through issue, completion, abort and reissue
+  always_comb begin
+    write_tag_next = write_tag;
+    outstanding_next = outstanding;
+    finished_next = finished;
+    aborted_next = aborted;
+    error_end_next = error_end;
+    data_sent_next = data_sent;
+    for (int t = 0; t < 32; t++) begin
+      if (load && (pick == 5'(t))) begin
+        outstanding_next[t] = 1'b0;
+        finished_next[t] = 1'b0;
+        aborted_next[t] = 1'b0;
+        error_end_next[t] = 1'b0;
+      end else if (issue_valid && (issue_tag == 5'(t))) begin
+        outstanding_next[t] = 1'b1;
+        write_tag_next[t] = issue_write;
+        data_sent_next[t] = 1'b0;
+        aborted_next[t] = abort_queue;
+      end else if (abort_all && outstanding[t]) begin
+        finished_next[t] = 1'b1;
+        aborted_next[t] = 1'b0;
+      end else if (outstanding[t] && !finished[t]) begin
+        if (aborted[t]) begin
+          if (log_accept && ((log_tag == 5'(t)) || (write_tag[t] && data_sent[t]))) begin
+            finished_next[t] = 1'b1;
+            error_end_next[t] = 1'b1;
+            aborted_next[t] = 1'b0;
+          end else if (reissue_take && (reissue_tag == 5'(t))) begin
+            aborted_next[t] = 1'b0;
+            data_sent_next[t] = 1'b0;
+          end
+        end else if (complete_valid && complete_mask[t]) begin
+          finished_next[t] = 1'b1;
+        end else if (abort_queue) begin
+          aborted_next[t] = 1'b1;
+        end else if (write_started && (lookup_tag == 5'(t))) begin
+          data_sent_next[t] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Load the tag words together on any event, so that one clock gate serves them
+  assign tag_load = load || issue_valid || abort_all || complete_valid || abort_queue || log_accept ||
+                    reissue_take || write_started;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_tag <= '0;
-      for (int t = 0; t < 32; t++) begin
-        first_sector[t] <= '0;
-      end
-    end else if (issue_valid) begin
-      write_tag[issue_tag] <= issue_write;
-      first_sector[issue_tag] <= issue_sector[4:0];
+      outstanding <= '0;
+      finished <= '0;
+      aborted <= '0;
+      error_end <= '0;
+      data_sent <= '0;
+    end else if (tag_load) begin
+      write_tag <= write_tag_next;
+      outstanding <= outstanding_next;
+      finished <= finished_next;
+      aborted <= aborted_next;
+      error_end <= error_end_next;
+      data_sent <= data_sent_next;
     end
   end
 
-  // Track outstanding and finished tags
   always_ff @(posedge clk) begin
     if (rst) begin
-      outstanding <= '0;
-      finished <= '0;
       outstanding_count <= '0;
-    end else begin
-      for (int t = 0; t < 32; t++) begin
-        if (load && (pick == 5'(t))) begin
-          outstanding[t] <= 1'b0;
-          finished[t] <= 1'b0;
-        end else if (issue_valid && (issue_tag == 5'(t))) begin
-          outstanding[t] <= 1'b1;
-        end else if (abort_all && outstanding[t]) begin
-          finished[t] <= 1'b1;
-        end else if (complete_valid && complete_mask[t] && outstanding[t]) begin
-          finished[t] <= 1'b1;
-        end
-      end
-      if (issue_valid && !load) begin
-        outstanding_count <= outstanding_count + 6'd1;
-      end else if (load && !issue_valid) begin
-        outstanding_count <= outstanding_count - 6'd1;
+    end else if (issue_valid && !load) begin
+      outstanding_count <= outstanding_count + 6'd1;
+    end else if (load && !issue_valid) begin
+      outstanding_count <= outstanding_count - 6'd1;
+    end
+  end
+
+  // Find a free parameter slot
+  always_comb begin
+    free_slot = '0;
+    slot_free = 1'b0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (!slot_valid[s]) begin
+        free_slot = SLOT_BITS'(s);
+        slot_free = 1'b1;
       end
     end
   end
+
+  // Fill a slot at issue and empty it when its tag is handed out
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) begin
+        slot_valid[s] <= 1'b0;
+      end else if (issue_valid && (free_slot == SLOT_BITS'(s))) begin
+        slot_valid[s] <= 1'b1;
+      end else if (load && slot_valid[s] && (slot_tag[s] == pick)) begin
+        slot_valid[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) begin
+        slot_tag[s] <= '0;
+        slot_lba[s] <= '0;
+        slot_count[s] <= '0;
+      end else if (issue_valid && (free_slot == SLOT_BITS'(s))) begin
+        slot_tag[s] <= issue_tag;
+        slot_lba[s] <= issue_lba;
+        slot_count[s] <= issue_count;
+      end
+    end
+  end
+
+  // Read the parameters of the tag to issue again
+  always_comb begin
+    reissue_lba = '0;
+    reissue_count = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_valid[s] && (slot_tag[s] == reissue_tag)) begin
+        reissue_lba = slot_lba[s];
+        reissue_count = slot_count[s];
+      end
+    end
+  end
+
+  assign reissue_write = write_tag[reissue_tag];
 
   // Check that every read lands in the read or rebuild ring
   assert property (@(posedge clk) disable iff (rst) (issue_valid && !issue_write) |-> issue_sector[5]);
+
+  // Check that a tag to issue again still holds its parameters
+  assert property (@(posedge clk) disable iff (rst) reissue_take |-> (|(slot_valid & slot_hits(reissue_tag))));
+
+  function automatic logic [SLOTS-1:0] slot_hits(input logic [4:0] tag);
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_hits[s] = (slot_tag[s] == tag);
+    end
+  endfunction
 
   // Hand completions out in order of tag number
   always_ff @(posedge clk) begin
@@ -103,17 +259,18 @@ module sata_ncq (
       if (load) begin
         done_valid <= 1'b1;
         done_tag <= pick;
-        done_error <= abort_all;
+        done_error <= abort_all || error_end[pick];
       end else if (done_ready) begin
         done_valid <= 1'b0;
       end
     end
   end
 
-  assign request_tag_free = !outstanding[request_tag] && !(done_valid && (done_tag == request_tag));
-  assign lookup_outstanding = outstanding[lookup_tag];
+  assign request_tag_free = !outstanding[request_tag] && !(done_valid && (done_tag == request_tag)) && slot_free;
+  assign lookup_outstanding = outstanding[lookup_tag] && !aborted[lookup_tag];
   assign lookup_write = write_tag[lookup_tag];
   assign lookup_sector = {1'b1, first_sector[lookup_tag]};
+  assign log_tag_aborted = aborted[log_tag];
   assign busy = (|outstanding) || done_valid;
 
 endmodule

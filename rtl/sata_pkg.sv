@@ -40,11 +40,16 @@ package sata_pkg;
   localparam logic [7:0] FIS_DMA_ACTIVATE = 8'h39;
   localparam logic [7:0] FIS_DMA_SETUP = 8'h41;
   localparam logic [7:0] FIS_DATA = 8'h46;
+  localparam logic [7:0] FIS_PIO_SETUP = 8'h5F;
   localparam logic [7:0] FIS_SET_DEVICE_BITS = 8'hA1;
 
   // ATA commands
   localparam logic [7:0] ATA_READ_FPDMA_QUEUED = 8'h60;
   localparam logic [7:0] ATA_WRITE_FPDMA_QUEUED = 8'h61;
+  localparam logic [7:0] ATA_READ_LOG_EXT = 8'h2F;
+
+  // NCQ command error log page
+  localparam logic [7:0] LOG_NCQ_ERROR = 8'h10;
 
   // Status register bits
   localparam int STATUS_ERR = 0;

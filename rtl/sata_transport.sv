@@ -13,7 +13,34 @@ module sata_transport
   input  logic [47:0] cmd_lba,
   input  logic [4:0]  cmd_count,
   input  logic        request_tag_free,
+  input  logic        queue_idle,
   output logic        issue_valid,
+  input  logic        reissue_valid,
+  input  logic [4:0]  reissue_tag,
+  input  logic        reissue_write,
+  input  logic [47:0] reissue_lba,
+  input  logic [4:0]  reissue_count,
+  output logic        reissue_take,
+  output logic        abort_queue,
+  output logic        write_started,
+  output logic [7:0]  log_word,
+  input  logic        log_tag_aborted,
+  output logic        log_accept,
+  input  logic        pt_start,
+  input  logic [7:0]  pt_command,
+  input  logic [7:0]  pt_device,
+  input  logic [15:0] pt_features,
+  input  logic [47:0] pt_lba,
+  input  logic [15:0] pt_count,
+  input  logic        pt_drained,
+  output logic        pt_pending,
+  output logic        pt_issued,
+  output logic        pt_waiting,
+  output logic        pt_end,
+  output logic        pt_end_failed,
+  output logic        pt_data_error,
+  output logic [7:0]  pt_status,
+  output logic [7:0]  pt_error,
   output logic [4:0]  lookup_tag,
   input  logic        lookup_outstanding,
   input  logic        lookup_write,
@@ -45,14 +72,35 @@ module sata_transport
   output logic [7:0]  error_code
 );
 
-  // Queued command waiting for its Register FIS
+  // Command waiting for its Register FIS
   logic command_held;
+  logic command_special;
   logic command_write;
   logic [4:0] command_tag;
   logic [47:0] command_lba;
   logic [4:0] command_count;
   logic device_busy;
   logic [1:0] retry_count;
+
+  // NCQ error recovery and pass-through
+  logic recovering;
+  logic log_issued;
+  logic special_wait;
+  logic pio_active;
+  logic pio_end;
+  logic pio_first;
+  logic [7:0] pio_end_status;
+  logic queue_error;
+  logic second_error;
+  logic log_end;
+  logic log_good;
+  logic special_register;
+  logic pio_setup_ok;
+  logic pio_data_end;
+  logic pio_data_bad;
+  logic pt_ready_to_issue;
+  logic log_ready_to_issue;
+  logic data_phase_open;
 
   // Transmit frame
   logic sending_data;
@@ -71,7 +119,7 @@ module sata_transport
   logic hold_high;
   logic accept;
 
-  // Read data phase
+  // Read data phase, DMA into the buffer or PIO into the window
   logic read_active;
   logic [5:0] read_sector;
   logic [5:0] read_word;
@@ -92,14 +140,16 @@ module sata_transport
   logic [31:0] rx_word1;
   logic [11:0] rx_count;
   logic rx_count_bad;
+  logic [7:0] rx_end_status;
+  logic rx_pio_count_ok;
   logic rx_good;
   logic setup_ok;
-  logic status_error;
 
   logic [31:0] command_dword;
+  logic [31:0] special_dword;
 
-  // Accept a command while no other waits
-  assign cmd_ready = run && !command_held && request_tag_free;
+  // Accept a command while no other waits and no recovery or pass-through holds the queue
+  assign cmd_ready = run && !command_held && request_tag_free && !recovering && !reissue_valid && !pt_pending;
   assign issue_valid = cmd_valid && cmd_ready;
 
   // Build the Register Host to Device FIS
@@ -114,6 +164,20 @@ module sata_transport
     endcase
   end
 
+  // The log read asks for one page of log 10h; a pass-through sends the register values as written
+  always_comb begin
+    case ({recovering, tx_index})
+      {1'b1, 3'd0}: special_dword = {8'h00, ATA_READ_LOG_EXT, 8'h80, FIS_REG_H2D};
+      {1'b1, 3'd1}: special_dword = {8'h40, 16'h0000, LOG_NCQ_ERROR};
+      {1'b1, 3'd3}: special_dword = 32'h0000_0001;
+      {1'b0, 3'd0}: special_dword = {pt_features[7:0], pt_command, 8'h80, FIS_REG_H2D};
+      {1'b0, 3'd1}: special_dword = {pt_device, pt_lba[23:0]};
+      {1'b0, 3'd2}: special_dword = {pt_features[15:8], pt_lba[47:24]};
+      {1'b0, 3'd3}: special_dword = {16'h0000, pt_count};
+      default: special_dword = 32'b0;
+    endcase
+  end
+
   // Choose the frame to send; a pending Data FIS goes first
   assign data_ready_to_send = write_active && write_activated && hold_valid;
   assign command_ready_to_send = command_held && !device_busy && !write_active && !read_active;
@@ -121,7 +185,7 @@ module sata_transport
 
   always_comb begin
     if (!sending_data) begin
-      tx_dword = command_dword;
+      tx_dword = command_special ? special_dword : command_dword;
       tx_dword_valid = 1'b1;
       tx_dword_last = (tx_index == 3'd4);
     end else if (tx_index == 3'd0) begin
@@ -141,7 +205,7 @@ module sata_transport
   assign write_data_ready = !run || (write_active && !hold_valid && (write_words_left != 11'd0));
   assign accept = run && write_data_valid && write_data_ready;
 
-  // Steer received Data FIS dwords to the buffer
+  // Steer received Data FIS dwords to the buffer or the window
   assign read_dword = rx_dword_valid && (rx_index != 3'd0) && (rx_type == FIS_DATA);
   assign rx_good = rx_frame_done && rx_frame_good;
   assign lookup_tag = rx_word1[4:0];
@@ -150,14 +214,42 @@ module sata_transport
   // Keep the status of the last FIS that carries one; after a failure it is that of the cause
   assign error_status = rx_status;
   assign error_code = rx_error;
-  assign status_error = rx_status[STATUS_ERR] || rx_status[STATUS_DF];
-  assign setup_ok = lookup_outstanding && (lookup_write != rx_direction) && !rx_count_bad &&
-                    !read_active && !write_active;
+  assign data_phase_open = read_active || write_active || pio_active;
+  assign setup_ok = lookup_outstanding && (lookup_write != rx_direction) && !rx_count_bad && !data_phase_open &&
+                    !special_wait && !pt_issued;
+  assign write_started = run && rx_good && (rx_type == FIS_DMA_SETUP) && setup_ok && !rx_direction;
+
+  // Sort the error reports; an error FIS in normal operation starts a recovery, and one during it fails the drive
+  assign special_register = special_wait && rx_good && (rx_type == FIS_REG_D2H) && !rx_status[STATUS_BSY];
+  assign queue_error = run && rx_good && !recovering && !pt_issued &&
+                       (((rx_type == FIS_SET_DEVICE_BITS) && rx_status[STATUS_ERR]) ||
+                        ((rx_type == FIS_REG_D2H) && rx_status[STATUS_ERR] && !rx_status[STATUS_DF]));
+  assign second_error = run && rx_good && (recovering || pt_issued) &&
+                        (((rx_type == FIS_SET_DEVICE_BITS) && rx_status[STATUS_ERR]) ||
+                         ((rx_type == FIS_REG_D2H) && rx_status[STATUS_DF] && !pt_issued));
+
+  // A PIO Setup is taken only for the log read or a pass-through, for one 512-byte block to the host
+  assign pio_setup_ok = special_wait && rx_direction && rx_pio_count_ok;
+  assign pio_data_end = pio_active && rx_good && (rx_type == FIS_DATA) && crc_seen && !data_error &&
+                        (read_dwords_left == 12'd0);
+  assign pio_data_bad = pio_active && rx_frame_done && !rx_frame_good && (rx_type == FIS_DATA);
+
+  // Judge the log page; it must name an aborted tag, with NQ clear and no error in the ending status
+  assign log_end = recovering && (pio_data_end || pio_data_bad || special_register);
+  assign log_good = pio_data_end && !pio_end_status[STATUS_ERR] && !log_word[7] && log_tag_aborted;
+  assign log_accept = run && log_end && log_good;
+
+  // Issue the log read once the drive has answered every command FIS sent before the error
+  assign log_ready_to_issue = recovering && !log_issued && !command_held && !device_busy && !data_phase_open;
+  assign pt_ready_to_issue = pt_pending && !pt_issued && !recovering && !reissue_valid && queue_idle &&
+                             !command_held && !device_busy && !data_phase_open && !queue_error;
+  assign reissue_take = run && !recovering && !queue_error && reissue_valid && !command_held;
 
   // Command and transmit frame state
   always_ff @(posedge clk) begin
     if (rst) begin
       command_held <= 1'b0;
+      command_special <= 1'b0;
       command_write <= 1'b0;
       command_tag <= '0;
       command_lba <= '0;
@@ -166,18 +258,35 @@ module sata_transport
       retry_count <= '0;
       sending_data <= 1'b0;
       tx_index <= '0;
+      special_wait <= 1'b0;
     end else if (!run) begin
       command_held <= 1'b0;
       device_busy <= 1'b1;
       retry_count <= '0;
       sending_data <= 1'b0;
+      special_wait <= 1'b0;
     end else begin
-      if (issue_valid) begin
+      if (queue_error) begin
+        command_held <= 1'b0;
+      end else if (issue_valid) begin
         command_held <= 1'b1;
+        command_special <= 1'b0;
         command_write <= cmd_write;
         command_tag <= cmd_tag;
         command_lba <= cmd_lba;
         command_count <= cmd_count;
+        retry_count <= '0;
+      end else if (reissue_take) begin
+        command_held <= 1'b1;
+        command_special <= 1'b0;
+        command_write <= reissue_write;
+        command_tag <= reissue_tag;
+        command_lba <= reissue_lba;
+        command_count <= reissue_count;
+        retry_count <= '0;
+      end else if (log_ready_to_issue || pt_ready_to_issue) begin
+        command_held <= 1'b1;
+        command_special <= 1'b1;
         retry_count <= '0;
       end
       if (tx_frame_start) begin
@@ -190,15 +299,98 @@ module sata_transport
         if (tx_frame_good) begin
           command_held <= 1'b0;
           device_busy <= 1'b1;
+          special_wait <= command_special;
         end else begin
           retry_count <= retry_count + 2'd1;
         end
       end
-      if (rx_good && (rx_type == FIS_REG_D2H) && !status_error && !rx_status[STATUS_BSY]) begin
+      if (rx_good && (rx_type == FIS_REG_D2H) && !rx_status[STATUS_BSY]) begin
+        device_busy <= 1'b0;
+        special_wait <= 1'b0;
+      end
+      if (rx_good && (rx_type == FIS_PIO_SETUP) && pio_setup_ok) begin
+        special_wait <= 1'b0;
+      end
+      if (pio_data_end || pio_data_bad) begin
         device_busy <= 1'b0;
       end
     end
   end
+
+  // Recovery and pass-through state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recovering <= 1'b0;
+      log_issued <= 1'b0;
+      pt_pending <= 1'b0;
+      pt_issued <= 1'b0;
+      pio_end <= 1'b0;
+      pt_end <= 1'b0;
+      pt_end_failed <= 1'b0;
+    end else begin
+      pt_end <= 1'b0;
+      pt_end_failed <= 1'b0;
+      if (!run) begin
+        recovering <= 1'b0;
+        log_issued <= 1'b0;
+        pio_end <= 1'b0;
+        pt_issued <= 1'b0;
+        if (pt_pending) begin
+          pt_pending <= 1'b0;
+          pt_end <= 1'b1;
+          pt_end_failed <= 1'b1;
+        end
+      end else begin
+        if (queue_error) begin
+          recovering <= 1'b1;
+          log_issued <= 1'b0;
+        end else if (log_ready_to_issue) begin
+          log_issued <= 1'b1;
+        end else if (log_accept) begin
+          recovering <= 1'b0;
+          log_issued <= 1'b0;
+        end
+        if (pt_start && !pt_pending) begin
+          pt_pending <= 1'b1;
+        end
+        if (pt_ready_to_issue) begin
+          pt_issued <= 1'b1;
+        end
+        if (pt_issued && (pio_data_end || pio_data_bad)) begin
+          pio_end <= 1'b1;
+        end
+        if (pt_issued && (special_register || (pio_end && pt_drained))) begin
+          pt_pending <= 1'b0;
+          pt_issued <= 1'b0;
+          pio_end <= 1'b0;
+          pt_end <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Hold the outcome of the pass-through for the registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pt_status <= '0;
+      pt_error <= '0;
+      pt_data_error <= 1'b0;
+    end else if (pt_start && !pt_pending) begin
+      pt_status <= '0;
+      pt_error <= '0;
+      pt_data_error <= 1'b0;
+    end else if (pt_issued && special_register) begin
+      pt_status <= rx_status;
+      pt_error <= rx_error;
+    end else if (pt_issued && rx_good && (rx_type == FIS_PIO_SETUP) && pio_setup_ok) begin
+      pt_status <= rx_end_status;
+      pt_error <= rx_error;
+    end else if (pt_issued && pio_data_bad) begin
+      pt_data_error <= 1'b1;
+    end
+  end
+
+  assign pt_waiting = pt_issued && !pio_end;
 
   // Write data phase
   always_ff @(posedge clk) begin
@@ -231,7 +423,7 @@ module sata_transport
       if (rx_good && (rx_type == FIS_DMA_ACTIVATE)) begin
         write_activated <= 1'b1;
       end
-      if (rx_good && (rx_type == FIS_DMA_SETUP) && setup_ok && !rx_direction) begin
+      if (write_started) begin
         write_active <= 1'b1;
         write_activated <= rx_auto;
         write_tag <= lookup_tag;
@@ -241,8 +433,8 @@ module sata_transport
   end
 
   // Read data phase; the dword after the transfer count is the CRC
-  assign read_take = run && read_dword && read_active && !crc_seen && (read_dwords_left != 12'd0);
-  assign push_valid = read_take && read_half;
+  assign read_take = run && read_dword && (read_active || pio_active) && !crc_seen && (read_dwords_left != 12'd0);
+  assign push_valid = read_take && read_half && !recovering;
   assign push_address = {read_sector, read_word};
   assign push_data = {rx_dword, stage_data[31:0]};
 
@@ -257,9 +449,21 @@ module sata_transport
     end
   end
 
+  // Keep the first byte of the log page, which names the failing tag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_word <= '0;
+    end else if (read_take && pio_first && recovering) begin
+      log_word <= rx_dword[7:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_active <= 1'b0;
+      pio_active <= 1'b0;
+      pio_first <= 1'b0;
+      pio_end_status <= '0;
       read_sector <= '0;
       read_word <= '0;
       read_dwords_left <= '0;
@@ -268,18 +472,20 @@ module sata_transport
       data_error <= 1'b0;
     end else if (!run) begin
       read_active <= 1'b0;
+      pio_active <= 1'b0;
       read_half <= 1'b0;
     end else if (rx_frame_start) begin
       crc_seen <= 1'b0;
       data_error <= 1'b0;
     end else if (read_dword) begin
-      if (!read_active || crc_seen) begin
+      if (!(read_active || pio_active) || crc_seen) begin
         data_error <= 1'b1;
       end else if (read_dwords_left == 12'd0) begin
         crc_seen <= 1'b1;
       end else begin
         read_dwords_left <= read_dwords_left - 12'd1;
         read_half <= !read_half;
+        pio_first <= 1'b0;
         if (read_half) begin
           read_word <= read_word + 6'd1;
           if (read_word == 6'd63) begin
@@ -287,13 +493,22 @@ module sata_transport
           end
         end
       end
-    end else if (rx_good && (rx_type == FIS_DATA)) begin
-      read_active <= 1'b0;
+    end else if (rx_frame_done && (rx_type == FIS_DATA)) begin
+      if (rx_frame_good || pio_active) begin
+        read_active <= 1'b0;
+        pio_active <= 1'b0;
+      end
     end else if (rx_good && (rx_type == FIS_DMA_SETUP) && setup_ok && rx_direction) begin
       read_active <= 1'b1;
       read_sector <= lookup_sector;
       read_word <= '0;
       read_dwords_left <= rx_count;
+      read_half <= 1'b0;
+    end else if (rx_good && (rx_type == FIS_PIO_SETUP) && pio_setup_ok) begin
+      pio_active <= 1'b1;
+      pio_first <= 1'b1;
+      pio_end_status <= rx_end_status;
+      read_dwords_left <= 12'd128;
       read_half <= 1'b0;
     end
   end
@@ -310,11 +525,14 @@ module sata_transport
       rx_word1 <= '0;
       rx_count <= '0;
       rx_count_bad <= 1'b1;
+      rx_end_status <= '0;
+      rx_pio_count_ok <= 1'b0;
     end else if (rx_frame_start) begin
       rx_index <= '0;
       rx_type <= '0;
       rx_word1 <= '0;
       rx_count_bad <= 1'b1;
+      rx_pio_count_ok <= 1'b0;
     end else if (rx_dword_valid) begin
       if (rx_index != 3'd7) begin
         rx_index <= rx_index + 3'd1;
@@ -330,6 +548,8 @@ module sata_transport
           end
         end
         3'd1: rx_word1 <= rx_dword;
+        3'd3: rx_end_status <= rx_dword[31:24];
+        3'd4: rx_pio_count_ok <= (rx_type == FIS_PIO_SETUP) && (rx_dword[15:0] == 16'd512);
         3'd5: begin
           rx_count <= rx_dword[13:2];
           rx_count_bad <= (rx_dword[31:14] != 18'b0) || (rx_dword[13] && (rx_dword[12:0] != 13'b0)) ||
@@ -340,28 +560,32 @@ module sata_transport
     end
   end
 
-  // Report completions and errors
+  // Report completions and errors; the abort follows the SActive completions of its FIS in the same cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       complete_valid <= 1'b0;
+      abort_queue <= 1'b0;
       fail_cause <= '0;
     end else begin
       complete_valid <= 1'b0;
+      abort_queue <= queue_error;
       fail_cause <= '0;
-      if (run && rx_good && (rx_type == FIS_SET_DEVICE_BITS) && !rx_status[STATUS_ERR]) begin
+      if (run && rx_good && (rx_type == FIS_SET_DEVICE_BITS) && !second_error) begin
         complete_valid <= 1'b1;
       end
-      if (run && rx_good && (((rx_type == FIS_SET_DEVICE_BITS) && rx_status[STATUS_ERR]) ||
-                             ((rx_type == FIS_REG_D2H) && status_error))) begin
+      if (run && ((rx_good && (rx_type == FIS_REG_D2H) && rx_status[STATUS_DF] && !recovering && !pt_issued) ||
+                  second_error || (log_end && !log_good))) begin
         fail_cause[CAUSE_NCQ_ERROR] <= 1'b1;
       end
       if (run && ((tx_frame_done && !tx_frame_good && (sending_data || (retry_count == 2'd3))) ||
-                  (rx_frame_done && !rx_frame_good && (rx_type == FIS_DATA)))) begin
+                  (rx_frame_done && !rx_frame_good && (rx_type == FIS_DATA) && !(pio_active && !recovering)))) begin
         fail_cause[CAUSE_LINK_ERROR] <= 1'b1;
       end
       if (run && ((rx_good && (rx_type == FIS_DMA_SETUP) && !setup_ok) ||
                   (rx_good && (rx_type == FIS_DMA_ACTIVATE) && !(write_active && !write_activated)) ||
                   (rx_good && (rx_type == FIS_DATA) && (data_error || !crc_seen || (read_dwords_left != 12'd0))) ||
+                  (rx_good && (rx_type == FIS_PIO_SETUP) && !pio_setup_ok) ||
+                  (queue_error && data_phase_open) ||
                   (accept && (write_data_tag != write_tag)))) begin
         fail_cause[CAUSE_PROTOCOL] <= 1'b1;
       end
