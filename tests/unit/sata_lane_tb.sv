@@ -57,6 +57,8 @@ module sata_lane_tb;
   logic link_up;
   logic busy;
   logic [31:0] outstanding;
+  logic passthrough_busy;
+  logic passthrough_done;
   logic reg_valid;
   logic reg_write;
   logic [6:0] reg_address;
@@ -578,6 +580,89 @@ module sata_lane_tb;
     check(link_up && !failed, "lane running after the link is up");
   endtask
 
+  // Check the READ LOG EXT of log page 10h
+  task automatic take_log_read();
+    frame f;
+    drive_receive(f);
+    check(f.dw.size() == 5, "log read FIS length");
+    check(f.dw[0] == 32'h002F_8027, $sformatf("log read dword 0 %h", f.dw[0]));
+    check(f.dw[1] == 32'h4000_0010, $sformatf("log read dword 1 %h", f.dw[1]));
+    check(f.dw[2] == 32'h0, "log read dword 2");
+    check(f.dw[3] == 32'h0000_0001, $sformatf("log read count %h", f.dw[3]));
+  endtask
+
+  task automatic send_pio_setup(input logic [7:0] end_status, input int bytes);
+    frame f = new();
+    f.dw.push_back({8'h00, 8'h58, 8'h60, 8'h5F});
+    f.dw.push_back(32'h0);
+    f.dw.push_back(32'h0);
+    f.dw.push_back({end_status, 8'h00, 16'h0001});
+    f.dw.push_back(32'(bytes));
+    drive_send(f);
+  endtask
+
+  // PIO data pattern: the first dword, then the seed XOR the dword index
+  function automatic logic [31:0] pio_dword(logic [31:0] first, logic [31:0] seed, int index);
+    return (index == 0) ? first : (seed ^ 32'(index));
+  endfunction
+
+  task automatic send_pio_data(input logic [31:0] first, input logic [31:0] seed);
+    frame f = new();
+    f.dw.push_back(32'h0000_0046);
+    for (int i = 0; i < 128; i++) begin
+      f.dw.push_back(pio_dword(first, seed, i));
+    end
+    drive_send(f);
+  endtask
+
+  // Answer the log read with a page naming one tag
+  task automatic send_log_page(input int tag, input bit queued_none);
+    send_pio_setup(8'h50, 512);
+    send_pio_data({8'h04, 8'h41, 8'h00, queued_none, 2'b00, 5'(tag)}, 32'h0);
+  endtask
+
+  // Drive the data phase and completion of one read
+  task automatic complete_read(input int tag, input longint unsigned lba, input int sectors);
+    send_dma_setup(tag, 1'b1, 1'b0, sectors * 512);
+    send_read_data(lba, sectors);
+    send_device_bits(8'h40, 32'(1) << tag);
+    drive_wait_sent();
+  endtask
+
+  // Feed one write sector and check its Data FIS
+  task automatic write_phase(input int tag, input logic [31:0] pattern);
+    frame f;
+    feed_tag_value = 5'(tag);
+    for (int w = 0; w < 64; w++) begin
+      feed_words.push_back({pattern | 32'(2 * w + 1), pattern | 32'(2 * w)});
+    end
+    send_dma_setup(tag, 1'b0, 1'b1, 512);
+    drive_receive(f);
+    check(f.dw.size() == 129, $sformatf("Data FIS length %0d for tag %0d", f.dw.size(), tag));
+    check((f.dw[1] == pattern) && (f.dw[128] == (pattern | 32'd127)), $sformatf("write data of tag %0d", tag));
+  endtask
+
+  task automatic restart_lane();
+    @(negedge clk);
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
+    bring_up();
+  endtask
+
+  // Wait for a register bit with a bound
+  task automatic wait_register_bit(input int address, input int position, input logic level);
+    logic [31:0] value;
+    int tries = 0;
+    read_register(address, value);
+    while ((value[position] !== level) && (tries < 2000)) begin
+      wait_cycles(10);
+      read_register(address, value);
+      tries++;
+    end
+    check(value[position] === level, $sformatf("register %h bit %0d never became %b", address, position, level));
+  endtask
+
   initial begin
     frame f;
     logic [31:0] value;
@@ -690,25 +775,189 @@ module sata_lane_tb;
     check(value[15:8] == 8'd1, $sformatf("R_ERR answers %0d", value[15:8]));
     write_register(7'h26, 32'h0001_0101);
     read_register(7'h26, value);
-    check(value == 32'h0, "error counts cleared");
+    check(value == 32'h0, $sformatf("error counts cleared %h", value));
     read_register(7'h20, value);
     check(value == 32'h0, "lane 0 words not answered by lane 1");
 
-    $display("step: NCQ error fails the drive");
+    $display("step: NCQ error; the log names tag 7, written tag 12 ends, tags 9 and 14 go again");
+    done_tags.delete();
+    done_errors.delete();
     issue(1'b0, 7, 48'h4000, 2, 33);
     take_command(1'b0, 7, 48'h4000, 2);
     issue(1'b1, 12, 48'h5000, 1, 0);
     take_command(1'b1, 12, 48'h5000, 1);
-    send_device_bits(8'h41, 32'h0);
+    write_phase(12, 32'hAB12_0000);
+    issue(1'b0, 2, 48'h9000, 1, 40);
+    take_command(1'b0, 2, 48'h9000, 1);
+    issue(1'b0, 9, 48'h9100, 1, 41);
+    take_command(1'b0, 9, 48'h9100, 1);
+    issue(1'b1, 14, 48'hA000, 1, 2);
+    take_command(1'b1, 14, 48'hA000, 1);
+    send_dma_setup(2, 1'b1, 1'b0, 512);
+    send_read_data(48'h9000, 1);
+    send_device_bits(8'h41, 32'h0000_0004);
+    drive_wait_sent();
+    wait_cycles(20);
+    check(!cmd_ready && link_up, "no new command while the log is read");
+    take_log_read();
+    send_log_page(7, 1'b0);
+    take_command(1'b0, 9, 48'h9100, 1);
+    take_command(1'b1, 14, 48'hA000, 1);
+    wait_done(3);
+    check((done_tags[0] == 2) && (done_errors[0] == 0), "tag 2 completed by the error FIS");
+    check((done_tags[1] == 7) && (done_errors[1] == 1), "tag 7 named by the log ends with error");
+    check((done_tags[2] == 12) && (done_errors[2] == 1), "written tag 12 ends with error");
+    complete_read(9, 48'h9100, 1);
+    write_phase(14, 32'hAB14_0000);
+    send_device_bits(8'h40, 32'h0000_4000);
     drive_wait_sent();
     wait_done(5);
+    check((done_tags[3] == 9) && (done_errors[3] == 0), "tag 9 completed after its reissue");
+    check((done_tags[4] == 14) && (done_errors[4] == 0), "tag 14 completed after its reissue");
+    check_read(48'h9000, 1, 40);
+    check_read(48'h9100, 1, 41);
+    check(!failed && link_up && !busy, "lane kept its drive");
+    read_register(7'h26, value);
+    check(value[31:24] == 8'd1, $sformatf("recovered NCQ errors %0d", value[31:24]));
+    read_register(7'h27, value);
+    check(value[23:16] == 8'h07, $sformatf("log byte 0 %h", value[23:16]));
+
+    $display("step: a command refused with ERR; the log names it and the other tag goes again");
+    done_tags.delete();
+    done_errors.delete();
+    issue(1'b0, 5, 48'hC000, 1, 43);
+    take_command(1'b0, 5, 48'hC000, 1);
+    issue(1'b0, 6, 48'hC100, 1, 44);
+    drive_receive(f);
+    check(f.dw[3] == 32'h0000_0030, "command FIS of tag 6");
+    send_register(8'h41, 8'h04);
+    take_log_read();
+    send_log_page(6, 1'b0);
+    take_command(1'b0, 5, 48'hC000, 1);
+    wait_done(1);
+    check((done_tags[0] == 6) && (done_errors[0] == 1), "refused tag 6 ends with error");
+    complete_read(5, 48'hC000, 1);
+    wait_done(2);
+    check((done_tags[1] == 5) && (done_errors[1] == 0), "tag 5 completed after its reissue");
+    check_read(48'hC000, 1, 43);
+    check(!failed, "lane kept its drive after a refused command");
+
+    $display("step: pass-through without data while a read is queued");
+    done_tags.delete();
+    done_errors.delete();
+    issue(1'b0, 3, 48'hB000, 1, 42);
+    take_command(1'b0, 3, 48'hB000, 1);
+    write_register(7'h48, 32'h0000_40EA);
+    write_register(7'h49, 32'h0000_0000);
+    write_register(7'h4A, 32'h0000_0000);
+    write_register(7'h4B, 32'h0000_0001);
+    wait_cycles(2);
+    check(passthrough_busy && !cmd_ready && !passthrough_done, "pass-through holds the queue");
+    write_register(7'h48, 32'hFFFF_FFFF);
+    read_register(7'h48, value);
+    check(value == 32'h0000_40EA, $sformatf("command word kept while pending %h", value));
+    read_register(7'h4B, value);
+    check(value[0] && !value[1] && !value[4], $sformatf("pass-through control while pending %h", value));
+    fork
+      issue(1'b0, 8, 48'hB100, 1, 45);
+    join_none
+    wait_cycles(2000);
+    check(drive_rx_queue.size() == 0, "no FIS while the queue drains");
+    complete_read(3, 48'hB000, 1);
+    drive_receive(f);
+    check(f.dw.size() == 5, "pass-through FIS length");
+    check(f.dw[0] == 32'h00EA_8027, $sformatf("pass-through dword 0 %h", f.dw[0]));
+    check(f.dw[1] == 32'h4000_0000, $sformatf("pass-through dword 1 %h", f.dw[1]));
+    check((f.dw[2] == 32'h0) && (f.dw[3] == 32'h0), "pass-through dwords 2 and 3");
+    wait_cycles(300);
+    check(passthrough_busy && cmd_valid, "new command still waits");
+    send_register(8'h50, 8'h00);
+    drive_wait_sent();
     wait_cycles(10);
-    check((done_tags[3] == 7) && (done_errors[3] == 1), "tag 7 ended with error");
-    check((done_tags[4] == 12) && (done_errors[4] == 1), "tag 12 ended with error");
-    check(failed && !link_up && !cmd_ready, "lane failed");
-    check(write_data_ready, "failed lane drops write data");
+    check(!passthrough_busy && passthrough_done, "pass-through done");
+    read_register(7'h4B, value);
+    check(!value[0] && value[4] && !value[5], $sformatf("pass-through control after %h", value));
+    read_register(7'h4C, value);
+    check(value == 32'h0000_0050, $sformatf("pass-through status %h", value));
+    take_command(1'b0, 8, 48'hB100, 1);
+    complete_read(8, 48'hB100, 1);
+    wait_done(2);
+    check((done_tags[0] == 3) && (done_tags[1] == 8) && (done_errors[1] == 0), "reads around the pass-through");
+    check_read(48'hB000, 1, 42);
+    check_read(48'hB100, 1, 45);
+
+    $display("step: pass-through with data read through the window");
+    begin
+      int holds_before = host_holds_receiving;
+      int bad = 0;
+      write_register(7'h48, 32'h0000_00EC);
+      write_register(7'h4A, 32'h0001_0000);
+      write_register(7'h4B, 32'h0000_0003);
+      drive_receive(f);
+      check(f.dw[0] == 32'h00EC_8027, $sformatf("IDENTIFY dword 0 %h", f.dw[0]));
+      check(f.dw[3] == 32'h0000_0001, $sformatf("IDENTIFY count %h", f.dw[3]));
+      send_pio_setup(8'h50, 512);
+      send_pio_data(32'h1234_0000, 32'hC0FF_EE00);
+      wait_register_bit(7'h4B, 8, 1'b1);
+      for (int i = 0; i < 128; i++) begin
+        read_register(7'h4D, value);
+        if (value !== pio_dword(32'h1234_0000, 32'hC0FF_EE00, i)) begin
+          bad++;
+        end
+        wait_cycles(30);
+      end
+      check(bad == 0, $sformatf("%0d window dwords wrong", bad));
+      drive_wait_sent();
+      wait_cycles(20);
+      check(!passthrough_busy, "data pass-through done");
+      read_register(7'h4B, value);
+      check(value[4] && !value[5] && !value[6] && !value[7] && (value[23:16] == 8'd128),
+            $sformatf("window control after data %h", value));
+      read_register(7'h4C, value);
+      check(value == 32'h0000_0050, $sformatf("ending status %h", value));
+      check(host_holds_receiving > holds_before, "lane held the drive while the window was read");
+    end
+
+    $display("step: pass-through data dropped part way, and one refused");
+    write_register(7'h4B, 32'h0000_0003);
+    read_register(7'h4D, value);
+    check(value == 32'h0, "empty window reads 0");
+    drive_receive(f);
+    send_pio_setup(8'h50, 512);
+    send_pio_data(32'h5555_0000, 32'h0F0F_0000);
+    wait_register_bit(7'h4B, 8, 1'b1);
+    for (int i = 0; i < 4; i++) begin
+      read_register(7'h4D, value);
+      check(value == pio_dword(32'h5555_0000, 32'h0F0F_0000, i), $sformatf("window dword %0d", i));
+    end
+    write_register(7'h4B, 32'h0000_0004);
+    drive_wait_sent();
+    wait_cycles(20);
+    read_register(7'h4B, value);
+    check(!value[0] && value[4] && value[7] && (value[23:16] == 8'd4), $sformatf("control after a drop %h", value));
+    write_register(7'h48, 32'h0000_40EA);
+    write_register(7'h4B, 32'h0000_0001);
+    drive_receive(f);
+    send_register(8'h51, 8'h04);
+    drive_wait_sent();
+    wait_cycles(20);
+    read_register(7'h4C, value);
+    check(value == 32'h0000_0451, $sformatf("refused pass-through status %h", value));
+    check(!failed && !passthrough_busy && cmd_ready, "refused pass-through leaves the lane running");
+
+    $display("step: a log with NQ set fails the drive");
+    done_tags.delete();
+    done_errors.delete();
+    issue(1'b0, 4, 48'hD000, 1, 46);
+    take_command(1'b0, 4, 48'hD000, 1);
+    send_device_bits(8'h41, 32'h0);
+    take_log_read();
+    send_log_page(4, 1'b1);
+    wait_done(1);
+    wait_cycles(10);
+    check((done_tags[0] == 4) && (done_errors[0] == 1) && failed, "NQ fails the drive");
     read_register(7'h24, value);
-    check(value[1] && value[19], $sformatf("status after NCQ error %h", value));
+    check(value[1] && value[19], $sformatf("status after NQ %h", value));
     read_register(7'h27, value);
     check(value[7:0] == 8'h41, $sformatf("error status %h", value));
 
@@ -722,39 +971,85 @@ module sata_lane_tb;
     bring_up();
     issue(1'b0, 7, 48'h6000, 1, 63);
     take_command(1'b0, 7, 48'h6000, 1);
-    send_dma_setup(7, 1'b1, 1'b0, 512);
-    send_read_data(48'h6000, 1);
-    send_device_bits(8'h40, 32'h0000_0080);
-    drive_wait_sent();
-    wait_done(6);
-    check((done_tags[5] == 7) && (done_errors[5] == 0), "read after restart");
+    complete_read(7, 48'h6000, 1);
+    wait_done(2);
+    check((done_tags[1] == 7) && (done_errors[1] == 0), "read after restart");
     check_read(48'h6000, 1, 63);
 
+    $display("step: a second error while the log is read fails the drive");
+    done_tags.delete();
+    done_errors.delete();
+    issue(1'b0, 6, 48'hE000, 1, 47);
+    take_command(1'b0, 6, 48'hE000, 1);
+    send_device_bits(8'h41, 32'h0);
+    take_log_read();
+    send_device_bits(8'h41, 32'h0);
+    wait_done(1);
+    wait_cycles(10);
+    check((done_tags[0] == 6) && (done_errors[0] == 1) && failed, "second error fails the drive");
+    read_register(7'h24, value);
+    check(value[19], $sformatf("status after a second error %h", value));
+    drive_tx_queue.delete();
+    restart_lane();
+
+    $display("step: a log naming a tag that is not aborted fails the drive");
+    done_tags.delete();
+    done_errors.delete();
+    issue(1'b0, 1, 48'hE100, 1, 48);
+    take_command(1'b0, 1, 48'hE100, 1);
+    send_device_bits(8'h41, 32'h0);
+    take_log_read();
+    send_log_page(20, 1'b0);
+    wait_done(1);
+    wait_cycles(10);
+    check((done_tags[0] == 1) && (done_errors[0] == 1) && failed, "unknown tag fails the drive");
+    restart_lane();
+
     $display("step: command timeout fails the drive");
+    done_tags.delete();
+    done_errors.delete();
     issue(1'b0, 4, 48'h8000, 1, 36);
     take_command(1'b0, 4, 48'h8000, 1);
-    wait_done(7);
+    wait_done(1);
     wait_cycles(10);
-    check((done_tags[6] == 4) && (done_errors[6] == 1) && failed, "timeout ends tag 4 with error");
+    check((done_tags[0] == 4) && (done_errors[0] == 1) && failed, "timeout ends tag 4 with error");
     read_register(7'h24, value);
     check(value[18] && (value[21:16] == 6'b000100), $sformatf("status after timeout %h", value));
-    @(negedge clk);
-    restart = 1'b1;
-    @(negedge clk);
-    restart = 1'b0;
-    bring_up();
+    restart_lane();
 
     $display("step: link loss fails the drive");
+    done_tags.delete();
+    done_errors.delete();
     issue(1'b0, 2, 48'h7000, 1, 50);
     take_command(1'b0, 2, 48'h7000, 1);
     link_allowed = 1'b0;
-    wait_done(8);
+    wait_done(1);
     wait_cycles(10);
-    check((done_tags[7] == 2) && (done_errors[7] == 1) && failed, "link loss ends tag 2 with error");
+    check((done_tags[0] == 2) && (done_errors[0] == 1) && failed, "link loss ends tag 2 with error");
     read_register(7'h24, value);
     check(value[16], $sformatf("status after link loss %h", value));
-    read_register(7'h26, value);
-    check(value[23:16] == 8'd3, $sformatf("failures counted %0d", value[23:16]));
+    link_allowed = 1'b1;
+    restart_lane();
+
+    $display("step: a pass-through without an answer times out after 64 queued timeouts");
+    begin
+      int cycles = 0;
+      write_register(7'h48, 32'h0000_40EA);
+      write_register(7'h4B, 32'h0000_0001);
+      drive_receive(f);
+      while (!failed && (cycles < 700000)) begin
+        @(posedge clk);
+        cycles++;
+      end
+      check(failed && (cycles > 500000), $sformatf("pass-through timeout after %0d cycles", cycles));
+      check(!passthrough_busy && passthrough_done, "pass-through ends with the failure");
+      read_register(7'h4B, value);
+      check(value[4] && value[5], $sformatf("pass-through control after failure %h", value));
+      read_register(7'h24, value);
+      check(value[18], $sformatf("status after pass-through timeout %h", value));
+      read_register(7'h26, value);
+      check(value[23:16] == 8'd6, $sformatf("failures counted %0d", value[23:16]));
+    end
 
     $display("HOLD %0d (%0d while receiving), HOLDA %0d, drive retries %0d", host_holds, host_holds_receiving,
              host_holdas, drive_retries);
