@@ -779,6 +779,37 @@ module sata_lane_tb;
     read_register(7'h20, value);
     check(value == 32'h0, "lane 0 words not answered by lane 1");
 
+    $display("step: eight tags fill the parameter slots and a ninth waits");
+    done_tags.delete();
+    done_errors.delete();
+    for (int t = 16; t < 24; t++) begin
+      issue(1'b0, t, 48'h1_0000 + 48'(t), 1, 16 + t);
+      take_command(1'b0, t, 48'h1_0000 + 48'(t), 1);
+    end
+    begin
+      bit ninth_taken = 1'b0;
+      fork
+        begin
+          issue(1'b0, 24, 48'h1_0018, 1, 40);
+          ninth_taken = 1'b1;
+        end
+      join_none
+      wait_cycles(500);
+      check(!ninth_taken && !cmd_ready, "ninth tag waits for a slot");
+      complete_read(19, 48'h1_0013, 1);
+      take_command(1'b0, 24, 48'h1_0018, 1);
+      check(ninth_taken, "ninth tag taken once a tag has completed");
+    end
+    for (int t = 16; t < 25; t++) begin
+      if (t != 19) begin
+        complete_read(t, 48'h1_0000 + 48'(t), 1);
+      end
+    end
+    wait_done(9);
+    check(!busy && (outstanding == 32'h0), "queue empty after nine reads");
+    check_read(48'h1_0013, 1, 35);
+    check_read(48'h1_0018, 1, 40);
+
     $display("step: NCQ error; the log names tag 7, written tag 12 ends, tags 9 and 14 go again");
     done_tags.delete();
     done_errors.delete();
