@@ -106,6 +106,7 @@ module sata_lane
   logic reissue_take;
   logic abort_queue;
   logic write_started;
+  logic write_drop;
   logic [7:0] log_word;
   logic log_tag_aborted;
   logic log_accept;
@@ -251,6 +252,7 @@ module sata_lane
     .write_data_valid(write_data_valid),
     .write_data_ready(write_data_ready),
     .write_data_tag(write_data_tag),
+    .write_drop(write_drop),
     .push_valid(push_valid),
     .push_address(push_address),
     .push_data(push_data),
@@ -289,6 +291,8 @@ module sata_lane
     .lookup_write(lookup_write),
     .lookup_sector(lookup_sector),
     .write_started(write_started),
+    .write_data_tag(write_data_tag),
+    .write_drop(write_drop),
     .complete_valid(complete_valid),
     .complete_mask(complete_mask),
     .abort_queue(abort_queue),

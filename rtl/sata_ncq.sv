@@ -17,6 +17,8 @@ module sata_ncq #(
   output logic        lookup_write,
   output logic [5:0]  lookup_sector,
   input  logic        write_started,
+  input  logic [4:0]  write_data_tag,
+  output logic        write_drop,
   input  logic        complete_valid,
   input  logic [31:0] complete_mask,
   input  logic        abort_queue,
@@ -50,12 +52,14 @@ module sata_ncq #(
   logic [31:0] aborted;
   logic [31:0] error_end;
   logic [31:0] data_sent;
+  logic [31:0] data_drop;
   logic [31:0] write_tag_next;
   logic [31:0] outstanding_next;
   logic [31:0] finished_next;
   logic [31:0] aborted_next;
   logic [31:0] error_end_next;
   logic [31:0] data_sent_next;
+  logic [31:0] data_drop_next;
   logic tag_load;
   logic [4:0] pick;
   logic pick_valid;
@@ -115,6 +119,7 @@ module sata_ncq #(
     aborted_next = aborted;
     error_end_next = error_end;
     data_sent_next = data_sent;
+    data_drop_next = data_drop;
     for (int t = 0; t < 32; t++) begin
       if (load && (pick == 5'(t))) begin
         outstanding_next[t] = 1'b0;
@@ -125,6 +130,7 @@ module sata_ncq #(
         outstanding_next[t] = 1'b1;
         write_tag_next[t] = issue_write;
         data_sent_next[t] = 1'b0;
+        data_drop_next[t] = 1'b0;
         aborted_next[t] = abort_queue;
       end else if (abort_all && outstanding[t]) begin
         finished_next[t] = 1'b1;
@@ -135,6 +141,7 @@ module sata_ncq #(
             finished_next[t] = 1'b1;
             error_end_next[t] = 1'b1;
             aborted_next[t] = 1'b0;
+            data_drop_next[t] = write_tag[t] && !data_sent[t];
           end else if (reissue_take && (reissue_tag == 5'(t))) begin
             aborted_next[t] = 1'b0;
             data_sent_next[t] = 1'b0;
@@ -162,6 +169,7 @@ module sata_ncq #(
       aborted <= '0;
       error_end <= '0;
       data_sent <= '0;
+      data_drop <= '0;
     end else if (tag_load) begin
       write_tag <= write_tag_next;
       outstanding <= outstanding_next;
@@ -169,6 +177,7 @@ module sata_ncq #(
       aborted <= aborted_next;
       error_end <= error_end_next;
       data_sent <= data_sent_next;
+      data_drop <= data_drop_next;
     end
   end
 
@@ -271,6 +280,10 @@ module sata_ncq #(
   assign lookup_write = write_tag[lookup_tag];
   assign lookup_sector = {1'b1, first_sector[lookup_tag]};
   assign log_tag_aborted = aborted[log_tag];
+
+  // Words of a write that the log named before its data phase still come from the
+  // lane feeder, which serves both lanes; they are taken and dropped until the tag is issued anew.
+  assign write_drop = data_drop[write_data_tag];
   assign busy = (|outstanding) || done_valid;
 
 endmodule

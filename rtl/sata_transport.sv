@@ -51,6 +51,7 @@ module sata_transport
   input  logic        write_data_valid,
   output logic        write_data_ready,
   input  logic [4:0]  write_data_tag,
+  input  logic        write_drop,
   output logic        push_valid,
   output logic [11:0] push_address,
   output logic [63:0] push_data,
@@ -202,8 +203,8 @@ module sata_transport
   assign take_data = tx_dword_take && sending_data && (tx_index != 3'd0);
 
   // Take write data only for the tag in its data phase
-  assign write_data_ready = !run || (write_active && !hold_valid && (write_words_left != 11'd0));
-  assign accept = run && write_data_valid && write_data_ready;
+  assign write_data_ready = !run || write_drop || (write_active && !hold_valid && (write_words_left != 11'd0));
+  assign accept = run && write_data_valid && !write_drop && write_active && !hold_valid && (write_words_left != 11'd0);
 
   // Steer received Data FIS dwords to the buffer or the window
   assign read_dword = rx_dword_valid && (rx_index != 3'd0) && (rx_type == FIS_DATA);

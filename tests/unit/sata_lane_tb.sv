@@ -873,6 +873,39 @@ module sata_lane_tb;
     check_read(48'hC000, 1, 43);
     check(!failed, "lane kept its drive after a refused command");
 
+    $display("step: the log names a write before its data phase; the lane drops its words");
+    done_tags.delete();
+    done_errors.delete();
+    issue(1'b1, 10, 48'hF000, 1, 4);
+    take_command(1'b1, 10, 48'hF000, 1);
+    feed_tag_value = 5'd10;
+    for (int w = 0; w < 64; w++) begin
+      feed_words.push_back({32'hDEAD_0000 | 32'(w), 32'hDEAD_0000 | 32'(w)});
+    end
+    wait_cycles(200);
+    check(feed_words.size() > 60, "words of tag 10 wait for its data phase");
+    send_device_bits(8'h41, 32'h0);
+    take_log_read();
+    send_log_page(10, 1'b0);
+    wait_done(1);
+    check((done_tags[0] == 10) && (done_errors[0] == 1), "write tag 10 ends with error");
+    begin
+      int waited = 0;
+      while ((feed_present || (feed_words.size() != 0)) && (waited < 5000)) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(!feed_present && (feed_words.size() == 0), "words of tag 10 taken and dropped");
+    end
+    check(!failed, "dropping the words keeps the drive");
+    issue(1'b1, 10, 48'hF100, 1, 5);
+    take_command(1'b1, 10, 48'hF100, 1);
+    write_phase(10, 32'hF100_0000);
+    send_device_bits(8'h40, 32'h0000_0400);
+    drive_wait_sent();
+    wait_done(2);
+    check((done_tags[1] == 10) && (done_errors[1] == 0), "tag 10 used again after the drop");
+
     $display("step: pass-through without data while a read is queued");
     done_tags.delete();
     done_errors.delete();
