@@ -747,6 +747,10 @@ the same bit layout.
      - a USB bus reset was seen
    * - 7
      - the debounced presence of a drive has changed
+   * - 8
+     - the pass-through command of lane 0 has ended
+   * - 9
+     - the pass-through command of lane 1 has ended
 
 Other words
 ^^^^^^^^^^^
@@ -1002,9 +1006,10 @@ request is asserted while any cause is set.
 SATA lane registers
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane owns four register words. Lane 0 answers at 0x20 to 0x23 and lane 1 at
-0x24 to 0x27, so word n of lane L is at address 0x20 + 4L + n. A read returns its data
-in the cycle after ``reg_valid``. Reads have no side effects. Bits not listed read as 0.
+Each lane owns four status words and eight pass-through words. Lane 0 answers at 0x20
+to 0x23 and lane 1 at 0x24 to 0x27, so status word n of lane L is at address 0x20 + 4L +
+n. A read returns its data in the cycle after ``reg_valid``. Reads of the status words
+have no side effects. Bits not listed read as 0.
 
 .. list-table:: Lane register words (offset from the lane base)
    :header-rows: 1
@@ -1075,6 +1080,12 @@ in the cycle after ``reg_valid``. Reads have no side effects. Bits not listed re
      - RO, W1C bit 16
      - Number of times the lane declared the drive failed. Saturates at 255. Writing 1 to
        bit 16 clears it.
+   * -
+     -
+     - 31:24
+     - RO, W1C bit 24
+     - Number of NCQ errors recovered, counted when a log page is taken. Saturates at 255.
+       Writing 1 to bit 24 clears it.
    * - 3
      - LANE_DRIVE_STATUS
      - 7:0
@@ -1086,13 +1097,156 @@ in the cycle after ``reg_valid``. Reads have no side effects. Bits not listed re
      - 15:8
      - RO
      - Error byte of the same FIS.
+   * -
+     -
+     - 23:16
+     - RO
+     - Byte 0 of the last NCQ error log page read: the failing tag in bits 20:16 and NQ in
+       bit 23.
 
 A link error is an R_ERR (or SYNC) on a transmitted Data FIS, a fourth R_ERR on the same
 command FIS, or a received Data FIS that fails its CRC. A protocol error is a DMA Setup
-for a tag that is not outstanding or with the wrong direction or transfer count, a DMA
-Activate or Data FIS outside a data phase, a Data FIS whose length differs from the
+for a tag that is not outstanding, that waits to be sent again after an NCQ error, or
+with the wrong direction or transfer count, a DMA Setup during a non-queued command, a
+PIO Setup outside a non-queued command, a DMA Activate or Data FIS outside a data phase, a Data FIS whose length differs from the
 transfer count, write data with another tag than the one in its data phase, or an
 overflow of the read data FIFO.
+
+SATA lane pass-through registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane runs one non-queued ATA command for you at a time: a non-data command such as
+FLUSH CACHE EXT, or a PIO data-in command of one 512-byte block such as IDENTIFY
+DEVICE or READ LOG EXT. Lane 0 answers at 0x40 to 0x47 and lane 1 at 0x48 to 0x4F, so
+pass-through word n of lane L is at address 0x40 + 8L + n. All reset values are 0.
+
+You write the command, LBA and count words, then write PT_CONTROL with start set, and
+with data_in set for a data-in command. The lane finishes the queued commands it holds
+and takes no new ones until the pass-through has ended, so host commands to that drive
+wait meanwhile. The command ends with done set in PT_CONTROL and its interrupt cause
+(IRQ_STATUS bit 8 + L). For a data-in command you wait for window set in PT_CONTROL,
+then read PT_DATA 128 times, and check done, data_error and underrun before you use the
+data. The lane holds the drive with HOLD while the window waits for you, so read the
+block without long pauses, or write discard to drop the rest.
+
+.. list-table:: Lane pass-through words (offset from 0x40 + 8L)
+   :header-rows: 1
+   :widths: 8 14 8 10 60
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Meaning
+   * - 0
+     - PT_COMMAND
+     - 7:0
+     - RW
+     - Command register of the Register Host to Device FIS.
+   * -
+     -
+     - 15:8
+     - RW
+     - Device register.
+   * -
+     -
+     - 31:16
+     - RW
+     - Features 15:0.
+   * - 1
+     - PT_LBA_LOW
+     - 31:0
+     - RW
+     - LBA 31:0.
+   * - 2
+     - PT_LBA_HIGH
+     - 15:0
+     - RW
+     - LBA 47:32.
+   * -
+     -
+     - 31:16
+     - RW
+     - Count 15:0.
+   * - 3
+     - PT_CONTROL
+     - 0
+     - W, RO
+     - Write 1 to start the command. Reads 1 from the start until the command has ended
+       (pending, the same as ``passthrough_busy``). A start is ignored while the bit
+       reads 1 or while the link is down.
+   * -
+     -
+     - 1
+     - W, RO
+     - data_in: written with start and read back until the next start. 1 passes one
+       512-byte PIO data-in block to the window. With 0 the lane drops any data the
+       drive sends.
+   * -
+     -
+     - 2
+     - W, RO
+     - discard: writing 1 while the command is pending drops the rest of its data. Reads
+       1 when the data is being dropped. Cleared by start.
+   * -
+     -
+     - 4
+     - RO
+     - done: the command has ended. Cleared by start.
+   * -
+     -
+     - 5
+     - RO
+     - failed: the command ended because the lane failed the drive. Cleared by start.
+   * -
+     -
+     - 6
+     - RO
+     - data_error: the Data FIS had a bad CRC or was cut off. Cleared by start.
+   * -
+     -
+     - 7
+     - RO
+     - underrun: PT_DATA was read while no dword was waiting. Cleared by start.
+   * -
+     -
+     - 8
+     - RO
+     - window: a dword waits in PT_DATA.
+   * -
+     -
+     - 23:16
+     - RO
+     - Number of dwords read from PT_DATA since the start.
+   * - 4
+     - PT_STATUS
+     - 7:0
+     - RO
+     - Ending status: the Status of the Register FIS that ended the command, or the
+       E_Status of the PIO Setup. Cleared by start.
+   * -
+     -
+     - 15:8
+     - RO
+     - Error register of the same FIS. Cleared by start.
+   * - 5
+     - PT_DATA
+     - 31:0
+     - RO, pops
+     - The next dword of the block, byte 0 of the block in bits 7:0 of the first read.
+       A read with no dword waiting returns 0, sets underrun and takes nothing.
+   * - 6, 7
+     - reserved
+     - 31:0
+     - RO
+     - Read 0.
+
+While a command is pending, writes to PT_COMMAND, PT_LBA_LOW and PT_LBA_HIGH are
+ignored, and so is a write to PT_CONTROL other than discard. While the lane has no link
+(COMRESET, waiting for the link, or failed) a start is ignored. A start that is pending
+when the lane fails ends at once with done and failed set. While the core datapath is in
+reset every pass-through word reads 0xDEAD_DEAD and ignores writes, and the reset clears
+them all, including a command in progress.
 
 Memory test registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1203,8 +1357,9 @@ SATA lane protocol
 
 Each lane is the host side of one SATA link at 1.5 Gb/s. It sends and receives one dword
 at a time on the PHY's dword port and implements the link layer (primitives, scrambling,
-CRC) and a transport layer that handles only first-party DMA queued commands (READ FPDMA
-QUEUED and WRITE FPDMA QUEUED). The PHY handles ALIGN, 8b/10b and the out-of-band
+CRC) and a transport layer that handles first-party DMA queued commands (READ FPDMA
+QUEUED and WRITE FPDMA QUEUED) and two kinds of non-queued command: the READ LOG EXT of
+its NCQ error recovery, and the pass-through commands of the register port. The PHY handles ALIGN, 8b/10b and the out-of-band
 signals, so ALIGN never appears on the dword port. The lane never sends CONT.
 
 This section is what a drive model must follow to work with the lane. The lane accepts
@@ -1300,7 +1455,9 @@ DMAT is ignored.
 
 The lane sends HOLD while it receives a Data FIS when a word has waited more than four
 cycles at the buffer port, or when its two-word read FIFO is full. With the round-robin
-buffer arbitration of this chip this does not happen in normal operation. Once the lane
+buffer arbitration of this chip this does not happen in normal operation. During a
+pass-through data-in command the words wait for the register window instead, so the
+lane sends HOLD through most of that Data FIS. Once the lane
 has started to send HOLD it has room for two more data dwords, counted at its own dword
 port, so the drive and PHY models together must stop the data within that. Data that
 overflows the FIFO fails the drive.
@@ -1364,6 +1521,76 @@ end before the next DMA Setup. The lane starts a write Data FIS only once the fi
 of that tag has arrived from the lane feeder. It pauses with HOLD when the feeder falls
 behind, which happens while the other lane of a mirrored write is not yet ready.
 
+Non-queued commands
+~~~~~~~~~~~~~~~~~~~
+
+The lane sends a non-queued command only while no queued command is outstanding on
+the drive, except for the READ LOG EXT of an NCQ error, which it sends while the aborted
+commands wait. It sends nothing else until the command has ended.
+
+.. list-table:: Non-queued command (drive transmits unless noted)
+   :header-rows: 1
+
+   * - Step
+     - FIS
+     - Rule
+   * - 1
+     - Register Host to Device, C = 1 (lane transmits)
+     - READ LOG EXT, or the pass-through registers' values
+   * - 2a
+     - Register Device to Host
+     - BSY clear. Ends a non-data command, and ends any command the drive refuses (ERR
+       set). A Register FIS with BSY set is ignored.
+   * - 2b
+     - PIO Setup, D = 1
+     - Transfer count 512. E_Status (dword 3 byte 3) is the ending status. Only for
+       READ LOG EXT or a pass-through.
+   * - 3
+     - Data
+     - Exactly one Data FIS of 128 dwords, right after step 2b. No Register FIS follows.
+
+.. list-table:: READ LOG EXT of the NCQ error log, sent by the lane
+   :header-rows: 1
+
+   * - Dword
+     - Byte 3
+     - Byte 2
+     - Byte 1
+     - Byte 0
+   * - 0
+     - Features 7:0 = 0
+     - Command 0x2F
+     - 0x80 (C bit)
+     - 0x27
+   * - 1
+     - Device 0x40
+     - LBA 23:16 = 0
+     - LBA 15:8 = 0 (page)
+     - LBA 7:0 = 0x10 (log address)
+   * - 2
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 3
+     - 0
+     - 0
+     - Count 15:8 = 0
+     - Count 7:0 = 1
+   * - 4
+     - 0
+     - 0
+     - 0
+     - 0
+
+A pass-through command has the same layout, with Command in dword 0 byte 2, Features
+7:0 in dword 0 byte 3, Device in dword 1 byte 3, LBA in dwords 1 and 2, Features 15:8
+in dword 2 byte 3 and Count 15:0 in dword 3 bytes 1 and 0, all as written in the
+pass-through registers.
+
+In the NCQ error log page, byte 0 bits 4:0 hold the tag of the failing command and
+bit 7 (NQ) is set when no queued command failed. The lane uses no other byte of it.
+
 FIS fields
 ~~~~~~~~~~
 
@@ -1423,18 +1650,24 @@ ignored on receive.
    * - DMA Activate (0x39)
      - 1
      - None
+   * - PIO Setup (0x5F)
+     - 5
+     - Dword 0 bit 13 D (must be 1), byte 3 Error. Dword 3 byte 3 E_Status. Dword 4 bits
+       15:0 transfer count (must be 512).
    * - Data (0x46)
      - 1 + count / 4
      - Dword 0 = 0x00000046, then the data. Byte 0 of the sector is bits 7:0 of the
        first data dword.
 
-Other FIS types are answered with R_OK and ignored.
+Other FIS types are answered with R_OK and ignored. A PIO Setup outside a non-queued
+command, or with D clear or another transfer count, is a protocol error.
 
 Completions
 ~~~~~~~~~~~
 
-A Set Device Bits FIS with ERR clear completes every outstanding tag whose SActive bit is
-set. The lane hands the completions to the mirror engine one at a time, lowest tag first,
+A Set Device Bits FIS completes every outstanding tag whose SActive bit is set, also one
+with ERR set, whose SActive bits name the tags that the drive finished before the
+error. The lane hands the completions to the mirror engine one at a time, lowest tag first,
 and only after the read data of earlier Data FISes has reached the buffer.
 
 Errors
@@ -1451,12 +1684,21 @@ Errors
      - Fails the drive, because the data cannot be read again
    * - Received FIS with a bad CRC
      - Answers R_ERR. The drive may resend any FIS except a Data FIS. A bad Data FIS
-       fails the drive.
-   * - Register Device to Host with ERR or DF, or Set Device Bits with ERR
+       fails the drive, except that of a pass-through, which sets its data_error bit.
+   * - Set Device Bits with ERR, or Register Device to Host with ERR and DF clear
+     - NCQ error: recovers through the NCQ error log as the specification's section NCQ
+       error recovery gives, and ends only the failing tag with ``done_error``
+   * - The log read fails, the page has NQ set or names no aborted tag, or a Set Device
+       Bits with ERR or a Register FIS with DF arrives between the error and the page
      - Fails the drive (NCQ error)
+   * - Register Device to Host with DF, other than in answer to a pass-through
+     - Fails the drive (NCQ error)
+   * - An NCQ error between a DMA Setup and the end of its Data FIS
+     - Fails the drive (protocol error)
    * - Protocol error (see the register description)
      - Fails the drive
-   * - No completion for 2^24 cycles while a tag is outstanding
+   * - No completion for 2^24 cycles while a tag is outstanding, or a pass-through
+       command not ended 2^30 cycles after its FIS
      - Fails the drive (timeout)
    * - ``link_up`` falls, or ``drive_present`` is low while the lane runs
      - Fails the drive
@@ -1499,3 +1741,11 @@ Requests that meet on one resource
        bit that the core clears in the same cycle reads back as written.
    * - A register access while the core datapath is in reset
      - Reads return 0xDEAD_DEAD, writes are ignored.
+   * - A pass-through start while queued commands are outstanding on the lane
+     - The queued commands finish first. Host commands for that drive wait until the
+       pass-through has ended, and in RAID-1 a mirrored write waits for both drives.
+   * - Pass-through commands on both lanes
+     - Each lane runs its own independently, and the order between them is free.
+   * - An NCQ error on a lane while its pass-through is pending
+     - The lane recovers first, sends the aborted commands again, lets them drain, and
+       then sends the pass-through command.

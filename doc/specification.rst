@@ -358,6 +358,130 @@ Other decisions in the models:
   CHECK CONDITION MEDIUM ERROR.
 
 
+SATA lanes
+----------
+
+Each lane is the host side of one SATA link. It takes queued commands from the mirror
+engine, sends them to its drive as READ FPDMA QUEUED and WRITE FPDMA QUEUED, moves the
+read data into the buffer through its crossbar port and the write data from the lane
+feeder to the drive, and hands the completions back one tag at a time. What the drive
+sees on the link is in the interface document, section SATA lane protocol.
+
+.. list-table:: Lane ports towards the mirror engine
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``cmd_valid``, ``cmd_ready``
+     - A queued command with its tag, LBA, sector count and first sector. ``cmd_ready``
+       is low while the tag is outstanding or waits in the completion register, while
+       all eight parameter slots are in use, while a command FIS waits to be sent, and
+       from an NCQ error until every aborted command has been sent again, and while a
+       pass-through command is pending or running.
+   * - ``done_valid``, ``done_tag``, ``done_error``
+     - One completion, lowest tag first. ``done_error`` is 1 when the NCQ error log
+       names the tag, when the tag is a write whose data the lane had sent before an NCQ
+       error, and for every tag that the lane ends because it fails the drive.
+   * - ``failed``
+     - The drive is gone for the lane: the link is lost, the drive is absent, a command
+       timed out, a protocol or link error, a device fault, or an NCQ error that the
+       lane could not recover.
+   * - ``passthrough_busy``
+     - A pass-through command from the register port is pending or running.
+
+The lane keeps the LBA and sector count of each outstanding command in one of eight
+parameter slots, and its direction and first sector for each of the 32 tags. The
+mirror engine can keep up to 14 tags on one lane at ``TRACKED_WRITES`` = 8 (twelve host
+chunk tags and up to two rebuild tags), so while eight of them are queued on a lane it
+sees ``cmd_ready`` held low for want of a slot, until one of them completes.
+The slots, the tag words and the pass-through fields load only through their enables,
+so that synthesis gates their clocks.
+
+NCQ error recovery
+~~~~~~~~~~~~~~~~~~
+
+A drive reports an NCQ error with a Set Device Bits FIS that has ERR set, or with a
+Register Device to Host FIS that has ERR set and DF clear, and it then aborts every
+command in its queue. The lane recovers as follows.
+
+#. The SActive bits of the error FIS complete those tags, as in any Set Device Bits
+   FIS. Every other outstanding tag that has not completed is marked aborted, and
+   ``cmd_ready`` goes low. A command that waits to be sent is aborted with the rest.
+#. The lane waits until the drive has answered every command FIS sent before the
+   error with a Register FIS that has BSY clear, whatever its ERR bit.
+#. The lane sends READ LOG EXT (2Fh) for log page 10h, page 0, one block.
+#. The drive answers with a PIO Setup FIS for 512 bytes to the host and one Data
+   FIS of 512 bytes. The lane keeps byte 0 and drops the rest of the page, and does not
+   check the page's checksum.
+#. The page is taken when its Data FIS is good, the ending status of the PIO Setup
+   has ERR clear, byte 0 bit 7 (NQ) is clear, and bits 4:0 name an aborted tag. That
+   tag completes with ``done_error`` = 1. So does every aborted write whose DMA Setup
+   the lane had taken, because its data has left the buffer and cannot be sent again.
+   When the named tag is a write whose data phase had not come, the lane takes and
+   drops the words that the lane feeder still holds for it, until the mirror engine
+   issues the tag anew, because the feeder reads each sector once for both lanes.
+#. The lane sends every other aborted command again, lowest tag first, with the
+   parameters it kept, and takes new commands once the last of them has been sent.
+
+The lane fails the drive instead when the log cannot be read (the drive answers READ
+LOG EXT with a Register FIS, the page's Data FIS has a bad CRC or the wrong length, or
+the ending status has ERR set), when the page names no aborted tag or has NQ set, or
+when a second error arrives between the error FIS and the end of the page (a Set Device
+Bits FIS with ERR, or a Register FIS with DF). A device fault (DF) outside a pass-through
+fails the drive at once, without a log read. The drive must not report an NCQ error
+between a DMA Setup and the end of its Data FIS; the lane takes that as a protocol
+error. The failure cause in LANE_STATUS is the NCQ error bit.
+
+The retry limits are these. READ LOG EXT is sent once for each error, and its command
+FIS is resent at most three times after R_ERR like any other. Each aborted command is
+sent again once for each error. The number of recoveries is not limited, because each
+one ends at least the tag that the log names, so a drive that keeps failing commands
+ends them one by one with ``done_error`` and cannot hold the queue. An error after the
+page has been read, also while the aborted commands are being sent again, starts a new
+recovery, and the commands not yet sent stay aborted through it.
+
+Pass-through commands
+~~~~~~~~~~~~~~~~~~~~~
+
+The microcontroller can give each lane one non-queued ATA command at a time, such as
+FLUSH CACHE EXT, IDENTIFY DEVICE or READ LOG EXT, through the pass-through registers in
+the interface document. The command is either a non-data command or a PIO data-in
+command of one 512-byte block.
+
+#. A start is taken while the link is up and no pass-through is pending.
+   ``passthrough_busy`` rises and ``cmd_ready`` goes low.
+#. The lane waits until its queue has drained: no outstanding tag, no completion
+   waiting, no recovery, and no command FIS waiting to be sent or to be answered.
+#. It sends a Register Host to Device FIS with the command, features, LBA, count and
+   device from the registers.
+#. A non-data command ends with the drive's Register FIS with BSY clear. A data-in
+   command gets a PIO Setup FIS for 512 bytes and one Data FIS, whose dwords pass
+   through the lane's read FIFO to the register window, and ends when that Data FIS has
+   ended and the window is empty. A Register FIS in place of the PIO Setup ends it too,
+   so a refused command ends with its status.
+#. The status, error and outcome bits are set, the interrupt cause rises,
+   ``passthrough_busy`` falls and the lane takes queued commands again.
+
+An NCQ error during the drain is recovered as above, and the pass-through follows.
+A Register FIS with ERR or DF in answer to the pass-through is its result and does not
+fail the drive, and neither does a bad CRC on its Data FIS, which sets the data error
+bit instead. A pass-through that has sent its FIS times out after 2^30 cycles (about
+8.9 s), 64 times the queued command timeout, because FLUSH CACHE EXT can take seconds;
+the lane then fails the drive. A pass-through that is pending when the lane fails or is
+reset ends with the failed bit.
+
+The data path reuses the lane's two-word read FIFO with SATA HOLD flow control. The
+microcontroller reads the window one dword per SPI frame, so a block takes 128 frames
+(about 0.3 ms at 20 MHz), and meanwhile the lane holds the drive with HOLD as it would
+for a stalled buffer port, with the same room for two dwords after HOLD. The link has
+nothing else to carry then, because the queue has drained. This costs a select at the
+FIFO output and a dword counter. A 512-byte store in flops would add about 4,000 flops
+to each lane. Writing the block into a buffer sector through the lane's crossbar port
+would need a sector outside the three shares, whose rings each have one consumer, and a
+path from the register port to the crossbar, which has no such requester. Because the
+Data FIS's CRC is checked at its end, the microcontroller must check the data error bit
+after the last dword before it uses the data.
+
 Clocks
 ------
 
