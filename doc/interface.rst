@@ -747,10 +747,6 @@ the same bit layout.
      - a USB bus reset was seen
    * - 7
      - the debounced presence of a drive has changed
-   * - 8
-     - the pass-through command of lane 0 has ended
-   * - 9
-     - the pass-through command of lane 1 has ended
 
 Other words
 ^^^^^^^^^^^
@@ -1123,10 +1119,10 @@ pass-through word n of lane L is at address 0x40 + 8L + n. All reset values are 
 You write the command, LBA and count words, then write PT_CONTROL with start set, and
 with data_in set for a data-in command. The lane finishes the queued commands it holds
 and takes no new ones until the pass-through has ended, so host commands to that drive
-wait meanwhile. The command ends with done set in PT_CONTROL and its interrupt cause
-(IRQ_STATUS bit 8 + L). For a data-in command you wait for window set in PT_CONTROL,
-then read PT_DATA 128 times, and check done, data_error and underrun before you use the
-data. The lane holds the drive with HOLD while the window waits for you, so read the
+wait meanwhile. The command ends with done set in PT_CONTROL, which you poll, because
+it has no interrupt cause. For a data-in command you wait for window set in
+PT_CONTROL, then read PT_DATA 128 times, and check done, data_error and underrun before
+you use the data. The lane holds the drive with HOLD while the window waits for you, so read the
 block without long pauses, or write discard to drop the rest.
 
 .. list-table:: Lane pass-through words (offset from 0x40 + 8L)

@@ -459,8 +459,8 @@ command of one 512-byte block.
    through the lane's read FIFO to the register window, and ends when that Data FIS has
    ended and the window is empty. A Register FIS in place of the PIO Setup ends it too,
    so a refused command ends with its status.
-#. The status, error and outcome bits are set, the interrupt cause rises,
-   ``passthrough_busy`` falls and the lane takes queued commands again.
+#. The status, error and outcome bits are set, ``passthrough_busy`` falls and the
+   lane takes queued commands again.
 
 An NCQ error during the drain is recovered as above, and the pass-through follows.
 A Register FIS with ERR or DF in answer to the pass-through is its result and does not

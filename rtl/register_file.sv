@@ -23,7 +23,7 @@ module register_file #(
   input  logic [1:0]            link_up,
   input  logic [1:0]            drive_present,
   input  logic [10:0]           frame_number,
-  input  logic [9:0]            irq_source,
+  input  logic [7:0]            irq_source,
   output logic                  cfg_jbod,
   output logic                  cfg_connect,
   output logic                  cfg_configured,
@@ -52,10 +52,10 @@ module register_file #(
   logic        local_write;
   logic [31:0] local_read_data;
   logic [31:0] read_data_any;
-  logic [9:0]  irq_status;
-  logic [9:0]  irq_enable;
-  logic [9:0]  irq_source_last;
-  logic [9:0]  irq_event;
+  logic [7:0]  irq_status;
+  logic [7:0]  irq_enable;
+  logic [7:0]  irq_source_last;
+  logic [7:0]  irq_event;
   logic [31:0] scratch;
   logic [31:0] control_word;
   logic [31:0] status_word;
@@ -101,7 +101,7 @@ module register_file #(
     if (rst) begin
       irq_status <= '0;
     end else if (local_write && reg_address == ADDRESS_IRQ_STATUS) begin
-      irq_status <= (irq_status & ~reg_write_data[9:0]) | irq_event;
+      irq_status <= (irq_status & ~reg_write_data[7:0]) | irq_event;
     end else begin
       irq_status <= irq_status | irq_event;
     end
@@ -127,7 +127,7 @@ module register_file #(
         cfg_configured <= 1'b0;
       end
       if (local_write && reg_address == ADDRESS_IRQ_ENABLE) begin
-        irq_enable <= reg_write_data[9:0];
+        irq_enable <= reg_write_data[7:0];
       end
       if (local_write && reg_address == ADDRESS_USB_ADDRESS) begin
         cfg_address <= reg_write_data[6:0];
@@ -162,8 +162,8 @@ module register_file #(
         ADDRESS_ID[2:0]: local_read_data <= CHIP_ID;
         ADDRESS_CONTROL[2:0]: local_read_data <= control_word;
         ADDRESS_STATUS[2:0]: local_read_data <= status_word;
-        ADDRESS_IRQ_STATUS[2:0]: local_read_data <= {22'd0, irq_status};
-        ADDRESS_IRQ_ENABLE[2:0]: local_read_data <= {22'd0, irq_enable};
+        ADDRESS_IRQ_STATUS[2:0]: local_read_data <= {24'd0, irq_status};
+        ADDRESS_IRQ_ENABLE[2:0]: local_read_data <= {24'd0, irq_enable};
         ADDRESS_USB_ADDRESS[2:0]: local_read_data <= {25'd0, cfg_address};
         ADDRESS_FRAME[2:0]: local_read_data <= {21'd0, frame_number};
         default: local_read_data <= scratch;

@@ -42,7 +42,6 @@ module sata_lane
   output logic        busy,
   output logic [31:0] outstanding,
   output logic        passthrough_busy,
-  output logic        passthrough_done,
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [6:0]  reg_address,
@@ -393,8 +392,7 @@ module sata_lane
     .pt_features(pt_features),
     .pt_lba(pt_lba),
     .pt_count(pt_count),
-    .window_pop(window_pop),
-    .pt_done(passthrough_done)
+    .window_pop(window_pop)
   );
 
 endmodule

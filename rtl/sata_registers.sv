@@ -38,8 +38,7 @@ module sata_registers #(
   output logic [15:0] pt_features,
   output logic [47:0] pt_lba,
   output logic [15:0] pt_count,
-  output logic        window_pop,
-  output logic        pt_done
+  output logic        window_pop
 );
 
   localparam logic [6:0] BASE = 7'h20 + 7'(4 * LANE);
@@ -60,6 +59,7 @@ module sata_registers #(
   logic window_high;
   logic [7:0] window_count;
   logic pt_failed;
+  logic pt_done;
   logic pt_data_in;
   logic pt_discard;
   logic pt_underrun;

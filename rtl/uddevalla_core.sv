@@ -80,7 +80,7 @@ module uddevalla_core (
   logic [6:0]  reg_address;
   logic [31:0] reg_write_data;
   logic [5:0][31:0] unit_read_data;
-  logic [9:0]  irq_source;
+  logic [7:0]  irq_source;
   logic        cfg_jbod;
   logic        cfg_connect;
   logic        cfg_configured;
@@ -228,7 +228,6 @@ module uddevalla_core (
   logic [1:0]  lane_link_up;
   logic [1:0]  lane_restart;
   logic [1:0]  lane_busy;
-  logic [1:0]  lane_passthrough_done;
   logic        feed_valid;
   logic        feed_ready;
   logic [5:0]  feed_sector;
@@ -354,8 +353,6 @@ module uddevalla_core (
   assign irq_source[5] = bist_done;
   assign irq_source[6] = usb_bus_reset;
   assign irq_source[7] = presence_changed;
-  assign irq_source[8] = lane_passthrough_done[0];
-  assign irq_source[9] = lane_passthrough_done[1];
 
   register_file #(
     .UNITS(6)
@@ -877,7 +874,6 @@ module uddevalla_core (
     .busy(lane_busy[0]),
     .outstanding(lane_outstanding[0]),
     .passthrough_busy(lane_passthrough_busy[0]),
-    .passthrough_done(lane_passthrough_done[0]),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),
@@ -926,7 +922,6 @@ module uddevalla_core (
     .busy(lane_busy[1]),
     .outstanding(lane_outstanding[1]),
     .passthrough_busy(lane_passthrough_busy[1]),
-    .passthrough_done(lane_passthrough_done[1]),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),

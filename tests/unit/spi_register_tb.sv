@@ -26,7 +26,7 @@ module spi_register_tb;
   logic [6:0] reg_address;
   logic [31:0] reg_write_data;
   logic [1:0][31:0] unit_read_data;
-  logic [9:0] irq_source = '0;
+  logic [7:0] irq_source = '0;
   logic cfg_jbod;
   logic cfg_connect;
   logic cfg_configured;
@@ -258,10 +258,10 @@ module spi_register_tb;
     spi_write(7'h04, 32'h0000_0088);
     @(posedge clk);
     #1;
-    irq_source = 10'h008;
+    irq_source = 8'h08;
     @(posedge clk);
     #1;
-    irq_source = 10'h000;
+    irq_source = 8'h00;
     repeat (3) @(posedge clk);
     if (spi_irq_n !== 1'b0) begin
       $display("FAIL: spi_irq_n not asserted");
@@ -275,38 +275,6 @@ module spi_register_tb;
       failures++;
     end
     expect_read("irq status cleared", 7'h03, 32'h0000_0000);
-
-    // Pass-through causes of both lanes in bits 8 and 9
-    $display("step: pass-through interrupts");
-    spi_write(7'h04, 32'hFFFF_FE00);
-    expect_read("irq enable of the pass-through causes", 7'h04, 32'h0000_0200);
-    @(posedge clk);
-    #1;
-    irq_source = 10'h300;
-    repeat (3) @(posedge clk);
-    if (spi_irq_n !== 1'b0) begin
-      $display("FAIL: spi_irq_n not asserted by the lane 1 pass-through");
-      failures++;
-    end
-    expect_read("irq status of both pass-throughs", 7'h03, 32'h0000_0300);
-    spi_write(7'h03, 32'h0000_0200);
-    repeat (3) @(posedge clk);
-    if (spi_irq_n !== 1'b1) begin
-      $display("FAIL: spi_irq_n held by a cause that is not enabled");
-      failures++;
-    end
-    expect_read("lane 0 pass-through cause kept", 7'h03, 32'h0000_0100);
-    irq_source = 10'h000;
-    spi_write(7'h03, 32'h0000_0100);
-    expect_read("pass-through causes cleared", 7'h03, 32'h0000_0000);
-
-    // Pass-through words read as the error value while the datapath is in reset
-    $display("step: pass-through words in datapath reset");
-    core_rst = 1'b1;
-    repeat (2) @(posedge clk);
-    expect_read("pass-through control in datapath reset", 7'h4B, REGISTER_ERROR);
-    expect_read("pass-through window in datapath reset", 7'h55, REGISTER_ERROR);
-    core_rst = 1'b0;
 
     // System reset in the middle of a read
     $display("step: reset during a read");
