@@ -52,14 +52,14 @@ module sata_ncq #(
   logic [31:0] aborted;
   logic [31:0] error_end;
   logic [31:0] data_sent;
-  logic [31:0] data_drop;
+  logic drop_valid;
+  logic [4:0] drop_tag;
   logic [31:0] write_tag_next;
   logic [31:0] outstanding_next;
   logic [31:0] finished_next;
   logic [31:0] aborted_next;
   logic [31:0] error_end_next;
   logic [31:0] data_sent_next;
-  logic [31:0] data_drop_next;
   logic tag_load;
   logic [4:0] pick;
   logic pick_valid;
@@ -119,7 +119,6 @@ module sata_ncq #(
     aborted_next = aborted;
     error_end_next = error_end;
     data_sent_next = data_sent;
-    data_drop_next = data_drop;
     for (int t = 0; t < 32; t++) begin
       if (load && (pick == 5'(t))) begin
         outstanding_next[t] = 1'b0;
@@ -130,7 +129,6 @@ module sata_ncq #(
         outstanding_next[t] = 1'b1;
         write_tag_next[t] = issue_write;
         data_sent_next[t] = 1'b0;
-        data_drop_next[t] = 1'b0;
         aborted_next[t] = abort_queue;
       end else if (abort_all && outstanding[t]) begin
         finished_next[t] = 1'b1;
@@ -141,7 +139,6 @@ module sata_ncq #(
             finished_next[t] = 1'b1;
             error_end_next[t] = 1'b1;
             aborted_next[t] = 1'b0;
-            data_drop_next[t] = write_tag[t] && !data_sent[t];
           end else if (reissue_take && (reissue_tag == 5'(t))) begin
             aborted_next[t] = 1'b0;
             data_sent_next[t] = 1'b0;
@@ -169,7 +166,6 @@ module sata_ncq #(
       aborted <= '0;
       error_end <= '0;
       data_sent <= '0;
-      data_drop <= '0;
     end else if (tag_load) begin
       write_tag <= write_tag_next;
       outstanding <= outstanding_next;
@@ -177,7 +173,21 @@ module sata_ncq #(
       aborted <= aborted_next;
       error_end <= error_end_next;
       data_sent <= data_sent_next;
-      data_drop <= data_drop_next;
+    end
+  end
+
+  // Words of a write that the log named before its data phase still come from the
+  // lane feeder, which serves both lanes; they are taken and dropped until the tag is issued anew.
+  // One tag is enough, because a drive has at most one write chunk whose data phase is to come.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_valid <= 1'b0;
+      drop_tag <= '0;
+    end else if (log_accept && write_tag[log_tag] && !data_sent[log_tag]) begin
+      drop_valid <= 1'b1;
+      drop_tag <= log_tag;
+    end else if (issue_valid && (issue_tag == drop_tag)) begin
+      drop_valid <= 1'b0;
     end
   end
 
@@ -280,10 +290,7 @@ module sata_ncq #(
   assign lookup_write = write_tag[lookup_tag];
   assign lookup_sector = {1'b1, first_sector[lookup_tag]};
   assign log_tag_aborted = aborted[log_tag];
-
-  // Words of a write that the log named before its data phase still come from the
-  // lane feeder, which serves both lanes; they are taken and dropped until the tag is issued anew.
-  assign write_drop = data_drop[write_data_tag];
+  assign write_drop = drop_valid && (write_data_tag == drop_tag);
   assign busy = (|outstanding) || done_valid;
 
 endmodule
