@@ -109,7 +109,8 @@ Units
      - one read of each write and rebuild sector, pushed to every member lane
    * - ``sata_lane`` (two)
      - clk_core
-     - link layer (primitives, CRC32, scrambler), transport layer (FIS), NCQ tags
+     - link layer (primitives, CRC32, scrambler), transport layer (FIS), NCQ tags,
+       NCQ error recovery, pass-through commands
    * - ``spi_target``, ``register_file``
      - spi_sck, clk_core
      - SPI mode 0 target, registers, interrupt
@@ -439,6 +440,11 @@ one ends at least the tag that the log names, so a drive that keeps failing comm
 ends them one by one with ``done_error`` and cannot hold the queue. An error after the
 page has been read, also while the aborted commands are being sent again, starts a new
 recovery, and the commands not yet sent stay aborted through it.
+
+The message model of the mirror engine holds this recovery in a part of its own, as
+the document Mirror engine models describes. It found that a named write whose data
+phase had not come left the lane feeder waiting for ever, which the drop of its words
+above answers. The lane bench covers that case.
 
 Pass-through commands
 ~~~~~~~~~~~~~~~~~~~~~

@@ -281,6 +281,73 @@ begin
   slots[s].state := SLOT_STATUS;
 end;
 
+-- Lane NCQ error recovery and pass-through: declarations -----------------------
+
+-- One NCQ error or one pass-through per run, on drive 0, only while both
+-- drives are members and no drive has failed yet, and at most one drive
+-- failure after it (the rule "drive fails" counts the event against its
+-- budget). The drives are alike until then, so drive 1 would add only mirror
+-- images. Both events in one run passed 27 million states in five minutes
+-- without finishing, and one event on either drive with two failures after
+-- it took 19.6 million.
+const
+  LANE_EVENTS: 1;
+
+type
+  recovery_t: enum { RECOVERY_NONE, RECOVERY_LOG, RECOVERY_REISSUE };
+  passthrough_t: enum { PASSTHROUGH_NONE, PASSTHROUGH_PENDING, PASSTHROUGH_RUNNING };
+
+  -- what a lane keeps besides the drive's own queue
+  recovery_r: record
+    state: recovery_t;
+    aborted: array [tag_t] of boolean;
+    saved: array [tag_t] of queued_r;
+    failing: tag_t;
+    passthrough: passthrough_t;
+  end;
+
+var
+  recovery: array [drive_t] of recovery_r;
+  lane_events: 0..LANE_EVENTS;
+
+-- The lane takes no new tag while it recovers or holds a pass-through
+function lane_accepts(d: drive_t): boolean;
+begin
+  return recovery[d].state = RECOVERY_NONE & recovery[d].passthrough = PASSTHROUGH_NONE;
+end;
+
+procedure reset_lane_recovery();
+begin
+  for d: drive_t do
+    undefine recovery[d];
+    recovery[d].state := RECOVERY_NONE;
+    recovery[d].passthrough := PASSTHROUGH_NONE;
+    for t: tag_t do
+      recovery[d].aborted[t] := false;
+    end;
+  end;
+  lane_events := 0;
+end;
+
+-- A failing lane ends the tags it still held for a reissue, and its pass-through
+procedure end_aborted(d: drive_t);
+begin
+  for t: tag_t do
+    if recovery[d].aborted[t] then
+      push_done(d, t, true);
+      recovery[d].aborted[t] := false;
+    end;
+  end;
+  undefine recovery[d];
+  recovery[d].state := RECOVERY_NONE;
+  recovery[d].passthrough := PASSTHROUGH_NONE;
+  for t: tag_t do
+    recovery[d].aborted[t] := false;
+  end;
+end;
+
+-- End of lane NCQ error recovery and pass-through declarations -----------------
+
 -- Engine views
 
 function usable(d: drive_t): boolean;
@@ -470,6 +537,7 @@ begin
   undefine status_fifo;
   status_count := 0;
   idle_phase := false;
+  reset_lane_recovery();
 end;
 
 startstate "mirrored"
@@ -661,6 +729,7 @@ end;
 rule "issue write"
   write_count > 0 & chunks[write_fifo[0]].state = WRITE_FILLED
   & forall d: drive_t do !usable(d) | isundefined(pending_write[d]) end
+  & forall d: drive_t do !usable(d) | lane_accepts(d) end
 ==>
 var tag: tag_t;
 begin
@@ -685,7 +754,7 @@ end;
 ruleset tag: tag_t; d: drive_t do
   rule "issue read"
     chunks[tag].state = READ_ISSUE & read_eligible(d, chunks[tag].lba)
-    & lanes[d].queue[tag].state = TAG_NONE
+    & lanes[d].queue[tag].state = TAG_NONE & lane_accepts(d)
   ==>
   begin
     chunks[tag].state := READ_ISSUED;
@@ -799,7 +868,7 @@ end;
 
 ruleset d: drive_t do
   rule "drive fails"
-    !lanes[d].failing & failures < FAILURES
+    !lanes[d].failing & failures + lane_events < FAILURES
   ==>
   begin
     failures := failures + 1;
@@ -812,6 +881,7 @@ ruleset d: drive_t do
         push_done(d, tag, true);
       end;
     end;
+    end_aborted(d);
   end;
 
   rule "lane raises failed"
@@ -941,7 +1011,7 @@ end;
 rule "copy reads source"
   rebuild.busy & chunks[rebuild.tag].state = COPY_READ & chunks[rebuild.tag].fed = false
   & !rebuild.abort & usable(rebuild.source)
-  & lanes[rebuild.source].queue[rebuild.tag].state = TAG_NONE
+  & lanes[rebuild.source].queue[rebuild.tag].state = TAG_NONE & lane_accepts(rebuild.source)
 ==>
 var tag: tag_t;
 begin
@@ -957,7 +1027,7 @@ rule "copy writes target"
   rebuild.busy & chunks[rebuild.tag].state = COPY_WRITE
   & !rebuild.abort & usable(rebuild.target)
   & isundefined(pending_write[rebuild.target])
-  & lanes[rebuild.target].queue[rebuild.tag].state = TAG_NONE
+  & lanes[rebuild.target].queue[rebuild.tag].state = TAG_NONE & lane_accepts(rebuild.target)
 ==>
 var tag: tag_t;
 begin
@@ -1016,3 +1086,115 @@ invariant "status only after every chunk"
        end
   end;
 
+-- Lane NCQ error recovery and pass-through: rules ------------------------------
+
+-- The drive reports an error on one queued tag and aborts its whole queue. It
+-- never does so inside a data phase, which the lane takes as a protocol error.
+-- The failing tag is a host read: what the engine does with a write or a rebuild
+-- copy that the log names is its own policy and not in this part. Writes and
+-- copies are still aborted, and issued again or ended with the rest.
+ruleset d: drive_t; bad_tag: tag_t do
+  rule "drive aborts its queue on an NCQ error"
+    d = 0 & !lanes[d].failing & lane_events < LANE_EVENTS & failures = 0 & replacements = 0
+    & recovery[d].state = RECOVERY_NONE
+    & isundefined(lanes[d].data_tag) & lanes[d].queue[bad_tag].state != TAG_NONE
+    & chunks[bad_tag].state = READ_ISSUED
+  ==>
+  begin
+    lane_events := lane_events + 1;
+    recovery[d].state := RECOVERY_LOG;
+    recovery[d].failing := bad_tag;
+    for t: tag_t do
+      if lanes[d].queue[t].state != TAG_NONE then
+        recovery[d].aborted[t] := true;
+        recovery[d].saved[t] := lanes[d].queue[t];
+        undefine lanes[d].queue[t];
+        lanes[d].queue[t].state := TAG_NONE;
+      end;
+    end;
+  end;
+end;
+
+-- The log names the failing tag. It and every write whose data the lane has
+-- sent end with an error; the other tags wait for a reissue.
+ruleset d: drive_t do
+  rule "lane reads the NCQ error log"
+    !lanes[d].failing & recovery[d].state = RECOVERY_LOG
+  ==>
+  begin
+    for t: tag_t do
+      if recovery[d].aborted[t]
+         & (t = recovery[d].failing | recovery[d].saved[t].state = TAG_WRITE_DATA) then
+        push_done(d, t, true);
+        recovery[d].aborted[t] := false;
+        undefine recovery[d].saved[t];
+      end;
+    end;
+    undefine recovery[d].failing;
+    if exists t: tag_t do recovery[d].aborted[t] end then
+      recovery[d].state := RECOVERY_REISSUE;
+    else
+      recovery[d].state := RECOVERY_NONE;
+    end;
+  end;
+end;
+
+ruleset d: drive_t; t: tag_t do
+  rule "lane issues an aborted tag again"
+    !lanes[d].failing & recovery[d].state = RECOVERY_REISSUE & recovery[d].aborted[t]
+    & lanes[d].queue[t].state = TAG_NONE
+  ==>
+  begin
+    lanes[d].queue[t] := recovery[d].saved[t];
+    if recovery[d].saved[t].state = TAG_READ_DONE then
+      lanes[d].queue[t].state := TAG_READ_WAIT;
+    end;
+    recovery[d].aborted[t] := false;
+    undefine recovery[d].saved[t];
+    if !(exists i: tag_t do recovery[d].aborted[i] end) then
+      recovery[d].state := RECOVERY_NONE;
+    end;
+  end;
+end;
+
+-- A pass-through holds new tags, waits for the queue and its completions to
+-- drain, then runs alone on the drive
+ruleset d: drive_t do
+  rule "pass-through requested"
+    d = 0 & !lanes[d].failing & lane_events < LANE_EVENTS & failures = 0 & replacements = 0
+    & recovery[d].passthrough = PASSTHROUGH_NONE
+  ==>
+  begin
+    lane_events := lane_events + 1;
+    recovery[d].passthrough := PASSTHROUGH_PENDING;
+  end;
+
+  rule "pass-through starts on a drained lane"
+    !lanes[d].failing & recovery[d].passthrough = PASSTHROUGH_PENDING
+    & recovery[d].state = RECOVERY_NONE & lanes[d].done_count = 0
+    & forall t: tag_t do lanes[d].queue[t].state = TAG_NONE end
+  ==>
+  begin
+    recovery[d].passthrough := PASSTHROUGH_RUNNING;
+  end;
+
+  rule "pass-through ends"
+    recovery[d].passthrough = PASSTHROUGH_RUNNING
+  ==>
+  begin
+    recovery[d].passthrough := PASSTHROUGH_NONE;
+  end;
+end;
+
+invariant "pass-through runs on an empty queue"
+  forall d: drive_t do
+    recovery[d].passthrough = PASSTHROUGH_RUNNING
+    -> forall t: tag_t do lanes[d].queue[t].state = TAG_NONE & !recovery[d].aborted[t] end
+  end;
+
+invariant "aborted tags only while the lane recovers"
+  forall d: drive_t do
+    (exists t: tag_t do recovery[d].aborted[t] end) -> recovery[d].state != RECOVERY_NONE
+  end;
+
+-- End of lane NCQ error recovery and pass-through rules ------------------------
