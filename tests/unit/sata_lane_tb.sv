@@ -1145,12 +1145,30 @@ module sata_lane_tb;
 
     $display("HOLD %0d (%0d while receiving), HOLDA %0d, drive retries %0d", host_holds, host_holds_receiving,
              host_holdas, drive_retries);
+    check(link_stop_checks >= 3, $sformatf("link stop checked after %0d failures", link_stop_checks));
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL: %0d errors", errors);
     end
     $finish;
+  end
+
+  // Check that the link stops in the cycle after a failure unless it is receiving a frame
+  logic failure_seen = 1'b0;
+  logic failure_receiving = 1'b0;
+  int link_stop_checks = 0;
+
+  always @(posedge clk) begin
+    if (failure_seen && !failure_receiving) begin
+      link_stop_checks++;
+      if (dut.link_enable) begin
+        errors++;
+        $display("FAIL: link still enabled in the cycle after a failure");
+      end
+    end
+    failure_seen <= dut.failure;
+    failure_receiving <= dut.link_receiving;
   end
 
   // Stop a hung run
