@@ -297,6 +297,11 @@ module uddevalla_core (
   logic        rebuild_done;
   logic        mirror_error_raised;
 
+  // Lanes held by a pass-through command, for the mirror engine's read selection
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]  lane_passthrough_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Lane feeder to lanes
   logic [63:0] lane_data;
   logic [1:0]  lane_data_valid;
@@ -1014,6 +1019,7 @@ module uddevalla_core (
     .idle(lane_idle[0]),
     .buffer_wake(lane_buffer_wake[0]),
     .outstanding(lane_outstanding[0]),
+    .passthrough_busy(lane_passthrough_busy[0]),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),
@@ -1064,6 +1070,7 @@ module uddevalla_core (
     .idle(lane_idle[1]),
     .buffer_wake(lane_buffer_wake[1]),
     .outstanding(lane_outstanding[1]),
+    .passthrough_busy(lane_passthrough_busy[1]),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),
