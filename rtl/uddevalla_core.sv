@@ -875,7 +875,7 @@ module uddevalla_core (
     .lane_done_error(lane_done_error),
     .lane_failed(lane_failed),
     .lane_link_up(lane_link_up),
-    .lane_passthrough_busy(2'b00),
+    .lane_passthrough_busy(lane_passthrough_busy),
     .lane_restart(lane_restart),
     .feed_valid(feed_valid),
     .feed_ready(feed_ready),
