@@ -38,6 +38,25 @@ package bench_pkg;
   localparam logic [6:0] REG_BIST_STATUS = 7'h31;
   localparam logic [6:0] REG_BIST_FIRST_FAIL = 7'h32;
   localparam logic [6:0] REG_BIST_RESERVED = 7'h33;
+  localparam logic [6:0] REG_PASSTHROUGH0 = 7'h40;
+  localparam logic [6:0] REG_PASSTHROUGH1 = 7'h48;
+
+  // Pass-through words, from the lane's base
+  localparam logic [6:0] PT_COMMAND = 7'd0;
+  localparam logic [6:0] PT_LBA_LOW = 7'd1;
+  localparam logic [6:0] PT_LBA_HIGH = 7'd2;
+  localparam logic [6:0] PT_CONTROL = 7'd3;
+  localparam logic [6:0] PT_STATUS = 7'd4;
+  localparam logic [6:0] PT_DATA = 7'd5;
+  localparam int PT_START = 0;
+  localparam int PT_DATA_IN = 1;
+  localparam int PT_DISCARD = 2;
+  localparam int PT_PENDING = 0;
+  localparam int PT_DONE = 4;
+  localparam int PT_FAILED = 5;
+  localparam int PT_DATA_ERROR = 6;
+  localparam int PT_UNDERRUN = 7;
+  localparam int PT_WINDOW_VALID = 8;
 
   // CONTROL bits
   localparam int CONTROL_JBOD = 0;
@@ -57,9 +76,11 @@ package bench_pkg;
   localparam int REBUILD_SOURCE = 4;
   localparam int REBUILD_ACTIVE = 8;
   localparam int REBUILD_WINDOW_VALID = 9;
+  localparam int REBUILD_READ_ERROR = 10;
   localparam int MIRROR_CAUSE_FAILED = 0;
   localparam int MIRROR_CAUSE_DONE = 2;
   localparam int MIRROR_CAUSE_STOPPED = 3;
+  localparam int MIRROR_CAUSE_READ_ERROR = 4;
   localparam int MIRROR_IDLE = 16;
 
   // Memory BIST fields
@@ -78,6 +99,8 @@ package bench_pkg;
   localparam int IRQ_BIST_DONE = 5;
   localparam int IRQ_BUS_RESET = 6;
   localparam int IRQ_PRESENCE = 7;
+  localparam int IRQ_PASSTHROUGH0 = 8;
+  localparam int IRQ_PASSTHROUGH1 = 9;
 
   // Relay fields
   localparam int RELAY_HELD = 0;
@@ -91,6 +114,9 @@ package bench_pkg;
   localparam logic [31:0] ANSWER_READ_READY = 32'h1;
   localparam logic [31:0] ANSWER_SENSE = 32'h2;
   localparam logic [31:0] ANSWER_RESPONSE = 32'h4;
+
+  // Rebuild rate R beside the host's mirrored writes; the workload run holds the rebuild to 80% of it
+  localparam real REBUILD_RATE_MBPS = 80.0;
 
   localparam logic [31:0] CHIP_ID = 32'h5544_5231;
   localparam logic [31:0] REGISTER_ERROR = 32'hDEAD_DEAD;
@@ -120,6 +146,7 @@ package bench_pkg;
 
   // SCSI operation codes and status
   localparam byte unsigned OP_TEST_UNIT_READY = 8'h00;
+  localparam byte unsigned OP_SYNCHRONIZE_CACHE_10 = 8'h35;
   localparam byte unsigned OP_READ_10 = 8'h28;
   localparam byte unsigned OP_WRITE_10 = 8'h2A;
   localparam byte unsigned OP_READ_16 = 8'h88;
@@ -162,6 +189,9 @@ package bench_pkg;
   // ATA commands
   localparam byte unsigned ATA_READ_FPDMA = 8'h60;
   localparam byte unsigned ATA_WRITE_FPDMA = 8'h61;
+  localparam byte unsigned ATA_READ_LOG_EXT = 8'h2F;
+  localparam byte unsigned ATA_FLUSH_CACHE_EXT = 8'hEA;
+  localparam byte unsigned ATA_IDENTIFY_DEVICE = 8'hEC;
 
   // Data pattern of a block, one 32-bit word at a time
   function automatic logic [31:0] block_word(int unsigned lun, longint unsigned lba, int word, int unsigned version);

@@ -24,6 +24,24 @@ package sata_drive_pkg;
   // Set Device Bits FIS of a good completion
   localparam logic [31:0] SDB_COMPLETION = 32'h0040_40A1;
 
+  // Set Device Bits FIS of an NCQ error: ERR with ABRT, or ERR with UNC for an unreadable sector
+  localparam logic [31:0] SDB_ABORTED = 32'h0441_40A1;
+  localparam logic [31:0] SDB_UNREADABLE = 32'h4041_40A1;
+
+  // Set Device Bits FIS that completes nothing, as a drive may send on an idle link
+  localparam logic [31:0] SDB_IDLE = 32'h0040_00A1;
+
+  // NCQ Command Error log address
+  localparam logic [7:0] LOG_NCQ_ERROR = 8'h10;
+
+  // One non-queued command as the drive took it
+  class plain_command;
+    logic [7:0] opcode;
+    logic [7:0] log_address;
+    bit queue_empty;
+    realtime taken_at;
+  endclass
+
   typedef enum int {
     LINK_IDLE,
     LINK_RX_READY,
@@ -55,6 +73,7 @@ package sata_drive_pkg;
     int hold_tag = -1;
     int hold_release_after = -1;
     bit one_write_pending_check = 1'b1;
+    bit unreadable[longint unsigned];
     bit quiet = 1'b0;
     int trace = 0;
     link_state_t traced_state;
@@ -73,6 +92,14 @@ package sata_drive_pkg;
     int unsigned auto_activates;
     int unsigned aborted_after_error;
     int unsigned unexpected_commands;
+    int unsigned medium_errors_sent;
+    int unsigned log_reads;
+    int unsigned flushes;
+    int unsigned identifies;
+    int unsigned plain_with_queue;
+    int unsigned idle_sdbs_sent;
+    int unsigned idle_sdbs_taken;
+    plain_command plain_log[$];
     longint unsigned write_lbas[$];
     ncq_command command_log[$];
     realtime block_done_at[longint unsigned];
@@ -107,6 +134,14 @@ package sata_drive_pkg;
     int held_tag = -1;
     longint unsigned release_at;
     bit error_state;
+
+    // NCQ error log: the failing command, or none (NQ)
+    bit log_pending;
+    int log_tag;
+    longint unsigned log_lba;
+    int log_count;
+    logic [7:0] log_status;
+    logic [7:0] log_error;
 
     function new(int lane_number, int seed);
       lane = lane_number;
@@ -154,6 +189,7 @@ package sata_drive_pkg;
       finished.delete();
       held_tag = -1;
       error_state = 1'b0;
+      log_pending = 1'b0;
       primitive_repeats = 0;
       own_hold = 0;
       idle_dwords = 0;
@@ -447,6 +483,10 @@ package sata_drive_pkg;
         active = null;
       end
 
+      if (frame.dw[0] == SDB_IDLE) begin
+        idle_sdbs_taken++;
+      end
+
       // Note when each block's command was reported complete
       if (frame.dw[0] == SDB_COMPLETION) begin
         for (int tag = 0; tag < 32; tag++) begin
@@ -493,6 +533,10 @@ package sata_drive_pkg;
         return;
       end
       opcode = rx_frame[0][23:16];
+      if (opcode == ATA_READ_LOG_EXT || opcode == ATA_FLUSH_CACHE_EXT || opcode == ATA_IDENTIFY_DEVICE) begin
+        plain_command_received(opcode);
+        return;
+      end
       if (opcode != ATA_READ_FPDMA && opcode != ATA_WRITE_FPDMA) begin
         unexpected_commands++;
         note($sformatf("command %02h aborted", opcode));
@@ -554,13 +598,153 @@ package sata_drive_pkg;
     function void raise_ncq_error();
       note("NCQ error, queue aborted");
       ncq_errors_sent++;
+      abort_queue(-1, 0, 0, SDB_ABORTED);
+    endfunction
+
+    // Abort the whole queue with ERR, after reporting what had already completed
+    function void abort_queue(int tag, longint unsigned lba, int count, logic [31:0] sdb);
+      logic [31:0] bitmap;
+      bitmap = 32'h0;
+      foreach (completions[i]) begin
+        bitmap[completions[i]] = 1'b1;
+      end
+      if (bitmap != 32'h0) begin
+        send_fis('{SDB_COMPLETION, bitmap}, -1, 1'b0);
+      end
       queue.delete();
       active = null;
       active_write_waiting = 1'b0;
       completions.delete();
-      finished.delete();
       error_state = 1'b1;
-      send_fis('{32'h0441_40A1, 32'h0}, -1, 1'b0);
+      log_pending = 1'b1;
+      log_tag = tag;
+      log_lba = lba;
+      log_count = count;
+      log_status = sdb[23:16];
+      log_error = sdb[31:24];
+      send_fis('{sdb, 32'h0}, -1, 1'b0);
+    endfunction
+
+    // Unreadable sector in a read: the drive fails the command and aborts its queue
+    function bit hits_unreadable(ncq_command command, output longint unsigned first);
+      for (int block = 0; block < command.count; block++) begin
+        if (unreadable.exists(command.lba + block)) begin
+          first = command.lba + block;
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Non-queued commands, answered by Register FIS or by PIO data-in
+    function void plain_command_received(logic [7:0] opcode);
+      plain_command command;
+      logic [7:0] page[512];
+      command = new;
+      command.opcode = opcode;
+      command.log_address = rx_frame[1][7:0];
+      command.taken_at = $realtime;
+      command.queue_empty = queued() == 0 && completions.size() == 0 && held_tag < 0 && finished.size() == 0;
+      plain_log.push_back(command);
+      if (!command.queue_empty) begin
+        plain_with_queue++;
+      end
+      note($sformatf("command %02h taken with the queue %s", opcode, command.queue_empty ? "empty" : "not empty"));
+      case (opcode)
+        ATA_FLUSH_CACHE_EXT: begin
+          flushes++;
+          send_fis('{32'h0050_4034, 32'h0, 32'h0, 32'h0, 32'h0}, -1, 1'b0);
+        end
+        ATA_IDENTIFY_DEVICE: begin
+          identifies++;
+          for (int i = 0; i < 256; i++) begin
+            page[2 * i] = identify_word(i) & 16'hFF;
+            page[2 * i + 1] = identify_word(i) >> 8;
+          end
+          send_pio_in(page);
+        end
+        default: begin
+          if (command.log_address != LOG_NCQ_ERROR || rx_frame[3][15:0] != 16'd1 || rx_frame[1][15:8] != 8'h0) begin
+            unexpected_commands++;
+            send_fis('{32'h0451_4034, 32'h0, 32'h0, 32'h0, 32'h0}, -1, 1'b0);
+            return;
+          end
+          log_reads++;
+          error_log(page);
+          send_pio_in(page);
+          error_state = 1'b0;
+          log_pending = 1'b0;
+        end
+      endcase
+    endfunction
+
+    // PIO Setup (device to host, interrupt, E_Status 50h) and one Data FIS of 512 bytes
+    function void send_pio_in(logic [7:0] page[512]);
+      logic [31:0] frame[$];
+      send_fis('{32'h0058_605F, 32'h0, 32'h0, 32'h5000_0001, 32'h0000_0200}, -1, 1'b0);
+      frame.push_back(32'h0000_0046);
+      for (int i = 0; i < 128; i++) begin
+        frame.push_back({page[4 * i + 3], page[4 * i + 2], page[4 * i + 1], page[4 * i]});
+      end
+      send_fis(frame, -1, 1'b1);
+    endfunction
+
+    // NCQ Command Error log page: tag or NQ, status, error, LBA and count, checksum in byte 511
+    function void error_log(output logic [7:0] page[512]);
+      logic [7:0] sum;
+      for (int i = 0; i < 512; i++) begin
+        page[i] = 8'h00;
+      end
+      if (log_pending && log_tag >= 0) begin
+        page[0] = 8'(log_tag);
+        page[2] = log_status;
+        page[3] = log_error;
+        page[4] = log_lba[7:0];
+        page[5] = log_lba[15:8];
+        page[6] = log_lba[23:16];
+        page[7] = 8'h40;
+        page[8] = log_lba[31:24];
+        page[9] = log_lba[39:32];
+        page[10] = log_lba[47:40];
+        page[12] = 8'(log_count);
+        page[13] = 8'(log_count >> 8);
+      end else begin
+        page[0] = 8'h80;
+      end
+      sum = 8'h00;
+      for (int i = 0; i < 511; i++) begin
+        sum += page[i];
+      end
+      page[511] = -sum;
+    endfunction
+
+    // IDENTIFY DEVICE words: the fields that a host reads, and word index and lane in every other word
+    function logic [15:0] identify_word(int index);
+      logic [7:0] sum;
+      logic [15:0] value;
+      case (index)
+        0: return 16'h0040;
+        49: return 16'h0300;
+        53: return 16'h0006;
+        75: return 16'h001F;
+        76: return 16'h0106;
+        80: return 16'h01F0;
+        83: return 16'h4400;
+        86: return 16'h0400;
+        100: return capacity[15:0];
+        101: return capacity[31:16];
+        102: return capacity[47:32];
+        103: return 16'h0;
+        255: begin
+          sum = 8'hA5;
+          for (int i = 0; i < 255; i++) begin
+            value = identify_word(i);
+            sum += value[7:0] + value[15:8];
+          end
+          return {-sum, 8'hA5};
+        end
+        default: return {4'hB, 4'(lane), 8'(index)};
+      endcase
     endfunction
 
     function void data_received();
@@ -578,6 +762,7 @@ package sata_drive_pkg;
         for (int word = 0; word < 128; word++) begin
           write_word(active.lba + block, word, rx_frame[1 + block * 128 + word]);
         end
+        unreadable.delete(active.lba + block);
         write_lbas.push_back(active.lba + block);
       end
       writes_done++;
@@ -606,6 +791,7 @@ package sata_drive_pkg;
       int pick;
       logic [31:0] bitmap;
       logic [31:0] frame[$];
+      longint unsigned first_bad;
       if (error_state) begin
         return;
       end
@@ -638,6 +824,12 @@ package sata_drive_pkg;
       pick = ready[$urandom() % ready.size()];
       active = queue[pick];
       queue.delete(pick);
+      if (!active.write && hits_unreadable(active, first_bad)) begin
+        medium_errors_sent++;
+        note($sformatf("tag %0d reads unreadable LBA %0d, queue aborted", active.tag, first_bad));
+        abort_queue(active.tag, active.lba, active.count, SDB_UNREADABLE);
+        return;
+      end
       if (active.write) begin
         active_write_waiting = 1'b1;
         if (($urandom() % 100) < auto_activate_percent) begin
@@ -657,6 +849,12 @@ package sata_drive_pkg;
         end
         send_fis(frame, active.tag, 1'b1);
       end
+    endfunction
+
+    // Send a Set Device Bits FIS with no tag on an idle link
+    function void send_idle_sdb();
+      idle_sdbs_sent++;
+      send_fis('{SDB_IDLE, 32'h0}, -1, 1'b0);
     endfunction
 
     // Queue state for the checks

@@ -50,6 +50,10 @@ package uddevalla_ref_pkg;
     block_version history[longint unsigned][$];
     bit uncertain[longint unsigned];
 
+    // Blocks that the drive serving their reads cannot read, and the medium errors seen
+    bit unreadable[longint unsigned];
+    int unsigned medium_errors;
+
     function new();
       blank_seed[0] = 0;
       blank_seed[1] = 0;
@@ -94,6 +98,9 @@ package uddevalla_ref_pkg;
       longint unsigned block_key;
       for (int i = 0; i < command.blocks; i++) begin
         block_key = key(command.lun, command.lba + i);
+        if (good) begin
+          unreadable.delete(block_key);
+        end
         foreach (history[block_key][j]) begin
           if (history[block_key][j].version == command.version) begin
             history[block_key][j].completed = good;
@@ -109,6 +116,34 @@ package uddevalla_ref_pkg;
         good_writes++;
         bytes_written += command.blocks * 512;
       end
+    endfunction
+
+    function void set_unreadable(int lun, longint unsigned lba);
+      unreadable[key(lun, lba)] = 1'b1;
+    endfunction
+
+    // A read over an unreadable block must end with CHECK CONDITION and MEDIUM ERROR
+    function bit hits_unreadable(command_record command);
+      for (int i = 0; i < command.blocks; i++) begin
+        if (unreadable.exists(key(command.lun, command.lba + i))) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Judge a finished command: MEDIUM ERROR where a read hits an unreadable block, GOOD everywhere else
+    function bit medium_error_expected(command_record command);
+      if (command.write || !hits_unreadable(command)) begin
+        return 1'b0;
+      end
+      if (command.iu_type != IU_SENSE || command.status != SCSI_CHECK_CONDITION || command.sense_key != SENSE_MEDIUM_ERROR) begin
+        fault($sformatf("tag %0d read of LBA %0d over an unreadable block ended with IU %02h status %02h sense key %0h, not MEDIUM ERROR",
+                        command.tag, command.lba, command.iu_type, command.status, command.sense_key));
+      end else begin
+        medium_errors++;
+      end
+      return 1'b1;
     endfunction
 
     // A write dropped by a reset may have reached the drives, partly or as zeros

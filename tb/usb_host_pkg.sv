@@ -921,6 +921,9 @@ package usb_host_pkg;
         end
         return;
       end
+      if (reference.medium_error_expected(command)) begin
+        return;
+      end
       if (!good && !command.allow_failure) begin
         fault($sformatf("tag %0d %s LBA %0d: IU %02h status %02h sense key %0h", command.tag, command.write ? "write" : "read", command.lba, command.iu_type, command.status, command.sense_key));
       end
