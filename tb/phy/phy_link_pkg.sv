@@ -61,6 +61,15 @@ package phy_link_pkg;
   int unsigned lane_oob_count[2];
   int unsigned lane_oob_cycles = 240;
 
+  // Core cycles per lane, and those in which the link carried more than SYNC and ALIGN
+  longint unsigned lane_cycles[2];
+  longint unsigned lane_busy_cycles[2];
+
+  // Root clock gates as the clock-enable probe sees them: wakes per gate, and the gates closed now
+  bit gate_probe_present;
+  int unsigned gate_wakes[8];
+  logic [7:0] gates_closed;
+
   // Faults seen by the models
   int unsigned fault_count;
 

@@ -31,6 +31,9 @@ module sata_phy (
   output logic lane1_link_up
 );
   import phy_link_pkg::*;
+  import bench_pkg::PRIM_ALIGN;
+  import bench_pkg::PRIM_CONT;
+  import bench_pkg::PRIM_SYNC;
 
   logic [31:0] tx_data [2];
   logic tx_is_k [2];
@@ -58,6 +61,17 @@ module sata_phy (
   assign lane0_link_up = link_up[0];
   assign lane1_link_up = link_up[1];
 
+  // Whether a dword keeps the link busy, and whether it repeats a primitive after CONT
+  function automatic logic [1:0] classify(sata_dword_t word, logic [1:0] state);
+    if (word.is_k && word.data == PRIM_CONT) begin
+      return {state[1], 1'b1};
+    end
+    if (word.is_k) begin
+      return {word.data != PRIM_SYNC && word.data != PRIM_ALIGN, 1'b0};
+    end
+    return state[0] ? state : 2'b10;
+  endfunction
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     // Strobe spacing 3,3,3,3,4 gives one dword in 3.2 cycles
     int tx_count = 0;
@@ -68,6 +82,12 @@ module sata_phy (
     int unsigned rx_dwords;
     int oob_state = 0;
     int oob_count;
+
+    // Link activity per direction: the primitive that CONT repeats, and the ALIGN slots
+    logic [1:0] tx_class = 2'b00;
+    logic [1:0] rx_class = 2'b00;
+    bit tx_align = 1'b0;
+    bit rx_align = 1'b0;
 
     initial begin
       tx_ready[lane] = 1'b0;
@@ -89,6 +109,7 @@ module sata_phy (
       if (tx_ready[lane] === 1'b1 && link_up[lane] === 1'b1) begin
         word.is_k = tx_is_k[lane];
         word.data = tx_data[lane];
+        tx_class = classify(word, tx_class);
         lane_to_drive[lane].push_back(word);
         if (lane_drive[lane] != null) begin
           lane_drive[lane].strobe();
@@ -133,6 +154,7 @@ module sata_phy (
         tx_step = (tx_step + 1) % 5;
         tx_dwords++;
         next_tx_ready = next_link_up && (tx_dwords % 256) >= 2;
+        tx_align = (tx_dwords % 256) < 2;
       end
 
       // Receive strobe, ALIGNs removed
@@ -142,12 +164,24 @@ module sata_phy (
         rx_count = 0;
         rx_step = (rx_step + 1) % 5;
         rx_dwords++;
+        rx_align = (rx_dwords % 256) < 2;
         if (next_link_up && (rx_dwords % 256) >= 2 && lane_to_host[lane].size() > 0) begin
           word = lane_to_host[lane].pop_front();
+          rx_class = classify(word, rx_class);
           next_rx_valid = 1'b1;
           rx_data[lane] <= word.data;
           rx_is_k[lane] <= word.is_k;
         end
+      end
+
+      // Count the cycle busy while either direction is inside a frame or repeats another primitive
+      if (!next_link_up) begin
+        tx_class = 2'b00;
+        rx_class = 2'b00;
+      end
+      lane_cycles[lane]++;
+      if ((tx_class[1] && !tx_align) || (rx_class[1] && !rx_align)) begin
+        lane_busy_cycles[lane]++;
       end
 
       tx_ready[lane] <= next_tx_ready;
