@@ -21,6 +21,9 @@ BENCH_KIT_FILES = \
 BENCH_RTL_FILES ?= $(wildcard rtl/*_pkg.sv) \
 	$(filter-out $(wildcard rtl/*_pkg.sv) rtl/usb_phy.sv rtl/sata_phy.sv, $(wildcard rtl/*.sv))
 
+# Clock-enable probe, which reaches into the chip: only for RTL with root gate enables, never for netlists
+BENCH_PROBE_FILES ?= $(if $(shell grep -l gate_enable rtl/clock_reset.sv 2>/dev/null),tb/uddevalla_tb_gating.sv)
+
 BENCH_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	--top-module uddevalla_tb -j $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj
 
@@ -28,9 +31,9 @@ BENCH_BINARY = $(BENCH_DIR)/obj/Vuddevalla_tb
 
 .PHONY: bench bench-build bench-one
 
-$(BENCH_BINARY): $(BENCH_RTL_FILES) $(shell sed -n 's/^tb/tb/p' tb/bench_files.f) tb/uddevalla_tb_tasks.svh tb/uddevalla_tb_runs.svh
+$(BENCH_BINARY): $(BENCH_RTL_FILES) $(shell sed -n 's/^tb/tb/p' tb/bench_files.f) $(wildcard tb/*.svh) $(BENCH_PROBE_FILES)
 	@mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) $(BENCH_KIT_FILES) $(BENCH_RTL_FILES) -f tb/bench_files.f > $(BENCH_DIR)/build.log 2>&1 \
+	verilator $(BENCH_FLAGS) $(BENCH_KIT_FILES) $(BENCH_RTL_FILES) -f tb/bench_files.f $(BENCH_PROBE_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 bench-build: $(BENCH_BINARY)

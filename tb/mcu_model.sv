@@ -26,12 +26,20 @@ module automatic mcu_model (
   int unsigned rebuilds_done;
   int unsigned rebuilds_stopped;
   int unsigned rebuild_causes;
+  int unsigned rebuild_read_errors;
   logic [31:0] last_mirror_status;
   int unsigned bist_done_seen;
   int unsigned bus_resets;
   int unsigned presence_changes;
   int unsigned relayed_seen;
   logic [31:0] last_irq_status;
+  int unsigned passthrough_irqs[2];
+
+  // SYNCHRONIZE CACHE answered by FLUSH CACHE EXT to each linked drive
+  bit flush_on_sync = 1'b1;
+  int unsigned syncs_seen;
+  int unsigned flushes_sent[2];
+  int unsigned flushes_failed;
   logic [6:0] usb_address;
   bit configured;
   logic [31:0] control_shadow;
@@ -199,7 +207,11 @@ module automatic mcu_model (
             rebuilds_stopped++;
             note("rebuild stopped early");
           end
-          write_register(REG_MIRROR_STATUS, {28'h0, last_mirror_status[3:0]});
+          if (last_mirror_status[MIRROR_CAUSE_READ_ERROR]) begin
+            rebuild_read_errors++;
+            note("rebuild read error");
+          end
+          write_register(REG_MIRROR_STATUS, {27'h0, last_mirror_status[4:0]});
         end
       end
       if (status[IRQ_REBUILD_DONE]) begin
@@ -217,6 +229,11 @@ module automatic mcu_model (
       end
       if (status[IRQ_PRESENCE]) begin
         presence_changes++;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (status[IRQ_PASSTHROUGH0 + lane]) begin
+          passthrough_irqs[lane]++;
+        end
       end
     end
   endtask
@@ -308,12 +325,91 @@ module automatic mcu_model (
     end
     write_register(REG_OUT_CONTROL, 32'h1);
     note($sformatf("relayed IU %02h of %0d bytes", last_iu[0], length));
+    if (last_iu[0] == IU_COMMAND && length >= 17 && last_iu[16] == OP_SYNCHRONIZE_CACHE_10 && flush_on_sync) begin
+      flush_drives();
+    end
     write_register(REG_ANSWER_STATUS, 32'h0);
     if (last_iu[0] == IU_TASK) begin
       write_register(REG_ANSWER_CONTROL, ANSWER_RESPONSE);
     end else begin
       write_register(REG_ANSWER_CONTROL, ANSWER_SENSE);
     end
+  endtask
+
+  // Flush every drive whose link is up, one lane after the other
+  task flush_drives();
+    logic [31:0] status;
+    logic [7:0] ata_status;
+    logic [7:0] ata_error;
+    logic [31:0] data[$];
+    bit good;
+    syncs_seen++;
+    read_register(REG_STATUS, status);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!status[4 + lane]) begin
+        continue;
+      end
+      ata_command(lane, ATA_FLUSH_CACHE_EXT, 48'h0, 16'h0, 1'b0, ata_status, ata_error, data, good);
+      flushes_sent[lane]++;
+      if (!good || ata_status[0]) begin
+        flushes_failed++;
+        fault($sformatf("FLUSH CACHE EXT on lane %0d ended with status %02h error %02h", lane, ata_status, ata_error));
+      end
+    end
+  endtask
+
+  // One non-queued ATA command through a lane's pass-through registers, with its PIO data-in
+  task ata_command(input int lane, input logic [7:0] command, input logic [47:0] lba, input logic [15:0] count,
+                   input bit data_in, output logic [7:0] ata_status, output logic [7:0] ata_error,
+                   output logic [31:0] data[$], output bit good, input int timeout_us = 1500);
+    logic [6:0] base;
+    logic [31:0] control;
+    logic [31:0] value;
+    realtime limit;
+    base = lane == 0 ? REG_PASSTHROUGH0 : REG_PASSTHROUGH1;
+    data.delete();
+    good = 1'b0;
+    ata_status = 8'h00;
+    ata_error = 8'h00;
+    write_register(base + PT_COMMAND, {16'h0, 8'h40, command});
+    write_register(base + PT_LBA_LOW, lba[31:0]);
+    write_register(base + PT_LBA_HIGH, {count, lba[47:32]});
+    control = 32'h0;
+    control[PT_START] = 1'b1;
+    control[PT_DATA_IN] = data_in;
+    write_register(base + PT_CONTROL, control);
+    note($sformatf("command %02h sent to the pass-through of lane %0d", command, lane));
+
+    // Wait for the window or the end, then take the whole block without pauses
+    limit = $realtime + timeout_us * 1us;
+    forever begin
+      read_register(base + PT_CONTROL, control);
+      if (control == REGISTER_ERROR) begin
+        fault($sformatf("pass-through of lane %0d in reset", lane));
+        return;
+      end
+      if (data_in && control[PT_WINDOW_VALID] && data.size() == 0) begin
+        for (int i = 0; i < 128; i++) begin
+          read_register(base + PT_DATA, value);
+          data.push_back(value);
+        end
+        continue;
+      end
+      if (control[PT_DONE] && !control[PT_PENDING]) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fault($sformatf("pass-through command %02h on lane %0d not done after %0d us (control %08h)", command, lane,
+                        timeout_us, control));
+        return;
+      end
+    end
+    read_register(base + PT_STATUS, value);
+    ata_status = value[7:0];
+    ata_error = value[15:8];
+    good = !control[PT_FAILED] && !control[PT_DATA_ERROR] && !control[PT_UNDERRUN];
+    note($sformatf("pass-through command %02h on lane %0d done: control %08h, status %02h, error %02h, %0d dwords",
+                   command, lane, control, ata_status, ata_error, data.size()));
   endtask
 
 endmodule

@@ -112,6 +112,8 @@ module uddevalla_tb;
   end
 
   `include "uddevalla_tb_tasks.svh"
+  `include "uddevalla_tb_wake.svh"
+  `include "uddevalla_tb_ata.svh"
   `include "uddevalla_tb_runs.svh"
   `include "uddevalla_tb_usb.svh"
   `include "uddevalla_tb_relay.svh"
@@ -128,7 +130,9 @@ module uddevalla_tb;
       "spi": watchdog_us = 500;
       "idle", "bist", "reset_spi": watchdog_us = 2000;
       "jbod", "jbod_read": watchdog_us = 3000;
-      "reset_core", "reset_utmi", "hazard", "drive_fail": watchdog_us = 5000;
+      "reset_core", "reset_utmi", "hazard": watchdog_us = 5000;
+      "drive_fail": watchdog_us = 7000;
+      "queues": watchdog_us = 10000;
       default: watchdog_us = 7000;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));

@@ -6,15 +6,46 @@
     int writes;
     realtime first;
     realtime last;
+    realtime rebuild_start;
+    realtime rebuild_end;
     real mbps;
+    real rebuild_mbps;
+    real floor_mbps;
+    real share[2];
+    int unsigned copied[2];
+    longint unsigned busy[2];
+    longint unsigned cycles[2];
+    longint unsigned rebuild_end_lba;
+    longint unsigned position;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] control;
     writes = 28;
     void'($value$plusargs("writes=%d", writes));
     drive[1].blank_seed = 7;
     reference.blank_seed[0] = 0;
     bring_up(1'b0, 2'b11);
-    start_rebuild(1, 224);
+
+    // Size the rebuild far beyond what the window can copy, so that it runs from start to end
+    rebuild_end_lba = 16384;
+    start_rebuild(1, rebuild_end_lba);
+    rebuild_start = $realtime;
+    rebuild_end = 0;
+    fork
+      begin
+        wait (u_mcu.rebuilds_done != 0);
+        rebuild_end = $realtime;
+      end
+    join_none
     first = $realtime;
     $display("FIGURE workload_start_ns %0d", longint'(first / 1ns));
+    $display("FIGURE rebuild_start_ns %0d", longint'(rebuild_start / 1ns));
+    copied[0] = drive[1].blocks_written;
+    copied[1] = drive[0].blocks_written;
+    for (int n = 0; n < 2; n++) begin
+      busy[n] = lane_busy_cycles[n];
+      cycles[n] = lane_cycles[n];
+    end
     for (int i = 0; i < writes; i++) begin
       keep_open(8);
       issue(1'b1, 0, 4096 + random_lba(8192, 8), 8, command);
@@ -22,13 +53,46 @@
     host.wait_idle(2000, "workload writes");
     last = $realtime;
     $display("FIGURE workload_end_ns %0d", longint'(last / 1ns));
+
+    // Rebuild sectors are those that the target took beyond the host's mirrored writes
+    copied[0] = drive[1].blocks_written - copied[0];
+    copied[1] = drive[0].blocks_written - copied[1];
+    for (int n = 0; n < 2; n++) begin
+      busy[n] = lane_busy_cycles[n] - busy[n];
+      cycles[n] = lane_cycles[n] - cycles[n];
+      share[n] = cycles[n] == 0 ? 0.0 : real'(busy[n]) / real'(cycles[n]);
+    end
     mbps = (writes * 4096.0) / ((last - first) / 1us);
+    rebuild_mbps = ((copied[0] - copied[1]) * 512.0) / ((last - first) / 1us);
+    floor_mbps = 0.8 * REBUILD_RATE_MBPS;
     $display("FIGURE mirror_write_mbps %0.1f", mbps);
+    $display("FIGURE rebuild_mbps %0.1f", rebuild_mbps);
+    $display("FIGURE rebuild_floor_mbps %0.1f", floor_mbps);
+    $display("FIGURE lane0_busy_share %0.3f", share[0]);
+    $display("FIGURE lane1_busy_share %0.3f", share[1]);
     check(mbps >= 45.0, $sformatf("mirrored 4 KB writes at %0.1f MB/s, at least 45", mbps));
-    wait_rebuild(4000);
+    check(rebuild_end == 0, $sformatf("rebuild still running at the end of the window (done at %0t)", rebuild_end));
+    check(rebuild_mbps >= floor_mbps,
+          $sformatf("rebuild copies %0.1f MB/s over the window (%0d sectors), at least %0.1f", rebuild_mbps,
+                    copied[0] - copied[1], floor_mbps));
+
+    // Stop the rebuild, and compare the drives behind the window it reached
+    u_mcu.read_register(REG_WINDOW_LOW, low);
+    u_mcu.read_register(REG_WINDOW_HIGH, high);
+    position = {high[15:0], low};
+    control = 32'h0;
+    control[REBUILD_STOP] = 1'b1;
+    u_mcu.write_register(REG_REBUILD_CONTROL, control);
+    u_mcu.poll_register(REG_REBUILD_CONTROL, 32'h0, 32'(1) << REBUILD_ACTIVE, 200, "rebuild stops");
+    if (rebuild_end == 0) begin
+      rebuild_end = last;
+    end
+    $display("FIGURE rebuild_end_ns %0d", longint'(rebuild_end / 1ns));
+    $display("%0t rebuild stopped with its window at LBA %0d", $realtime, position);
+    check(position > 0 && position < rebuild_end_lba, $sformatf("window at LBA %0d inside the rebuilt range", position));
     check_media(0, 0);
     check_media(0, 1);
-    check_mirror_range(0, 223);
+    check_mirror_range(0, position - 1);
   endtask
 
   // TEST UNIT READY goes to the microcontroller and back as GOOD
@@ -102,6 +166,9 @@
     host.timeouts_allowed = 1'b0;
     host.direct_in(2, result);
     check(result == RESULT_NAK, "status pipe answers NAK again after test mode");
+    wake_check("registers");
+    wake_check("mirror");
+    wake_check("lanes");
     usb_check("ignored packets");
     usb_check("endpoint halt");
     usb_check("control endpoint");
@@ -131,6 +198,7 @@
     $display("FIGURE jbod_read_end_ns %0d", longint'($realtime / 1ns));
     mbps = (reads * 8192.0) / (($realtime - first) / 1us);
     $display("FIGURE jbod_read_mbps %0.1f", mbps);
+    check(mbps >= 45.0, $sformatf("JBOD reads at %0.1f MB/s, at least 45", mbps));
     check(drive[1].commands_taken == 0, "LUN 0 reads never reach drive 1");
     check(reference.good_reads == reads, "every JBOD read checked");
   endtask
@@ -170,15 +238,23 @@
     int unsigned oob[2];
     logic [31:0] control;
     bring_up(1'b0, 2'b11);
-    for (int round = 0; round < 2; round++) begin
+    // The last round resets the datapath with every unit idle and its gate closed
+    for (int round = 0; round < 3; round++) begin
       // Keep a handle on the traffic, because disable fork would also end the host and the MCU service
       fork
         begin
           traffic = process::self();
-          background_traffic(10, 4096);
+          if (round < 2) begin
+            background_traffic(10, 4096);
+          end
         end
       join_none
-      wait_us(60 + round * 23);
+      if (round < 2) begin
+        wait_us(60 + round * 23);
+      end else begin
+        host.wait_idle(1500, "traffic before the reset of idle units");
+        idle_for_gates(1, "core reset of idle units");
+      end
       oob[0] = lane_oob_count[0];
       oob[1] = lane_oob_count[1];
       control = u_mcu.control_shadow;
@@ -318,6 +394,7 @@
     logic [31:0] status;
     logic [31:0] value;
     realtime started_at;
+    int unsigned wakes;
     power_up(2'b00);
     u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     u_mcu.write_register(REG_IRQ_ENABLE, 32'(1) << IRQ_BIST_DONE);
@@ -342,6 +419,20 @@
     u_mcu.write_register(REG_BIST_CONTROL, 32'h0);
     u_mcu.read_register(REG_BIST_STATUS, status);
     check(!status[BIST_RUNNING], $sformatf("clearing bist_mode stops the run (status %08h)", status));
+    u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+
+    // Start after idle times that close every gate, and stop again
+    for (int step = 0; step < WAKE_STEPS; step++) begin
+      wakes = gate_wakes[GATE_INDEX_BIST];
+      idle_for_gates(step, "BIST start after idle");
+      u_mcu.write_register(REG_BIST_CONTROL, 32'h3);
+      u_mcu.read_register(REG_BIST_STATUS, status);
+      check(status[BIST_RUNNING], $sformatf("BIST runs when started after idle step %0d (status %08h)", step, status));
+      expect_wake(GATE_INDEX_BIST, wakes, $sformatf("BIST start after idle step %0d", step));
+      u_mcu.write_register(REG_BIST_CONTROL, 32'h0);
+      u_mcu.read_register(REG_BIST_STATUS, status);
+      check(!status[BIST_RUNNING], $sformatf("BIST stops after idle step %0d (status %08h)", step, status));
+    end
     u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
 
     // Full run
@@ -620,6 +711,8 @@
     check_media(0, 1);
     relay_check("relayed IUs");
     relay_check("tag discard");
+    ata_check("flush on sync");
+    ata_check("identify");
   endtask
 
   // NCQ error mid-write, a restart, then drives pulled with reads queued on them
@@ -632,6 +725,8 @@
     int unsigned presence_changes;
     realtime pulled_at;
     bring_up(1'b0, 2'b11);
+
+    ata_check("medium error in rebuild");
 
     // Writes across an NCQ error on drive 1
     drive[1].ncq_error_after = 3;
@@ -817,4 +912,18 @@
     register_check("readback");
     register_check("long frames");
     register_check("read cut by reset");
+
+    // rst_n while every gated unit is idle, then the reset values
+    u_mcu.write_register(REG_SCRATCH, 32'h5A5A_A5A5);
+    idle_for_gates(2, "rst_n with idle units");
+    rst_n = 1'b0;
+    wait_us(0.5);
+    rst_n = 1'b1;
+    u_mcu.poll_register(REG_ID, CHIP_ID, 32'hFFFF_FFFF, 20, "chip ID after rst_n with idle units");
+    u_mcu.poll_register(REG_STATUS, 32'h0, 32'h3, 20, "both domains leave rst_n with idle units");
+    u_mcu.expect_register(REG_SCRATCH, 32'h0);
+    u_mcu.expect_register(REG_CONTROL, 32'h0);
+    u_mcu.expect_register(REG_MIRROR_STATUS, 32'(1) << MIRROR_IDLE, 32'h0001_3F0F);
+    expect_lane_reset(0);
+    expect_lane_reset(1);
   endtask

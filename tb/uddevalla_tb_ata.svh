@@ -1,0 +1,194 @@
+// ATA pass-through and medium errors
+
+  // SYNCHRONIZE CACHE while mirrored writes sit in both drives' queues
+  task check_flush_on_sync();
+    command_record command;
+    command_record writes[$];
+    byte unsigned iu[$];
+    int logged[2];
+    int unsigned flushes[2];
+    int queued[2];
+    plain_command flush;
+    realtime limit;
+    for (int n = 0; n < 2; n++) begin
+      logged[n] = drive[n].plain_log.size();
+      flushes[n] = u_mcu.flushes_sent[n];
+      drive[n].latency_min = 1500;
+      drive[n].latency_max = 2500;
+    end
+    for (int i = 0; i < 4; i++) begin
+      issue(1'b1, 0, 60000 + i * 8, 8, command);
+      writes.push_back(command);
+    end
+
+    // Send the command once writes are queued on both drives
+    limit = $realtime + 300us;
+    while ((drive[0].queued() == 0 || drive[1].queued() == 0) && $realtime < limit) begin
+      #200ns;
+    end
+    queued[0] = drive[0].queued();
+    queued[1] = drive[1].queued();
+    check(queued[0] > 0 && queued[1] > 0,
+          $sformatf("FPDMA writes queued on both drives when SYNCHRONIZE CACHE is sent (%0d and %0d)", queued[0], queued[1]));
+    iu = '{32{8'h00}};
+    iu[0] = IU_COMMAND;
+    iu[3] = 8'd101;
+    iu[16] = OP_SYNCHRONIZE_CACHE_10;
+    host.relayed_ius.delete();
+    host.submit_raw(iu);
+    limit = $realtime + 1500us;
+    while (host.relayed_ius.size() == 0 && $realtime < limit) begin
+      wait_us(2);
+    end
+    check(host.relayed_ius.size() == 1 && host.relayed_ius[0][0] == IU_SENSE && host.relayed_ius[0][3] == 8'd101 &&
+          host.relayed_ius[0][6] == SCSI_GOOD, "SYNCHRONIZE CACHE answered GOOD");
+    host.wait_idle(1000, "writes around SYNCHRONIZE CACHE");
+
+    // Each drive takes one FLUSH CACHE EXT, after its queue has drained
+    for (int n = 0; n < 2; n++) begin
+      check(u_mcu.flushes_sent[n] == flushes[n] + 1, $sformatf("microcontroller flushes drive %0d once", n));
+      check(drive[n].plain_log.size() == logged[n] + 1, $sformatf("drive %0d takes one non-queued command", n));
+      if (drive[n].plain_log.size() == logged[n] + 1) begin
+        flush = drive[n].plain_log[logged[n]];
+        check(flush.opcode == ATA_FLUSH_CACHE_EXT, $sformatf("drive %0d takes FLUSH CACHE EXT, not %02h", n, flush.opcode));
+        check(flush.queue_empty, $sformatf("drive %0d takes FLUSH CACHE EXT only with its queue empty", n));
+        foreach (writes[w]) begin
+          if (writes[w].issued_at < flush.taken_at) begin
+            check(drive[n].block_done_at.exists(writes[w].lba) && drive[n].block_done_at[writes[w].lba] <= flush.taken_at,
+                  $sformatf("write of LBA %0d completes on drive %0d before its flush", writes[w].lba, n));
+          end
+        end
+      end
+      drive[n].latency_min = 30;
+      drive[n].latency_max = 300;
+    end
+  endtask
+
+  // IDENTIFY DEVICE through each lane's pass-through, with reads queued on the lane
+  task check_identify();
+    command_record command;
+    logic [7:0] status;
+    logic [7:0] error;
+    logic [31:0] data[$];
+    logic [31:0] expected;
+    bit good;
+    int unsigned identifies;
+    int unsigned wrong;
+    for (int lane = 0; lane < 2; lane++) begin
+      identifies = drive[lane].identifies;
+      for (int i = 0; i < 4; i++) begin
+        issue(1'b0, 0, 60000 + i * 8, 8, command);
+      end
+      u_mcu.ata_command(lane, ATA_IDENTIFY_DEVICE, 48'h0, 16'h1, 1'b1, status, error, data, good);
+      check(good && status == 8'h50 && error == 8'h00,
+            $sformatf("IDENTIFY DEVICE on lane %0d ends good with status %02h, error %02h", lane, status, error));
+      check(drive[lane].identifies == identifies + 1, $sformatf("drive %0d takes IDENTIFY DEVICE once", lane));
+      check(data.size() == 128, $sformatf("IDENTIFY DEVICE on lane %0d returns %0d dwords, not 128", lane, data.size()));
+      wrong = 0;
+      foreach (data[i]) begin
+        expected = {drive[lane].identify_word(2 * i + 1), drive[lane].identify_word(2 * i)};
+        if (data[i] !== expected) begin
+          wrong++;
+          if (wrong < 4) begin
+            $display("ERROR lane %0d IDENTIFY dword %0d reads %08h, expected %08h", lane, i, data[i], expected);
+          end
+        end
+      end
+      check(wrong == 0, $sformatf("IDENTIFY DEVICE data of drive %0d intact (%0d dwords differ)", lane, wrong));
+      host.wait_idle(600, "reads beside IDENTIFY DEVICE");
+    end
+    check(drive[0].plain_with_queue == 0 && drive[1].plain_with_queue == 0, "non-queued commands only on empty queues");
+  endtask
+
+  // One unreadable sector on the source of a rebuild, met by host reads and then by the rebuild
+  task check_medium_error_in_rebuild();
+    command_record command;
+    command_record reads[$];
+    logic [31:0] value;
+    logic [31:0] low;
+    realtime limit;
+    int unsigned medium_errors;
+    int unsigned read_errors;
+    int unsigned failures;
+    longint unsigned unreadable_lba;
+    unreadable_lba = 100;
+    medium_errors = reference.medium_errors;
+    read_errors = u_mcu.rebuild_read_errors;
+    failures = u_mcu.drive_failures;
+    drive[0].unreadable[unreadable_lba] = 1'b1;
+    reference.set_unreadable(0, unreadable_lba);
+    drive[0].latency_min = 200;
+    drive[0].latency_max = 600;
+    start_rebuild(1, 160);
+
+    // Reads ahead of the window go to the source, and queue there together
+    for (int i = 0; i < 4; i++) begin
+      issue(1'b0, 0, 96 + i * 8, 8, command);
+      reads.push_back(command);
+    end
+    host.wait_idle(800, "reads over the unreadable sector");
+    check(reference.medium_errors == medium_errors + 1, "only the read over the unreadable sector ends with MEDIUM ERROR");
+    foreach (reads[i]) begin
+      check(reads[i].done && (reads[i].status == SCSI_GOOD) == (i != 0),
+            $sformatf("read of LBA %0d ends with status %02h", reads[i].lba, reads[i].status));
+    end
+    check(drive[0].medium_errors_sent >= 1 && drive[0].log_reads >= 1, "drive 0 aborts its queue and the lane reads its error log");
+    u_mcu.read_register(REG_DRIVE_STATE, value);
+    check(value[1:0] == 2'(DRIVE_MEMBER) && !value[6], $sformatf("DRIVE_STATE %08h keeps drive 0 a member after the medium error", value));
+
+    // The rebuild's own read of the chunk stops it, with the flag, the chunk's LBA and an interrupt
+    limit = $realtime + 2000us;
+    while (u_mcu.rebuild_read_errors == read_errors && $realtime < limit) begin
+      wait_us(5);
+    end
+    check(u_mcu.rebuild_read_errors == read_errors + 1, "MIRROR_STATUS reports the rebuild read error");
+    check(u_mcu.drive_failures > failures, "rebuild read error raises IRQ_STATUS bit 3");
+    u_mcu.read_register(REG_REBUILD_CONTROL, value);
+    check(value[REBUILD_READ_ERROR] && !value[REBUILD_ACTIVE], $sformatf("REBUILD_CONTROL %08h shows the read error", value));
+    u_mcu.read_register(REG_WINDOW_LOW, low);
+    check(low == 32'(unreadable_lba / 8 * 8), $sformatf("WINDOW_LOW %08h names the failed chunk at LBA %0d", low, unreadable_lba / 8 * 8));
+    u_mcu.read_register(REG_DRIVE_STATE, value);
+    check(value[1:0] == 2'(DRIVE_MEMBER), $sformatf("DRIVE_STATE %08h keeps the source a member after the rebuild read error", value));
+    check(u_mcu.rebuild_causes == 0, "no rebuild-done cause after the read error");
+
+    // Make both drives members again for the rest of the run
+    drive[0].unreadable.delete();
+    reference.unreadable.delete();
+    drive[0].latency_min = 30;
+    drive[0].latency_max = 300;
+    u_mcu.read_register(REG_DRIVE_STATE, value);
+    if (value[7:6] != 2'b00) begin
+      u_mcu.write_register(REG_LANE_RESTART, {30'h0, value[7:6]});
+      u_mcu.poll_register(REG_LANE_RESTART, 32'h0, 32'h3, 50, "lane restart after the medium error case");
+      wait_links(2'b11);
+    end
+    u_mcu.write_register(REG_DRIVE_STATE, 32'h0);
+    expect_drive_states(DRIVE_MEMBER, DRIVE_MEMBER, "both drives members after the medium error case");
+    u_mcu.rebuilds_stopped = 0;
+    u_mcu.drive_failures = failures;
+  endtask
+
+  // Run these checks in a process of their own, as the relay checks do
+  string ata_check_name;
+  bit ata_check_busy;
+  event ata_check_start;
+
+  initial begin
+    forever begin
+      @(ata_check_start);
+      case (ata_check_name)
+        "flush on sync": check_flush_on_sync();
+        "identify": check_identify();
+        "medium error in rebuild": check_medium_error_in_rebuild();
+        default: check(1'b0, {"unknown check ", ata_check_name});
+      endcase
+      ata_check_busy = 1'b0;
+    end
+  end
+
+  task ata_check(string name);
+    ata_check_name = name;
+    ata_check_busy = 1'b1;
+    -> ata_check_start;
+    wait (!ata_check_busy);
+  endtask
