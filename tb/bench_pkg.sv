@@ -115,8 +115,9 @@ package bench_pkg;
   localparam logic [31:0] ANSWER_SENSE = 32'h2;
   localparam logic [31:0] ANSWER_RESPONSE = 32'h4;
 
-  // Rebuild rate R beside the host's mirrored writes; the workload run holds the rebuild to 80% of it
-  localparam real REBUILD_RATE_MBPS = 80.0;
+  // Rebuild rate R beside the host's mirrored writes, as the specification derives it for this drive model.
+  // The workload run holds the rebuild to 80% of it.
+  localparam real REBUILD_RATE_MBPS = 71.0;
 
   localparam logic [31:0] CHIP_ID = 32'h5544_5231;
   localparam logic [31:0] REGISTER_ERROR = 32'hDEAD_DEAD;

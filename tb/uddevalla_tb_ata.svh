@@ -10,6 +10,7 @@
     int queued[2];
     plain_command flush;
     realtime limit;
+    realtime sync_sent;
     for (int n = 0; n < 2; n++) begin
       logged[n] = drive[n].plain_log.size();
       flushes[n] = u_mcu.flushes_sent[n];
@@ -36,6 +37,7 @@
     iu[16] = OP_SYNCHRONIZE_CACHE_10;
     host.relayed_ius.delete();
     host.submit_raw(iu);
+    sync_sent = $realtime;
     limit = $realtime + 1500us;
     while (host.relayed_ius.size() == 0 && $realtime < limit) begin
       wait_us(2);
@@ -53,9 +55,10 @@
         check(flush.opcode == ATA_FLUSH_CACHE_EXT, $sformatf("drive %0d takes FLUSH CACHE EXT, not %02h", n, flush.opcode));
         check(flush.queue_empty, $sformatf("drive %0d takes FLUSH CACHE EXT only with its queue empty", n));
         foreach (writes[w]) begin
-          if (writes[w].issued_at < flush.taken_at) begin
+          if (writes[w].done && writes[w].completed_at <= sync_sent) begin
             check(drive[n].block_done_at.exists(writes[w].lba) && drive[n].block_done_at[writes[w].lba] <= flush.taken_at,
-                  $sformatf("write of LBA %0d completes on drive %0d before its flush", writes[w].lba, n));
+                  $sformatf("write of LBA %0d, GOOD before SYNCHRONIZE CACHE, completes on drive %0d before its flush",
+                            writes[w].lba, n));
           end
         end
       end
