@@ -146,6 +146,7 @@
     end
     check(u_mcu.rebuild_read_errors == read_errors + 1, "MIRROR_STATUS reports the rebuild read error");
     check(u_mcu.drive_failures > failures, "rebuild read error raises IRQ_STATUS bit 3");
+    u_mcu.poll_register(REG_REBUILD_CONTROL, 32'h0, 32'(1) << REBUILD_ACTIVE, 100, "rebuild ends after its read error");
     u_mcu.read_register(REG_REBUILD_CONTROL, value);
     check(value[REBUILD_READ_ERROR] && !value[REBUILD_ACTIVE], $sformatf("REBUILD_CONTROL %08h shows the read error", value));
     u_mcu.read_register(REG_WINDOW_LOW, low);

@@ -544,8 +544,9 @@
     drive[1].latency_max = 40;
 
     // Hold each copied chunk's completion on the target, so that the bench times the window's advance
+    // The range leaves room for the sweep below, since two chunks in flight move the window twice as often
     drive[1].hold_tag = 31;
-    start_rebuild(1, 160);
+    start_rebuild(1, 320);
 
     // Write over the window's position and the next one, which waits while the window moves under it
     wait_held_chunk(1, position);
@@ -601,7 +602,7 @@
     wait_rebuild(2500);
     check_media(0, 0);
     check_media(0, 1);
-    check_mirror_range(0, 159);
+    check_mirror_range(0, 319);
 
     // Run a second rebuild over two chunks that drive 1 has lost
     for (longint unsigned lba = 0; lba < 16; lba++) begin

@@ -10,10 +10,19 @@
   localparam int GATE_INDEX_BIST = 7;
 
   task idle_for_gates(int step, string what);
+    logic [7:0] expected;
     wait_us(3);
     #(step * CORE_PERIOD);
     if (gate_probe_present) begin
       $display("%0t %s, step %0d: gates closed %b", $realtime, what, step, gates_closed);
+
+      // A lane without its link stays awake, every other unit must have stopped
+      expected = 8'hFF;
+      for (int lane = 0; lane < 2; lane++) begin
+        expected[GATE_INDEX_LANE0 + lane] = lane_link_up[lane];
+      end
+      check((gates_closed & expected) == expected,
+            $sformatf("%s: gates %b still open after the idle time", what, expected & ~gates_closed));
     end
   endtask
 
