@@ -99,8 +99,6 @@ package bench_pkg;
   localparam int IRQ_BIST_DONE = 5;
   localparam int IRQ_BUS_RESET = 6;
   localparam int IRQ_PRESENCE = 7;
-  localparam int IRQ_PASSTHROUGH0 = 8;
-  localparam int IRQ_PASSTHROUGH1 = 9;
 
   // Relay fields
   localparam int RELAY_HELD = 0;

@@ -33,7 +33,6 @@ module automatic mcu_model (
   int unsigned presence_changes;
   int unsigned relayed_seen;
   logic [31:0] last_irq_status;
-  int unsigned passthrough_irqs[2];
 
   // SYNCHRONIZE CACHE answered by FLUSH CACHE EXT to each linked drive
   bit flush_on_sync = 1'b1;
@@ -229,11 +228,6 @@ module automatic mcu_model (
       end
       if (status[IRQ_PRESENCE]) begin
         presence_changes++;
-      end
-      for (int lane = 0; lane < 2; lane++) begin
-        if (status[IRQ_PASSTHROUGH0 + lane]) begin
-          passthrough_irqs[lane]++;
-        end
       end
     end
   endtask

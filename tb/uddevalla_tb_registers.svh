@@ -7,7 +7,7 @@
     u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     u_mcu.write_register(REG_IRQ_ENABLE, 32'hFFFF_FF5A);
     u_mcu.read_register(REG_IRQ_ENABLE, value);
-    check(value == 32'h0000_035A, $sformatf("IRQ_ENABLE reads %08h, expected 0000035a", value));
+    check(value == 32'h0000_005A, $sformatf("IRQ_ENABLE reads %08h, expected 0000005a", value));
     check(spi_irq_n === 1'b1, "enabled causes with IRQ_STATUS clear raise no interrupt");
     u_mcu.write_register(REG_IRQ_ENABLE, 32'h0);
     u_mcu.expect_register(REG_IRQ_ENABLE, 32'h0);

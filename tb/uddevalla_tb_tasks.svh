@@ -124,7 +124,7 @@
 
   task enable_interrupts();
     u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
-    u_mcu.write_register(REG_IRQ_ENABLE, 32'h0000_03DF);
+    u_mcu.write_register(REG_IRQ_ENABLE, 32'h0000_00DF);
     u_mcu.service_enabled = 1'b1;
   endtask
 
