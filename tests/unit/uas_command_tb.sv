@@ -116,6 +116,10 @@ module uas_command_tb;
   logic        iu_event;
   logic        bist_error;
 
+  // Clock requests of the two units
+  logic uas_busy;
+  logic relay_busy;
+
   uas_command dut (
     .clk                          (clk),
     .rst                          (rst),
@@ -209,7 +213,8 @@ module uas_command_tb;
     .bist_expect_value            (1'b0),
     .bist_compare                 (1'b0),
     .bist_clear                   (1'b0),
-    .bist_error                   (bist_error)
+    .bist_error                   (bist_error),
+    .busy                         (uas_busy)
   );
 
   control_relay relay (
@@ -256,7 +261,8 @@ module uas_command_tb;
     .discard_event                (discard_event),
     .setup_event                  (setup_event),
     .ep0_event                    (ep0_event),
-    .iu_event                     (iu_event)
+    .iu_event                     (iu_event),
+    .busy                         (relay_busy)
   );
 
   int errors = 0;
@@ -903,6 +909,11 @@ module uas_command_tb;
     end
 
     expect_quiet(200, "end of test");
+    // A tag that the test leaves open keeps the UAS unit's clock, and nothing else may
+    $display("end of test: uas busy %b with open tags %h, relay busy %b", uas_busy, dut.open, relay_busy);
+    if (relay_busy || (uas_busy && dut.open == '0)) begin
+      fail("a unit still asks for its clock after the traffic");
+    end
     if (errors == 0) begin
       $display("uas_command_tb: PASS");
     end else begin
