@@ -1344,7 +1344,7 @@ module mirror_engine
   assign busy = !engine_idle || tracker_used != '0 || write_pending != '0 || read_pending != '0
                 || data_pending != '0 || restart_request != '0 || lane_restart != '0 || newly_failed != '0
                 || fill_valid || rebuild_active || rebuild_done || rebuild_finished || rebuild_aborted
-                || rebuild_issue_valid || rebuild_drop_valid;
+                || rebuild_read_valid || rebuild_write_valid || rebuild_drop_valid;
 
   // Lanes that the issue slot waits for, because lane_cmd_valid follows their ready
   assign issue_lanes = slot_valid ? slot_lanes_now : 2'b00;
