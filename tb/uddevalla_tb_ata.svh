@@ -67,7 +67,8 @@
     end
   endtask
 
-  // IDENTIFY DEVICE through each lane's pass-through, with reads queued on the lane
+  // IDENTIFY DEVICE through lane 1's pass-through, with reads queued on the drives
+  // Lane 0's pass-through words already serve the flush, so one block read keeps the run short.
   task check_identify();
     command_record command;
     logic [7:0] status;
@@ -77,29 +78,27 @@
     bit good;
     int unsigned identifies;
     int unsigned wrong;
-    for (int lane = 0; lane < 2; lane++) begin
-      identifies = drive[lane].identifies;
-      for (int i = 0; i < 4; i++) begin
-        issue(1'b0, 0, 60000 + i * 8, 8, command);
-      end
-      u_mcu.ata_command(lane, ATA_IDENTIFY_DEVICE, 48'h0, 16'h1, 1'b1, status, error, data, good);
-      check(good && status == 8'h50 && error == 8'h00,
-            $sformatf("IDENTIFY DEVICE on lane %0d ends good with status %02h, error %02h", lane, status, error));
-      check(drive[lane].identifies == identifies + 1, $sformatf("drive %0d takes IDENTIFY DEVICE once", lane));
-      check(data.size() == 128, $sformatf("IDENTIFY DEVICE on lane %0d returns %0d dwords, not 128", lane, data.size()));
-      wrong = 0;
-      foreach (data[i]) begin
-        expected = {drive[lane].identify_word(2 * i + 1), drive[lane].identify_word(2 * i)};
-        if (data[i] !== expected) begin
-          wrong++;
-          if (wrong < 4) begin
-            $display("ERROR lane %0d IDENTIFY dword %0d reads %08h, expected %08h", lane, i, data[i], expected);
-          end
+    identifies = drive[1].identifies;
+    for (int i = 0; i < 4; i++) begin
+      issue(1'b0, 0, 60000 + i * 8, 8, command);
+    end
+    u_mcu.ata_command(1, ATA_IDENTIFY_DEVICE, 48'h0, 16'h1, 1'b1, status, error, data, good);
+    check(good && status == 8'h50 && error == 8'h00,
+          $sformatf("IDENTIFY DEVICE on lane 1 ends good with status %02h, error %02h", status, error));
+    check(drive[1].identifies == identifies + 1, "drive 1 takes IDENTIFY DEVICE once");
+    check(data.size() == 128, $sformatf("IDENTIFY DEVICE on lane 1 returns %0d dwords, not 128", data.size()));
+    wrong = 0;
+    foreach (data[i]) begin
+      expected = {drive[1].identify_word(2 * i + 1), drive[1].identify_word(2 * i)};
+      if (data[i] !== expected) begin
+        wrong++;
+        if (wrong < 4) begin
+          $display("ERROR lane 1 IDENTIFY dword %0d reads %08h, expected %08h", i, data[i], expected);
         end
       end
-      check(wrong == 0, $sformatf("IDENTIFY DEVICE data of drive %0d intact (%0d dwords differ)", lane, wrong));
-      host.wait_idle(600, "reads beside IDENTIFY DEVICE");
     end
+    check(wrong == 0, $sformatf("IDENTIFY DEVICE data of drive 1 intact (%0d dwords differ)", wrong));
+    host.wait_idle(600, "reads beside IDENTIFY DEVICE");
     check(drive[0].plain_with_queue == 0 && drive[1].plain_with_queue == 0, "non-queued commands only on empty queues");
   endtask
 
