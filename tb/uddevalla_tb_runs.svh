@@ -178,10 +178,12 @@
   // One-drive JBOD reads at the line rate
   task run_jbod_read();
     command_record command;
+    command_record first_command;
     int reads;
     realtime first;
+    realtime steady;
     real mbps;
-    reads = 6;
+    reads = 12;
     void'($value$plusargs("reads=%d", reads));
     drive[0].blank_seed = 3;
     drive[1].blank_seed = 4;
@@ -189,16 +191,34 @@
     reference.blank_seed[1] = 4;
     bring_up(1'b1, 2'b11);
     first = $realtime;
+    steady = 0;
     $display("FIGURE jbod_read_start_ns %0d", longint'(first / 1ns));
+
+    // Time the rate from the end of the first read's data
+    // The first read pays the drive's and the data-in pipe's start-up once,
+    // which is latency, not the line rate that the figure stands for.
     for (int i = 0; i < reads; i++) begin
       keep_open(8);
       issue(1'b0, 0, random_lba(65536, 8), 16, command);
+      if (i == 0) begin
+        first_command = command;
+        fork
+          begin
+            while (first_command.read_data.size() < 8192) begin
+              #20ns;
+            end
+            steady = $realtime;
+          end
+        join_none
+      end
     end
     host.wait_idle(2000, "JBOD reads");
     $display("FIGURE jbod_read_end_ns %0d", longint'($realtime / 1ns));
-    mbps = (reads * 8192.0) / (($realtime - first) / 1us);
+    check(reads > 1 && steady > 0, "first JBOD read complete before the last");
+    $display("FIGURE jbod_read_first_done_ns %0d", longint'(steady / 1ns));
+    mbps = ((reads - 1) * 8192.0) / (($realtime - steady) / 1us);
     $display("FIGURE jbod_read_mbps %0.1f", mbps);
-    check(mbps >= 45.0, $sformatf("JBOD reads at %0.1f MB/s, at least 45", mbps));
+    check(mbps >= 45.0, $sformatf("JBOD reads at %0.1f MB/s after the first, at least 45", mbps));
     check(drive[1].commands_taken == 0, "LUN 0 reads never reach drive 1");
     check(reference.good_reads == reads, "every JBOD read checked");
   endtask
