@@ -77,9 +77,10 @@ proc inner_nets {buffers} {
 }
 
 # Find the clock roots by their sources
-# The test-clock mux of clk_core takes the PLL output pin. The root gates of
-# the crossbar and the BIST, and the mux that moves the packet buffers' port
-# A to clk_core, take the mux output.
+# The test-clock mux of clk_core takes the PLL output pin. Every clock gate
+# in clock_reset whose clock pin is on the mux output is the root gate of
+# one unit. The mux that moves the packet buffers' port A to clk_core takes
+# the mux output as well, and stands with the gates.
 set pll_net [[[$block findInst u_usb_phy] findITerm clk_pll] getNet]
 set core_mux ""
 foreach term [$pll_net getITerms] {
@@ -91,17 +92,27 @@ if {$core_mux eq ""} {
   error "cts: no test-clock mux on the PLL output"
 }
 set core_net [output_net $core_mux]
-set root_cells {}
+set root_gates {}
+set root_muxes {}
 foreach term [$core_net getITerms] {
   set inst [$term getInst]
-  if {[$term isInputSignal] && [string match *u_clock_reset.* [$inst getName]]
-      && [[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_mux2_2}} {
-    lappend root_cells $inst
+  if {![$term isInputSignal] || ![string match *u_clock_reset.* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_slgcp_* $master] && [[$term getMTerm] getName] eq "CLK"} {
+    lappend root_gates $inst
+  } elseif {[string match sg13g2_mux2_* $master]} {
+    lappend root_muxes $inst
   }
 }
-puts "cts: clk_core mux [$core_mux getName], roots [lmap inst $root_cells {$inst getName}]"
+if {[llength $root_gates] == 0} {
+  error "cts: no root gate on the clk_core mux output"
+}
+set root_cells [concat $root_gates $root_muxes]
+puts "cts: clk_core mux [$core_mux getName], [llength $root_gates] root gates [lmap inst $root_gates {$inst getName}], muxes [lmap inst $root_muxes {$inst getName}]"
 
 # Put the test-clock mux and the roots at the PLL pin
+# The roots stand in a column beside the mux, alternately above and below
+# the pin, and each root gate gets its trunk's first buffer beside it.
 lassign [pin_location u_usb_phy clk_pll] pll_x pll_y
 set row_height 3.78
 move_to $core_mux [expr {$pll_x + 15.0}] $pll_y
@@ -111,10 +122,7 @@ foreach inst $root_cells {
   incr offset
 }
 
-# Core centre and the bank column that fills it
-set core [$block getCoreArea]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+# Find the bank column
 set column_west 1e9
 set column_east 0
 foreach inst [$block getInsts] {
@@ -141,39 +149,54 @@ set lane_points [concat [points_along [location $lane_root] $west_point $spacing
 set lane_buffers [linsert [build_chain [[output_net $lane_root] getName] $lane_points lane_clock] 0 $lane_root]
 puts "cts: SATA PHY branch of [llength $lane_buffers] buffers"
 
-# Carry clk_core on a trunk from the mux to the core centre
-# Everything but the roots and the SATA branch moves onto
-# the trunk, whose last buffer stands nearest the centre that the bank column
-# leaves free.
-# Its buffers stand up to 1,100 um apart. The buffers cost insertion delay
-# more than the wire does: at 350 um on layout b16 each of the four took
-# 0.13 to 0.20 ns at the slow corner, while a double-width Metal4 and Metal5
-# wire of 1,100 um has an Elmore delay near 50 ps.
-set trunk_spacing 1100.0
-set trunk_loads {}
-foreach term [$core_net getITerms] {
-  set inst [$term getInst]
-  if {![$term isInputSignal] || $inst in $root_cells || $inst eq $lane_root} continue
-  lappend trunk_loads [get_pins [$inst getName]/[[$term getMTerm] getName]]
+# Find the clock entry of each bank
+# A bank's clock pin is fed early from its root's trunk end, through the
+# wrapper's clock gate where the wrapper has one. The entry is the gate's
+# clock pin, or else the macro pin itself. A wrapper gate that also clocks
+# other cells gets a copy of its own for the macro, with the same enable.
+set db [ord::get_db]
+set bank_macros [lmap inst [$block getInsts] {
+  if {[string match *u_buffer_crossbar.u_bank?.u_macro [$inst getName]]} { set inst } else continue
+}]
+set bank_entries {}
+set bank_gates {}
+foreach macro $bank_macros {
+  set pin [$macro findITerm A_CLK]
+  set driver [lindex [lmap term [[$pin getNet] getITerms] {
+    if {[$term isOutputSignal]} { $term getInst } else continue
+  }] 0]
+  set wrapper [string range [$macro getName] 0 end-[string length u_macro]]
+  if {$driver eq "" || ![string match sg13g2_slgcp_* [[$driver getMaster] getName]]
+      || [string first $wrapper [$driver getName]] != 0} {
+    lappend bank_entries $pin
+    continue
+  }
+  if {[llength [[$pin getNet] getITerms]] > 2} {
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_bank]
+    foreach name {CLK GATE SCE} {
+      [$copy findITerm $name] connect [[$driver findITerm $name] getNet]
+    }
+    set copy_net [odb::dbNet_create $block [$driver getName]_bank_clock]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    $pin disconnect
+    $pin connect $copy_net
+    set driver $copy
+  }
+  lappend bank_gates $driver
+  lappend bank_entries [$driver findITerm CLK]
 }
-set trunk_root [insert_buffer -buffer_cell $trunk_cell -load_pins $trunk_loads \
-  -location [list [expr {$pll_x + 45.0}] $pll_y] -buffer_name core_trunk_root -net_name core_trunk]
-set trunk_root [$block findInst [get_full_name $trunk_root]]
-set core_buffers [linsert [build_chain [[output_net $trunk_root] getName] \
-  [points_along [location $trunk_root] [list $centre_x $centre_y] $trunk_spacing] core_trunk] 0 $trunk_root]
-puts "cts: clk_core trunk of [llength $core_buffers] buffers, [llength $trunk_loads] loads at its end"
+puts "cts: [llength $bank_macros] banks, [llength $bank_gates] of them behind a clock gate of their own"
 
-# Carry the crossbar clock on a trunk of its own to the bank column
-# A buffer beside the root gate takes the trunk's first stretch, which the
-# gate alone drove with a slow edge.
-set buffer_gate [lsearch -inline -glob [lmap inst $root_cells {$inst getName}] *u_buffer_gate*]
-set buffer_net [[output_net [$block findInst $buffer_gate]] getName]
-set buffer_root [insert_buffer -buffer_cell $trunk_cell -net $buffer_net \
-  -location [list [expr {$pll_x + 45.0}] [expr {$pll_y - 2 * $row_height}]] -buffer_name buffer_trunk_root -net_name buffer_trunk]
-set buffer_root [$block findInst [get_full_name $buffer_root]]
-set buffer_points [points_along [location $buffer_root] [list $centre_x $centre_y] $trunk_spacing]
-set buffer_buffers [linsert [build_chain [[output_net $buffer_root] getName] $buffer_points buffer_trunk] 0 $buffer_root]
-puts "cts: crossbar clock trunk of [llength $buffer_buffers] buffers"
+# Find the clock gates that synthesis inferred
+# Every other clock gate, the wrappers' gates of the other SRAMs among them,
+# drives registers or a macro pin nearby.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && $inst ni $root_gates && $inst ni $bank_gates} {
+    lappend gates $inst
+  }
+}
 
 # Gather the registers on a gate's output into groups by distance
 # Registers within 150 um of a member join its group.
@@ -181,7 +204,12 @@ proc sink_clusters {net} {
   set clusters {}
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
-    lassign [location [$term getInst]] x y
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [pin_location [$inst getName] [[$term getMTerm] getName]] x y
+    } else {
+      lassign [location $inst] x y
+    }
     set home -1
     for {set k 0} {$k < [llength $clusters]} {incr k} {
       foreach other [lindex $clusters $k] {
@@ -221,14 +249,6 @@ proc cluster_centre {cluster} {
 # directly. A strong buffer behind the gate that fanned out to the groups
 # put the latest crossbar registers 3.117 ns after the PLL pin on layout
 # b16, one buffer level over the others.
-set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ni $root_cells} {
-    lappend gates $inst
-  }
-}
-set db [ord::get_db]
-set gate_master [$db findMaster sg13g2_slgcp_1]
 set moved_gates 0
 set gate_copies {}
 foreach inst $gates {
@@ -244,7 +264,7 @@ foreach inst $gates {
   set part 1
   foreach cluster [lrange $clusters 1 end] {
     set name [$inst getName]_copy$part
-    set copy [odb::dbInst_create $block $gate_master $name]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
     foreach pin {CLK GATE SCE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
@@ -261,8 +281,149 @@ foreach inst $gates {
   }
 }
 set gates [concat $gates $gate_copies]
+
+# Put each bank's own gate beside its clock pin, in the pair's channel
+proc channel_point {macro} {
+  lassign [pin_location [$macro getName] A_CLK] pin_x pin_y
+  set side [expr {[$macro getOrient] eq "MX" ? 1 : -1}]
+  return [list $pin_x [expr {$pin_y + $side * 30.0}]]
+}
+
+proc channel_group {macro} {
+  regexp {u_bank(\d)} [$macro getName] -> number
+  return [$::block findGroup "bank_pair[expr {$number / 2}]_channel"]
+}
+
+foreach gate $bank_gates {
+  set macro [lindex [lmap term [[output_net $gate] getITerms] {
+    if {[[$term getInst] getMaster] ne "NULL" && [[[$term getInst] getMaster] isBlock]} { $term getInst } else continue
+  }] 0]
+  move_to $gate {*}[channel_point $macro]
+  if {[$gate getGroup] ne "NULL"} {
+    [$gate getGroup] removeInst $gate
+  }
+  [channel_group $macro] addInst $gate
+}
 join_fences
 puts "cts: $moved_gates clock gates moved to their registers, [llength $gate_copies] copies of split gates"
+
+# Find the centre of a net's loads
+proc load_centre {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [pin_location [$inst getName] [[$term getMTerm] getName]] x y
+    } else {
+      lassign [location $inst] x y
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: [$net getName] has no loads"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Move a trunk's end off the macros and their keep-outs, to the nearest free side
+# Fences and placement blockages count as taken too, since a trunk buffer
+# can stand in neither. Blockages, the keep-outs among them, take no margin
+# of their own. The loads of the crossbar and of the BIST centre on the bank
+# column, and its east side gave both trees 0.1 to 0.15 ns less than its
+# west side, though the west side spares the trunk 785 um.
+proc blocked_by {x y} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [list [$inst getBBox] 15.0]
+    }
+  }
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $box 15.0]
+    }
+  }
+  foreach blockage [$::block getBlockages] {
+    lappend boxes [list [$blockage getBBox] 0.0]
+  }
+  foreach entry $boxes {
+    lassign $entry box margin
+    set x0 [expr {[$box xMin] / double($::dbu) - $margin}]
+    set y0 [expr {[$box yMin] / double($::dbu) - $margin}]
+    set x1 [expr {[$box xMax] / double($::dbu) + $margin}]
+    set y1 [expr {[$box yMax] / double($::dbu) + $margin}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return {}
+}
+
+proc free_point {point} {
+  lassign $point x y
+  set box [blocked_by $x $y]
+  if {$box eq ""} {
+    return $point
+  }
+  lassign $box x0 y0 x1 y1
+  set sides [lsort -real -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+  foreach side $sides {
+    lassign $side distance side_x side_y
+    if {[blocked_by $side_x $side_y] eq ""} {
+      return [list $side_x $side_y]
+    }
+  }
+  return [lrange [lindex $sides 0] 1 2]
+}
+
+# Carry each root on a trunk of its own to the centre of its loads
+# The free-running clock keeps clock_reset, the synchronizers, the register
+# port and drive control, and every register that no root gate reaches.
+# Its trunk starts on the mux output. Each root gate drives a strong buffer
+# beside it, which takes the trunk's first stretch that the gate alone
+# drove with a slow edge, so a gated path has one cell more than the free
+# one, the gate itself. Trunk buffers stand up to 1,100 um apart. The
+# buffers cost insertion delay more than the wire does: at 350 um on layout
+# b16 each of the four took 0.13 to 0.20 ns at the slow corner, while a
+# double-width Metal4 and Metal5 wire of 1,100 um has an Elmore delay near
+# 50 ps.
+set trunk_spacing 1100.0
+set free_loads {}
+foreach term [$core_net getITerms] {
+  set inst [$term getInst]
+  if {![$term isInputSignal] || $inst in $root_cells || $inst eq $lane_root} continue
+  lappend free_loads [get_pins [$inst getName]/[[$term getMTerm] getName]]
+}
+set trunks {}
+if {[llength $free_loads] > 0} {
+  set free_root [insert_buffer -buffer_cell $trunk_cell -load_pins $free_loads \
+    -location [list [expr {$pll_x + 45.0}] $pll_y] -buffer_name core_trunk_root -net_name core_trunk]
+  set free_root [$block findInst [get_full_name $free_root]]
+  set free_end [free_point [load_centre [output_net $free_root]]]
+  set free_buffers [linsert [build_chain [[output_net $free_root] getName] \
+    [points_along [location $free_root] $free_end $trunk_spacing] core_trunk] 0 $free_root]
+  dict set trunks core [list $core_mux $free_buffers]
+  puts "cts: free-running trunk of [llength $free_buffers] buffers to [format {%.0f %.0f} {*}$free_end], [llength $free_loads] loads at its end"
+}
+foreach gate $root_gates {
+  set unit [regsub {_gate$} [lindex [split [$gate getName] .] end-1] {}]
+  set unit [regsub {^u_} $unit {}]
+  lassign [location $gate] gate_x gate_y
+  set trunk_root [insert_buffer -buffer_cell $trunk_cell -net [[output_net $gate] getName] \
+    -location [list [expr {$pll_x + 45.0}] $gate_y] -buffer_name ${unit}_trunk_root -net_name ${unit}_trunk]
+  set trunk_root [$block findInst [get_full_name $trunk_root]]
+  set end [free_point [load_centre [output_net $trunk_root]]]
+  set buffers [linsert [build_chain [[output_net $trunk_root] getName] \
+    [points_along [location $trunk_root] $end $trunk_spacing] ${unit}_trunk] 0 $trunk_root]
+  dict set trunks $unit [list $gate $buffers]
+  puts "cts: $unit trunk of [llength $buffers] buffers to [format {%.0f %.0f} {*}$end], [llength [[output_net [lindex $buffers end]] getITerms]] pins at its end"
+}
 
 # Legalize the moved roots and the new buffers, then fix the roots
 # Repair would otherwise move the root gates towards their loads, which
@@ -272,27 +433,36 @@ foreach inst [concat $core_mux $root_cells] {
   $inst setPlacementStatus FIRM
 }
 set_dont_touch [lmap inst [concat $core_mux $root_cells] {$inst getName}]
-foreach name {lane core buffer} {
-  set last [lindex [set ${name}_buffers] end]
-  puts "cts: $name branch ends at [location $last]"
+puts "cts: lane branch ends at [location [lindex $lane_buffers end]]"
+dict for {unit trunk} $trunks {
+  puts "cts: $unit trunk ends at [location [lindex $trunk end end]]"
 }
 
 # Keep the trunks to themselves on the upper metals
 # Nets between trunk buffers are fixed and get double width and spacing, and
-# so does the whole SATA PHY branch. The tree builder starts from the last
-# net of each trunk, which keeps the rule.
+# so do a root gate's output and the whole SATA PHY branch. The tree builder
+# starts from the last net of each trunk, which keeps the rule.
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set_routing_rules
-set trunk_ends [list [[output_net [lindex $core_buffers end]] getName] [[output_net [lindex $buffer_buffers end]] getName]]
-set fixed_nets [concat [inner_nets $lane_buffers] [[output_net [lindex $lane_buffers end]] getName] \
-  [inner_nets $core_buffers] [[input_net [lindex $buffer_buffers 0]] getName] [inner_nets $buffer_buffers]]
+set trunk_ends {}
+set fixed_nets [concat [inner_nets $lane_buffers] [[output_net [lindex $lane_buffers end]] getName]]
+set trunk_buffers $lane_buffers
+dict for {unit trunk} $trunks {
+  lassign $trunk source buffers
+  lappend trunk_ends [[output_net [lindex $buffers end]] getName]
+  if {$source ne $core_mux} {
+    lappend fixed_nets [[input_net [lindex $buffers 0]] getName]
+  }
+  set fixed_nets [concat $fixed_nets [inner_nets $buffers]]
+  set trunk_buffers [concat $trunk_buffers $buffers]
+}
 foreach net [concat $fixed_nets $trunk_ends] {
   assign_ndr -ndr clock_trunk -net $net
 }
-set_dont_touch [concat [lmap inst [concat $lane_buffers $core_buffers $buffer_buffers] {$inst getName}] $fixed_nets]
+set_dont_touch [concat [lmap inst $trunk_buffers {$inst getName}] $fixed_nets]
 
 # Leave the mux output unbuffered as well, or the builder delays the SATA
-# branch to balance it against the trunk. It drives only the trunk, the
+# branch to balance it against the trunks. It drives only the trunk, the
 # branch, the root gates and the BIST mux.
 # Leave the outputs of the clock gates that synthesis inferred out of the
 # trees as well. Each gate holds at most eight registers near it. The
@@ -316,50 +486,49 @@ write_db $out/7_cts_trunk.odb
 # input with four delay cells in the channels. The tree takes only the
 # strong buffers and inverters: with the weak ones it padded branches to
 # balance them, and the latest register came 0.22 ns later.
-# Take the bank clock pins off the crossbar clock while the tree is built
-set bank_macros [lmap inst [$block getInsts] {
-  if {[string match *u_buffer_crossbar.u_bank?.u_macro [$inst getName]]} { set inst } else continue
-}]
-set bank_root_net [[[lindex $bank_macros 0] findITerm A_CLK] getNet]
-foreach macro $bank_macros {
-  [$macro findITerm A_CLK] disconnect
+# Take the bank clock entries off their root while the tree is built
+set bank_root_net [[lindex $bank_entries 0] getNet]
+foreach entry $bank_entries {
+  $entry disconnect
 }
 
 puts "cts: building the trees"
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none -no_insertion_delay \
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_skew 0.3 -apply_ndr none -no_insertion_delay \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 
-# Clock the banks early, from the trunk end
+# Clock the banks early, from their root's trunk end
 # A bank needs its inputs held 0.4 ns past its clock at the fast corner,
-# and its read data arrives 6.8 ns after the clock at the slow corner. On
-# the tree its clock came as late as its own registers', and hold repair
-# padded every bank input with delay cells in the channels. One buffer at the
-# trunk end drives a buffer beside each bank's clock pin, so that the banks
-# are clocked about a nanosecond before their registers. Buffers and nets
-# take different names, since parasitics files share one name space.
-set db [ord::get_db]
+# and its read data arrives 6.4 to 6.8 ns after the clock at the slow
+# corner. On the tree its clock came as late as its own registers', and
+# hold repair padded every bank input with delay cells in the channels. One
+# buffer at the trunk end drives a buffer beside each bank's clock entry, so
+# that the banks are clocked about a nanosecond before their registers.
+# Buffers and nets take different names, since parasitics files share one
+# name space.
 set bank_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] bank_clock_buffer]
 set bank_net [odb::dbNet_create $block bank_clock]
 $bank_net setSigType CLOCK
 [$bank_root findITerm A] connect $bank_root_net
 [$bank_root findITerm X] connect $bank_net
-lassign [location [lindex $buffer_buffers end]] root_x root_y
-move_to $bank_root $root_x $root_y
-foreach macro $bank_macros {
-  set bank [string range [$macro getName] 0 end-[string length ".u_macro"]]
-  regexp {u_bank(\d)} $bank -> number
+set bank_trunk_end [lindex [lmap {unit trunk} $trunks {
+  if {[output_net [lindex $trunk end end]] eq $bank_root_net} { lindex $trunk end end } else continue
+}] 0]
+if {$bank_trunk_end eq ""} {
+  error "cts: the banks' clock [$bank_root_net getName] ends no trunk"
+}
+move_to $bank_root {*}[location $bank_trunk_end]
+foreach macro $bank_macros entry $bank_entries {
+  regexp {u_bank(\d)} [$macro getName] -> number
   set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] bank_clock_buffer_$number]
   set leaf_net [odb::dbNet_create $block bank_clock_$number]
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect $bank_net
   [$leaf findITerm X] connect $leaf_net
-  [$macro findITerm A_CLK] connect $leaf_net
-  lassign [pin_location [$macro getName] A_CLK] pin_x pin_y
-  set side [expr {[$macro getOrient] eq "MX" ? 1 : -1}]
-  move_to $leaf $pin_x [expr {$pin_y + $side * 30.0}]
-  [$block findGroup "bank_pair[expr {$number / 2}]_channel"] addInst $leaf
+  $entry connect $leaf_net
+  move_to $leaf {*}[channel_point $macro]
+  [channel_group $macro] addInst $leaf
 }
-puts "cts: [llength $bank_macros] banks clocked from the trunk end"
+puts "cts: [llength $bank_macros] banks clocked from the trunk end at [location $bank_trunk_end]"
 
 # Drive the registers behind each inferred clock gate from one buffer
 # The buffer stands between the gate and its registers' centre, and joins
@@ -429,6 +598,71 @@ foreach term [$test_net getITerms] {
 set test_buffers [build_chain [$test_net getName] [points_along $test_pad $test_far $spacing] test_clock]
 puts "cts: test clock chain of [llength $test_buffers] buffers"
 join_fences
+detailed_placement
+
+# Find the latest register clock pin behind a clock net
+# The search follows buffers, inverters and the clock pins of gates, and
+# leaves out the macros, whose early clock is on purpose.
+proc latest_sink {net} {
+  set latest 0.0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set pin_name [[$term getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|inv)} [$master getName]]
+          || ([string match sg13g2_slgcp_* [$master getName]] && $pin_name eq "CLK")} {
+        lappend nets [output_net $inst]
+      } elseif {[$term isClocked]} {
+        set latest [expr {max($latest, [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise])}]
+      }
+    }
+  }
+  return $latest
+}
+
+# Bring every root's latest register level with the latest root's
+# Each trunk ends in a tree of its own, and the builder does not balance
+# these trees against each other. On the first layout with a gate per unit
+# the lanes' registers were clocked 0.9 ns before the crossbar's, and paths
+# from the crossbar's arbiters and the UAS unit into the lanes missed setup
+# by 1.1 to 1.7 ns. A buffer at a time goes in behind the first buffer of
+# the earliest trunk, at the PLL pin, until every root ends within one
+# buffer's delay of the latest. The SATA PHY's branch is no root, and the
+# lanes then stand near the cap, as its internal latency asks.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latest_of [dict create]
+dict for {unit trunk} $trunks {
+  dict set latest_of $unit [latest_sink [output_net [lindex $trunk end end]]]
+}
+set padding_step 0.08
+set padding 0
+while {1} {
+  set target [tcl::mathfunc::max {*}[dict values $latest_of]]
+  set early [lindex [lsort -real -stride 2 -index 1 $latest_of] 0]
+  if {$target - [dict get $latest_of $early] < $padding_step || $padding >= 80} break
+  set trunk_root [lindex [dict get $trunks $early] 1 0]
+  set name ${early}_trunk_delay_$padding
+  unset_dont_touch [list [$trunk_root getName] [[output_net $trunk_root] getName]]
+  set delay [insert_buffer -buffer_cell sg13g2_buf_8 -net [[output_net $trunk_root] getName] \
+    -location [list [expr {[lindex [location $trunk_root] 0] + 15.0}] [lindex [location $trunk_root] 1]] \
+    -buffer_name $name -net_name $name]
+  set delay [$block findInst [get_full_name $delay]]
+  [output_net $delay] setSigType CLOCK
+  set_dont_touch [list [$trunk_root getName] [$delay getName] [[input_net $delay] getName] [[output_net $delay] getName]]
+  incr padding
+  estimate_parasitics -placement
+  dict set latest_of $early [latest_sink [output_net [lindex [dict get $trunks $early] 1 end]]]
+}
+dict for {unit latest} $latest_of {
+  puts [format "cts: %s tree ends %.3f ns after the PLL pin, placement estimate" $unit $latest]
+}
+puts "cts: $padding buffers delay the early roots"
 detailed_placement
 
 # Time with the built tree

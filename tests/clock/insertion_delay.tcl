@@ -6,7 +6,10 @@ set layout $::env(CHECK_LAYOUT)
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set limit 3.0
 
-# Read the routed layout
+# Shares of the insertion budget by segment, from the specification
+set shares {mux 0.25 gate 0.35 trunk 0.80 tree 1.60}
+
+# Read the layout
 puts "clock: reading $layout"
 if {![file exists $layout]} {
   puts "clock: FAIL $layout is missing"
@@ -19,6 +22,7 @@ if {[file extension $layout] eq ".odb"} {
 }
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # Time the extracted wires
 # A sign-off extraction of the slow corner is read when one is given, so
@@ -66,9 +70,166 @@ if {[dict size $sinks] == 0} {
   exit 1
 }
 
-# Find the earliest and latest rising edge at the sinks
+# Find the test-clock mux and the root gates behind it
+# The mux takes the PLL output pin. A root gate is a clock gate in
+# clock_reset whose clock pin is on the mux output.
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return "NULL"
+}
+set pll_net [[[$block findInst u_usb_phy] findITerm clk_pll] getNet]
+set core_mux "NULL"
+foreach term [$pll_net getITerms] {
+  if {[$term isInputSignal] && [string match sg13g2_mux2_* [[[$term getInst] getMaster] getName]]} {
+    set core_mux [$term getInst]
+  }
+}
+if {$core_mux eq "NULL"} {
+  puts "clock: FAIL no test-clock mux on the PLL output"
+  exit 1
+}
+set roots [dict create [$core_mux getName] free]
+foreach term [[[output_term $core_mux] getNet] getITerms] {
+  set inst [$term getInst]
+  if {[$term isInputSignal] && [string match *u_clock_reset.* [$inst getName]]
+      && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+    dict set roots [$inst getName] gate
+  }
+}
+puts "clock: test-clock mux [$core_mux getName], [expr {[dict size $roots] - 1}] root gates"
+
+# Trace a clock net back to its root
+# Each net gives its root and the last trunk pin before it, which is the
+# output of the last cell whose net carries the trunk's non-default rule.
+proc term_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+proc clock_input {inst} {
+  set inputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend inputs $term
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  foreach term $inputs {
+    if {[[$term getMTerm] getName] eq "CLK"} {
+      return $term
+    }
+  }
+  foreach term $inputs {
+    if {[clocked_by_core [get_pins [term_name $term]]]} {
+      return $term
+    }
+  }
+  return "NULL"
+}
+
+set traced [dict create]
+proc trace_net {net} {
+  global traced roots
+  if {[dict exists $traced [$net getName]]} {
+    return [dict get $traced [$net getName]]
+  }
+  set result {"" ""}
+  set driver "NULL"
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set trunk_rule [expr {[$net getNonDefaultRule] ne "NULL"}]
+    if {[dict exists $roots [$inst getName]]} {
+      set result [list [$inst getName] [expr {$trunk_rule ? [term_name $driver] : ""}]]
+    } else {
+      set input [clock_input $inst]
+      if {$input ne "NULL"} {
+        lassign [trace_net [$input getNet]] source trunk_end
+        if {$trunk_rule} {
+          set trunk_end [term_name $driver]
+        }
+        set result [list $source $trunk_end]
+      }
+    }
+  }
+  dict set traced [$net getName] $result
+  return $result
+}
+
+# Sort the sinks by root, with each sink's arrival
 # Arrivals are the late ones of the slow corner with the constraints' OCV
 # derate, as sign-off times setup.
+proc arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+set by_root [dict create]
+set lost 0
+dict for {name pin} $sinks {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  set term [$inst findITerm [get_property $pin lib_pin_name]]
+  lassign [trace_net [$term getNet]] source trunk_end
+  if {$source eq ""} {
+    incr lost
+    if {$lost <= 5} {
+      puts "clock: $name reaches no root"
+    }
+    continue
+  }
+  dict lappend by_root $source [list [get_property $pin arrival_max_rise] $name $trunk_end]
+}
+
+# Report each root against its shares and the cap
+# The mux segment runs from the PLL pin to the mux output, the gate segment
+# to the root gate's output, the trunk to the last trunk buffer's output,
+# and the tree from there to the sink.
+set failed 0
+set mux_out [term_name [output_term $core_mux]]
+set mux_time [arrival $mux_out]
+dict for {source kind} $roots {
+  set label [expr {$kind eq "free" ? "free-running" : [lindex [split $source .] end-1]}]
+  if {![dict exists $by_root $source]} {
+    puts "CLOCK root $label FAIL no sinks"
+    incr failed
+    continue
+  }
+  set members [lsort -real -index 0 [dict get $by_root $source]]
+  lassign [lindex $members end] latest latest_name trunk_end
+  lassign [lindex $members 0] earliest earliest_name earliest_trunk_end
+  set gate_out [expr {$kind eq "free" ? $mux_out : [term_name [output_term [$block findInst $source]]]}]
+  set gate_time [arrival $gate_out]
+  set trunk_time [expr {$trunk_end eq "" ? $gate_time : [arrival $trunk_end]}]
+  set earliest_trunk_time [expr {$earliest_trunk_end eq "" ? $gate_time : [arrival $earliest_trunk_end]}]
+  set segments [dict create mux $mux_time gate [expr {$gate_time - $mux_time}] \
+    trunk [expr {$trunk_time - $gate_time}] tree [expr {$latest - $trunk_time}]]
+  puts [format "CLOCK root %s sinks %d latest_ns %.3f at %s" $label [llength $members] $latest $latest_name]
+  puts [format "CLOCK root %s earliest_ns %.3f at %s, tree %.3f" $label $earliest $earliest_name \
+    [expr {$earliest - $earliest_trunk_time}]]
+  dict for {segment delay} $segments {
+    set share [dict get $shares $segment]
+    puts [format "CLOCK root %s %s_ns %.3f share %.3f%s" $label $segment $delay $share \
+      [expr {$delay > $share ? " over its share" : ""}]]
+  }
+  if {$latest > $limit} {
+    puts [format "CLOCK root %s FAIL %.3f ns over the %.3f ns cap" $label $latest $limit]
+    incr failed
+  }
+}
+if {$lost > 0} {
+  puts "CLOCK FAIL $lost sinks reach no root"
+  incr failed
+}
+
+# Find the earliest and latest rising edge over every sink
 proc spread {sinks} {
   set latest {-1e9 ""}
   set earliest {1e9 ""}
@@ -97,9 +258,13 @@ puts [format "CLOCK skew_ns %.3f" $skew]
 puts [format "CLOCK insertion_max_underated_ns %.3f" [lindex $nominal_latest 0]]
 puts [format "CLOCK insertion_min_underated_ns %.3f" [lindex $nominal_earliest 0]]
 puts [format "CLOCK limit_ns %.3f" $limit]
-if {[lindex $latest 0] <= $limit} {
-  puts "CLOCK PASS"
-  exit 0
+if {[lindex $latest 0] > $limit} {
+  puts [format "CLOCK FAIL insertion delay %.3f ns over %.3f ns" [lindex $latest 0] $limit]
+  incr failed
 }
-puts [format "CLOCK FAIL insertion delay %.3f ns over %.3f ns" [lindex $latest 0] $limit]
-exit 1
+if {$failed > 0} {
+  puts "CLOCK FAIL"
+  exit 1
+}
+puts "CLOCK PASS"
+exit 0
