@@ -125,8 +125,16 @@ place_block $in_buffer $core_x0 $core_y0 MX
 # The lower bank of each pair is mirrored so that its pins face up into the
 # channel, where the bank pipelines and capture flops sit. Pairs meet back to
 # back, with only their keep-outs between them. Every wire into a channel
-# enters at its two ends, since the banks block Metal2 to Metal4, so the
-# channel is as tall as the column leaves room for (170 um, not 80 um).
+# enters at its two ends, since the banks block Metal2 to Metal4, so a
+# channel is 170 um tall, not the 80 um first planned.
+# The two middle channels are taller. Nets that cross the column without a
+# pin in a channel run through the channels nearest the core centre, about
+# 110 of them at channel 1's ends and 160 at channel 2's, against 20 at the
+# outer channels, and global routing overflowed at those ends. One more
+# track takes about 0.27 um of channel height, on Metal3 and Metal5 after
+# their routing adjustments, so channel 1 gets 30 um more, and channel 2,
+# whose worst column of gcells still lacked about 100 tracks at 210 um,
+# 60 um more.
 set banks [lsort -dictionary [lmap inst [$block getInsts] {
   if {[string match *u_buffer_crossbar.u_bank?.u_macro [$inst getName]]} { $inst getName } else continue
 }]]
@@ -134,19 +142,24 @@ if {[llength $banks] != 8} {
   error "floorplan: found [llength $banks] banks, not 8"
 }
 lassign [block_size [lindex $banks 0]] bank_width bank_height
-set channel 170.0
+set channels {170.0 200.0 230.0 170.0}
 set back_gap [expr {2 * $halo}]
-set pair_height [expr {2 * $bank_height + $channel}]
-set column_height [expr {4 * $pair_height + 3 * $back_gap}]
+set column_height [expr {8 * $bank_height + [tcl::mathop::+ {*}$channels] + 3 * $back_gap}]
 set column_x [expr {($core_x0 + $core_x1) / 2 - $bank_width / 2}]
 set column_y [expr {$core_middle - $column_height / 2}]
-set channels {}
+set gaps {}
+set pair_y $column_y
 for {set pair 0} {$pair < 4} {incr pair} {
-  set pair_y [expr {$column_y + $pair * ($pair_height + $back_gap)}]
   place_block [lindex $banks [expr {2 * $pair}]] $column_x $pair_y MX
-  place_block [lindex $banks [expr {2 * $pair + 1}]] $column_x [expr {$pair_y + $bank_height + $channel}] R0
-  lappend channels [list [expr {$pair_y + $bank_height}] [expr {$pair_y + $bank_height + $channel}]]
+  set upper [place_block [lindex $banks [expr {2 * $pair + 1}]] $column_x [expr {$pair_y + $bank_height + [lindex $channels $pair]}] R0]
+  if {$pair < 3} {
+    set gap_y [expr {[[$upper getBBox] yMax] / double($dbu)}]
+    set pair_y [expr {$gap_y + $back_gap}]
+    lappend gaps [list $gap_y $pair_y]
+  }
 }
+puts [format "floorplan: bank column %.1f um tall, channels %s um, %.1f um from the core's top and bottom" \
+  $column_height [join $channels {, }] [expr {$column_y - $core_y0}]]
 
 # Put the tag context in the north-east corner, above the SATA PHY
 # Above the bank column its pins would face a strip that wires can reach
@@ -167,10 +180,10 @@ foreach inst [$block getInsts] {
     [expr {max([$box xMin] - [micron $halo], [micron $core_x0])}] [expr {max([$box yMin] - [micron $halo], [micron $core_y0])}] \
     [expr {min([$box xMax] + [micron $halo], [micron $core_x1])}] [expr {min([$box yMax] + [micron $halo], [micron $core_y1])}]
 }
-for {set pair 0} {$pair < 3} {incr pair} {
-  set gap_y [expr {$column_y + ($pair + 1) * $pair_height + $pair * $back_gap}]
-  odb::dbBlockage_create $block [micron $column_x] [micron $gap_y] \
-    [micron [expr {$column_x + $bank_width}]] [micron [expr {$gap_y + $back_gap}]]
+foreach gap $gaps {
+  lassign $gap gap_y0 gap_y1
+  odb::dbBlockage_create $block [micron $column_x] [micron $gap_y0] \
+    [micron [expr {$column_x + $bank_width}]] [micron $gap_y1]
 }
 
 # Remove rows under the macros

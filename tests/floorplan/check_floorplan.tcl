@@ -80,7 +80,8 @@ proc pin_center {inst} {
   return [list [expr {$xs / max($count, 1)}] [expr {$ys / max($count, 1)}]]
 }
 
-# Bank pairs face each other across a 170 um channel
+# Bank pairs face each other across channels of 170, 200, 230 and 170 um
+set channel_heights {170.0 200.0 230.0 170.0}
 set banks [lsort -dictionary [lmap inst $macros { if {[string match *u_bank?.u_macro [$inst getName]]} { set inst } else continue }]]
 check {[llength $banks] == 8} "found [llength $banks] banks, not 8"
 set banks [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $banks]
@@ -94,7 +95,8 @@ for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
   check {$lower_pins > ([$lower_box yMin] + [$lower_box yMax]) / 2.0} "[$lower getName] does not face up"
   check {$upper_pins < ([$upper_box yMin] + [$upper_box yMax]) / 2.0} "[$upper getName] does not face down"
   set channel [expr {([$upper_box yMin] - [$lower_box yMax]) / $dbu}]
-  check {abs($channel - 170.0) < 4.0} [format "channel under [$upper getName] is %.1f um, not 170" $channel]
+  set planned [lindex $channel_heights $pair]
+  check {abs($channel - $planned) < 4.0} [format "channel under [$upper getName] is %.1f um, not %.0f" $channel $planned]
   check {[$lower_box xMin] == [$upper_box xMin]} "bank pair $pair is not one column"
 }
 
