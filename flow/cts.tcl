@@ -388,12 +388,14 @@ proc free_point {point} {
 # Its trunk starts on the mux output. Each root gate drives a strong buffer
 # beside it, which takes the trunk's first stretch that the gate alone
 # drove with a slow edge, so a gated path has one cell more than the free
-# one, the gate itself. Trunk buffers stand up to 1,100 um apart. The
+# one, the gate itself. Trunk buffers stand up to 1,400 um apart. The
 # buffers cost insertion delay more than the wire does: at 350 um on layout
 # b16 each of the four took 0.13 to 0.20 ns at the slow corner, while a
 # double-width Metal4 and Metal5 wire of 1,100 um has an Elmore delay near
-# 50 ps.
-set trunk_spacing 1100.0
+# 50 ps. At 1,100 um the trunks to the bank column took a third buffer on
+# layouts b40 and b41, 0.08 ns more than on b33, whose one stretch of
+# 1,350 um to the column served the crossbar.
+set trunk_spacing 1400.0
 set free_loads {}
 foreach term [$core_net getITerms] {
   set inst [$term getInst]
@@ -478,7 +480,9 @@ puts "cts: [llength $fixed_nets] fixed trunk nets, trees start at $trunk_ends, [
 write_db $out/7_cts_trunk.odb
 
 # Build the trees
-# Leaves drive eight sinks at most, the fanout limit of the cell library.
+# Leaves drive eight sinks at most, the fanout limit of the cell library, and
+# keep them within 150 um: a leaf of the crossbar drove a gate 500 um away,
+# in the next channel, on layout b38.
 # Skew is bounded, or the builder spends it on timing. The builder is told
 # not to balance the time behind the clock gates against the ungated sinks:
 # doing so put two extra levels in front of every bank's clock pin, 0.6 ns
