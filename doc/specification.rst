@@ -397,8 +397,8 @@ buffers carry data between clk_utmi and clk_core inside the macro.
 clk_core leaves the USB PHY on the west edge. Its test-clock mux and two root gates sit
 at the pin: the buffer crossbar's gate is open while a requester has a request or data
 to drain, and the memory BIST's while BIST runs or a register access is in progress.
-Trunks on Metal4 and Metal5 with a non-default rule carry the clock and the crossbar's
-gated clock to the core centre, and trees from there reach the registers, the SRAM
+Trunks on Metal4 and Metal5 with a non-default rule carry the clock and each gated
+clock to the centre of its loads, and trees from there reach the registers, the SRAM
 clock pins and the clock gates that synthesis infers from register enables. Each
 inferred gate stands at its registers and drives them through one buffer, and the
 banks are clocked from the trunk end, ahead of their registers. No unit has a gate of
@@ -567,6 +567,17 @@ planned. The channel is fenced for the pair's own logic, which keeps the respons
 multiplexers, whose inputs come from all four channels, outside the column. The
 crossbar runs through these four channels from the USB side to the lanes.
 
+The two middle channels are taller, 200 um for channel 1 and 230 um for channel 2.
+Nets that cross the column without a pin in a channel take the channels nearest the
+core centre, because over a bank they have Metal5 alone. In global routing about 110
+such nets passed each end of channel 1 and 160 each end of channel 2, against 20 at
+the outer channels, and the ends of the middle channels overflowed. One more track
+across a channel end takes about 0.27 um of height on Metal3 and Metal5, so channel 1
+gets the 30 um that its passing nets need. Channel 2 gets 60 um, because at 210 um its
+worst column of routing cells still lacked about 100 tracks. The 90 um come from the
+strips above and below the column, which keep about 42 um each. The run record
+backend-8 gives the figures.
+
 The mirror engine and the two lanes sit in the east band, lane 0 north and lane 1 south,
 facing the SATA PHY's lane pins. The SATA PHY sits against the east edge. The tag context
 SRAM sits in the north-east corner above the SATA PHY, because above the column its pins
@@ -599,6 +610,85 @@ line supplies do not join the core grid. Each PHY takes core VDD and VSS for its
 port, on Metal5 straps across its body that the TopMetal1 stripes reach by vias. The core
 grid is a ring and mesh on TopMetal1 and TopMetal2 fed only by the six VDD and six VSS
 pads, with Metal5 straps over each SRAM's Metal4 supply pins and Metal1 rails. Signals route on Metal1 to Metal5.
+
+Clock tree
+~~~~~~~~~~
+
+The clock-tree step finds its roots in the placed netlist. The test-clock mux of
+clk_core is the cell on the PLL pin ``clk_pll``, and every clock gate of clock_reset
+whose clock pin is on the mux output is a root gate. The mux and the root gates are
+moved to the PLL pin, and each root gate drives a strong buffer beside it. Each root
+then drives a trunk of its own to the centre of its loads, which is its unit's region.
+Where that centre lies on a macro, in a fence or in a keep-out, the trunk ends on the
+nearest free side. The free-running clock has a trunk too, for clock_reset, the
+synchronizers, the register port's core side, drive control and every register that no
+root gate reaches. Trunk buffers stand up to 1,400 um apart, because a buffer costs more
+delay than that much trunk wire, and the trunk nets take double width and spacing on
+Metal4 and Metal5. The SATA PHY's clock pin has a branch of its own from the mux
+output, ahead of every gate.
+
+A tree from each trunk end reaches the registers, the SRAM clock pins and the clock gates
+that synthesis infers. Its leaves drive at most eight sinks within 150 um. An inferred
+gate stands at its registers and drives them through one buffer, and a wrapper's gate
+stands at its macro's clock pin.
+
+A bank is clocked about 1 ns before the registers of its channel, because its read data
+arrives 6.4 to 6.8 ns after its clock at the slow corner and its inputs must be held
+0.4 ns past it at the fast corner. One buffer at the crossbar's trunk end drives a
+buffer in each channel beside the bank's own clock gate, which drives the bank's clock
+pin.
+
+The tree builder balances each tree alone, not the trees against each other. Buffers
+therefore go in behind the first buffer of the earliest root, one at a time, until every
+root's latest register is clocked within 80 ps of the latest root's, by placement
+estimates. Without them the lanes' registers were clocked 0.9 ns before the crossbar's,
+and paths from the crossbar's arbiters and the UAS unit into the lanes missed setup by
+1.1 to 1.7 ns. The balance also brings the lanes near the cap, as the SATA PHY's
+internal latency asks.
+
+The insertion delay from the PLL pin to every clk_core register and SRAM clock pin must
+be at most 3.0 ns at the slow corner. It is shared out between the segments of the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - From
+     - To
+     - Share (ns)
+   * - Test-clock mux
+     - PLL pin
+     - mux output
+     - 0.40
+   * - Root gate
+     - mux output
+     - root gate output
+     - 0.35
+   * - Trunk
+     - root gate output, or the mux output for the free-running clock
+     - output of the last trunk buffer
+     - 0.60
+   * - Local tree
+     - output of the last trunk buffer
+     - register or SRAM clock pin
+     - 1.65
+   * - Total
+     -
+     -
+     - 3.00
+
+The shares come from layout b42 (run record backend-7), the gate-per-unit RTL routed
+with this tree, timed at the slow corner with the 5% derate and the router's extraction.
+There the mux took 0.36 ns with eight root gates on its output (0.28 ns with two), and a
+root gate 0.33 ns. The two latest roots of the routed design were the BIST's, 2.899 ns
+with a trunk of 0.60 ns and a local tree of 1.61 ns, and the crossbar's, 2.891 ns with
+0.44 ns and 1.77 ns. The crossbar's tree takes 0.12 ns over its share, which its shorter
+trunk leaves free. After the ECO, which routed every net again, the crossbar's latest
+register came at 2.966 ns, 34 ps under the cap, with the router's extraction. A root
+that the balancing delays carries those buffers in its trunk, so its trunk exceeds its
+share by design while its total stays within the latest root's. The clock check prints
+every segment of every root against its share, and fails on a sink over 3.0 ns or a root
+without sinks, not on a share.
 
 Budgets
 -------
