@@ -36,6 +36,32 @@ Area is the design area that the placement reports, macros and pads
 included, and utilization is its share of the core. The RTL changed between
 the runs, so their timing is not comparable.
 
+Layouts from b34 on went past placement. Their timing is the flow's own at
+the last stage reached, with propagated clocks: setup at the slow corner and
+hold at the fast one. Overflow is that of the first global route, in tracks,
+and DRC the violations left by detailed routing. RTL "main" is that of the
+main line at commit e98de28, and "gates" the gate-per-unit RTL of commit
+d7efef2 merged with the flow ("gates, copy" is a working copy taken before
+that commit).
+
+======  ===========  ==============  ========  ========  =======  ========  ===  ==========  =====  =====================
+Layout  RTL          Stage           WNS (ns)  TNS (ns)  Hold     Overflow  DRC  Area (um2)  Util.  Cells after synthesis
+======  ===========  ==============  ========  ========  =======  ========  ===  ==========  =====  =====================
+b35     main         routed          +0.676    0         +0.028   2,675     0    3,092,390   52%    39,061
+b36     gates, copy  global route    -1.142    -78.52    +0.056   2,216     --   3,105,612   52%    39,503
+b37     gates, copy  global route    -0.129    -0.13     -0.042   3,558     --   3,117,569   52%    39,503
+b38     gates, copy  routed          -0.668    -0.70     +0.016   3,127     0    3,106,031   52%    39,503
+b39     gates, copy  global route    +0.219    0         -0.084   1,555     --   3,099,507   52%    39,503
+b40     main         routed          +0.289    0         +0.059   342       0    3,085,590   52%    39,061
+b41     gates        routed          +0.349    0         -0.019   520       0    3,117,879   52%    39,813
+b42     gates        ECO             +0.654    0         +0.086   782       0    3,135,268   52%    39,813
+b43     main         routed          +0.146    0         +0.053   302       0    3,090,919   52%    39,061
+b45     main         ECO             +0.639    0         +0.051   257       0    3,093,991   52%    39,061
+======  ===========  ==============  ========  ========  =======  ========  ===  ==========  =====  =====================
+
+b39's timing is that of its clock-tree stage, since it was stopped after
+its first global route.
+
 Records
 -------
 
@@ -80,3 +106,8 @@ Records
 - ``signoff-4.rst``: the full sign-off of layout b32, open only on the
   top-layer count of the bond pads and on fill density over the PHYs, and
   the project's checks of the same layout.
+- ``backend-7.rst``: a trunk for every root gate of clk_core, found by query,
+  and the roots balanced; layouts b35 to b45, of which b42, with a gate per
+  unit, meets the insertion cap at 2.899 ns.
+- ``backend-8.rst``: the passing nets that overflowed the middle bank
+  channels' ends, and channels of 170, 200, 230 and 170 um that take them.
