@@ -135,11 +135,16 @@ set column_margin 15.0
 # Give the SATA PHY clock pin its own branch from the mux output
 # Its dword registers lag the pin by 3 ns, so the pin is fed ahead of the
 # root gates and the tree, along the channel across the bank column.
+# The branch and the free-running trunk start with a medium buffer, which
+# loads the mux output half as much as a strong one. Each fF there cost
+# every root about 3 ps: with eight root gates on it instead of two, the mux
+# took 0.36 ns instead of 0.28 ns on layouts b42 and b45.
 set trunk_cell sg13g2_buf_16
+set mux_load_cell sg13g2_buf_8
 set spacing 350.0
 set lane_pin [get_pins u_sata_phy/clk]
 lassign [pin_location u_sata_phy clk] lane_x lane_y
-set lane_root [insert_buffer -buffer_cell $trunk_cell -load_pins $lane_pin \
+set lane_root [insert_buffer -buffer_cell $mux_load_cell -load_pins $lane_pin \
   -location [list [expr {$pll_x + 30.0}] $pll_y] -buffer_name lane_clock_root -net_name lane_clock]
 set lane_root [$block findInst [get_full_name $lane_root]]
 set west_point [list [expr {$column_west - $column_margin}] $lane_y]
@@ -404,7 +409,7 @@ foreach term [$core_net getITerms] {
 }
 set trunks {}
 if {[llength $free_loads] > 0} {
-  set free_root [insert_buffer -buffer_cell $trunk_cell -load_pins $free_loads \
+  set free_root [insert_buffer -buffer_cell $mux_load_cell -load_pins $free_loads \
     -location [list [expr {$pll_x + 45.0}] $pll_y] -buffer_name core_trunk_root -net_name core_trunk]
   set free_root [$block findInst [get_full_name $free_root]]
   set free_end [free_point [load_centre [output_net $free_root]]]
