@@ -659,7 +659,7 @@ be at most 3.0 ns at the slow corner. It is shared out between the segments of t
    * - Test-clock mux
      - PLL pin
      - mux output
-     - 0.40
+     - 0.35
    * - Root gate
      - mux output
      - root gate output
@@ -671,24 +671,24 @@ be at most 3.0 ns at the slow corner. It is shared out between the segments of t
    * - Local tree
      - output of the last trunk buffer
      - register or SRAM clock pin
-     - 1.65
+     - 1.70
    * - Total
      -
      -
      - 3.00
 
-The shares come from layout b42 (run record backend-7), the gate-per-unit RTL routed
-with this tree, timed at the slow corner with the 5% derate and the router's extraction.
-There the mux took 0.36 ns with eight root gates on its output (0.28 ns with two), and a
-root gate 0.33 ns. The two latest roots of the routed design were the BIST's, 2.899 ns
-with a trunk of 0.60 ns and a local tree of 1.61 ns, and the crossbar's, 2.891 ns with
-0.44 ns and 1.77 ns. The crossbar's tree takes 0.12 ns over its share, which its shorter
-trunk leaves free. After the ECO, which routed every net again, the crossbar's latest
-register came at 2.966 ns, 34 ps under the cap, with the router's extraction. A root
-that the balancing delays carries those buffers in its trunk, so its trunk exceeds its
-share by design while its total stays within the latest root's. The clock check prints
-every segment of every root against its share, and fails on a sink over 3.0 ns or a root
-without sinks, not on a share.
+The shares come from layout b46 (run record backend-7), the gate-per-unit RTL laid out
+with this tree to its final layout, timed at the slow corner with the 5% derate and the
+router's extraction. There the mux took 0.32 ns with eight root gates on its output
+(0.23 ns with two, on the main RTL), and a root gate 0.31 ns. The two latest roots were
+the crossbar's, 2.903 ns with a trunk of 0.44 ns and a local tree of 1.84 ns, and the
+BIST's, 2.847 ns with 0.60 ns and 1.62 ns. With the sign-off extraction of the same
+layout the crossbar's latest register came at 2.994 ns. The crossbar's tree takes
+0.14 ns over its share, which its shorter trunk leaves free. A root that the balancing delays carries
+those buffers in its trunk, so its trunk exceeds its share by design while its total
+stays within the latest root's. The clock check prints every segment of every root
+against its share, and fails on a sink over 3.0 ns or a root without sinks, not on a
+share.
 
 Budgets
 -------

@@ -11,11 +11,11 @@ and gives each one a buffer beside it and a trunk to the centre of its
 loads. A bank's early clock goes through the wrapper's own gate, which now
 stands at the bank's clock pin in the channel.
 
-The layouts are b35 to b45. b34 is layout b33 of the main RTL, copied as
-it was built. b35, b40, b43 and b45 lay out the main RTL. b36 to b39 lay out
-a working copy of the gate-per-unit RTL taken before its first commit, and
-b41, b42 and b44 the first commit of that RTL (d7efef2), merged with this
-flow on a scratch branch. Each ran at four threads, on a machine whose load
+The layouts are b35 to b47. b34 is layout b33 of the main RTL, copied as
+it was built. b35, b40, b43, b45 and b47 lay out the main RTL. b36 to b39
+lay out a working copy of the gate-per-unit RTL taken before its first
+commit, and b41, b42, b44 and b46 the first commit of that RTL (d7efef2),
+merged with this flow on a scratch branch. Each ran at four threads, on a machine whose load
 stood between 15 and 49.
 
 Trunks alone
@@ -109,6 +109,33 @@ on b42. The taps were dropped.
 On b42 the banks were clocked 1.86 to 2.05 ns after the PLL pin and their
 channels' registers 2.19 to 2.89 ns. 41 buffers delay the early roots.
 
+A lighter mux output
+--------------------
+
+With eight root gates on the test-clock mux output instead of two, the mux
+took 0.36 ns instead of 0.28 ns, about 3 ps for each fF of load. The SATA
+branch and the free-running trunk now start with a buf_8 instead of a
+buf_16, which takes 16 fF off that net (commit 5535c5f). b46 and b47 are
+b42 and b45 again with it. On b46 the mux took 0.32 ns and the root gates
+0.31 ns instead of 0.33 ns, and the latest register of the final layout came
+at 2.903 ns instead of 2.966 ns. On b47 it came at 2.738 ns instead of
+2.781 ns. Both ECOs ended met with no electrical miss.
+
+The sign-off command extracted the final layouts of b42 and b46 (``signoff
+run --only parasitics``, which passed), and the clock check read its
+slow-corner parasitics:
+
+::
+
+  b42  CLOCK root u_buffer_gate sinks 1354 latest_ns 3.052 at u_core.u_buffer_crossbar.g_channel[0].u_channel.bank_row[14]$_DFFE_PP_/CLK
+  b42  CLOCK FAIL insertion delay 3.052 ns over 3.000 ns
+  b46  CLOCK root u_buffer_gate sinks 1354 latest_ns 2.994 at u_core.u_buffer_crossbar.g_channel[0].u_channel.bank_row[14]$_DFFE_PP_/CLK
+  b46  CLOCK root u_buffer_gate tree_ns 1.909 share 1.700 over its share
+  b46  CLOCK PASS
+
+So b46 meets the cap with sign-off's extraction by 6 ps, and the other
+roots of b46 end between 2.768 ns (allocator) and 2.910 ns (free-running).
+
 Results
 -------
 
@@ -134,6 +161,9 @@ b43     main, taps   routed        +0.146 / 0       +0.053           302       f
                                                                                bist 3.504
 b45     main         ECO           +0.639 / 0       +0.051           257       free 2.672, buffer 2.781,      39,061
                                                                                bist 2.742
+b46     gates        ECO           +0.314 / 0       +0.055           608       2.731 to 2.903, see below      39,813
+b47     main         ECO           +0.461 / 0       +0.066           191       free 2.609, buffer 2.652,      39,061
+                                                                               bist 2.738
 ======  ===========  ============  ===============  ===============  ========  =============================  ======
 
 Overflow is that of the first global route, before repair, in tracks. b39
@@ -149,9 +179,10 @@ b38     2.924  2.970  2.780   2.866  2.802  2.850   3.072   3.170  2.831
 b41     2.900  2.874  2.896   2.895  2.911  2.872   3.032   2.953  2.820
 b42     2.853  2.850  2.812   2.842  2.803  2.856   2.891   2.899  2.848
 b42     2.865  2.876  2.796   2.835  2.800  2.852   2.966   2.921  2.853
+b46     2.843  2.814  2.731   2.779  2.736  2.810   2.903   2.847  2.759
 ======  =====  =====  ======  =====  =====  ======  ======  =====  =========
 
-The second row of b42 is its final layout, after the ECO.
+The second row of b42 is its final layout, after the ECO, and so is b46's.
 
 b38's setup misses are paths of the copied RTL, from lane 1's read FIFO
 into the packet buffer's scan observe flop. b42's worst setup path runs
@@ -184,9 +215,7 @@ That is 34 ps under the cap.
 What was not run
 ----------------
 
-No layout of this record went to GDS, and none was judged by the sign-off
-command, so the figures are the router's and not sign-off's. On b33 the
-sign-off extraction put the latest register 0.09 ns later than the router's
-did (2.821 ns against 2.730 ns). With as much added, b42's crossbar would
-miss the cap at sign-off, so its 34 ps of margin are not enough. The bench,
-the equivalence check and the power check were not run on these layouts.
+No layout of this record went to GDS. The sign-off command ran only its
+parasitics check, on b42 and b46, so every other figure is the router's.
+Sign-off's timing, slew and clock checks were not run on these layouts, nor
+the bench, the equivalence check or the power check.

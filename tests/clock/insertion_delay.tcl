@@ -7,7 +7,7 @@ set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set limit 3.0
 
 # Shares of the insertion budget by segment, from the specification
-set shares {mux 0.40 gate 0.35 trunk 0.60 tree 1.65}
+set shares {mux 0.35 gate 0.35 trunk 0.60 tree 1.70}
 
 # Read the layout
 puts "clock: reading $layout"
