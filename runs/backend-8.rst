@@ -17,29 +17,32 @@ almost all of it in channel 2, with some in channel 1. The outer channels
 have next to none. Summed over each pair (both banks and the channel
 between them, in tracks):
 
-======  =======================  =========  ==========  ==========  =========  ======================  =====
-Layout  Channels (um)            Channel 0  Channel 1   Channel 2   Channel 3  Above the column        Total
-======  =======================  =========  ==========  ==========  =========  ======================  =====
-b34     170 each, gaps 20        12         257         2,078       4          234                     2,586
-b35     170 each, gaps 20        3          381         2,095       6          188                     2,675
-b36     170 each, gaps 20        12         57          1,710       11         426                     2,216
-b37     170 each, gaps 20        68         165         2,923       17         384                     3,558
-b38     170 each, gaps 40/60/40  33         152         2,281       97         548                     3,127
-b39     170/210/210/170, gaps 20 37         0           1,008       15         495                     1,555
-b40     170/200/230/170, gaps 20 17         37          67          24         197                     342
-b41     170/200/230/170, gaps 20 39         8           110         1          360                     520
-b42     170/200/230/170, gaps 20 105        40          218         18         393                     782
-b45     170/200/230/170, gaps 20 9          27          40          12         169                     257
-======  =======================  =========  ==========  ==========  =========  ======================  =====
+======  =========================  =========  ==========  ==========  =========  ======================  =====
+Layout  Channels (um)              Channel 0  Channel 1   Channel 2   Channel 3  Above the column        Total
+======  =========================  =========  ==========  ==========  =========  ======================  =====
+b34     170 each, gaps 20          12         257         2,078       4          234                     2,586
+b35     170 each, gaps 20          3          381         2,095       6          188                     2,675
+b36     170 each, gaps 20          12         57          1,710       11         426                     2,216
+b37     170 each, gaps 20          68         165         2,923       17         384                     3,558
+b38     170 each, gaps 40/60/40    33         152         2,281       97         548                     3,127
+b39     170/210/210/170, gaps 20   37         0           1,008       15         495                     1,555
+b40     170/200/230/170, gaps 20   17         37          67          24         197                     342
+b41     170/200/230/170, gaps 20   39         8           110         1          360                     520
+b42     170/200/230/170, gaps 20   105        40          218         18         393                     782
+b45     170/200/230/170, gaps 20   9          27          40          12         169                     257
+b46     170/200/230/170, gaps 20   55         16          144         3          387                     608
+b47     170/200/230/170, gaps 20   6          9           17          9          148                     191
+======  =========================  =========  ==========  ==========  =========  ======================  =====
 
-b34, b35, b40 and b45 hold the main RTL, b36 to b39 a working copy of the
-gate-per-unit RTL and b41 and b42 its first commit. b42 differs from b41
-only in its clock trunks, and b45 from b40 (run record backend-7). The
+b34, b35, b40, b45 and b47 hold the main RTL, b36 to b39 a working copy of
+the gate-per-unit RTL, and b41, b42 and b46 its first commit. b42 and b46
+differ from b41 only in their clock trees, and b45 and b47 from b40 (run
+record backend-7). The
 tightest area was 125% to 130% of what detailed routing can fill on b34 to
 b39, at channel 2's east end until b39 and at the column's north-east
 corner on b39. On b40 it was
-107%, at channel 2's east end, and on b41 and b42 119% and 121%, at the
-column's north-east corner.
+107%, at channel 2's east end, and on b41, b42 and b46 119% to 123%, at
+the column's north-east corner.
 
 The four channels hold the same logic (859 to 882 cells each), the same
 clock gates (30 or so, each at its registers with its buffer) and the same
@@ -93,7 +96,7 @@ b35) and from 1,710 to 110 on the gate-per-unit RTL (b41 against b36), and
 the total from 2,675 to 342 and from 2,216 to 520 (257 and 782 with the
 trunks of b45 and b42). The taller channels draw
 more of the passing nets: on b42 about 760 to 790 nets crossed each end of
-channel 2 and 590 to 660 each end of channel 1. b40, b41, b42 and b45
+channel 2 and 590 to 660 each end of channel 1. b40 to b43 and b45 to b47
 routed with no violation. The floorplan check passes on b41 with the
 channel heights it now holds.
 
@@ -101,9 +104,9 @@ What was not run
 ----------------
 
 b39 was stopped after its first global route, and b36 and b37 after global
-routing. Detailed routing was run on b38, b40 to b43 and b45, none of them
-with register load enables in the bank pipelines beyond those of the RTL
-of commit d7efef2, so the trial of commit 6ab4885 itself was not laid out
-again. The corners above the column, 360 to 550 tracks of overflow on the
+routing. Detailed routing was run on b38, b40 to b43 and b45 to b47, none
+of them with register load enables in the bank pipelines beyond those of
+the RTL of commit d7efef2, so the trial of commit 6ab4885 itself was not
+laid out again. The corners above the column, 360 to 550 tracks of overflow on the
 gate-per-unit RTL with the strips of 42 to 47 um against 380 to 430 with
 89 um, have no fix yet, and are now the tightest area.
