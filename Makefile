@@ -22,7 +22,7 @@ help:
 	@echo "make check-views      hold the PHY views to the interface budgets"
 	@echo "make check-floorplan  hold the placed chip to the floorplan and scan targets"
 	@echo "make equivalence      prove the placed netlist equal to the RTL"
-	@echo "make -k checks        scan shift, reset, clock, power and utilization checks of the final layout"
+	@echo "make -k checks        scan shift, reset, clock, power, utilization, floorplan and signal layer checks of the final layout"
 	@echo "make ci               the checks that run on every landing"
 	@echo "make signoff          rebuild every level to GDS and run the sign-off command"
 

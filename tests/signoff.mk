@@ -22,11 +22,11 @@ write_models = mkdir -p $(CHECK_DIR) && printf '%s\n' $(BENCH_KIT_FILES) > $(CHE
 POWER_RUNS := workload idle jbod_read
 POWER_SLICE_US ?= 250
 
-.PHONY: checks check-scan check-reset check-clock check-power check-utilization
+.PHONY: checks check-scan check-reset check-clock check-power check-utilization check-routed-floorplan
 
 # Run every check
 # With make -k every check runs, and the target still fails when one of them does.
-checks: check-scan check-reset check-clock check-power check-utilization
+checks: check-scan check-reset check-clock check-power check-utilization check-routed-floorplan
 	@echo "checks: all passed"
 
 # Scan shift through every chain
@@ -71,6 +71,13 @@ check-power: $(foreach run,$(POWER_RUNS),$(CHECK_DIR)/power/$(run).vcd)
 	  $(CHECK_PNR) tests/power/power.tcl > $(CHECK_DIR)/power/power.log 2>&1; \
 	status=$$?; grep -E '^(POWER|power:)' $(CHECK_DIR)/power/power.log; \
 	[ $$status -eq 0 ] && grep -q '^POWER PASS' $(CHECK_DIR)/power/power.log
+
+# Floorplan, scan and signal layers of the routed layout
+check-routed-floorplan:
+	@mkdir -p $(CHECK_DIR)/floorplan
+	@CHECK_DB=$(CHECK_LAYOUT) CHECK_ROUTED=1 $(CHECK_PNR) tests/floorplan/check_floorplan.tcl > $(CHECK_DIR)/floorplan/floorplan.log 2>&1; \
+	status=$$?; grep -E '^(FLOORPLAN|FAIL|checking|signal wiring|ports|chains)' $(CHECK_DIR)/floorplan/floorplan.log; \
+	[ $$status -eq 0 ] && grep -q '^FLOORPLAN PASS' $(CHECK_DIR)/floorplan/floorplan.log
 
 # Run the bench on the netlist, then again to dump a slice from the middle of its workload
 # The first run gives the workload's window and the verdict. The second one

@@ -2,6 +2,7 @@
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(FLOW_OUT)/6_place.odb"}]
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 set failures {}
 
 proc check {condition message} {
@@ -16,7 +17,12 @@ if {![file exists $database]} {
   exit 1
 }
 puts "checking $database"
-read_db $database
+if {[file extension $database] eq ".odb"} {
+  read_db $database
+} else {
+  source $root/flow/libraries.tcl
+  read_def $database
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -217,6 +223,117 @@ set settings [open $root/flow/place.tcl]
 set text [read $settings]
 close $settings
 check {[regexp {set_routing_layers -signal Metal\d-Metal5\M} $text]} "the flow does not route signals on Metal1 to Metal5"
+
+# Routed signals on Metal1 to Metal5
+# Only the bond pads may reach above Metal5: the ports are bond pads on
+# TopMetal2, and the grid on TopMetal1 and TopMetal2 is no signal.
+if {$routed} {
+  set tech [[ord::get_db] getTech]
+  set highest [[$tech findLayer Metal5] getRoutingLevel]
+  set shape [odb::dbShape]
+  set segments 0
+  set vias 0
+  set high {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set iterator [odb::dbWireShapeItr]
+      $iterator begin $wire
+      while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+          incr vias
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set layer [$via getTopLayer]
+        } else {
+          incr segments
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $highest} {
+          lappend high "[$net getName] on [$layer getName]"
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        incr segments
+        set layer [expr {[$box isVia] ? [[expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}] getTopLayer] : [$box getTechLayer]}]
+        if {[$layer getRoutingLevel] > $highest} {
+          lappend high "[$net getName] special wire on [$layer getName]"
+        }
+      }
+    }
+  }
+  puts "signal wiring: $segments segments and $vias vias, [llength $high] above Metal5"
+  check {$segments > 0 && $vias > 0} "the layout has no signal wiring"
+  foreach item [lrange [lsort -unique $high] 0 9] {
+    lappend failures "signal wire of $item"
+  }
+  check {[llength $high] <= 10} "[expr {[llength $high] - 10}] more signal shapes above Metal5"
+
+  # Signal pins above Metal5 only on bond pads
+  set bond_pads {}
+  foreach inst [$block getInsts] {
+    if {[string match bondpad_* [[$inst getMaster] getName]]} {
+      lappend bond_pads [$inst getBBox]
+    }
+  }
+  set high_pins 0
+  set stray_pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] <= $highest} continue
+        incr high_pins
+        set on_pad 0
+        foreach pad $bond_pads {
+          if {[$box xMin] >= [$pad xMin] && [$box yMin] >= [$pad yMin] && [$box xMax] <= [$pad xMax] && [$box yMax] <= [$pad yMax]} {
+            set on_pad 1
+          }
+        }
+        if {!$on_pad} {
+          lappend stray_pins "[$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  # A pad cell's pin on a port's net is the bond pad's own terminal
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set bonded [expr {[llength [$net getBTerms]] > 0}]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[string match bondpad_* [$master getName]]} continue
+      if {$bonded && [string match PAD* [$master getType]]} continue
+      set transform [$inst getTransform]
+      foreach mpin [[$term getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getRoutingLevel] <= $highest} continue
+          incr high_pins
+          set box [odb::Rect]
+          $box init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+          $transform apply $box
+          set on_pad 0
+          foreach pad $bond_pads {
+            if {[$box xMin] >= [$pad xMin] && [$box yMin] >= [$pad yMin] && [$box xMax] <= [$pad xMax] && [$box yMax] <= [$pad yMax]} {
+              set on_pad 1
+            }
+          }
+          if {!$on_pad} {
+            lappend stray_pins "[$inst getName]/[[$term getMTerm] getName] on [[$geometry getTechLayer] getName]"
+          }
+        }
+      }
+    }
+  }
+  puts "ports: $high_pins pin shapes above Metal5 on [llength $bond_pads] bond pads"
+  check {[llength $bond_pads] > 0} "the layout has no bond pads"
+  foreach pin [lrange $stray_pins 0 9] {
+    lappend failures "pin $pin lies on no bond pad"
+  }
+  check {[llength $stray_pins] <= 10} "[expr {[llength $stray_pins] - 10}] more pins above Metal5 off the bond pads"
+}
 
 foreach failure $failures {
   puts "FAIL $failure"

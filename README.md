@@ -120,7 +120,7 @@ this design: only its verdict SIGNOFF PASS means signed off.
 | `make check-views` | the PHY views against the interface budgets |
 | `make check-floorplan` | the placed chip against the floorplan and scan targets |
 | `make equivalence` | the placed netlist against the RTL |
-| `make -k checks` | scan shift, four-state reset, clock, power and utilization checks of the final layout |
+| `make -k checks` | scan shift, four-state reset, clock, power and utilization checks of the final layout, and the floorplan check on it with its signal layers |
 | `make signoff` | everything to GDS, then the sign-off command and the checks above |
 | `bash .ci/run` | everything that runs on each landing |
 
