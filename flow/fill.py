@@ -234,22 +234,185 @@ with multiprocessing.get_context("fork").Pool(workers) as pool:
         placed += fills
         if done % 20 == 0 or done == len(tiles):
             log(f"{done} of {len(tiles)} tiles done")
-for group in groups.values():
-    layout.delete_layer(group["box_layer"])
 
-# Place the fill cells in the top cell
+# Place the fill cells
+# Each group's arrays go into a cell of their own, so that a group can be
+# placed again without touching the cells of the design.
 fill_cells = {}
 for name, pattern in patterns.items():
     cell = layout.create_cell(f"fill_{name}")
     for (number, datatype), (x1, y1, x2, y2) in pattern["shapes"].items():
         cell.shapes(layer(number, datatype)).insert(db.DBox(x1, y1, x2, y2))
     fill_cells[name] = cell
+holders = {}
+for group_name, group in groups.items():
+    holder = layout.create_cell(f"fill_{group_name}_arrays")
+    top.insert(db.CellInstArray(holder.cell_index(), db.Trans()))
+    for name in group["patterns"]:
+        holders[name] = holder
 fill_count = {name: 0 for name in patterns}
-for name, x, y, ax, ay, bx, by, na, nb in placed:
-    array = db.CellInstArray(fill_cells[name].cell_index(), db.Trans(db.Vector(x, y)),
-                             db.Vector(ax, ay), db.Vector(bx, by), na, nb)
-    top.insert(array)
-    fill_count[name] += na * nb
+fill_boxes = {name: cell.bbox() for name, cell in fill_cells.items()}
+
+
+def place_arrays(names, avoided=()):
+    # Arrays that reach into an avoided box are placed member by member
+    for name, x, y, ax, ay, bx, by, na, nb in placed:
+        if name not in names:
+            continue
+        cell_box = fill_boxes[name]
+        first = cell_box.moved(db.Vector(x, y))
+        last = first.moved(db.Vector(ax * (na - 1) + bx * (nb - 1), ay * (na - 1) + by * (nb - 1)))
+        if not any((first + last).overlaps(box) for box in avoided):
+            holders[name].insert(db.CellInstArray(fill_cells[name].cell_index(), db.Trans(db.Vector(x, y)),
+                                                  db.Vector(ax, ay), db.Vector(bx, by), na, nb))
+            fill_count[name] += na * nb
+            continue
+        for i in range(na):
+            for j in range(nb):
+                offset = db.Vector(x + i * ax + j * bx, y + i * ay + j * by)
+                if not any(cell_box.moved(offset).overlaps(box) for box in avoided):
+                    holders[name].insert(db.CellInstArray(fill_cells[name].cell_index(), db.Trans(offset)))
+                    fill_count[name] += 1
+
+
+place_arrays(set(patterns))
+
+# Density windows of the kit's deck
+# The deck steps an 800 um window by 400 um from the die's lower left, and
+# adds a last row and column that end on the die's top and right edges.
+window_size = units(800.0)
+window_step = units(400.0)
+
+
+def window_starts(low, high):
+    starts = list(range(low, high - window_size + 1, window_step))
+    if starts[-1] + window_size < high:
+        starts.append(high - window_size)
+    return starts
+
+
+x_starts = window_starts(die.left, die.right)
+y_starts = window_starts(die.bottom, die.top)
+windows = [db.Box(x, y, x + window_size, y + window_size) for x in x_starts for y in y_starts]
+x_cuts = sorted({edge for x in x_starts for edge in range(x, x + window_size + 1, window_step)})
+y_cuts = sorted({edge for y in y_starts for edge in range(y, y + window_size + 1, window_step)})
+pieces_of_die = [db.Box(x_cuts[i], y_cuts[j], x_cuts[i + 1], y_cuts[j + 1])
+                 for i in range(len(x_cuts) - 1) for j in range(len(y_cuts) - 1)]
+window_layers = {"Activ": {"number": 1, "counted": [(1, 0), (1, 20), (1, 22)], "removed": [], "group": "feol"}}
+for name, number in metals.items():
+    window_layers[name] = {"number": number, "counted": [(number, 0), (number, 22)], "removed": [(number, 24)], "group": name}
+
+
+def counted_area(spec, box):
+    region = db.Region()
+    for counted in spec["counted"]:
+        region.insert(shapes(box, counted))
+    region.merge()
+    for removed in spec["removed"]:
+        region -= shapes(box, removed)
+    return (region & db.Region(box)).area()
+
+
+def piece_areas(box):
+    return box, {name: counted_area(spec, box) for name, spec in window_layers.items()}
+
+
+def window_densities():
+    with multiprocessing.get_context("fork").Pool(workers) as pool:
+        areas = dict(pool.map(piece_areas, pieces_of_die))
+    result = {}
+    for box in windows:
+        inside = [piece for piece in areas if box.contains(piece.p1) and box.contains(piece.p2)]
+        result[box] = {name: sum(areas[piece][name] for piece in inside) / box.area() for name in window_layers}
+    return result
+
+
+def corner(box):
+    point = box.p1.to_dtype(dbu)
+    return f"({point.x:.2f}, {point.y:.2f})"
+
+
+# Find the windows that the patterns leave short
+density_minimum = 0.25
+before = window_densities()
+short = {name: [box for box in windows if before[box][name] < density_minimum] for name in window_layers}
+for name, boxes in short.items():
+    for box in boxes:
+        log(f"{name}: window at {corner(box)} at {100 * before[box][name]:.1f}% after the patterns")
+
+# Fill the short windows densely
+# Beside a PHY black box the patterns leave too little metal, because their
+# pitch wastes the gaps between wires. In a short window the metal patterns
+# are taken out and its free area is cut on a 5 um grid into squares of at
+# most 4.5 um instead, so that no two pieces merge past the 5 um maximum
+# filler width (MFil.a2, AFil.a), and each piece is at least 1 um wide
+# (MFil.a1, AFil.a1). Activ keeps its pattern, which carries the GatPoly
+# fill, and gets dense pieces only in the gaps that the pattern left.
+grid_pitch = units(5.0)
+grid_side = units(4.5)
+half_width = units(0.5)
+filler_space = 0.42
+dense_cell = layout.create_cell("fill_dense")
+top.insert(db.CellInstArray(dense_cell.cell_index(), db.Trans()))
+
+
+def grid_squares(box):
+    squares = db.Region()
+    first_x = die.left + (box.left - die.left) // grid_pitch * grid_pitch
+    first_y = die.bottom + (box.bottom - die.bottom) // grid_pitch * grid_pitch
+    for x in range(first_x, box.right, grid_pitch):
+        for y in range(first_y, box.top, grid_pitch):
+            squares.insert(db.Box(x, y, x + grid_side, y + grid_side))
+    return squares
+
+
+for name, boxes in short.items():
+    if not boxes:
+        continue
+    spec = window_layers[name]
+    number = spec["number"]
+    group = groups[spec["group"]]
+
+    # Take the metal patterns out of the short windows
+    if name != "Activ":
+        holders[group["patterns"][0]].clear_insts()
+        placed_before = sum(fill_count[pattern_name] for pattern_name in group["patterns"])
+        for pattern_name in group["patterns"]:
+            fill_count[pattern_name] = 0
+        place_arrays(set(group["patterns"]), boxes)
+        removed = placed_before - sum(fill_count[pattern_name] for pattern_name in group["patterns"])
+        log(f"{name}: {removed} pattern shapes taken out of {len(boxes)} short windows")
+
+    # Cut the free area of each short window
+    target_shapes = dense_cell.shapes(layer(number, 22))
+    for box in boxes:
+        search = box.enlarged(db.Vector(search_margin, search_margin))
+        found = cell_boxes(search, group).sized(units(group["distance"]))
+        for drawn_spec in group["drawn"]:
+            found += shapes(search, drawn_spec, group["boxed"]).sized(units(group["distance"]))
+        for keep_spec, distance in group["keep"]:
+            keep_shapes = shapes(search, keep_spec)
+            found += keep_shapes.sized(units(distance)) if distance > 0 else keep_shapes
+        for fill_spec in ([(1, 22), (5, 22)] if name == "Activ" else [(number, 22)]):
+            found += shapes(search, fill_spec).sized(units(filler_space))
+        free = (fill_area & db.Region(box)) - blocked[number] - found
+        pieces = (free & grid_squares(box)).sized(-half_width).sized(half_width)
+        target_shapes.insert(pieces)
+        log(f"{name}: window at {corner(box)} takes {pieces.count()} dense pieces")
+
+# Give every short window's figures before and after
+after = window_densities()
+for name, boxes in short.items():
+    for box in boxes:
+        verdict = "" if after[box][name] >= density_minimum else ", still short"
+        log(f"{name}: window at {corner(box)} from {100 * before[box][name]:.1f}% to {100 * after[box][name]:.1f}%{verdict}")
+for name in window_layers:
+    for box in windows:
+        if after[box][name] > (0.65 if name == "Activ" else 0.75):
+            log(f"{name}: window at {corner(box)} over its maximum at {100 * after[box][name]:.1f}%")
+
+for group in groups.values():
+    layout.delete_layer(group["box_layer"])
 
 # Report the fill density that each layer gains
 names = {1: "Activ", 5: "GatPoly", **{number: name for name, number in {**metals, **top_metals}.items()}}
@@ -259,8 +422,11 @@ for number in fill_layers:
     for name, count in fill_count.items():
         for (shape_layer, _), (x1, y1, x2, y2) in patterns[name]["shapes"].items():
             if shape_layer == number:
-                added += count * (x2 - x1) * (y2 - y1) / dbu / dbu
+                added += count * units(x2 - x1) * units(y2 - y1)
                 cells += count
+    dense = db.Region(dense_cell.shapes(layer(number, 22)))
+    added += dense.area()
+    cells += dense.count()
     log(f"{names[number]}: {cells} fill shapes, {100 * added / die.area():.1f}% of the die")
 
 layout.write(output_file)
