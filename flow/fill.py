@@ -128,17 +128,20 @@ die = top.bbox()
 log(f"fill area inside the seal ring: {fill_area.bbox().to_dtype(dbu)}")
 
 # Keep fill off the pads and memories
-# Pads are cleared on every layer. A memory is cleared on the layers that it
-# draws, so that Metal5 and the top metals are still filled over it.
+# Pads are cleared on every layer. A memory or a filler of the pad ring is
+# cleared on the layers that it draws, so that Metal5 and the top metals are
+# still filled over a memory, and Metal2 in the ring's gaps.
 fill_layers = sorted({number for group in groups.values() for number in group["layers"]})
 blocked = {number: db.Region() for number in fill_layers}
-counts = {"pad": 0, "memory": 0}
+counts = {"pad": 0, "memory": 0, "ring filler": 0}
 for instance in top.each_inst():
     cell = instance.cell
-    if cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")):
+    if cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "bondpad_")):
         kind = "pad"
     elif cell.name.startswith("RM_IHPSG13_"):
         kind = "memory"
+    elif cell.name.startswith("sg13g2_Filler"):
+        kind = "ring filler"
     else:
         continue
     counts[kind] += instance.size()
@@ -149,7 +152,7 @@ for instance in top.each_inst():
         for number in fill_layers:
             if kind == "pad" or number in drawn:
                 blocked[number].insert(box)
-log(f"{counts['pad']} pads and {counts['memory']} memories kept clear")
+log(f"{counts['pad']} pads, {counts['ring filler']} ring fillers and {counts['memory']} memories kept clear")
 
 
 def shapes(box, spec, skipped=()):
@@ -341,15 +344,15 @@ for name, boxes in short.items():
         log(f"{name}: window at {corner(box)} at {100 * before[box][name]:.1f}% after the patterns")
 
 # Fill the short windows densely
-# Beside a PHY black box the patterns leave too little metal, because their
-# pitch wastes the gaps between wires. In a short window the metal patterns
-# are taken out and its free area is cut on a 5 um grid into squares of at
-# most 4.5 um instead, so that no two pieces merge past the 5 um maximum
-# filler width (MFil.a2, AFil.a), and each piece is at least 1 um wide
-# (MFil.a1, AFil.a1). Activ keeps its pattern, which carries the GatPoly
-# fill, and gets dense pieces only in the gaps that the pattern left.
-grid_pitch = units(5.0)
-grid_side = units(4.5)
+# Beside a PHY black box the patterns leave too little, because their pitch
+# wastes the gaps between wires and cells. In a short window the layer's
+# patterns are taken out, and its free area is cut on a grid into squares of
+# at most 5 um, 0.45 um apart, so that no two pieces merge past the maximum
+# filler width (MFil.a2, AFil.a). Each piece is at least 1 um wide (MFil.a1,
+# AFil.a1). Where Activ is short, its pattern goes with the GatPoly bars
+# that it carries, since GatPoly has only a limit on the whole die.
+grid_pitch = units(5.45)
+grid_side = units(5.0)
 half_width = units(0.5)
 filler_space = 0.42
 dense_cell = layout.create_cell("fill_dense")
@@ -373,15 +376,14 @@ for name, boxes in short.items():
     number = spec["number"]
     group = groups[spec["group"]]
 
-    # Take the metal patterns out of the short windows
-    if name != "Activ":
-        holders[group["patterns"][0]].clear_insts()
-        placed_before = sum(fill_count[pattern_name] for pattern_name in group["patterns"])
-        for pattern_name in group["patterns"]:
-            fill_count[pattern_name] = 0
-        place_arrays(set(group["patterns"]), boxes)
-        removed = placed_before - sum(fill_count[pattern_name] for pattern_name in group["patterns"])
-        log(f"{name}: {removed} pattern shapes taken out of {len(boxes)} short windows")
+    # Take the patterns out of the short windows
+    holders[group["patterns"][0]].clear_insts()
+    placed_before = sum(fill_count[pattern_name] for pattern_name in group["patterns"])
+    for pattern_name in group["patterns"]:
+        fill_count[pattern_name] = 0
+    place_arrays(set(group["patterns"]), boxes)
+    removed = placed_before - sum(fill_count[pattern_name] for pattern_name in group["patterns"])
+    log(f"{name}: {removed} pattern shapes taken out of {len(boxes)} short windows")
 
     # Cut the free area of each short window
     target_shapes = dense_cell.shapes(layer(number, 22))
