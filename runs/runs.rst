@@ -80,3 +80,5 @@ Records
 - ``signoff-4.rst``: the full sign-off of layout b32, open only on the
   top-layer count of the bond pads and on fill density over the PHYs, and
   the project's checks of the same layout.
+- ``backend-fill.rst``: dense fill in the density windows that hold a PHY,
+  on layout b33, and the windows that still miss 25% beside the SATA PHY.

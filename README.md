@@ -81,10 +81,13 @@ Known weaknesses, found by runs and by reading:
 - The router's extraction reads slew below the sign-off command's maximum RC (1.12 times
   the capacitance). The ECO holds SRAM inputs to a margin for it, since one of them broke
   its limit on b30, but judges every other pin by its Liberty limit alone.
-- Fill cannot bring the 800 um windows that hold a PHY to the kit's density minimum: the
-  PHYs are black boxes with no layout, and the routed core beside the SATA PHY would need
-  40% of Metal3 for its windows to reach 25% (run record backend-6). Those windows are
-  judged for real only once the PHYs' own layout is merged.
+- Fill cannot bring four of the 800 um windows beside the SATA PHY to the kit's density
+  minimum: Activ and Metal4 in the windows from x 2000 um at y 800 and 1200 um stay at
+  24.1%, 22.4%, 24.3% and 22.0% against 25% (run record backend-fill). The PHY is a
+  black box, so no fill goes into its footprint, and the routed core beside it has no
+  room left at the filler rules' spacing. Those windows are judged for real only once
+  the PHYs' own layout is merged. The dense fill that the other short windows take lies
+  0.42 um from signal wires, and no timing run extracts it.
 - Two of the RTL's 29,422 compare points, lane 0's CRC bits 25 and 28, rest on 20,000
   random cycles in the sign-off command's RTL check, not on a proof.
 - An ECO round that touches more than 500 nets routes every net again, and such a round can
