@@ -152,6 +152,8 @@ Records
   each read-back seen to fail on a bad input.
 - ``bist-1.rst``: the memory BIST on the final netlist of layout b33, clean
   and with a stuck bit in one macro of each type, and the check seen to fail.
+- ``backend-fill.rst``: dense fill in the density windows that hold a PHY,
+  on layout b33, and the windows that still miss 25% beside the SATA PHY.
 - ``backend-7.rst``: a trunk for every root gate of clk_core, found by query,
   and the roots balanced; layouts b35 to b47, of which b46, with a gate per
   unit, meets the insertion cap at 2.903 ns in the router's extraction.

@@ -31,11 +31,11 @@ BIST_FAULT_usb_out_buffer := +stuck=usb_out_buffer +stuck_word=200 +stuck_bit=7 
 BIST_TIMEOUT_US ?= 1000
 BIST_FILES := tb/phy/phy_link_pkg.sv tb/bench_pkg.sv tb/phy/usb_phy.sv tb/phy/sata_phy.sv tb/mcu_model.sv
 
-.PHONY: checks check-scan check-reset check-clock check-power check-utilization check-bist
+.PHONY: checks check-scan check-reset check-clock check-power check-utilization check-bist check-routed-floorplan
 
 # Run every check
 # With make -k every check runs, and the target still fails when one of them does.
-checks: check-scan check-reset check-clock check-power check-utilization check-bist
+checks: check-scan check-reset check-clock check-power check-utilization check-bist check-routed-floorplan
 	@echo "checks: all passed"
 
 # Scan shift through every chain
@@ -99,6 +99,13 @@ check-power: $(foreach run,$(POWER_RUNS),$(CHECK_DIR)/power/$(run).vcd)
 	  $(CHECK_PNR) tests/power/power.tcl > $(CHECK_DIR)/power/power.log 2>&1; \
 	status=$$?; grep -E '^(POWER|power:)' $(CHECK_DIR)/power/power.log; \
 	[ $$status -eq 0 ] && grep -q '^POWER PASS' $(CHECK_DIR)/power/power.log
+
+# Floorplan, scan and signal layers of the routed layout
+check-routed-floorplan:
+	@mkdir -p $(CHECK_DIR)/floorplan
+	@CHECK_DB=$(CHECK_LAYOUT) CHECK_ROUTED=1 $(CHECK_PNR) tests/floorplan/check_floorplan.tcl > $(CHECK_DIR)/floorplan/floorplan.log 2>&1; \
+	status=$$?; grep -E '^(FLOORPLAN|FAIL|checking|signal wiring|ports|chains)' $(CHECK_DIR)/floorplan/floorplan.log; \
+	[ $$status -eq 0 ] && grep -q '^FLOORPLAN PASS' $(CHECK_DIR)/floorplan/floorplan.log
 
 # Run the bench on the netlist, then again to dump a slice from the middle of its workload
 # The first run gives the workload's window and the verdict. The second one
