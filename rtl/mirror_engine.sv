@@ -113,17 +113,21 @@ module mirror_engine
   logic [1:0]      read_target;
   logic [1:0]      newly_failed;
 
+  // A stopping rebuild may have released a chunk whose copy write failed, so
+  // its target serves no read until the stop has settled
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       in_service[i] = (drive_state[i] == DRIVE_MEMBER || drive_state[i] == DRIVE_REBUILDING) && !lane_failed[i];
       read_member[i] = drive_state[i] == DRIVE_MEMBER && !lane_failed[i];
-      read_target[i] = drive_state[i] == DRIVE_REBUILDING && !lane_failed[i];
+      read_target[i] = drive_state[i] == DRIVE_REBUILDING && !lane_failed[i] && !rebuild_stopping;
       newly_failed[i] = lane_failed[i] && (drive_state[i] == DRIVE_MEMBER || drive_state[i] == DRIVE_REBUILDING);
     end
   end
 
   // Rebuild window signals
   logic        rebuild_active;
+  logic        rebuild_stopping;
+  logic        rebuild_faulted;
   logic        rebuild_source;
   logic        rebuild_target;
   logic        rebuild_holding;
@@ -300,6 +304,7 @@ module mirror_engine
   logic        slot_transfer;
   logic        slot_empty_write;
   logic        slot_dropped;
+  logic        slot_returned;
 
   // Lane bookkeeping
   logic [1:0][5:0] outstanding;
@@ -331,6 +336,7 @@ module mirror_engine
   logic        rebuild_error_flag;
   logic [1:0]  write_error_fail;
   logic [1:0]  drive_dropped;
+  logic        target_fault;
 
   // Stage D computes the last LBA
   assign cmd_ready = !d_valid;
@@ -388,7 +394,7 @@ module mirror_engine
   // While the window may advance, a write must also clear its next position
   assign next_hit = rebuild_ready && h_first[47:3] <= next_position && next_position <= h_last[47:3];
   assign h_stall = h_write && !jbod && (tracker_hit || a_hit || window_hit || next_hit);
-  assign h_behind = rebuild_active && h_last[47:3] < trailing_position;
+  assign h_behind = rebuild_active && !rebuild_stopping && h_last[47:3] < trailing_position;
   assign h_moves = h_valid && !h_stall && (!a_valid || a_moves);
 
   always_ff @(posedge clk) begin
@@ -670,6 +676,11 @@ module mirror_engine
   assign slot_transfer = slot_valid && slot_lanes_now != 2'b00 && slot_all_ready;
   assign slot_empty_write = slot_valid && slot_lanes_now == 2'b00 && slot_kind == ISSUE_HOST_WRITE;
   assign slot_dropped = slot_valid && slot_lanes_now == 2'b00 && slot_kind != ISSUE_HOST_WRITE;
+
+  // Send a command back when a lane that it needs becomes held after the load, so
+  // that the slot serves the other lane during the pass-through. A rebuild command
+  // is still asked for by the window, and a host chunk returns to its queue.
+  assign slot_returned = slot_valid && !slot_transfer && (slot_lanes_now & lane_passthrough_busy) != 2'b00;
   assign lane_cmd_valid = slot_transfer ? slot_lanes_now : 2'b00;
   assign lane_cmd_write = slot_kind == ISSUE_HOST_WRITE || slot_kind == ISSUE_COPY_WRITE;
   assign lane_cmd_tag = slot_tag;
@@ -692,7 +703,7 @@ module mirror_engine
       slot_sector <= '0;
       slot_lanes <= '0;
     end else begin
-      if (slot_transfer || slot_empty_write || slot_dropped) begin
+      if (slot_transfer || slot_empty_write || slot_dropped || slot_returned) begin
         slot_valid <= 1'b0;
       end
       if (load_rebuild_write) begin
@@ -736,8 +747,10 @@ module mirror_engine
   // chunk of a command, which takes the first LBA from its tracker entry.
   logic        fill_done_match;
   logic        write_push;
+  logic        write_returned;
 
   assign write_push = planner_grant && queue_write[0];
+  assign write_returned = slot_returned && slot_kind == ISSUE_HOST_WRITE;
   assign write_issue_lba = write_first[write_head] ? tracker_first : write_lba + 48'd16;
   assign fill_done_match = fill_done_valid
                            && write_pending != write_filled
@@ -766,8 +779,14 @@ module mirror_engine
         write_head <= write_head + 3'd1;
         write_lba <= write_issue_lba;
       end
-      write_pending <= write_pending + 4'(write_push) - 4'(load_write);
-      write_filled <= write_filled + 4'(fill_done_match) - 4'(load_write);
+
+      // Put a returned chunk back at the head; every chunk before it had 16 sectors
+      if (write_returned) begin
+        write_head <= write_head - 3'd1;
+        write_lba <= slot_lba - 48'd16;
+      end
+      write_pending <= write_pending + 4'(write_push) - 4'(load_write) + 4'(write_returned);
+      write_filled <= write_filled + 4'(fill_done_match) - 4'(load_write) + 4'(write_returned);
     end
   end
 
@@ -895,9 +914,13 @@ module mirror_engine
       if (planner_grant && queue_write[0] && head_chunk_last) begin
         entry_created[queue_entry[0]] <= 1'b1;
       end
+      // A write error on a drive that was kept marks the command, even when the
+      // rebuilding drive completed the chunk
       if (retire && !retire_good) begin
         entry_error[retire_entry] <= 1'b1;
-        entry_medium[retire_entry] <= entry_medium[retire_entry] || chunk_medium[retire_tag];
+      end
+      if (retire && chunk_medium[retire_tag]) begin
+        entry_medium[retire_entry] <= 1'b1;
       end
       if (a_moves && a_write) begin
         entry_slot[tracker_index] <= a_slot;
@@ -917,10 +940,10 @@ module mirror_engine
 
   assign status_space = status_used <= 3'(STATUS_DEPTH - 2);
   assign status_push_write = retire_closes;
-  // A write that a drive refused with a medium error reports a write error, and one
-  // that reached no drive in service an unrecovered error
+  // A write that a kept drive refused with a medium error reports a write error, and
+  // one that reached no drive in service an unrecovered error
   always_comb begin
-    if (entry_medium[retire_entry] || (!retire_good && chunk_medium[retire_tag])) begin
+    if (entry_medium[retire_entry] || chunk_medium[retire_tag]) begin
       write_code = STATUS_WRITE_ERROR;
     end else if (entry_error[retire_entry] || !retire_good) begin
       write_code = STATUS_MEDIUM_ERROR;
@@ -1042,10 +1065,12 @@ module mirror_engine
   assign rebuild_write_error = lane_done_error[rebuild_target];
   assign rebuild_fed = feed_done_valid && feed_done_tag == REBUILD_TAG;
 
-  // A write error fails the drive in RAID-1, unless the drive holds the last complete copy
+  // A write error fails the drive in RAID-1, unless the drive holds the last complete copy.
+  // Drive 0 is judged first, so errors on both lanes in one cycle fail drive 0 only.
   logic [1:0] other_member;
 
-  assign other_member = {read_member[0], read_member[1]};
+  assign other_member[0] = read_member[1];
+  assign other_member[1] = read_member[0] && !write_error_fail[0];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -1130,7 +1155,7 @@ module mirror_engine
           chunk_state[slot_tag] <= CHUNK_ISSUED;
           chunk_issued[slot_tag] <= 2'b00;
         end
-        if (slot_dropped) begin
+        if (slot_dropped || slot_returned) begin
           chunk_state[slot_tag] <= CHUNK_WAIT;
         end
       end
@@ -1144,7 +1169,7 @@ module mirror_engine
           if (chunk_write_read[lane_done_tag[i]]) begin
             chunk_done[lane_done_tag[i]][i] <= 1'b1;
             chunk_good[lane_done_tag[i]][i] <= !lane_done_error[i] && in_service[i];
-            if (lane_done_error[i]) begin
+            if (lane_done_error[i] && in_service[i] && !write_error_fail[i]) begin
               chunk_medium[lane_done_tag[i]] <= 1'b1;
             end
           end else if (lane_done_error[i]) begin
@@ -1190,6 +1215,8 @@ module mirror_engine
     .source_lost(drive_state[rebuild_source] != DRIVE_MEMBER),
     .target_lost(drive_state[rebuild_target] != DRIVE_REBUILDING),
     .active(rebuild_active),
+    .stopping(rebuild_stopping),
+    .faulted(rebuild_faulted),
     .source(rebuild_source),
     .target(rebuild_target),
     .holding(rebuild_holding),
@@ -1231,15 +1258,18 @@ module mirror_engine
 
   // Register writes and drive state changes
   logic        engine_idle;
+
+  // A rebuild that ends on an error fails its target like any other drive failure
+  assign target_fault = rebuild_aborted && rebuild_faulted && drive_state[rebuild_target] == DRIVE_REBUILDING;
   logic [47:0] window_lba;
 
   assign window_lba = {window_position, 3'b000};
-  assign engine_idle = !d_valid && !h_valid && !a_valid && queue_count == 2'd0 && !slot_valid
+  assign engine_idle = !d_valid && !h_valid && !a_valid && queue_count == 2'd0 && !slot_valid && !rebuild_active
                        && feed_queue_count_used == 3'd0 && status_used == 3'd0 && !send_loaded
                        && outstanding[0] == 6'd0 && outstanding[1] == 6'd0
                        && chunk_state == '0;
   assign rebuild_start = reg_valid && reg_write && reg_address == 7'h1A && reg_write_data[0]
-                         && !rebuild_active && drive_state[reg_write_data[4]] == DRIVE_MEMBER
+                         && !jbod && !rebuild_active && drive_state[reg_write_data[4]] == DRIVE_MEMBER
                          && !lane_failed[!reg_write_data[4]];
   assign rebuild_stop = reg_valid && reg_write && reg_address == 7'h1A && reg_write_data[1];
   assign rebuild_start_source = reg_write_data[4];
@@ -1256,7 +1286,7 @@ module mirror_engine
       rebuild_done <= 1'b0;
     end else begin
       rebuild_done <= 1'b0;
-      error_raised <= write_error_fail != 2'b00 || rebuild_read_failed;
+      error_raised <= write_error_fail != 2'b00 || rebuild_read_failed || target_fault;
 
       // Mark failed drives
       for (int i = 0; i < 2; i++) begin
@@ -1288,6 +1318,9 @@ module mirror_engine
         if (drive_state[rebuild_target] == DRIVE_REBUILDING) begin
           drive_state[rebuild_target] <= DRIVE_FAILED;
         end
+      end
+      if (target_fault) begin
+        irq_cause[rebuild_target] <= 1'b1;
       end
 
       if (reg_valid && reg_write) begin

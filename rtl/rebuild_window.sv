@@ -11,6 +11,8 @@ module rebuild_window (
   input  logic        target_lost,
 
   output logic        active,
+  output logic        stopping,
+  output logic        faulted,
   output logic        source,
   output logic        target,
   output logic        holding,
@@ -75,7 +77,7 @@ module rebuild_window (
   logic [1:0]        write_error_seen;
   logic [1:0]        fed_seen;
 
-  logic        stopping;
+  logic        read_failed;
   logic        clear_registered;
   logic        next_past_end;
   logic [4:0]  next_count;
@@ -246,6 +248,8 @@ module rebuild_window (
       source <= 1'b0;
       target <= 1'b1;
       stopping <= 1'b0;
+      faulted <= 1'b0;
+      read_failed <= 1'b0;
       window_position <= '0;
       trailing_position <= '0;
       next_position <= '0;
@@ -276,6 +280,8 @@ module rebuild_window (
         source <= start_source;
         target <= !start_source;
         stopping <= 1'b0;
+        faulted <= 1'b0;
+        read_failed <= 1'b0;
         window_position <= '0;
         trailing_position <= '0;
         next_position <= '0;
@@ -287,11 +293,18 @@ module rebuild_window (
       if (active && (stop || source_lost || target_lost)) begin
         stopping <= 1'b1;
       end
+      if (active && (source_lost || target_lost)) begin
+        faulted <= 1'b1;
+      end
 
       // Leave once no chunk holds a sector or a command
+      // A source read error is reported only now, and only while the source is still
+      // a member, because a failing lane ends its tags with errors before it raises
+      // failed. The drop of the failed chunk through the feeder outlasts that flush.
       if (active && stopping && settled) begin
         active <= 1'b0;
         aborted <= 1'b1;
+        read_error <= read_failed && !source_lost;
       end
 
       // Finish after the last chunk
@@ -304,6 +317,7 @@ module rebuild_window (
       if (first_done) begin
         if (!first_good) begin
           stopping <= 1'b1;
+          faulted <= 1'b1;
         end
         if (held[1]) begin
           copy_state[0] <= state_next[1];
@@ -337,7 +351,8 @@ module rebuild_window (
       // A failed read of the source stops the rebuild, and the window stays on that chunk
       if (read_done_valid && read_done_error && read_chunk_waiting) begin
         stopping <= 1'b1;
-        read_error <= 1'b1;
+        faulted <= 1'b1;
+        read_failed <= 1'b1;
         if (first_read_failed) begin
           window_position <= trailing_position;
         end

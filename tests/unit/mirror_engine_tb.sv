@@ -91,6 +91,23 @@ module mirror_engine_tb;
     end
   end
 
+  // Count cycles in which both lanes end a tag with an error
+  always @(posedge clk) begin
+    if (!rst && lane_done_valid == 2'b11 && lane_done_error == 2'b11) begin
+      joint_errors++;
+    end
+  end
+
+  // Hold lane 1 in the cycle after a host read for it enters the issue slot
+  always @(negedge clk) begin
+    if (trap_armed && dut.slot_valid && dut.slot_kind == 2'd1 && dut.slot_lanes == 2'b10) begin
+      held[1] = 1'b1;
+      lane_passthrough_busy[1] = 1'b1;
+      trap_armed = 1'b0;
+      trapped = 1'b1;
+    end
+  end
+
   // The window never holds a position that a tracked write or stage A overlaps
   always @(posedge clk) begin
     if (!rst && dut.rebuild_holding) begin
@@ -170,6 +187,17 @@ module mirror_engine_tb;
   int          medium_errors = 0;
   logic [1:0]  held = '0;
 
+  // Completions of one write on both lanes in one cycle, a lane that must not
+  // serve reads of some LBAs, the last copy read, and a hold after a read load
+  logic        joint_done = 1'b0;
+  int          joint_errors = 0;
+  int          watch_lane = -1;
+  int          watch_first = 0;
+  int          watch_last = -1;
+  int          last_copy_read = -1;
+  logic        trap_armed = 1'b0;
+  logic        trapped = 1'b0;
+
   assign lane_failed = failed_level;
   assign lane_cmd_ready = ~failing & ~failed_level & ~held;
 
@@ -201,6 +229,8 @@ module mirror_engine_tb;
   assign fill_ready = 1'b1;
   assign send_ready = 1'b1;
   assign status_ready = 1'b1;
+
+  int joint;
 
   always @(posedge clk) begin
     lane_done_valid <= '0;
@@ -288,6 +318,14 @@ module mirror_engine_tb;
             $display("ERROR: lane %0d took tag %0d while held", lane, lane_cmd_tag);
             errors++;
           end
+          if (!lane_cmd_write && lane_cmd_tag != 5'd31 && lane == watch_lane
+              && int'(lane_cmd_lba) <= watch_last && watch_first < int'(lane_cmd_lba) + int'(lane_cmd_count)) begin
+            $display("ERROR: read of LBA %0d issued to drive %0d, whose copy write failed", lane_cmd_lba, lane);
+            errors++;
+          end
+          if (!lane_cmd_write && lane_cmd_tag == 5'd31) begin
+            last_copy_read = int'(lane_cmd_lba);
+          end
 
           // A host write must never meet a chunk that the rebuild copies
           if (lane_cmd_write && lane_cmd_tag != 5'd31) begin
@@ -317,6 +355,14 @@ module mirror_engine_tb;
       end
 
       // Serve the drives
+      joint = -1;
+      if (joint_done && failing == 2'b00) begin
+        for (int t = 30; t >= 0; t--) begin
+          if (tag_state[0][t] == 2 && tag_state[1][t] == 2 && tag_timer[0][t] <= 1 && tag_timer[1][t] <= 1) begin
+            joint = t;
+          end
+        end
+      end
       for (int lane = 0; lane < 2; lane++) begin
         int finished;
         finished = -1;
@@ -362,9 +408,13 @@ module mirror_engine_tb;
             end
           end
           for (int t = 31; t >= 0; t--) begin
-            if ((tag_state[lane][t] == 2 || tag_state[lane][t] == 4) && tag_timer[lane][t] == 0 && $urandom_range(1) == 0) begin
+            if (((tag_state[lane][t] == 2 && !(joint_done && t != 31)) || tag_state[lane][t] == 4)
+                && tag_timer[lane][t] == 0 && $urandom_range(1) == 0) begin
               finished = t;
             end
+          end
+          if (joint >= 0) begin
+            finished = joint;
           end
           if (finished >= 0) begin
             logic bad;
@@ -790,7 +840,7 @@ module mirror_engine_tb;
     start_rebuild(160);
     wait_rebuild_end("rebuild read error");
     expect_register(7'h1A, 32'h0000_0700, 32'h0000_0400, "read error flag, rebuild inactive");
-    expect_register(7'h1F, 32'h0000_001F, 32'h0000_0018, "causes read error and stop");
+    expect_register(7'h1F, 32'h0000_001F, 32'h0000_001A, "causes read error, stop and target failed");
     expect_register(7'h1D, 32'hFFFF_FFFF, 32'd72, "window on the failed chunk");
     expect_register(7'h18, 32'h0000_000F, 32'h0000_0004, "source member, target failed");
     if (!irq || errors_raised != int'(value) + 1) begin
@@ -910,6 +960,159 @@ module mirror_engine_tb;
     expect_register(7'h18, 32'h0000_000F, 32'h0, "jbod disk stays a member");
     bad_lba[1] = -1;
     next_lun = 1'b0;
+
+    // A rebuild start is ignored in JBOD mode
+    $display("test: rebuild start in jbod mode");
+    for (int lba = 0; lba < MEDIA; lba++) begin
+      expected[lba] = media[0][lba];
+    end
+    start_rebuild(64);
+    repeat (20) @(posedge clk);
+    expect_register(7'h1A, 32'h0000_0100, 32'h0, "no rebuild started in jbod mode");
+    expect_register(7'h18, 32'h0000_000F, 32'h0000_0004, "drive states kept in jbod mode");
+    jbod = 1'b0;
+    register_write(7'h18, 32'h0000_0000);
+
+    // An active rebuild keeps the engine from reading idle, even with nothing issued
+    $display("test: engine not idle during a rebuild");
+    held[0] = 1'b1;
+    lane_passthrough_busy[0] = 1'b1;
+    start_rebuild(64);
+    repeat (200) @(posedge clk);
+    expect_register(7'h1F, 32'h0001_0000, 32'h0, "engine not idle while the rebuild runs");
+    held[0] = 1'b0;
+    lane_passthrough_busy[0] = 1'b0;
+    wait_rebuild_end("rebuild after the idle check");
+    expect_register(7'h1F, 32'h0001_0000, 32'h0001_0000, "engine idle after the rebuild");
+    compare_drives(0, 63, "rebuild after the idle check");
+
+    // The source refuses writes behind and ahead of the window while the target takes
+    // them: the source stays a member and each write ends with a write error
+    $display("test: write error on the last copy beside the target");
+    lane_delay[0] = 20;
+    lane_delay[1] = 300;
+    start_rebuild(160);
+    do begin
+      register_read(7'h1D, value);
+    end while (value < 32'd40);
+    bad_lba[0] = 10;
+    command(5'd2, 1'b1, 8, 8);
+    wait_status(5'd2, int'(STATUS_WRITE_ERROR), "write behind the window, error on the source");
+    bad_lba[0] = 130;
+    command(5'd3, 1'b1, 128, 8);
+    wait_status(5'd3, int'(STATUS_WRITE_ERROR), "write ahead of the window, error on the source");
+    bad_lba[0] = -1;
+    expect_register(7'h18, 32'h0000_000F, 32'h0000_0008, "source member, target still rebuilding");
+    wait_rebuild_end("rebuild after write errors on the source");
+    expect_register(7'h18, 32'h0000_000F, 32'h0, "both members after the rebuild");
+    lane_delay[1] = 60;
+
+    // The copy write of chunk 2 fails while the source is held, and a read of that
+    // chunk queued behind it must never reach the target
+    $display("test: copy write error with a read of the chunk queued");
+    value = 32'(medium_errors);
+    bad_lba[1] = 20;
+    start_rebuild(160);
+    do begin
+      @(negedge clk);
+    end while (last_copy_read != 16);
+    held[0] = 1'b1;
+    lane_passthrough_busy[0] = 1'b1;
+    while (medium_errors == int'(value)) begin
+      @(negedge clk);
+    end
+    watch_lane = 1;
+    watch_first = 16;
+    watch_last = 23;
+    value = 32'(errors_raised);
+    command(5'd4, 1'b0, 16, 8);
+    repeat (400) @(posedge clk);
+    if (slot_status[4] >= 0) begin
+      $display("ERROR: read of the failed chunk finished while the source was held");
+      errors++;
+    end
+    held[0] = 1'b0;
+    lane_passthrough_busy[0] = 1'b0;
+    wait_status(5'd4, 0, "read of the failed chunk from the source");
+    wait_rebuild_end("rebuild stopped by a copy write error");
+    watch_lane = -1;
+    bad_lba[1] = -1;
+    expect_register(7'h18, 32'h0000_000F, 32'h0000_0004, "target failed by its copy write error");
+    expect_register(7'h1F, 32'h0000_001F, 32'h0000_000A, "causes target failed and rebuild stopped");
+    if (errors_raised != int'(value) + 1) begin
+      $display("ERROR: %0d error pulses for the target failed by its copy write", errors_raised - int'(value));
+      errors++;
+    end
+
+    // The source is pulled with both chunks in flight: a lost source, not a read error
+    $display("test: source lost with both chunks in flight");
+    lane_delay[0] = 200;
+    lane_delay[1] = 200;
+    start_rebuild(160);
+    do begin
+      @(negedge clk);
+    end while (tag_state[0][31] != 3 || tag_state[1][31] == 0);
+    failing[0] = 1'b1;
+    wait_rebuild_end("rebuild with a lost source");
+    expect_register(7'h1A, 32'h0000_0500, 32'h0, "no read error flag, rebuild inactive");
+    expect_register(7'h1F, 32'h0000_001F, 32'h0000_000B, "causes both drives failed and stopped, no read error");
+    expect_register(7'h18, 32'h0000_000F, 32'h0000_0005, "source and target failed");
+    register_write(7'h1F, 32'h0000_001F);
+    register_write(7'h19, 32'h0000_0001);
+    repeat (20) @(posedge clk);
+    lane_delay[0] = 20;
+    lane_delay[1] = 20;
+    for (int lba = 0; lba < MEDIA; lba++) begin
+      media[1][lba] = media[0][lba];
+    end
+
+    // Both members refuse one write in the same cycle: drive 0 fails, drive 1 stays
+    $display("test: write errors on both lanes in one cycle");
+    register_write(7'h18, 32'h0000_0000);
+    joint_done = 1'b1;
+    joint_errors = 0;
+    bad_lba[0] = 50;
+    bad_lba[1] = 50;
+    command(5'd5, 1'b1, 48, 8);
+    wait_status(5'd5, int'(STATUS_WRITE_ERROR), "write refused by both members at once");
+    if (joint_errors == 0) begin
+      $display("ERROR: the two errors did not arrive in one cycle");
+      errors++;
+    end
+    expect_register(7'h18, 32'h0000_000F, 32'h0000_0001, "drive 0 failed, drive 1 kept");
+    joint_done = 1'b0;
+    bad_lba[0] = -1;
+    bad_lba[1] = -1;
+    register_write(7'h18, 32'h0000_0000);
+    register_write(7'h1F, 32'h0000_001F);
+
+    // Lane 1 becomes held in the cycle after a read for it enters the issue slot;
+    // reads for lane 0 must keep issuing
+    $display("test: read loaded for a lane that becomes held");
+    lane_delay[0] = 400;
+    command(5'd6, 1'b0, 0, 4);
+    repeat (20) @(posedge clk);
+    trap_armed = 1'b1;
+    command(5'd7, 1'b0, 8, 4);
+    repeat (20) @(posedge clk);
+    value = 32'(lane_commands[0]);
+    command(5'd8, 1'b0, 16, 4);
+    command(5'd9, 1'b0, 24, 4);
+    repeat (300) @(posedge clk);
+    if (!trapped || lane_commands[0] < int'(value) + 2) begin
+      $display("ERROR: lane 0 took %0d reads while lane 1 was held (trap %0d)", lane_commands[0] - int'(value), trapped);
+      errors++;
+    end else begin
+      $display("held lane: lane 0 took %0d reads", lane_commands[0] - int'(value));
+    end
+    held[1] = 1'b0;
+    lane_passthrough_busy[1] = 1'b0;
+    trap_armed = 1'b0;
+    wait_status(5'd6, 0, "read on lane 0 before the hold");
+    wait_status(5'd7, 0, "read returned from the held lane");
+    wait_status(5'd8, 0, "first read beside the held lane");
+    wait_status(5'd9, 0, "second read beside the held lane");
+    lane_delay[0] = 20;
 
     repeat (20) @(posedge clk);
     register_read(7'h1F, value);
