@@ -488,8 +488,10 @@ module mirror_engine
   assign head_split = !queue_write[0] && read_room_partial && queue_blocks[0] > 16'd8;
   assign head_chunk_last = queue_blocks[0] <= 16'd16 && !head_split;
   assign head_chunk_count = head_split ? 5'd8 : head_full_count;
+  // A host write in the issue slot keeps its place in the write queue, where it goes back if returned
   assign planner_wants = queue_count != 2'd0 && free_tag_found
-                         && (queue_write[0] ? !fill_valid && write_pending != 4'(WRITE_CHUNKS)
+                         && (queue_write[0] ? !fill_valid && write_pending + 4'(slot_valid && slot_kind == ISSUE_HOST_WRITE)
+                                                             < 4'(WRITE_CHUNKS)
                                             : read_pending != 3'(READ_CHUNKS));
 
   // Rebuild takes the allocator first, because its share is separate

@@ -98,14 +98,21 @@ module mirror_engine_tb;
     end
   end
 
-  // Hold lane 1 in the cycle after a host read for it enters the issue slot
+  // Hold lane 1 in the cycle after a chosen host command enters the issue slot
+  logic slot_seen = 1'b0;
+
   always @(negedge clk) begin
-    if (trap_armed && dut.slot_valid && dut.slot_kind == 2'd1 && dut.slot_lanes == 2'b10) begin
-      held[1] = 1'b1;
-      lane_passthrough_busy[1] = 1'b1;
-      trap_armed = 1'b0;
-      trapped = 1'b1;
+    if (trap_armed && dut.slot_valid && !slot_seen && dut.slot_kind == trap_kind && dut.slot_lanes == trap_lanes) begin
+      if (trap_skip > 0) begin
+        trap_skip--;
+      end else begin
+        held[1] = 1'b1;
+        lane_passthrough_busy[1] = 1'b1;
+        trap_armed = 1'b0;
+        trapped = 1'b1;
+      end
     end
+    slot_seen = dut.slot_valid && dut.slot_tag == dut.lane_cmd_tag && dut.lane_cmd_valid == 2'b00;
   end
 
   // The window never holds a position that a tracked write or stage A overlaps
@@ -197,6 +204,9 @@ module mirror_engine_tb;
   int          last_copy_read = -1;
   logic        trap_armed = 1'b0;
   logic        trapped = 1'b0;
+  logic [1:0]  trap_kind = 2'd1;
+  logic [1:0]  trap_lanes = 2'b10;
+  int          trap_skip = 0;
 
   assign lane_failed = failed_level;
   assign lane_cmd_ready = ~failing & ~failed_level & ~held;
@@ -1093,13 +1103,13 @@ module mirror_engine_tb;
     command(5'd6, 1'b0, 0, 4);
     repeat (20) @(posedge clk);
     trap_armed = 1'b1;
+    value = 32'(lane_commands[0]);
     command(5'd7, 1'b0, 8, 4);
     repeat (20) @(posedge clk);
-    value = 32'(lane_commands[0]);
     command(5'd8, 1'b0, 16, 4);
     command(5'd9, 1'b0, 24, 4);
     repeat (300) @(posedge clk);
-    if (!trapped || lane_commands[0] < int'(value) + 2) begin
+    if (!trapped || lane_commands[0] != int'(value) + 3) begin
       $display("ERROR: lane 0 took %0d reads while lane 1 was held (trap %0d)", lane_commands[0] - int'(value), trapped);
       errors++;
     end else begin
@@ -1113,6 +1123,33 @@ module mirror_engine_tb;
     wait_status(5'd8, 0, "first read beside the held lane");
     wait_status(5'd9, 0, "second read beside the held lane");
     lane_delay[0] = 20;
+
+    // The second chunk of a mirrored write is loaded, then lane 1 becomes held: the
+    // chunk goes back to the write queue, a read goes to lane 0, and the write ends
+    // with its data at the right LBAs
+    $display("test: write chunk loaded for a lane that becomes held");
+    trapped = 1'b0;
+    trap_kind = 2'd0;
+    trap_lanes = 2'b11;
+    trap_skip = 1;
+    trap_armed = 1'b1;
+    command(5'd10, 1'b1, 64, 32);
+    do begin
+      @(negedge clk);
+    end while (!trapped);
+    value = 32'(lane_commands[0]);
+    command(5'd11, 1'b0, 120, 4);
+    repeat (300) @(posedge clk);
+    if (lane_commands[0] != int'(value) + 1 || slot_status[10] >= 0) begin
+      $display("ERROR: lane 0 took %0d reads beside a returned write chunk (write status %0d)",
+               lane_commands[0] - int'(value), slot_status[10]);
+      errors++;
+    end
+    held[1] = 1'b0;
+    lane_passthrough_busy[1] = 1'b0;
+    wait_status(5'd10, 0, "write with a returned chunk");
+    wait_status(5'd11, 0, "read beside the returned write chunk");
+    compare_drives(64, 95, "write with a returned chunk");
 
     repeat (20) @(posedge clk);
     register_read(7'h1F, value);
