@@ -743,7 +743,8 @@ the same bit layout.
      - a relayed IU is waiting
    * - 3
      - a lane has declared its drive failed, the mirror engine has failed a drive for a
-       write error, or a rebuild read has failed (MIRROR_STATUS tells which)
+       write error or a rebuild that stopped on an error, or a rebuild read has failed
+       (MIRROR_STATUS tells which)
    * - 4
      - a rebuild has finished
    * - 5
@@ -914,21 +915,32 @@ The mirror engine owns words 0x18 to 0x1F. Drive states are encoded as 0
 after reset. A lane that reports a failure moves its drive from member or
 rebuilding to failed and sets its interrupt cause. You start a rebuild by
 writing the end LBA, then the start bit with the source drive. The source must
-be a member and the target lane must not be failed, or the start is ignored.
+be a member, the target lane must not be failed and CONTROL.jbod must be 0, or
+the start is ignored. While a rebuild is active the engine does not read as
+idle, so you must not set JBOD mode then.
 The rebuild copies LBA 0 up to the end LBA minus one in chunks of 8 sectors,
 with up to two chunks in flight, and the window position is the first LBA of
 the newer chunk being copied. When it finishes, the target becomes a member.
-When it stops early, the target becomes failed. When it stops because the
-source reported a medium error on a rebuild read, the read error flag and cause
-are set, the source stays a member, and the window position is the first LBA
-of the chunk whose read failed. A host write that the drive refuses with a
-medium error fails that drive, with its failure cause, unless the drive holds
-the last complete copy. Interrupt causes are cleared by writing 1, and the
-engine's interrupt request is asserted while any cause is set. That request does
-not reach IRQ_STATUS itself. A drive that the engine fails and a rebuild read
-error raise IRQ_STATUS bit 3, and a finished rebuild bit 4, so you read
-MIRROR_STATUS after those interrupts. A rebuild stopped by the register gives
-no interrupt.
+When it stops early, the target becomes failed. When it stops on an error (a
+copy write or read error, or a lost drive), the target's failed cause is also
+set, unless its lane had failed it already. When it stops because the source
+reported a medium error on a rebuild read, the read error flag and cause are
+set once the stop has settled, the source stays a member, and the window
+position is the first LBA of the chunk whose read failed. A source that is
+lost during the rebuild sets its own failed cause and never the read error,
+even though its lane ends the rebuild read with an error first.
+
+A host write that the drive refuses with a medium error fails that drive,
+with its failure cause, unless the drive holds the last complete copy. The
+write then ends with the write error even if the rebuilding drive completed
+it. When both members refuse a write in the same cycle, drive 0 is failed and
+drive 1 is kept as the last complete copy. Interrupt causes are cleared by
+writing 1, and the engine's interrupt request is asserted while any cause is
+set. That request does not reach IRQ_STATUS itself. A drive that the engine
+fails, including a target failed by a rebuild that stopped on an error, and a
+rebuild read error raise IRQ_STATUS bit 3, and a finished rebuild bit 4, so you
+read MIRROR_STATUS after those interrupts. A rebuild stopped by the register
+alone gives no interrupt.
 
 .. list-table::
    :header-rows: 1
@@ -979,8 +991,9 @@ no interrupt.
      - REBUILD_CONTROL
      - 10
      - RO
-     - Read error: the last rebuild stopped on a medium error of the source.
-       Cleared by the next start.
+     - Read error: the last rebuild stopped on a medium error of the source,
+       which was still a member when the stop settled. Cleared by the next
+       start.
    * - 0x1B
      - REBUILD_END_LOW
      - 31:0
@@ -1007,8 +1020,8 @@ no interrupt.
      - 4:0
      - W1C
      - Interrupt causes: drive 0 failed, drive 1 failed, rebuild done,
-       rebuild stopped, rebuild read error. A read error also sets the
-       stopped cause.
+       rebuild stopped, rebuild read error. A stop on an error also sets the
+       target's failed cause, and a read error also sets the stopped cause.
    * - 0x1F
      - MIRROR_STATUS
      - 13:8
@@ -1018,8 +1031,8 @@ no interrupt.
      - MIRROR_STATUS
      - 16
      - RO
-     - Engine idle: no command, chunk, status or feed outstanding. Change the
-       JBOD mode only while this bit reads 1.
+     - Engine idle: no command, chunk, status or feed outstanding and no
+       rebuild active. Change the JBOD mode only while this bit reads 1.
 
 SATA lane registers
 ~~~~~~~~~~~~~~~~~~~
@@ -1513,7 +1526,11 @@ Requests that meet on one resource
    * - A command for a lane that runs a pass-through
      - A RAID-1 read goes to the other member when that drive holds the data. Other
        commands for the lane wait, and are issued in their usual order once the
-       pass-through has ended.
+       pass-through has ended. A command already waiting for issue when the hold
+       begins is put back, so commands for the other lane are not held up.
+   * - Medium errors from both members on one write in the same cycle
+     - Drive 0 is failed and drive 1 stays a member; the write ends with the write
+       error (ASC 0Ch).
    * - Two commands with the same host tag
      - The second gets a Response IU with OVERLAPPED TAG ATTEMPTED, and the first goes on.
    * - A 33rd open command

@@ -250,7 +250,9 @@ then.
 
 A read is checked against the rebuild window only. A read that ends below the trailing
 position (below 8w while nothing is held) is behind the window and may go to either
-drive. Any other read goes to the healthy drive.
+drive. Any other read goes to the healthy drive. While the rebuild stops, no read is
+behind the window and the target serves no read, because the trailing position may
+already have moved past a chunk whose copy write failed.
 
 Rebuild
 ~~~~~~~
@@ -276,12 +278,23 @@ on the source stop the rebuild, which then takes no new position. A chunk that h
 for its read or write still gets it, a read that completes after the stop is dropped
 instead of written, and the newer chunk is dropped without a read when the older one's
 read fails. Dropped chunks return their sectors through the lane feeder in ring order.
-Once no chunk is left, the target becomes failed. A read error on the source also sets
-the read error flag and cause in the mirror engine's registers, and the window position
-is set to the failed chunk, so that WINDOW_LOW and WINDOW_HIGH give its first LBA. The source stays a member. The rebuild stops rather than
-skip the chunk, because the target would otherwise become a member that never received
-those eight LBAs. You can have the host write the unreadable block again, which lets the
-drive reallocate it, and then start the rebuild again.
+Once no chunk is left, the target becomes failed. When the stop came from an error (a
+copy write or read error, or a lost drive) and not from the register alone, the engine
+also sets the target's failed cause and raises its error interrupt at that point, as for
+any drive that it fails. A target that its own lane failed has both already. A
+read error on the source sets the window position to the failed chunk, so that
+WINDOW_LOW and WINDOW_HIGH give its first LBA, and the source stays a member. The rebuild
+stops rather than skip the chunk, because the target would otherwise become a member
+that never received those eight LBAs. You can have the host write the unreadable block
+again, which lets the drive reallocate it, and then start the rebuild again.
+
+The read error flag and cause are set only when the stop has settled, and only if the
+source is still a member then. A lane that loses its drive ends its tags with
+``done_error`` before it raises ``failed``, so a pulled source first looks like a read
+error. Its flush ends at most 32 tags, one a cycle, once its two-entry read FIFO has
+drained, while the failed chunk's drop through the lane feeder alone takes 64 cycles
+per sector. ``failed`` has therefore risen before the stop settles, and a pulled source
+is reported as a lost drive (its own failed cause) without the read error.
 
 Rebuild rate
 ~~~~~~~~~~~~
@@ -392,7 +405,8 @@ and on whether another drive holds the data:
      - RAID-1, the drive holds the last complete copy (the other drive is failed,
        absent or rebuilding)
      - stays a member
-     - the command ends with CHECK CONDITION, MEDIUM ERROR, ASC 0Ch (write error)
+     - the command ends with CHECK CONDITION, MEDIUM ERROR, ASC 0Ch (write error),
+       whatever the rebuilding drive returns
    * - host write
      - JBOD
      - stays a member
@@ -409,13 +423,23 @@ and on whether another drive holds the data:
 Only the command whose chunk failed is affected, and the other chunks of that command
 go on. A write completion counts in the join only while its drive is in service, so a
 write that completed on a drive that has since been failed, or on a target whose
-rebuild stopped, cannot give GOOD status on its own.
+rebuild stopped, cannot give GOOD status on its own. A write error on a drive that is
+kept marks its command for the write error at the chunk's join, so a write that the
+last complete copy refused never ends with GOOD because the rebuilding drive took it.
+The LBAs of a write that ends with a write error hold undefined data, and the two
+drives may differ there until the host writes them again.
+
+When both lanes end the same write with an error in one cycle, drive 0 is judged first:
+drive 1's error fails drive 1 only if drive 0 is not failed in that cycle. Drive 0 is
+then failed, drive 1 stays as the last complete copy, and the command ends with the
+write error, so one cycle of errors never takes both members.
 
 A lane that fails ends its outstanding tags with ``done_error`` set before it raises
-``failed``, and the engine cannot tell those completions from medium errors. The rules
-above are therefore chosen so that they also hold for a failing drive: a read goes to
-the other drive, a write fails the drive (which ``failed`` then confirms), and a write
-on the last complete copy waits for ``failed`` to mark the drive.
+``failed``, and the engine cannot tell those completions from medium errors when they
+arrive. The rules above are therefore chosen so that they also hold for a failing
+drive: a read goes to the other drive, a write fails the drive (which ``failed`` then
+confirms), a write on the last complete copy ends with the write error, and a rebuild
+read is judged when the stop settles (see Rebuild).
 
 ATA pass-through on a lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,9 +449,13 @@ While a lane runs a pass-through command for the microcontroller, it holds
 command for that lane into the issue slot, so the slot stays free for the other lane.
 A RAID-1 read goes to the other member when that drive holds the data, and waits
 otherwise. A mirrored write chunk waits for both members, and a rebuild read or write
-waits for its own lane. A command that was already in the slot when the hold began
-waits there until the lane takes it. When ``lane_passthrough_busy`` falls, the chunks
-that waited are issued in their usual order. The held lane drains its queue without
+waits for its own lane. A command that is in the slot when a lane that it needs becomes
+held goes back, because the hold can last seconds and would otherwise stop the other
+lane too: a host chunk returns to its place in its queue (a read may then go to the
+other member), and a rebuild command to the rebuild window, which asks for it again. A
+command that a lane takes in the cycle its hold begins is issued. When
+``lane_passthrough_busy`` falls, the chunks that waited are issued in their usual
+order. The held lane drains its queue without
 anything from the issue slot, because the write data of its queued chunks comes from the
 lane feeder's queue, which holds only chunks already issued. The hold therefore always
 ends, and no chunk waits for ever.
@@ -436,8 +464,11 @@ RAID-1 and JBOD
 ~~~~~~~~~~~~~~~
 
 In RAID-1 mode LUN 0 is the mirror. In JBOD mode, set in the CONTROL register while no
-command is outstanding, LUN n is drive n, and the tracker, the window and the
-completion join are bypassed. Status then follows the one drive's completion.
+command is outstanding and no rebuild runs, LUN n is drive n, and the tracker, the
+window and the completion join are bypassed. Status then follows the one drive's
+completion. A rebuild start is ignored while JBOD is set, and an active rebuild keeps
+the engine's idle bit low, so the mode does not change under a rebuild that the
+microcontroller waits for.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -542,6 +573,8 @@ Other decisions in the models:
 * Writes go to both the member and the rebuilding drive on either side of the
   window. Reads at or ahead of the window go to the member.
 * If the rebuild source fails, the rebuild stops and the target is failed too.
+* A write chunk that completes on no drive in service ends its command with
+  CHECK CONDITION MEDIUM ERROR.
 * The rebuild uses one tag on each drive, so the source never holds two copy
   reads and the target never two copy writes. The older copy writes, the newer
   one reads, and the newer one's read waits for the older one's.
@@ -556,8 +589,6 @@ reservation in one step, cannot show. The chunk's next state, sector included, i
 computed before the shift. And when the older chunk was dropped while the newer one
 had its data and waited to be written, the newer one waited for ever, because only the
 older chunk asks for a write. The model drops such a copy, and the RTL now does too.
-* A write chunk that completes on no drive in service ends its command with
-  CHECK CONDITION MEDIUM ERROR.
 
 
 Clocks
@@ -917,9 +948,9 @@ Open items
 The following behaviour is not built, and is listed here so that you do not rely on it:
 
 - The mirror engine's interrupt request (any cause in MIRROR_STATUS) has no bit of its
-  own in IRQ_STATUS. The engine's own drive failures and rebuild read errors share bit
-  3 with the lanes' failures, and a rebuild stopped by the register raises no
-  interrupt.
+  own in IRQ_STATUS. The engine's own drive failures, rebuilds that end on an error and
+  rebuild read errors share bit 3 with the lanes' failures, and a rebuild stopped by
+  the register raises no interrupt.
 - ``lane_passthrough_busy`` is tied low at the mirror engine until the lanes drive it.
 
 - NCQ error recovery. An NCQ error marks the drive failed, even when it holds the last
