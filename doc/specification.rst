@@ -477,7 +477,11 @@ The ordering rules of the mirror are the main job of the block, so they were
 model-checked in Murphi before the mirror engine's RTL was written. ``make model``
 builds and runs both models. The message model covers the command unit, the mirror
 engine, the rebuild with two chunks in flight and two drives that complete out of
-order, with a drive that fails or aborts its queue mid-write. The hazard model covers
+order, with a drive that fails or aborts its queue mid-write. A second configuration
+of it has three LBAs and one command, so that the window takes a new position while
+the older copy writes, and lets a drive refuse one command with a medium error and
+keep running. The message model also checks that GOOD status leaves the data on
+every drive that is or will become a member. The hazard model covers
 stages D, H and A cycle by cycle with the tracker and a window of up to two positions.
 Both check that the drives hold equal data behind the
 window, that status follows both completions, that a sector is freed only after every
@@ -560,6 +564,13 @@ the engine without the rule, and the test that covers the case.
        drive 1 completes, and the join counts the old completion of a drive
        that no longer holds the data.
      - not yet covered by a bench run
+   * - A write error on a drive kept as the last complete copy ends the
+       command with the write error, whatever the rebuilding drive returns.
+     - Message model, steady configuration, 23 steps: drive 1 fails and is
+       rebuilt, a write completes on drive 1, drive 0 refuses it and stays a
+       member, and the join sends GOOD for data that no member holds.
+     - Unit bench of the mirror engine: writes behind and ahead of the window
+       refused by the source and taken by the target
 
 Other decisions in the models:
 

@@ -13,6 +13,7 @@ const
   FAILURES: 2;
   REPLACEMENTS: 1;
   STALE: COMMANDS + 1;
+  MEDIUM_ERRORS: 0;
   REBUILD_TAG: TAGS;
 
 type
@@ -24,7 +25,8 @@ type
   qtag_t: 0..TAGS;
   copy_t: 0..COPIES - 1;
   entry_t: 0..TRACKED - 1;
-  value_t: 0..STALE;
+  -- values past STALE stand for data lost to a write error
+  value_t: 0..STALE + 1;
   sector_t: 0..WRITE_SECTORS + READ_SECTORS + REBUILD_SECTORS - 1;
   class_t: enum { WRITE_CLASS, READ_CLASS, REBUILD_CLASS };
   ring_count_t: 0..WRITE_SECTORS;
@@ -494,8 +496,50 @@ begin
   copy_settle();
 end;
 
+-- Medium errors: declarations ---------------------------------------------------
+
+-- A drive ends one tag with an error and keeps running. The engine cannot tell
+-- that from a failing lane's flush, so the same policy takes both: a write error
+-- fails the drive while the other drive is a member whose lane has not raised
+-- failed, and otherwise marks the command for the write error. The model orders
+-- completions, so drive 0's error being judged first in a cycle with both is one
+-- of its interleavings.
+const
+  LOST: STALE + 1;
+
+var
+  medium_errors: 0..MEDIUM_ERRORS;
+
+procedure reset_medium_errors();
+begin
+  medium_errors := 0;
+end;
+
+procedure write_error(d: drive_t; tag: tag_t);
+begin
+  if drive_state[d] != FAILED then
+    if drive_state[1 - d] = MEMBER & !lanes[1 - d].failed then
+      drive_state[d] := FAILED;
+      for t: tag_t do
+        if chunks[t].state = WRITE_ISSUED & chunks[t].lanes[d] then
+          chunks[t].bad[d] := true;
+        end;
+      end;
+      if rebuild.active & (rebuild.source = d | rebuild.target = d) then
+        rebuild.abort := true;
+        copy_settle();
+      end;
+    else
+      slots[chunks[tag].slot].failed := true;
+    end;
+  end;
+end;
+
+-- End of medium error declarations ------------------------------------------------
+
 procedure reset_all();
 begin
+  reset_medium_errors();
   for s: slot_t do
     undefine slots[s];
     slots[s].state := SLOT_IDLE;
@@ -967,9 +1011,12 @@ ruleset d: drive_t do
         error "completion for a tag the engine does not expect";
       end;
       chunks[tag].done[d] := true;
-      chunks[tag].bad[d] := bad;
+      chunks[tag].bad[d] := bad | drive_state[d] = FAILED;
       switch chunks[tag].state
       case WRITE_ISSUED:
+        if bad then
+          write_error(d, tag);
+        end;
         write_join(tag);
       case READ_ISSUED:
         if bad then
@@ -1075,6 +1122,44 @@ begin
   push_feed(REBUILD_TAG);
 end;
 
+-- Medium errors: rules ------------------------------------------------------------
+
+-- A write that the drive refuses leaves neither the old nor the new data, and a
+-- read that it cannot serve returns no data
+ruleset d: drive_t; tag: qtag_t do
+  rule "drive reports a medium error"
+    !lanes[d].failing & medium_errors < MEDIUM_ERRORS
+    & (lanes[d].queue[tag].state = TAG_WRITE_DATA | lanes[d].queue[tag].state = TAG_READ_WAIT)
+  ==>
+  begin
+    medium_errors := medium_errors + 1;
+    if lanes[d].queue[tag].state = TAG_WRITE_DATA then
+      lanes[d].media[lanes[d].queue[tag].lba] := LOST;
+    end;
+    undefine lanes[d].queue[tag];
+    lanes[d].queue[tag].state := TAG_NONE;
+    push_done(d, tag, true);
+  end;
+end;
+
+-- GOOD status means the data, or a later write's, is on every drive that is a
+-- member, and on a rebuilding drive where the copy has passed; where it has not,
+-- the source is checked and the copy will bring the data
+invariant "good write status only with the data on every member"
+  forall s: slot_t do
+    (slots[s].state = SLOT_STATUS & slots[s].write & !slots[s].failed)
+    -> forall l: lba_t do
+         (slots[s].lba <= l & l < slots[s].lba + slots[s].count)
+         -> forall d: drive_t do
+              lanes[d].failing | drive_state[d] = FAILED
+              | (drive_state[d] = REBUILDING & !(rebuild.active & l < rebuild.copied))
+              | (slots[s].value <= lanes[d].media[l] & lanes[d].media[l] <= COMMANDS)
+            end
+       end
+  end;
+
+-- End of medium error rules ---------------------------------------------------------
+
 -- Drained system, so that deadlock detection sees only stuck work
 rule "idle"
   issued = COMMANDS & command_count = 0 & chunking_count = 0 & status_count = 0
@@ -1089,7 +1174,8 @@ end;
 
 invariant "drives equal behind the window"
   forall l: lba_t do
-    (read_eligible(0, l) & read_eligible(1, l) & !tracked(l))
+    (read_eligible(0, l) & read_eligible(1, l) & !tracked(l)
+     & lanes[0].media[l] != LOST & lanes[1].media[l] != LOST)
     -> lanes[0].media[l] = lanes[1].media[l]
   end;
 
