@@ -417,8 +417,9 @@ and on whether another drive holds the data:
      - the rebuild stops with its read error flag and cause (see Rebuild)
    * - rebuild write
      - to the target
-     - failed when the rebuild stops
-     - the rebuild stops
+     - failed when the rebuild stops, with its failed cause and the error
+       interrupt
+     - the rebuild stops, and no read goes to the target until then
 
 Only the command whose chunk failed is affected, and the other chunks of that command
 go on. A write completion counts in the join only while its drive is in service, so a
