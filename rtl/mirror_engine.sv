@@ -1260,10 +1260,10 @@ module mirror_engine
 
   // Register writes and drive state changes
   logic        engine_idle;
+  logic [47:0] window_lba;
 
   // A rebuild that ends on an error fails its target like any other drive failure
   assign target_fault = rebuild_aborted && rebuild_faulted && drive_state[rebuild_target] == DRIVE_REBUILDING;
-  logic [47:0] window_lba;
 
   assign window_lba = {window_position, 3'b000};
   assign engine_idle = !d_valid && !h_valid && !a_valid && queue_count == 2'd0 && !slot_valid && !rebuild_active
