@@ -432,14 +432,57 @@ foreach gate $root_gates {
   puts "cts: $unit trunk of [llength $buffers] buffers to [format {%.0f %.0f} {*}$end], [llength [[output_net [lindex $buffers end]] getITerms]] pins at its end"
 }
 
+# Copy the test-clock mux for the root gates beyond the fanout limit
+# The mux output may drive eight pins, the constraints' limit. With a gate
+# per unit it drove eleven, and sign-off failed it on fanout in every mode
+# (layout b46). A copy of the mux beside it, on the same inputs, takes the
+# root gates that do not fit. The SATA branch, the free-running trunk and
+# the BIST mux stay on the first mux.
+set fanout_limit 8
+set mux_cells [list $core_mux]
+set spare_gates {}
+set kept [expr {[llength [$core_net getITerms]] - 1}]
+foreach gate [lreverse $root_gates] {
+  if {$kept <= $fanout_limit} break
+  lappend spare_gates $gate
+  incr kept -1
+}
+set copy_number 0
+while {[llength $spare_gates] > 0} {
+  set name [$core_mux getName]_copy$copy_number
+  set copy [odb::dbInst_create $block [$core_mux getMaster] $name]
+  foreach term [$core_mux getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block ${name}_clock]
+  $copy_net setSigType CLOCK
+  foreach term [$copy getITerms] {
+    if {[$term isOutputSignal]} {
+      $term connect $copy_net
+    }
+  }
+  foreach gate [lrange $spare_gates 0 [expr {$fanout_limit - 1}]] {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $copy_net
+  }
+  set spare_gates [lrange $spare_gates $fanout_limit end]
+  incr copy_number
+  move_to $copy [expr {$pll_x + 15.0}] [expr {$pll_y - 2 * $copy_number * $row_height}]
+  lappend mux_cells $copy
+}
+puts "cts: [expr {[llength $mux_cells] - 1}] copies of the test-clock mux"
+
 # Legalize the moved roots and the new buffers, then fix the roots
 # Repair would otherwise move the root gates towards their loads, which
 # lengthens the mux output and slows every branch.
 detailed_placement
-foreach inst [concat $core_mux $root_cells] {
+foreach inst [concat $mux_cells $root_cells] {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap inst [concat $core_mux $root_cells] {$inst getName}]
+set_dont_touch [lmap inst [concat $mux_cells $root_cells] {$inst getName}]
 puts "cts: lane branch ends at [location [lindex $lane_buffers end]]"
 dict for {unit trunk} $trunks {
   puts "cts: $unit trunk ends at [location [lindex $trunk end end]]"
@@ -468,9 +511,10 @@ foreach net [concat $fixed_nets $trunk_ends] {
 }
 set_dont_touch [concat [lmap inst $trunk_buffers {$inst getName}] $fixed_nets]
 
-# Leave the mux output unbuffered as well, or the builder delays the SATA
-# branch to balance it against the trunks. It drives only the trunk, the
-# branch, the root gates and the BIST mux.
+# Leave the mux outputs unbuffered as well, or the builder delays the SATA
+# branch to balance it against the trunks. They drive only the trunk, the
+# branch, the root gates and the BIST mux. So is the PLL pin's net, which
+# the builder buffered once it reached a copy of the mux (layout b48).
 # Leave the outputs of the clock gates that synthesis inferred out of the
 # trees as well. Each gate holds at most eight registers near it. The
 # builder balanced every gate's registers against the deepest branch, with
@@ -478,7 +522,7 @@ set_dont_touch [concat [lmap inst $trunk_buffers {$inst getName}] $fixed_nets]
 # crossbar registers came 4.3 ns after the PLL pin. A buffer beside each
 # gate drives its registers instead, once the trees stand.
 set gate_nets [lmap inst $gates {[output_net $inst] getName}]
-set_cts_config -skip_nets [concat $fixed_nets [$core_net getName] $gate_nets]
+set_cts_config -skip_nets [concat $fixed_nets [$pll_net getName] [lmap inst $mux_cells {[output_net $inst] getName}] $gate_nets]
 puts "cts: [llength $fixed_nets] fixed trunk nets, trees start at $trunk_ends, [llength $gates] gates left to their own buffers"
 
 # Save the trunks for trials of the tree

@@ -70,9 +70,10 @@ if {[dict size $sinks] == 0} {
   exit 1
 }
 
-# Find the test-clock mux and the root gates behind it
-# The mux takes the PLL output pin. A root gate is a clock gate in
-# clock_reset whose clock pin is on the mux output.
+# Find the test-clock muxes and the root gates behind them
+# The mux takes the PLL output pin, and so do its copies, which share out
+# the root gates under the fanout limit. A root gate is a clock gate in
+# clock_reset whose clock pin is on a mux output.
 proc output_term {inst} {
   foreach term [$inst getITerms] {
     if {[$term isOutputSignal]} {
@@ -82,25 +83,31 @@ proc output_term {inst} {
   return "NULL"
 }
 set pll_net [[[$block findInst u_usb_phy] findITerm clk_pll] getNet]
-set core_mux "NULL"
+set core_muxes {}
 foreach term [$pll_net getITerms] {
   if {[$term isInputSignal] && [string match sg13g2_mux2_* [[[$term getInst] getMaster] getName]]} {
-    set core_mux [$term getInst]
+    lappend core_muxes [$term getInst]
   }
 }
-if {$core_mux eq "NULL"} {
+if {[llength $core_muxes] == 0} {
   puts "clock: FAIL no test-clock mux on the PLL output"
   exit 1
 }
-set roots [dict create [$core_mux getName] free]
-foreach term [[[output_term $core_mux] getNet] getITerms] {
-  set inst [$term getInst]
-  if {[$term isInputSignal] && [string match *u_clock_reset.* [$inst getName]]
-      && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
-    dict set roots [$inst getName] gate
+set roots [dict create]
+set mux_of [dict create]
+foreach mux $core_muxes {
+  dict set roots [$mux getName] free
+  dict set mux_of [$mux getName] $mux
+  foreach term [[[output_term $mux] getNet] getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [string match *u_clock_reset.* [$inst getName]]
+        && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+      dict set roots [$inst getName] gate
+      dict set mux_of [$inst getName] $mux
+    }
   }
 }
-puts "clock: test-clock mux [$core_mux getName], [expr {[dict size $roots] - 1}] root gates"
+puts "clock: [llength $core_muxes] test-clock muxes [lmap mux $core_muxes {$mux getName}], [expr {[dict size $roots] - [llength $core_muxes]}] root gates"
 
 # Trace a clock net back to its root
 # Each net gives its root and the last trunk pin before it, which is the
@@ -189,17 +196,20 @@ dict for {name pin} $sinks {
 }
 
 # Report each root against its shares and the cap
+# A copy of the mux that drives root gates alone has no sinks of its own.
 # The mux segment runs from the PLL pin to the mux output, the gate segment
 # to the root gate's output, the trunk to the last trunk buffer's output,
 # and the tree from there to the sink.
 set failed 0
-set mux_out [term_name [output_term $core_mux]]
-set mux_time [arrival $mux_out]
 dict for {source kind} $roots {
+  set mux_out [term_name [output_term [dict get $mux_of $source]]]
+  set mux_time [arrival $mux_out]
   set label [expr {$kind eq "free" ? "free-running" : [lindex [split $source .] end-1]}]
   if {![dict exists $by_root $source]} {
-    puts "CLOCK root $label FAIL no sinks"
-    incr failed
+    if {$kind eq "gate"} {
+      puts "CLOCK root $label FAIL no sinks"
+      incr failed
+    }
     continue
   }
   set members [lsort -real -index 0 [dict get $by_root $source]]
