@@ -617,7 +617,9 @@ Clock tree
 The clock-tree step finds its roots in the placed netlist. The test-clock mux of
 clk_core is the cell on the PLL pin ``clk_pll``, and every clock gate of clock_reset
 whose clock pin is on the mux output is a root gate. The mux and the root gates are
-moved to the PLL pin, and each root gate drives a strong buffer beside it. Each root
+moved to the PLL pin, and each root gate drives a strong buffer beside it. The mux
+output may drive eight pins at most, so a copy of the mux, on the same inputs, takes
+the root gates beyond that. Each root
 then drives a trunk of its own to the centre of its loads, which is its unit's region.
 Where that centre lies on a macro, in a fence or in a keep-out, the trunk ends on the
 nearest free side. The free-running clock has a trunk too, for clock_reset, the
@@ -684,7 +686,11 @@ router's extraction. There the mux took 0.32 ns with eight root gates on its out
 the crossbar's, 2.903 ns with a trunk of 0.44 ns and a local tree of 1.84 ns, and the
 BIST's, 2.847 ns with 0.60 ns and 1.62 ns. With the sign-off extraction of the same
 layout the crossbar's latest register came at 2.994 ns. The crossbar's tree takes
-0.14 ns over its share, which its shorter trunk leaves free. A root that the balancing delays carries
+0.14 ns over its share, which its shorter trunk leaves free. The mux output of b46
+drove eleven pins, over the fanout limit of eight, so the clock-tree step now copies the
+mux for the root gates beyond the limit. With the copy (layout b49) the mux takes
+0.19 ns and a root gate 0.25 ns, and the latest register comes at 2.638 ns, which
+leaves the mux and the root gate well within their shares. A root that the balancing delays carries
 those buffers in its trunk, so its trunk exceeds its share by design while its total
 stays within the latest root's. The clock check prints every segment of every root
 against its share, and fails on a sink over 3.0 ns or a root without sinks, not on a

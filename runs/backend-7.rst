@@ -11,11 +11,11 @@ and gives each one a buffer beside it and a trunk to the centre of its
 loads. A bank's early clock goes through the wrapper's own gate, which now
 stands at the bank's clock pin in the channel.
 
-The layouts are b35 to b47. b34 is layout b33 of the main RTL, copied as
+The layouts are b35 to b49. b34 is layout b33 of the main RTL, copied as
 it was built. b35, b40, b43, b45 and b47 lay out the main RTL. b36 to b39
 lay out a working copy of the gate-per-unit RTL taken before its first
-commit, and b41, b42, b44 and b46 the first commit of that RTL (d7efef2),
-merged with this flow on a scratch branch. Each ran at four threads, on a machine whose load
+commit, and b41, b42, b44, b46, b48 and b49 the first commit of that RTL
+(d7efef2), merged with this flow on a scratch branch. Each ran at four threads, on a machine whose load
 stood between 15 and 49.
 
 Trunks alone
@@ -136,6 +136,56 @@ slow-corner parasitics:
 So b46 meets the cap with sign-off's extraction by 6 ps, and the other
 roots of b46 end between 2.768 ns (allocator) and 2.910 ns (free-running).
 
+The mux's fanout
+----------------
+
+``signoff run --only parasitics,slack,clocks,electrical`` on b46 passed
+slack (57 of 57 items; setup +0.093 ns, hold +0.069 ns) and clocks (15 of
+15), but failed electrical in every mode and corner on one pin:
+
+::
+
+  fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_core.u_clock_reset.u_core_test_mux.u_cell/X 11 (at most 8)
+
+Eight root gates, the SATA branch, the free-running trunk and the BIST mux
+hang on the test-clock mux output. The step now copies the mux, on the same
+inputs and beside it, for the root gates beyond the limit of eight. b48
+showed that the builder then buffered the PLL pin's net, which reaches both
+muxes, so that net is now left out of the trees as well (commit ff9618c).
+
+b49 is b46's netlist laid out with that flow. The mux took 0.19 ns instead
+of 0.32 ns, a root gate 0.25 ns instead of 0.31 ns, and 27 buffers instead
+of 41 delay the early roots. It routed with no violation, and its ECO kept
+the third round: setup +0.802 ns, hold +0.073 ns, and on its final layout
+
+::
+
+  clock: 2 test-clock muxes u_core.u_clock_reset.u_core_test_mux.u_cell u_core.u_clock_reset.u_core_test_mux.u_cell_copy0, 8 root gates
+  CLOCK root u_buffer_gate sinks 1354 latest_ns 2.638 at u_core.u_buffer_crossbar.g_channel[2].u_channel.bank_write_data[104]$_DFFE_PP_/CLK
+  CLOCK root u_buffer_gate mux_ns 0.194 share 0.350
+  CLOCK root u_buffer_gate gate_ns 0.251 share 0.350
+  CLOCK root u_buffer_gate trunk_ns 0.437 share 0.600
+  CLOCK root u_buffer_gate tree_ns 1.756 share 1.700 over its share
+  CLOCK PASS
+
+Two SRAM input pins stayed over their slew margin after the ECO's three
+rounds, bank 7's A_BM[33] among them (0.56 ns against the ECO's 0.38 ns).
+``signoff run --only parasitics,slack,clocks,electrical`` on b49 passed
+slack (57 of 57 items; setup +0.267 ns, hold +0.097 ns) and clocks (15 of
+15), and no pin is over its fanout any more. Electrical still failed, on
+data nets that the ECO left: bank 7's A_BM[33] and A_BIST_BM[31] over
+their slew limits (0.63 ns and 0.80 ns against 0.595 ns in the shift mode
+at the slow corner), and two drivers over 300 fF (_54167_/Y 316.6 fF,
+load_slew5881/X 307.6 fF). With sign-off's slow-corner parasitics the clock
+check reads:
+
+::
+
+  CLOCK root u_buffer_gate sinks 1354 latest_ns 2.736 at u_core.u_buffer_crossbar.g_channel[2].u_channel.bank_write_data[104]$_DFFE_PP_/CLK
+  CLOCK PASS
+
+and the other roots end between 2.497 ns (allocator) and 2.649 ns (lane1).
+
 Results
 -------
 
@@ -164,6 +214,7 @@ b45     main         ECO           +0.639 / 0       +0.051           257       f
 b46     gates        ECO           +0.314 / 0       +0.055           608       2.731 to 2.903, see below      39,813
 b47     main         ECO           +0.461 / 0       +0.066           191       free 2.609, buffer 2.652,      39,061
                                                                                bist 2.738
+b49     gates        ECO           +0.802 / 0       +0.073           576       2.473 to 2.638, see below      39,813
 ======  ===========  ============  ===============  ===============  ========  =============================  ======
 
 Overflow is that of the first global route, before repair, in tracks. b39
@@ -180,9 +231,12 @@ b41     2.900  2.874  2.896   2.895  2.911  2.872   3.032   2.953  2.820
 b42     2.853  2.850  2.812   2.842  2.803  2.856   2.891   2.899  2.848
 b42     2.865  2.876  2.796   2.835  2.800  2.852   2.966   2.921  2.853
 b46     2.843  2.814  2.731   2.779  2.736  2.810   2.903   2.847  2.759
+b49     2.529  2.520  2.473   2.597  2.497  2.507   2.638   2.592  2.490
 ======  =====  =====  ======  =====  =====  ======  ======  =====  =========
 
-The second row of b42 is its final layout, after the ECO, and so is b46's.
+The second row of b42 is its final layout, after the ECO, and so are the
+rows of b46 and b49. b48 was stopped after its ECO, because the buffer that
+the builder put on the PLL pin's net hid the muxes from the clock check.
 
 b38's setup misses are paths of the copied RTL, from lane 1's read FIFO
 into the packet buffer's scan observe flop. b42's worst setup path runs
@@ -215,7 +269,9 @@ That is 34 ps under the cap.
 What was not run
 ----------------
 
-No layout of this record went to GDS. The sign-off command ran only its
-parasitics check, on b42 and b46, so every other figure is the router's.
-Sign-off's timing, slew and clock checks were not run on these layouts, nor
-the bench, the equivalence check or the power check.
+No layout of this record went to GDS. The sign-off command ran its
+parasitics check on b42, b46 and b49, and its slack, clocks and electrical
+checks on b46 and b49 alone, so every other figure is the router's. The
+bench, the equivalence check and the power check were not run on these
+layouts, and the main RTL was not laid out again with the copy of the mux,
+which its five loads on the mux output do not call for.

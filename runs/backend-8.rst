@@ -32,17 +32,18 @@ b42     170/200/230/170, gaps 20   105        40          218         18        
 b45     170/200/230/170, gaps 20   9          27          40          12         169                     257
 b46     170/200/230/170, gaps 20   55         16          144         3          387                     608
 b47     170/200/230/170, gaps 20   6          9           17          9          148                     191
+b49     170/200/230/170, gaps 20   33         9           143         5          386                     576
 ======  =========================  =========  ==========  ==========  =========  ======================  =====
 
 b34, b35, b40, b45 and b47 hold the main RTL, b36 to b39 a working copy of
-the gate-per-unit RTL, and b41, b42 and b46 its first commit. b42 and b46
-differ from b41 only in their clock trees, and b45 and b47 from b40 (run
+the gate-per-unit RTL, and b41, b42, b46 and b49 its first commit. b42, b46
+and b49 differ from b41 only in their clock trees, and b45 and b47 from b40 (run
 record backend-7). The
 tightest area was 125% to 130% of what detailed routing can fill on b34 to
 b39, at channel 2's east end until b39 and at the column's north-east
 corner on b39. On b40 it was
-107%, at channel 2's east end, and on b41, b42 and b46 119% to 123%, at
-the column's north-east corner.
+107%, at channel 2's east end, and on b41, b42, b46 and b49 119% to 123%,
+at the column's north-east corner.
 
 The four channels hold the same logic (859 to 882 cells each), the same
 clock gates (30 or so, each at its registers with its buffer) and the same
@@ -96,7 +97,7 @@ b35) and from 1,710 to 110 on the gate-per-unit RTL (b41 against b36), and
 the total from 2,675 to 342 and from 2,216 to 520 (257 and 782 with the
 trunks of b45 and b42). The taller channels draw
 more of the passing nets: on b42 about 760 to 790 nets crossed each end of
-channel 2 and 590 to 660 each end of channel 1. b40 to b43 and b45 to b47
+channel 2 and 590 to 660 each end of channel 1. b40 to b43 and b45 to b49
 routed with no violation. The floorplan check passes on b41 with the
 channel heights it now holds.
 
@@ -104,7 +105,7 @@ What was not run
 ----------------
 
 b39 was stopped after its first global route, and b36 and b37 after global
-routing. Detailed routing was run on b38, b40 to b43 and b45 to b47, none
+routing. Detailed routing was run on b38, b40 to b43 and b45 to b49, none
 of them with register load enables in the bank pipelines beyond those of
 the RTL of commit d7efef2, so the trial of commit 6ab4885 itself was not
 laid out again. The corners above the column, 360 to 550 tracks of overflow on the

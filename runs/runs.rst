@@ -59,6 +59,7 @@ b43     main         routed          +0.146    0         +0.053   302       0   
 b45     main         ECO             +0.639    0         +0.051   257       0    3,093,991   52%    39,061
 b46     gates        ECO             +0.314    0         +0.055   608       0    3,118,249   52%    39,813
 b47     main         ECO             +0.461    0         +0.066   191       0    3,089,504   52%    39,061
+b49     gates        ECO             +0.802    0         +0.073   576       0    3,128,236   52%    39,813
 ======  ===========  ==============  ========  ========  =======  ========  ===  ==========  =====  =====================
 
 b39's timing is that of its clock-tree stage, since it was stopped after
@@ -109,7 +110,7 @@ Records
   top-layer count of the bond pads and on fill density over the PHYs, and
   the project's checks of the same layout.
 - ``backend-7.rst``: a trunk for every root gate of clk_core, found by query,
-  and the roots balanced; layouts b35 to b47, of which b46, with a gate per
-  unit, meets the insertion cap at 2.903 ns in the router's extraction.
+  and the roots balanced; layouts b35 to b49, of which b49, with a gate per
+  unit, ends its latest register 2.638 ns after the PLL pin.
 - ``backend-8.rst``: the passing nets that overflowed the middle bank
   channels' ends, and channels of 170, 200, 230 and 170 um that take them.
