@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before any design work against the requirements alone, in three
 passes that worked ordinary traffic, limits and error cases, and the budgets. A second
 review later worked six more cases through the plan. Every fault below was shown with a
-concrete failing case, and the plan was fixed as the table says. The last column names
+concrete failing case, and the plan was fixed as the table says. Each later change to the
+architecture (clock gating, the two-chunk rebuild, NCQ error recovery and the
+pass-through) was reviewed once more by a reviewer who read only the requirements, the
+specification and the change. The last column names
 the test or run in this repository that covers the fix. A row whose test does not exist
 yet, or has not passed yet, says so. Bench runs are named by their ``+test`` argument
 (see the verification section of the specification).
@@ -140,9 +143,11 @@ Second review
      - One unreadable sector on the last complete copy marks that drive failed and loses
        half the volume.
      - high
-     - Not fixed. NCQ error recovery (READ LOG EXT) is not built, so the drive is still
-       failed. Listed as open in the specification.
-     - No test yet
+     - After an NCQ error the lane reads the NCQ error log (READ LOG EXT, page 10h), ends
+       only the named command with a medium error and issues the others again. The last
+       complete copy and a JBOD disk are never failed for a medium error.
+     - Lane unit bench; mirror engine unit bench; bench run ``drive_fail`` (one
+       unreadable sector on the healthy drive during a rebuild)
    * - 4
      - RAID-1 read chunks queued on a drive that fails are not moved to the good drive.
      - high
@@ -152,9 +157,12 @@ Second review
    * - 5
      - The microcontroller cannot send a cache flush or IDENTIFY to a drive.
      - medium
-     - Not fixed. The register-port ATA pass-through is not built. Listed as open in the
-       specification.
-     - No test yet
+     - The register port has an ATA pass-through per lane: the lane holds new chunks,
+       drains its queue, sends one non-queued command and returns its status and up to
+       512 bytes of PIO data.
+     - Lane and register port unit benches; bench run ``queues`` (SYNCHRONIZE CACHE
+       reaches both drives as FLUSH CACHE EXT after their queues drain, and IDENTIFY
+       DEVICE returns its 512 bytes)
    * - 6
      - A reset that ends before the PLL locks is never seen, so the chip starts from a
        random state.
@@ -163,3 +171,120 @@ Second review
        lock is low, and rst_n does not stop the PLL.
      - Bench run ``idle``, which releases rst_n before the PHY's clocks start and reads
        the register port before and during the lock
+
+Reviews of the closure changes
+------------------------------
+
+Clock gating: a root gate for every clk_core unit that can be idle, their registered
+enables and wake conditions, the lanes' wake detector and the SRAM clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - After nine idle cycles the crossbar's clock is stopped. A requester raises a read,
+       the masked ready lets it wait one cycle for the registered enable, and the read
+       returns in five cycles against the fixed four.
+     - high
+     - The crossbar's gate opens one cycle ahead of each requester's first request, from
+       the requesters' own wake terms, so no request meets a stopped crossbar.
+     - ``clock_reset`` unit bench; the bench's clock-enable probe, which found no buffer
+       request at a closed gate in any run
+   * - G-2
+     - A lane that waits for a link that never comes (an empty bay) keeps its clock
+       running, because it counts as idle only when it runs or has failed.
+     - medium
+     - Not fixed. No workload of the specification has an empty bay, so the power
+       targets are not affected; the cost is power in one-drive use. Listed as a weakness.
+     - None
+   * - G-3
+     - The specification said that the feeder's write-data valid into a lane does not
+       depend on the lane's ready, and left out the feeder as a wake source of a lane.
+       Built from the text, a lane that fails before its DMA Setup would stop and the
+       feeder would wait for it for ever.
+     - medium
+     - The specification names the feeder's write data beside ``lane_cmd_valid`` as the
+       two valids that follow their ready, and the lanes are woken by a feeder word held
+       for them, as the RTL does.
+     - Bench run ``drive_fail``
+   * - G-4
+     - The documents gave the enable's hold as eight idle cycles, one short of the RTL's
+       nine.
+     - low
+     - The documents give nine idle cycles.
+     - ``clock_reset`` unit bench
+
+Two-chunk rebuild: two rebuild chunks in flight, the sector shares, and the mirror
+engine's answer to a medium error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - Drive 0 is the last complete copy and drive 1 rebuilds from it. A host write fails
+       on drive 0 with a medium error and completes on drive 1, and the join returns GOOD
+       for data that only the rebuilding drive holds.
+     - high
+     - A write error on a drive that stays a member as the last complete copy ends the
+       command with MEDIUM ERROR (ASC 0Ch), whatever the rebuilding drive returns.
+     - Mirror engine unit bench; message model configuration ``mirror_steady`` with the
+       invariant that GOOD means the data is on every member
+   * - R-2
+     - The rebuild's copy write fails with a medium error, the window moves past its
+       chunk, and a host read of that chunk can go to the target.
+     - medium
+     - While a rebuild stops, no read counts as behind the window and the target takes
+       no reads.
+     - Mirror engine unit bench
+   * - R-3
+     - A rebuild stopped by a failed copy write raises no interrupt.
+     - medium
+     - A rebuild that stops on an error with the target still rebuilding fails the
+       target and raises the drive-failed interrupt.
+     - Mirror engine unit bench; bench run ``drive_fail``
+   * - R-4
+     - Both lanes report a write error in one cycle, each drive is judged against the
+       other's old state, and both members are failed.
+     - medium
+     - At most one drive is failed in a cycle (drive 1 only if drive 0 is not failed in
+       the same cycle).
+     - Mirror engine unit bench
+   * - R-5
+     - A rebuild start is accepted in JBOD mode and copies LUN 0 over LUN 1.
+     - medium
+     - A start is ignored while JBOD is set, and a running rebuild keeps the engine from
+       reading as idle, so the mode cannot change under it.
+     - Mirror engine unit bench
+   * - R-6
+     - A source drive that is pulled mid-copy ends its tags with errors before it reports
+       failed, and the rebuild reports a medium error of the source.
+     - low
+     - A source read error is reported only once the stop has settled and only if the
+       source is still a member; the margin is stated in the specification, without a
+       proof.
+     - Mirror engine unit bench
+   * - R-7
+     - A host read for lane 1 waits in the issue slot while lane 1 is held by a
+       pass-through for seconds, and lane 0 gets nothing.
+     - low
+     - A command in the slot whose lane becomes held goes back to its queue, and RAID-1
+       reads prefer the other member while a lane is held.
+     - Mirror engine unit bench
+   * - R-8
+     - The message model did not reach the two-chunk steady state or a medium error.
+     - low
+     - A second configuration of the message model (three window positions, one command,
+       one medium error) reaches both.
+     - ``make model`` (``mirror_steady``)
