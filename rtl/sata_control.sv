@@ -2,7 +2,7 @@
 module sata_control
   import sata_pkg::*;
 #(
-  parameter int TIMEOUT_BITS = 24
+  parameter int TIMEOUT_BITS = 31
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -12,6 +12,8 @@ module sata_control
   input  logic       restart,
   input  logic       busy,
   input  logic       passthrough_waiting,
+  input  logic       feed_wait,
+  input  logic       relink,
   input  logic       completion,
   input  logic [5:0] fail_request,
   input  logic       link_receiving,
@@ -33,11 +35,11 @@ module sata_control
 
   state_t state;
   logic [5:0] comreset_count;
-  logic [TIMEOUT_BITS+5:0] idle_count;
+  logic [TIMEOUT_BITS:0] idle_count;
   logic timeout;
   logic [5:0] cause;
 
-  // Gather the reasons to give up the drive; a pass-through command gets 64 times the queued command timeout
+  // Gather the reasons to give up the drive; a pass-through command gets twice the queued command timeout
   assign timeout = passthrough_waiting ? (&idle_count) : (&idle_count[TIMEOUT_BITS-1:0]);
 
   always_comb begin
@@ -72,6 +74,9 @@ module sata_control
           if (failure) begin
             state <= STATE_FAILING;
             fail_cause <= cause;
+          end else if (relink) begin
+            state <= STATE_COMRESET;
+            comreset_count <= '0;
           end
         end
         STATE_FAILING: begin
@@ -91,10 +96,12 @@ module sata_control
   end
 
   // Count cycles without a completion while tags are outstanding or a pass-through command runs
+  // The count stops while a write Data FIS waits for the lane feeder, because the feeder
+  // serves both lanes and a slow drive on the other lane must not fail this one.
   always_ff @(posedge clk) begin
     if (rst || (state != STATE_RUN) || !(busy || passthrough_waiting) || completion) begin
       idle_count <= '0;
-    end else if (!timeout) begin
+    end else if (!timeout && !feed_wait) begin
       idle_count <= idle_count + 1'b1;
     end
   end
@@ -109,8 +116,8 @@ module sata_control
       failed <= 1'b0;
     end else begin
       phy_comreset <= (state == STATE_COMRESET) && (comreset_count != 6'd63);
-      run <= (state == STATE_RUN) && !failure;
-      link_enable <= phy_link_up && (((state == STATE_RUN) && !failure) || (link_enable && link_receiving));
+      run <= (state == STATE_RUN) && !failure && !relink;
+      link_enable <= phy_link_up && (((state == STATE_RUN) && !failure && !relink) || (link_enable && link_receiving));
       abort_all <= (state == STATE_FAILING) || failure;
       failed <= (state == STATE_FAILED) && !restart;
     end

@@ -3,7 +3,7 @@ module sata_lane
   import sata_pkg::*;
 #(
   parameter int LANE = 0,
-  parameter int TIMEOUT_BITS = 24
+  parameter int TIMEOUT_BITS = 31
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -35,6 +35,7 @@ module sata_lane
   input  logic        done_ready,
   output logic [4:0]  done_tag,
   output logic        done_error,
+  output logic        done_aborted,
   input  logic        drive_present,
   input  logic        restart,
   output logic        failed,
@@ -46,7 +47,25 @@ module sata_lane
   input  logic        reg_write,
   input  logic [6:0]  reg_address,
   input  logic [31:0] reg_write_data,
-  output logic [31:0] reg_read_data
+  output logic [31:0] reg_read_data,
+  input  logic        pt_start,
+  input  logic        pt_data_in,
+  input  logic [7:0]  pt_command,
+  input  logic [7:0]  pt_device,
+  input  logic [15:0] pt_features,
+  input  logic [47:0] pt_lba,
+  input  logic [15:0] pt_count,
+  output logic        pt_end,
+  output logic        pt_end_failed,
+  output logic        pt_end_refused,
+  output logic        pt_data_error,
+  output logic [7:0]  pt_status,
+  output logic [7:0]  pt_error,
+  output logic        window_push,
+  output logic [31:0] window_push_data,
+  input  logic        window_empty,
+  input  logic        window_hold,
+  input  logic        window_overflow
 );
 
   logic run;
@@ -109,24 +128,12 @@ module sata_lane
   logic [7:0] log_word;
   logic log_tag_aborted;
   logic log_accept;
-  logic pt_start;
-  logic [7:0] pt_command;
-  logic [7:0] pt_device;
-  logic [15:0] pt_features;
-  logic [47:0] pt_lba;
-  logic [15:0] pt_count;
   logic pt_pending;
   logic pt_issued;
   logic pt_waiting;
-  logic pt_end;
-  logic pt_end_failed;
-  logic pt_data_error;
-  logic [7:0] pt_status;
-  logic [7:0] pt_error;
+  logic pt_relink;
+  logic feed_wait;
   logic fifo_head_valid;
-  logic fifo_pop;
-  logic window_valid;
-  logic window_pop;
 
   logic tx_ready;
   logic phy_up;
@@ -148,7 +155,7 @@ module sata_lane
   // Bring-up and failure handling
   always_comb begin
     fail_request = transport_fail;
-    fail_request[CAUSE_PROTOCOL] = transport_fail[CAUSE_PROTOCOL] || fifo_overflow;
+    fail_request[CAUSE_PROTOCOL] = transport_fail[CAUSE_PROTOCOL] || fifo_overflow || window_overflow;
   end
 
   sata_control #(
@@ -162,6 +169,8 @@ module sata_lane
     .restart(restart),
     .busy(busy),
     .passthrough_waiting(pt_waiting),
+    .feed_wait(feed_wait),
+    .relink(pt_relink),
     .completion(completion),
     .fail_request(fail_request),
     .link_receiving(link_receiving),
@@ -227,17 +236,20 @@ module sata_lane
     .log_tag_aborted(log_tag_aborted),
     .log_accept(log_accept),
     .pt_start(pt_start),
+    .pt_data_in(pt_data_in),
     .pt_command(pt_command),
     .pt_device(pt_device),
     .pt_features(pt_features),
     .pt_lba(pt_lba),
     .pt_count(pt_count),
-    .pt_drained(drain_done),
+    .pt_drained(window_empty),
     .pt_pending(pt_pending),
     .pt_issued(pt_issued),
     .pt_waiting(pt_waiting),
     .pt_end(pt_end),
     .pt_end_failed(pt_end_failed),
+    .pt_end_refused(pt_end_refused),
+    .pt_relink(pt_relink),
     .pt_data_error(pt_data_error),
     .pt_status(pt_status),
     .pt_error(pt_error),
@@ -252,6 +264,9 @@ module sata_lane
     .write_data_ready(write_data_ready),
     .write_data_tag(write_data_tag),
     .write_drop(write_drop),
+    .feed_wait(feed_wait),
+    .window_push(window_push),
+    .window_push_data(window_push_data),
     .push_valid(push_valid),
     .push_address(push_address),
     .push_data(push_data),
@@ -310,13 +325,14 @@ module sata_lane
     .done_ready(done_ready),
     .done_tag(done_tag),
     .done_error(done_error),
+    .done_aborted(done_aborted),
     .completion(completion),
     .outstanding(outstanding),
     .outstanding_count(outstanding_count),
     .busy(busy)
   );
 
-  // Read data towards the buffer, or towards the register window during a pass-through
+  // Read data towards the buffer
   sata_read_fifo u_read_fifo (
     .clk(clk),
     .rst(rst),
@@ -324,7 +340,7 @@ module sata_lane
     .push_valid(push_valid && run),
     .push_address(push_address),
     .push_data(push_data),
-    .pop(fifo_pop),
+    .pop(buf_valid && buf_ready),
     .head_valid(fifo_head_valid),
     .head_address(buf_address),
     .head_data(buf_write_data),
@@ -333,23 +349,21 @@ module sata_lane
   );
 
   assign buf_write = 1'b1;
-  assign buf_valid = fifo_head_valid && !pt_issued;
-  assign window_valid = fifo_head_valid && pt_issued;
-  assign fifo_pop = pt_issued ? window_pop : (buf_valid && buf_ready);
+  assign buf_valid = fifo_head_valid;
   assign queue_idle = !busy;
   assign passthrough_busy = pt_pending;
 
   // Send HOLD only after the head word has waited longer than buffer arbitration allows
-  // The microcontroller reads the window far slower, so the drive is held through most of a pass-through Data FIS.
+  // During a pass-through the shared window asks for HOLD instead, with room for the dwords that follow it.
   always_ff @(posedge clk) begin
-    if (rst || !fifo_head_valid || fifo_pop) begin
+    if (rst || !fifo_head_valid || (buf_valid && buf_ready)) begin
       head_wait <= '0;
     end else if (head_wait != 3'd4) begin
       head_wait <= head_wait + 3'd1;
     end
   end
 
-  assign rx_hold = (fifo_count == 2'd2) || (head_wait == 3'd4);
+  assign rx_hold = pt_issued ? window_hold : ((fifo_count == 2'd2) || (head_wait == 3'd4));
   assign drain_done = (fifo_count == 2'd0);
 
   // Register words of this lane
@@ -377,22 +391,7 @@ module sata_lane
     .error_status(error_status),
     .error_code(error_code),
     .log_accept(log_accept),
-    .log_word(log_word),
-    .pt_pending(pt_pending),
-    .pt_end(pt_end),
-    .pt_end_failed(pt_end_failed),
-    .pt_data_error(pt_data_error),
-    .pt_status(pt_status),
-    .pt_error(pt_error),
-    .window_valid(window_valid),
-    .window_data(buf_write_data),
-    .pt_start(pt_start),
-    .pt_command(pt_command),
-    .pt_device(pt_device),
-    .pt_features(pt_features),
-    .pt_lba(pt_lba),
-    .pt_count(pt_count),
-    .window_pop(window_pop)
+    .log_word(log_word)
   );
 
 endmodule

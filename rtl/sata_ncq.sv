@@ -1,6 +1,6 @@
 // SATA native command queue state
 module sata_ncq #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 4
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -37,6 +37,7 @@ module sata_ncq #(
   input  logic        done_ready,
   output logic [4:0]  done_tag,
   output logic        done_error,
+  output logic        done_aborted,
   output logic        completion,
   output logic [31:0] outstanding,
   output logic [5:0]  outstanding_count,
@@ -65,6 +66,22 @@ module sata_ncq #(
   logic pick_valid;
   logic load;
 
+  // One-hot tag masks of this cycle's events
+  logic [31:0] pick_hot;
+  logic [31:0] reissue_hot;
+  logic [31:0] issue_hot;
+  logic [31:0] log_hot;
+  logic [31:0] lookup_hot;
+  logic [31:0] load_mask;
+  logic [31:0] issue_mask;
+  logic [31:0] fail_mask;
+  logic [31:0] live;
+  logic [31:0] log_end;
+  logic [31:0] take_mask;
+  logic [31:0] complete_mask_live;
+  logic [31:0] abort_mask;
+  logic [31:0] start_mask;
+
   // Command parameters, kept for a reissue after an NCQ error
   logic [SLOTS-1:0] slot_valid;
   logic [4:0] slot_tag [SLOTS];
@@ -73,32 +90,16 @@ module sata_ncq #(
   logic [SLOT_BITS-1:0] free_slot;
   logic slot_free;
 
-  // Find the lowest finished tag
-  always_comb begin
-    pick = 5'd0;
-    pick_valid = 1'b0;
-    for (int t = 31; t >= 0; t--) begin
-      if (finished[t]) begin
-        pick = 5'(t);
-        pick_valid = 1'b1;
-      end
-    end
-  end
+  // Find the lowest finished tag and the lowest aborted tag
+  assign pick_hot = finished & (~finished + 32'd1);
+  assign reissue_hot = aborted & (~aborted + 32'd1);
+  assign pick = encode(pick_hot);
+  assign reissue_tag = encode(reissue_hot);
+  assign pick_valid = |finished;
+  assign reissue_valid = |aborted;
 
   // Move one finished tag a cycle into the completion slot
   assign load = pick_valid && drain_done && (!done_valid || done_ready);
-
-  // Find the lowest aborted tag to issue again
-  always_comb begin
-    reissue_tag = 5'd0;
-    reissue_valid = 1'b0;
-    for (int t = 31; t >= 0; t--) begin
-      if (aborted[t]) begin
-        reissue_tag = 5'(t);
-        reissue_valid = 1'b1;
-      end
-    end
-  end
 
   // Record the first sector of each issued tag; reads use sectors 32 to 63, so bit 5 is not kept
   always_ff @(posedge clk) begin
@@ -111,48 +112,27 @@ module sata_ncq #(
     end
   end
 
-  // Step every tag through issue, completion, abort and reissue
-  always_comb begin
-    write_tag_next = write_tag;
-    outstanding_next = outstanding;
-    finished_next = finished;
-    aborted_next = aborted;
-    error_end_next = error_end;
-    data_sent_next = data_sent;
-    for (int t = 0; t < 32; t++) begin
-      if (load && (pick == 5'(t))) begin
-        outstanding_next[t] = 1'b0;
-        finished_next[t] = 1'b0;
-        aborted_next[t] = 1'b0;
-        error_end_next[t] = 1'b0;
-      end else if (issue_valid && (issue_tag == 5'(t))) begin
-        outstanding_next[t] = 1'b1;
-        write_tag_next[t] = issue_write;
-        data_sent_next[t] = 1'b0;
-        aborted_next[t] = abort_queue;
-      end else if (abort_all && outstanding[t]) begin
-        finished_next[t] = 1'b1;
-        aborted_next[t] = 1'b0;
-      end else if (outstanding[t] && !finished[t]) begin
-        if (aborted[t]) begin
-          if (log_accept && ((log_tag == 5'(t)) || (write_tag[t] && data_sent[t]))) begin
-            finished_next[t] = 1'b1;
-            error_end_next[t] = 1'b1;
-            aborted_next[t] = 1'b0;
-          end else if (reissue_take && (reissue_tag == 5'(t))) begin
-            aborted_next[t] = 1'b0;
-            data_sent_next[t] = 1'b0;
-          end
-        end else if (complete_valid && complete_mask[t]) begin
-          finished_next[t] = 1'b1;
-        end else if (abort_queue) begin
-          aborted_next[t] = 1'b1;
-        end else if (write_started && (lookup_tag == 5'(t))) begin
-          data_sent_next[t] = 1'b1;
-        end
-      end
-    end
-  end
+  // Step every tag through issue, completion, abort and reissue, in order of priority
+  assign issue_hot = 32'd1 << issue_tag;
+  assign log_hot = 32'd1 << log_tag;
+  assign lookup_hot = 32'd1 << lookup_tag;
+  assign load_mask = load ? pick_hot : 32'd0;
+  assign issue_mask = issue_valid ? (issue_hot & ~load_mask) : 32'd0;
+  assign fail_mask = abort_all ? (outstanding & ~load_mask & ~issue_mask) : 32'd0;
+  assign live = outstanding & ~finished & ~load_mask & ~issue_mask & ~fail_mask;
+  assign log_end = log_accept ? (live & aborted & (log_hot | (write_tag & data_sent))) : 32'd0;
+  assign take_mask = reissue_take ? (live & aborted & reissue_hot & ~log_end) : 32'd0;
+  assign complete_mask_live = complete_valid ? (live & ~aborted & complete_mask) : 32'd0;
+  assign abort_mask = abort_queue ? (live & ~aborted & ~complete_mask_live) : 32'd0;
+  assign start_mask = (write_started && !abort_queue) ? (live & ~aborted & ~complete_mask_live & lookup_hot) : 32'd0;
+
+  assign outstanding_next = (outstanding & ~load_mask) | issue_mask;
+  assign write_tag_next = (write_tag & ~issue_mask) | (issue_write ? issue_mask : 32'd0);
+  assign finished_next = (finished & ~load_mask) | fail_mask | log_end | complete_mask_live;
+  assign aborted_next = (aborted & ~load_mask & ~issue_mask & ~fail_mask & ~log_end & ~take_mask) |
+                        (abort_queue ? issue_mask : 32'd0) | abort_mask;
+  assign error_end_next = (error_end & ~load_mask) | log_end;
+  assign data_sent_next = (data_sent & ~issue_mask & ~take_mask & ~(log_end & log_hot)) | start_mask;
 
   // Load the tag words together on any event, so that one clock gate serves them
   assign tag_load = load || issue_valid || abort_all || complete_valid || abort_queue || log_accept ||
@@ -183,7 +163,7 @@ module sata_ncq #(
     if (rst) begin
       drop_valid <= 1'b0;
       drop_tag <= '0;
-    end else if (log_accept && write_tag[log_tag] && !data_sent[log_tag]) begin
+    end else if (log_accept && (|(log_hot & write_tag & ~data_sent))) begin
       drop_valid <= 1'b1;
       drop_tag <= log_tag;
     end else if (issue_valid && (issue_tag == drop_tag)) begin
@@ -252,13 +232,23 @@ module sata_ncq #(
     end
   end
 
-  assign reissue_write = write_tag[reissue_tag];
+  assign reissue_write = |(write_tag & reissue_hot);
 
   // Check that every read lands in the read or rebuild ring
   assert property (@(posedge clk) disable iff (rst) (issue_valid && !issue_write) |-> issue_sector[5]);
 
   // Check that a tag to issue again still holds its parameters
   assert property (@(posedge clk) disable iff (rst) reissue_take |-> (|(slot_valid & slot_hits(reissue_tag))));
+
+  // Turn a one-hot tag mask into its tag number
+  function automatic logic [4:0] encode(input logic [31:0] hot);
+    encode = '0;
+    for (int t = 0; t < 32; t++) begin
+      if (hot[t]) begin
+        encode = encode | 5'(t);
+      end
+    end
+  endfunction
 
   function automatic logic [SLOTS-1:0] slot_hits(input logic [4:0] tag);
     for (int s = 0; s < SLOTS; s++) begin
@@ -272,13 +262,15 @@ module sata_ncq #(
       done_valid <= 1'b0;
       done_tag <= '0;
       done_error <= 1'b0;
+      done_aborted <= 1'b0;
       completion <= 1'b0;
     end else begin
       completion <= load;
       if (load) begin
         done_valid <= 1'b1;
         done_tag <= pick;
-        done_error <= abort_all || error_end[pick];
+        done_error <= abort_all || (|(error_end & pick_hot));
+        done_aborted <= !abort_all && (|(error_end & write_tag & data_sent & pick_hot));
       end else if (done_ready) begin
         done_valid <= 1'b0;
       end
@@ -289,7 +281,7 @@ module sata_ncq #(
   assign lookup_outstanding = outstanding[lookup_tag] && !aborted[lookup_tag];
   assign lookup_write = write_tag[lookup_tag];
   assign lookup_sector = {1'b1, first_sector[lookup_tag]};
-  assign log_tag_aborted = aborted[log_tag];
+  assign log_tag_aborted = |(aborted & log_hot);
   assign write_drop = drop_valid && (write_data_tag == drop_tag);
   assign busy = (|outstanding) || done_valid;
 

@@ -27,6 +27,7 @@ module sata_transport
   input  logic        log_tag_aborted,
   output logic        log_accept,
   input  logic        pt_start,
+  input  logic        pt_data_in,
   input  logic [7:0]  pt_command,
   input  logic [7:0]  pt_device,
   input  logic [15:0] pt_features,
@@ -38,6 +39,8 @@ module sata_transport
   output logic        pt_waiting,
   output logic        pt_end,
   output logic        pt_end_failed,
+  output logic        pt_end_refused,
+  output logic        pt_relink,
   output logic        pt_data_error,
   output logic [7:0]  pt_status,
   output logic [7:0]  pt_error,
@@ -52,6 +55,9 @@ module sata_transport
   output logic        write_data_ready,
   input  logic [4:0]  write_data_tag,
   input  logic        write_drop,
+  output logic        feed_wait,
+  output logic        window_push,
+  output logic [31:0] window_push_data,
   output logic        push_valid,
   output logic [11:0] push_address,
   output logic [63:0] push_data,
@@ -102,6 +108,7 @@ module sata_transport
   logic pt_ready_to_issue;
   logic log_ready_to_issue;
   logic data_phase_open;
+  logic pt_unexpected;
 
   // Transmit frame
   logic sending_data;
@@ -204,6 +211,7 @@ module sata_transport
 
   // Take write data only for the tag in its data phase
   assign write_data_ready = !run || write_drop || (write_active && !hold_valid && (write_words_left != 11'd0));
+  assign feed_wait = write_active && !hold_valid && (write_words_left != 11'd0) && !write_data_valid;
   assign accept = run && write_data_valid && !write_drop && write_active && !hold_valid && (write_words_left != 11'd0);
 
   // Steer received Data FIS dwords to the buffer or the window
@@ -234,6 +242,11 @@ module sata_transport
   assign pio_data_end = pio_active && rx_good && (rx_type == FIS_DATA) && crc_seen && !data_error &&
                         (read_dwords_left == 12'd0);
   assign pio_data_bad = pio_active && rx_frame_done && !rx_frame_good && (rx_type == FIS_DATA);
+
+  // A data phase that the pass-through did not ask for ends it with a COMRESET, not a failed drive
+  assign pt_unexpected = run && pt_issued && rx_good &&
+                         ((rx_type == FIS_DMA_SETUP) || (rx_type == FIS_DMA_ACTIVATE) ||
+                          ((rx_type == FIS_PIO_SETUP) && !(pio_setup_ok && pt_data_in)));
 
   // Judge the log page; it must name an aborted tag, with NQ clear and no error in the ending status
   assign log_end = recovering && (pio_data_end || pio_data_bad || special_register);
@@ -328,9 +341,13 @@ module sata_transport
       pio_end <= 1'b0;
       pt_end <= 1'b0;
       pt_end_failed <= 1'b0;
+      pt_end_refused <= 1'b0;
+      pt_relink <= 1'b0;
     end else begin
       pt_end <= 1'b0;
       pt_end_failed <= 1'b0;
+      pt_end_refused <= 1'b0;
+      pt_relink <= 1'b0;
       if (!run) begin
         recovering <= 1'b0;
         log_issued <= 1'b0;
@@ -360,7 +377,14 @@ module sata_transport
         if (pt_issued && (pio_data_end || pio_data_bad)) begin
           pio_end <= 1'b1;
         end
-        if (pt_issued && (special_register || (pio_end && pt_drained))) begin
+        if (pt_unexpected) begin
+          pt_pending <= 1'b0;
+          pt_issued <= 1'b0;
+          pio_end <= 1'b0;
+          pt_end <= 1'b1;
+          pt_end_refused <= 1'b1;
+          pt_relink <= 1'b1;
+        end else if (pt_issued && (special_register || (pio_end && pt_drained))) begin
           pt_pending <= 1'b0;
           pt_issued <= 1'b0;
           pio_end <= 1'b0;
@@ -435,7 +459,9 @@ module sata_transport
 
   // Read data phase; the dword after the transfer count is the CRC
   assign read_take = run && read_dword && (read_active || pio_active) && !crc_seen && (read_dwords_left != 12'd0);
-  assign push_valid = read_take && read_half && !recovering;
+  assign push_valid = read_take && read_half && !recovering && !pt_issued;
+  assign window_push = read_take && pt_issued;
+  assign window_push_data = rx_dword;
   assign push_address = {read_sector, read_word};
   assign push_data = {rx_dword, stage_data[31:0]};
 
@@ -582,7 +608,8 @@ module sata_transport
                   (rx_frame_done && !rx_frame_good && (rx_type == FIS_DATA) && !(pio_active && !recovering)))) begin
         fail_cause[CAUSE_LINK_ERROR] <= 1'b1;
       end
-      if (run && ((rx_good && (rx_type == FIS_DMA_SETUP) && !setup_ok) ||
+      if (run && !pt_unexpected &&
+                 ((rx_good && (rx_type == FIS_DMA_SETUP) && !setup_ok) ||
                   (rx_good && (rx_type == FIS_DMA_ACTIVATE) && !(write_active && !write_activated)) ||
                   (rx_good && (rx_type == FIS_DATA) && (data_error || !crc_seen || (read_dwords_left != 12'd0))) ||
                   (rx_good && (rx_type == FIS_PIO_SETUP) && !pio_setup_ok) ||

@@ -79,7 +79,7 @@ module uddevalla_core (
   logic        reg_write;
   logic [6:0]  reg_address;
   logic [31:0] reg_write_data;
-  logic [5:0][31:0] unit_read_data;
+  logic [6:0][31:0] unit_read_data;
   logic [7:0]  irq_source;
   logic        cfg_jbod;
   logic        cfg_connect;
@@ -257,6 +257,27 @@ module uddevalla_core (
   // Lanes held by a pass-through command, for the mirror engine's read selection
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]  lane_passthrough_busy;
+  logic [1:0]  lane_done_aborted;
+
+  // Pass-through shared by the lanes
+  logic [1:0]  pt_start;
+  logic        pt_data_in;
+  logic [7:0]  pt_command;
+  logic [7:0]  pt_device;
+  logic [15:0] pt_features;
+  logic [47:0] pt_lba;
+  logic [15:0] pt_count;
+  logic [1:0]  pt_end;
+  logic [1:0]  pt_end_failed;
+  logic [1:0]  pt_end_refused;
+  logic [1:0]  pt_data_error;
+  logic [1:0][7:0] pt_status;
+  logic [1:0][7:0] pt_error;
+  logic [1:0]  window_push;
+  logic [1:0][31:0] window_push_data;
+  logic        window_empty;
+  logic        window_hold;
+  logic [1:0]  window_overflow;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Lane feeder to lanes
@@ -355,7 +376,7 @@ module uddevalla_core (
   assign irq_source[7] = presence_changed;
 
   register_file #(
-    .UNITS(6)
+    .UNITS(7)
   ) u_register_file (
     .clk(clk_core),
     .rst(core_sys_rst),
@@ -867,6 +888,7 @@ module uddevalla_core (
     .done_ready(lane_done_ready[0]),
     .done_tag(lane_done_tag[0]),
     .done_error(lane_done_error[0]),
+    .done_aborted(lane_done_aborted[0]),
     .drive_present(drive_present[0]),
     .restart(lane_restart[0]),
     .failed(lane_failed[0]),
@@ -878,7 +900,25 @@ module uddevalla_core (
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
-    .reg_read_data(unit_read_data[2])
+    .reg_read_data(unit_read_data[2]),
+    .pt_start(pt_start[0]),
+    .pt_data_in(pt_data_in),
+    .pt_command(pt_command),
+    .pt_device(pt_device),
+    .pt_features(pt_features),
+    .pt_lba(pt_lba),
+    .pt_count(pt_count),
+    .pt_end(pt_end[0]),
+    .pt_end_failed(pt_end_failed[0]),
+    .pt_end_refused(pt_end_refused[0]),
+    .pt_data_error(pt_data_error[0]),
+    .pt_status(pt_status[0]),
+    .pt_error(pt_error[0]),
+    .window_push(window_push[0]),
+    .window_push_data(window_push_data[0]),
+    .window_empty(window_empty),
+    .window_hold(window_hold),
+    .window_overflow(window_overflow[0])
   );
 
   // SATA lane 1, requester 2
@@ -915,6 +955,7 @@ module uddevalla_core (
     .done_ready(lane_done_ready[1]),
     .done_tag(lane_done_tag[1]),
     .done_error(lane_done_error[1]),
+    .done_aborted(lane_done_aborted[1]),
     .drive_present(drive_present[1]),
     .restart(lane_restart[1]),
     .failed(lane_failed[1]),
@@ -926,7 +967,55 @@ module uddevalla_core (
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
-    .reg_read_data(unit_read_data[3])
+    .reg_read_data(unit_read_data[3]),
+    .pt_start(pt_start[1]),
+    .pt_data_in(pt_data_in),
+    .pt_command(pt_command),
+    .pt_device(pt_device),
+    .pt_features(pt_features),
+    .pt_lba(pt_lba),
+    .pt_count(pt_count),
+    .pt_end(pt_end[1]),
+    .pt_end_failed(pt_end_failed[1]),
+    .pt_end_refused(pt_end_refused[1]),
+    .pt_data_error(pt_data_error[1]),
+    .pt_status(pt_status[1]),
+    .pt_error(pt_error[1]),
+    .window_push(window_push[1]),
+    .window_push_data(window_push_data[1]),
+    .window_empty(window_empty),
+    .window_hold(window_hold),
+    .window_overflow(window_overflow[1])
+  );
+
+  // Pass-through registers and data window, one command on the chip at a time
+  sata_passthrough u_passthrough (
+    .clk(clk_core),
+    .rst(core_rst),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_write_data(reg_write_data),
+    .reg_read_data(unit_read_data[6]),
+    .link_up(lane_link_up),
+    .lane_end(pt_end),
+    .lane_end_failed(pt_end_failed),
+    .lane_end_refused(pt_end_refused),
+    .lane_data_error(pt_data_error),
+    .lane_status(pt_status),
+    .lane_error(pt_error),
+    .window_push(window_push),
+    .window_push_data(window_push_data),
+    .pt_start(pt_start),
+    .pt_data_in(pt_data_in),
+    .pt_command(pt_command),
+    .pt_device(pt_device),
+    .pt_features(pt_features),
+    .pt_lba(pt_lba),
+    .pt_count(pt_count),
+    .window_empty(window_empty),
+    .window_hold(window_hold),
+    .window_overflow(window_overflow)
   );
 
   // Memory BIST on its own gated clock

@@ -34,7 +34,7 @@ declare -A sources=(
   [memory_bist_tb]="sync_2ff sram_1p_512x64 sram_1p_64x64 sram_2p_256x32 bank_channel buffer_crossbar memory_bist"
   [usb_device_tb]="sync_2ff sram_2p_256x32 usb_crc5 usb_crc16 usb_receiver usb_transmitter usb_protocol usb_bus_control usb_packet_bridge usb_device"
   [uas_command_tb]="sram_1p_64x64 uas_tag_table uas_iu_parser uas_iu_builder uas_data_mover uas_command control_relay"
-  [sata_lane_tb]="sata_pkg sata_crc32 sata_scrambler sata_link sata_transport sata_registers sata_read_fifo sata_ncq sata_control sata_lane"
+  [sata_lane_tb]="sata_pkg sata_crc32 sata_scrambler sata_link sata_transport sata_registers sata_read_fifo sata_ncq sata_control sata_lane sata_passthrough"
   [mirror_engine_tb]="write_tracker rebuild_window mirror_engine"
 )
 

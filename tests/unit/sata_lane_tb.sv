@@ -51,6 +51,7 @@ module sata_lane_tb;
   logic done_ready;
   logic [4:0] done_tag;
   logic done_error;
+  logic done_aborted;
   logic drive_present;
   logic restart;
   logic failed;
@@ -63,6 +64,29 @@ module sata_lane_tb;
   logic [6:0] reg_address;
   logic [31:0] reg_write_data;
   logic [31:0] reg_read_data;
+  logic [31:0] lane_read_data;
+  logic [31:0] passthrough_read_data;
+
+  // Pass-through block, with lane 0 idle and its link up
+  logic [1:0] pt_start_lanes;
+  logic pt_data_in;
+  logic [7:0] pt_command;
+  logic [7:0] pt_device;
+  logic [15:0] pt_features;
+  logic [47:0] pt_lba;
+  logic [15:0] pt_count;
+  logic pt_end;
+  logic pt_end_failed;
+  logic pt_end_refused;
+  logic pt_data_error;
+  logic [7:0] pt_status;
+  logic [7:0] pt_error;
+  logic window_push;
+  logic [31:0] window_push_data;
+  logic window_empty;
+  logic window_hold;
+  logic [1:0] window_overflow;
+  logic window_overflow_lane;
 
   int errors = 0;
 
@@ -73,8 +97,43 @@ module sata_lane_tb;
     .LANE(1),
     .TIMEOUT_BITS(13)
   ) dut (
-    .*
+    .*,
+    .reg_read_data(lane_read_data),
+    .pt_start(pt_start_lanes[1]),
+    .window_overflow(window_overflow_lane)
   );
+
+  sata_passthrough u_passthrough (
+    .clk(clk),
+    .rst(rst),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_write_data(reg_write_data),
+    .reg_read_data(passthrough_read_data),
+    .link_up({link_up, 1'b1}),
+    .lane_end({pt_end, 1'b0}),
+    .lane_end_failed({pt_end_failed, 1'b0}),
+    .lane_end_refused({pt_end_refused, 1'b0}),
+    .lane_data_error({pt_data_error, 1'b0}),
+    .lane_status({pt_status, 8'h00}),
+    .lane_error({pt_error, 8'h00}),
+    .window_push({window_push, 1'b0}),
+    .window_push_data({window_push_data, 32'h0}),
+    .pt_start(pt_start_lanes),
+    .pt_data_in(pt_data_in),
+    .pt_command(pt_command),
+    .pt_device(pt_device),
+    .pt_features(pt_features),
+    .pt_lba(pt_lba),
+    .pt_count(pt_count),
+    .window_empty(window_empty),
+    .window_hold(window_hold),
+    .window_overflow(window_overflow)
+  );
+
+  assign window_overflow_lane = window_overflow[1];
+  assign reg_read_data = lane_read_data | passthrough_read_data;
 
   // Report a failed check
   task automatic check(input bit condition, input string message);
@@ -172,6 +231,9 @@ module sata_lane_tb;
   int reject_next_command = 0;
   int corrupt_next_frame = 0;
   int hold_during_data = 0;
+  int hold_late_dwords = 0;
+  int drive_late_left = 0;
+  int drive_late_sent = 0;
   int host_holds = 0;
   int host_holds_receiving = 0;
   int host_holdas = 0;
@@ -210,6 +272,7 @@ module sata_lane_tb;
   always @(posedge clk) begin
     logic [31:0] host;
     logic host_k;
+    logic host_hold;
     if (!phy_link_up) begin
       drive_state = D_IDLE;
       drive_last_primitive = 32'h0;
@@ -244,6 +307,7 @@ module sata_lane_tb;
             drive_tx_index = 0;
             drive_tx_crc = 32'h5232_5032;
             drive_tx_scrambler = 16'hFFFF;
+            drive_late_left = hold_late_dwords;
             drive_state = D_TX_DATA;
             drive_primitive(SOF, 1'b0);
           end else begin
@@ -251,7 +315,16 @@ module sata_lane_tb;
           end
         end
         D_TX_DATA, D_TX_CRC: begin
-          if (host_k && (host == HOLD)) begin
+          // Send hold_late_dwords more dwords after HOLD before HOLDA, as SATA allows up to 20
+          host_hold = host_k && (host == HOLD);
+          if (!host_hold) begin
+            drive_late_left = hold_late_dwords;
+          end else if (drive_late_left != 0) begin
+            drive_late_left--;
+            drive_late_sent++;
+            host_hold = 1'b0;
+          end
+          if (host_hold) begin
             drive_primitive(HOLDA, 1'b0);
           end else if (drive_state == D_TX_DATA) begin
             drive_tx_crc = crc_step(drive_tx_crc, drive_tx_frame.dw[drive_tx_index]);
@@ -483,6 +556,7 @@ module sata_lane_tb;
   bit buffer_random_stall;
   int done_tags[$];
   int done_errors[$];
+  int done_aborts[$];
 
   always_ff @(posedge clk) begin
     buffer_random_stall <= ($urandom_range(0, 99) < buffer_stall_percent);
@@ -499,7 +573,8 @@ module sata_lane_tb;
     if (!rst && done_valid && done_ready) begin
       done_tags.push_back(int'(done_tag));
       done_errors.push_back(int'(done_error));
-      $display("%0t: done tag %0d error %0d", $time, done_tag, done_error);
+      done_aborts.push_back(int'(done_aborted));
+      $display("%0t: done tag %0d error %0d aborted %0d", $time, done_tag, done_error, done_aborted);
     end
   end
 
@@ -778,10 +853,10 @@ module sata_lane_tb;
     read_register(7'h20, value);
     check(value == 32'h0, "lane 0 words not answered by lane 1");
 
-    $display("step: eight tags fill the parameter slots and a ninth waits");
+    $display("step: four tags fill the parameter slots and a fifth waits");
     done_tags.delete();
     done_errors.delete();
-    for (int t = 16; t < 24; t++) begin
+    for (int t = 16; t < 20; t++) begin
       issue(1'b0, t, 48'h1_0000 + 48'(t), 1, 16 + t);
       take_command(1'b0, t, 48'h1_0000 + 48'(t), 1);
     end
@@ -794,24 +869,25 @@ module sata_lane_tb;
         end
       join_none
       wait_cycles(500);
-      check(!ninth_taken && !cmd_ready, "ninth tag waits for a slot");
+      check(!ninth_taken && !cmd_ready, "fifth tag waits for a slot");
       complete_read(19, 48'h1_0013, 1);
       take_command(1'b0, 24, 48'h1_0018, 1);
-      check(ninth_taken, "ninth tag taken once a tag has completed");
+      check(ninth_taken, "fifth tag taken once a tag has completed");
     end
     for (int t = 16; t < 25; t++) begin
-      if (t != 19) begin
+      if ((t < 19) || (t == 24)) begin
         complete_read(t, 48'h1_0000 + 48'(t), 1);
       end
     end
-    wait_done(9);
-    check(!busy && (outstanding == 32'h0), "queue empty after nine reads");
+    wait_done(5);
+    check(!busy && (outstanding == 32'h0), "queue empty after five reads");
     check_read(48'h1_0013, 1, 35);
     check_read(48'h1_0018, 1, 40);
 
-    $display("step: NCQ error; the log names tag 7, written tag 12 ends, tags 9 and 14 go again");
+    $display("step: NCQ error; the log names tag 7, written tag 12 ends, tag 14 goes again");
     done_tags.delete();
     done_errors.delete();
+    done_aborts.delete();
     issue(1'b0, 7, 48'h4000, 2, 33);
     take_command(1'b0, 7, 48'h4000, 2);
     issue(1'b1, 12, 48'h5000, 1, 0);
@@ -819,8 +895,6 @@ module sata_lane_tb;
     write_phase(12, 32'hAB12_0000);
     issue(1'b0, 2, 48'h9000, 1, 40);
     take_command(1'b0, 2, 48'h9000, 1);
-    issue(1'b0, 9, 48'h9100, 1, 41);
-    take_command(1'b0, 9, 48'h9100, 1);
     issue(1'b1, 14, 48'hA000, 1, 2);
     take_command(1'b1, 14, 48'hA000, 1);
     send_dma_setup(2, 1'b1, 1'b0, 512);
@@ -831,21 +905,19 @@ module sata_lane_tb;
     check(!cmd_ready && link_up, "no new command while the log is read");
     take_log_read();
     send_log_page(7, 1'b0);
-    take_command(1'b0, 9, 48'h9100, 1);
     take_command(1'b1, 14, 48'hA000, 1);
     wait_done(3);
     check((done_tags[0] == 2) && (done_errors[0] == 0), "tag 2 completed by the error FIS");
     check((done_tags[1] == 7) && (done_errors[1] == 1), "tag 7 named by the log ends with error");
     check((done_tags[2] == 12) && (done_errors[2] == 1), "written tag 12 ends with error");
-    complete_read(9, 48'h9100, 1);
+    check((done_aborts[0] == 0) && (done_aborts[1] == 0) && (done_aborts[2] == 1),
+          $sformatf("done_aborted only for written tag 12: %0d %0d %0d", done_aborts[0], done_aborts[1], done_aborts[2]));
     write_phase(14, 32'hAB14_0000);
     send_device_bits(8'h40, 32'h0000_4000);
     drive_wait_sent();
-    wait_done(5);
-    check((done_tags[3] == 9) && (done_errors[3] == 0), "tag 9 completed after its reissue");
-    check((done_tags[4] == 14) && (done_errors[4] == 0), "tag 14 completed after its reissue");
+    wait_done(4);
+    check((done_tags[3] == 14) && (done_errors[3] == 0) && (done_aborts[3] == 0), "tag 14 completed after its reissue");
     check_read(48'h9000, 1, 40);
-    check_read(48'h9100, 1, 41);
     check(!failed && link_up && !busy, "lane kept its drive");
     read_register(7'h26, value);
     check(value[31:24] == 8'd1, $sformatf("recovered NCQ errors %0d", value[31:24]));
@@ -934,6 +1006,30 @@ module sata_lane_tb;
     wait_done(2);
     check((done_tags[1] == 10) && (done_errors[1] == 0), "tag 10 used again after the drop");
 
+    $display("step: a write Data FIS waits on the feeder for three command timeouts and keeps the drive");
+    done_tags.delete();
+    done_errors.delete();
+    issue(1'b1, 6, 48'h7700, 1, 6);
+    take_command(1'b1, 6, 48'h7700, 1);
+    feed_stall_percent = 100;
+    wait_cycles(2);
+    feed_tag_value = 5'd6;
+    for (int w = 0; w < 64; w++) begin
+      feed_words.push_back({32'h7700_0000 | 32'(2 * w + 1), 32'h7700_0000 | 32'(2 * w)});
+    end
+    send_dma_setup(6, 1'b0, 1'b1, 512);
+    drive_wait_sent();
+    wait_cycles(3 << 13);
+    check(!failed && link_up, "lane kept its drive while the feeder held the data");
+    feed_stall_percent = 30;
+    drive_receive(f);
+    check(f.dw.size() == 129, $sformatf("Data FIS length %0d after the feeder wait", f.dw.size()));
+    check((f.dw[1] == 32'h7700_0000) && (f.dw[128] == 32'h7700_007F), "write data after the feeder wait");
+    send_device_bits(8'h40, 32'h0000_0040);
+    drive_wait_sent();
+    wait_done(1);
+    check((done_tags[0] == 6) && (done_errors[0] == 0), "tag 6 completed after the feeder wait");
+
     $display("step: pass-through without data while a read is queued");
     done_tags.delete();
     done_errors.delete();
@@ -950,6 +1046,9 @@ module sata_lane_tb;
     check(value == 32'h0000_40EA, $sformatf("command word kept while pending %h", value));
     read_register(7'h4B, value);
     check(value[0] && !value[1] && !value[4], $sformatf("pass-through control while pending %h", value));
+    write_register(7'h43, 32'h0000_0001);
+    read_register(7'h43, value);
+    check(value[0] && value[3] && value[10] && !value[4], $sformatf("start for lane 0 ignored while lane 1 runs %h", value));
     fork
       issue(1'b0, 8, 48'hB100, 1, 45);
     join_none
@@ -1017,8 +1116,8 @@ module sata_lane_tb;
     drive_receive(f);
     send_pio_setup(8'h50, 512);
     send_pio_data(32'h5555_0000, 32'h0F0F_0000);
-    wait_register_bit(7'h4B, 8, 1'b1);
     for (int i = 0; i < 4; i++) begin
+      wait_register_bit(7'h4B, 8, 1'b1);
       read_register(7'h4D, value);
       check(value == pio_dword(32'h5555_0000, 32'h0F0F_0000, i), $sformatf("window dword %0d", i));
     end
@@ -1036,6 +1135,101 @@ module sata_lane_tb;
     read_register(7'h4C, value);
     check(value == 32'h0000_0451, $sformatf("refused pass-through status %h", value));
     check(!failed && !passthrough_busy && cmd_ready, "refused pass-through leaves the lane running");
+
+    $display("step: starts refused for unsupported commands, each with a fresh outcome");
+    begin
+      logic [31:0] refused_commands[4] = '{32'h0000_0025, 32'h0000_002F, 32'h0000_003F, 32'h0000_00EC};
+      logic [31:0] refused_counts[4] = '{32'h0001_0000, 32'h0002_0000, 32'h0001_0000, 32'h0001_0000};
+      logic [31:0] refused_controls[4] = '{32'h0000_0003, 32'h0000_0003, 32'h0000_0001, 32'h0000_0001};
+      for (int i = 0; i < 4; i++) begin
+        write_register(7'h48, refused_commands[i]);
+        write_register(7'h4A, refused_counts[i]);
+        write_register(7'h4B, refused_controls[i]);
+        wait_cycles(2);
+        check(!passthrough_busy, $sformatf("command %h not started", refused_commands[i][7:0]));
+        read_register(7'h4B, value);
+        check(!value[0] && value[4] && value[5] && value[9] && !value[10],
+              $sformatf("control after a refused %h: %h", refused_commands[i][7:0], value));
+        read_register(7'h4C, value);
+        check(value == 32'h0, $sformatf("status cleared by a refused start %h", value));
+      end
+      wait_cycles(500);
+      check(drive_rx_queue.size() == 0, "no FIS for a refused start");
+      check(!failed && cmd_ready, "refused starts leave the lane running");
+    end
+
+    $display("step: 20 dwords after each HOLD while the window is read with a pause");
+    begin
+      int bad = 0;
+      int late_before = drive_late_sent;
+      hold_late_dwords = 20;
+      write_register(7'h48, 32'h0000_00EC);
+      write_register(7'h4A, 32'h0001_0000);
+      write_register(7'h4B, 32'h0000_0003);
+      drive_receive(f);
+      send_pio_setup(8'h50, 512);
+      send_pio_data(32'h2020_0000, 32'h3C3C_0000);
+      wait_cycles(5000);
+      for (int i = 0; i < 128; i++) begin
+        if (i == 64) begin
+          wait_cycles(5000);
+        end
+        wait_register_bit(7'h4B, 8, 1'b1);
+        read_register(7'h4D, value);
+        if (value !== pio_dword(32'h2020_0000, 32'h3C3C_0000, i)) begin
+          bad++;
+        end
+      end
+      drive_wait_sent();
+      wait_cycles(20);
+      hold_late_dwords = 0;
+      check(bad == 0, $sformatf("%0d window dwords wrong with late dwords", bad));
+      check(drive_late_sent - late_before >= 40, $sformatf("drive sent %0d dwords after HOLD", drive_late_sent - late_before));
+      $display("window peak %0d of 24 dwords", window_peak);
+      check(!failed && !passthrough_busy, "late dwords keep the drive");
+      read_register(7'h4B, value);
+      check(value[4] && !value[5] && !value[6] && !value[7] && (value[23:16] == 8'd128),
+            $sformatf("control after late dwords %h", value));
+    end
+
+    $display("step: a DMA Setup or PIO Setup the pass-through did not ask for resets the link");
+    for (int i = 0; i < 2; i++) begin
+      int waited = 0;
+      write_register(7'h48, 32'h0000_00E7);
+      write_register(7'h4A, 32'h0000_0000);
+      write_register(7'h4B, 32'h0000_0001);
+      drive_receive(f);
+      check(f.dw[0] == 32'h00E7_8027, $sformatf("FLUSH CACHE dword 0 %h", f.dw[0]));
+      if (i == 0) begin
+        send_dma_setup(0, 1'b1, 1'b0, 512);
+      end else begin
+        send_pio_setup(8'h50, 512);
+      end
+      while (!phy_comreset && (waited < 2000)) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(phy_comreset && !failed, "COMRESET without a failure");
+      drive_tx_queue.delete();
+      bring_up();
+      read_register(7'h4B, value);
+      check(!value[0] && value[4] && value[5] && value[9], $sformatf("control after an unexpected setup %h", value));
+      check(!passthrough_busy && !failed, "lane runs after the link reset");
+    end
+    issue(1'b0, 3, 48'hB200, 1, 42);
+    take_command(1'b0, 3, 48'hB200, 1);
+    complete_read(3, 48'hB200, 1);
+    check_read(48'hB200, 1, 42);
+
+    $display("step: a flush ends with its status before the link is lost");
+    write_register(7'h48, 32'h0000_00E7);
+    write_register(7'h4B, 32'h0000_0001);
+    drive_receive(f);
+    send_register(8'h50, 8'h00);
+    drive_wait_sent();
+    wait_cycles(20);
+    read_register(7'h4B, value);
+    check(value[4] && !value[5], $sformatf("flush done %h", value));
 
     $display("step: a log with NQ set fails the drive");
     done_tags.delete();
@@ -1120,20 +1314,26 @@ module sata_lane_tb;
     check((done_tags[0] == 2) && (done_errors[0] == 1) && failed, "link loss ends tag 2 with error");
     read_register(7'h24, value);
     check(value[16], $sformatf("status after link loss %h", value));
+    write_register(7'h4B, 32'h0000_0001);
+    wait_cycles(2);
+    read_register(7'h4B, value);
+    check(!value[0] && value[4] && value[5] && value[9], $sformatf("start without a link refused %h", value));
+    read_register(7'h4C, value);
+    check(value == 32'h0, $sformatf("no stale status after a start without a link %h", value));
     link_allowed = 1'b1;
     restart_lane();
 
-    $display("step: a pass-through without an answer times out after 64 queued timeouts");
+    $display("step: a pass-through without an answer times out after twice the queued timeout");
     begin
       int cycles = 0;
       write_register(7'h48, 32'h0000_40EA);
       write_register(7'h4B, 32'h0000_0001);
       drive_receive(f);
-      while (!failed && (cycles < 700000)) begin
+      while (!failed && (cycles < 40000)) begin
         @(posedge clk);
         cycles++;
       end
-      check(failed && (cycles > 500000), $sformatf("pass-through timeout after %0d cycles", cycles));
+      check(failed && (cycles > 15000), $sformatf("pass-through timeout after %0d cycles", cycles));
       check(!passthrough_busy, "pass-through ends with the failure");
       read_register(7'h4B, value);
       check(value[4] && value[5], $sformatf("pass-through control after failure %h", value));
@@ -1169,6 +1369,15 @@ module sata_lane_tb;
     end
     failure_seen <= dut.failure;
     failure_receiving <= dut.link_receiving;
+  end
+
+  // Record the deepest fill of the pass-through window
+  int window_peak = 0;
+
+  always @(posedge clk) begin
+    if (!rst && (int'(u_passthrough.fill) > window_peak)) begin
+      window_peak = int'(u_passthrough.fill);
+    end
   end
 
   // Stop a hung run
