@@ -117,7 +117,7 @@ module sata_passthrough #(
       pending <= 1'b0;
       owner <= 1'b0;
       data_in <= 1'b0;
-      discard <= 1'b1;
+      discard <= 1'b0;
       done <= 1'b0;
       failed <= 1'b0;
       refused <= 1'b0;

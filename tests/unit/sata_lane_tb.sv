@@ -1343,6 +1343,36 @@ module sata_lane_tb;
       check(value[23:16] == 8'd6, $sformatf("failures counted %0d", value[23:16]));
     end
 
+    $display("step: a reset during a data-in pass-through clears every pass-through word");
+    restart_lane();
+    write_register(7'h48, 32'h0000_00EC);
+    write_register(7'h4A, 32'h0001_0000);
+    write_register(7'h4B, 32'h0000_0003);
+    drive_receive(f);
+    send_pio_setup(8'h50, 512);
+    send_pio_data(32'h7E7E_0000, 32'h0101_0000);
+    wait_register_bit(7'h4B, 8, 1'b1);
+    @(negedge clk);
+    rst = 1'b1;
+    wait_cycles(5);
+    @(negedge clk);
+    rst = 1'b0;
+    read_register(7'h4B, value);
+    check(value == 32'h0, $sformatf("PT_CONTROL in the first access after reset %h", value));
+    read_register(7'h48, value);
+    check(value == 32'h0, $sformatf("PT_COMMAND after reset %h", value));
+    check(!passthrough_busy, "no pass-through after reset");
+    drive_tx_queue.delete();
+    bring_up();
+    write_register(7'h48, 32'h0000_00E7);
+    write_register(7'h4B, 32'h0000_0001);
+    drive_receive(f);
+    send_register(8'h50, 8'h00);
+    drive_wait_sent();
+    wait_register_bit(7'h4B, 0, 1'b0);
+    read_register(7'h4B, value);
+    check(value[4] && !value[5], $sformatf("flush after reset %h", value));
+
     $display("HOLD %0d (%0d while receiving), HOLDA %0d, drive retries %0d", host_holds, host_holds_receiving,
              host_holdas, drive_retries);
     check(link_stop_checks >= 3, $sformatf("link stop checked after %0d failures", link_stop_checks));
