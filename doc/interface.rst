@@ -1002,7 +1002,7 @@ request is asserted while any cause is set.
 SATA lane registers
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane owns four status words and eight pass-through words. Lane 0 answers at 0x20
+Each lane owns four status words. Lane 0 answers at 0x20
 to 0x23 and lane 1 at 0x24 to 0x27, so status word n of lane L is at address 0x20 + 4L +
 n. A read returns its data in the cycle after ``reg_valid``. Reads of the status words
 have no side effects. Bits not listed read as 0.
@@ -1111,21 +1111,48 @@ overflow of the read data FIFO.
 SATA lane pass-through registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane runs one non-queued ATA command for you at a time: a non-data command such as
-FLUSH CACHE EXT, or a PIO data-in command of one 512-byte block such as IDENTIFY
-DEVICE or READ LOG EXT. Lane 0 answers at 0x40 to 0x47 and lane 1 at 0x48 to 0x4F, so
-pass-through word n of lane L is at address 0x40 + 8L + n. All reset values are 0.
+The chip runs one non-queued ATA command for you at a time, on either lane: a non-data
+command such as FLUSH CACHE EXT, or a PIO data-in command of one 512-byte block such as
+IDENTIFY DEVICE. Both lanes share one set of pass-through words and one data window.
+The words answer at 0x40 to 0x47 and again at 0x48 to 0x4F, so word n is at 0x40 + 8L +
+n, where L selects the lane that a start names. Reads and writes of the other words reach
+the same fields through either address. All reset values are 0.
 
-You write the command, LBA and count words, then write PT_CONTROL with start set, and
-with data_in set for a data-in command. The lane finishes the queued commands it holds
-and takes no new ones until the pass-through has ended, so host commands to that drive
-wait meanwhile. The command ends with done set in PT_CONTROL, which you poll, because
-it has no interrupt cause. For a data-in command you wait for window set in
-PT_CONTROL, then read PT_DATA 128 times, and check done, data_error and underrun before
-you use the data. The lane holds the drive with HOLD while the window waits for you, so read the
-block without long pauses, or write discard to drop the rest.
+You write the command, LBA and count words, then write PT_CONTROL of the lane with start
+set, and with data_in set for a data-in command. The lane finishes the queued commands it
+holds and takes no new ones until the pass-through has ended, so host commands to that
+drive wait meanwhile. The pass-through has no interrupt cause, so you poll PT_CONTROL
+until pending reads 0 and then read the outcome bits. Poll pending rather than done,
+because a core reset clears done together with every other bit. For a data-in command
+you read PT_DATA whenever window reads 1, 128 times in all, and check failed, data_error
+and underrun before you use the data. The lane holds the drive with HOLD while the
+window waits for you, so you can pause between reads for as long as the pass-through
+timeout allows, or write discard to drop the rest.
 
-.. list-table:: Lane pass-through words (offset from 0x40 + 8L)
+.. list-table:: Commands that a start accepts
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Command
+     - Kind
+     - Condition
+   * - 40h, 42h, E0h, E1h, E2h, E3h, E5h, E7h, EAh, EFh
+     - non-data
+     - data_in written 0
+   * - ECh (IDENTIFY DEVICE)
+     - PIO data-in
+     - data_in written 1
+   * - 2Fh (READ LOG EXT)
+     - PIO data-in
+     - data_in written 1, count 1
+   * - B0h (SMART)
+     - non-data
+     - data_in written 0, features D8h, D9h or DAh
+   * - B0h (SMART)
+     - PIO data-in
+     - data_in written 1, features D0h
+
+.. list-table:: Pass-through words (offset from 0x40 + 8L)
    :header-rows: 1
    :widths: 8 14 8 10 60
 
@@ -1168,47 +1195,63 @@ block without long pauses, or write discard to drop the rest.
      - PT_CONTROL
      - 0
      - W, RO
-     - Write 1 to start the command. Reads 1 from the start until the command has ended
-       (pending, the same as ``passthrough_busy``). A start is ignored while the bit
-       reads 1 or while the link is down.
+     - Write 1 to start the command on lane L. Reads 1 from an accepted start until the
+       command has ended (pending, the same as ``passthrough_busy`` of that lane).
    * -
      -
      - 1
      - W, RO
      - data_in: written with start and read back until the next start. 1 passes one
-       512-byte PIO data-in block to the window. With 0 the lane drops any data the
-       drive sends.
+       512-byte PIO data-in block to the window.
    * -
      -
      - 2
      - W, RO
-     - discard: writing 1 while the command is pending drops the rest of its data. Reads
-       1 when the data is being dropped. Cleared by start.
+     - discard: reads 1 after a start with data_in 0, and 0 after a start with data_in
+       1. Writing 1 while the command is pending sets it, which empties the window and
+       drops the rest of the block.
+   * -
+     -
+     - 3
+     - RO
+     - lane: the lane that the last start named.
    * -
      -
      - 4
      - RO
-     - done: the command has ended. Cleared by start.
+     - done: the command has ended, or the start was refused.
    * -
      -
      - 5
      - RO
-     - failed: the command ended because the lane failed the drive. Cleared by start.
+     - failed: the lane failed the drive during the command, or the command was refused.
    * -
      -
      - 6
      - RO
-     - data_error: the Data FIS had a bad CRC or was cut off. Cleared by start.
+     - data_error: the Data FIS had a bad CRC or was cut off.
    * -
      -
      - 7
      - RO
-     - underrun: PT_DATA was read while no dword was waiting. Cleared by start.
+     - underrun: PT_DATA was read while no dword was waiting.
    * -
      -
      - 8
      - RO
      - window: a dword waits in PT_DATA.
+   * -
+     -
+     - 9
+     - RO
+     - refused: the start was refused (no link on lane L, or a command not in the
+       table above), or the drive answered the command with a DMA Setup or a PIO Setup
+       that it does not call for, after which the lane reset the link with COMRESET.
+   * -
+     -
+     - 10
+     - RO
+     - ignored: a start was written while a command was pending and had no effect.
    * -
      -
      - 23:16
@@ -1219,12 +1262,12 @@ block without long pauses, or write discard to drop the rest.
      - 7:0
      - RO
      - Ending status: the Status of the Register FIS that ended the command, or the
-       E_Status of the PIO Setup. Cleared by start.
+       E_Status of the PIO Setup.
    * -
      -
      - 15:8
      - RO
-     - Error register of the same FIS. Cleared by start.
+     - Error register of the same FIS.
    * - 5
      - PT_DATA
      - 31:0
@@ -1237,12 +1280,46 @@ block without long pauses, or write discard to drop the rest.
      - RO
      - Read 0.
 
+Every start that is not ignored clears bits 4 to 10, the dword count and PT_STATUS.
+
+.. list-table:: Outcome of a write of start
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - No command pending, lane L has its link, command accepted by the table
+     - pending 1, the lane runs the command
+   * - No command pending, lane L without link (COMRESET, waiting for the link, or
+       failed), or a command that the table does not accept
+     - Refused: pending stays 0, done, failed and refused read 1 at once, no FIS is sent
+   * - A command pending on either lane
+     - Ignored: ignored reads 1, the pending command and its outcome are unchanged
+   * - Start written to lane 0 and lane 1 in consecutive accesses
+     - The first is taken as above, and the second is ignored
+
+.. list-table:: How a pass-through ends
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Outcome bits
+   * - Register FIS with BSY clear, whatever its ERR and DF bits
+     - done, PT_STATUS from the FIS
+   * - PIO data-in block ended and the window read or discarded
+     - done, PT_STATUS from the PIO Setup, data_error if the Data FIS was bad
+   * - DMA Setup, DMA Activate, or a PIO Setup other than one 512-byte block to the
+       host for a data-in command
+     - done, failed and refused. The lane sends COMRESET, waits for the link and takes
+       commands again. The drive stays in service.
+   * - The lane fails the drive, or times out the command
+     - done and failed
+
 While a command is pending, writes to PT_COMMAND, PT_LBA_LOW and PT_LBA_HIGH are
-ignored, and so is a write to PT_CONTROL other than discard. While the lane has no link
-(COMRESET, waiting for the link, or failed) a start is ignored. A start that is pending
-when the lane fails ends at once with done and failed set. While the core datapath is in
-reset every pass-through word reads 0xDEAD_DEAD and ignores writes, and the reset clears
-them all, including a command in progress.
+ignored, and so is a write to PT_CONTROL other than discard. While the core datapath is
+in reset every pass-through word reads 0xDEAD_DEAD and ignores writes, and the reset
+ends a command in progress and clears every word, so that after the reset pending, done
+and failed all read 0.
 
 Memory test registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1449,14 +1526,18 @@ CONT is ignored until the next primitive other than CONT. Inside a frame the dri
 therefore send a primitive (HOLD, for example) before it resumes data after a CONT.
 DMAT is ignored.
 
-The lane sends HOLD while it receives a Data FIS when a word has waited more than four
-cycles at the buffer port, or when its two-word read FIFO is full. With the round-robin
-buffer arbitration of this chip this does not happen in normal operation. During a
-pass-through data-in command the words wait for the register window instead, so the
-lane sends HOLD through most of that Data FIS. Once the lane
-has started to send HOLD it has room for two more data dwords, counted at its own dword
-port, so the drive and PHY models together must stop the data within that. Data that
-overflows the FIFO fails the drive.
+The lane sends HOLD while it receives a queued command's Data FIS when a word has waited
+more than four cycles at the buffer port, or when its two-word read FIFO is full. With
+the round-robin buffer arbitration of this chip this does not happen in normal
+operation. Once the lane has started to send HOLD there it has room for two more data
+dwords, counted at its own dword port, so the drive and PHY models together must stop
+the data within that. Data that overflows the FIFO fails the drive.
+
+During a pass-through data-in command the dwords go to the 24-dword register window
+instead, and the lane sends HOLD whenever a dword waits in it. A drive model may then
+send up to 20 more data dwords after the first HOLD reaches it, as SATA allows, and must
+send HOLDA after those. The window takes 20 such dwords and the lane's own two dwords of
+latency. Data that overflows the window fails the drive.
 
 Queued commands
 ~~~~~~~~~~~~~~~
@@ -1540,7 +1621,9 @@ commands wait. It sends nothing else until the command has ended.
    * - 2b
      - PIO Setup, D = 1
      - Transfer count 512. E_Status (dword 3 byte 3) is the ending status. Only for
-       READ LOG EXT or a pass-through.
+       READ LOG EXT or a pass-through with data_in set. Any other PIO Setup, a DMA
+       Setup or a DMA Activate in answer to a pass-through ends it as refused, and the
+       lane sends COMRESET and brings the drive up again.
    * - 3
      - Data
      - Exactly one Data FIS of 128 dwords, right after step 2b. No Register FIS follows.
@@ -1693,8 +1776,9 @@ Errors
      - Fails the drive (protocol error)
    * - Protocol error (see the register description)
      - Fails the drive
-   * - No completion for 2^24 cycles while a tag is outstanding, or a pass-through
-       command not ended 2^30 cycles after its FIS
+   * - No completion for 2^31 cycles (17.9 s) while a tag is outstanding, not counting
+       cycles in which a write Data FIS waits for the lane feeder, or a pass-through
+       command not ended 2^32 cycles (35.8 s) after its FIS
      - Fails the drive (timeout)
    * - ``link_up`` falls, or ``drive_present`` is low while the lane runs
      - Fails the drive
@@ -1740,8 +1824,9 @@ Requests that meet on one resource
    * - A pass-through start while queued commands are outstanding on the lane
      - The queued commands finish first. Host commands for that drive wait until the
        pass-through has ended, and in RAID-1 a mirrored write waits for both drives.
-   * - Pass-through commands on both lanes
-     - Each lane runs its own independently, and the order between them is free.
+   * - Pass-through starts for both lanes
+     - One pass-through runs on the chip at a time. A start while one is pending on
+       either lane is ignored and sets the ignored bit in PT_CONTROL.
    * - An NCQ error on a lane while its pass-through is pending
      - The lane recovers first, sends the aborted commands again, lets them drain, and
        then sends the pass-through command.

@@ -111,6 +111,9 @@ Units
      - clk_core
      - link layer (primitives, CRC32, scrambler), transport layer (FIS), NCQ tags,
        NCQ error recovery, pass-through commands
+   * - ``sata_passthrough``
+     - clk_core
+     - pass-through registers and the 24-dword data window, shared by both lanes
    * - ``spi_target``, ``register_file``
      - spi_sck, clk_core
      - SPI mode 0 target, registers, interrupt
@@ -376,13 +379,19 @@ sees on the link is in the interface document, section SATA lane protocol.
    * - ``cmd_valid``, ``cmd_ready``
      - A queued command with its tag, LBA, sector count and first sector. ``cmd_ready``
        is low while the tag is outstanding or waits in the completion register, while
-       all eight parameter slots are in use, while a command FIS waits to be sent, and
+       all four parameter slots are in use, while a command FIS waits to be sent, and
        from an NCQ error until every aborted command has been sent again, and while a
        pass-through command is pending or running.
    * - ``done_valid``, ``done_tag``, ``done_error``
      - One completion, lowest tag first. ``done_error`` is 1 when the NCQ error log
        names the tag, when the tag is a write whose data the lane had sent before an NCQ
        error, and for every tag that the lane ends because it fails the drive.
+   * - ``done_aborted``
+     - Valid with ``done_valid``. 1 only together with ``done_error`` for a write that
+       the drive aborted after the lane had sent its data, and that the log does not
+       name. The drive reported no medium error for it, so the command can be retried
+       by the host (ABORTED COMMAND), while a completion with ``done_error`` alone is a
+       medium error or a failed drive.
    * - ``failed``
      - The drive is gone for the lane: the link is lost, the drive is absent, a command
        timed out, a protocol or link error, a device fault, or an NCQ error that the
@@ -390,13 +399,20 @@ sees on the link is in the interface document, section SATA lane protocol.
    * - ``passthrough_busy``
      - A pass-through command from the register port is pending or running.
 
-The lane keeps the LBA and sector count of each outstanding command in one of eight
+The lane keeps the LBA and sector count of each outstanding command in one of four
 parameter slots, and its direction and first sector for each of the 32 tags. The
 mirror engine can keep up to 14 tags on one lane at ``TRACKED_WRITES`` = 8 (twelve host
-chunk tags and up to two rebuild tags), so while eight of them are queued on a lane it
-sees ``cmd_ready`` held low for want of a slot, until one of them completes.
-The slots, the tag words and the pass-through fields load only through their enables,
-so that synthesis gates their clocks.
+chunk tags and up to two rebuild tags), so while four of them are queued on a lane it
+sees ``cmd_ready`` held low for want of a slot, until one of them completes. The slots and the tag words load only through their enables, so
+that synthesis gates their clocks.
+
+A lane fails its drive when no tag completes for 2^31 cycles (17.9 s) while tags are
+outstanding. This is longer than a drive's own error recovery (several seconds) and a
+spin-up from standby (5 to 10 s), which a queued command may have to wait for. The count
+stops while a write Data FIS waits for the lane feeder, because in RAID-1 the feeder
+serves both lanes and waits for the slower drive, so a slow drive must not time out the
+healthy one. The ``TIMEOUT_BITS`` parameter of ``sata_lane`` sets the exponent, and the
+lane bench shortens it to 13.
 
 NCQ error recovery
 ~~~~~~~~~~~~~~~~~~
@@ -449,44 +465,67 @@ above answers. The lane bench covers that case.
 Pass-through commands
 ~~~~~~~~~~~~~~~~~~~~~
 
-The microcontroller can give each lane one non-queued ATA command at a time, such as
-FLUSH CACHE EXT, IDENTIFY DEVICE or READ LOG EXT, through the pass-through registers in
-the interface document. The command is either a non-data command or a PIO data-in
-command of one 512-byte block.
+The microcontroller can give either lane one non-queued ATA command, such as FLUSH CACHE
+EXT, IDENTIFY DEVICE or READ LOG EXT, through the pass-through registers in the
+interface document. One pass-through runs on the chip at a time. Its registers, its
+outcome and its data window sit in one block, ``sata_passthrough``, that both lanes
+share, because the command is rare and the microcontroller waits for each one. The
+command is either a non-data command or a PIO data-in command of one 512-byte block.
 
-#. A start is taken while the link is up and no pass-through is pending.
-   ``passthrough_busy`` rises and ``cmd_ready`` goes low.
+#. A start names a lane. It is taken while no pass-through is pending, the lane's link
+   is up and the command is on the list of accepted commands in the interface
+   document. ``passthrough_busy`` of that lane rises and its ``cmd_ready`` goes low.
 #. The lane waits until its queue has drained: no outstanding tag, no completion
    waiting, no recovery, and no command FIS waiting to be sent or to be answered.
 #. It sends a Register Host to Device FIS with the command, features, LBA, count and
    device from the registers.
 #. A non-data command ends with the drive's Register FIS with BSY clear. A data-in
-   command gets a PIO Setup FIS for 512 bytes and one Data FIS, whose dwords pass
-   through the lane's read FIFO to the register window, and ends when that Data FIS has
-   ended and the window is empty. A Register FIS in place of the PIO Setup ends it too,
-   so a refused command ends with its status.
+   command gets a PIO Setup FIS for 512 bytes and one Data FIS, whose dwords go to the
+   data window, and ends when that Data FIS has ended and the window is empty. A
+   Register FIS in place of the PIO Setup ends it too, so a command that the drive
+   refuses ends with its status.
 #. The status, error and outcome bits are set, ``passthrough_busy`` falls and the
    lane takes queued commands again.
+
+A start that is not taken leaves a fresh outcome at once. Without a link or for a
+command that is not on the list it is refused, with done, failed and refused set and
+the status cleared. While another pass-through is pending it is ignored and only sets
+the ignored bit, so the running command keeps its outcome. The list holds only commands
+whose data phase the lane can run. READ DMA EXT, a data-out command or READ LOG EXT of
+more than one page would otherwise get a DMA Setup or a second PIO Setup, which the lane
+would take as a protocol error and fail a healthy drive. Should the drive still answer a
+pass-through with a DMA Setup, a DMA Activate, or a PIO Setup that the command does not
+call for, the lane ends the pass-through as refused, sends COMRESET and brings the drive
+up again without failing it. The drive has no queued command then, so nothing is lost.
 
 An NCQ error during the drain is recovered as above, and the pass-through follows.
 A Register FIS with ERR or DF in answer to the pass-through is its result and does not
 fail the drive, and neither does a bad CRC on its Data FIS, which sets the data error
-bit instead. A pass-through that has sent its FIS times out after 2^30 cycles (about
-8.9 s), 64 times the queued command timeout, because FLUSH CACHE EXT can take seconds;
-the lane then fails the drive. A pass-through that is pending when the lane fails or is
-reset ends with the failed bit.
+bit instead. A pass-through that has sent its FIS times out after 2^32 cycles (about
+35.8 s), twice the queued command timeout, because FLUSH CACHE EXT can take seconds and a
+drive in standby spins up first. The lane then fails the drive. A pass-through that is
+pending when the lane fails ends with done and failed set. A core reset ends it and
+clears every pass-through word, so done reads 0 afterwards, and the microcontroller
+therefore waits for pending to fall rather than for done to rise.
 
-The data path reuses the lane's two-word read FIFO with SATA HOLD flow control. The
-microcontroller reads the window one dword per SPI frame, so a block takes 128 frames
-(about 0.3 ms at 20 MHz), and meanwhile the lane holds the drive with HOLD as it would
-for a stalled buffer port, with the same room for two dwords after HOLD. The link has
-nothing else to carry then, because the queue has drained. This costs a select at the
-FIFO output and a dword counter. A 512-byte store in flops would add about 4,000 flops
-to each lane. Writing the block into a buffer sector through the lane's crossbar port
-would need a sector outside the three shares, whose rings each have one consumer, and a
-path from the register port to the crossbar, which has no such requester. Because the
-Data FIS's CRC is checked at its end, the microcontroller must check the data error bit
-after the last dword before it uses the data.
+The data window is a ring of 24 dwords. While any dword waits in it, the lane sends HOLD
+to the drive. The Serial ATA 2.6 link layer (flow control) lets a transmitter send up to 20
+more dwords after the receiver starts to send HOLD, before it answers with HOLDA, and the
+lane adds two dwords of its own between the window's request and the dwords reaching it
+(the HOLD register in the link and the receive path). HOLD from the first waiting dword
+leaves 23 free places, one more than the 22 that can still arrive. The microcontroller
+reads the window one dword per SPI frame, so a block takes 128 frames (about 0.3 ms at
+20 MHz), and it may pause for as long as the pass-through timeout allows. The link has
+nothing else to carry meanwhile, because the queue has drained. Because the Data FIS's
+CRC is checked at its end, the microcontroller must check the data error bit after the
+last dword before it uses the data. Sharing the window between the lanes keeps it to
+one copy of 768 flops. Writing the block into a buffer sector through the lane's
+crossbar port would need a sector outside the three shares, whose rings each have one
+consumer, and a path from the register port to the crossbar, which has no such
+requester.
+
+The lane bench sends 20 dwords after each HOLD while the window is read with pauses of
+5,000 cycles, and sees the window fill to 23 dwords without overflow.
 
 Clocks
 ------
