@@ -51,7 +51,6 @@ module sata_ncq #(
   logic [4:0] first_sector [32];
   logic [31:0] finished;
   logic [31:0] aborted;
-  logic [31:0] error_end;
   logic [31:0] data_sent;
   logic drop_valid;
   logic [4:0] drop_tag;
@@ -59,7 +58,6 @@ module sata_ncq #(
   logic [31:0] outstanding_next;
   logic [31:0] finished_next;
   logic [31:0] aborted_next;
-  logic [31:0] error_end_next;
   logic [31:0] data_sent_next;
   logic tag_load;
   logic [4:0] pick;
@@ -81,6 +79,7 @@ module sata_ncq #(
   logic [31:0] complete_mask_live;
   logic [31:0] abort_mask;
   logic [31:0] start_mask;
+  logic [31:0] waiting;
 
   // Command parameters, kept for a reissue after an NCQ error
   logic [SLOTS-1:0] slot_valid;
@@ -92,11 +91,11 @@ module sata_ncq #(
 
   // Find the lowest finished tag and the lowest aborted tag
   assign pick_hot = finished & (~finished + 32'd1);
-  assign reissue_hot = aborted & (~aborted + 32'd1);
+  assign reissue_hot = waiting & (~waiting + 32'd1);
   assign pick = encode(pick_hot);
   assign reissue_tag = encode(reissue_hot);
   assign pick_valid = |finished;
-  assign reissue_valid = |aborted;
+  assign reissue_valid = |waiting;
 
   // Move one finished tag a cycle into the completion slot
   assign load = pick_valid && drain_done && (!done_valid || done_ready);
@@ -113,6 +112,8 @@ module sata_ncq #(
   end
 
   // Step every tag through issue, completion, abort and reissue, in order of priority
+  // A tag that the log ends keeps its aborted bit until it is handed out, which marks its error.
+  assign waiting = aborted & ~finished;
   assign issue_hot = 32'd1 << issue_tag;
   assign log_hot = 32'd1 << log_tag;
   assign lookup_hot = 32'd1 << lookup_tag;
@@ -129,9 +130,8 @@ module sata_ncq #(
   assign outstanding_next = (outstanding & ~load_mask) | issue_mask;
   assign write_tag_next = (write_tag & ~issue_mask) | (issue_write ? issue_mask : 32'd0);
   assign finished_next = (finished & ~load_mask) | fail_mask | log_end | complete_mask_live;
-  assign aborted_next = (aborted & ~load_mask & ~issue_mask & ~fail_mask & ~log_end & ~take_mask) |
+  assign aborted_next = (aborted & ~load_mask & ~issue_mask & ~fail_mask & ~take_mask) |
                         (abort_queue ? issue_mask : 32'd0) | abort_mask;
-  assign error_end_next = (error_end & ~load_mask) | log_end;
   assign data_sent_next = (data_sent & ~issue_mask & ~take_mask & ~(log_end & log_hot)) | start_mask;
 
   // Load the tag words together on any event, so that one clock gate serves them
@@ -144,14 +144,12 @@ module sata_ncq #(
       outstanding <= '0;
       finished <= '0;
       aborted <= '0;
-      error_end <= '0;
       data_sent <= '0;
     end else if (tag_load) begin
       write_tag <= write_tag_next;
       outstanding <= outstanding_next;
       finished <= finished_next;
       aborted <= aborted_next;
-      error_end <= error_end_next;
       data_sent <= data_sent_next;
     end
   end
@@ -269,8 +267,8 @@ module sata_ncq #(
       if (load) begin
         done_valid <= 1'b1;
         done_tag <= pick;
-        done_error <= abort_all || (|(error_end & pick_hot));
-        done_aborted <= !abort_all && (|(error_end & write_tag & data_sent & pick_hot));
+        done_error <= abort_all || (|(aborted & pick_hot));
+        done_aborted <= !abort_all && (|(aborted & write_tag & data_sent & pick_hot));
       end else if (done_ready) begin
         done_valid <= 1'b0;
       end
@@ -281,7 +279,7 @@ module sata_ncq #(
   assign lookup_outstanding = outstanding[lookup_tag] && !aborted[lookup_tag];
   assign lookup_write = write_tag[lookup_tag];
   assign lookup_sector = {1'b1, first_sector[lookup_tag]};
-  assign log_tag_aborted = |(aborted & log_hot);
+  assign log_tag_aborted = |(waiting & log_hot);
   assign write_drop = drop_valid && (write_data_tag == drop_tag);
   assign busy = (|outstanding) || done_valid;
 

@@ -96,7 +96,7 @@ module sata_transport
   logic pio_active;
   logic pio_end;
   logic pio_first;
-  logic [7:0] pio_end_status;
+  logic pio_end_error;
   logic queue_error;
   logic second_error;
   logic log_end;
@@ -250,7 +250,7 @@ module sata_transport
 
   // Judge the log page; it must name an aborted tag, with NQ clear and no error in the ending status
   assign log_end = recovering && (pio_data_end || pio_data_bad || special_register);
-  assign log_good = pio_data_end && !pio_end_status[STATUS_ERR] && !log_word[7] && log_tag_aborted;
+  assign log_good = pio_data_end && !pio_end_error && !log_word[7] && log_tag_aborted;
   assign log_accept = run && log_end && log_good;
 
   // Issue the log read once the drive has answered every command FIS sent before the error
@@ -490,7 +490,7 @@ module sata_transport
       read_active <= 1'b0;
       pio_active <= 1'b0;
       pio_first <= 1'b0;
-      pio_end_status <= '0;
+      pio_end_error <= 1'b0;
       read_sector <= '0;
       read_word <= '0;
       read_dwords_left <= '0;
@@ -534,7 +534,7 @@ module sata_transport
     end else if (rx_good && (rx_type == FIS_PIO_SETUP) && pio_setup_ok) begin
       pio_active <= 1'b1;
       pio_first <= 1'b1;
-      pio_end_status <= rx_end_status;
+      pio_end_error <= rx_end_status[STATUS_ERR];
       read_dwords_left <= 12'd128;
       read_half <= 1'b0;
     end
