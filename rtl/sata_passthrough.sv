@@ -76,7 +76,7 @@ module sata_passthrough #(
   // Take a start only for a supported command on a running lane while none is pending
   assign start_request = control_write && reg_write_data[0] && !pending;
   assign start_accept = start_request && link_up[lane_select] &&
-                        supported(pt_command, pt_features, pt_count, reg_write_data[1]);
+                        supported(pt_command, pt_features[7:0], pt_count, reg_write_data[1]);
   assign start_refuse = start_request && !start_accept;
   assign pt_start = {start_accept && lane_select, start_accept && !lane_select};
   assign pt_data_in = data_in;
@@ -244,14 +244,13 @@ module sata_passthrough #(
   endfunction
 
   // Commands the lanes can run: non-data, or PIO data-in of exactly one block
-  function automatic logic supported(input logic [7:0] command, input logic [15:0] features,
+  function automatic logic supported(input logic [7:0] command, input logic [7:0] feature,
                                      input logic [15:0] count, input logic with_data);
     case (command)
       8'h40, 8'h42, 8'hE0, 8'hE1, 8'hE2, 8'hE3, 8'hE5, 8'hE7, 8'hEA, 8'hEF: supported = !with_data;
       8'hEC: supported = with_data;
       8'h2F: supported = with_data && (count == 16'd1);
-      8'hB0: supported = with_data ? (features[7:0] == 8'hD0) :
-                                   ((features[7:0] == 8'hD8) || (features[7:0] == 8'hD9) || (features[7:0] == 8'hDA));
+      8'hB0: supported = with_data ? (feature == 8'hD0) : ((feature == 8'hD8) || (feature == 8'hD9) || (feature == 8'hDA));
       default: supported = 1'b0;
     endcase
   endfunction
