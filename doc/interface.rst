@@ -1103,10 +1103,13 @@ have no side effects. Bits not listed read as 0.
 A link error is an R_ERR (or SYNC) on a transmitted Data FIS, a fourth R_ERR on the same
 command FIS, or a received Data FIS that fails its CRC. A protocol error is a DMA Setup
 for a tag that is not outstanding, that waits to be sent again after an NCQ error, or
-with the wrong direction or transfer count, a DMA Setup during a non-queued command, a
-PIO Setup outside a non-queued command, a DMA Activate or Data FIS outside a data phase, a Data FIS whose length differs from the
-transfer count, write data with another tag than the one in its data phase, or an
-overflow of the read data FIFO.
+with the wrong direction or transfer count, a DMA Setup during the log read, a PIO Setup
+outside a non-queued command, a DMA Activate or Data FIS outside a data phase, a Data
+FIS whose length differs from the transfer count, write data with another tag than the
+one in its data phase, or an overflow of the read data FIFO or of the pass-through
+window. A DMA Setup, a DMA Activate or an unrequested PIO Setup in answer to a
+pass-through is not a protocol error: it ends the pass-through as refused and the lane
+resets the link.
 
 SATA lane pass-through registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -433,7 +433,8 @@ command in its queue. The lane recovers as follows.
 #. The page is taken when its Data FIS is good, the ending status of the PIO Setup
    has ERR clear, byte 0 bit 7 (NQ) is clear, and bits 4:0 name an aborted tag. That
    tag completes with ``done_error`` = 1. So does every aborted write whose DMA Setup
-   the lane had taken, because its data has left the buffer and cannot be sent again.
+   the lane had taken, because its data has left the buffer and cannot be sent again,
+   and it also has ``done_aborted`` = 1, because the drive reported no error for it.
    When the named tag is a write whose data phase had not come, the lane takes and
    drops the words that the lane feeder still holds for it, until the mirror engine
    issues the tag anew, because the feeder reads each sector once for both lanes.
