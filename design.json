@@ -20,6 +20,7 @@
     "rtl/sata_lane.sv",
     "rtl/sata_link.sv",
     "rtl/sata_ncq.sv",
+    "rtl/sata_passthrough.sv",
     "rtl/sata_phy.sv",
     "rtl/sata_read_fifo.sv",
     "rtl/sata_registers.sv",
