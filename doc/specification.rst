@@ -379,7 +379,7 @@ sees on the link is in the interface document, section SATA lane protocol.
    * - ``cmd_valid``, ``cmd_ready``
      - A queued command with its tag, LBA, sector count and first sector. ``cmd_ready``
        is low while the tag is outstanding or waits in the completion register, while
-       all four parameter slots are in use, while a command FIS waits to be sent, and
+       all eight parameter slots are in use, while a command FIS waits to be sent, and
        from an NCQ error until every aborted command has been sent again, and while a
        pass-through command is pending or running.
    * - ``done_valid``, ``done_tag``, ``done_error``
@@ -399,11 +399,14 @@ sees on the link is in the interface document, section SATA lane protocol.
    * - ``passthrough_busy``
      - A pass-through command from the register port is pending or running.
 
-The lane keeps the LBA and sector count of each outstanding command in one of four
+The lane keeps the LBA and sector count of each outstanding command in one of eight
 parameter slots, and its direction and first sector for each of the 32 tags. The
 mirror engine can keep up to 14 tags on one lane at ``TRACKED_WRITES`` = 8 (twelve host
-chunk tags and up to two rebuild tags), so while four of them are queued on a lane it
-sees ``cmd_ready`` held low for want of a slot, until one of them completes. The slots and the tag words load only through their enables, so
+chunk tags and up to two rebuild tags), so while eight of them are queued on a lane it
+sees ``cmd_ready`` held low for want of a slot, until one of them completes. Eight is
+the fewest that lets one drive hold all eight tracked writes while reads go to the
+other, which the chip bench's queue run requires. Four slots would save about 1,000
+cells on the chip, and six are not enough for that run. The slots and the tag words load only through their enables, so
 that synthesis gates their clocks.
 
 A lane fails its drive when no tag completes for 2^31 cycles (17.9 s) while tags are

@@ -1,6 +1,6 @@
 // SATA native command queue state
 module sata_ncq #(
-  parameter int SLOTS = 4
+  parameter int SLOTS = 8
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -853,10 +853,10 @@ module sata_lane_tb;
     read_register(7'h20, value);
     check(value == 32'h0, "lane 0 words not answered by lane 1");
 
-    $display("step: four tags fill the parameter slots and a fifth waits");
+    $display("step: eight tags fill the parameter slots and a ninth waits");
     done_tags.delete();
     done_errors.delete();
-    for (int t = 16; t < 20; t++) begin
+    for (int t = 16; t < 24; t++) begin
       issue(1'b0, t, 48'h1_0000 + 48'(t), 1, 16 + t);
       take_command(1'b0, t, 48'h1_0000 + 48'(t), 1);
     end
@@ -869,22 +869,22 @@ module sata_lane_tb;
         end
       join_none
       wait_cycles(500);
-      check(!ninth_taken && !cmd_ready, "fifth tag waits for a slot");
+      check(!ninth_taken && !cmd_ready, "ninth tag waits for a slot");
       complete_read(19, 48'h1_0013, 1);
       take_command(1'b0, 24, 48'h1_0018, 1);
-      check(ninth_taken, "fifth tag taken once a tag has completed");
+      check(ninth_taken, "ninth tag taken once a tag has completed");
     end
     for (int t = 16; t < 25; t++) begin
-      if ((t < 19) || (t == 24)) begin
+      if (t != 19) begin
         complete_read(t, 48'h1_0000 + 48'(t), 1);
       end
     end
-    wait_done(5);
-    check(!busy && (outstanding == 32'h0), "queue empty after five reads");
+    wait_done(9);
+    check(!busy && (outstanding == 32'h0), "queue empty after nine reads");
     check_read(48'h1_0013, 1, 35);
     check_read(48'h1_0018, 1, 40);
 
-    $display("step: NCQ error; the log names tag 7, written tag 12 ends, tag 14 goes again");
+    $display("step: NCQ error; the log names tag 7, written tag 12 ends, tags 9 and 14 go again");
     done_tags.delete();
     done_errors.delete();
     done_aborts.delete();
@@ -895,6 +895,8 @@ module sata_lane_tb;
     write_phase(12, 32'hAB12_0000);
     issue(1'b0, 2, 48'h9000, 1, 40);
     take_command(1'b0, 2, 48'h9000, 1);
+    issue(1'b0, 9, 48'h9100, 1, 41);
+    take_command(1'b0, 9, 48'h9100, 1);
     issue(1'b1, 14, 48'hA000, 1, 2);
     take_command(1'b1, 14, 48'hA000, 1);
     send_dma_setup(2, 1'b1, 1'b0, 512);
@@ -905,6 +907,7 @@ module sata_lane_tb;
     check(!cmd_ready && link_up, "no new command while the log is read");
     take_log_read();
     send_log_page(7, 1'b0);
+    take_command(1'b0, 9, 48'h9100, 1);
     take_command(1'b1, 14, 48'hA000, 1);
     wait_done(3);
     check((done_tags[0] == 2) && (done_errors[0] == 0), "tag 2 completed by the error FIS");
@@ -912,12 +915,16 @@ module sata_lane_tb;
     check((done_tags[2] == 12) && (done_errors[2] == 1), "written tag 12 ends with error");
     check((done_aborts[0] == 0) && (done_aborts[1] == 0) && (done_aborts[2] == 1),
           $sformatf("done_aborted only for written tag 12: %0d %0d %0d", done_aborts[0], done_aborts[1], done_aborts[2]));
+    complete_read(9, 48'h9100, 1);
     write_phase(14, 32'hAB14_0000);
     send_device_bits(8'h40, 32'h0000_4000);
     drive_wait_sent();
-    wait_done(4);
-    check((done_tags[3] == 14) && (done_errors[3] == 0) && (done_aborts[3] == 0), "tag 14 completed after its reissue");
+    wait_done(5);
+    check((done_tags[3] == 9) && (done_errors[3] == 0), "tag 9 completed after its reissue");
+    check((done_tags[4] == 14) && (done_errors[4] == 0), "tag 14 completed after its reissue");
+    check((done_aborts[3] == 0) && (done_aborts[4] == 0), "no done_aborted for reissued tags");
     check_read(48'h9000, 1, 40);
+    check_read(48'h9100, 1, 41);
     check(!failed && link_up && !busy, "lane kept its drive");
     read_register(7'h26, value);
     check(value[31:24] == 8'd1, $sformatf("recovered NCQ errors %0d", value[31:24]));
