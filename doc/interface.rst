@@ -1537,10 +1537,11 @@ dwords, counted at its own dword port, so the drive and PHY models together must
 the data within that. Data that overflows the FIFO fails the drive.
 
 During a pass-through data-in command the dwords go to the 24-dword register window
-instead, and the lane sends HOLD whenever a dword waits in it. A drive model may then
-send up to 20 more data dwords after the first HOLD reaches it, as SATA allows, and must
-send HOLDA after those. The window takes 20 such dwords and the lane's own two dwords of
-latency. Data that overflows the window fails the drive.
+instead, and the lane sends HOLD whenever a dword waits in it. Counted at the lane's
+dword port from the first HOLD that it sends, the drive and PHY models together may
+deliver up to 20 more data dwords, as SATA allows, and must then send HOLDA. The window
+takes those 20 dwords and the lane's own two dwords of latency, with one place to
+spare. Data that overflows the window fails the drive.
 
 Queued commands
 ~~~~~~~~~~~~~~~
