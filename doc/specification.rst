@@ -931,8 +931,9 @@ reach the unit exactly once. Pulses from gated units into the free clock clear b
 their unit stops, because they count as busy.
 
 A lane is idle when it runs or has failed (not in COMRESET, waiting for the link or
-failing), has no command outstanding or completion pending, has no read data waiting for
-the buffer, has no frame to send and is not receiving, no command or write data waits
+failing), has no command outstanding or completion pending, has no pass-through waiting
+to start (the lane starts it from its own drain, which nothing outside would wake), has no
+read data waiting for the buffer, has no frame to send and is not receiving, no command or write data waits
 for it, and its transmit register holds SYNC. The PHY repeats that SYNC while the lane is
 stopped, so the drive sees an idle link. A wake detector (``sata_wake``) on the free
 clock captures bytes 1 and 2, the K flag and the strobe of each received dword, and wakes

@@ -371,8 +371,9 @@ module sata_lane
 
   // Wake the lane's clock on the free-running clock
   // The lane may stop only when it runs or has failed, has nothing outstanding
-  // or pending, and holds a SYNC in its transmit register, which the PHY then
-  // repeats.
+  // or pending, no pass-through waiting to start, and holds a SYNC in its
+  // transmit register, which the PHY then repeats. A pass-through starts from the
+  // lane's own drain, which no outside event would wake.
   sata_wake u_wake (
     .clk(clk_free),
     .rst(rst),
@@ -382,7 +383,7 @@ module sata_lane
     .phy_link_up(phy_link_up),
     .drive_present(drive_present),
     .settled(!phy_comreset && (run || failed) && !restart),
-    .quiet(!busy && !buf_valid && !cmd_valid && !write_data_valid && !tx_request && !link_receiving
+    .quiet(!busy && !pt_pending && !buf_valid && !cmd_valid && !write_data_valid && !tx_request && !link_receiving
            && phy_tx_is_k && (phy_tx_data == PRIM_SYNC_WORD)),
     .idle(idle)
   );
