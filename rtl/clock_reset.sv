@@ -17,6 +17,7 @@ module clock_reset
   input  logic utmi_soft_reset,
   input  logic bist_mode,
   input  logic [GATES-1:0] gate_request,
+  input  logic tracker_request,
   output logic clk_core,
   output logic lane_clk,
   output logic clk_utmi,
@@ -29,7 +30,9 @@ module clock_reset
   output logic clk_lane1,
   output logic clk_buffer,
   output logic clk_bist,
+  output logic clk_tracker,
   output logic [GATES-1:0] gate_enable,
+  output logic tracker_enable,
   output logic bist_mode_crossing,
   output logic clk_port_a,
   output logic core_sys_rst,
@@ -211,6 +214,17 @@ module clock_reset
     );
   end
 
+  // The tracker and window gate has the mirror engine's hold time, and its
+  // request is part of the engine's own, so it never opens alone.
+  clock_enable #(
+    .HOLD_CYCLES(HOLD_CYCLES)
+  ) u_tracker_enable (
+    .clk(clk_core),
+    .rst(core_sys_rst),
+    .request(gate_force || tracker_request),
+    .enable(tracker_enable)
+  );
+
   // Gate each unit at the root
   clock_gate u_uas_gate (
     .clk_in(clk_core),
@@ -259,6 +273,13 @@ module clock_reset
     .enable(gate_enable[GATE_BUFFER]),
     .scan_en(scan_en),
     .clk_out(clk_buffer)
+  );
+
+  clock_gate u_tracker_gate (
+    .clk_in(clk_core),
+    .enable(tracker_enable),
+    .scan_en(scan_en),
+    .clk_out(clk_tracker)
   );
 
   clock_gate u_bist_gate (

@@ -5,6 +5,8 @@ module mirror_engine
   parameter int TRACKED_WRITES = 16
 ) (
   input  logic             clk,
+  input  logic             clk_tracker,
+  input  logic             tracker_clock_on,
   input  logic             rst,
   input  logic             jbod,
 
@@ -80,6 +82,7 @@ module mirror_engine
   output logic             error_raised,
   output logic             rebuild_done,
   output logic             busy,
+  output logic             tracker_busy,
   output logic [1:0]       issue_lanes
 );
 
@@ -370,7 +373,7 @@ module mirror_engine
   write_tracker #(
     .ENTRIES(TRACKED_WRITES)
   ) u_write_tracker (
-    .clk(clk),
+    .clk(clk_tracker),
     .rst(rst),
     .check_first(h_first),
     .check_last(h_last),
@@ -422,7 +425,7 @@ module mirror_engine
   end
 
   // Stage A takes a tracker entry and hands the command to the planner
-  assign a_moves = a_valid && queue_count != 2'd2 && (!a_write || tracker_ready);
+  assign a_moves = a_valid && queue_count != 2'd2 && (!a_write || (tracker_ready && tracker_clock_on));
 
   // The tracker scan restarts while stage A holds a write on the next position, and
   // in the cycle of an advance, because the window stays ready while it holds one chunk
@@ -1210,7 +1213,7 @@ module mirror_engine
 
   // Rebuild
   rebuild_window u_rebuild_window (
-    .clk(clk),
+    .clk(clk_tracker),
     .rst(rst),
     .start(rebuild_start),
     .stop(rebuild_stop),
@@ -1380,6 +1383,13 @@ module mirror_engine
                 || data_pending != '0 || restart_request != '0 || lane_restart != '0 || newly_failed != '0
                 || fill_valid || rebuild_active || rebuild_done || rebuild_finished || rebuild_aborted
                 || rebuild_read_valid || rebuild_write_valid || rebuild_drop_valid;
+
+  // Ask for the tracker and window clock only for tracked writes and rebuilds
+  // A JBOD read leaves it stopped. Every term here is also one of busy, so the
+  // tracker clock never runs while the engine's own clock is stopped.
+  assign tracker_busy = tracker_used != '0 || (h_valid && h_write) || (a_valid && a_write) || rebuild_active
+                        || rebuild_finished || rebuild_aborted || rebuild_read_valid || rebuild_write_valid
+                        || rebuild_drop_valid;
 
   // Lanes that the issue slot waits for, because lane_cmd_valid follows their ready
   assign issue_lanes = slot_valid ? slot_lanes_now : 2'b00;

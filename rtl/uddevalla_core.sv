@@ -63,6 +63,7 @@ module uddevalla_core (
   logic clk_lane1;
   logic clk_buffer;
   logic clk_bist;
+  logic clk_tracker;
   logic clk_port_a;
   logic bist_mode_crossing;
   logic core_sys_rst;
@@ -80,6 +81,9 @@ module uddevalla_core (
   logic        uas_busy;
   logic        relay_busy;
   logic        mirror_busy;
+  logic        tracker_busy;
+  logic        tracker_request;
+  logic        tracker_enable;
   logic        feeder_busy;
   logic [1:0]  lane_idle;
   logic [1:0]  issue_lanes;
@@ -354,6 +358,7 @@ module uddevalla_core (
     .utmi_soft_reset(utmi_soft_reset),
     .bist_mode(bist_mode),
     .gate_request(gate_request),
+    .tracker_request(tracker_request),
     .clk_core(clk_core),
     .lane_clk(lane_clk),
     .clk_utmi(clk_utmi),
@@ -366,7 +371,9 @@ module uddevalla_core (
     .clk_lane1(clk_lane1),
     .clk_buffer(clk_buffer),
     .clk_bist(clk_bist),
+    .clk_tracker(clk_tracker),
     .gate_enable(gate_enable),
+    .tracker_enable(tracker_enable),
     .bist_mode_crossing(bist_mode_crossing),
     .clk_port_a(clk_port_a),
     .core_sys_rst(core_sys_rst),
@@ -413,6 +420,9 @@ module uddevalla_core (
                                                || lane_buffer_wake != 2'b00;
     gate_request[uddevalla_pkg::GATE_BIST] = register_wake;
   end
+
+  // Request the tracker and window gate
+  assign tracker_request = tracker_busy || register_wake;
 
   // Take a ready only from a unit whose clock runs in that cycle
   assign cmd_ready = mirror_cmd_ready && gate_enable[uddevalla_pkg::GATE_MIRROR];
@@ -834,6 +844,8 @@ module uddevalla_core (
     .TRACKED_WRITES(uddevalla_pkg::TRACKED_WRITES)
   ) u_mirror_engine (
     .clk(clk_mirror),
+    .clk_tracker(clk_tracker),
+    .tracker_clock_on(tracker_enable),
     .rst(core_rst),
     .jbod(cfg_jbod),
     .cmd_valid(cmd_valid),
@@ -900,6 +912,7 @@ module uddevalla_core (
     .error_raised(mirror_error_raised),
     .rebuild_done(rebuild_done),
     .busy(mirror_busy),
+    .tracker_busy(tracker_busy),
     .issue_lanes(issue_lanes)
   );
 

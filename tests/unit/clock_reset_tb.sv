@@ -17,6 +17,11 @@ module clock_reset_tb;
   logic utmi_soft_reset = 1'b0;
   logic bist_mode = 1'b0;
   logic [GATES-1:0] test_request = '0;
+  logic test_tracker_request = 1'b0;
+  logic tracker_request;
+  logic tracker_enable;
+  logic clk_tracker;
+  int tracker_edges = 0;
   logic [GATES-1:0] gate_request;
   logic [GATES-1:0] gate_enable;
   logic [GATES-1:0] gated_clock;
@@ -61,6 +66,7 @@ module clock_reset_tb;
     .utmi_soft_reset(utmi_soft_reset),
     .bist_mode(bist_mode),
     .gate_request(gate_request),
+    .tracker_request(tracker_request),
     .clk_core(clk_core),
     .lane_clk(lane_clk),
     .clk_utmi(clk_utmi),
@@ -73,7 +79,9 @@ module clock_reset_tb;
     .clk_lane1(clk_lane1),
     .clk_buffer(clk_buffer),
     .clk_bist(clk_bist),
+    .clk_tracker(clk_tracker),
     .gate_enable(gate_enable),
+    .tracker_enable(tracker_enable),
     .bist_mode_crossing(bist_mode_crossing),
     .clk_port_a(clk_port_a),
     .core_sys_rst(core_sys_rst),
@@ -99,6 +107,7 @@ module clock_reset_tb;
   end
 
   always @(posedge clk_port_a) port_a_edges++;
+  always @(posedge clk_tracker) tracker_edges++;
   always @(posedge clk_core) core_edges++;
 
   // Check each enable in every cycle in which a reset reaches the units
@@ -110,7 +119,7 @@ module clock_reset_tb;
     core_cycles++;
     if (core_cycles > 3 && core_rst) begin
       reset_cycles++;
-      if (gate_enable != '1) begin
+      if (gate_enable != '1 || tracker_enable !== 1'b1) begin
         $display("gates %b closed in a reset cycle at %0t (core_rst %b, soft %b, sys %b)", ~gate_enable, $time,
                  core_rst, core_soft_active, core_sys_rst);
         reset_misses++;
@@ -164,6 +173,54 @@ module clock_reset_tb;
     end
   end
 
+
+  // Allocate into the tracker domain with its ready qualified by the tracker enable
+  localparam int ALLOCATE_ITEMS = 120;
+  logic allocate_active = 1'b0;
+  logic allocate_valid = 1'b0;
+  logic allocate_ready;
+  int allocate_item = 0;
+  int allocate_sent = 0;
+  int allocate_received = 0;
+  int allocate_expected = 0;
+  int allocate_order_errors = 0;
+  int allocate_wakes = 0;
+  int allocate_open_takes = 0;
+  int allocate_gap = 0;
+
+  assign allocate_ready = tracker_enable;
+
+  always @(posedge clk_core) begin
+    if (allocate_valid && allocate_ready) begin
+      allocate_sent <= allocate_sent + 1;
+      allocate_item <= allocate_item + 1;
+      allocate_valid <= 1'b0;
+      allocate_gap = $urandom_range(0, 14);
+    end else if (allocate_active && !allocate_valid && allocate_sent < ALLOCATE_ITEMS) begin
+      if (allocate_gap == 0) begin
+        allocate_valid <= 1'b1;
+        if (tracker_enable) begin
+          allocate_open_takes++;
+        end else begin
+          allocate_wakes++;
+        end
+      end else begin
+        allocate_gap--;
+      end
+    end
+  end
+
+  always @(posedge clk_tracker) begin
+    if (allocate_valid && allocate_ready) begin
+      allocate_received++;
+      if (allocate_item != allocate_expected) begin
+        allocate_order_errors++;
+      end
+      allocate_expected = allocate_item + 1;
+    end
+  end
+
+  assign tracker_request = test_tracker_request || allocate_valid;
 
   // Hold a pulse for the feeder gate's unit until its clock runs
   logic pulse_in = 1'b0;
@@ -364,6 +421,9 @@ module clock_reset_tb;
     for (int gate = 0; gate < GATES; gate++) begin
       check($sformatf("gate %0d stopped while idle", gate), gate_edges[gate] == edges_before[gate]);
     end
+    edges = tracker_edges;
+    repeat (20) @(posedge clk_core);
+    check("tracker gate stopped while idle", tracker_edges == edges);
 
     // A request opens its gate for the next cycle and the hold after it
     $display("step: request timing");
@@ -390,6 +450,39 @@ module clock_reset_tb;
         end
       end
     end
+
+    // The tracker gate follows its own request alone
+    $display("step: tracker gate request timing");
+    @(posedge clk_core);
+    #1;
+    edges_before = gate_edges;
+    edges = tracker_edges;
+    test_tracker_request = 1'b1;
+    check("tracker gate closed in the request cycle", tracker_enable === 1'b0);
+    @(posedge clk_core);
+    #1;
+    check("tracker gate open one cycle after the request", tracker_enable === 1'b1);
+    repeat (3) @(posedge clk_core);
+    #1;
+    test_tracker_request = 1'b0;
+    repeat (30) @(posedge clk_core);
+    $display("tracker gate edges for a 4-cycle request: %0d", tracker_edges - edges);
+    check("tracker gate runs through the request and the hold", tracker_edges - edges == 4 + 8);
+    for (int other = 0; other < GATES; other++) begin
+      check($sformatf("gate %0d stays closed for a tracker request", other), gate_edges[other] == edges_before[other]);
+    end
+
+    // An allocation into the stopped tracker is neither lost nor duplicated
+    $display("step: allocation into the stopped tracker");
+    allocate_active = 1'b1;
+    wait (allocate_sent == ALLOCATE_ITEMS);
+    repeat (20) @(posedge clk_core);
+    allocate_active = 1'b0;
+    $display("allocations: %0d sent, %0d received, %0d out of order", allocate_sent, allocate_received,
+             allocate_order_errors);
+    check("every allocation received once", allocate_received == ALLOCATE_ITEMS);
+    check("allocations in order", allocate_order_errors == 0);
+    check("allocations crossed both open and closed tracker gates", allocate_wakes > 0 && allocate_open_takes > 0);
 
     // A stream into a stopped unit is neither lost nor duplicated
     $display("step: handshake into a stopped unit");
@@ -426,12 +519,15 @@ module clock_reset_tb;
     bist_mode = 1'b1;
     @(posedge clk_core);
     edges_before = gate_edges;
+    edges = tracker_edges;
     repeat (40) @(posedge clk_core);
     #1;
     for (int gate = 0; gate < GATES; gate++) begin
       check($sformatf("gate %0d runs every cycle in bist (%0d edges in 40 cycles)", gate, gate_edges[gate] - edges_before[gate]),
             gate_edges[gate] - edges_before[gate] == 40);
     end
+    check($sformatf("tracker gate runs every cycle in bist (%0d edges in 40 cycles)", tracker_edges - edges),
+          tracker_edges - edges == 40);
     edges = port_a_edges;
     repeat (40) @(posedge clk_core);
     check("port A clock follows clk_core in bist", port_a_edges - edges >= 39);
@@ -443,9 +539,11 @@ module clock_reset_tb;
     check("port A clock follows clk_utmi otherwise", port_a_edges - edges >= 19 && port_a_edges - edges <= 21);
     check("bist mode copy clears", bist_mode_crossing === 1'b0);
     edges_before = gate_edges;
+    edges = tracker_edges;
     scan_en = 1'b1;
     repeat (10) @(posedge clk_core);
     scan_en = 1'b0;
+    check("scan_en forces the tracker gate", tracker_edges - edges >= 9);
     for (int gate = 0; gate < GATES; gate++) begin
       check($sformatf("scan_en forces gate %0d", gate), gate_edges[gate] - edges_before[gate] >= 9);
     end

@@ -76,7 +76,8 @@ module mirror_engine_tb;
   logic             rebuild_done;
   logic [5:0]       free_read;
 
-  mirror_engine #(.TRACKED_WRITES(8)) dut (.*, .lane_link_up(2'b11), .busy(), .issue_lanes());
+  mirror_engine #(.TRACKED_WRITES(8)) dut (.*, .clk_tracker(clk), .tracker_clock_on(1'b1), .lane_link_up(2'b11), .busy(),
+                                          .tracker_busy(), .issue_lanes());
 
   int errors = 0;
   int rebuilds_done = 0;
