@@ -335,6 +335,7 @@ module mirror_engine
   logic [4:0]  send_tag;
   logic        send_last;
   logic [31:0] slot_error;
+  logic [31:0] slot_error_next;
 
   // Registers
   logic [4:0]  irq_cause;
@@ -913,10 +914,13 @@ module mirror_engine
       entry_error <= '0;
       entry_medium <= '0;
     end else begin
-      for (int e = 0; e < TRACKED_WRITES; e++) begin
-        entry_open[e] <= entry_open[e]
-                         + 6'(planner_grant && queue_write[0] && queue_entry[0] == ENTRY_BITS'(e))
-                         - 6'(retire && retire_entry == ENTRY_BITS'(e));
+      // Count open chunks per entry, with one enable for all counters
+      if ((planner_grant && queue_write[0]) || retire) begin
+        for (int e = 0; e < TRACKED_WRITES; e++) begin
+          entry_open[e] <= entry_open[e]
+                           + 6'(planner_grant && queue_write[0] && queue_entry[0] == ENTRY_BITS'(e))
+                           - 6'(retire && retire_entry == ENTRY_BITS'(e));
+        end
       end
       if (planner_grant && queue_write[0] && head_chunk_last) begin
         entry_created[queue_entry[0]] <= 1'b1;
@@ -964,6 +968,16 @@ module mirror_engine
   assign status_slot = status_queue_slot[0];
   assign status_code = status_queue_code[0];
 
+  // Load the read errors as one word, so that synthesis gates their clock
+  always_comb begin
+    slot_error_next = slot_error;
+    if (send_last) begin
+      slot_error_next[send_slot] = 1'b0;
+    end else if (send_error) begin
+      slot_error_next[send_slot] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       status_queue_slot <= '0;
@@ -993,10 +1007,8 @@ module mirror_engine
       status_used <= fill_level;
 
       // Keep a read error until the command's last chunk
-      if (send_taken && send_last) begin
-        slot_error[send_slot] <= 1'b0;
-      end else if (send_taken && send_error) begin
-        slot_error[send_slot] <= 1'b1;
+      if (send_taken) begin
+        slot_error <= slot_error_next;
       end
     end
   end
@@ -1360,7 +1372,8 @@ module mirror_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_read_data <= '0;
-    end else begin
+    end else if (reg_valid || reg_read_data != '0) begin
+      // Load only for a read and to clear the word after it
       reg_read_data <= '0;
       if (reg_valid && !reg_write) begin
         case (reg_address)

@@ -29,37 +29,63 @@ module uas_tag_table (
   logic [READ_LATENCY-1:0]      compare_valid;
   logic [READ_LATENCY-1:0][4:0] compare_slot;
   logic                         compare_last;
+  logic                         table_update;
+  logic                         table_changed;
+  logic [31:0]                  open_next;
+  logic [31:0]                  engine_next;
 
   // Track host-visible and engine-owned slots
   // A discarded slot keeps its engine bit, so it stays taken until the engine's status for it.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      open <= '0;
-      engine <= '0;
-    end else if (discard) begin
-      open <= '0;
+  always_comb begin
+    open_next = open;
+    engine_next = engine;
+    if (discard) begin
+      open_next = '0;
     end else begin
       if (open_set) begin
-        open[slot] <= 1'b1;
+        open_next[slot] = 1'b1;
       end
       if (engine_set) begin
-        engine[slot] <= 1'b1;
+        engine_next[slot] = 1'b1;
       end
       if (close) begin
-        open[slot] <= 1'b0;
-        engine[slot] <= 1'b0;
+        open_next[slot] = 1'b0;
+        engine_next[slot] = 1'b0;
       end
     end
   end
 
+  assign table_update = discard || open_set || engine_set || close;
+
+  // Load both vectors through one enable, so that synthesis gates their clock
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open <= '0;
+      engine <= '0;
+    end else if (table_update) begin
+      open <= open_next;
+      engine <= engine_next;
+    end
+  end
+
   // Find the lowest free slot
+  // The search is loaded only in the cycle after the table changes, the one
+  // cycle in which its registered result can differ from the last.
   assign free = ~(open | engine);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_changed <= 1'b1;
+    end else begin
+      table_changed <= table_update;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_available <= 1'b0;
       free_slot <= '0;
-    end else begin
+    end else if (table_changed) begin
       free_available <= free != '0;
       free_slot <= '0;
       for (int index = 31; index >= 0; index--) begin
@@ -93,7 +119,7 @@ module uas_tag_table (
     if (rst) begin
       compare_valid <= '0;
       compare_slot <= '0;
-    end else begin
+    end else if (scanning || compare_valid != '0) begin
       compare_valid <= {compare_valid[READ_LATENCY-2:0], scanning};
       compare_slot <= {compare_slot[READ_LATENCY-2:0], scan_slot};
     end
