@@ -1757,7 +1757,9 @@ The units of the core datapath stop their clocks when they are idle (specificati
 section on clock gating). This changes no timing at the pads or in the registers except
 as listed here. A register access wakes every unit ahead of the access, so register
 reads and writes keep their timing. The USB engine and the core side of the packet
-bridge never stop.
+bridge never stop. The write tracker and rebuild window open their gate when a write
+reaches the hazard check, one cycle before it can take an entry, so a write's timing does
+not change.
 
 .. list-table::
    :header-rows: 1

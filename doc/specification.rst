@@ -824,12 +824,18 @@ free clock.
        access
    * - clk_mirror
      - u_mirror_gate
-     - ``mirror_engine`` with the write tracker and the rebuild window
+     - ``mirror_engine`` without the write tracker and the rebuild window
      - a command is in stage D, H or A, a write is tracked or queued, a chunk is not
        free, a lane has commands outstanding or a data phase pending, a feed or status
        queue is not empty, a restart is requested, or a rebuild runs
      - a command, a lane completion, fill done, feed done, a change of a lane's
        failed or link_up flag or of CONTROL.jbod, a register access
+   * - clk_tracker
+     - u_tracker_gate
+     - ``write_tracker`` and ``rebuild_window`` inside the mirror engine
+     - a write is tracked or in stage H or A, a rebuild runs, or a rebuild request,
+       finish or abort output is high
+     - a write in stage H, a register access
    * - clk_feeder
      - u_feeder_gate
      - ``lane_feeder``
@@ -872,12 +878,29 @@ requester's first request, so the four-cycle buffer read holds. The 8-cycle hold
 the banks and lets every registered output pulse clear before its unit stops. A unit's
 busy output never falls while anything is in flight inside it, including an SRAM read.
 
+The write tracker and the rebuild window are used only by writes and rebuilds, so
+they have a gate of their own, and a JBOD read leaves it closed. Its request is part of
+the mirror engine's own, so clk_tracker never runs while clk_mirror is stopped, and every
+tracker and window output is seen by the engine. A write is woken from stage H and takes
+its entry in stage A at the earliest one cycle later, which is the first edge of the
+opened gate, so the gate adds no cycle to a write. The hazard check in stage H reads the
+tracker and the window without an edge. A rebuild is started by a register access, which
+wakes the gate ahead of it.
+
+Inside the units, wide registers that load rarely load through one enable each, so that
+synthesis gates their clocks: the tracker entries, the tag table's open and engine
+vectors, its free-slot search and compare pipeline, the mirror engine's per-entry chunk
+counters, per-slot read errors and register read word. An enable must not be late, because
+synthesis then drops clock gates across the chip (a single enable on the mirror engine's
+chunk table did that, and is not used).
+
 A stopped unit keeps its registers, so its ready outputs still show its state, but no
 transfer may complete on them because the unit gets no edge. The core therefore
 qualifies every ready that crosses between gated roots with the enable of the unit
 that gives it: cmd_ready, fill_ready, send_ready, status_ready, lane_cmd_ready,
 lane_done_ready, feed_ready, reserve_ready, the crossbar's req_ready and the lanes'
-write_data_ready. Every valid on these interfaces is held until it is taken and does not
+write_data_ready. Inside the mirror engine, the tracker's free-entry flag is qualified the
+same way with the enable of u_tracker_gate. Every valid on these interfaces is held until it is taken and does not
 depend on the ready, so a request into a stopped unit waits one cycle while its gate
 opens and completes once. The mirror engine's lane_cmd_valid is the exception, because it
 follows the lanes' ready, so the engine reports the lanes that its issue slot waits for
