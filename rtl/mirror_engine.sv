@@ -5,6 +5,8 @@ module mirror_engine
   parameter int TRACKED_WRITES = 16
 ) (
   input  logic             clk,
+  input  logic             clk_tracker,
+  input  logic             tracker_clock_on,
   input  logic             rst,
   input  logic             jbod,
 
@@ -80,6 +82,7 @@ module mirror_engine
   output logic             error_raised,
   output logic             rebuild_done,
   output logic             busy,
+  output logic             tracker_busy,
   output logic [1:0]       issue_lanes
 );
 
@@ -332,6 +335,7 @@ module mirror_engine
   logic [4:0]  send_tag;
   logic        send_last;
   logic [31:0] slot_error;
+  logic [31:0] slot_error_next;
 
   // Registers
   logic [4:0]  irq_cause;
@@ -370,7 +374,7 @@ module mirror_engine
   write_tracker #(
     .ENTRIES(TRACKED_WRITES)
   ) u_write_tracker (
-    .clk(clk),
+    .clk(clk_tracker),
     .rst(rst),
     .check_first(h_first),
     .check_last(h_last),
@@ -422,7 +426,7 @@ module mirror_engine
   end
 
   // Stage A takes a tracker entry and hands the command to the planner
-  assign a_moves = a_valid && queue_count != 2'd2 && (!a_write || tracker_ready);
+  assign a_moves = a_valid && queue_count != 2'd2 && (!a_write || (tracker_ready && tracker_clock_on));
 
   // The tracker scan restarts while stage A holds a write on the next position, and
   // in the cycle of an advance, because the window stays ready while it holds one chunk
@@ -910,10 +914,13 @@ module mirror_engine
       entry_error <= '0;
       entry_medium <= '0;
     end else begin
-      for (int e = 0; e < TRACKED_WRITES; e++) begin
-        entry_open[e] <= entry_open[e]
-                         + 6'(planner_grant && queue_write[0] && queue_entry[0] == ENTRY_BITS'(e))
-                         - 6'(retire && retire_entry == ENTRY_BITS'(e));
+      // Count open chunks per entry, with one enable for all counters
+      if ((planner_grant && queue_write[0]) || retire) begin
+        for (int e = 0; e < TRACKED_WRITES; e++) begin
+          entry_open[e] <= entry_open[e]
+                           + 6'(planner_grant && queue_write[0] && queue_entry[0] == ENTRY_BITS'(e))
+                           - 6'(retire && retire_entry == ENTRY_BITS'(e));
+        end
       end
       if (planner_grant && queue_write[0] && head_chunk_last) begin
         entry_created[queue_entry[0]] <= 1'b1;
@@ -961,6 +968,16 @@ module mirror_engine
   assign status_slot = status_queue_slot[0];
   assign status_code = status_queue_code[0];
 
+  // Load the read errors as one word, so that synthesis gates their clock
+  always_comb begin
+    slot_error_next = slot_error;
+    if (send_last) begin
+      slot_error_next[send_slot] = 1'b0;
+    end else if (send_error) begin
+      slot_error_next[send_slot] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       status_queue_slot <= '0;
@@ -990,10 +1007,8 @@ module mirror_engine
       status_used <= fill_level;
 
       // Keep a read error until the command's last chunk
-      if (send_taken && send_last) begin
-        slot_error[send_slot] <= 1'b0;
-      end else if (send_taken && send_error) begin
-        slot_error[send_slot] <= 1'b1;
+      if (send_taken) begin
+        slot_error <= slot_error_next;
       end
     end
   end
@@ -1210,7 +1225,7 @@ module mirror_engine
 
   // Rebuild
   rebuild_window u_rebuild_window (
-    .clk(clk),
+    .clk(clk_tracker),
     .rst(rst),
     .start(rebuild_start),
     .stop(rebuild_stop),
@@ -1357,7 +1372,8 @@ module mirror_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_read_data <= '0;
-    end else begin
+    end else if (reg_valid || reg_read_data != '0) begin
+      // Load only for a read and to clear the word after it
       reg_read_data <= '0;
       if (reg_valid && !reg_write) begin
         case (reg_address)
@@ -1380,6 +1396,13 @@ module mirror_engine
                 || data_pending != '0 || restart_request != '0 || lane_restart != '0 || newly_failed != '0
                 || fill_valid || rebuild_active || rebuild_done || rebuild_finished || rebuild_aborted
                 || rebuild_read_valid || rebuild_write_valid || rebuild_drop_valid;
+
+  // Ask for the tracker and window clock only for tracked writes and rebuilds
+  // A JBOD read leaves it stopped. Every term here is also one of busy, so the
+  // tracker clock never runs while the engine's own clock is stopped.
+  assign tracker_busy = tracker_used != '0 || (h_valid && h_write) || (a_valid && a_write) || rebuild_active
+                        || rebuild_finished || rebuild_aborted || rebuild_read_valid || rebuild_write_valid
+                        || rebuild_drop_valid;
 
   // Lanes that the issue slot waits for, because lane_cmd_valid follows their ready
   assign issue_lanes = slot_valid ? slot_lanes_now : 2'b00;
