@@ -377,9 +377,11 @@ Each drive has a mirror state:
    * - absent
      - no drive present
 
-A lane error that the link cannot recover, an NCQ error (which aborts the drive's whole
-queue), loss of presence or a command timeout ends every outstanding tag of that lane as
-failed and marks the drive failed. The engine has no presence input of its own, so a
+A lane error that the link cannot recover, an NCQ error whose log cannot be read or
+names no tag, loss of presence or a command timeout ends every outstanding tag of that
+lane as failed and marks the drive failed. An NCQ error whose log names a tag is
+recovered by the lane, and only that command ends with a medium error (section on medium
+errors below, and the SATA lane's NCQ error recovery). The engine has no presence input of its own, so a
 drive that is pulled becomes failed, not absent. The microcontroller writes the absent
 state when it sees the presence change. The drive then leaves every completion join. A write
 chunk that the failed drive had not taken is fed to the surviving member alone, and the
@@ -1368,13 +1370,11 @@ its scoreboard. Each run is chosen with ``+test=NAME``:
        rst_n; control registers read back with the pins that follow them, long frames
        whose extra bytes are ignored, and a read cut by rst_n
 
-Two cases of the second design review wait for the behaviour that the next
-section lists as not built. When NCQ error recovery is built, a run must make
-the healthy drive of a half-rebuilt mirror report one unreadable sector and check
-that only that command gets MEDIUM ERROR and the drive stays a member. When the
-ATA pass-through is built, a run must send SYNCHRONIZE CACHE while FPDMA writes
-are outstanding and check that each drive receives FLUSH CACHE EXT after its
-queue has drained.
+The second review's case 3 is run in ``drive_fail``: the healthy drive of a
+half-rebuilt mirror reports one unreadable sector, only that command gets MEDIUM
+ERROR, the drive stays a member, and the rebuild reports its read error. Its case 5
+is run in ``queues``: SYNCHRONIZE CACHE while FPDMA writes are outstanding reaches
+each drive as FLUSH CACHE EXT after its queue has drained.
 
 Open items
 ----------
@@ -1385,11 +1385,9 @@ The following behaviour is not built, and is listed here so that you do not rely
   own in IRQ_STATUS. The engine's own drive failures, rebuilds that end on an error and
   rebuild read errors share bit 3 with the lanes' failures, and a rebuild stopped by
   the register raises no interrupt.
-- ``lane_passthrough_busy`` is tied low at the mirror engine until the lanes drive it.
-
-- NCQ error recovery. An NCQ error marks the drive failed, even when it holds the last
-  complete copy or is a JBOD disk. Only the failing command should report a medium
-  error, after READ LOG EXT.
-- ATA pass-through for the microcontroller (FLUSH CACHE EXT, IDENTIFY DEVICE). SYNCHRONIZE
-  CACHE can only be answered from the microcontroller without reaching the drives.
+- A write that the drive aborts for another command's NCQ error after its data has
+  left the buffer cannot be issued again, since its sectors are freed. The lane ends it
+  with ``done_error`` and ``done_aborted``, and the mirror engine answers it as a write
+  error (MEDIUM ERROR, ASC 0Ch) rather than as a retryable ABORTED COMMAND, because it
+  does not read ``done_aborted`` yet.
 - Full-speed operation. The device works at high speed only.
