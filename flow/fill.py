@@ -336,9 +336,13 @@ def corner(box):
 
 
 # Find the windows that the patterns leave short
+# A window counts as short under 26%, one point over the deck's minimum,
+# so that a window the patterns leave just over 25% still gets the dense
+# fill. The point covers the change from one layout to the next.
 density_minimum = 0.25
+density_aim = 0.26
 before = window_densities()
-short = {name: [box for box in windows if before[box][name] < density_minimum] for name in window_layers}
+short = {name: [box for box in windows if before[box][name] < density_aim] for name in window_layers}
 for name, boxes in short.items():
     for box in boxes:
         log(f"{name}: window at {corner(box)} at {100 * before[box][name]:.1f}% after the patterns")
@@ -406,7 +410,7 @@ for name, boxes in short.items():
 after = window_densities()
 for name, boxes in short.items():
     for box in boxes:
-        verdict = "" if after[box][name] >= density_minimum else ", still short"
+        verdict = ", still short" if after[box][name] < density_minimum else ", under the aim" if after[box][name] < density_aim else ""
         log(f"{name}: window at {corner(box)} from {100 * before[box][name]:.1f}% to {100 * after[box][name]:.1f}%{verdict}")
 for name in window_layers:
     for box in windows:
