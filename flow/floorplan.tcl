@@ -186,8 +186,41 @@ foreach gap $gaps {
     [micron [expr {$column_x + $bank_width}]] [micron $gap_y1]
 }
 
+# Widen the SATA PHY's keep-out on its west side for fill
+# The density window from (2000, 1200) holds 240 um of the PHY, which takes
+# no fill, and rows whose cells and fillers carry 36% Activ. Its Activ came
+# to 25.8% with dense fill in the 10 um halo alone, 1,300 um2 short of 26%.
+# Dense fill reaches about 74% in free room, so the need is 4.3 um over the
+# window's 800 um of rows, and one pitch of the fill's 5.45 um grid more
+# keeps a column of pieces from falling short of the strip.
+set fill_strip 10.0
+set sata_box [[$block findInst u_sata_phy] getBBox]
+set strip_x1 [expr {[$sata_box xMin] - [micron $halo]}]
+set strip_x0 [expr {$strip_x1 - [micron $fill_strip]}]
+set strip_y0 [expr {[$sata_box yMin] - [micron $halo]}]
+set strip_y1 [expr {[$sata_box yMax] + [micron $halo]}]
+odb::dbBlockage_create $block $strip_x0 $strip_y0 $strip_x1 $strip_y1
+
 # Remove rows under the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Shorten the rows that reach into the fill strip
+set shortened 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $strip_x0 || [$box yMax] <= $strip_y0 || [$box yMin] >= $strip_y1} continue
+  set site [$row getSite]
+  set sites [expr {([$box xMax] > $strip_x0 ? $strip_x0 - [$box xMin] : 0) / [$site getWidth]}]
+  lassign [$row getOrigin] row_x row_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
+  }
+  incr shortened
+}
+puts [format "floorplan: fill strip %.1f um wide west of the SATA PHY's halo, %d rows shortened" $fill_strip $shortened]
 
 # Pad rows
 make_fake_io_site -name IOLibSite -width 1 -height $pad_depth

@@ -71,6 +71,35 @@ foreach inst [$block getInsts] {
 }
 check {$intruders == 0} "$intruders cells inside macro keep-outs"
 
+# Fill strip of 10 um west of the SATA PHY's halo, with no cells and no rows
+set sata [$block findInst u_sata_phy]
+if {$sata ne "NULL"} {
+  set phy [$sata getBBox]
+  set strip_x1 [expr {[$phy xMin] - $halo}]
+  set strip_x0 [expr {$strip_x1 - round(10.0 * $dbu)}]
+  set strip_y0 [expr {[$phy yMin] - $halo}]
+  set strip_y1 [expr {[$phy yMax] + $halo}]
+  puts [format "checking the fill strip from (%.2f, %.2f) to (%.2f, %.2f)" \
+    [expr {$strip_x0 / $dbu}] [expr {$strip_y0 / $dbu}] [expr {$strip_x1 / $dbu}] [expr {$strip_y1 / $dbu}]]
+  set in_strip 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $strip_x0 && [$box xMin] < $strip_x1 && [$box yMax] > $strip_y0 && [$box yMin] < $strip_y1} {
+      incr in_strip
+    }
+  }
+  set rows_in_strip 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $strip_x0 && [$box xMin] < $strip_x1 && [$box yMax] > $strip_y0 && [$box yMin] < $strip_y1} {
+      incr rows_in_strip
+    }
+  }
+  check {$in_strip == 0} "$in_strip cells in the fill strip west of u_sata_phy"
+  check {$rows_in_strip == 0} "$rows_in_strip rows reach into the fill strip west of u_sata_phy"
+}
+
 # Mean position of an instance's signal pins
 proc pin_center {inst} {
   set xs 0.0
