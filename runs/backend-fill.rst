@@ -141,3 +141,127 @@ no fill, so the coupling of the dense pieces to the wires beside them, 0.42
 um away, is in no timing run. Taking Activ's pattern out of its short
 windows removes 0.2% of the die's GatPoly fill; the die's GatPoly density
 was 16.45% on b33 against the 15% minimum (GFil.g).
+
+Fill strip beside the SATA PHY on the merged layout
+----------------------------------------------------
+
+The merged flow of commit 8fd6fe5 (clock gating, the taller middle channels
+and this fill) derives a core of 2,509.92 um, two steps of 30.24 um over
+b33's, on a die of 3,210.72 um. The deck's window grid from the die's lower
+left then puts only 240 um of the SATA PHY's width into the windows from x
+2000 um, against 300 um on b33, and the two windows that b33 left short
+came out over 25%. The kit's density check (``run_drc.py --density_only``,
+four threads, 1,355 s) found no violation on that layout's GDS. Every
+window counted as the fill counts them gave these as the lowest::
+
+  Activ:  (2000, 1200) 25.67%, (2000, 1600) 26.77%, (2000, 800) 26.91%
+  Metal4: (2000, 1200) 27.03%, (2000, 800) 30.18%, (2000, 1600) 31.43%
+  Metal5: (2000, 1200) 26.10%, (400, 1200) 27.27%
+
+Each window was sized against 26%, one point over the minimum. Only Activ
+in the window from (2000, 1200) fell under that, by 0.33 points or 2,100
+um2 (0.33% of 640,000 um2). Every Metal4 window had over a point to spare,
+so the power grid was left as it is. The window's Activ comes from rows
+whose cells and fillers carry 36% Activ, over 550 um of its width, and
+from dense fill in the 10 um halo beside the PHY, which reaches 72% there.
+
+Two changes close the point:
+
+- ``flow/fill.py`` takes a window as short under 26%, so that a window the
+  patterns leave just over 25% gets dense pieces too. On the merged
+  layout's sealed GDS this took the window from (2000, 1200) from 25.2%
+  after the patterns to 25.8%, 1,300 um2 short of 26%.
+- ``flow/floorplan.tcl`` keeps a 10 um strip west of the SATA PHY's halo
+  free of rows, over the PHY's height and halo (893 to 2,313 um, 377 rows
+  shortened), with a placement blockage over it. Dense fill replaces 36%
+  of Activ by about 74% there, so 1,300 um2 needs 4.3 um over the window's
+  800 um of rows. One pitch of the fill's 5.45 um grid is added, since a
+  strip narrower than a pitch can fall between two columns of pieces.
+
+The strip takes 14,200 um2 of rows, 0.23% of the 6.29 mm2 core. The
+floorplan check counts utilization over the core's outline, so its figure
+does not move, but the placeable rows hold 0.23% more cells. The check now
+also fails on a cell or a row inside the strip. On the placed layout of
+commit 8fd6fe5 it failed with 240 cells and 377 rows there, and on the
+layout below it passed, after placement and after the ECO.
+
+Layout with the strip
+---------------------
+
+The flow of commit 01c726e was run from the merged flow's synthesis to GDS
+at four threads. In the strip, from y 1200 to 2000 um, Activ fill covers
+71.6% (cells 31.6% before), and in the halo beside it 85.0% (72.4%
+before). The fill printed::
+
+  fill: Activ: window at (2000.00, 1200.00) from 25.8% to 26.6%
+  fill: Metal4: window at (2000.00, 1200.00) from 22.1% to 26.5%
+
+=========  ==================  ===========  ==========
+Rule       Window corner (um)  8fd6fe5      01c726e
+=========  ==================  ===========  ==========
+AFil.g2    (2000, 1200)        25.67%       26.58%
+AFil.g2    (400, 1200)         27.1% or up  26.01%
+AFil.g2    (2400, 1200)        27.7%        28.4%
+M4Fil.h    (2000, 1200)        27.03%       26.49%
+M5Fil.h    (2000, 1200)        26.10%       39.9%
+=========  ==================  ===========  ==========
+
+Figures are counted as the fill counts them, which matched the kit's check
+to the last digit on b33. Metal4 at (2000, 1200) fell by half a point and Activ at
+(400, 1200), beside the USB PHY, by over a point, with the same netlist.
+The strip holds 1.25% of the first window, so these changes come from the
+router's and the placer's different solutions, and they show the size of
+the margin that a window needs from one layout to the next.
+
+The router's figures of the two layouts, after the ECO:
+
+======================  ============  ============
+Figure                  8fd6fe5       01c726e
+======================  ============  ============
+Setup, func_slow (ns)   +0.378        +0.673
+Hold, func_fast (ns)    +0.064        +0.092
+Hold, func_slow (ns)    +0.191        +0.078
+First global route      604 tracks    1,373 tracks
+After repair            2,984 tracks  2,750 tracks
+Detailed route DRC      0             0
+Design area (um2)       3,318,211     3,317,724
+clk_core insertion      3.142 ns      3.064 ns
+======================  ============  ============
+
+Of the first global route's overflow, 6 and 10 gcell edges lie between x
+2400 and 2600 um beside the PHY, so the rise comes from elsewhere in the
+different placement. Insertion delay is the router's estimate, and both
+miss the 3.0 ns cap there.
+
+The kit's density check on this layout's GDS (four threads, 1,469 s)
+found no violation either. On the whole die:
+
+=========  =======  =======  ============
+Layer      8fd6fe5  01c726e  Limits
+=========  =======  =======  ============
+Activ      37.10%   37.17%   35% to 55%
+GatPoly    16.37%   16.33%   at least 15%
+Metal1     45.44%   45.42%   35% to 60%
+Metal2     45.37%   44.74%   35% to 60%
+Metal3     48.45%   48.82%   35% to 60%
+Metal4     48.96%   49.00%   35% to 60%
+Metal5     50.93%   51.75%   35% to 60%
+TopMetal1  50.21%   50.21%   25% to 70%
+TopMetal2  44.80%   44.80%   25% to 70%
+=========  =======  =======  ============
+
+What stays open
+---------------
+
+The sign-off command's full design rule check was not run on this layout,
+and its timing rests on the router's extraction only. The strip stays open
+to the router on Metal4, because every Metal4 window had its point to spare.
+Should Metal4 beside the PHY lose that point, a Metal4 obstruction over the
+strip gives its room to the fill.
+
+The windows pass because the core is 83 grid steps wide. At b33's 81 steps
+the same two windows needed 22,900 um2 of Activ and 25,900 um2 of Metal4 to
+reach 26%. At 0.38 um2 of Activ gained per um2 of strip, and about 0.45 of
+Metal4 with the strip closed to the router, that is a strip near 75 um wide
+(about 107,000 um2 of rows over the PHY's height). This figure is an
+estimate and was not laid out.
