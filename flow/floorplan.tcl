@@ -35,20 +35,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Derive the square core at 52% utilization
-# Clock tree, repair buffers and hold padding add 19.3% to the cells after
-# synthesis, as measured on the routed layout at RTL freeze (run signoff-1:
-# 1.028 mm2 of cells against 0.862 mm2 synthesized with scan flops). The
-# side is a whole number of sites and rows (30.24 um), the step nearest 52%.
+# Keep the square core of RTL freeze
+# At freeze the core was derived at 52% utilization: clock tree, repair
+# buffers and hold padding add 19.3% to the cells after synthesis, as
+# measured on the routed layout of run signoff-1 (1.028 mm2 of cells against
+# 0.862 mm2 synthesized with scan flops), and the side is the whole number of
+# sites and rows (30.24 um) nearest 52%, 2,449.44 um. The die outline is a
+# limit of the specification since freeze, so the core keeps that side, and
+# the cells added after freeze raise the utilization instead. The side that
+# 52% would give today is printed for comparison.
 set utilization 0.52
 set growth 1.193
 set site_width 0.48
 set row_height 3.78
-set derived_side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]
-set core_side [expr {[info exists ::env(FLOW_CORE_SIDE)] ? $::env(FLOW_CORE_SIDE) : $derived_side}]
 set grid_step 30.24
+set frozen_side 2449.44
+set derived_side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]
+set core_side [expr {[info exists ::env(FLOW_CORE_SIDE)] ? $::env(FLOW_CORE_SIDE) : $frozen_side}]
 set core_side [expr {round($core_side / $grid_step) * $grid_step}]
-puts [format "floorplan: cells %.0f um2 (scan flops), macros %.0f um2, derived core %.1f um, used %.1f um" \
+puts [format "floorplan: cells %.0f um2 (scan flops), macros %.0f um2, core at 52%% %.1f um, used %.1f um" \
   $cell_area $macro_area $derived_side $core_side]
 
 # Place the core inside the pad ring
