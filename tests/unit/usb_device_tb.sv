@@ -21,8 +21,9 @@ module usb_device_tb;
   // Clocks and resets
   logic clk_utmi = 1'b0;
   logic clk_core = 1'b0;
-  logic utmi_rst = 1'b1;
+  logic utmi_rst = 1'b0;
   logic core_rst = 1'b1;
+  logic pll_lock = 1'b0;
 
   always #8.333 clk_utmi = ~clk_utmi;
   always #4.1 clk_core = ~clk_core;
@@ -115,6 +116,7 @@ module usb_device_tb;
   usb_device u_usb_device (
     .clk(clk_utmi),
     .rst(utmi_rst),
+    .pll_lock(pll_lock),
     .utmi_rx_data(rx_data),
     .utmi_rx_valid(rx_valid),
     .utmi_rx_active(rx_active),
@@ -336,6 +338,16 @@ module usb_device_tb;
 
   always @(posedge tx_valid) begin
     tx_start_cycle = utmi_cycle;
+  end
+
+  // Check that TxValid stays low in reset and before lock
+  bit hold_off_failed = 1'b0;
+
+  always @(posedge clk_utmi) begin
+    if (tx_valid && (utmi_rst || !pll_lock) && !hold_off_failed) begin
+      fail($sformatf("TxValid high with utmi_rst %b and pll_lock %b", utmi_rst, pll_lock));
+      hold_off_failed = 1'b1;
+    end
   end
 
   // Drive one packet into the receive pins
@@ -563,11 +575,27 @@ module usb_device_tb;
   initial begin
     $display("usb_device_tb: start");
 
-    // Release both resets
+    // Run the clocks before lock from power-up values. The UTMI reset reaches
+    // the device two edges late, as through the reset synchronizer, so only the
+    // lock holds TxValid low in those edges.
+    $display("step: power-up before lock");
+    repeat (2) @(posedge clk_utmi);
+    #1 utmi_rst = 1'b1;
     repeat (20) @(posedge clk_core);
-    #1 core_rst = 1'b0;
-    repeat (3) @(posedge clk_utmi);
-    #1 utmi_rst = 1'b0;
+
+    // Lock, then release each reset three edges later
+    $display("step: lock and release resets");
+    #1 pll_lock = 1'b1;
+    fork
+      begin
+        repeat (3) @(posedge clk_core);
+        #1 core_rst = 1'b0;
+      end
+      begin
+        repeat (3) @(posedge clk_utmi);
+        #1 utmi_rst = 1'b0;
+      end
+    join
     repeat (20) @(posedge clk_utmi);
     if (op_mode != 2'b01 || term_select != 1'b0) begin
       fail("device presents itself before connect");
@@ -797,10 +825,22 @@ module usb_device_tb;
     core_read_out(got, endpoint, 100);
     compare_bytes(got, payload, "OUT after core reset");
 
-    // UTMI reset alone: the core side reports it and clears
+    // UTMI reset alone in mid-packet: TxValid falls with the reset, and the
+    // core side reports it and clears
     $display("step: utmi reset alone");
+    make_payload(payload, 512, 8);
+    core_commit_in(4'd3, payload);
+    repeat (10) @(posedge clk_utmi);
+    send_token(PID_IN, 7'd5, 4'd3);
+    repeat (DATA_TURNAROUND + 1) @(posedge clk_utmi);
+    if (!tx_valid) begin
+      fail("IN packet not being sent before utmi reset");
+    end
+    repeat (20) @(posedge clk_utmi);
     #1 line_state = 2'b01;
     utmi_rst = 1'b1;
+    @(posedge clk_utmi);
+    #1 packet_ready = 1'b0;
     core_wait(8);
     if (!utmi_in_reset || in_ready || out_valid) begin
       fail("core side open during utmi reset");
