@@ -127,7 +127,7 @@ Units
      - link layer (primitives, CRC32, scrambler), transport layer (FIS), NCQ tags,
        NCQ error recovery, pass-through commands
    * - ``sata_passthrough``
-     - clk_core
+     - clk_passthrough
      - pass-through registers and the 24-dword data window, shared by both lanes
    * - ``spi_target``, ``register_file``
      - spi_sck, clk_core
@@ -910,6 +910,12 @@ free clock.
      - u_bist_gate
      - ``memory_bist``
      - BIST mode
+     - a register access
+   * - clk_passthrough
+     - u_passthrough_gate
+     - ``sata_passthrough``
+     - a lane has a pass-through pending (``passthrough_busy``); every dword that a
+       lane pushes into the window, and every end pulse, comes while its lane is busy
      - a register access
 
 Each gate's enable is a flop in clock_reset (``clock_enable``), set in the cycle after a

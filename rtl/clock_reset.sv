@@ -30,6 +30,7 @@ module clock_reset
   output logic clk_lane1,
   output logic clk_buffer,
   output logic clk_bist,
+  output logic clk_passthrough,
   output logic clk_tracker,
   output logic [GATES-1:0] gate_enable,
   output logic tracker_enable,
@@ -287,6 +288,13 @@ module clock_reset
     .enable(gate_enable[GATE_BIST]),
     .scan_en(scan_en),
     .clk_out(clk_bist)
+  );
+
+  clock_gate u_passthrough_gate (
+    .clk_in(clk_core),
+    .enable(gate_enable[GATE_PASSTHROUGH]),
+    .scan_en(scan_en),
+    .clk_out(clk_passthrough)
   );
 
 endmodule

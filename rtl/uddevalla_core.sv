@@ -63,6 +63,7 @@ module uddevalla_core (
   logic clk_lane1;
   logic clk_buffer;
   logic clk_bist;
+  logic clk_passthrough;
   logic clk_tracker;
   logic clk_port_a;
   logic bist_mode_crossing;
@@ -392,6 +393,7 @@ module uddevalla_core (
     .clk_lane1(clk_lane1),
     .clk_buffer(clk_buffer),
     .clk_bist(clk_bist),
+    .clk_passthrough(clk_passthrough),
     .clk_tracker(clk_tracker),
     .gate_enable(gate_enable),
     .tracker_enable(tracker_enable),
@@ -440,6 +442,7 @@ module uddevalla_core (
     gate_request[uddevalla_pkg::GATE_BUFFER] = req_valid != 4'b0000 || uas_buffer_wake || feeder_buffer_wake
                                                || lane_buffer_wake != 2'b00;
     gate_request[uddevalla_pkg::GATE_BIST] = register_wake;
+    gate_request[uddevalla_pkg::GATE_PASSTHROUGH] = register_wake || lane_passthrough_busy != 2'b00;
   end
 
   // Request the tracker and window gate
@@ -1152,7 +1155,7 @@ module uddevalla_core (
 
   // Pass-through registers and data window, one command on the chip at a time
   sata_passthrough u_passthrough (
-    .clk(clk_core),
+    .clk(clk_passthrough),
     .rst(core_rst),
     .reg_valid(reg_valid),
     .reg_write(reg_write),

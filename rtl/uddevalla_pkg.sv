@@ -45,7 +45,8 @@ package uddevalla_pkg;
   localparam int GATE_LANE1 = 5;
   localparam int GATE_BUFFER = 6;
   localparam int GATE_BIST = 7;
-  localparam int GATES = 8;
+  localparam int GATE_PASSTHROUGH = 8;
+  localparam int GATES = 9;
 
   // Register port
   localparam logic [31:0] CHIP_ID = 32'h5544_5231;
