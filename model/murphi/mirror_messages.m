@@ -14,6 +14,7 @@ const
   REPLACEMENTS: 1;
   STALE: COMMANDS + 1;
   MEDIUM_ERRORS: 0;
+  LANE_EVENTS: 1;
   REBUILD_TAG: TAGS;
 
 type
@@ -537,9 +538,70 @@ end;
 
 -- End of medium error declarations ------------------------------------------------
 
+-- Lane NCQ error recovery and pass-through: declarations -----------------------
+
+-- One NCQ error or one pass-through per run, before any drive has failed, on
+-- drive 0 or on the drive that is being rebuilt. The event counts against the
+-- failure budget of the rule "drive fails", so one drive can still fail after
+-- it, also in the middle of a recovery.
+type
+  recovery_state_t: enum { RECOVERY_NONE, RECOVERY_LOG, RECOVERY_REISSUE };
+  passthrough_t: enum { PASSTHROUGH_NONE, PASSTHROUGH_PENDING, PASSTHROUGH_RUNNING };
+
+  -- what a lane keeps besides the drive's own queue
+  recovery_r: record
+    state: recovery_state_t;
+    aborted: array [qtag_t] of boolean;
+    saved: array [qtag_t] of queued_r;
+    failing: tag_t;
+    passthrough: passthrough_t;
+  end;
+
+var
+  recovery: array [drive_t] of recovery_r;
+  lane_events: 0..LANE_EVENTS;
+
+-- The lane takes no new tag while it recovers or holds a pass-through
+function lane_accepts(d: drive_t): boolean;
+begin
+  return recovery[d].state = RECOVERY_NONE & recovery[d].passthrough = PASSTHROUGH_NONE;
+end;
+
+procedure clear_recovery(d: drive_t);
+begin
+  undefine recovery[d];
+  recovery[d].state := RECOVERY_NONE;
+  recovery[d].passthrough := PASSTHROUGH_NONE;
+  for t: qtag_t do
+    recovery[d].aborted[t] := false;
+  end;
+end;
+
+procedure reset_lane_recovery();
+begin
+  for d: drive_t do
+    clear_recovery(d);
+  end;
+  lane_events := 0;
+end;
+
+-- A failing lane ends the tags it still held for a reissue, and its pass-through
+procedure end_aborted(d: drive_t);
+begin
+  for t: qtag_t do
+    if recovery[d].aborted[t] then
+      push_done(d, t, true);
+    end;
+  end;
+  clear_recovery(d);
+end;
+
+-- End of lane NCQ error recovery and pass-through declarations -----------------
+
 procedure reset_all();
 begin
   reset_medium_errors();
+  reset_lane_recovery();
   for s: slot_t do
     undefine slots[s];
     slots[s].state := SLOT_IDLE;
@@ -789,6 +851,7 @@ end;
 rule "issue write"
   write_count > 0 & chunks[write_fifo[0]].state = WRITE_FILLED
   & forall d: drive_t do !usable(d) | isundefined(pending_write[d]) end
+  & forall d: drive_t do !usable(d) | lane_accepts(d) end
 ==>
 var tag: tag_t;
 begin
@@ -813,7 +876,7 @@ end;
 ruleset tag: tag_t; d: drive_t do
   rule "issue read"
     chunks[tag].state = READ_ISSUE & read_eligible(d, chunks[tag].lba)
-    & lanes[d].queue[tag].state = TAG_NONE
+    & lanes[d].queue[tag].state = TAG_NONE & lane_accepts(d)
   ==>
   begin
     chunks[tag].state := READ_ISSUED;
@@ -952,7 +1015,7 @@ end;
 
 ruleset d: drive_t do
   rule "drive fails"
-    !lanes[d].failing & failures < FAILURES
+    !lanes[d].failing & failures + lane_events < FAILURES
   ==>
   begin
     failures := failures + 1;
@@ -965,6 +1028,7 @@ ruleset d: drive_t do
         push_done(d, tag, true);
       end;
     end;
+    end_aborted(d);
   end;
 
   rule "lane raises failed"
@@ -1086,7 +1150,7 @@ ruleset c: copy_t do
     rebuild.active & !rebuild.abort & copies[c].state = COPY_READ
     & (c = 0 | copies[0].state != COPY_READ)
     & !(exists o: copy_t do copies[o].state = COPY_READ_ISSUED end)
-    & usable(rebuild.source)
+    & usable(rebuild.source) & lane_accepts(rebuild.source)
   ==>
   begin
     assert lanes[rebuild.source].queue[REBUILD_TAG].state = TAG_NONE "second copy read on the source";
@@ -1110,7 +1174,7 @@ end;
 
 rule "copy writes target"
   rebuild.active & !rebuild.abort & copies[0].state = COPY_WRITE & usable(rebuild.target)
-  & isundefined(pending_write[rebuild.target])
+  & isundefined(pending_write[rebuild.target]) & lane_accepts(rebuild.target)
 ==>
 begin
   assert lanes[rebuild.target].queue[REBUILD_TAG].state = TAG_NONE "second copy write on the target";
@@ -1209,3 +1273,119 @@ invariant "copies in window order"
       & forall c: copy_t do
           copies[c].state = COPY_IDLE | rebuild.abort | copies[c].lba = rebuild.copied + c
         end);
+
+-- Lane NCQ error recovery and pass-through: rules ------------------------------
+
+-- The drive reports an error on one queued tag and aborts its whole queue. It
+-- never does so inside a data phase, which the lane takes as a protocol error.
+-- The log names a host read only. A named write or copy would end by the
+-- engine's medium-error rules, which the part "Medium errors" already drives.
+-- Every other tag is aborted, the rebuild tag included, and the lane sends it
+-- again or ends it with the rest.
+ruleset d: drive_t; bad_tag: tag_t do
+  rule "drive aborts its queue on an NCQ error"
+    failures = 0 & lane_events < LANE_EVENTS & (d = 0 | drive_state[d] = REBUILDING)
+    & recovery[d].state = RECOVERY_NONE
+    & isundefined(lanes[d].data_tag) & lanes[d].queue[bad_tag].state != TAG_NONE
+    & chunks[bad_tag].state = READ_ISSUED
+  ==>
+  begin
+    lane_events := lane_events + 1;
+    recovery[d].state := RECOVERY_LOG;
+    recovery[d].failing := bad_tag;
+    for t: qtag_t do
+      if lanes[d].queue[t].state != TAG_NONE then
+        recovery[d].aborted[t] := true;
+        recovery[d].saved[t] := lanes[d].queue[t];
+        undefine lanes[d].queue[t];
+        lanes[d].queue[t].state := TAG_NONE;
+      end;
+    end;
+  end;
+end;
+
+-- The log names the failing tag. It and every write whose data the lane has
+-- sent end with an error, a copy write included, and the other tags wait for
+-- a reissue.
+ruleset d: drive_t do
+  rule "lane reads the NCQ error log"
+    !lanes[d].failing & recovery[d].state = RECOVERY_LOG
+  ==>
+  begin
+    for t: qtag_t do
+      if recovery[d].aborted[t]
+         & (t = recovery[d].failing | recovery[d].saved[t].state = TAG_WRITE_DATA) then
+        push_done(d, t, true);
+        recovery[d].aborted[t] := false;
+        undefine recovery[d].saved[t];
+      end;
+    end;
+    undefine recovery[d].failing;
+    if exists t: qtag_t do recovery[d].aborted[t] end then
+      recovery[d].state := RECOVERY_REISSUE;
+    else
+      recovery[d].state := RECOVERY_NONE;
+    end;
+  end;
+end;
+
+-- A read whose data had arrived is read again
+ruleset d: drive_t; t: qtag_t do
+  rule "lane issues an aborted tag again"
+    !lanes[d].failing & recovery[d].state = RECOVERY_REISSUE & recovery[d].aborted[t]
+    & lanes[d].queue[t].state = TAG_NONE
+  ==>
+  begin
+    lanes[d].queue[t] := recovery[d].saved[t];
+    if recovery[d].saved[t].state = TAG_READ_DONE then
+      lanes[d].queue[t].state := TAG_READ_WAIT;
+    end;
+    recovery[d].aborted[t] := false;
+    undefine recovery[d].saved[t];
+    if !(exists i: qtag_t do recovery[d].aborted[i] end) then
+      recovery[d].state := RECOVERY_NONE;
+    end;
+  end;
+end;
+
+-- A pass-through holds new tags, waits for the queue and its completions to
+-- drain, then runs alone on the drive
+ruleset d: drive_t do
+  rule "pass-through requested"
+    failures = 0 & lane_events < LANE_EVENTS & (d = 0 | drive_state[d] = REBUILDING)
+    & recovery[d].passthrough = PASSTHROUGH_NONE
+  ==>
+  begin
+    lane_events := lane_events + 1;
+    recovery[d].passthrough := PASSTHROUGH_PENDING;
+  end;
+
+  rule "pass-through starts on a drained lane"
+    !lanes[d].failing & recovery[d].passthrough = PASSTHROUGH_PENDING
+    & recovery[d].state = RECOVERY_NONE & lanes[d].done_count = 0
+    & forall t: qtag_t do lanes[d].queue[t].state = TAG_NONE end
+  ==>
+  begin
+    recovery[d].passthrough := PASSTHROUGH_RUNNING;
+  end;
+
+  rule "pass-through ends"
+    recovery[d].passthrough = PASSTHROUGH_RUNNING
+  ==>
+  begin
+    recovery[d].passthrough := PASSTHROUGH_NONE;
+  end;
+end;
+
+invariant "pass-through runs on an empty queue"
+  forall d: drive_t do
+    recovery[d].passthrough = PASSTHROUGH_RUNNING
+    -> forall t: qtag_t do lanes[d].queue[t].state = TAG_NONE & !recovery[d].aborted[t] end
+  end;
+
+invariant "aborted tags only while the lane recovers"
+  forall d: drive_t do
+    (exists t: qtag_t do recovery[d].aborted[t] end) -> recovery[d].state != RECOVERY_NONE
+  end;
+
+-- End of lane NCQ error recovery and pass-through rules ------------------------
