@@ -495,7 +495,9 @@ The ordering rules of the mirror are the main job of the block, so they were
 model-checked in Murphi before the mirror engine's RTL was written. ``make model``
 builds and runs both models. The message model covers the command unit, the mirror
 engine, the rebuild with two chunks in flight and two drives that complete out of
-order, with a drive that fails or aborts its queue mid-write. A second configuration
+order, with a drive that fails or aborts its queue mid-write. Its lane part adds one
+NCQ error recovery or one pass-through per run, on drive 0 or on the drive being
+rebuilt, under the same rebuild rules. A second configuration
 of it has three LBAs and one command, so that the window takes a new position while
 the older copy writes, and lets a drive refuse one command with a medium error and
 keep running. The message model also checks that GOOD status leaves the data on
@@ -607,6 +609,16 @@ Other decisions in the models:
 * The rebuild uses one tag on each drive, so the source never holds two copy
   reads and the target never two copy writes. The older copy writes, the newer
   one reads, and the newer one's read waits for the older one's.
+* An NCQ error aborts the rebuild tag with the rest of the queue. A copy read, and
+  a copy write whose data phase has not come, are sent again by the lane, and the
+  copy keeps its place in the window. A copy write whose data the target had taken
+  ends with an error, and the rebuild stops as for any copy write error.
+* In the model the NCQ error log names a host read only. A named write or copy
+  would end by the engine's medium-error rules, which the steady configuration
+  already covers, and the lane's drop of a named write's words is covered by the
+  lane bench.
+* While a lane recovers or holds a pass-through, no chunk or copy is issued to it,
+  and a mirrored write waits for both lanes.
 * A copy that has asked for its command waits for the engine to issue or drop
   it, even when the rebuild stops, because the command may already sit in the
   issue slot.
