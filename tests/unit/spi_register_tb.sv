@@ -9,7 +9,9 @@ module spi_register_tb;
   localparam logic [6:0] DRIVE_ADDRESS = 7'h28;
 
   logic clk = 1'b0;
-  logic rst = 1'b1;
+  logic pll_running = 1'b0;
+  logic pll_lock = 1'b0;
+  logic rst = 1'b0;
   logic core_rst = 1'b1;
   logic spi_sck = 1'b0;
   logic spi_cs_n = 1'b0;
@@ -41,12 +43,15 @@ module spi_register_tb;
   int core_soft_pulses = 0;
   int utmi_soft_pulses = 0;
   int failures = 0;
+  logic [1:0] drop_toggle;
 
-  always #4.1665 clk = ~clk;
+  // Run the core clock only while the PLL runs
+  always #4.1665 clk = pll_running ? ~clk : 1'b0;
 
   spi_target u_spi_target (
     .clk(clk),
     .rst(rst),
+    .pll_lock(pll_lock),
     .spi_sck(spi_sck),
     .spi_cs_n(spi_cs_n),
     .spi_mosi(spi_mosi),
@@ -95,10 +100,12 @@ module spi_register_tb;
     .spi_irq_n(spi_irq_n)
   );
 
-  // Model a datapath unit and drive control on the register bus
+  // Model a datapath unit and drive control on the register bus.
+  // Nothing is counted before lock, because the first edge after power-up
+  // still sees the register file's power-up outputs.
   always_ff @(posedge clk) begin
     unit_read_data <= '0;
-    if (reg_valid && reg_address == UNIT_ADDRESS) begin
+    if (reg_valid && reg_address == UNIT_ADDRESS && pll_lock) begin
       unit_accesses <= unit_accesses + 1;
       if (reg_write) begin
         unit_register <= reg_write_data;
@@ -113,10 +120,10 @@ module spi_register_tb;
         unit_read_data[1] <= drive_register;
       end
     end
-    if (core_soft_reset && !rst) begin
+    if (core_soft_reset && !rst && pll_lock) begin
       core_soft_pulses <= core_soft_pulses + 1;
     end
-    if (utmi_soft_reset && !rst) begin
+    if (utmi_soft_reset && !rst && pll_lock) begin
       utmi_soft_pulses <= utmi_soft_pulses + 1;
     end
   end
@@ -174,6 +181,53 @@ module spi_register_tb;
     end
   endtask
 
+  // Start the PLL clock with the lock still low. The system reset comes
+  // from a synchronizer that is reset on the clock, so it keeps its power-up
+  // value 0 until the first edge.
+  task automatic start_pll;
+    pll_running = 1'b1;
+    @(posedge clk);
+    #1 rst = 1'b1;
+    core_rst = 1'b1;
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Lock, and release the system reset two edges later
+  task automatic lock_pll;
+    #1 pll_lock = 1'b1;
+    repeat (2) @(posedge clk);
+    #1 rst = 1'b0;
+  endtask
+
+  // Drop the lock in a read after its data has come back, and stop the core
+  // clock with it, so that only the lock can turn the read into the error
+  // value. Then restart, lock again and see that the port comes back.
+  task automatic lose_lock_in_read(input int drop);
+    fork
+      expect_read($sformatf("read cut by loss of lock %0d", drop), 7'h07, REGISTER_ERROR);
+      begin
+        #635;
+        if (u_spi_target.acknowledge_sck != u_spi_target.request_toggle) begin
+          $display("FAIL: read not acknowledged before loss of lock %0d", drop);
+          failures++;
+        end
+        drop_toggle[drop] = u_spi_target.request_toggle;
+        pll_lock = 1'b0;
+        pll_running = 1'b0;
+      end
+    join
+    expect_read("read with the lock low and the clock stopped", 7'h00, REGISTER_ERROR);
+
+    // Restart and lock again
+    start_pll();
+    lock_pll();
+    @(posedge clk);
+    #1 core_rst = 1'b0;
+    repeat (5) @(posedge clk);
+    expect_read("scratch cleared after lock returns", 7'h07, 32'h0000_0000);
+    expect_read("identity after lock returns", 7'h00, CHIP_ID);
+  endtask
+
   initial begin
     logic [63:0] miso_bits;
 
@@ -181,15 +235,25 @@ module spi_register_tb;
     #1;
     spi_cs_n = 1'b1;
 
-    // Reads during system reset
-    $display("step: access while the core is in reset");
+    // Read and write before the PLL runs, with the system reset not yet
+    // asserted. Two reads in a row give the request toggle both values, so
+    // one of them meets a matching acknowledge unless the lock clears the port.
+    $display("step: access before lock, core clock stopped");
     #300;
+    expect_read("read before lock", 7'h00, REGISTER_ERROR);
+    expect_read("second read before lock", 7'h00, REGISTER_ERROR);
+    spi_write(7'h07, 32'h0BAD_0BAD);
+    expect_read("read after write before lock", 7'h07, REGISTER_ERROR);
+
+    // Read during system reset, still before lock
+    $display("step: access while the core is in reset before lock");
+    start_pll();
     expect_read("read in system reset", 7'h00, REGISTER_ERROR);
     spi_write(UNIT_ADDRESS, 32'h0BAD_0BAD);
     expect_read("second read in system reset", 7'h07, REGISTER_ERROR);
 
-    // Release the resets
-    rst = 1'b0;
+    // Lock and release the system reset
+    lock_pll();
     repeat (5) @(posedge clk);
     expect_read("datapath word in datapath reset", UNIT_ADDRESS, REGISTER_ERROR);
     spi_write(UNIT_ADDRESS, 32'h0BAD_0BAD);
@@ -288,6 +352,18 @@ module spi_register_tb;
       end
     join
     expect_read("scratch cleared by system reset", 7'h07, 32'h0000_0000);
+
+    // Lose the lock twice, with each value of the request toggle, so that a
+    // clear of the toggle alone cannot turn the read into the error value
+    $display("step: lock lost during a read");
+    spi_write(7'h07, 32'h600D_DA7A);
+    lose_lock_in_read(0);
+    spi_write(7'h07, 32'h600D_DA7A);
+    lose_lock_in_read(1);
+    if (drop_toggle[0] == drop_toggle[1]) begin
+      $display("FAIL: both losses of lock saw request toggle %b", drop_toggle[0]);
+      failures++;
+    end
 
     if (failures == 0) begin
       $display("UNIT PASS spi_register");
