@@ -61,6 +61,14 @@ runs=(
 # register needs two.
 declare -A zero_start=([memory_bist_tb]=1 [sram_wrappers_tb]=1)
 
+# Outputs that a bench leaves off its instance because it never reads them.
+# Every other missing pin stops the build, above all an open input, which
+# would float to a random value on each seed.
+declare -A open_outputs=(
+  [lane_feeder_tb]="busy lane_request buffer_wake"
+  [uas_command_tb]="buffer_wake"
+)
+
 declare -A built=()
 
 # Build one bench, once
@@ -79,10 +87,20 @@ build_bench() {
   mkdir -p "$dir"
   echo "build: $bench"
 
-  # Build with random initial values so that a missing reset can show
+  # List the bench's open outputs
+  {
+    echo '`verilator_config'
+    for pin in ${open_outputs[$bench]:-}; do
+      echo "lint_off -rule PINMISSING -file \"*/$bench.sv\" -match \"*missing pin: '$pin'\""
+    done
+  } > "$dir/open_outputs.vlt"
+
+  # Build with random initial values so that a missing reset can show, and
+  # fail on a missing pin
   if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+      -Wwarn-PINMISSING -Werror-PINMISSING \
       -DFUNCTIONAL --timescale 1ns/1ps --x-assign unique --x-initial unique \
-      --top-module "$bench" -Mdir "$dir" -o "$bench" \
+      --top-module "$bench" -Mdir "$dir" -o "$bench" "$dir/open_outputs.vlt" \
       "${kit_files[@]}" "${files[@]}" "tests/unit/$bench.sv" > "$dir/build.log" 2>&1; then
     built[$bench]=ok
   else
