@@ -100,6 +100,60 @@
     check(wrong == 0, $sformatf("IDENTIFY DEVICE data of drive 1 intact (%0d dwords differ)", wrong));
     host.wait_idle(600, "reads beside IDENTIFY DEVICE");
     check(drive[0].plain_with_queue == 0 && drive[1].plain_with_queue == 0, "non-queued commands only on empty queues");
+    check_identify_discarded();
+  endtask
+
+  // IDENTIFY DEVICE on lane 1 whose block is dropped after four dwords, then host reads on that lane
+  task check_identify_discarded();
+    command_record command;
+    logic [31:0] control;
+    logic [31:0] value;
+    realtime limit;
+    int unsigned reads_before;
+    $display("%0t IDENTIFY DEVICE on lane 1 with its data discarded", $realtime);
+    u_mcu.write_register(REG_PASSTHROUGH1 + PT_COMMAND, {16'h0, 8'h40, ATA_IDENTIFY_DEVICE});
+    u_mcu.write_register(REG_PASSTHROUGH1 + PT_LBA_LOW, 32'h0);
+    u_mcu.write_register(REG_PASSTHROUGH1 + PT_LBA_HIGH, 32'h0001_0000);
+    control = 32'h0;
+    control[PT_START] = 1'b1;
+    control[PT_DATA_IN] = 1'b1;
+    u_mcu.write_register(REG_PASSTHROUGH1 + PT_CONTROL, control);
+
+    // Take four dwords from the window, then drop the rest
+    limit = $realtime + 300us;
+    do begin
+      u_mcu.read_register(REG_PASSTHROUGH1 + PT_CONTROL, control);
+    end while (!control[PT_WINDOW_VALID] && !control[PT_DONE] && $realtime < limit);
+    check(control[PT_WINDOW_VALID] && control[PT_PENDING], $sformatf("IDENTIFY DEVICE data waits in the window (PT_CONTROL %08h)", control));
+    for (int i = 0; i < 4; i++) begin
+      u_mcu.read_register(REG_PASSTHROUGH1 + PT_DATA, value);
+      check(value == {drive[1].identify_word(2 * i + 1), drive[1].identify_word(2 * i)},
+            $sformatf("IDENTIFY dword %0d of drive 1 reads %08h before the discard", i, value));
+    end
+    control = 32'h0;
+    control[PT_DISCARD] = 1'b1;
+    u_mcu.write_register(REG_PASSTHROUGH1 + PT_CONTROL, control);
+    do begin
+      u_mcu.read_register(REG_PASSTHROUGH1 + PT_CONTROL, control);
+    end while (!(control[PT_DONE] && !control[PT_PENDING]) && $realtime < limit);
+    check(control[PT_DONE] && !control[PT_PENDING] && !control[PT_FAILED],
+          $sformatf("discarded IDENTIFY DEVICE ends done, not failed (PT_CONTROL %08h)", control));
+    check(control[PT_DISCARD] && control[23:16] == 8'd4,
+          $sformatf("PT_CONTROL %08h keeps discard and counts four dwords read", control));
+    u_mcu.read_register(REG_PASSTHROUGH1 + PT_STATUS, value);
+    check(value[7:0] == 8'h50, $sformatf("discarded IDENTIFY DEVICE status %08h", value));
+
+    // The lane takes queued commands again
+    reads_before = drive[1].reads_done;
+    drive[0].latency_min = 3000;
+    drive[0].latency_max = 3000;
+    for (int i = 0; i < 4; i++) begin
+      issue(1'b0, 0, 60000 + i * 8, 8, command);
+    end
+    host.wait_idle(600, "reads after the discarded IDENTIFY DEVICE");
+    drive[0].latency_min = 30;
+    drive[0].latency_max = 300;
+    check(drive[1].reads_done > reads_before, "lane 1 serves reads after the discarded pass-through");
   endtask
 
   // One unreadable sector on the source of a rebuild, met by host reads and then by the rebuild
@@ -113,22 +167,43 @@
     int unsigned read_errors;
     int unsigned failures;
     longint unsigned unreadable_lba;
+    int logged;
+    int issued;
+    int reissued;
+    int unsigned good_reads;
     unreadable_lba = 100;
+    good_reads = reference.good_reads;
     medium_errors = reference.medium_errors;
     read_errors = u_mcu.rebuild_read_errors;
     failures = u_mcu.drive_failures;
     drive[0].unreadable[unreadable_lba] = 1'b1;
     reference.set_unreadable(0, unreadable_lba);
-    drive[0].latency_min = 200;
-    drive[0].latency_max = 600;
     start_rebuild(1, 160);
 
-    // Reads ahead of the window go to the source, and queue there together
+    // Reads ahead of the window go to the source and queue there together. A fixed latency makes the
+    // drive serve the unreadable read first, so the other three are aborted with it and must be issued again.
+    logged = drive[0].command_log.size();
+    drive[0].latency_min = 1500;
+    drive[0].latency_max = 1500;
     for (int i = 0; i < 4; i++) begin
       issue(1'b0, 0, 96 + i * 8, 8, command);
       reads.push_back(command);
     end
     host.wait_idle(800, "reads over the unreadable sector");
+    drive[0].latency_min = 200;
+    drive[0].latency_max = 600;
+    reissued = 0;
+    for (int i = 1; i < 4; i++) begin
+      issued = 0;
+      for (int c = logged; c < drive[0].command_log.size(); c++) begin
+        issued += drive[0].command_log[c].lba == reads[i].lba && !drive[0].command_log[c].write;
+      end
+      check(issued == 1 || issued == 2, $sformatf("read of LBA %0d issued %0d times to drive 0", reads[i].lba, issued));
+      reissued += issued == 2;
+    end
+    $display("%0t %0d reads aborted by the medium error and issued again", $realtime, reissued);
+    check(reissued > 0, "reads queued behind the unreadable one are aborted and issued again");
+    check(reference.good_reads == good_reads + 3, "aborted reads end GOOD with their data after the reissue");
     check(reference.medium_errors == medium_errors + 1, "only the read over the unreadable sector ends with MEDIUM ERROR");
     foreach (reads[i]) begin
       check(reads[i].done && (reads[i].status == SCSI_GOOD) == (i != 0),
@@ -171,6 +246,55 @@
     u_mcu.drive_failures = failures;
   endtask
 
+  // Unreadable sectors on drive 1 under every read that it takes, with drive 0 a member that holds the data
+  task check_medium_error_on_member();
+    command_record command;
+    int unsigned logged;
+    int unsigned errors;
+    int unsigned failures;
+    int unsigned issued[longint unsigned];
+    int reissued;
+    logic [31:0] value;
+    $display("%0t medium errors on drive 1 with reads queued on it", $realtime);
+    logged = drive[1].command_log.size();
+    errors = drive[1].medium_errors_sent;
+    failures = u_mcu.drive_failures;
+    for (int i = 0; i < 8; i++) begin
+      drive[1].unreadable[64'd62000 + i * 8] = 1'b1;
+    end
+
+    // A fixed latency serves each drive's reads in the order they came, so drive 1's first fails with the rest queued
+    for (int n = 0; n < 2; n++) begin
+      drive[n].latency_min = 800;
+      drive[n].latency_max = 800;
+    end
+    for (int i = 0; i < 8; i++) begin
+      issue(1'b0, 0, 62000 + i * 8, 1, command);
+    end
+    host.wait_idle(600, "reads over sectors that drive 1 cannot read");
+    for (int n = 0; n < 2; n++) begin
+      drive[n].latency_min = 30;
+      drive[n].latency_max = 300;
+    end
+    drive[1].unreadable.delete();
+    for (int c = logged; c < drive[1].command_log.size(); c++) begin
+      if (!drive[1].command_log[c].write) begin
+        issued[drive[1].command_log[c].lba]++;
+      end
+    end
+    reissued = 0;
+    foreach (issued[lba]) begin
+      reissued += issued[lba] > 1;
+    end
+    $display("%0t drive 1 sent %0d medium errors, %0d reads issued to it again", $realtime,
+             drive[1].medium_errors_sent - errors, reissued);
+    check(drive[1].medium_errors_sent > errors && drive[1].log_reads > 0, "drive 1 reports the medium error and its log is read");
+    check(reissued > 0, "reads aborted with the failed one are issued to drive 1 again");
+    u_mcu.read_register(REG_DRIVE_STATE, value);
+    check(value[3:2] == 2'(DRIVE_MEMBER) && !value[7], $sformatf("DRIVE_STATE %08h keeps drive 1 a member after its medium errors", value));
+    check(u_mcu.drive_failures == failures, "medium errors on reads raise no drive failure");
+  endtask
+
   // Run these checks in a process of their own, as the relay checks do
   string ata_check_name;
   bit ata_check_busy;
@@ -183,6 +307,7 @@
         "flush on sync": check_flush_on_sync();
         "identify": check_identify();
         "medium error in rebuild": check_medium_error_in_rebuild();
+        "medium error on member": check_medium_error_on_member();
         default: check(1'b0, {"unknown check ", ata_check_name});
       endcase
       ata_check_busy = 1'b0;
