@@ -254,6 +254,69 @@
     check(!value[RELAY_IU_OPEN], $sformatf("no relayed IU open at the end (RELAY_STATUS %08h)", value));
   endtask
 
+  // Reads whose completions the drives hold past a discard, so their status reaches a stopped UAS unit
+  task check_status_after_discard();
+    command_record command;
+    command_record reads[$];
+    result_t result;
+    byte unsigned payload[$];
+    realtime limit;
+    int unsigned reads_before;
+    $display("%0t status of discarded reads after the UAS unit has stopped", $realtime);
+    reads_before = drive[0].reads_done + drive[1].reads_done;
+    for (int n = 0; n < 2; n++) begin
+      drive[n].hold_completions = 1'b1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      issue(1'b0, 0, 60000 + i * 8, 1, command);
+      reads.push_back(command);
+    end
+
+    // Wait until the drives have sent read data, so that their statuses are held back
+    limit = $realtime + 200us;
+    while (drive[0].reads_done + drive[1].reads_done < reads_before + 2 && $realtime < limit) begin
+      #1us;
+    end
+    wait_us(10);
+    $display("%0t %0d reads sent by the drives with their completions held", $realtime,
+             drive[0].reads_done + drive[1].reads_done - reads_before);
+    check(drive[0].reads_done + drive[1].reads_done >= reads_before + 2, "drives send read data before the discard");
+    host.uas_stop = 1'b1;
+    u_mcu.write_register(REG_ANSWER_CONTROL, 32'h8);
+    host.discard_open();
+
+    // Let the UAS unit's gate close, then release the completions
+    wait_us(10);
+    for (int n = 0; n < 2; n++) begin
+      drive[n].hold_completions = 1'b0;
+    end
+    u_mcu.poll_register(REG_MIRROR_STATUS, 32'(1) << MIRROR_IDLE, 32'(1) << MIRROR_IDLE, 200, "engine idle after the held statuses");
+    host.uas_stop = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      uas_in(EP_STATUS_NUMBER, result, payload);
+      check(result == RESULT_NAK, $sformatf("status pipe after the discarded reads answers %s, not NAK", result.name()));
+    end
+
+    // Every slot is free again, so 32 reads held open at once are all taken
+    for (int n = 0; n < 2; n++) begin
+      drive[n].hold_completions = 1'b1;
+    end
+    for (int i = 0; i < 32; i++) begin
+      issue(1'b0, 0, 61000 + i * 8, 1, command);
+    end
+    limit = $realtime + 100us;
+    while (host.command_queue.size() > 0 && $realtime < limit) begin
+      #1us;
+    end
+    wait_us(5);
+    check(host.command_queue.size() == 0 && host.open_commands.size() == 32,
+          $sformatf("32 reads open at once after the discarded statuses (%0d open)", host.open_commands.size()));
+    for (int n = 0; n < 2; n++) begin
+      drive[n].hold_completions = 1'b0;
+    end
+    host.wait_idle(600, "32 reads after the discarded statuses");
+  endtask
+
   // Run these checks in a process of their own. The simulator's C++ compiler slows down sharply on one
   // very long initial block, and every task that the run calls is expanded into it.
   string relay_check_name;
@@ -266,6 +329,7 @@
       case (relay_check_name)
         "relayed IUs": check_relayed_ius();
         "tag discard": check_tag_discard();
+        "status after discard": check_status_after_discard();
         default: check(1'b0, {"unknown check ", relay_check_name});
       endcase
       relay_check_busy = 1'b0;
