@@ -123,6 +123,80 @@
     check(value[23:16] == 8'h0, $sformatf("LANE_ERRORS %08h of lane 0 after write 1 to bit 16", value));
   endtask
 
+  // Make the target differ from the source over a range, so that a rebuild has to copy it
+  task spoil_target(int target, longint unsigned last_lba);
+    for (longint unsigned lba = 0; lba <= last_lba; lba++) begin
+      for (int word = 0; word < 128; word++) begin
+        drive[target].write_word(lba, word, ~drive[1 - target].read_word(lba, word));
+      end
+    end
+  endtask
+
+  // IDENTIFY DEVICE through the target's lane while a rebuild onto drive 0 runs, first with a stop, then to the end
+  task check_passthrough_on_target();
+    command_record command;
+    logic [7:0] status;
+    logic [7:0] error;
+    logic [31:0] data[$];
+    logic [31:0] value;
+    bit good;
+    int unsigned identifies;
+    int unsigned plain_with_queue;
+    realtime limit;
+    $display("%0t pass-through on the rebuild target", $realtime);
+    spoil_target(0, 255);
+    u_mcu.rebuilds_done = 0;
+    u_mcu.rebuild_causes = 0;
+    u_mcu.rebuilds_stopped = 0;
+    for (int round = 0; round < 2; round++) begin
+      start_rebuild(0, 256);
+      limit = $realtime + 300us;
+      do begin
+        u_mcu.read_register(REG_WINDOW_LOW, value);
+      end while (value < 16 && $realtime < limit);
+      check(value >= 16 && value < 256, $sformatf("window moving when the pass-through starts (WINDOW_LOW %0d)", value));
+      identifies = drive[0].identifies;
+      plain_with_queue = drive[0].plain_with_queue;
+      fork
+        u_mcu.ata_command(0, ATA_IDENTIFY_DEVICE, 48'h0, 16'h1, 1'b1, status, error, data, good);
+        begin
+          // Stop the rebuild in the first round once the target's lane is held
+          limit = $realtime + 300us;
+          while (drive[0].identifies == identifies && $realtime < limit) begin
+            #200ns;
+          end
+          check(drive[0].identifies == identifies + 1, $sformatf("round %0d: target takes IDENTIFY DEVICE", round));
+          if (round == 0) begin
+            write_rebuild_control(1, 1'b0, 1'b1);
+          end
+        end
+      join
+      check(good && drive[0].identifies == identifies + 1 && drive[0].plain_with_queue == plain_with_queue,
+            $sformatf("round %0d: IDENTIFY DEVICE on the rebuild target ends good, taken with its queue empty", round));
+      check(data.size() == 128 && data[0] == {drive[0].identify_word(1), drive[0].identify_word(0)},
+            $sformatf("round %0d: IDENTIFY DEVICE data of the rebuild target", round));
+      if (round == 0) begin
+        wait_rebuild_inactive(300, "rebuild stopped while its target was held");
+        expect_drive_states(DRIVE_FAILED, DRIVE_MEMBER, "target failed after a stop while held");
+        u_mcu.write_register(REG_MIRROR_STATUS, 32'hF);
+        u_mcu.rebuilds_stopped = 0;
+      end else begin
+        wait_rebuild(1500);
+        check_mirror_range(0, 255);
+      end
+    end
+
+    // Sectors of the dropped chunks are back in the pool, so a full queue of writes still runs
+    for (int i = 0; i < 16; i++) begin
+      keep_open(16);
+      issue(1'b1, 0, 1000 + i * 8, 8, command);
+    end
+    host.wait_idle(1500, "writes after the stopped rebuild");
+    u_mcu.rebuilds_done = 0;
+    u_mcu.rebuild_causes = 0;
+    u_mcu.rebuilds_stopped = 0;
+  endtask
+
   // With every drive out of service, a write and a read end with CHECK CONDITION
   task check_no_drive_in_service();
     command_record write_command;
@@ -155,6 +229,7 @@
         "rebuild refused": check_rebuild_refused();
         "rebuild stops": check_rebuild_stops();
         "no drive in service": check_no_drive_in_service();
+        "passthrough on target": check_passthrough_on_target();
         default: check(1'b0, {"unknown check ", mirror_check_name});
       endcase
       mirror_check_busy = 1'b0;
