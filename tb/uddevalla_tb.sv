@@ -131,7 +131,7 @@ module uddevalla_tb;
       "idle", "bist", "reset_spi": watchdog_us = 2000;
       "jbod", "jbod_read": watchdog_us = 3000;
       "reset_core", "reset_utmi", "hazard": watchdog_us = 5000;
-      "drive_fail": watchdog_us = 7000;
+      "drive_fail": watchdog_us = 9000;
       "queues": watchdog_us = 10000;
       default: watchdog_us = 7000;
     endcase

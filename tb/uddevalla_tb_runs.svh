@@ -732,6 +732,7 @@
     check_media(0, 1);
     relay_check("relayed IUs");
     relay_check("tag discard");
+    relay_check("status after discard");
     ata_check("flush on sync");
     ata_check("identify");
   endtask
@@ -748,6 +749,8 @@
     bring_up(1'b0, 2'b11);
 
     ata_check("medium error in rebuild");
+    ata_check("medium error on member");
+    mirror_check("passthrough on target");
 
     // Writes across an NCQ error on drive 1
     drive[1].ncq_error_after = 3;
@@ -775,11 +778,12 @@
     check(value[0] && !value[1], $sformatf("LANE_STATUS %08h of lane 0 stays up", value));
     u_mcu.read_register(REG_LANE1_STATUS + 7'd2, value);
     check(value[23:16] == 8'd1, $sformatf("LANE_ERRORS %08h of lane 1 counts one failure", value));
+    reads_before = drive[1].reads_done;
     for (int i = 0; i < 3; i++) begin
       issue(1'b0, 0, 70000 + i * 8, 8, command);
     end
     host.wait_idle(1500, "reads after the failure");
-    check(drive[1].reads_done == 0, "failed drive gets no reads");
+    check(drive[1].reads_done == reads_before, "failed drive gets no reads");
     check(u_mcu.rebuilds_done == 0, "a drive failure raises no rebuild-done interrupt");
     mirror_check("rebuild refused");
     check_media(0, 0);
