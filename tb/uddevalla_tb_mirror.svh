@@ -135,6 +135,7 @@
   // IDENTIFY DEVICE through the target's lane while a rebuild onto drive 0 runs, first with a stop, then to the end
   task check_passthrough_on_target();
     command_record command;
+    logic [31:0] control;
     logic [7:0] status;
     logic [7:0] error;
     logic [31:0] data[$];
@@ -157,24 +158,38 @@
       check(value >= 16 && value < 256, $sformatf("window moving when the pass-through starts (WINDOW_LOW %0d)", value));
       identifies = drive[0].identifies;
       plain_with_queue = drive[0].plain_with_queue;
-      fork
-        u_mcu.ata_command(0, ATA_IDENTIFY_DEVICE, 48'h0, 16'h1, 1'b1, status, error, data, good);
-        begin
-          // Stop the rebuild in the first round once the target's lane is held
-          limit = $realtime + 300us;
-          while (drive[0].identifies == identifies && $realtime < limit) begin
-            #200ns;
-          end
-          check(drive[0].identifies == identifies + 1, $sformatf("round %0d: target takes IDENTIFY DEVICE", round));
-          if (round == 0) begin
-            write_rebuild_control(1, 1'b0, 1'b1);
-          end
+      if (round == 0) begin
+        // Start IDENTIFY DEVICE by hand, so that the stop goes out while its block holds the lane
+        u_mcu.write_register(REG_PASSTHROUGH0 + PT_COMMAND, {16'h0, 8'h40, ATA_IDENTIFY_DEVICE});
+        u_mcu.write_register(REG_PASSTHROUGH0 + PT_LBA_LOW, 32'h0);
+        u_mcu.write_register(REG_PASSTHROUGH0 + PT_LBA_HIGH, 32'h0001_0000);
+        control = 32'h0;
+        control[PT_START] = 1'b1;
+        control[PT_DATA_IN] = 1'b1;
+        u_mcu.write_register(REG_PASSTHROUGH0 + PT_CONTROL, control);
+        limit = $realtime + 300us;
+        while (drive[0].identifies == identifies && $realtime < limit) begin
+          #200ns;
         end
-      join
+        write_rebuild_control(1, 1'b0, 1'b1);
+
+        // Give the chunks in flight time to drop, then drop the block too
+        wait_us(30);
+        u_mcu.read_register(REG_PASSTHROUGH0 + PT_CONTROL, control);
+        check(control[PT_PENDING] && control[PT_WINDOW_VALID],
+              $sformatf("IDENTIFY DEVICE still holds the target after the stop (PT_CONTROL %08h)", control));
+        control = 32'h0;
+        control[PT_DISCARD] = 1'b1;
+        u_mcu.write_register(REG_PASSTHROUGH0 + PT_CONTROL, control);
+        u_mcu.poll_register(REG_PASSTHROUGH0 + PT_CONTROL, 32'h10, 32'h11, 100, "discarded IDENTIFY DEVICE on the target ends");
+        good = 1'b1;
+      end else begin
+        u_mcu.ata_command(0, ATA_IDENTIFY_DEVICE, 48'h0, 16'h1, 1'b1, status, error, data, good);
+        check(data.size() == 128 && data[0] == {drive[0].identify_word(1), drive[0].identify_word(0)},
+              "IDENTIFY DEVICE data of the rebuild target");
+      end
       check(good && drive[0].identifies == identifies + 1 && drive[0].plain_with_queue == plain_with_queue,
             $sformatf("round %0d: IDENTIFY DEVICE on the rebuild target ends good, taken with its queue empty", round));
-      check(data.size() == 128 && data[0] == {drive[0].identify_word(1), drive[0].identify_word(0)},
-            $sformatf("round %0d: IDENTIFY DEVICE data of the rebuild target", round));
       if (round == 0) begin
         wait_rebuild_inactive(300, "rebuild stopped while its target was held");
         expect_drive_states(DRIVE_FAILED, DRIVE_MEMBER, "target failed after a stop while held");
