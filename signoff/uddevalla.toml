@@ -266,6 +266,14 @@ scheme = "qualified"
 from = ["u_core.u_usb_packet_bridge.in_descriptor_endpoint", "u_core.u_usb_packet_bridge.in_descriptor_length"]
 reason = "An IN slot's endpoint and length are written in the clk_core cycle that its fill toggle flips, and are held until the UTMI side has released the slot and the free toggle has come back. The USB engine uses them only through in_full, which follows from u_in_fill_sync."
 
+# The BIST selects at the packet buffers' port A clock gates
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["u_core.u_memory_bist.bist_mode", "u_core.u_memory_bist.bist_select"]
+to = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.u_clock_gate_a.u_cell.GATE", "u_core.u_usb_packet_bridge.u_usb_out_buffer.u_clock_gate_a.u_cell.GATE"]
+reason = "Each packet buffer's port A clock gate opens for the functional chip select or for the BIST select, and in function mode port A runs on clk_utmi. bist_mode and the BIST selects change only when the microcontroller enters or leaves BIST, which it does with the datapath idle and no functional access to the packet buffers (interface document, memory test registers), so in function mode they hold still at the gate; in BIST mode port A runs on clk_core with them."
+
 # Port A of the packet buffers in BIST mode
 [[crossing]]
 scheme = "static"
