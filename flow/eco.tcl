@@ -6,7 +6,12 @@ set out $::env(FLOW_OUT)
 # Read the routed design
 read_db $out/8_route.odb
 set ::clock_tree_built 1
-read_modes
+
+# Time the memory BIST mode too
+# The stages before the ECO time func and shift alone. On the layout of
+# commit c774b8d the sign-off command found a setup miss in mode bist that
+# no stage of the flow had timed, so the ECO judges and repairs bist as well.
+read_modes {func_slow func_fast shift_fast bist_slow bist_fast}
 set_wire_rc_of_kit
 set block [ord::get_db_block]
 
