@@ -192,19 +192,29 @@ foreach gap $gaps {
 }
 
 # Widen the SATA PHY's keep-out on its west side for fill
-# The density window from (2000, 1200) holds 240 um of the PHY, which takes
-# no fill, and rows whose cells and fillers carry 36% Activ. Its Activ came
-# to 25.8% with dense fill in the 10 um halo alone, 1,300 um2 short of 26%.
-# Dense fill reaches about 74% in free room, so the need is 4.3 um over the
-# window's 800 um of rows, and one pitch of the fill's 5.45 um grid more
-# keeps a column of pieces from falling short of the strip.
-set fill_strip 10.0
+# The density windows from x 2000 um at y 800 and 1200 um hold 300 um of the
+# PHY, which takes no fill. With a strip of 10 um, the routed rows beside it
+# left the upper window up to 25,000 um2 short of 26% on Activ, Metal2,
+# Metal3 and Metal4 after dense fill. An empty strip takes dense fill at
+# about 84%, where the last rows carry 35% to 60%, so each micron of width
+# gains 370 to 480 um2 in the window. Metal2 needs the most, about 59 um,
+# and the rest covers the change from one layout to the next. The fill run
+# record gives the figures.
+set fill_strip 70.0
 set sata_box [[$block findInst u_sata_phy] getBBox]
 set strip_x1 [expr {[$sata_box xMin] - [micron $halo]}]
 set strip_x0 [expr {$strip_x1 - [micron $fill_strip]}]
 set strip_y0 [expr {[$sata_box yMin] - [micron $halo]}]
 set strip_y1 [expr {[$sata_box yMax] + [micron $halo]}]
 odb::dbBlockage_create $block $strip_x0 $strip_y0 $strip_x1 $strip_y1
+
+# Close the strip to upright wiring on Metal2 and Metal4
+# Wires to the PHY's Metal3 pins still cross the strip on Metal3 and Metal5.
+# With Metal4 closed alone, the router moved its upright wires to Metal2 in
+# the strip, and Metal2 stayed short.
+foreach layer {Metal2 Metal4} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $strip_x0 $strip_y0 $strip_x1 $strip_y1
+}
 
 # Remove rows under the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -71,14 +71,18 @@ foreach inst [$block getInsts] {
 }
 check {$intruders == 0} "$intruders cells inside macro keep-outs"
 
-# Fill strip of 10 um west of the SATA PHY's halo, with no cells and no rows
+# Fill strip of 70 um west of the SATA PHY's halo, with no cells, no rows
+# and obstructions on Metal2 and Metal4 over it
+set strip {}
 set sata [$block findInst u_sata_phy]
+check {$sata ne "NULL"} "u_sata_phy is missing, so the fill strip is unchecked"
 if {$sata ne "NULL"} {
   set phy [$sata getBBox]
   set strip_x1 [expr {[$phy xMin] - $halo}]
-  set strip_x0 [expr {$strip_x1 - round(10.0 * $dbu)}]
+  set strip_x0 [expr {$strip_x1 - round(70.0 * $dbu)}]
   set strip_y0 [expr {[$phy yMin] - $halo}]
   set strip_y1 [expr {[$phy yMax] + $halo}]
+  set strip [list $strip_x0 $strip_y0 $strip_x1 $strip_y1]
   puts [format "checking the fill strip from (%.2f, %.2f) to (%.2f, %.2f)" \
     [expr {$strip_x0 / $dbu}] [expr {$strip_y0 / $dbu}] [expr {$strip_x1 / $dbu}] [expr {$strip_y1 / $dbu}]]
   set in_strip 0
@@ -96,8 +100,19 @@ if {$sata ne "NULL"} {
       incr rows_in_strip
     }
   }
+  set closed {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $strip_x0 && [$box yMin] <= $strip_y0 && [$box xMax] >= $strip_x1 && [$box yMax] >= $strip_y1} {
+      lappend closed [[$box getTechLayer] getName]
+    }
+  }
+  puts "fill strip: $in_strip cells, $rows_in_strip rows, obstructions on [expr {[llength $closed] ? [lsort -unique $closed] : {no layer}}]"
   check {$in_strip == 0} "$in_strip cells in the fill strip west of u_sata_phy"
   check {$rows_in_strip == 0} "$rows_in_strip rows reach into the fill strip west of u_sata_phy"
+  foreach layer {Metal2 Metal4} {
+    check {$layer in $closed} "no $layer obstruction covers the fill strip west of u_sata_phy"
+  }
 }
 
 # Mean position of an instance's signal pins
@@ -265,6 +280,7 @@ if {$routed} {
   set segments 0
   set vias 0
   set high {}
+  set strip_wires {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -283,6 +299,11 @@ if {$routed} {
         if {[$layer getRoutingLevel] > $highest} {
           lappend high "[$net getName] on [$layer getName]"
         }
+        set layers [expr {[$shape isVia] ? [list [[$via getBottomLayer] getName] [$layer getName]] : [$layer getName]}]
+        if {("Metal2" in $layers || "Metal4" in $layers) && $strip ne "" && [$shape xMax] > [lindex $strip 0] && [$shape xMin] < [lindex $strip 2]
+            && [$shape yMax] > [lindex $strip 1] && [$shape yMin] < [lindex $strip 3]} {
+          lappend strip_wires [$net getName]
+        }
       }
     }
     foreach swire [$net getSWires] {
@@ -296,6 +317,12 @@ if {$routed} {
     }
   }
   puts "signal wiring: $segments segments and $vias vias, [llength $high] above Metal5"
+  set strip_nets [lsort -unique $strip_wires]
+  puts "fill strip: [llength $strip_wires] signal shapes of [llength $strip_nets] nets on Metal2 or Metal4"
+  foreach name [lrange $strip_nets 0 4] {
+    lappend failures "net $name runs on Metal2 or Metal4 in the fill strip"
+  }
+  check {[llength $strip_wires] == 0} "[llength $strip_wires] signal shapes on Metal2 or Metal4 in the fill strip"
   check {$segments > 0 && $vias > 0} "the layout has no signal wiring"
   foreach item [lrange [lsort -unique $high] 0 9] {
     lappend failures "signal wire of $item"
