@@ -195,9 +195,9 @@ foreach gap $gaps {
 # The density windows from x 2000 um at y 800 and 1200 um hold 300 um of the
 # PHY, which takes no fill. With a strip of 10 um, the routed rows beside it
 # left the upper window up to 25,000 um2 short of 26% on Activ, Metal2,
-# Metal3 and Metal4 after dense fill. An empty strip takes dense fill at
-# about 84%, where the last rows carry 35% to 60%, so each micron of width
-# gains 370 to 480 um2 in the window. Metal2 needs the most, about 59 um,
+# Metal3 and Metal4 after dense fill. The strip takes dense fill at about
+# 84% on every layer, and a layout with it gained 380 to 470 um2 in the
+# window for each micron of width. Metal2 needs the most, about 60 um,
 # and the rest covers the change from one layout to the next. The fill run
 # record gives the figures.
 set fill_strip 70.0
