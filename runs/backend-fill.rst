@@ -265,3 +265,186 @@ reach 26%. At 0.38 um2 of Activ gained per um2 of strip, and about 0.45 of
 Metal4 with the strip closed to the router, that is a strip near 75 um wide
 (about 107,000 um2 of rows over the PHY's height). This figure is an
 estimate and was not laid out.
+
+Fill strip on the frozen outline
+--------------------------------
+
+Commit 0fd23e7 brings the core back to the 2,449.44 um side of RTL freeze,
+so the windows from x 2000 um again hold 300 um of the SATA PHY. Layout
+bfin, the flow of that commit with the 10 um strip of commit 01c726e open to
+the router, left four layers short in the window from (2000, 1200) after
+dense fill::
+
+  fill: Activ: window at (2000.00, 1200.00) from 23.4% to 24.1%, still short
+  fill: Metal2: window at (2000.00, 1200.00) from 16.6% to 22.1%, still short
+  fill: Metal3: window at (2000.00, 1200.00) from 15.7% to 23.6%, still short
+  fill: Metal4: window at (2000.00, 1200.00) from 18.8% to 22.5%, still short
+
+Activ at (2000, 800) and (2000, 1600) stayed under the 26% aim at 25.2% and
+25.6%, and so did Metal2 beside the USB PHY at (400, 1200), at 25.5%.
+Metal2 and Metal3 were not short on b33, so the denser routing of the gated
+netlist takes room that b33 left to the fill.
+
+Sizing the strip
+~~~~~~~~~~~~~~~~
+
+The strip keeps its height, the PHY and its halo (y 863.18 to 2283.18 um),
+and grows west. Before bfin existed, its width came from b33's figures.
+Metal4 was 25,600 um2 short of 26% there, and a strip closed to the router
+takes the fill's pieces at their full density, 5 um squares on a 5.45 um
+grid or 84%, against the 35% that the rows carry. With about 1 um lost at
+the strip's edge, 25,600 um2 needs 67 um over the window's 800 um. Activ
+needed 23,040 um2, or 62 um with the 1.5 um that Activ fill keeps from the
+cells. The strip was set to 70 um.
+
+A first layout, b01, closed the strip to Metal4 alone, since Metal4 runs
+upright and the wires to the PHY's Metal3 pins cross the strip on Metal3
+and Metal5. Activ came to 27.6%, Metal3 to 26.4% and Metal4 to 26.6%, but
+Metal2 stayed short at 24.2%. The router had moved its upright wires into
+the strip on Metal2 instead: the floorplan check found 1,337 Metal2 shapes
+of 205 nets there, and the strip's Metal2 came to 57%. The strip is
+therefore closed to both upright layers, Metal2 and Metal4, by routing
+obstructions over it. No supply straps were put there: the strip has no
+rows, so straps would feed nothing.
+
+Layout b02 is the flow of commit 5e70c15 (its comments aside) from bfin's
+synthesis to GDS at four threads. ``flow/density_window.py`` on bands of
+the window from (2000, 1200), drawn and fill together:
+
+==================  ======  =====  ======  ======  ======
+Band x (um)         Layout  Activ  Metal2  Metal3  Metal4
+==================  ======  =====  ======  ======  ======
+Rows, 2000 to 2420  bfin    37.0%  31.4%   33.7%   32.5%
+Rows, 2000 to 2420  b02     36.9%  35.4%   39.8%   37.7%
+2420 to 2480        bfin    35.3%  48.3%   53.7%   48.2%
+2420 to 2480        b02     81.7%  84.1%   77.4%   84.0%
+Old strip, to 2490  bfin    73.1%  78.4%   74.9%   70.7%
+Old strip, to 2490  b02     87.6%  87.6%   80.5%   87.6%
+Halo, to 2500       bfin    83.4%  83.4%   71.4%   77.9%
+Halo, to 2500       b02     83.5%  56.2%   72.2%   37.4%
+==================  ======  =====  ======  ======  ======
+
+In the strip every layer now takes dense fill at 77% to 88%. The rows
+nearest the PHY that the strip replaced already carried about 48% of
+Metal2 and Metal4, because the router leaves them emptier, so the strip
+itself gains less than the b33 estimate assumed. Of Metal2's gain of 29,300
+um2 in the window, the strip and halo give 15,800 um2 (the halo loses
+2,200 um2 to pin access wires that left the strip), and the rows west of
+the strip give 13,500 um2. Metal4 gains 15,300 um2 in the strip and halo
+and 17,600 um2 in the rows, where the upright wires that left the strip
+now run. The rows carried the same 35.4% of Metal2 on b01, so the rise
+is not one router solution alone, but its cause was not found.
+
+At the rates of b02 against bfin over the whole window (Activ 380 um2 a
+micron of the 60 um added, Metal2 420 and Metal4 470 um2 a micron of the 70
+um closed), bfin's needs give the narrowest strip for each layer:
+
+=======  ============  ===============  ===========
+Layer    bfin          Short of 26%     Width
+=======  ============  ===============  ===========
+Activ    24.1%         12,200 um2       42 um
+Metal2   22.1%         25,000 um2       60 um
+Metal3   23.6%         15,400 um2       not closed
+Metal4   22.5%         22,400 um2       48 um
+=======  ============  ===============  ===========
+
+Metal2 sets the width at 60 um. The 70 um strip leaves Metal2 0.7 points
+over the aim, about 10 um, which is within the half to one point that a
+window moved between two layouts of one netlist above. Counted on the strip
+and halo alone, without the rows' rise, Metal2 would have needed about
+110 um. A narrower or a wider strip was not laid out.
+
+Every window under 26% on bfin, b01 or b02 and the lowest window of each
+layer, counted as the fill counts them (which matched the kit's check to the
+last digit on b33):
+
+=======  ===================  ======  ======  ======
+Layer    Window corner (um)   bfin    b01     b02
+=======  ===================  ======  ======  ======
+Activ    (2000, 800)          25.21%  27.38%  27.29%
+Activ    (2000, 1200)         24.05%  27.65%  27.62%
+Activ    (2000, 1600)         25.65%  27.38%  27.36%
+Metal2   (400, 1200)          25.51%  31.96%  33.06%
+Metal2   (2000, 800)          26.35%  25.95%  28.34%
+Metal2   (2000, 1200)         22.12%  24.20%  26.68%
+Metal3   (2000, 800)          27.68%  27.23%  29.19%
+Metal3   (2000, 1200)         23.56%  26.37%  28.64%
+Metal4   (400, 1200)          26.26%  27.80%  28.84%
+Metal4   (2000, 800)          26.94%  28.87%  29.97%
+Metal4   (2000, 1200)         22.53%  26.63%  27.73%
+Metal5   lowest               33.22%  33.24%  35.55%
+=======  ===================  ======  ======  ======
+
+Metal1 is lowest at (2350.24, 1200) with 26.92%, 29.93% and 29.95%. GatPoly
+has a limit on the whole die only, and its lowest window, the one over the
+SATA PHY and the pad ring, holds about 4% on all three.
+
+Cost
+~~~~
+
+The strip takes 70 by 1,420 um, 99,400 um2 or 1.66% of the 5.99 mm2 core,
+and 85,500 um2 more than the 10 um strip. The rows shrink from 3.675 to
+3.589 mm2 (2.3%), and the placed cells fill 32.4% of them against 31.7% on
+bfin. The utilization check counts cells and macros over the core's outline,
+so the strip does not change its figure: 56.3% on both bfin and b02 after
+the ECO (1.306 mm2 of cells on b02, 1.308 on bfin), which misses the check's
+3 points around 52% on this outline with or without the strip.
+
+The router's figures after the ECO:
+
+=======================  ============  ============  ============
+Figure                   bfin          b01           b02
+=======================  ============  ============  ============
+Setup, func_slow (ns)    +0.374        +0.241        +0.487
+Hold, func_fast (ns)     +0.052        +0.089        +0.022
+Hold, func_slow (ns)     +0.105        +0.210        +0.148
+First global route       2,123 tracks  1,452 tracks  2,230 tracks
+After repair             1,952 tracks  1,548 tracks  2,323 tracks
+Within 200 um of strip   32 tracks     231 tracks    96 tracks
+Detailed route DRC       0             0             0
+Misses left by the ECO   none          1 SRAM input  none
+clk_core insertion       2.826 ns      2.846 ns      2.662 ns
+=======================  ============  ============  ============
+
+The overflow rows sum the congestion reports of the first global route
+and of the route after repair, and the last of them counts the latter
+within x 2300 to 2500 um beside the PHY. On b02 the router's first global
+route ran out of room on the upper layers' tracks and routed again off
+them. Hold at func_fast, +0.022 ns, is under the ECO's 0.05 ns margin, and
+b01 kept one SRAM input (bank 7's A_BIST_BM[35]) over its margin. Both
+differ from bfin by as much as the layouts of one netlist did above.
+
+Checks
+~~~~~~
+
+The floorplan check now holds the strip to 70 um with no cells, no rows
+and obstructions on Metal2 and Metal4, and on a routed layout to no signal
+shape on Metal2 or Metal4 in it. It passed on b02's placed database and,
+on b02's routed DEF, found the strip clear::
+
+  fill strip: 0 cells, 0 rows, obstructions on Metal2 Metal4
+  fill strip: 0 signal shapes of 0 nets on Metal2 or Metal4
+  FAIL utilization 56.2% is not within 3 points of 52%
+
+The utilization failure is the outline's (bfin's routed DEF gives 56.3%).
+The check failed on bfin's placed database (1,714 cells and 377 rows in the
+strip, no obstruction), on bfin's routed DEF (29,842 signal shapes on Metal2
+or Metal4 in the strip) and on b01's routed DEF (no Metal2 obstruction,
+1,337 shapes of 205 nets).
+
+What stays open on the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Metal2 in the window from (2000, 1200) has 0.7 points over the aim, and
+half of its gain came from the rows west of the strip, whose rise was seen
+on two layouts but not explained. Rows that route as bfin's did would leave
+it near 24.6%, under the minimum. Should a layout lose that, the next step
+is a wider strip, at about 225 um2 of Metal2 a micron from the strip and
+halo alone.
+
+Closing Metal2 and Metal4 over 70 by 1,420 um moves upright wiring into the
+rows and the halo, where Metal4 fell from 77.9% to 37.4%. The sign-off
+command's timing and its full design rule check were not run on b02, and
+the dense fill 0.42 um from the wires that cross the strip on Metal3 and
+Metal5 is in no timing run. The specification's floorplan section does not
+describe the strip.
