@@ -432,6 +432,32 @@ strip, no obstruction), on bfin's routed DEF (29,842 signal shapes on Metal2
 or Metal4 in the strip) and on b01's routed DEF (no Metal2 obstruction,
 1,337 shapes of 205 nets).
 
+The kit's density check (``run_drc.py --density_only``, four threads,
+1,495 s) found no violation on b02's GDS::
+
+  KLayout DRC Check Passed: No DRC violations detected in the layout.
+
+On the whole die, against the limits of the same check:
+
+=========  =======  ============
+Layer      b02      Limits
+=========  =======  ============
+Activ      37.51%   35% to 55%
+GatPoly    15.59%   at least 15%
+Metal1     45.04%   35% to 60%
+Metal2     43.99%   35% to 60%
+Metal3     48.49%   35% to 60%
+Metal4     48.89%   35% to 60%
+Metal5     52.69%   35% to 60%
+TopMetal1  50.05%   25% to 70%
+TopMetal2  44.58%   25% to 70%
+=========  =======  ============
+
+The check was not run on bfin or b01. GatPoly, counted the same way on
+bfin's GDS, is 15.70%, so the strip costs 0.11 points of it, and the die
+keeps 0.59 points over its minimum against 1.3 points on the layouts of
+the wider core.
+
 What stays open on the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -447,4 +473,6 @@ rows and the halo, where Metal4 fell from 77.9% to 37.4%. The sign-off
 command's timing and its full design rule check were not run on b02, and
 the dense fill 0.42 um from the wires that cross the strip on Metal3 and
 Metal5 is in no timing run. The specification's floorplan section does not
-describe the strip.
+describe the strip. GatPoly on the whole die has 0.59 points over its
+minimum, so a wider strip, or dense Activ fill in more windows, must
+watch it.
