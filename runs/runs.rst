@@ -100,10 +100,27 @@ b45     main         ECO             +0.639    0         +0.051   257       0   
 b46     gates        ECO             +0.314    0         +0.055   608       0    3,118,249   52%    39,813
 b47     main         ECO             +0.461    0         +0.066   191       0    3,089,504   52%    39,061
 b49     gates        ECO             +0.802    0         +0.073   576       0    3,128,236   52%    39,813
+b50     closure      ECO             +0.378    0         +0.064   2,984     0    3,318,211   53%    48,350
+b51     closure      routed          -0.25     -1.06     -0.284   --        0    3,310,345   53%    48,611
+b52     frozen       ECO             +0.374    0         +0.052   1,952     0    3,372,256   56%    49,053
+b53     mover        ECO             +0.207    0         -0.016   2,377     0    3,409,190   57%    49,420
+b54     mover, gate  ECO, stopped    -2.874    -6.54     -0.009   2,245     --   3,405,191   57%    49,648
+b55     final        ECO, nets       +0.329    0         +0.074   1,368     0    3,390,567   57%    49,338
 ======  ===========  ==============  ========  ========  =======  ========  ===  ==========  =====  =====================
 
 b39's timing is that of its clock-tree stage, since it was stopped after
 its first global route.
+
+From b50 on the RTL is that of the closure work (run record backend-9):
+"closure" is the root gates, the two-chunk rebuild and NCQ recovery with
+the pass-through, on a core derived from the cells (die 3,210.72 um); from
+b52 on the die is the frozen 3,150.24 um. "frozen" adds the tracker gate and
+load enables, "mover" the data-in mover with four words in flight, "gate"
+the pass-through block's own root gate, and "final" is b52's RTL with that
+gate, the 70 um fill strip and the ECO's timing of mode bist. Their
+overflow is that of the final global route (GRT-9010), in tracks. b51 kept
+its routed design after three ECO rounds that came out worse, and b54 was
+stopped in its third ECO round.
 
 Records
 -------
@@ -160,3 +177,5 @@ Records
   unit, ends its latest register 2.638 ns after the PLL pin.
 - ``backend-8.rst``: the passing nets that overflowed the middle bank
   channels' ends, and channels of 170, 200, 230 and 170 um that take them.
+- ``backend-9.rst``: the closure RTL on the frozen outline, power by layout,
+  the three attempts on the JBOD ratio, the ECO at 56 to 57% and layout b55.
