@@ -288,3 +288,75 @@ engine's answer to a medium error.
      - A second configuration of the message model (three window positions, one command,
        one medium error) reaches both.
      - ``make model`` (``mirror_steady``)
+
+NCQ error recovery and the pass-through: the lane's READ LOG EXT after an NCQ error, the
+commands that it issues again, and the register-port ATA pass-through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N-1
+     - The lane ends one tag with ``done_error`` while the drive stays a member, but the
+       mirror engine still failed the drive for any error: a read's data could come from
+       an earlier chunk, or the host got MEDIUM ERROR while the other drive held the data.
+     - high
+     - The mirror engine's medium-error rules: a read goes again to the other drive
+       when it holds the data, a write fails the drive unless it is the last complete
+       copy, a rebuild read error stops the rebuild (review R-1 to R-6).
+     - Mirror engine unit bench; message model with the lane part; bench run
+       ``drive_fail``
+   * - N-2
+     - The command timeout (0.14 s) is far below a drive's own error recovery, and a lane
+       held in a mirrored write's data phase by the other, slow drive times out and fails
+       a healthy drive.
+     - high
+     - The queued timeout is 2^31 cycles (17.9 s), the pass-through's 2^32, and a lane's
+       timeout stops while its write data waits on the feeder.
+     - Lane unit bench
+   * - N-3
+     - A drive may send about 20 more dwords after the lane starts HOLD, and the
+       pass-through's two-word FIFO overflows and fails a healthy drive.
+     - high
+     - A 24-dword window, shared by both lanes, with HOLD whenever a dword waits in it.
+     - Lane unit bench, with a drive that sends 20 dwords after each HOLD
+   * - N-4
+     - One ``done_error`` bit cannot tell the named failing command from a write that the
+       drive aborted for another command after its data had left the buffer.
+     - medium
+     - The lane adds ``done_aborted``. The mirror engine does not read it yet and answers
+       such a write as a write error (specification, open items).
+     - Lane unit bench for the output; the engine's side has no test
+   * - N-5
+     - A pass-through refused for want of a link kept the previous outcome, and one cut by
+       a core reset never showed done.
+     - medium
+     - A refused start sets done, failed and refused at once; the documents give the
+       outcome after a reset, and the microcontroller polls pending.
+     - Lane unit bench
+   * - N-6
+     - A pass-through of a kind the lane does not run (two log pages, a DMA or data-out
+       command) failed a healthy drive.
+     - medium
+     - Starts are checked against a list of commands, and an unexpected DMA or PIO setup
+       in answer ends the pass-through as refused with a COMRESET.
+     - Lane unit bench
+   * - N-7
+     - RAID-1 reads went to a lane held by a pass-through, since its flag reached no
+       unit.
+     - low
+     - The lanes' pass-through flags reach the mirror engine's read selection and issue.
+     - Mirror engine unit bench; bench run ``drive_fail`` (a pass-through on the
+       rebuild target)
+   * - N-8
+     - The replay rules were not model-checked.
+     - medium
+     - The message model has a lane part: an NCQ error aborts the queue, the log names
+       one tag, the rest are issued again, and a pass-through drains one lane, against
+       the two-chunk rebuild.
+     - ``make model``
