@@ -15,7 +15,7 @@ newer_spef = $$([ -f $(1) ] && [ $(1) -nt $(CHECK_LAYOUT) ] && echo $(1))
 
 # Kit models as the bench has them, and the PHY models
 CHECK_MODELS := $(CHECK_DIR)/models.f
-CHECK_PHY_MODELS := tb/phy/phy_link_pkg.sv tb/phy/usb_phy.sv tb/phy/sata_phy.sv
+CHECK_PHY_MODELS := tb/phy/phy_link_pkg.sv tb/bench_pkg.sv tb/phy/usb_phy.sv tb/phy/sata_phy.sv
 write_models = mkdir -p $(CHECK_DIR) && printf '%s\n' $(BENCH_KIT_FILES) > $(CHECK_MODELS)
 
 # Bench runs of the power check, and the length of each activity slice
