@@ -47,6 +47,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the modules that SYNTH_KEEP names, flattening the rest
+if {[info exists ::env(SYNTH_KEEP)]} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
+
 # Read the design flat, with the PHYs as black boxes
 set sources [expr {[info exists ::env(SYNTH_SOURCES)] ? $::env(SYNTH_SOURCES) : [lsort [glob $root/rtl/*.sv]]}]
 read_rtl -top uddevalla -blackbox usb_phy -blackbox sata_phy {*}$sources

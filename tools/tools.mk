@@ -17,3 +17,14 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 SIM = $(SIM_TOOL) sim
 EQUIV = $(EQUIV_TOOL)
+
+# Synthesis with the core's units kept, counted by unit beside the flat synthesis
+# Guard the rule, since several make files include this one.
+ifndef UNITS_DIR
+UNITS_DIR := $(BUILD)/synth_units
+.PHONY: synth-units
+synth-units: $(BUILD)/synth/uddevalla.v
+	@mkdir -p $(UNITS_DIR)
+	SYNTH_OUT=$(UNITS_DIR) SYNTH_THREADS=$(THREADS) SYNTH_FLAT_LOG=$(BUILD)/synth/synth.log $(SYNTH_TOOL) tools/synth_units.tcl > $(UNITS_DIR)/synth.log 2>&1 || (tail -20 $(UNITS_DIR)/synth.log; false)
+	@cat $(UNITS_DIR)/units.rpt
+endif
