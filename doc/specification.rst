@@ -1094,12 +1094,153 @@ reset never starts an access.
 Size
 ----
 
-The plan estimated about 32,000 cells, with the write tracker's size as the knob that
-brings the count there. The first synthesis of the whole chip at ``TRACKED_WRITES`` = 16
-gave 47,056 cells (9,736 registers), so the parameter was set to the bottom of its range,
-8. The chip is still well above the estimate at 8, because the mirror engine, the
-crossbar and the lanes are each larger than planned. The function was not cut to reach
-the figure. The counts at each layout run are in the run records.
+The plan estimated about 32,000 cells, and its table by unit adds up to about 35,000
+with scan flops. The write tracker's size, ``TRACKED_WRITES`` (8 to 32), is the knob
+for the total. The first synthesis at 16 entries gave 47,056 cells, about 925 a tracker
+entry, so ``TRACKED_WRITES`` is 8, and the planned size is about 39,000 cells (39,061 in
+the flat synthesis of the RTL before the closure work). The closure work added a root
+clock gate for each unit, the two-chunk rebuild, NCQ error recovery, the ATA
+pass-through with its shared window and the load enables. The flat synthesis of the
+chip as handed in gives 49,338 cells, 11,053 of them registers.
+
+The table below gives each unit's estimate from the plan against a synthesis in which
+``uddevalla_core`` and each of its units stay as modules. Cells are standard cells,
+clock gates included. The SRAMs, the PHYs and the pads are counted apart, and each SRAM
+wrapper is counted in the unit that holds it. The registers are those of the measured
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Before closure
+     - Measured
+     - Registers
+   * - ``usb_device``
+     - 4,000
+     - 1,782
+     - 1,779
+     - 439
+   * - ``usb_packet_bridge``
+     - 1,500
+     - 1,615
+     - 1,619
+     - 408
+   * - ``control_relay``
+     - 2,000
+     - 658
+     - 673
+     - 197
+   * - ``uas_command``
+     - 3,000
+     - 3,629
+     - 3,557
+     - 652
+   * - ``mirror_engine`` with the write tracker and rebuild window
+     - 7,000 at 16 entries
+     - 13,385
+     - 14,507
+     - 2,596
+   * - ``sector_allocator``
+     - 800
+     - 328
+     - 324
+     - 36
+   * - ``buffer_crossbar`` with its bank channels and SRAM wrappers
+     - 4,500
+     - 7,208
+     - 7,160
+     - 1,338
+   * - ``lane_feeder``
+     -
+     - 1,164
+     - 1,148
+     - 449
+   * - ``sata_lane`` ``u_lane0``
+     - 4,500
+     - 4,405
+     - 7,218
+     - 1,565
+   * - ``sata_lane`` ``u_lane1``
+     - 4,500
+     - 4,402
+     - 7,216
+     - 1,565
+   * - ``sata_passthrough``
+     -
+     -
+     - 2,397
+     - 946
+   * - ``spi_target`` and ``register_file``
+     - 1,500
+     - 1,142
+     - 1,160
+     - 345
+   * - ``memory_bist``
+     - 1,500
+     - 706
+     - 715
+     - 303
+   * - ``drive_control``
+     - 300
+     - 472
+     - 467
+     - 129
+   * - ``clock_reset``
+     - 200
+     - 99
+     - 274
+     - 74
+   * - ``uddevalla_core`` between the units
+     -
+     - 360
+     - 517
+     - 11
+   * - ``uddevalla`` (tie cells)
+     -
+     - 2
+     - 2
+     - 0
+   * - Standard cells
+     - 35,300
+     - 41,357
+     - 50,733
+     - 11,053
+   * - SRAMs, PHYs and pads
+     -
+     - 85
+     - 85
+     -
+   * - Chip with the units kept
+     -
+     - 41,442
+     - 50,818
+     - 11,053
+   * - Chip, flat synthesis
+     - about 32,000
+     - 39,061
+     - 49,338
+     - 11,053
+
+The mirror engine, the crossbar's bank channels and the lanes were already well above
+the plan before the closure work, and of the 9,376 standard cells that it added, NCQ
+error recovery and the lane's side of the pass-through take 5,627 in the two lanes, the
+shared pass-through block 2,397 and the two-chunk rebuild with the load enables 1,122 in
+the mirror engine.
+
+Kept module borders stop optimization across the units, so the chip with its units kept
+is 1,480 cells (3.0%) larger than the flat synthesis, 517 of them the buffers and
+inverters between the units. The register count is the same in both, because synthesis
+keeps every register of the RTL. Each unit's figure is therefore a few percent above its
+share of the flat chip. The function was not cut to reach the estimate.
+
+You can rebuild the measured column with ``make synth-units``, which runs the flat
+synthesis first and prints both totals. The table was made by that target at commit
+8f4445b on the RTL of commit e2bafc5. The column before the closure work is the same
+script run on the RTL of commit 1fea28c, with ``sata_passthrough`` (which that RTL does
+not have) taken out of its unit list. Its flat total is that of layout b40 in the run
+records. The counts at each layout run are in the run records.
 
 Derived sizes and margins
 -------------------------
