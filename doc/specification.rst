@@ -6,7 +6,8 @@ mirror or as two JBOD disks. It is the whole controller of a two-bay desktop enc
 The board adds a housekeeping microcontroller on the SPI register port, a 25 MHz
 reference oscillator and the drive connectors. The chip, ``uddevalla``, is one flat
 level in IHP SG13G2: a ring of 72 pads, the USB PHY and the dual-lane SATA PHY as black
-boxes, eleven SRAMs and about 32,000 standard cells, clocked at 120 MHz.
+boxes, eleven SRAMs and about 49,000 standard cells (section on size), clocked at
+120 MHz.
 
 This document is the plan of record. The ports and registers are specified in the
 interface document, fully enough to verify from. The design review document lists the
