@@ -82,3 +82,40 @@ BIST constraints leave it out of port A's setup, and the ECO now times the
 bist mode too. Its crossings check also found the BIST selects reaching the
 packet buffers' port A clock gates, which run on clk_utmi in function mode;
 they hold still there and are listed as static.
+
+Layout b55
+----------
+
+b55 is b52's RTL with the pass-through block's root gate, on the floorplan
+with the 70 um fill strip west of the SATA PHY (run record backend-fill),
+laid out by the flow of commit f880b46. Its ECO timed mode bist as well,
+repaired setup from +0.052 ns and hold in three rounds that each routed
+every net again, and kept the third: setup +0.329 ns in func and +0.188 ns in
+bist at the slow corner, hold +0.074 ns, and one load miss, the tag context
+SRAM's A_DOUT[0], whose net ran 1.6 mm round the north band to a buffer 2 um
+from the pin (180 fF against 60 fF). The stage after the ECO routed that net
+again on its own, with no routing violation and no other change:
+
+::
+
+  eco_nets: u_core.u_uas_command.u_tag_context.u_macro/A_DOUT[0] misses its load limit ... 0.06 0.18 -0.12 (VIOLATED)
+  eco_nets: 1 nets routed again
+  eco_nets: 0 SRAM outputs still over their load limit
+
+The project's checks on b55 (router's extraction):
+
+======================  =========================================================
+Check                   Result
+======================  =========================================================
+scan                    pass, 11,053 scan flops, every chain shifted end to end
+four-state reset        pass, no control output unknown
+memory BIST             pass, every memory clean, and each stuck bit found in
+                        exactly its memory (bank 5, tag context, OUT buffer)
+clk_core insertion      2.723 ns at the slow corner (cap 3.0 ns), pass
+power                   full load 34.08 mW, idle 4.97 mW (14.7%, pass), JBOD read
+                        19.99 mW (58.7%, fail); rebuild 70.4 MB/s against a
+                        56.8 MB/s floor, JBOD reads 47.8 MB/s
+utilization             56.6%, fail (52% within 3 points)
+routed floorplan        every signal wire and via on Metal1 to Metal5, 72 port
+                        pins on 72 bond pads, pass; utilization as above, fail
+======================  =========================================================
