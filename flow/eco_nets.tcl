@@ -48,6 +48,54 @@ if {[llength $nets] > 0} {
 }
 puts "eco_nets: [llength [lsort -unique $nets]] nets routed again"
 
+# Repair slew and load with the sign-off command's margin
+# The sign-off command's maximum RC is 1.12 times the router's extraction, so
+# a pin above 89% of its slew or load limit here can miss there. On layout b55
+# three pins did (a pad's scan input at 1.287 ns against 1.2 ns, bank 0's
+# A_BIST_BM[36] at 0.643 ns against 0.595 ns, a buffer at 316 fF against
+# 300 fF). Repair runs with an 11% margin in the modes whose nets differ, and
+# the nets it touches are routed again.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+foreach mode {shift func} {
+  set_mode $mode
+  repair_design -slew_margin 11 -cap_margin 11
+}
+join_fences
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco_nets: margin repair touched [dict size $touched] nets"
+if {[dict size $touched] > 0} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  set iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 64}]
+  detailed_route -output_drc $out/9_eco_nets_margin_drc.rpt -droute_end_iter $iterations -verbose 1
+  time_routed_wires eco_nets
+}
+
 # Count what still misses
 report_check_types -max_capacitance -violators > $report
 set left 0
