@@ -11,6 +11,11 @@ EQUIV_SOURCES = $(filter-out %/usb_phy.sv %/sata_phy.sv,$(if $(SYNTH_SOURCES),$(
 EQUIV_BOXES = $(addprefix $(EQUIV_DIR)/in/,usb_phy.sv sata_phy.sv analog_pad.v)
 EQUIV_CLOCKS = utmi_pll_clk utmi_clk spi_sck test_clk
 
+# Arrays whose reads past the last row give 0 in the core job
+# The pass-through window has 24 rows behind a 5-bit index, which wraps
+# after row 23 and is cleared by reset and by each accepted start.
+EQUIV_ZERO_PAST_END = u_passthrough.window
+
 # Run a job and keep its verdict lines; only exit 0 passes
 EQUIV_RUN = cd $(EQUIV_DIR) && start=$$(date +%s); $(EQUIV_TOOL) --config $(1).yaml > $(1).run 2>&1; status=$$?; \
   grep -E "Verdict|diagnosis: (points|suspect|registers|not decided)" $(1).run | cut -c1-400 | head -8; \
@@ -40,5 +45,5 @@ equivalence: equivalence-top
 	  --findings $(EQUIV_DIR)/in/core_ref.findings -o $(EQUIV_DIR)/in/core_ref.v $(EQUIV_SOURCES) \
 	  > $(EQUIV_DIR)/core_ref.log 2>&1 || (grep -E "ERROR" $(EQUIV_DIR)/core_ref.log; false)
 	python3 tools/equivalence_pair.py --reference $(EQUIV_DIR)/in/core_ref.v --netlist $(EQUIV_DIR)/in/core_net.v \
-	  --libs $(EQUIV_LIBS)
+	  --libs $(EQUIV_LIBS) --zero-past-end $(EQUIV_ZERO_PAST_END)
 	$(call EQUIV_RUN,core)
