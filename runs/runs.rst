@@ -106,6 +106,7 @@ b52     frozen       ECO             +0.374    0         +0.052   1,952     0   
 b53     mover        ECO             +0.207    0         -0.016   2,377     0    3,409,190   57%    49,420
 b54     mover, gate  ECO, stopped    -2.874    -6.54     -0.009   2,245     --   3,405,191   57%    49,648
 b55     final        ECO, nets       +0.329    0         +0.074   1,368     0    3,390,567   57%    49,338
+b56     final        ECO, margin     +0.329    0         +0.074   1,368     0    3,390,643   57%    49,338
 ======  ===========  ==============  ========  ========  =======  ========  ===  ==========  =====  =====================
 
 b39's timing is that of its clock-tree stage, since it was stopped after
@@ -117,7 +118,8 @@ the pass-through, on a core derived from the cells (die 3,210.72 um); from
 b52 on the die is the frozen 3,150.24 um. "frozen" adds the tracker gate and
 load enables, "mover" the data-in mover with four words in flight, "gate"
 the pass-through block's own root gate, and "final" is b52's RTL with that
-gate, the 70 um fill strip and the ECO's timing of mode bist. Their
+gate, the 70 um fill strip and the ECO's timing of mode bist; b56 adds the
+repair of slew and load with a margin after the ECO. Their
 overflow is that of the final global route (GRT-9010), in tracks. b51 kept
 its routed design after three ECO rounds that came out worse, and b54 was
 stopped in its third ECO round.
@@ -179,3 +181,6 @@ Records
   channels' ends, and channels of 170, 200, 230 and 170 um that take them.
 - ``backend-9.rst``: the closure RTL on the frozen outline, power by layout,
   the three attempts on the JBOD ratio, the ECO at 56 to 57% and layout b55.
+- ``mutants-3.rst``: the mutant draw of the closure RTL and its survivors.
+- ``signoff-5.rst``: the full sign-off of layout b55, and the timing checks of
+  layout b56.
