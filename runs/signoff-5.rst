@@ -12,10 +12,12 @@ The verdict on b55:
 
 ::
 
-  The run had not given its verdict when this record was written (20:30):
-  every check had ended but drc, whose last deck (the kit's extra rules, part
-  0) was still running after 70 minutes. Its result is FAIL in any case, on
-  electrical, constrained, mutants and drc.
+  SIGNOFF FAIL uddevalla (not signed off): 25 passed; failed: mutants,
+  electrical, constrained; open: drc; not applicable: frozen, rebuilt,
+  levels, faults, record
+
+The drc row was open because the open items of that commit listed the
+density miss of run signoff-4; the fill rules below are new misses.
 
 Checks of b55
 -------------
@@ -53,18 +55,17 @@ macros         pass
 gatesim        pass        24 of 24 runs, synthesized and final netlist
 mutants        fail        23 of 30 (76.7%, at least 85), control 16 of 20 (80%); run record
                            mutants-3
-drc            fail        every deck but the kit's extra rules part 0 had ended: density 0
-                           markers, front end 0, wells 0, extra rules parts 1 to 4 0, part 5
-                           2,276 (M2Fil.a1 702, M2Fil.b 619, M3Fil.a1 594, M3Fil.b 290,
-                           M4Fil.a1 30, M4Fil.b 12, M5Fil.a1 24, M5Fil.b 5), back end 970
-                           (Pad.fR_M2 580, Pad.fR_TM2 102, Pad.fR_M3, M4, M5 and TM1 72 each)
+drc            fail        3 of 11 items; density 0 markers; the fill rules fail, 2,276 markers
+                           (M2Fil.a1 702, M2Fil.b 619, M3Fil.a1 594, M3Fil.b 290, M4Fil.a1 30,
+                           M4Fil.b 12, M5Fil.a1 24, M5Fil.b 5); the kit's recommended pad
+                           exit-length rules (Pad.fR, 970 markers) are not counted
+goals          pass        die_area_um2 9,924,012 on the frozen outline
 =============  ==========  ===================================================================
 
 Fill density, the miss of run signoff-4, is met in every window. The dense
 fill that meets it is drawn in pieces under 1.0 um wide and 0.42 um apart,
-which the fill rules forbid, and its Metal2 over the pad ring sets off the
-pads' recommended exit-length rules; neither was checked before this run,
-since the fill's own runs used the kit's density check alone.
+which the fill rules forbid; that was not checked before this run, since the
+fill's own runs used the kit's density check alone.
 
 What failed and what followed
 -----------------------------
