@@ -14,11 +14,11 @@ the lanes recover from NCQ errors with READ LOG EXT, and the register port has a
 pass-through. The sign-off command ran in full on layout b55, which differs from b56 only
 in the repair of 16 nets after the ECO, and its timing checks ran again on b56 (run record
 signoff-5). On b55 it failed electrical, constrained, mutants and drc, the last on the
-fill's own rules; on b56
-constrained passes and one slew miss is left. Timing, clocks, crossings, routing, LVS,
-IR drop and fill density pass. The project's checks pass scan, reset, memory BIST, the insertion cap and the idle power ratio, and miss
-the JBOD power ratio and the utilization. Every miss stands in `signoff/pending` with its
-figure and cause, and the table gives every target against what was measured and where.
+fill's own rules; on b56 constrained passes and one slew miss is left. Timing, clocks,
+crossings, routing, LVS, IR drop and fill density pass. The project's checks pass scan,
+reset, memory BIST, the insertion cap and the idle power ratio, and miss the JBOD power
+ratio and the utilization. Every miss stands in `signoff/pending` with its figure and
+cause, and the table gives every target against what was measured and where.
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
