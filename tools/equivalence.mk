@@ -11,10 +11,11 @@ EQUIV_SOURCES = $(filter-out %/usb_phy.sv %/sata_phy.sv,$(if $(SYNTH_SOURCES),$(
 EQUIV_BOXES = $(addprefix $(EQUIV_DIR)/in/,usb_phy.sv sata_phy.sv analog_pad.v)
 EQUIV_CLOCKS = utmi_pll_clk utmi_clk spi_sck test_clk
 
-# Arrays whose reads past the last row give 0 in the core job
+# Arrays whose reads past the last row are folded onto rows that exist
 # The pass-through window has 24 rows behind a 5-bit index, which wraps
-# after row 23 and is cleared by reset and by each accepted start.
-EQUIV_ZERO_PAST_END = u_passthrough.window
+# after row 23 and is cleared by reset and by each accepted start. The RTL
+# leaves a read of rows 24 to 31 open, and the job reads rows 16 to 23 there.
+EQUIV_FOLD_PAST_END = u_passthrough.window
 
 # Run a job and keep its verdict lines; only exit 0 passes
 EQUIV_RUN = cd $(EQUIV_DIR) && start=$$(date +%s); $(EQUIV_TOOL) --config $(1).yaml > $(1).run 2>&1; status=$$?; \
@@ -45,5 +46,5 @@ equivalence: equivalence-top
 	  --findings $(EQUIV_DIR)/in/core_ref.findings -o $(EQUIV_DIR)/in/core_ref.v $(EQUIV_SOURCES) \
 	  > $(EQUIV_DIR)/core_ref.log 2>&1 || (grep -E "ERROR" $(EQUIV_DIR)/core_ref.log; false)
 	python3 tools/equivalence_pair.py --reference $(EQUIV_DIR)/in/core_ref.v --netlist $(EQUIV_DIR)/in/core_net.v \
-	  --libs $(EQUIV_LIBS) --zero-past-end $(EQUIV_ZERO_PAST_END)
+	  --libs $(EQUIV_LIBS) --fold-past-end $(EQUIV_FOLD_PAST_END)
 	$(call EQUIV_RUN,core)

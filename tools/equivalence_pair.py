@@ -53,36 +53,56 @@ def add_port(text, module, port, width, declare_wire):
     return text[:close] + lines + text[close:]
 
 
-def zero_past_end(text, module, array):
+def folded_row(row, rows, bits):
+    """Row that a select tree over the index reads where it leaves out the missing rows."""
+    base = 0
+    for bit in reversed(range(bits)):
+        half = 1 << bit
+        if rows - base <= half:
+            row &= ~half
+        elif row & half:
+            base += half
+    return row
+
+
+def fold_past_end(text, module, array):
     rows = sorted((int(match.group(1)), name) for name in module.ranges
                   if (match := re.fullmatch(re.escape("\\" + array) + r"\[(\d+)\]", name.rstrip())))
     if not rows or [row for row, _ in rows] != list(range(len(rows))):
         fail(f"{array} has no rows 0 to N-1 in the reference")
     width = module.ranges[rows[0][1]][0] - module.ranges[rows[0][1]][1] + 1
-    operand = "{ " + " , ".join(name.rstrip() for _, name in reversed(rows)) + "  }"
-    cell = re.compile(r"\\\$shiftx(\s+#\(\s*\.A_SIGNED\(32'd0\),\s*\.A_WIDTH\(32'd(\d+)\),\s*\.B_SIGNED\(32'd0\),"
-                      r"[^;]*?\.A\((.*?)\),\n[^;]*?\.Y\((\S+)\)\n  \);)")
+    count = len(rows)
+    bits = (count - 1).bit_length()
+    if count == 1 << bits or width & (width - 1):
+        fail(f"{array} has {count} rows of {width} bits, which leaves no rows to fold or no plain shift")
+    names = [name.rstrip() for _, name in rows]
+    operand = "{ " + " , ".join(reversed(names)) + "  }"
+    folded = "{ " + " , ".join(names[folded_row(row, count, bits)] for row in reversed(range(1 << bits))) + "  }"
+    cell = re.compile(r"(\\\$shiftx\s+#\(\s*\.A_SIGNED\(32'd0\),\s*\.A_WIDTH\(32'd)(\d+)(\),\s*\.B_SIGNED\(32'd0\),"
+                      r"\s*\.B_WIDTH\(32'd)(\d+)(\),[^;]*?\.A\()(.*?)(\),\n[^;]*?\.Y\()(\S+)(\)\n  \);)")
     reads = []
 
     def shift(match):
-        if match.group(3) != operand:
+        if match.group(6) != operand:
             return match.group(0)
-        if int(match.group(2)) != len(rows) * width:
-            fail(f"a read of {array} is {match.group(2)} bits wide, not {len(rows)} rows of {width}")
-        reads.append(match.group(4))
-        return "\\$shr " + match.group(1)
+        if int(match.group(2)) != count * width or int(match.group(4)) != bits + (width - 1).bit_length():
+            fail(f"a read of {array} is not a shift of {count} rows of {width} bits by a {bits}-bit index")
+        reads.append(match.group(8))
+        return (match.group(1) + str((1 << bits) * width) + match.group(3) + match.group(4) + match.group(5)
+                + folded + match.group(7) + match.group(8) + match.group(9))
 
-    # Shift in zeros, and clear the x of the range check behind the shift
+    # Read the folded rows past the end, and take the x arm of the range check out
     text = cell.sub(shift, text)
     if not reads:
-        fail(f"no indexed read of all {len(rows)} rows of {array} in the reference")
+        fail(f"no indexed read of all {count} rows of {array} in the reference")
     for read in reads:
         guard = re.compile(r"(\\\$mux\s+#\(\s*\.WIDTH\(32'd\d+\)\s*\)\s+\S+\s+\(\s*\.A\(" + re.escape(read)
-                           + r"\),\s*\.B\()(\d+)'bx+\)")
-        text, count = guard.subn(lambda match: f"{match.group(1)}{match.group(2)}'b0)", text)
-        if count > 1:
-            fail(f"the read {read} of {array} has {count} range checks")
-    print(f"equivalence: {len(reads)} read(s) of {array} give 0 past row {len(rows) - 1}")
+                           + r"\),\s*\.B\()\d+'bx+\)")
+        text, found = guard.subn(lambda match: f"{match.group(1)}{read})", text)
+        if found != 1:
+            fail(f"the read {read} of {array} has {found} range checks, not one")
+    past = ", ".join(f"{row} as {folded_row(row, count, bits)}" for row in range(count, 1 << bits))
+    print(f"equivalence: {len(reads)} read(s) of {array} take rows {past}")
     return text
 
 
@@ -94,7 +114,7 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--port", default="unpaired_register_q")
     parser.add_argument("--most-cut", type=int, default=64)
-    parser.add_argument("--zero-past-end", nargs="*", default=[])
+    parser.add_argument("--fold-past-end", nargs="*", default=[])
     args = parser.parse_args()
 
     # Read both sides
@@ -165,13 +185,14 @@ def main():
             + "\n".join(assigns) + "\n" + body[end:])
     text = head + f"module {args.module}" + body
 
-    # Read zeros past the last row of the listed arrays
+    # Fold reads past the last row of the listed arrays
     # An indexed read of an array whose row count is not a power of two is
     # x past the last row. golden_x: free cannot pass such a read even where
-    # the index never gets there in function mode, so it becomes a shift
-    # that fills with zeros, and the netlist must then give 0 there too.
-    for array in args.zero_past_end:
-        text = zero_past_end(text, golden, array)
+    # the index never gets there in function mode, so each index past the end
+    # reads the row that a select tree over the index reads when it leaves
+    # out the missing rows. The netlist must then read that row there too.
+    for array in args.fold_past_end:
+        text = fold_past_end(text, golden, array)
 
     # Cut the netlist registers that have no RTL register
     # Their outputs become inputs of both sides, so the check has to hold
