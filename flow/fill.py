@@ -349,35 +349,80 @@ for name, boxes in short.items():
 
 # Fill the short windows densely
 # Beside a PHY black box the patterns leave too little, because their pitch
-# wastes the gaps between wires and cells. In a short window the layer's
-# patterns are taken out, and its free area is cut on a grid into squares of
-# at most 5 um, 0.45 um apart, so that no two pieces merge past the maximum
-# filler width (MFil.a2, AFil.a). Each piece is at least 1 um wide (MFil.a1,
-# AFil.a1). Where Activ is short, its pattern goes with the GatPoly bars
-# that it carries, since GatPoly has only a limit on the whole die.
+# wastes the gaps between wires and cells. A layer's short windows are taken
+# as one area, which loses its patterns and is filled once, so that windows
+# that overlap never fill the same ground twice. Its free area is cut on a
+# grid into squares of at most 5 um, 0.45 um apart, so that no two pieces
+# merge past the maximum filler width (MFil.a2, AFil.a), and each piece is
+# opened by 1 um (MFil.a1, AFil.a1). An opening can still leave two lobes
+# joined by a neck narrower than 1 um on the diagonal, or a notch narrower
+# than the filler space, so every piece that the width and space checks of
+# the filler rules flag is dropped. Where Activ is short, its pattern goes
+# with the GatPoly bars that it carries, since GatPoly has only a limit on
+# the whole die.
 grid_pitch = units(5.45)
 grid_side = units(5.0)
 half_width = units(0.5)
 filler_space = 0.42
+filler_width = 1.0
+dense_tile = 44 * grid_pitch
 dense_cell = layout.create_cell("fill_dense")
 top.insert(db.CellInstArray(dense_cell.cell_index(), db.Trans()))
 
 
 def grid_squares(box):
     squares = db.Region()
-    first_x = die.left + (box.left - die.left) // grid_pitch * grid_pitch
-    first_y = die.bottom + (box.bottom - die.bottom) // grid_pitch * grid_pitch
-    for x in range(first_x, box.right, grid_pitch):
-        for y in range(first_y, box.top, grid_pitch):
+    for x in range(box.left, box.right, grid_pitch):
+        for y in range(box.bottom, box.top, grid_pitch):
             squares.insert(db.Box(x, y, x + grid_side, y + grid_side))
     return squares
 
 
+def flagged(pieces, others):
+    # Pieces that the filler width or space check flags, with the layer's
+    # other fill around them
+    merged = (pieces + others).merged()
+    markers = db.Region()
+    for pairs in (merged.width_check(units(filler_width)), merged.space_check(units(filler_space))):
+        markers += pairs.polygons(1)
+    return pieces.interacting(markers)
+
+
+def dense_pieces(task):
+    # One tile of one layer's short area; every square of the tile's grid
+    # lies inside the tile
+    name, box = task
+    spec = window_layers[name]
+    number = spec["number"]
+    group = groups[spec["group"]]
+    search = box.enlarged(db.Vector(search_margin, search_margin))
+    found = cell_boxes(search, group).sized(units(group["distance"]))
+    for drawn_spec in group["drawn"]:
+        found += shapes(search, drawn_spec, group["boxed"]).sized(units(group["distance"]))
+    for keep_spec, distance in group["keep"]:
+        keep_shapes = shapes(search, keep_spec)
+        found += keep_shapes.sized(units(distance)) if distance > 0 else keep_shapes
+    for fill_spec in ([(1, 22), (5, 22)] if name == "Activ" else [(number, 22)]):
+        found += shapes(search, fill_spec).sized(units(filler_space))
+    free = (fill_area & short_area[name] & db.Region(box)) - blocked[number] - found
+    if free.is_empty():
+        return name, [], 0
+    pieces = (free & grid_squares(box)).sized(-half_width).sized(half_width)
+    others = db.Region()
+    for fill_spec in ([(1, 22)] if name == "Activ" else [(number, 22)]):
+        others += shapes(search, fill_spec)
+    dropped = flagged(pieces, others)
+    pieces -= dropped
+    if not flagged(pieces, others).is_empty():
+        raise SystemExit(f"fill: {name} pieces in tile {box} still break the filler rules")
+    return name, [str(polygon) for polygon in pieces.each()], dropped.count()
+
+short_area = {}
+dense_tasks = []
 for name, boxes in short.items():
     if not boxes:
         continue
     spec = window_layers[name]
-    number = spec["number"]
     group = groups[spec["group"]]
 
     # Take the patterns out of the short windows
@@ -389,22 +434,34 @@ for name, boxes in short.items():
     removed = placed_before - sum(fill_count[pattern_name] for pattern_name in group["patterns"])
     log(f"{name}: {removed} pattern shapes taken out of {len(boxes)} short windows")
 
-    # Cut the free area of each short window
-    target_shapes = dense_cell.shapes(layer(number, 22))
+    # Tiles on the grid of the pieces over the short area
+    short_area[name] = db.Region()
     for box in boxes:
-        search = box.enlarged(db.Vector(search_margin, search_margin))
-        found = cell_boxes(search, group).sized(units(group["distance"]))
-        for drawn_spec in group["drawn"]:
-            found += shapes(search, drawn_spec, group["boxed"]).sized(units(group["distance"]))
-        for keep_spec, distance in group["keep"]:
-            keep_shapes = shapes(search, keep_spec)
-            found += keep_shapes.sized(units(distance)) if distance > 0 else keep_shapes
-        for fill_spec in ([(1, 22), (5, 22)] if name == "Activ" else [(number, 22)]):
-            found += shapes(search, fill_spec).sized(units(filler_space))
-        free = (fill_area & db.Region(box)) - blocked[number] - found
-        pieces = (free & grid_squares(box)).sized(-half_width).sized(half_width)
-        target_shapes.insert(pieces)
-        log(f"{name}: window at {corner(box)} takes {pieces.count()} dense pieces")
+        short_area[name].insert(box)
+    short_area[name].merge()
+    extent = short_area[name].bbox()
+    first_x = die.left + (extent.left - die.left) // dense_tile * dense_tile
+    first_y = die.bottom + (extent.bottom - die.bottom) // dense_tile * dense_tile
+    for x in range(first_x, extent.right, dense_tile):
+        for y in range(first_y, extent.top, dense_tile):
+            tile = db.Box(x, y, x + dense_tile, y + dense_tile)
+            if short_area[name].interacting(db.Region(tile)).count():
+                dense_tasks.append((name, tile))
+
+# The workers are forked once every layer's patterns are out
+log(f"filling {len(dense_tasks)} tiles of short area densely")
+dense_count = {name: 0 for name in short_area}
+dense_dropped = {name: 0 for name in short_area}
+with multiprocessing.get_context("fork").Pool(workers) as pool:
+    for name, pieces, dropped in pool.imap_unordered(dense_pieces, dense_tasks):
+        number = window_layers[name]["number"]
+        target_shapes = dense_cell.shapes(layer(number, 22))
+        for text in pieces:
+            target_shapes.insert(db.Polygon.from_s(text))
+        dense_count[name] += len(pieces)
+        dense_dropped[name] += dropped
+for name, count in dense_count.items():
+    log(f"{name}: {count} dense pieces in its short area, {dense_dropped[name]} dropped by the filler width and space checks")
 
 # Give every short window's figures before and after
 after = window_densities()
