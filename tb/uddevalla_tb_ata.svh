@@ -98,9 +98,34 @@
       end
     end
     check(wrong == 0, $sformatf("IDENTIFY DEVICE data of drive 1 intact (%0d dwords differ)", wrong));
+    check_read_past_block();
     host.wait_idle(600, "reads beside IDENTIFY DEVICE");
     check(drive[0].plain_with_queue == 0 && drive[1].plain_with_queue == 0, "non-queued commands only on empty queues");
     check_identify_discarded();
+  endtask
+
+  // Read PT_DATA once more after the whole block of lane 1's IDENTIFY DEVICE
+  task check_read_past_block();
+    logic [31:0] control;
+    logic [31:0] value;
+    $display("%0t PT_DATA read past the end of the block", $realtime);
+    u_mcu.read_register(REG_PASSTHROUGH1 + PT_CONTROL, control);
+    check(control[PT_DONE] && !control[PT_UNDERRUN] && !control[PT_WINDOW_VALID] && control[23:16] == 8'd128,
+          $sformatf("PT_CONTROL %08h after 128 dwords: done, window empty, no underrun", control));
+
+    // An empty window reads 0, flags the underrun and counts nothing
+    u_mcu.read_register(REG_PASSTHROUGH1 + PT_DATA, value);
+    check(value == 32'h0, $sformatf("PT_DATA past the end of the block reads %08h, not 0", value));
+    u_mcu.read_register(REG_PASSTHROUGH1 + PT_CONTROL, control);
+    check(control[PT_UNDERRUN], $sformatf("PT_CONTROL %08h flags the underrun after a read past the block", control));
+    check(control[PT_DONE] && !control[PT_PENDING] && !control[PT_FAILED] && !control[PT_DATA_ERROR] &&
+          control[23:16] == 8'd128,
+          $sformatf("PT_CONTROL %08h keeps done and the count of 128 after the underrun", control));
+
+    // The other lane's words reach the same flag
+    u_mcu.read_register(REG_PASSTHROUGH0 + PT_CONTROL, value);
+    check(value[PT_UNDERRUN] && value[23:16] == 8'd128,
+          $sformatf("PT_CONTROL %08h through lane 0's words shows the same underrun", value));
   endtask
 
   // IDENTIFY DEVICE on lane 1 whose block is dropped after four dwords, then host reads on that lane
@@ -125,6 +150,7 @@
       u_mcu.read_register(REG_PASSTHROUGH1 + PT_CONTROL, control);
     end while (!control[PT_WINDOW_VALID] && !control[PT_DONE] && $realtime < limit);
     check(control[PT_WINDOW_VALID] && control[PT_PENDING], $sformatf("IDENTIFY DEVICE data waits in the window (PT_CONTROL %08h)", control));
+    check(!control[PT_UNDERRUN], $sformatf("the next start clears the underrun (PT_CONTROL %08h)", control));
     for (int i = 0; i < 4; i++) begin
       u_mcu.read_register(REG_PASSTHROUGH1 + PT_DATA, value);
       check(value == {drive[1].identify_word(2 * i + 1), drive[1].identify_word(2 * i)},
