@@ -38,6 +38,98 @@
     wait_links(2'b11);
   endtask
 
+  // Stop a rebuild of drive 1 while its older chunk waits on the target and the newer one has been read
+  // The newer chunk drops at the stop, behind the older chunk's feed, so the rebuild ends as soon as
+  // the target completes the older one. A drop held back until then would end it 64 cycles a sector later.
+  task check_stop_with_copy_held();
+    logic [31:0] value;
+    longint unsigned position;
+    longint unsigned held_lba;
+    longint unsigned newer_lba;
+    int logged_source;
+    int logged_target;
+    bit newer_read;
+    bit newer_written;
+    realtime started_at;
+    realtime stopped_at;
+    realtime completed_at;
+    realtime limit;
+    $display("%0t rebuild stopped with its older chunk held on the target", $realtime);
+    logged_source = drive[0].command_log.size();
+    logged_target = drive[1].command_log.size();
+    drive[1].hold_tag = 31;
+    drive[1].hold_release_after = -1;
+    started_at = $realtime;
+    start_rebuild(1, 64);
+
+    // Wait for the held copy write and for the source to take the newer chunk's read
+    wait_held_chunk(1, position);
+    held_lba = 0;
+    for (int i = logged_target; i < drive[1].command_log.size(); i++) begin
+      if (drive[1].command_log[i].write && drive[1].command_log[i].tag == 31) begin
+        held_lba = drive[1].command_log[i].lba;
+      end
+    end
+    newer_lba = held_lba + 8;
+    limit = $realtime + 100us;
+    do begin
+      newer_read = 1'b0;
+      for (int i = logged_source; i < drive[0].command_log.size(); i++) begin
+        newer_read |= !drive[0].command_log[i].write && drive[0].command_log[i].tag == 31 &&
+                      drive[0].command_log[i].lba == newer_lba;
+      end
+      if (!newer_read) begin
+        #200ns;
+      end
+    end while (!newer_read && $realtime < limit);
+    check(newer_read, $sformatf("source takes the read of LBA %0d while the copy of LBA %0d waits on the target",
+                                newer_lba, held_lba));
+    write_rebuild_control(0, 1'b0, 1'b1);
+    stopped_at = $realtime;
+
+    // Let the newer read complete and its drop pass the feeder, then complete the older copy
+    limit = $realtime + 100us;
+    while (!(drive[0].block_done_at.exists(newer_lba) && drive[0].block_done_at[newer_lba] > started_at) &&
+           $realtime < limit) begin
+      #200ns;
+    end
+    check(drive[0].block_done_at.exists(newer_lba) && drive[0].block_done_at[newer_lba] > started_at,
+          $sformatf("source completes the read of LBA %0d", newer_lba));
+    wait_us(20);
+    u_mcu.read_register(REG_REBUILD_CONTROL, value);
+    check(value[REBUILD_ACTIVE], $sformatf("rebuild still active while the target holds its copy (REBUILD_CONTROL %08h)", value));
+    drive[1].hold_tag = -1;
+    drive[1].release_held(0);
+    limit = $realtime + 50us;
+    while (!(drive[1].block_done_at.exists(held_lba) && drive[1].block_done_at[held_lba] > stopped_at) &&
+           $realtime < limit) begin
+      #20ns;
+    end
+    completed_at = $realtime;
+    check(drive[1].block_done_at.exists(held_lba) && drive[1].block_done_at[held_lba] > stopped_at,
+          $sformatf("target completes the copy of LBA %0d after the stop", held_lba));
+
+    // No chunk is left once the target has completed the older one
+    wait_us(1);
+    u_mcu.read_register(REG_REBUILD_CONTROL, value);
+    $display("%0t REBUILD_CONTROL %08h, %0.1f us after the target completed its last copy", $realtime, value,
+             ($realtime - completed_at) / 1us);
+    check(!value[REBUILD_ACTIVE],
+          $sformatf("rebuild ended %0.1f us after the target completed its last copy (REBUILD_CONTROL %08h)",
+                    ($realtime - completed_at) / 1us, value));
+    wait_rebuild_inactive(100, "rebuild stopped with its older chunk held");
+    expect_drive_states(DRIVE_MEMBER, DRIVE_FAILED, "target failed after the stop with its older chunk held");
+    newer_written = 1'b0;
+    for (int i = logged_target; i < drive[1].command_log.size(); i++) begin
+      newer_written |= drive[1].command_log[i].write && drive[1].command_log[i].lba == newer_lba;
+    end
+    check(!newer_written, $sformatf("chunk at LBA %0d read after the stop is dropped, not written", newer_lba));
+    u_mcu.read_register(REG_MIRROR_STATUS, value);
+    check(value[MIRROR_CAUSE_STOPPED] && !value[MIRROR_CAUSE_DONE],
+          $sformatf("MIRROR_STATUS %08h shows the rebuild stopped, not done", value));
+    u_mcu.write_register(REG_MIRROR_STATUS, 32'(1) << MIRROR_CAUSE_STOPPED);
+  endtask
+
   // Rebuilds of drive 1 stopped by the register, by a target error and by a source error
   task check_rebuild_stops();
     command_record command;
@@ -47,6 +139,7 @@
     int unsigned done;
     bit read_on_target;
     realtime limit;
+    check_stop_with_copy_held();
     $display("%0t rebuilds that stop early", $realtime);
     done = u_mcu.rebuilds_done;
 
