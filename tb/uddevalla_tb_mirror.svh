@@ -112,11 +112,9 @@
     // No chunk is left once the target has completed the older one
     wait_us(1);
     u_mcu.read_register(REG_REBUILD_CONTROL, value);
-    $display("%0t REBUILD_CONTROL %08h, %0.1f us after the target completed its last copy", $realtime, value,
-             ($realtime - completed_at) / 1us);
+    $display("%0t REBUILD_CONTROL %08h, read from 1 us after the target completed its last copy", $realtime, value);
     check(!value[REBUILD_ACTIVE],
-          $sformatf("rebuild ended %0.1f us after the target completed its last copy (REBUILD_CONTROL %08h)",
-                    ($realtime - completed_at) / 1us, value));
+          $sformatf("rebuild over 1 us after the target completed its last copy (REBUILD_CONTROL %08h)", value));
     wait_rebuild_inactive(100, "rebuild stopped with its older chunk held");
     expect_drive_states(DRIVE_MEMBER, DRIVE_FAILED, "target failed after the stop with its older chunk held");
     newer_written = 1'b0;
