@@ -107,6 +107,7 @@ b53     mover        ECO             +0.207    0         -0.016   2,377     0   
 b54     mover, gate  ECO, stopped    -2.874    -6.54     -0.009   2,245     --   3,405,191   57%    49,648
 b55     final        ECO, nets       +0.329    0         +0.074   1,368     0    3,390,567   57%    49,338
 b56     final        ECO, margin     +0.329    0         +0.074   1,368     0    3,390,643   57%    49,338
+b57     final        ECO, ties       +0.326    0         +0.072   1,368     0    3,390,808   57%    49,338
 ======  ===========  ==============  ========  ========  =======  ========  ===  ==========  =====  =====================
 
 b39's timing is that of its clock-tree stage, since it was stopped after
@@ -119,7 +120,9 @@ b52 on the die is the frozen 3,150.24 um. "frozen" adds the tracker gate and
 load enables, "mover" the data-in mover with four words in flight, "gate"
 the pass-through block's own root gate, and "final" is b52's RTL with that
 gate, the 70 um fill strip and the ECO's timing of mode bist; b56 adds the
-repair of slew and load with a margin after the ECO. Their
+repair of slew and load with a margin after the ECO, and b57 a tie cell of
+their own for tied SRAM inputs, buffers on long input-pad nets and the
+fill that keeps the filler rules (run record backend-10). Their
 overflow is that of the final global route (GRT-9010), in tracks. b51 kept
 its routed design after three ECO rounds that came out worse, and b54 was
 stopped in its third ECO round.
@@ -184,3 +187,7 @@ Records
 - ``mutants-3.rst``: the mutant draw of the closure RTL and its survivors.
 - ``signoff-5.rst``: the full sign-off of layout b55, and the timing checks of
   layout b56.
+- ``backend-10.rst``: layout b57, the fill that keeps the filler width and
+  space rules, tied SRAM inputs and long pad nets, and three attempts on the
+  utilization.
+- ``mutants-4.rst``: cases for the survivors of the closure draw, 25 of 30.
