@@ -1514,13 +1514,16 @@ its scoreboard. Each run is chosen with ``+test=NAME``:
      - queued mirrored writes and reads over both drives, TASK SET FULL and
        OVERLAPPED TAG ATTEMPTED; tags 0 to 11 held open on each drive in turn, with
        each write's status only after both drives complete; relayed commands with
-       READ READY, sense data and OVERLAPPED TAG, OUT slots full (NYET, then NAK), and a
-       LOGICAL UNIT RESET that discards held writes
+       READ READY, sense data and OVERLAPPED TAG, OUT slots full (NYET, then NAK), a
+       LOGICAL UNIT RESET that discards held writes, and a PT_DATA read past the end
+       of a pass-through's data, which gives 0 and sets the underrun flag
    * - ``drive_fail``
      - an NCQ error and a drive pulled mid-traffic with a read chunk queued on it,
        a lane restart and a rebuild; rebuild starts that must be refused, a rebuild
-       stopped by the register, by R_ERR and by an NCQ error, reads ahead of the
-       window, the lane error counters, and commands with no drive in service
+       stopped by the register, by R_ERR and by an NCQ error, a rebuild stopped while
+       the target holds the completion of the older copy chunk, which must end once
+       the target completes, reads ahead of the window, the lane error counters, and
+       commands with no drive in service
    * - ``jbod``
      - reads and writes to both LUNs in JBOD mode, checked per drive, with six
        writes in a row alternating the LUN; a drive that sends HOLD while the lane
