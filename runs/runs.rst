@@ -191,3 +191,5 @@ Records
   space rules, tied SRAM inputs and long pad nets, and three attempts on the
   utilization.
 - ``mutants-4.rst``: cases for the survivors of the closure draw, 25 of 30.
+- ``signoff-6.rst``: the full sign-off of layout b57, and the run of ``make
+  signoff`` from a clean checkout.

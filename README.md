@@ -7,50 +7,48 @@ dual-lane SATA PHY as black boxes, eleven SRAMs and the standard-cell logic betw
 
 ![Routed chip](runs/layout_small.png)
 
-**The design is not signed off.** Layout b56 is the chip of this commit's RTL and flow,
+**The design is not signed off.** Layout b57 is the chip of this commit's RTL and flow,
 laid out to GDS on the 3,150.24 um die of RTL freeze at 120 MHz: every clk_core unit that
 can be idle has a root clock gate at the PLL pin, the rebuild keeps two chunks in flight,
 the lanes recover from NCQ errors with READ LOG EXT, and the register port has an ATA
-pass-through. The sign-off command ran in full on layout b55, which differs from b56 only
-in the repair of 16 nets after the ECO, and its timing checks ran again on b56 (run record
-signoff-5). On b55 it failed electrical, constrained, mutants and drc, the last on the
-fill's own rules; on b56 constrained passes and one slew miss is left. Timing, clocks,
-crossings, routing, LVS, IR drop and fill density pass. The project's checks pass scan,
-reset, memory BIST, the insertion cap and the idle power ratio, and miss the JBOD power
-ratio and the utilization. Every miss stands in `signoff/pending` with its figure and
-cause, and the table gives every target against what was measured and where.
+pass-through. The sign-off command ran in full on b57 (run record signoff-6). Every check
+of the layout passes: timing in every mode at every corner, slew and load, clocks,
+crossings, routing, DRC with the fill rules, LVS and IR drop. Open are the mutant score
+(25 of 30 against 26) and, among the project's own checks, the JBOD power ratio and the
+utilization. Each of these three stands in `signoff/pending` with its figure, its cause
+and three recorded attempts, and the table gives every target against what was measured
+and where.
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Setup and hold, every mode and corner | no negative slack | all 57 items met on b55 and on b56 | sign-off `slack`, run signoff-5 |
-| Slew, capacitance and fanout | within Liberty's limits | b55: 3 pins over (a scan-in pad 1.287 against 1.2 ns, bank 0 A_BIST_BM[36] 0.643 against 0.595 ns, one buffer 316 against 300 fF); b56: only the bank 0 pin | sign-off `electrical`, run signoff-5 |
-| Clock slew at registers | at most 150 ps, typical corner | 15 of 15 items on b55 and b56 | sign-off `clocks`, run signoff-5 |
-| Mirrored 4 KB writes at the USB line rate | at least 45 MB/s | 47.0 MB/s, with the rebuild at 70.5 MB/s (floor 56.8) | sign-off `bench`, run signoff-5 |
-| JBOD reads at the line rate | at least 45 MB/s for the power ratio | 47.8 MB/s | sign-off `bench`, run signoff-5 |
-| Bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, run signoff-5 |
-| Line and branch coverage | 90% each | lines 97.4%, branches 96.8% | sign-off `coverage`, run signoff-5 |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 76.7% (23 of 30) and 80% (16 of 20); the first misses | sign-off `mutants`, CI run of commit ab4e820; run record mutants-3 |
-| Bench on the netlists | passes from random starts | 24 of 24 runs, synthesized and final netlist | sign-off `gatesim`, run signoff-5 |
-| Equivalence | proved | final against synthesized netlist, 6 of 6 items; RTL against the netlist, 7 of 7 (3 of 36,480 points, lane 1's CRC bits, on random cycles); the placed core against the RTL undecided (open item), the top's pad and PHY wiring proved in CI | sign-off `equiv`, `rtl`, run signoff-5; `make equivalence` |
-| Clock-domain crossings | every crossing listed with its scheme | 30 of 30; every crossing bounded on b56 (on b55 one static BIST path had a false path) | sign-off `crossings`, `constrained`, run signoff-5 |
-| Routing | no violation, signals on Metal1 to Metal5 | no violation, open or short; every signal wire and via on Metal1 to Metal5, the 72 port pins on their bond pads | sign-off `routing`, run signoff-5; `make check-routed-floorplan` |
-| DRC and LVS | clean, no waiver | LVS clean (29 of 29); fill density passes in every window; the dense fill breaks the fill rules (Metal2 to Metal5 fill under 1.0 um wide or 0.42 um apart, 2,276 markers); every other rule passes | sign-off `drc`, `lvs`, run signoff-5 |
-| Static IR drop | 1.6% at full load | VDD 1.43%, VSS 0.52%, at the new full load with the rebuild at 70 MB/s | sign-off `ir`, run signoff-5 |
-| clk_core insertion delay | at most 3.0 ns, slow corner | 2.723 ns on b55 and b56 | `make check-clock`, run record backend-9 |
-| Idle standard-cell power | at most 15% of full load | 14.7% (4.97 mW against 34.08 mW) | `make check-power`, b55 and b56 |
-| JBOD read power, SRAMs included | at most 50% of full load | 58.7% (20.00 mW against 34.08 mW) | `make check-power`, b55 and b56 |
-| Four-state reset | no control output unknown | none unknown | `make check-reset`, b55 and b56 |
-| Memory BIST on the final netlist | every memory passes, a stuck bit is found | 11 of 11 pass; each stuck bit reported in exactly its memory | `make check-bist`, b55 |
-| Size | about 32,000 cells (planned 39,000) | 49,338 cells after synthesis | sign-off `size`, run signoff-5; specification, section on size |
-| Utilization, square die | 52%, die fixed at RTL freeze | 56.6% on the frozen die | `make check-utilization`, b55 and b56 |
-| Scan | 8 chains of about equal length | 8 chains of 1,381 and 1,382 flops, 11,053 in all, each shifted end to end | `make check-scan`, b55 and b56 |
+| Setup and hold, every mode and corner | no negative slack | all 57 items met; setup slack 0.214 ns, hold 0.087 ns | sign-off `slack`, run signoff-6 |
+| Slew, capacitance and fanout | within Liberty's limits | 28 of 28 items met | sign-off `electrical`, run signoff-6 |
+| Clock slew at registers | at most 150 ps, typical corner | 15 of 15 items met | sign-off `clocks`, run signoff-6 |
+| Mirrored 4 KB writes at the USB line rate | at least 45 MB/s | 47.0 MB/s, with the rebuild at 70.5 MB/s (floor 56.8) | sign-off `bench`, run signoff-6 |
+| JBOD reads at the line rate | at least 45 MB/s for the power ratio | 47.8 MB/s | sign-off `bench`, run signoff-6 |
+| Bench runs on the RTL | all pass | 12 of 12 | sign-off `bench`, run signoff-6 |
+| Line and branch coverage | 90% each | lines 97.4%, branches 96.8% | sign-off `coverage`, run signoff-6 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 80% (16 of 20); the first misses by one mutant | sign-off `mutants`, run record mutants-4 |
+| Bench on the netlists | passes from random starts | 24 of 24 runs, synthesized and final netlist | sign-off `gatesim`, run signoff-6 |
+| Equivalence | proved | final against synthesized netlist, 6 of 6 items; RTL against the netlist, 7 of 7 (3 of 36,480 points, lane 1's CRC bits, on random cycles); the placed netlist against the RTL, top and core, proved in CI | sign-off `equiv`, `rtl`, run signoff-6; `make equivalence` |
+| Clock-domain crossings | every crossing listed with its scheme | 30 of 30, every one bounded | sign-off `crossings`, `constrained`, run signoff-6 |
+| Routing | no violation, signals on Metal1 to Metal5 | no violation, open or short; every signal wire and via on Metal1 to Metal5, the 72 port pins on their bond pads | sign-off `routing`, run signoff-6; `make check-routed-floorplan` |
+| DRC and LVS | clean, no waiver | DRC clean, fill density and the fill rules included; LVS clean (29 of 29) | sign-off `drc`, `lvs`, run signoff-6 |
+| Static IR drop | 1.6% at full load | VDD 1.43%, VSS 0.52%, at the full load with the rebuild at 70 MB/s | sign-off `ir`, run signoff-6 |
+| clk_core insertion delay | at most 3.0 ns, slow corner | 2.724 ns | `make check-clock`, b57 |
+| Idle standard-cell power | at most 15% of full load | 14.7% (4.97 mW against 34.10 mW) | `make check-power`, b57 |
+| JBOD read power, SRAMs included | at most 50% of full load | 58.7% (20.01 mW against 34.10 mW) | `make check-power`, b57 |
+| Four-state reset | no control output unknown | none unknown | `make check-reset`, b57 |
+| Memory BIST on the final netlist | every memory passes, a stuck bit is found | 11 of 11 pass; each stuck bit reported in exactly its memory | `make check-bist`, b57 |
+| Size | about 32,000 cells (planned 39,000) | 49,338 cells after synthesis | sign-off `size`, run signoff-6; specification, section on size |
+| Utilization, square die | 52%, die fixed at RTL freeze | 56.6% on the frozen die | `make check-utilization`, b57; run record backend-10 |
+| Scan | 8 chains of about equal length | 8 chains of 1,381 and 1,382 flops, 11,053 in all, each shifted end to end | `make check-scan`, b57 |
 
-The figures come from the runs that the last column names, on layout b55 (run records
-backend-9 and signoff-5) unless the row says otherwise; `runs/` holds their records and
-short excerpts of the reports. Layout b55 is the flow of commit f880b46 and b56 that of
-commit a8cf9be. Later commits change only documents, records, the open items, CI's
-equivalence step and the equivalence scripts, and a synthesis hook for the size table
-that is off in the flow.
+The figures come from the runs that the last column names, on layout b57 (run records
+backend-10 and signoff-6); `runs/` holds their records and short excerpts of the reports.
+Layout b57 is the flow of commit a921805. Later commits change only documents, records,
+the open items, the layout picture and the bench, whose new cases run in the mutant
+check of run record mutants-4.
 
 RTL freeze was declared at commit 9bf4ab0, and its outline still holds. After it, the RTL
 changed for the reasons the specification and the run records give: commit 8a804b9 holds
@@ -62,10 +60,11 @@ these changes was reviewed once more against the requirements and the specificat
 (design review, reviews of the closure changes). The chip grew from 39,061 to 49,338 cells
 after synthesis, against the requirements' estimate of about 32,000 and the planned
 39,000 (specification, section on size), so on the frozen die its utilization is 56.6%
-against 52%.
+against 52%. Three attempts to take area out (synthesis for area, shared tie cells, a
+smaller hold margin) each gave at most 0.3 points (run record backend-10).
 
 The die is 3,150.24 um square, 9,924,012 um2, a goal on `die_area_um2` in the limits
-file. Layouts b14 to b32 and b52 to b56 are laid out on it.
+file. Layouts b14 to b32 and b52 to b57 are laid out on it.
 
 The chip is one flat level, so flat timing is the sign-off command's own timing of the
 whole chip, and no script of the project's stands in for it.
@@ -82,27 +81,33 @@ Known weaknesses, found by runs, reviews and by reading:
   load raises it.
 - Utilization is 56.6% on the frozen die, and the ECO at 56 to 57% is fragile: a round
   that touches more than 500 nets routes every net again and can lose setup, as on b53
-  and b54; b55's ECO kept its third round.
+  and b54; b55's to b57's ECOs kept their third round.
 - A write that a drive aborts for another command's NCQ error after its data has left
   the buffer ends as a write error, not as a retryable ABORTED COMMAND, because the
   mirror engine does not read the lane's ``done_aborted`` (specification, open items).
-- Mutants: 23 of 30 caught over all modules; five survivors change only when a clock
-  gate opens or closes, which the bench cannot see at the chip's ports (run record
-  mutants-3).
+- Mutants: 25 of 30 caught over all modules. Of the five survivors, three change only
+  when a clock gate opens or closes, which the bench cannot see at the chip's ports, one is
+  the OUT buffer's scan observe logic, and one moves a failed lane's link enable by one
+  cycle, which neither the specification nor the interface times (run record mutants-4).
+  The bench's clock-enable probe checks the gates' holds and the lanes' wake, but only
+  under `make bench`, not in the sign-off command's run.
 - A lane that waits for a link that never comes (an empty bay) keeps its clock running.
 - The fill strip beside the SATA PHY (70 um, closed to Metal2 and Metal4 routing) leaves
   Metal2 in its window about 0.7 points above the kit's minimum, and the dense fill lies
-  0.42 um from signal wires that no timing run extracts (run record backend-fill).
+  0.42 um from signal wires that no timing run extracts (run records backend-fill and
+  backend-10). The fill drops every dense piece that the filler width and space checks
+  flag, about 2% of them, and the kit's recommended pad exit-length rules mark the 72
+  pads, which the sign-off command does not count.
 - The router's extraction reads slew and load below the sign-off command's maximum RC
-  (1.12 times). The ECO holds SRAM inputs to a slew margin and routes again any SRAM
-  output that ends over its load limit, but judges other pins by their Liberty limits.
+  (1.12 times), and its timer reads no slew on a net that only a constant drives. The
+  stage after the ECO repairs with a 25% slew and 11% load margin, gives each tied SRAM
+  input a tie cell beside it and buffers long input-pad nets at the core's edge, but a
+  tied net that reaches another cell far away is seen by the sign-off command alone.
 - Three of the RTL's 36,480 compare points, lane 1's CRC bits 0, 10 and 26, rest on
-  random cycles in the sign-off command's RTL check, not on a proof, and the project's own
-  proof of the placed core stays undecided (open item equivalence_core).
-- The dense fill that closes density beside the PHYs breaks the fill rules: its pieces
-  come under 1.0 um wide or 0.42 um apart on Metal2 to Metal5 (open item uddevalla:drc).
-  The kit's recommended pad exit-length rules also mark the 72 pads, which the sign-off
-  command does not count.
+  random cycles in the sign-off command's RTL check, not on a proof. The project's own
+  proof of the placed core reads the pass-through window past its last row as rows 16 to
+  23, which the netlist gives there and function mode never reaches, and compares clock
+  gates only as enables (record of equivalence runs among the tool notes).
 - The SRAM wrappers' capture flops are never clock-gated, because their enable includes the
   untimed test_mode.
 - The mirror engine's unit bench updates its allocator stand-in with blocking assignments on
