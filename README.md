@@ -16,8 +16,9 @@ of the layout passes: timing in every mode at every corner, slew and load, clock
 crossings, routing, DRC with the fill rules, LVS and IR drop. Open are the mutant score
 (25 of 30 against 26) and, among the project's own checks, the JBOD power ratio and the
 utilization. Each of these three stands in `signoff/pending` with its figure, its cause
-and three recorded attempts, and the table gives every target against what was measured
-and where.
+and the attempts made on it: three each on the power ratio and the utilization, and three
+rounds of bench cases on the mutants, two of them on the present draw. The table gives
+every target against what was measured and where.
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
