@@ -65,3 +65,52 @@ crossing).
 The mutant check with the bench of commit 6045f70, which holds the cases of
 run record mutants-4, catches 25 of 30 over all modules and 16 of 20 in
 control logic. That bench was merged after this run started.
+
+From a clean checkout
+---------------------
+
+``make signoff`` then ran on a fresh clone of commit bbb680f, whose build
+folder started empty: the flow from synthesis to GDS at four threads, the
+sign-off command in full, and ``make -k checks``. The flow gave b57's
+``final.def`` to the byte. The figures of the record are those that a run
+with ``--record`` wrote on b57 with the same bench. The verdict, in 4,020 s
+(the design rule check is the last to end):
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 1671 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+  PASS  drc          3 of 3 items passed, 4020 s
+  PASS  record       30 of 30 items passed, 0 s
+  SIGNOFF OPEN uddevalla (not signed off): 29 passed; open: mutants; not
+  applicable: frozen, rebuilt, levels, faults
+
+Every check passed but the mutants, which are open under their row: lock,
+design, size, placement, structure, antenna, grid, equiv, crossings,
+parasitics, electrical, slack, corners, bench, clocks, constrained, sdc,
+exceptions, coverage, routing, power, macros, ir, gatesim, rtl, lvs, drc,
+goals and record.
+
+The project's checks that followed read the sign-off command's extraction
+(slow corner for the clock, typical for power), where the same checks of
+b57 in the power check's notes read the router's:
+
+============================  ===========================================  ==================
+Check                         Figures                                      Result
+============================  ===========================================  ==================
+scan                          8 chains, 11,053 flops, shifted end to end   pass
+reset                         no control output unknown                    pass
+clock                         insertion 2.809 ns (2.724 ns with the        pass
+                              router's extraction), limit 3.0 ns
+power                         full load 33.85 mW, idle standard cells      fail (JBOD ratio)
+                              4.93 of 33.52 mW (14.7%), JBOD read 19.87
+                              mW (58.7%, at most 50%)
+utilization                   56.6%, target 52% within 3 points            fail
+memory BIST                   11 of 11 pass, a stuck bit found in each     pass
+                              of the three types
+routed floorplan              signals on Metal1 to Metal5, chains, keep-   fail (utilization)
+                              outs and fill strip pass
+============================  ===========================================  ==================
+
+``make signoff`` therefore ends with an error, on the two open items of the
+project's checks and the open mutant item of the sign-off command.

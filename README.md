@@ -11,8 +11,9 @@ dual-lane SATA PHY as black boxes, eleven SRAMs and the standard-cell logic betw
 laid out to GDS on the 3,150.24 um die of RTL freeze at 120 MHz: every clk_core unit that
 can be idle has a root clock gate at the PLL pin, the rebuild keeps two chunks in flight,
 the lanes recover from NCQ errors with READ LOG EXT, and the register port has an ATA
-pass-through. The sign-off command ran in full on b57 (run record signoff-6). Every check
-of the layout passes: timing in every mode at every corner, slew and load, clocks,
+pass-through. `make signoff` ran from a clean checkout of commit bbb680f, which rebuilt b57
+to the byte, and the sign-off command's verdict was SIGNOFF OPEN, 29 checks passed and
+the mutants open (run record signoff-6). Every check of the layout passes: timing in every mode at every corner, slew and load, clocks,
 crossings, routing, DRC with the fill rules, LVS and IR drop. Open are the mutant score
 (25 of 30 against 26) and, among the project's own checks, the JBOD power ratio and the
 utilization. Each of these three stands in `signoff/pending` with its figure, its cause
@@ -36,17 +37,18 @@ every target against what was measured and where.
 | Routing | no violation, signals on Metal1 to Metal5 | no violation, open or short; every signal wire and via on Metal1 to Metal5, the 72 port pins on their bond pads | sign-off `routing`, run signoff-6; `make check-routed-floorplan` |
 | DRC and LVS | clean, no waiver | DRC clean, fill density and the fill rules included; LVS clean (29 of 29) | sign-off `drc`, `lvs`, run signoff-6 |
 | Static IR drop | 1.6% at full load | VDD 1.43%, VSS 0.52%, at the full load with the rebuild at 70 MB/s | sign-off `ir`, run signoff-6 |
-| clk_core insertion delay | at most 3.0 ns, slow corner | 2.724 ns | `make check-clock`, b57 |
-| Idle standard-cell power | at most 15% of full load | 14.7% (4.97 mW against 34.10 mW) | `make check-power`, b57 |
-| JBOD read power, SRAMs included | at most 50% of full load | 58.7% (20.01 mW against 34.10 mW) | `make check-power`, b57 |
-| Four-state reset | no control output unknown | none unknown | `make check-reset`, b57 |
-| Memory BIST on the final netlist | every memory passes, a stuck bit is found | 11 of 11 pass; each stuck bit reported in exactly its memory | `make check-bist`, b57 |
+| clk_core insertion delay | at most 3.0 ns, slow corner | 2.809 ns with the sign-off command's extraction (2.724 ns with the router's) | `make check-clock`, run signoff-6 |
+| Idle standard-cell power | at most 15% of full load | 14.7% (4.93 mW against 33.52 mW) | `make check-power`, run signoff-6 |
+| JBOD read power, SRAMs included | at most 50% of full load | 58.7% (19.87 mW against 33.85 mW) | `make check-power`, run signoff-6 |
+| Four-state reset | no control output unknown | none unknown | `make check-reset`, run signoff-6 |
+| Memory BIST on the final netlist | every memory passes, a stuck bit is found | 11 of 11 pass; each stuck bit reported in exactly its memory | `make check-bist`, run signoff-6 |
 | Size | about 32,000 cells (planned 39,000) | 49,338 cells after synthesis | sign-off `size`, run signoff-6; specification, section on size |
-| Utilization, square die | 52%, die fixed at RTL freeze | 56.6% on the frozen die | `make check-utilization`, b57; run record backend-10 |
-| Scan | 8 chains of about equal length | 8 chains of 1,381 and 1,382 flops, 11,053 in all, each shifted end to end | `make check-scan`, b57 |
+| Utilization, square die | 52%, die fixed at RTL freeze | 56.6% on the frozen die | `make check-utilization`, run signoff-6; run record backend-10 |
+| Scan | 8 chains of about equal length | 8 chains of 1,381 and 1,382 flops, 11,053 in all, each shifted end to end | `make check-scan`, run signoff-6 |
 
 The figures come from the runs that the last column names, on layout b57 (run records
-backend-10 and signoff-6); `runs/` holds their records and short excerpts of the reports.
+backend-10 and signoff-6, whose power and clock figures read the sign-off command's
+extraction); `runs/` holds their records and short excerpts of the reports.
 Layout b57 is the flow of commit a921805. Later commits change only documents, records,
 the open items, the layout picture and the bench, whose new cases run in the mutant
 check of run record mutants-4.
