@@ -13,8 +13,9 @@ can be idle has a root clock gate at the PLL pin, the rebuild keeps two chunks i
 the lanes recover from NCQ errors with READ LOG EXT, and the register port has an ATA
 pass-through. `make signoff` ran from a clean checkout of commit bbb680f, which rebuilt b57
 to the byte, and the sign-off command's verdict was SIGNOFF OPEN, 29 checks passed and
-the mutants open (run record signoff-6). Every check of the layout passes: timing in every mode at every corner, slew and load, clocks,
-crossings, routing, DRC with the fill rules, LVS and IR drop. Open are the mutant score
+the mutants open (run record signoff-6). Every check of the layout passes: timing in
+every mode at every corner, slew and load, clocks, crossings, routing, DRC with the fill
+rules, LVS and IR drop. Open are the mutant score
 (25 of 30 against 26) and, among the project's own checks, the JBOD power ratio and the
 utilization. Each of these three stands in `signoff/pending` with its figure, its cause
 and the attempts made on it: three each on the power ratio and the utilization, and three
@@ -49,9 +50,9 @@ every target against what was measured and where.
 The figures come from the runs that the last column names, on layout b57 (run records
 backend-10 and signoff-6, whose power and clock figures read the sign-off command's
 extraction); `runs/` holds their records and short excerpts of the reports.
-Layout b57 is the flow of commit a921805. Later commits change only documents, records,
-the open items, the layout picture and the bench, whose new cases run in the mutant
-check of run record mutants-4.
+Layout b57 is the flow of commit a921805, which main holds from commit d439edf on. The
+commits since then change only documents, records, the open items, the run figures file,
+the layout picture and the bench, whose new cases run in the sign-off of commit bbb680f.
 
 RTL freeze was declared at commit 9bf4ab0, and its outline still holds. After it, the RTL
 changed for the reasons the specification and the run records give: commit 8a804b9 holds
