@@ -469,8 +469,9 @@ checked again with them.
   internal latency can lie between about 1.05 and 3.56 ns at the slow corner and must
   not exceed about 1.53 ns at the fast one, and the USB PHY's hold on data_in can grow by
   only 84 ps at the fast corner.
-- The PHYs' GDS must be merged into the chip's, and DRC and LVS run again. The fill
-  density in the windows that hold a PHY is judged only then (see the open items).
+- The PHYs' GDS must be merged into the chip's, and DRC and LVS run again. The chip's
+  fill stays outside each PHY's outline, so density in the windows that hold a PHY then
+  counts the PHY's own shapes as well.
 - The LEFs must give antenna figures for every pin that the chip's nets reach. The
   views above give none, so the router's antenna repair has not seen these pins.
 - Power figures for both PHYs on the core rails must be added to the power and IR-drop
@@ -482,12 +483,13 @@ Open items
 The chip is not signed off. These items stand open, in ``signoff/pending`` and the
 README:
 
-- Power ratios. Idle standard-cell power is 55.3% of full load (at most 15%), and JBOD
-  read power 79.2% (at most 50%), on layout b32. No unit has a clock gate of its own.
-- Fill density. DRC fails only on fill density in the 800 um windows that hold a PHY,
-  because the PHYs have no layout here (AFil.g2 and M2Fil.h to M5Fil.h, run signoff-4).
-- NCQ error recovery, ATA pass-through for the microcontroller, and full-speed USB are
-  not built (specification, section Open items).
+- JBOD read power is 58.7% of full load (at most 50%) on layout b57. Idle standard-cell
+  power, 14.7%, meets its 15%.
+- The mutant check catches 25 of 30 mutants over all modules, against 26.
+- Utilization is 56.6% on the die of RTL freeze, against 52% within 3 points.
+- A write that a drive aborts for another command's NCQ error after its data has left
+  the buffer ends as a write error, and full-speed USB is not built (specification,
+  section Open items).
 
 Memory test on the final netlist
 --------------------------------
