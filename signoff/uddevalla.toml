@@ -304,17 +304,16 @@ to = ["u_core.u_usb_packet_bridge.u_usb_*_buffer.bist_error"]
 reason = "In function mode port A of each packet buffer runs on clk_utmi and its read data reaches the BIST compare only through the port select. Which of the two buffers keeps such a path depends on how synthesis shares the compare, so both are named by one pattern. The compare flop takes a value only while bist_active and bist_compare are both set, and bist_active needs bist_mode, which moves port A to clk_core first; in function mode the flop holds."
 
 
-# Clock-enable probe bound into the chip bench
-# The chip bench sees a root gate only through the work that reaches its
-# unit, so a gate that closes late or a lane that stops its clock while its
-# link comes up shows in power alone. This bench adds the probe, which checks
-# every root gate's enable against its requests and hold, the wake in the
-# cycle after work arrives, and a lane's clock from COMRESET to link up
-# (specification, clocking). It reaches into the chip, so it serves the RTL
-# checks only, never the netlists.
+# Lane clock probe bound into the chip bench
+# The chip bench sees a lane's root gate only through the work that reaches
+# the lane, so a lane that stops its clock while its link comes up shows in
+# power alone. This bench binds a probe to the clock gate cell, which keeps
+# its instance names when the chip is flattened, and checks from the PHY's
+# own pins that each lane's gate stays open from COMRESET until its link is
+# up (specification, clocking).
 [[extra_bench]]
 top = "uddevalla_tb"
-files = ["tb/phy/phy_link_pkg.sv", "tb/bench_pkg.sv", "tb/uddevalla_ref_pkg.sv", "tb/sata_drive_pkg.sv", "tb/usb_host_pkg.sv", "tb/phy/usb_phy.sv", "tb/phy/sata_phy.sv", "tb/mcu_model.sv", "tb/uddevalla_tb.sv", "tb/uddevalla_tb_gating.sv"]
+files = ["tb/phy/phy_link_pkg.sv", "tb/bench_pkg.sv", "tb/uddevalla_ref_pkg.sv", "tb/sata_drive_pkg.sv", "tb/usb_host_pkg.sv", "tb/phy/usb_phy.sv", "tb/phy/sata_phy.sv", "tb/mcu_model.sv", "tb/uddevalla_tb.sv", "tb/uddevalla_tb_lane_clock.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=spi", "+test=reset_spi", "+test=idle", "+test=jbod", "+test=reset_core"]

@@ -22,7 +22,7 @@ BENCH_RTL_FILES ?= $(wildcard rtl/*_pkg.sv) \
 	$(filter-out $(wildcard rtl/*_pkg.sv) rtl/usb_phy.sv rtl/sata_phy.sv, $(wildcard rtl/*.sv))
 
 # Clock-enable probe, which reaches into the chip: only for RTL with root gate enables, never for netlists
-BENCH_PROBE_FILES ?= $(if $(shell grep -l gate_enable rtl/clock_reset.sv 2>/dev/null),tb/uddevalla_tb_gating.sv)
+BENCH_PROBE_FILES ?= $(if $(shell grep -l gate_enable rtl/clock_reset.sv 2>/dev/null),tb/uddevalla_tb_gating.sv tb/uddevalla_tb_lane_clock.sv)
 
 BENCH_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	--top-module uddevalla_tb -j $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj

@@ -10,32 +10,26 @@ module uddevalla_tb_gating;
   wire [GATES-1:0] request = uddevalla_tb.dut.u_core.u_clock_reset.gate_request;
   wire [GATES-1:0] enable = uddevalla_tb.dut.u_core.u_clock_reset.gate_enable;
   wire forced = uddevalla_tb.dut.u_core.u_clock_reset.gate_force || uddevalla_tb.dut.u_core.u_clock_reset.core_sys_rst;
-  wire [1:0] lane_comreset = {uddevalla_tb.dut.u_core.lane1_comreset, uddevalla_tb.dut.u_core.lane0_comreset};
-  wire [1:0] lane_link_up_pin = {uddevalla_tb.dut.u_core.lane1_link_up, uddevalla_tb.dut.u_core.lane0_link_up};
 
   // Requests of the last HOLD + 1 cycles, newest in bit 0
   localparam int HOLD = 8;
   logic [GATES-1:0] waking;
   logic [HOLD:0] recent [GATES];
   int unsigned known_cycles;
-  logic [1:0] bringing_up;
   int unsigned hold_faults [GATES];
-  int unsigned link_faults [2];
 
   initial begin
     gate_probe_present = 1'b1;
     waking = '0;
     known_cycles = 0;
-    bringing_up = '0;
     for (int gate = 0; gate < GATES; gate++) begin
       recent[gate] = '0;
       hold_faults[gate] = 0;
     end
-    link_faults = '{0, 0};
   end
 
   // Every enable is on in the cycle after a request and for HOLD cycles more, and off after that
-  // Report only the first few cycles of each gate and lane, since a wrong hold repeats at every request.
+  // Report only the first few cycles of each gate, since a wrong hold repeats at every request.
   always @(posedge clk) begin
     if (known_cycles > HOLD) begin
       for (int gate = 0; gate < GATES; gate++) begin
@@ -55,23 +49,6 @@ module uddevalla_tb_gating;
     end
     for (int gate = 0; gate < GATES; gate++) begin
       recent[gate] = {recent[gate][HOLD-1:0], request[gate] === 1'b1 || forced === 1'b1};
-    end
-  end
-
-  // A lane keeps its clock from COMRESET until its link is up, so that it sees the link come up
-  always @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (lane_comreset[lane] === 1'b1) begin
-        bringing_up[lane] = 1'b1;
-      end else if (lane_link_up_pin[lane] === 1'b1) begin
-        bringing_up[lane] = 1'b0;
-      end
-      if (bringing_up[lane] && lane_comreset[lane] === 1'b0 && enable[uddevalla_pkg::GATE_LANE0 + lane] !== 1'b1) begin
-        link_faults[lane]++;
-        if (link_faults[lane] <= 4) begin
-          fault($sformatf("lane %0d: clock stopped while it waits for its link", lane));
-        end
-      end
     end
   end
 
