@@ -48,11 +48,11 @@ inversion. The earlier order of mutants-3, in which the target is held by
 IDENTIFY DEVICE before the older copy is issued, also drops out of ring
 order under mutant 2, but nothing outside the chip can see that.
 
-The clock-enable probe, which the sign-off command does not run, now checks
+The clock-enable probe of ``make bench`` now checks
 that every root gate's enable is on exactly while a request or a reset came
 within the gate's hold, and that a lane's gate stays open from COMRESET
 until its link is up. With mutant 28 and mutant 16 made by hand, the spi
-run fails on each. These checks cannot raise the score.
+run fails on each. The probe itself cannot serve the mutant check (below).
 
 The bench took 34.1 s for the twelve runs under ``make bench`` with the
 probe (33.4 s before) and 23.5 s in the sign-off run without it.
@@ -92,3 +92,33 @@ Weaknesses
   empty window while the command is still pending.
 - The probe checks the exact hold of every gate, so a change of the hold
   needs the probe changed too.
+
+A bench for the lane clock
+--------------------------
+
+The clock-enable probe reaches into the chip's hierarchy, and the mutant
+check simulates the RTL flattened, where only the instances of cells and
+macros keep their names, so a bench with that probe does not build there
+(``Can't find definition of 'u_core'``). The lane part of the probe moved
+into ``tb/uddevalla_tb_lane_clock.sv``, which is bound to the clock gate
+cell and reads the PHY's own pins: each lane's root gate must stay open from
+COMRESET until its link is up, as the specification's clocking section
+requires. The sign-off configuration gives it to the command as a second
+bench of the chip (``[[extra_bench]]``, runs spi, reset_spi, idle, jbod and
+reset_core), and ``make bench`` binds it beside the probe. With a copy of
+the lane's wake detector that takes a lane waiting for its link as settled,
+the spi and idle runs fail; on the RTL all twelve runs pass.
+
+The mutant check of commit b59a069 (CI dry run on a clean clone):
+
+::
+
+  PASS  mutants      2 of 2 items passed, 1390 s
+          note: all: 83.3% by the design's own bench alone, which is what binds at a release
+          note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+Mutant 16 is caught by the second bench's spi run, so 26 of 30 are caught
+over all modules (86.7%, at least 85%) and 16 of 20 in control logic. The
+sign-off command counts a second bench for the checks of a run but not at a
+release, where the chip bench alone gives 25 of 30 and would miss the bar.
+Survivors 23, 26, 28 and 29 stay as in the table above.

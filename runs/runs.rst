@@ -193,3 +193,4 @@ Records
 - ``mutants-4.rst``: cases for the survivors of the closure draw, 25 of 30.
 - ``signoff-6.rst``: the full sign-off of layout b57, and the run of ``make
   signoff`` from a clean checkout.
+- ``signoff-7.rst``: SIGNOFF PASS on layout b57 with the lane clock bench.
