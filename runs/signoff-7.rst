@@ -17,9 +17,9 @@ corner, in 4,314 s on a machine shared with a CI run:
   PASS  record       30 of 30 items passed, 0 s
   SIGNOFF PASS uddevalla: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every check that run signoff-6 passed passes again with the same figures (coverage
-now counts the second bench as well),
-and the mutant check passes with the second bench of run record mutants-4:
+Every check that run signoff-6 passed passes again with the same figures,
+coverage apart, which now counts the second bench as well, and the mutant
+check passes with the second bench of run record mutants-4:
 
 =============  ========================================================================
 Check          Figures
