@@ -23,6 +23,14 @@ SATA_OUTPUT_VALID = 3.7
 SATA_INPUT_SETUP = 3.3
 SATA_INPUT_HOLD = 0.2
 
+# Earliest output change after the clock edge
+# No PHY states an output hold, so every output may change at its own clock
+# edge. Hold at the chip's receiving flops is timed against these figures.
+UTMI_OUTPUT_HOLD = 0.0
+PLL_LOCK_HOLD = 0.0
+SATA_OUTPUT_HOLD = 0.0
+OUTPUT_WINDOW = "output_window"
+
 INPUT_CAPACITANCE = 0.005
 OUTPUT_MAX_CAPACITANCE = 0.3
 PIN_LAYER = "Metal3"
@@ -69,10 +77,10 @@ def usb_phy():
 
     arcs = {}
     for name in outputs_sync:
-        arcs[name] = ("out", "clk_utmi", lambda c: UTMI_OUTPUT_VALID)
+        arcs[name] = ("out", "clk_utmi", lambda c: UTMI_OUTPUT_VALID, lambda c: UTMI_OUTPUT_HOLD)
 
     # The lock flag is a status register of the PHY in the UTMI clock, not a UTMI signal
-    arcs["pll_lock"] = ("out", "clk_utmi", lambda c: PLL_LOCK_DELAY)
+    arcs["pll_lock"] = ("out", "clk_utmi", lambda c: PLL_LOCK_DELAY, lambda c: PLL_LOCK_HOLD)
     for name in inputs_sync:
         arcs[name] = ("in", "clk_utmi", lambda c: UTMI_INPUT_SETUP, lambda c: UTMI_INPUT_HOLD)
     kinds = {"clk_utmi": "clock_out", "clk_pll": "clock_out", "ref_clk": "clock_in"}
@@ -117,7 +125,7 @@ def sata_phy():
     arcs = {}
     kinds = {"clk": "clock_in", "ref_clk": "clock_in"}
     for name in lane0_out + lane1_out:
-        arcs[name] = ("out", "clk", lambda c: CORNERS[c]["latency"] + SATA_OUTPUT_VALID)
+        arcs[name] = ("out", "clk", lambda c: CORNERS[c]["latency"] + SATA_OUTPUT_VALID, lambda c: CORNERS[c]["latency"] + SATA_OUTPUT_HOLD)
         kinds[name] = "output"
     for name in lane0_in + lane1_in:
         arcs[name] = ("in", "clk", lambda c: SATA_INPUT_SETUP - CORNERS[c]["latency"], lambda c: CORNERS[c]["latency"] + SATA_INPUT_HOLD)
@@ -222,12 +230,19 @@ def pin_group(macro, name, corner, indent):
         lines += [f"{pad}  related_power_pin : VDD;", f"{pad}  related_ground_pin : VSS;"]
     arc = macro["arcs"].get(name)
     transition = CORNERS[corner]["transition"]
+
+    # Give each output a latest-valid arc and an earliest-change arc from the same edge
+    # Each arc carries its own value of the output window mode. OpenSTA, and
+    # OpenROAD with it, merge two untagged arcs of one pin pair and time both
+    # from the first one's figures. No constraint sets the mode, so both arcs
+    # stay active, and the timer takes the later for setup and the earlier for hold.
     if arc and arc[0] == "out":
-        delay = arc[2](corner)
-        lines += [f"{pad}  timing () {{", f"{pad}    related_pin : \"{arc[1]}\";", f"{pad}    timing_type : rising_edge;",
-                  f"{pad}    {scalar('cell_rise', delay)}", f"{pad}    {scalar('cell_fall', delay)}",
-                  f"{pad}    {scalar('rise_transition', transition)}", f"{pad}    {scalar('fall_transition', transition)}",
-                  f"{pad}  }}"]
+        for window, delay in (("latest", arc[2](corner)), ("earliest", arc[3](corner))):
+            lines += [f"{pad}  timing () {{", f"{pad}    related_pin : \"{arc[1]}\";", f"{pad}    timing_type : rising_edge;",
+                      f"{pad}    mode ({OUTPUT_WINDOW}, \"{window}\");",
+                      f"{pad}    {scalar('cell_rise', delay)}", f"{pad}    {scalar('cell_fall', delay)}",
+                      f"{pad}    {scalar('rise_transition', transition)}", f"{pad}    {scalar('fall_transition', transition)}",
+                      f"{pad}  }}"]
     if arc and arc[0] == "in":
         for check, value in (("setup_rising", arc[2](corner)), ("hold_rising", arc[3](corner))):
             lines += [f"{pad}  timing () {{", f"{pad}    related_pin : \"{arc[1]}\";", f"{pad}    timing_type : {check};",
@@ -265,6 +280,7 @@ def write_liberty(macro, corner, notes):
               "    is_macro_cell : true;", "    dont_touch : true;", "    dont_use : true;"]
     for note in notes(corner):
         lines.append(f"    /* {note} */")
+    lines += [f"    mode_definition ({OUTPUT_WINDOW}) {{", "      mode_value (latest) { }", "      mode_value (earliest) { }", "    }"]
     lines += ["    pg_pin (VDD) {", "      voltage_name : VDD;", "      pg_type : primary_power;", "    }",
               "    pg_pin (VSS) {", "      voltage_name : VSS;", "      pg_type : primary_ground;", "    }"]
     done = set()
@@ -293,12 +309,12 @@ def main():
     write_lef(sata)
     for corner in CORNERS:
         write_liberty(usb, corner, lambda c: [
-            f"UTMI outputs valid {UTMI_OUTPUT_VALID} ns after the rising clk_utmi edge, inputs needed {UTMI_INPUT_SETUP} ns before it",
-            f"pll_lock is a status register on clk_utmi, valid {PLL_LOCK_DELAY} ns after its edge",
+            f"UTMI outputs change no earlier than {UTMI_OUTPUT_HOLD} ns and are valid {UTMI_OUTPUT_VALID} ns after the rising clk_utmi edge, inputs needed {UTMI_INPUT_SETUP} ns before it",
+            f"pll_lock is a status register on clk_utmi, changing no earlier than {PLL_LOCK_HOLD} ns and valid {PLL_LOCK_DELAY} ns after its edge",
             "clk_utmi and clk_pll are sources: the constraints create the clocks on these pins"])
         write_liberty(sata, corner, lambda c: [
             f"internal dword clock lags pin clk by {CORNERS[c]['latency']} ns at this corner",
-            f"dword outputs valid {SATA_OUTPUT_VALID} ns and inputs needed {SATA_INPUT_SETUP} ns before the internal edge"])
+            f"dword outputs change no earlier than {SATA_OUTPUT_HOLD} ns and are valid {SATA_OUTPUT_VALID} ns after the internal edge, inputs needed {SATA_INPUT_SETUP} ns before it"])
 
 
 if __name__ == "__main__":

@@ -10,6 +10,16 @@ PIN_LAYERS = {"Metal2", "Metal3", "Metal4"}
 BODY_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SLOW_LATENCY = 3.0
 TOLERANCE = 1e-6
+
+# Output figures after the clock edge: latest valid, earliest change
+# No PHY states an output hold, so the earliest change is the edge itself.
+# The two arcs must carry different values of one mode, or the timer merges
+# them and times hold from the latest figure.
+UTMI_OUTPUT = (7.5, 0.0)
+PLL_LOCK_EARLIEST = 0.0
+SATA_OUTPUT = (3.7, 0.0)
+OUTPUT_WINDOW = ("output_window", "latest", "earliest")
+
 CORNER_VOLTAGES = {"slow_1p08V_125C": 1.08, "typ_1p20V_25C": 1.20, "fast_1p32V_m40C": 1.32}
 
 # Core supply straps under the grid's TopMetal1 stripes
@@ -100,16 +110,34 @@ def parse_liberty(path):
             kind = re.search(r"timing_type\s*:\s*(\w+)", arc_text).group(1)
             related = re.search(r'related_pin\s*:\s*"?(\w+)"?', arc_text).group(1)
             values = [float(v) for v in re.findall(r'(?:cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(\w+\)\s*\{\s*values\s*\(\s*"([-\d.]+)"', arc_text)]
-            arcs.append((kind, related, values))
+            mode = re.search(r'\bmode\s*\(\s*(\w+)\s*,\s*"?(\w+)"?\s*\)', arc_text)
+            arcs.append((kind, related, values, mode.groups() if mode else None))
         pins[name] = {"direction": direction, "arcs": arcs, "rails": rails}
-    return pins, supplies, voltages
+    modes = {name: set(re.findall(r"mode_value\s*\(\s*(\w+)\s*\)", body))
+             for name, body in re.findall(r"mode_definition\s*\(\s*(\w+)\s*\)\s*\{(.*?)\n\s*\}", text, re.S)}
+    return pins, supplies, voltages, modes
 
 
 def one_value(pin, kind, related):
-    found = [values for arc_kind, arc_related, values in pin["arcs"] if arc_kind == kind and arc_related == related]
+    found = [values for arc_kind, arc_related, values, _ in pin["arcs"] if arc_kind == kind and arc_related == related]
     if len(found) != 1 or not found[0] or max(found[0]) - min(found[0]) > TOLERANCE:
         return None
     return found[0][0]
+
+
+# Take the latest and earliest figures from the two clock-to-output arcs by their mode
+def output_window(pin, related):
+    name, latest, earliest = OUTPUT_WINDOW
+    found = {}
+    for arc_kind, arc_related, values, mode in pin["arcs"]:
+        if arc_kind != "rising_edge" or arc_related != related:
+            continue
+        if not values or max(values) - min(values) > TOLERANCE or mode is None or mode[0] != name or mode[1] in found:
+            return None, None
+        found[mode[1]] = values[0]
+    if set(found) != {latest, earliest} or found[latest] - found[earliest] < TOLERANCE:
+        return None, None
+    return found[latest], found[earliest]
 
 
 def check_lef(views, name, spec):
@@ -165,7 +193,10 @@ def check_liberty(views, name, corner, lef_pins):
     if not path.exists():
         check(False, f"{path} is missing")
         return None
-    pins, supplies, voltages = parse_liberty(path)
+    pins, supplies, voltages, modes = parse_liberty(path)
+    window_mode, latest, earliest = OUTPUT_WINDOW
+    check(modes.get(window_mode) == {latest, earliest},
+          f"{path.name}: mode_definition {window_mode} has values {sorted(modes.get(window_mode, []))}, not {latest} and {earliest}")
     lef_directions = {pin: data["direction"].lower() for pin, data in lef_pins.items() if pin not in CORE_SUPPLIES}
     check(set(pins) == set(lef_directions), f"{path.name}: pins differ from the LEF: {sorted(set(pins) ^ set(lef_directions))}")
     for pin, direction in lef_directions.items():
@@ -193,11 +224,16 @@ def check_usb(pins, corner):
     outputs = [p for p in pins if re.match(r"(data_out|rx_valid|rx_active|rx_error|line_state|tx_ready)", p)]
     inputs = [p for p in pins if re.match(r"(data_in|tx_valid|op_mode|xcvr_select|term_select|suspend_m)", p)]
     check(len(outputs) == 14 and len(inputs) == 15, f"usb_phy {corner}: {len(outputs)} UTMI outputs and {len(inputs)} inputs")
-    for pin in outputs:
-        delay = one_value(pins[pin], "rising_edge", "clk_utmi")
-        check(delay is not None and abs(delay - 7.5) < TOLERANCE, f"usb_phy {corner}/{pin}: valid {delay} ns after clk_utmi, not 7.5")
-    check("pll_lock" in pins and one_value(pins["pll_lock"], "rising_edge", "clk_utmi") is not None,
-          f"usb_phy {corner}/pll_lock: not timed from clk_utmi")
+    latest_valid, earliest_change = UTMI_OUTPUT
+    for pin in outputs + ["pll_lock"]:
+        latest, earliest = output_window(pins[pin], "clk_utmi") if pin in pins else (None, None)
+        if latest is None:
+            check(False, f"usb_phy {corner}/{pin}: no latest and earliest arcs from clk_utmi with distinct figures and modes")
+            continue
+        if pin != "pll_lock":
+            check(abs(latest - latest_valid) < TOLERANCE, f"usb_phy {corner}/{pin}: valid {latest} ns after clk_utmi, not {latest_valid}")
+        wanted = PLL_LOCK_EARLIEST if pin == "pll_lock" else earliest_change
+        check(abs(earliest - wanted) < TOLERANCE, f"usb_phy {corner}/{pin}: changes {earliest} ns after clk_utmi, not {wanted}")
     for pin in inputs:
         setup = one_value(pins[pin], "setup_rising", "clk_utmi")
         hold = one_value(pins[pin], "hold_rising", "clk_utmi")
@@ -211,14 +247,21 @@ def check_sata(pins, corner):
     check(len(outputs) == 72 and len(inputs) == 68, f"sata_phy {corner}: {len(outputs)} dword outputs and {len(inputs)} inputs")
     latencies = set()
 
-    # Take the latency from the outputs, then hold the inputs to the same internal edge
+    # Take the latency from the outputs' latest figure, then hold the earliest and the inputs to the same internal edge
+    latest_valid, earliest_change = SATA_OUTPUT
+    windows = {}
     for pin in outputs:
-        delay = one_value(pins[pin], "rising_edge", "clk")
-        check(delay is not None, f"sata_phy {corner}/{pin}: no clock-to-output arc")
-        if delay is not None:
-            latencies.add(round(delay - 3.7, 6))
+        windows[pin] = output_window(pins[pin], "clk")
+        check(windows[pin][0] is not None, f"sata_phy {corner}/{pin}: no latest and earliest arcs from clk with distinct figures and modes")
+        if windows[pin][0] is not None:
+            latencies.add(round(windows[pin][0] - latest_valid, 6))
     check(len(latencies) == 1, f"sata_phy {corner}: outputs disagree on the internal latency {sorted(latencies)}")
     latency = min(latencies) if latencies else None
+    for pin, (latest, earliest) in windows.items():
+        if earliest is None or latency is None:
+            continue
+        check(abs(earliest - latency - earliest_change) < TOLERANCE,
+              f"sata_phy {corner}/{pin}: changes {earliest} ns after clk, not {earliest_change} ns after the internal edge")
     for pin in inputs:
         setup = one_value(pins[pin], "setup_rising", "clk")
         hold = one_value(pins[pin], "hold_rising", "clk")
