@@ -378,28 +378,29 @@ Budgets
      - Slow
      - Typical
      - Fast
-   * - UTMI outputs (data_out, rx_valid, rx_active, rx_error, line_state, tx_ready), after
-       clk_utmi
-     - 7.5 ns
-     - 7.5 ns
-     - 7.5 ns
+   * - UTMI outputs (data_out, rx_valid, rx_active, rx_error, line_state, tx_ready),
+       earliest change and latest valid after clk_utmi
+     - 0, 7.5 ns
+     - 0, 7.5 ns
+     - 0, 7.5 ns
    * - UTMI inputs (data_in, tx_valid, op_mode, xcvr_select, term_select, suspend_m),
        setup and hold at clk_utmi
      - 7.5, 0.5 ns
      - 7.5, 0.5 ns
      - 7.5, 0.5 ns
-   * - pll_lock, after clk_utmi
-     - 1.5 ns
-     - 1.5 ns
-     - 1.5 ns
+   * - pll_lock, earliest change and latest valid after clk_utmi
+     - 0, 1.5 ns
+     - 0, 1.5 ns
+     - 0, 1.5 ns
    * - SATA internal dword clock, after the pin ``clk``
      - 3.0 ns
      - 1.9 ns
      - 1.3 ns
-   * - SATA dword outputs, after the pin ``clk`` (3.7 ns after the internal clock)
-     - 6.7 ns
-     - 5.6 ns
-     - 5.0 ns
+   * - SATA dword outputs, earliest change and latest valid after the pin ``clk`` (0 and
+       3.7 ns after the internal clock)
+     - 3.0, 6.7 ns
+     - 1.9, 5.6 ns
+     - 1.3, 5.0 ns
    * - SATA dword inputs, setup at the pin ``clk`` (3.3 ns before the internal clock)
      - 0.3 ns
      - 1.4 ns
@@ -408,6 +409,13 @@ Budgets
      - 3.2 ns
      - 2.1 ns
      - 1.5 ns
+
+No PHY states an output hold, so every output can change at its own clock edge, and hold
+at the chip's receiving flops is timed against that earliest change. Each output has two
+arcs from its clock in the Liberty, one for each figure, tagged ``latest`` and
+``earliest`` by the cell's mode ``output_window``. Leave that mode unset in your
+constraints, so that both arcs stay active. The tags are needed because OpenSTA merges two
+untagged arcs between the same pins and times both from the first one's figures.
 
 The USB PHY's Liberty gives the same figures at every corner, so the constraints derate
 its delays by 10% either way. clk_pll and clk_utmi are clock outputs with no arc through
@@ -468,7 +476,12 @@ checked again with them.
   corner and the inputs of both PHYs at the fast corner. In particular the SATA PHY's
   internal latency can lie between about 1.05 and 3.56 ns at the slow corner and must
   not exceed about 1.53 ns at the fast one, and the USB PHY's hold on data_in can grow by
-  only 84 ps at the fast corner.
+  only 84 ps at the fast corner. The hold margins of the two rows of PHY outputs were
+  measured with views that gave the latest-valid time as the earliest change as well, and
+  do not hold for the views above. A vendor's outputs must change no earlier than the
+  minimum in the budget table. Because the SATA outputs' earliest change follows the
+  internal latency, hold at the lanes' receiving flops also bounds that latency from
+  below, and that bound has not been measured on a layout.
 - The PHYs' GDS must be merged into the chip's, and DRC and LVS run again. The chip's
   fill stays outside each PHY's outline, so density in the windows that hold a PHY then
   counts the PHY's own shapes as well.
