@@ -1448,10 +1448,13 @@ Budgets
      - inputs 20 ns, output 22 ns, against the pin
      - sign-off port budgets
    * - UTMI
-     - outputs valid 7.5 ns after the clk_utmi edge, inputs needed 7.5 ns before it
+     - outputs change no earlier than the clk_utmi edge and are valid 7.5 ns after it,
+       inputs needed 7.5 ns before it
      - PHY views, view test, sign-off slack
    * - SATA dword port
-     - 3.7 ns out and 3.3 ns in at the PHY's internal dword clock, 3.0 ns after its pin
+     - outputs change no earlier than the PHY's internal dword clock edge and are valid
+       3.7 ns after it, inputs needed 3.3 ns before it, with the internal clock 3.0 ns
+       after the PHY's pin
      - PHY views, view test, sign-off slack
    * - Idle standard-cell power
      - at most 15% of full load
