@@ -24,10 +24,10 @@ $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL) $(VIEWS) $(CONSTRAINTS) tools/synth.tcl)
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/libraries.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl)
+	$(call stamp,$(NETLIST) $(VIEWS) flow/libraries.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl)
 
 $(STAMPS)/place.sha: $(FLOW_DIR)/3_grid.odb FORCE
-	$(call stamp,$(FLOW_DIR)/3_grid.odb flow/libraries.tcl flow/place.tcl flow/scan.tcl flow/channels.tcl $(CONSTRAINTS))
+	$(call stamp,$(FLOW_DIR)/3_grid.odb $(VIEWS) flow/libraries.tcl flow/place.tcl flow/scan.tcl flow/channels.tcl $(CONSTRAINTS))
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_grid.odb
