@@ -1026,7 +1026,8 @@ alone gives no interrupt.
      - MIRROR_STATUS
      - 13:8
      - RO
-     - Tracker entries in use.
+     - Tracker entries in use. A write holds one until its status is queued, in JBOD
+       mode too.
    * - 0x1F
      - MIRROR_STATUS
      - 16
@@ -1872,7 +1873,8 @@ Requests that meet on one resource
    * - Two open writes whose LBA ranges overlap
      - The later one waits in the hazard check until the earlier one has completed on
        every member drive, so the drives hold the later data. Status IUs follow
-       completion, so the later write's status never comes first.
+       completion, so the later write's status never comes first. In JBOD mode they
+       are not held, and their order is free, as on a single disk.
    * - A write and an open read on overlapping LBAs
      - The order is free. A read issued before the write completes may return the old or
        the new data for the overlapping blocks, as with a single SCSI disk under SIMPLE
