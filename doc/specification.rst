@@ -484,14 +484,14 @@ ends, and no chunk waits for ever.
 RAID-1 and JBOD
 ~~~~~~~~~~~~~~~
 
-In RAID-1 mode LUN 0 is the mirror. In JBOD mode, set in the CONTROL register while no
-command is outstanding and no rebuild runs, LUN n is drive n, and the hazard check, the
-window and the completion join are bypassed. Status then follows the one drive's
-completion. Each write still holds a tracker entry until its status, so MIRROR_STATUS
-bits 13:8 count JBOD writes, and at most ``TRACKED_WRITES`` of them are outstanding.
-A rebuild start is ignored while JBOD is set, and an active rebuild keeps
-the engine's idle bit low, so the mode does not change under a rebuild that the
-microcontroller waits for.
+In RAID-1 mode LUN 0 and LUN 1 both reach the mirror, so report one logical unit to the
+host. In JBOD mode, set in the CONTROL register while no command is outstanding and no
+rebuild runs, LUN n is drive n, and the hazard check, the window and the completion join
+are bypassed. Status then follows the one drive's completion. Each write still holds a
+tracker entry until its status, so MIRROR_STATUS bits 13:8 count JBOD writes, and at
+most ``TRACKED_WRITES`` of them are outstanding. A rebuild start is ignored while JBOD
+is set, and an active rebuild keeps the engine's idle bit low, so the mode does not
+change under a rebuild that the microcontroller waits for.
 
 Model checking
 ~~~~~~~~~~~~~~
