@@ -297,11 +297,19 @@ bus reset                ``usb_bus_reset`` pulses at the start of the chirp.
                          closed until you have written address 0 and cleared
                          usb_configured.
 core reset alone         The device stays attached with its address and
-                         speed. Until both domains report done, SETUP gets no
-                         handshake and every other token gets NAK. Both
+                         speed. Until both domains report done, SETUP gets
+                         no handshake and every other token gets NAK. Both
                          halves are cleared, which discards every packet in
-                         the slots. The bulk endpoints then stay closed (NAK)
-                         until usb_configured is seen clear and set again.
+                         the slots. The bulk endpoints then stay closed
+                         (NAK) until usb_configured is seen clear and set
+                         again. Set it again only when the host configures
+                         the device again (SET_CONFIGURATION), because the
+                         host still holds the bulk transfers that it had
+                         queued, and the data-out packets of a forgotten
+                         write would otherwise become the data of the next
+                         write. To make the host reset the bus and
+                         configure the device at once, reset the UTMI side
+                         with CONTROL.utmi_reset.
 UTMI reset alone         The device gives no handshake and releases the bus
                          (OpMode 01, TermSelect 0) for the reset. The core
                          sees ``utmi_in_reset`` high, ``in_ready`` and

@@ -1030,15 +1030,19 @@ low, and the SPI port's clears also act while the lock is low.
      - rst_n or lock low, or CONTROL.utmi_reset for 16 cycles
      - USB device engine, UTMI side of the packet bridge
 
-A reset of one domain alone does the following. While the core datapath is in reset,
-the register port returns 0xDEAD_DEAD for the datapath's registers and ignores writes to
+A reset of one domain alone does the following. While the core datapath is in reset, the
+register port returns 0xDEAD_DEAD for the datapath's registers and ignores writes to
 them, the USB engine answers every bulk packet with NAK, and the lanes send only SYNC.
 When it ends, the configured state is clear, so the bulk endpoints stay closed until the
-microcontroller configures the device again, and each lane sends COMRESET and waits for
-the link before its first command, because the drive still holds the old queue. While
-the UTMI side is in reset, the USB engine does not handshake. When it ends, the core
-discards every open tag. Each side's reset state crosses to the other side of the packet
-bridge, and both halves of the bridge are cleared until both sides report reset done.
+host configures the device again (SET_CONFIGURATION) and the microcontroller then sets
+CONTROL.usb_configured. It must not set the bit earlier, because the host still holds
+the bulk transfers that it had queued. It can reset the UTMI side (CONTROL.utmi_reset)
+to make the host reset the bus and configure the device at once. Each lane sends
+COMRESET and waits for the link before its first command, because the drive still holds
+the old queue. While the UTMI side is in reset, the USB engine does not handshake. When
+it ends, the core discards every open tag. Each side's reset state crosses to the other
+side of the packet bridge, and both halves of the bridge are cleared until both sides
+report reset done.
 
 Modes
 -----
