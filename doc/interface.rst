@@ -746,7 +746,8 @@ the same bit layout.
    * - 0
      - an EP0 SETUP packet has arrived
    * - 1
-     - an EP0 IN packet was acknowledged, or the EP0 status stage has ended
+     - an EP0 OUT data packet is held for you, an EP0 IN packet was acknowledged, or
+       the EP0 status stage has ended
    * - 2
      - a relayed IU is waiting
    * - 3
@@ -888,9 +889,7 @@ first word.
      - R
      - Read 0, writes are ignored.
 
-The relay raises three interrupt causes in IRQ_STATUS: bit 0 when a SETUP packet
-arrives, bit 1 when an EP0 OUT data packet is held for you or an EP0 IN packet or status
-stage completes, and bit 2 when a relayed IU is held for you.
+The relay raises IRQ_STATUS bits 0 to 2 (see IRQ_STATUS and IRQ_ENABLE).
 
 Control transfers
 ^^^^^^^^^^^^^^^^^
