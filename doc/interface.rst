@@ -841,7 +841,8 @@ first word.
      - OUT_DATA
      - R, pops
      - Next word of the held OUT packet. Words past the packet length read as 0, and the
-       register reads 0 while no packet is held.
+       register reads 0 while no packet is held. In the last word, the bytes past the
+       length are undefined.
    * - 0x0C
      - OUT_CONTROL
      - W, R
