@@ -728,7 +728,7 @@ STATUS
      - bit 4 + n: the link of lane n is up
    * - 7:6
      - drive_present
-     - bit 6 + n: drive n is present (debounced)
+     - bit 6 + n: drive n is present, as in DRIVE_STATUS bits 1:0
 
 IRQ_STATUS and IRQ_ENABLE
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -786,7 +786,10 @@ Other words
      - bit n drives drv_pwr_en[n]
    * - DRIVE_STATUS
      - 1:0
-     - bit n: drive n is present, after a debounce of 2^16 core clock cycles
+     - bit n: drive n is present. The drv_present_n pins are taken a few core clock
+       cycles after reset, without IRQ_STATUS bit 7. A later change is taken once the
+       pin has been stable for 2^16 core clock cycles (about 0.55 ms), and it sets
+       IRQ_STATUS bit 7.
    * - DRIVE_STATUS
      - 3:2
      - bit 2 + n: lane n has declared its drive failed
@@ -799,8 +802,7 @@ Other words
 
 drv_led_act[n] is on while lane n has a command outstanding and for 2^22 core clock
 cycles (about 35 ms) after. drv_led_fault[n] is on while lane n has declared its drive
-failed or LED_CONTROL bit n is set. drv_present_n is synchronized, and a change is taken
-only after it has been stable for 2^16 core clock cycles (about 0.55 ms).
+failed or LED_CONTROL bit n is set.
 
 Control relay registers
 ~~~~~~~~~~~~~~~~~~~~~~~
