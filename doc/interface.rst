@@ -1133,7 +1133,9 @@ have no side effects. Bits not listed read as 0.
      - 7:0
      - RO
      - Status byte of the last Register Device to Host or Set Device Bits FIS received.
-       After an NCQ error it holds the Status of the FIS that caused it.
+       After an NCQ error it holds the Status of the FIS that caused it until the next
+       Register Device to Host or Set Device Bits FIS. The log read's PIO Setup does not
+       change it.
    * -
      -
      - 15:8
