@@ -924,10 +924,12 @@ The mirror engine owns words 0x18 to 0x1F. Drive states are encoded as 0
 (member), 1 (failed), 2 (rebuilding) and 3 (absent). Both drives are members
 after reset. A lane that reports a failure moves its drive from member or
 rebuilding to failed and sets its interrupt cause. You start a rebuild by
-writing the end LBA, then the start bit with the source drive. The source must
-be a member, the target lane must not be failed and CONTROL.jbod must be 0, or
-the start is ignored. While a rebuild is active the engine does not read as
-idle, so you must not set JBOD mode then.
+writing the end LBA, then the start bit with the source drive. A start is
+ignored while a rebuild is active, while CONTROL.jbod is 1, when the source is
+not a member, or when the target's lane has failed. Any other start is taken,
+even one whose target is a member, and the target becomes rebuilding. While a
+rebuild is active the engine does not read as idle, so you must not set JBOD
+mode then.
 The rebuild copies LBA 0 up to the end LBA minus one in chunks of 8 sectors,
 with up to two chunks in flight, and the window position is the first LBA of
 the newer chunk being copied. When it finishes, the target becomes a member.
