@@ -952,7 +952,8 @@ set. That request does not reach IRQ_STATUS itself. A drive that the engine
 fails, including a target failed by a rebuild that stopped on an error, and a
 rebuild read error raise IRQ_STATUS bit 3, and a finished rebuild bit 4, so you
 read MIRROR_STATUS after those interrupts. A rebuild stopped by the register
-alone gives no interrupt.
+alone gives no interrupt. It still sets the stopped cause in MIRROR_STATUS, as
+every stop does.
 
 .. list-table::
    :header-rows: 1
