@@ -1559,7 +1559,10 @@ The following behaviour is not built, and is listed here so that you do not rely
   the register raises no interrupt.
 - A write that the drive aborts for another command's NCQ error after its data has
   left the buffer cannot be issued again, since its sectors are freed. The lane ends it
-  with ``done_error`` and ``done_aborted``, and the mirror engine answers it as a write
-  error (MEDIUM ERROR, ASC 0Ch) rather than as a retryable ABORTED COMMAND, because it
-  does not read ``done_aborted`` yet.
+  with ``done_error`` and ``done_aborted``. The mirror engine, which does not read
+  ``done_aborted``, treats it by the medium-error rules for a host write (section
+  Medium errors). A RAID-1 member whose partner is in service is failed, and the
+  write's status comes from the partner. On the last complete copy or a JBOD disk the
+  write ends with the write error (ASC 0Ch). It is not answered as a retryable ABORTED
+  COMMAND.
 - Full-speed operation. The device works at high speed only.

@@ -91,8 +91,11 @@ Known weaknesses, found by runs, reviews and by reading:
   that touches more than 500 nets routes every net again and can lose setup, as on b53
   and b54; b55's to b57's ECOs kept their third round.
 - A write that a drive aborts for another command's NCQ error after its data has left
-  the buffer ends as a write error, not as a retryable ABORTED COMMAND, because the
-  mirror engine does not read the lane's ``done_aborted`` (specification, open items).
+  the buffer is not answered as a retryable ABORTED COMMAND, because the mirror engine
+  does not read the lane's ``done_aborted``. It is treated as a medium error on that
+  drive, so a RAID-1 member whose partner is in service is failed and the partner gives
+  the status. On the last complete copy or a JBOD disk the write ends with the write
+  error (specification, open items).
 - Mutants: 26 of 30 caught over all modules, one of them only by the lane clock bench,
   which the sign-off command does not count at a release; there the chip bench's 25 of 30
   miss the bar. Of the four survivors, two change only when a clock gate closes (the
