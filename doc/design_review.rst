@@ -77,7 +77,7 @@ First review
    * - DR-7
      - There is no JBOD path, so a read of LUN 1 can go to drive 0.
      - high
-     - JBOD mode routes LUN n to drive n and bypasses the tracker, window and join.
+     - JBOD mode routes LUN n to drive n and bypasses the hazard check, window and join.
      - Bench runs ``jbod`` and ``jbod_read``
    * - DR-8
      - spi_miso launched on the falling edge has 3 ns against the 22 ns output budget.
@@ -329,8 +329,8 @@ commands that it issues again, and the register-port ATA pass-through.
      - One ``done_error`` bit cannot tell the named failing command from a write that the
        drive aborted for another command after its data had left the buffer.
      - medium
-     - The lane adds ``done_aborted``. The mirror engine does not read it yet and answers
-       such a write as a write error (specification, open items).
+     - The lane adds ``done_aborted``. The mirror engine does not read it and treats such
+       a write by the medium-error rules for a host write (specification, open items).
      - Lane unit bench for the output; the engine's side has no test
    * - N-5
      - A pass-through refused for want of a link kept the previous outcome, and one cut by

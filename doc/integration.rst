@@ -500,8 +500,8 @@ and the README:
   power, 14.7%, meets its 15%.
 - Utilization is 56.6% on the die of RTL freeze, against 52% within 3 points.
 - A write that a drive aborts for another command's NCQ error after its data has left
-  the buffer ends as a write error, and full-speed USB is not built (specification,
-  section Open items).
+  the buffer is treated by the medium-error rules, not answered as a retryable ABORTED
+  COMMAND, and full-speed USB is not built (specification, section Open items).
 
 Memory test on the final netlist
 --------------------------------
