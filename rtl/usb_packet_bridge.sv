@@ -568,6 +568,8 @@ module usb_packet_bridge (
     end
   end
 
+  // Drop what a core reset clears while the link is clear, so that no value
+  // from before the reset is used once it opens. Connect and address stay.
   always_ff @(posedge clk_utmi) begin
     if (utmi_rst) begin
       device_config_connect <= 1'b0;
@@ -578,9 +580,15 @@ module usb_packet_bridge (
       device_config_ep0_stall <= 1'b0;
       device_config_ep0_status_ready <= 1'b0;
       device_config_toggle_reset <= 1'b0;
+    end else if (utmi_link_clear) begin
+      device_config_configured <= 1'b0;
+      device_config_stall <= 4'd0;
+      device_config_ep0_stall <= 1'b0;
+      device_config_ep0_status_ready <= 1'b0;
+      device_config_toggle_reset <= 1'b0;
     end else begin
       device_config_toggle_reset <= 1'b0;
-      if (!utmi_link_clear && (config_request_delayed != config_acknowledge)) begin
+      if (config_request_delayed != config_acknowledge) begin
         device_config_connect <= config_hold[0];
         device_config_configured <= config_hold[1];
         device_config_address <= config_hold[8:2];
