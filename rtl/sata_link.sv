@@ -126,8 +126,10 @@ module sata_link
   assign in_strobe = in_valid && in_is_k && (in_primitive != PRIM_CONT);
   assign data_strobe = in_valid && !in_is_k && !cont_active;
 
+  // Forget the received primitive while the link is off, so that none from
+  // before a restart or COMRESET is answered afterwards
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !enable) begin
       rx_primitive <= PRIM_OTHER;
       cont_active <= 1'b0;
     end else if (in_valid && in_is_k) begin
@@ -140,7 +142,7 @@ module sata_link
 
   // Hold a SYNC until the next transmit strobe, because the drive may send only one before X_RDY
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !enable) begin
       sync_seen <= 1'b0;
     end else begin
       sync_seen <= (in_strobe && (in_primitive == PRIM_SYNC)) || (sync_seen && !phy_tx_ready);
