@@ -93,7 +93,9 @@ module usb_bus_control (
     end
   end
 
-  assign qualified = (filter == 3'(FILTER_TICKS));
+  // The filter clears one cycle after a change, so a state is taken only once
+  // it has itself been stable
+  assign qualified = (filter == 3'(FILTER_TICKS)) && (line == line_previous);
 
   // Count host K-J pairs
   always_ff @(posedge clk) begin
