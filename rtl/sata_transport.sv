@@ -149,6 +149,7 @@ module sata_transport
   logic [11:0] rx_count;
   logic rx_count_bad;
   logic [7:0] rx_end_status;
+  logic [7:0] rx_pio_error;
   logic rx_pio_count_ok;
   logic rx_good;
   logic setup_ok;
@@ -409,7 +410,7 @@ module sata_transport
       pt_error <= rx_error;
     end else if (pt_issued && rx_good && (rx_type == FIS_PIO_SETUP) && pio_setup_ok) begin
       pt_status <= rx_end_status;
-      pt_error <= rx_error;
+      pt_error <= rx_pio_error;
     end else if (pt_issued && pio_data_bad) begin
       pt_data_error <= 1'b1;
     end
@@ -553,6 +554,7 @@ module sata_transport
       rx_count <= '0;
       rx_count_bad <= 1'b1;
       rx_end_status <= '0;
+      rx_pio_error <= '0;
       rx_pio_count_ok <= 1'b0;
     end else if (rx_frame_start) begin
       rx_index <= '0;
@@ -572,6 +574,9 @@ module sata_transport
           if ((rx_dword[7:0] == FIS_REG_D2H) || (rx_dword[7:0] == FIS_SET_DEVICE_BITS)) begin
             rx_status <= rx_dword[23:16];
             rx_error <= rx_dword[31:24];
+          end
+          if (rx_dword[7:0] == FIS_PIO_SETUP) begin
+            rx_pio_error <= rx_dword[31:24];
           end
         end
         3'd1: rx_word1 <= rx_dword;
