@@ -83,7 +83,7 @@ module control_relay (
   logic        fetch_beyond;
   logic [6:0]  in_pointer;
   logic [3:0]  setup_count;
-  logic [31:0] answer_word;
+  logic [27:0] answer_word;
   logic [31:0] read_value;
 
   assign register_write = reg_valid && reg_write;
@@ -214,7 +214,7 @@ module control_relay (
     end else begin
       relay_discard <= register_write && reg_address == ADDRESS_ANSWER_CONTROL && reg_write_data[3];
       if (register_write && reg_address == ADDRESS_ANSWER_STATUS) begin
-        answer_word <= reg_write_data;
+        answer_word <= {reg_write_data[31:16], reg_write_data[11:0]};
       end
       if (relay_answer_ready || discard_event) begin
         relay_answer_valid <= 1'b0;
@@ -235,8 +235,8 @@ module control_relay (
 
   assign relay_answer_status = answer_word[7:0];
   assign relay_answer_sense_key = answer_word[11:8];
-  assign relay_answer_sense_code = answer_word[23:16];
-  assign relay_answer_sense_qualifier = answer_word[31:24];
+  assign relay_answer_sense_code = answer_word[19:12];
+  assign relay_answer_sense_qualifier = answer_word[27:20];
 
   // Raise interrupt causes
   always_ff @(posedge clk) begin
@@ -277,7 +277,7 @@ module control_relay (
       ADDRESS_IN_CONTROL: read_value = {6'd0, relay_in_length, 8'd0, relay_in_endpoint, 4'd0};
       ADDRESS_EP0_CONTROL: read_value = {30'd0, ep0_status_ready, ep0_stall};
       ADDRESS_ENDPOINT_CONTROL: read_value = {27'd0, cfg_stall, 1'b0};
-      ADDRESS_ANSWER_STATUS: read_value = answer_word;
+      ADDRESS_ANSWER_STATUS: read_value = {answer_word[27:12], 4'd0, answer_word[11:0]};
       ADDRESS_ANSWER_CONTROL: read_value = {31'd0, relay_answer_valid};
       default: read_value = '0;
     endcase
