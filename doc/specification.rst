@@ -610,7 +610,7 @@ Other decisions in the models:
   window. Reads at or ahead of the window go to the member.
 * If the rebuild source fails, the rebuild stops and the target is failed too.
 * A write chunk that completes on no drive in service ends its command with
-  CHECK CONDITION MEDIUM ERROR.
+  the write error (ASC 0Ch).
 * The rebuild uses one tag on each drive, so the source never holds two copy
   reads and the target never two copy writes. The older copy writes, the newer
   one reads, and the newer one's read waits for the older one's.

@@ -235,7 +235,6 @@ module mirror_engine
   logic [TRACKED_WRITES-1:0][5:0] entry_open;
   logic [TRACKED_WRITES-1:0]      entry_created;
   logic [TRACKED_WRITES-1:0]      entry_error;
-  logic [TRACKED_WRITES-1:0]      entry_medium;
 
   // Chunk table, one row per tag
   logic [TAGS-1:0][2:0]   chunk_state;
@@ -912,7 +911,6 @@ module mirror_engine
       entry_open <= '0;
       entry_created <= '0;
       entry_error <= '0;
-      entry_medium <= '0;
     end else begin
       // Count open chunks per entry, with one enable for all counters
       if ((planner_grant && queue_write[0]) || retire) begin
@@ -927,18 +925,14 @@ module mirror_engine
       end
       // A write error on a drive that was kept marks the command, even when the
       // rebuilding drive completed the chunk
-      if (retire && !retire_good) begin
+      if (retire && (!retire_good || chunk_medium[retire_tag])) begin
         entry_error[retire_entry] <= 1'b1;
-      end
-      if (retire && chunk_medium[retire_tag]) begin
-        entry_medium[retire_entry] <= 1'b1;
       end
       if (a_moves && a_write) begin
         entry_slot[tracker_index] <= a_slot;
         entry_lun[tracker_index] <= a_lun;
         entry_created[tracker_index] <= 1'b0;
         entry_error[tracker_index] <= 1'b0;
-        entry_medium[tracker_index] <= 1'b0;
       end
     end
   end
@@ -951,17 +945,10 @@ module mirror_engine
 
   assign status_space = status_used <= 3'(STATUS_DEPTH - 2);
   assign status_push_write = retire_closes;
-  // A write that a kept drive refused with a medium error reports a write error, and
-  // one that reached no drive in service an unrecovered error
-  always_comb begin
-    if (entry_medium[retire_entry] || chunk_medium[retire_tag]) begin
-      write_code = STATUS_WRITE_ERROR;
-    end else if (entry_error[retire_entry] || !retire_good) begin
-      write_code = STATUS_MEDIUM_ERROR;
-    end else begin
-      write_code = STATUS_GOOD;
-    end
-  end
+  // A write that a kept drive refused, or that reached no drive in service,
+  // reports a write error
+  assign write_code = (entry_error[retire_entry] || chunk_medium[retire_tag] || !retire_good) ?
+                      STATUS_WRITE_ERROR : STATUS_GOOD;
   assign status_push_read = send_taken && send_last;
   assign read_code = (send_error || slot_error[send_slot]) ? STATUS_MEDIUM_ERROR : STATUS_GOOD;
   assign status_valid = status_used != 3'd0;
