@@ -74,6 +74,8 @@ package sata_drive_pkg;
     int hold_release_after = -1;
     bit one_write_pending_check = 1'b1;
     bit unreadable[longint unsigned];
+    logic [7:0] pio_error = 8'h00;
+    logic [7:0] pio_end_status = 8'h50;
     bit quiet = 1'b0;
     int trace = 0;
     link_state_t traced_state;
@@ -99,6 +101,7 @@ package sata_drive_pkg;
     int unsigned plain_with_queue;
     int unsigned idle_sdbs_sent;
     int unsigned idle_sdbs_taken;
+    logic [7:0] register_error;
     plain_command plain_log[$];
     longint unsigned write_lbas[$];
     ncq_command command_log[$];
@@ -487,6 +490,11 @@ package sata_drive_pkg;
         idle_sdbs_taken++;
       end
 
+      // Error byte of the last Register or Set Device Bits FIS that the host took
+      if (frame.dw[0][7:0] == FIS_REG_D2H || frame.dw[0][7:0] == FIS_SET_DEVICE_BITS) begin
+        register_error = frame.dw[0][31:24];
+      end
+
       // Note when each block's command was reported complete
       if (frame.dw[0] == SDB_COMPLETION) begin
         for (int tag = 0; tag < 32; tag++) begin
@@ -678,10 +686,10 @@ package sata_drive_pkg;
       endcase
     endfunction
 
-    // PIO Setup (device to host, interrupt, E_Status 50h) and one Data FIS of 512 bytes
+    // PIO Setup (device to host, interrupt, Error and E_Status as set) and one Data FIS of 512 bytes
     function void send_pio_in(logic [7:0] page[512]);
       logic [31:0] frame[$];
-      send_fis('{32'h0058_605F, 32'h0, 32'h0, 32'h5000_0001, 32'h0000_0200}, -1, 1'b0);
+      send_fis('{{pio_error, 24'h58_605F}, 32'h0, 32'h0, {pio_end_status, 24'h00_0001}, 32'h0000_0200}, -1, 1'b0);
       frame.push_back(32'h0000_0046);
       for (int i = 0; i < 128; i++) begin
         frame.push_back({page[4 * i + 3], page[4 * i + 2], page[4 * i + 1], page[4 * i]});

@@ -19,6 +19,8 @@ package uddevalla_ref_pkg;
     byte unsigned iu_type;
     byte unsigned status;
     byte unsigned sense_key;
+    byte unsigned asc;
+    byte unsigned ascq;
     byte unsigned response_code;
     byte unsigned read_data[$];
     int bytes_moved;

@@ -128,11 +128,11 @@ module uddevalla_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "spi": watchdog_us = 500;
-      "idle", "bist", "reset_spi": watchdog_us = 2000;
+      "bist", "reset_spi": watchdog_us = 2000;
       "jbod", "jbod_read": watchdog_us = 3000;
       "reset_core", "reset_utmi", "hazard": watchdog_us = 5000;
       "drive_fail": watchdog_us = 9000;
-      "queues": watchdog_us = 10000;
+      "idle", "queues": watchdog_us = 10000;
       default: watchdog_us = 7000;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));

@@ -75,6 +75,7 @@
     logic [7:0] error;
     logic [31:0] data[$];
     logic [31:0] expected;
+    logic [31:0] value;
     bit good;
     int unsigned identifies;
     int unsigned wrong;
@@ -82,9 +83,22 @@
     for (int i = 0; i < 4; i++) begin
       issue(1'b0, 0, 60000 + i * 8, 8, command);
     end
+
+    // PT_STATUS takes the PIO Setup's own Error and E_Status, while LANE_DRIVE_STATUS keeps the last Register or SDB FIS
+    drive[1].pio_error = 8'h04;
+    drive[1].pio_end_status = 8'h51;
     u_mcu.ata_command(1, ATA_IDENTIFY_DEVICE, 48'h0, 16'h1, 1'b1, status, error, data, good);
-    check(good && status == 8'h50 && error == 8'h00,
-          $sformatf("IDENTIFY DEVICE on lane 1 ends good with status %02h, error %02h", status, error));
+    drive[1].pio_error = 8'h00;
+    drive[1].pio_end_status = 8'h50;
+    check(good && status == 8'h51 && error == 8'h04,
+          $sformatf("IDENTIFY DEVICE on lane 1 ends good with status %02h, error %02h, expected the PIO Setup's 51 and 04",
+                    status, error));
+    u_mcu.read_register(REG_PASSTHROUGH1 + PT_STATUS, value);
+    check(value == 32'h0000_0451, $sformatf("PT_STATUS %08h after IDENTIFY DEVICE, expected 00000451 from the PIO Setup", value));
+    u_mcu.read_register(REG_LANE1_STATUS + 7'd3, value);
+    check(value[15:8] == drive[1].register_error,
+          $sformatf("LANE_DRIVE_STATUS %08h keeps the Error byte %02h of drive 1's last Register or SDB FIS", value,
+                    drive[1].register_error));
     check(drive[1].identifies == identifies + 1, "drive 1 takes IDENTIFY DEVICE once");
     check(data.size() == 128, $sformatf("IDENTIFY DEVICE on lane 1 returns %0d dwords, not 128", data.size()));
     wrong = 0;
@@ -136,6 +150,8 @@
     realtime limit;
     int unsigned reads_before;
     $display("%0t IDENTIFY DEVICE on lane 1 with its data discarded", $realtime);
+    drive[1].pio_error = 8'h10;
+    drive[1].pio_end_status = 8'h51;
     u_mcu.write_register(REG_PASSTHROUGH1 + PT_COMMAND, {16'h0, 8'h40, ATA_IDENTIFY_DEVICE});
     u_mcu.write_register(REG_PASSTHROUGH1 + PT_LBA_LOW, 32'h0);
     u_mcu.write_register(REG_PASSTHROUGH1 + PT_LBA_HIGH, 32'h0001_0000);
@@ -167,7 +183,9 @@
     check(control[PT_DISCARD] && control[23:16] == 8'd4,
           $sformatf("PT_CONTROL %08h keeps discard and counts four dwords read", control));
     u_mcu.read_register(REG_PASSTHROUGH1 + PT_STATUS, value);
-    check(value[7:0] == 8'h50, $sformatf("discarded IDENTIFY DEVICE status %08h", value));
+    check(value == 32'h0000_1051, $sformatf("discarded IDENTIFY DEVICE: PT_STATUS %08h, expected 00001051 from the PIO Setup", value));
+    drive[1].pio_error = 8'h00;
+    drive[1].pio_end_status = 8'h50;
 
     // The lane takes queued commands again
     reads_before = drive[1].reads_done;

@@ -303,23 +303,47 @@
     u_mcu.rebuilds_stopped = 0;
   endtask
 
-  // With every drive out of service, a write and a read end with CHECK CONDITION
-  task check_no_drive_in_service();
+  // A write that reaches no drive in service ends as a write error, and a read as a read error without data
+  task expect_no_drive_sense(command_record write_command, command_record read_command, string what);
+    check(write_command.done && write_command.status == SCSI_CHECK_CONDITION && write_command.sense_key == SENSE_MEDIUM_ERROR &&
+          write_command.asc == 8'h0C && write_command.ascq == 8'h00,
+          $sformatf("%s: write ends with status %02h sense key %0h ASC %02h ASCQ %02h, expected MEDIUM ERROR with 0C/00", what,
+                    write_command.status, write_command.sense_key, write_command.asc, write_command.ascq));
+    check(read_command.done && read_command.status == SCSI_CHECK_CONDITION && read_command.sense_key == SENSE_MEDIUM_ERROR &&
+          read_command.asc == 8'h11 && read_command.ascq == 8'h00 && !read_command.ready_seen &&
+          read_command.read_data.size() == 0,
+          $sformatf("%s: read ends with status %02h sense key %0h ASC %02h ASCQ %02h, READ READY %0d, %0d bytes, expected MEDIUM ERROR with 11/00 and no data",
+                    what, read_command.status, read_command.sense_key, read_command.asc, read_command.ascq,
+                    read_command.ready_seen, read_command.read_data.size()));
+  endtask
+
+  task no_drive_commands(int lun, longint unsigned lba, int blocks, string what);
     command_record write_command;
     command_record read_command;
-    $display("%0t commands with no drive in service", $realtime);
-    issue(1'b1, 0, 92000, 8, write_command);
+    issue(1'b1, lun, lba, blocks, write_command);
     write_command.allow_failure = 1'b1;
-    issue(1'b0, 0, 92000, 8, read_command);
+    issue(1'b0, lun, lba, blocks, read_command);
     read_command.allow_failure = 1'b1;
-    host.wait_idle(300, "commands with no drive in service");
-    check(write_command.done && write_command.status == SCSI_CHECK_CONDITION && write_command.sense_key == SENSE_MEDIUM_ERROR,
-          $sformatf("write with no drive in service: status %02h sense key %0h, expected MEDIUM ERROR", write_command.status,
-                    write_command.sense_key));
-    check(read_command.done && read_command.status == SCSI_CHECK_CONDITION && !read_command.ready_seen &&
-          read_command.read_data.size() == 0,
-          $sformatf("read with no drive in service: status %02h, READ READY %0d, %0d bytes", read_command.status,
-                    read_command.ready_seen, read_command.read_data.size()));
+    host.wait_idle(300, what);
+    expect_no_drive_sense(write_command, read_command, what);
+  endtask
+
+  // With every drive out of service, a write and a read end with CHECK CONDITION, first with both drives failed, then absent
+  task check_no_drive_in_service();
+    $display("%0t commands with no drive in service", $realtime);
+    no_drive_commands(0, 92000, 8, "both drives failed");
+    u_mcu.write_register(REG_DRIVE_STATE, {28'h0, 2'(DRIVE_ABSENT), 2'(DRIVE_ABSENT)});
+    expect_drive_states(DRIVE_ABSENT, DRIVE_ABSENT, "both drives written absent");
+    no_drive_commands(0, 92100, 8, "both drives absent");
+  endtask
+
+  // JBOD: drive 1's link drops, so lane 1 fails it and LUN 1 has no drive in service
+  task check_lun_without_drive();
+    $display("%0t JBOD LUN 1 after its drive's link drops", $realtime);
+    drive_attached[1] = 1'b0;
+    u_mcu.poll_register(REG_DRIVE_STATE, 32'h0000_0080, 32'h0000_00C0, 200, "lane 1 fails when its link drops");
+    expect_drive_states(DRIVE_MEMBER, DRIVE_FAILED, "drive 1 failed after its link dropped");
+    no_drive_commands(1, 1000, 4, "JBOD LUN 1 with lane 1 failed");
   endtask
 
   // Run these checks in a process of their own. The simulator's C++ compiler slows down sharply on one
@@ -335,6 +359,7 @@
         "rebuild refused": check_rebuild_refused();
         "rebuild stops": check_rebuild_stops();
         "no drive in service": check_no_drive_in_service();
+        "lun without drive": check_lun_without_drive();
         "passthrough on target": check_passthrough_on_target();
         default: check(1'b0, {"unknown check ", mirror_check_name});
       endcase

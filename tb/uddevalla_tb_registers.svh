@@ -3,6 +3,7 @@
   // Control words read back as written, with the pins that follow them
   task check_register_readback();
     logic [31:0] value;
+    logic [31:0] answer_patterns[4];
     $display("%0t control words read back", $realtime);
     u_mcu.write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     u_mcu.write_register(REG_IRQ_ENABLE, 32'hFFFF_FF5A);
@@ -26,6 +27,17 @@
     u_mcu.expect_register(REG_DRIVE_CONTROL, 32'h0);
     u_mcu.expect_register(REG_LED_CONTROL, 32'h0);
     check(drv_pwr_en === 2'b00 && drv_led_fault === 2'b00, "drive power and fault LEDs off again");
+
+    // ANSWER_STATUS keeps its listed fields, and bits 15:12 read 0
+    answer_patterns = '{32'h0000_F000, 32'hFFFF_FFFF, 32'h5A5A_A5A5, 32'hA5A5_5A5A};
+    foreach (answer_patterns[i]) begin
+      u_mcu.write_register(REG_ANSWER_STATUS, answer_patterns[i]);
+      u_mcu.read_register(REG_ANSWER_STATUS, value);
+      check(value == (answer_patterns[i] & 32'hFFFF_0FFF),
+            $sformatf("ANSWER_STATUS reads %08h after a write of %08h, expected %08h", value, answer_patterns[i],
+                      answer_patterns[i] & 32'hFFFF_0FFF));
+    end
+    u_mcu.write_register(REG_ANSWER_STATUS, 32'h0);
   endtask
 
   // Frames of 14 bytes whose bytes 8 to 12 would be a write of SCRATCH: every byte past the access is ignored

@@ -173,6 +173,7 @@
     usb_check("endpoint halt");
     usb_check("control endpoint");
     usb_check("bus states");
+    usb_check("chirp filter");
   endtask
 
   // One-drive JBOD reads at the line rate
@@ -892,6 +893,7 @@
     check_media(0, 0);
     check_media(1, 1);
     flow_check("flow checks");
+    mirror_check("lun without drive");
   endtask
 
   // SPI: first frame after rst_n, aborted frames, register rules

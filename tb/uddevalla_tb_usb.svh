@@ -489,6 +489,104 @@
     check(u_mcu.bus_resets == resets + 2, $sformatf("each bus reset raises IRQ_STATUS bit 6 (%0d of 2 seen)", u_mcu.bus_resets - resets));
   endtask
 
+  // Host chirps of a given length in ticks, three K-J pairs, optionally each of the first three K followed by a one-cycle J
+  function void chirp_plan(ref host_chirp_t plan[$], input int unsigned tick, input int unsigned ticks, input bit glitches);
+    plan.delete();
+    plan.push_back(host_chirp_t'{HOST_SE0, tick});
+    for (int i = 0; i < 3 && glitches; i++) begin
+      plan.push_back(host_chirp_t'{HOST_CHIRP_K, ticks * tick});
+      plan.push_back(host_chirp_t'{HOST_CHIRP_J, 1});
+    end
+    for (int i = 0; i < 3; i++) begin
+      plan.push_back(host_chirp_t'{HOST_CHIRP_K, ticks * tick});
+      plan.push_back(host_chirp_t'{HOST_CHIRP_J, ticks * tick});
+    end
+    plan.push_back(host_chirp_t'{HOST_SE0, 16 * tick});
+  endfunction
+
+  task wait_device_chirp(bit chirping, longint unsigned limit);
+    while (device_chirp_k != chirping && utmi_cycle < limit) begin
+      host.delay_cycles(4);
+    end
+  endtask
+
+  // Bus reset from full speed, with the host's chirps played by the PHY on exact clk_utmi edges
+  // The device must switch in the third J of the plan once it has been stable for 4 ticks, which is 3 to 4 tick
+  // periods. The upper bound allows 8 cycles for the LineState input register, the switch and the PHY's sampling.
+  task chirp_from_full_speed(bit fast, host_chirp_t plan[$], string what);
+    longint unsigned limit;
+    longint unsigned offset;
+    int unsigned tick;
+    int last_j;
+    int entry;
+
+    // Return to full speed: SE0 from high speed with the scaled timers, and no host chirps
+    set_fast_timers(1'b1);
+    host.delay_cycles(16);
+    host_drive = HOST_SE0;
+    limit = utmi_cycle + 12000;
+    wait_device_chirp(1'b1, limit);
+    wait_device_chirp(1'b0, limit);
+    host.delay_cycles(1700);
+    host_drive = HOST_IDLE;
+    wait_device_mode(2'b01, 1'b1, 2, {what, ": full speed before the reset"});
+
+    // Reset with the timers under test, and play the plan once the device's chirp K ends
+    set_fast_timers(fast);
+    host.delay_cycles(16);
+    tick = fast ? 1 : 64;
+    high_speed_cycle = 0;
+    host_chirp_cycles.delete();
+    host_drive = HOST_SE0;
+    limit = utmi_cycle + 1600 * tick + 400;
+    wait_device_chirp(1'b1, limit);
+    wait_device_chirp(1'b0, limit);
+    check(utmi_cycle < limit, $sformatf("%s: device chirp K within %0d ticks of SE0", what, 1600));
+    foreach (plan[i]) begin
+      host_chirp_plan.push_back(plan[i]);
+    end
+    while (host_chirp_cycles.size() < plan.size()) begin
+      host.delay_cycles(1);
+    end
+    host.delay_cycles(plan[plan.size() - 1].cycles);
+    host_drive = HOST_IDLE;
+    wait_device_mode(2'b00, 1'b0, 1, {what, ": high speed after the reset"});
+
+    // Find the chirp during which the PHY first saw XcvrSelect 00 and TermSelect 0
+    last_j = plan.size() - 2;
+    entry = -1;
+    foreach (host_chirp_cycles[i]) begin
+      if (high_speed_cycle != 0 && host_chirp_cycles[i] <= high_speed_cycle) begin
+        entry = i;
+      end
+    end
+    offset = entry >= 0 ? high_speed_cycle - host_chirp_cycles[entry] : 0;
+    $display("%0t %s: high speed %0d cycles into host chirp %0d of %0d", $realtime, what, offset, entry, plan.size());
+    check(entry == last_j && offset >= 3 * tick + 1 && offset <= 4 * tick + 8,
+          $sformatf("%s: high speed %0d cycles into host chirp %0d (%s), expected %0d to %0d cycles into chirp %0d, the third J",
+                    what, offset, entry, entry >= 0 ? plan[entry].drive.name() : "none", 3 * tick + 1, 4 * tick + 8, last_j));
+  endtask
+
+  // A host K or J counts only once stable for 4 ticks, so a one-cycle J after a stable K never counts
+  task check_usb_chirp_filter();
+    host_chirp_t plan[$];
+    $display("%0t host chirps through the chirp filter", $realtime);
+    usb_hold_host();
+    chirp_plan(plan, 64, 6, 1'b0);
+    chirp_from_full_speed(1'b0, plan, "K and J of 6 ticks, normal timers");
+    chirp_plan(plan, 64, 6, 1'b1);
+    chirp_from_full_speed(1'b0, plan, "one-cycle J after each of three K, normal timers");
+
+    // With fast timers the chirps last 16 ticks, because the few cycles that the device takes past its filter
+    // are no longer small against a one-cycle tick
+    chirp_plan(plan, 1, 16, 1'b1);
+    chirp_from_full_speed(1'b1, plan, "one-cycle J after each of three K, fast timers");
+    set_fast_timers(1'b0);
+    host.address = 0;
+    usb_host_toggles_reset();
+    usb_release_host();
+  endtask
+
   // Run these checks in a process of their own. The simulator's C++ compiler slows down sharply on one
   // very long initial block, and every task that the run calls is expanded into it.
   string usb_check_name;
@@ -503,6 +601,7 @@
         "endpoint halt": check_usb_endpoint_halt();
         "control endpoint": check_usb_control_endpoint();
         "bus states": check_usb_bus_states();
+        "chirp filter": check_usb_chirp_filter();
         default: check(1'b0, {"unknown check ", usb_check_name});
       endcase
       usb_check_busy = 1'b0;

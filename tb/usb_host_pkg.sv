@@ -866,7 +866,9 @@ package usb_host_pkg;
           command.iu_type = IU_SENSE;
           command.status = iu[6];
           command.sense_key = (iu.size() > 18) ? (iu[18] & 8'h0F) : 8'h00;
-          check_sense(iu);
+          command.asc = (iu.size() > 29) ? iu[28] : 8'h00;
+          command.ascq = (iu.size() > 29) ? iu[29] : 8'h00;
+          check_sense(iu, command.write);
 
           // Finish a read at its Sense IU only once its data-in packets are in, because the two pipes can pass each other
           if (!command.write && data_in_queue.size() > 0 && data_in_queue[0] == command) begin
@@ -884,10 +886,12 @@ package usb_host_pkg;
       endcase
     endfunction
 
-    // Sense data only with CHECK CONDITION, fixed format, with the codes of the two failure kinds
-    function void check_sense(const ref byte unsigned iu[$]);
+    // Sense data only with CHECK CONDITION, fixed format, with the codes of the failure kinds
+    // A medium error names the direction: write error (0Ch) for a write, unrecovered read error (11h) for a read.
+    function void check_sense(const ref byte unsigned iu[$], input bit write);
       int tag;
       int sense_length;
+      byte unsigned medium_asc;
       tag = {iu[2], iu[3]};
       sense_length = {iu[14], iu[15]};
       if (iu[6] != SCSI_CHECK_CONDITION) begin
@@ -901,9 +905,11 @@ package usb_host_pkg;
                         tag, iu.size(), sense_length, iu.size() > 16 ? iu[16] : 8'h00, iu.size() > 23 ? iu[23] : 8'h00));
         return;
       end
-      if (!((iu[18][3:0] == SENSE_MEDIUM_ERROR && iu[28] == 8'h11 && iu[29] == 8'h00) ||
+      medium_asc = write ? 8'h0C : 8'h11;
+      if (!((iu[18][3:0] == SENSE_MEDIUM_ERROR && iu[28] == medium_asc && iu[29] == 8'h00) ||
             (iu[18][3:0] == SENSE_ABORTED_COMMAND && iu[28] == 8'h00 && iu[29] == 8'h00))) begin
-        fault($sformatf("tag %0d sense key %0h with ASC %02h ASCQ %02h", tag, iu[18][3:0], iu[28], iu[29]));
+        fault($sformatf("tag %0d %s: sense key %0h with ASC %02h ASCQ %02h, expected ASC %02h for a medium error",
+                        tag, write ? "write" : "read", iu[18][3:0], iu[28], iu[29], medium_asc));
       end
     endfunction
 

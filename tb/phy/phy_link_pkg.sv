@@ -26,6 +26,12 @@ package phy_link_pkg;
     HOST_CHIRP_J
   } host_drive_t;
 
+  // Host chirps that the USB PHY plays on exact clk_utmi edges, each a bus state and its length in cycles
+  typedef struct {
+    host_drive_t drive;
+    int unsigned cycles;
+  } host_chirp_t;
+
   // USB side
   usb_packet usb_to_device[$];
   usb_packet usb_from_device[$];
@@ -45,6 +51,9 @@ package phy_link_pkg;
   longint unsigned device_chirp_start;
   longint unsigned device_chirp_end;
   longint unsigned bus_free_cycle;
+  host_chirp_t host_chirp_plan[$];
+  longint unsigned host_chirp_cycles[$];
+  longint unsigned high_speed_cycle;
 
   // SATA dword on the lane, primitives carry K28.x in byte 0
   typedef struct packed {

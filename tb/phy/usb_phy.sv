@@ -44,6 +44,9 @@ module usb_phy (
   int tx_wait;
   bit in_chirp;
 
+  // Host chirp plan
+  int unsigned chirp_cycles_left;
+
   // Mode pin checks
   host_drive_t last_drive = HOST_IDLE;
   bit chirped;
@@ -245,6 +248,22 @@ module usb_phy (
         notify = 1'b1;
       end
     endcase
+
+    // Play the next planned host chirp, which LineState shows from this edge on
+    if (chirp_cycles_left == 0 && host_chirp_plan.size() > 0) begin
+      host_drive = host_chirp_plan[0].drive;
+      chirp_cycles_left = host_chirp_plan[0].cycles;
+      void'(host_chirp_plan.pop_front());
+      host_chirp_cycles.push_back(utmi_cycle);
+    end
+    if (chirp_cycles_left > 0) begin
+      chirp_cycles_left--;
+    end
+
+    // Note the first edge with high-speed terminations since the bench cleared the cycle
+    if (high_speed_cycle == 0 && xcvr_select === 2'b00 && term_select === 1'b0) begin
+      high_speed_cycle = utmi_cycle;
+    end
 
     // Check the mode pins once a bus reset with the chirp handshake ends, and then while at high speed
     if (host_drive == HOST_CHIRP_K || host_drive == HOST_CHIRP_J) begin
