@@ -67,6 +67,11 @@ module automatic mcu_model (
     end
   end
 
+  // Rising spi_sck edge n of a frame, counted from 1, after spi_cs_n falls
+  function realtime edge_time(int number);
+    return HALF_PERIOD + (number - 1) * 2 * HALF_PERIOD;
+  endfunction
+
   task acquire();
     while (busy) begin
       #(HALF_PERIOD);

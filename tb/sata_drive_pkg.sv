@@ -9,6 +9,7 @@ package sata_drive_pkg;
     int tag;
     bit read_data;
     bit corrupt;
+    bit signature;
     int retries;
   endclass
 
@@ -73,6 +74,8 @@ package sata_drive_pkg;
     int hold_tag = -1;
     int hold_release_after = -1;
     bit one_write_pending_check = 1'b1;
+    int sync_lead_in = 2;
+    bit signature_once = 1'b0;
     bit unreadable[longint unsigned];
     logic [7:0] pio_error = 8'h00;
     logic [7:0] pio_end_status = 8'h50;
@@ -102,6 +105,8 @@ package sata_drive_pkg;
     int unsigned idle_sdbs_sent;
     int unsigned idle_sdbs_taken;
     logic [7:0] register_error;
+    int unsigned signatures_sent;
+    int unsigned signatures_dropped;
     plain_command plain_log[$];
     longint unsigned write_lbas[$];
     ncq_command command_log[$];
@@ -124,6 +129,7 @@ package sata_drive_pkg;
     int primitive_repeats;
     int own_hold;
     int idle_dwords;
+    bit x_rdy_sent;
     longint unsigned strobes;
     int unsigned seen_oob;
 
@@ -195,11 +201,13 @@ package sata_drive_pkg;
       log_pending = 1'b0;
       primitive_repeats = 0;
       own_hold = 0;
-      idle_dwords = 0;
+      idle_dwords = 2 - sync_lead_in;
+      x_rdy_sent = 1'b0;
       resets_seen++;
       signature = new;
       signature.dw = '{32'h0150_0034, 32'h0000_0001, 32'h0, 32'h0000_0001, 32'h0};
       signature.tag = -1;
+      signature.signature = 1'b1;
       tx_queue.push_back(signature);
     endfunction
 
@@ -248,6 +256,11 @@ package sata_drive_pkg;
           return;
         end
         rx_cont = 1'b0;
+
+        // A new link starts idle, so an R_RDY ahead of the drive's first X_RDY answers one from before the COMRESET
+        if (value == PRIM_R_RDY && !x_rdy_sent) begin
+          fault($sformatf("R_RDY on the new link before the drive's first X_RDY (state %s)", state.name()));
+        end
         if (trace > 0 && value != rx_primitive) begin
           trace--;
           note($sformatf("host sends %s in state %s", primitive_name(value), state.name()));
@@ -323,6 +336,11 @@ package sata_drive_pkg;
           if (value == PRIM_SYNC) begin
             fault("host aborted a drive frame with SYNC");
             state = LINK_IDLE;
+            if (signature_once && tx_queue.size() > 0 && tx_queue[0].signature) begin
+              void'(tx_queue.pop_front());
+              tx_current = null;
+              drop_signature();
+            end
           end
         end
         LINK_TX_WAIT: begin
@@ -387,6 +405,7 @@ package sata_drive_pkg;
           if (tx_queue.size() > 0 && idle_dwords >= 2) begin
             state = LINK_TX_READY;
             code = PRIM_X_RDY;
+            x_rdy_sent = 1'b1;
           end
           idle_dwords++;
         end
@@ -466,6 +485,13 @@ package sata_drive_pkg;
       fis_frame frame;
       frame = tx_queue.pop_front();
       tx_current = null;
+      if (!good && signature_once && frame.signature) begin
+        drop_signature();
+        return;
+      end
+      if (good && frame.signature) begin
+        signatures_sent++;
+      end
       if (!good) begin
         frame.retries++;
         frame.corrupt = 1'b0;
@@ -506,6 +532,12 @@ package sata_drive_pkg;
           end
         end
       end
+    endfunction
+
+    // A drive may send its signature once only, so a refused or cut one is not sent again
+    function void drop_signature();
+      signatures_dropped++;
+      note("signature not sent again");
     endfunction
 
     // Transport and command layers

@@ -130,8 +130,9 @@ module uddevalla_tb;
       "spi": watchdog_us = 500;
       "bist", "reset_spi": watchdog_us = 2000;
       "jbod", "jbod_read": watchdog_us = 3000;
-      "reset_core", "reset_utmi", "hazard": watchdog_us = 5000;
-      "drive_fail": watchdog_us = 9000;
+      "reset_utmi", "hazard": watchdog_us = 5000;
+      "reset_core": watchdog_us = 8000;
+      "drive_fail": watchdog_us = 15000;
       "idle", "queues": watchdog_us = 10000;
       default: watchdog_us = 7000;
     endcase

@@ -38,6 +38,80 @@
     wait_links(2'b11);
   endtask
 
+  // Write LANE_RESTART for lane 1 with edge 40 of the frame 2 ns after a core edge whose cycle number is the given
+  // phase modulo 16, the period of the PHY model's strobe pattern, so that each phase brings the link up at its own
+  // place in that pattern
+  task restart_lane_at_phase(int phase);
+    byte unsigned in_bytes[$];
+    realtime edge_40;
+    longint unsigned cycles;
+    u_mcu.acquire();
+    edge_40 = $realtime + u_mcu.edge_time(40);
+    cycles = longint'($ceil((edge_40 - core_edge_time - 2ns) / core_period));
+    while ((core_cycle + cycles) % 16 != phase) begin
+      cycles++;
+    end
+    #(core_edge_time + cycles * core_period + 2ns - edge_40);
+    fork
+      u_mcu.frame('{{1'b0, REG_LANE_RESTART}, 8'h00, 8'h00, 8'h00, 8'h02}, in_bytes);
+      begin
+        repeat (40) @(posedge spi_sck);
+        check(core_cycle % 16 == phase, $sformatf("edge 40 of LANE_RESTART in core phase %0d, not %0d", core_cycle % 16, phase));
+      end
+    join
+    u_mcu.busy = 1'b0;
+    u_mcu.poll_register(REG_LANE_RESTART, 32'h0, 32'h2, 50, "lane 1 restart sent");
+  endtask
+
+  // Restart lane 1 while its drive repeats X_RDY to the failed lane, with the restart swept over the PHY's strobe
+  // phases. On the new link the lane must wait for the drive's own X_RDY, and take the signature whole, which the
+  // drive sends once only.
+  task check_restart_during_x_rdy();
+    command_record command;
+    logic [31:0] value;
+    int unsigned signatures;
+    int lead_in;
+    int cycles;
+    $display("%0t lane 1 restarted while its drive sends X_RDY", $realtime);
+    drive[1].signature_once = 1'b1;
+    for (int round = 0; round < 18; round++) begin
+      // Fail lane 1 on four R_ERR to one command FIS
+      drive[1].rerr_count = 4;
+      issue(1'b1, 0, 96000 + round, 1, command);
+      u_mcu.poll_register(REG_LANE1_STATUS, 32'h2, 32'h2, 300, "lane 1 fails on four R_ERR to a command FIS");
+      u_mcu.read_register(REG_LANE1_STATUS, value);
+      check(value[20], $sformatf("LANE_STATUS %08h of lane 1 shows a link error", value));
+      host.wait_idle(300, "write across the link error");
+
+      // Give the drive a FIS to send, so that it repeats X_RDY and CONT to the failed lane
+      drive[1].send_idle_sdb();
+      while (drive[1].state != LINK_TX_READY) begin
+        #100ns;
+      end
+      cycles = 200 + (round % 4) * 1600;
+      wait_us(cycles / 120.0);
+
+      // Two SYNC ahead of the signature over the 16 phases, then one and none
+      lead_in = (round < 16) ? 2 : round - 16;
+      drive[1].sync_lead_in = lead_in;
+      signatures = drive[1].signatures_sent;
+      $display("%0t lane 1 restart at phase %0d, %0d cycles into X_RDY, %0d SYNC ahead of the signature", $realtime,
+               round % 16, cycles, lead_in);
+      restart_lane_at_phase(round % 16);
+      wait_links(2'b11, 100);
+      check(drive[1].signatures_sent == signatures + 1,
+            $sformatf("lane 1 takes the signature once after the restart at phase %0d (%0d taken, %0d dropped)", round % 16,
+                      drive[1].signatures_sent - signatures, drive[1].signatures_dropped));
+      u_mcu.read_register(REG_LANE1_STATUS, value);
+      check(value[0] && !value[1], $sformatf("LANE_STATUS %08h of lane 1 up after the restart", value));
+      u_mcu.write_register(REG_MIRROR_STATUS, 32'hF);
+      u_mcu.write_register(REG_DRIVE_STATE, 32'h0);
+      expect_drive_states(DRIVE_MEMBER, DRIVE_MEMBER, "drive 1 a member again after the restart");
+    end
+    drive[1].signature_once = 1'b0;
+    drive[1].sync_lead_in = 2;
+  endtask
+
   // Stop a rebuild of drive 1 while its older chunk waits on the target and the newer one has been read
   // The newer chunk drops at the stop, behind the older chunk's feed, so the rebuild ends as soon as
   // the target completes the older one. A drop held back until then would end it 64 cycles a sector later.
@@ -361,6 +435,7 @@
         "no drive in service": check_no_drive_in_service();
         "lun without drive": check_lun_without_drive();
         "passthrough on target": check_passthrough_on_target();
+        "restart during X_RDY": check_restart_during_x_rdy();
         default: check(1'b0, {"unknown check ", mirror_check_name});
       endcase
       mirror_check_busy = 1'b0;

@@ -334,6 +334,7 @@
       host.uas_stop = 1'b0;
       traffic_after_reset("traffic after core reset");
     end
+    usb_check("command at core reset");
     check_media(0, 0);
     check_media(0, 1);
   endtask
@@ -800,6 +801,7 @@
     mirror_check("rebuild stops");
     u_mcu.write_register(REG_DRIVE_STATE, 32'h0);
     expect_drive_states(DRIVE_MEMBER, DRIVE_MEMBER, "drive 1 a member again");
+    mirror_check("restart during X_RDY");
 
     // Reads queued on drive 0 when it is pulled complete from drive 1
     drive[0].latency_min = 3000;

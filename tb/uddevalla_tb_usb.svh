@@ -587,6 +587,104 @@
     usb_release_host();
   endtask
 
+  // Core reset written with a command IU whose OUT token starts a given number of clk_utmi cycles from edge 40
+  // of the CONTROL write. The token is placed from the frame's start, and the placement reached is returned.
+  task core_reset_with_command(int offset, byte unsigned iu[$], output int placed, output result_t result);
+    logic [31:0] control;
+    byte unsigned in_bytes[$];
+    realtime edge_40;
+    longint predicted;
+    longint unsigned measured;
+
+    // Take the SPI port with no SOF due before the transaction ends
+    forever begin
+      while (host.next_sof < utmi_cycle + 1000) begin
+        #1us;
+      end
+      u_mcu.acquire();
+      if (host.next_sof >= utmi_cycle + 1000) begin
+        break;
+      end
+      u_mcu.busy = 1'b0;
+      #1us;
+    end
+
+    // Place the token from the time of edge 40, with spi_cs_n falling now
+    control = u_mcu.control_shadow;
+    control[CONTROL_CORE_RESET] = 1'b1;
+    edge_40 = $realtime + u_mcu.edge_time(40);
+    predicted = longint'(utmi_cycle) + longint'($floor((edge_40 - utmi_edge_time) / utmi_period));
+    fork
+      u_mcu.frame('{{1'b0, REG_CONTROL}, control[31:24], control[23:16], control[15:8], control[7:0]}, in_bytes);
+      host.direct_out(EP_COMMAND_NUMBER, iu, result, predicted + offset);
+      begin
+        repeat (40) @(posedge spi_sck);
+        measured = utmi_cycle;
+        check($realtime == edge_40, $sformatf("edge 40 of the CONTROL write at %0t, expected at %0t", $realtime, edge_40));
+      end
+    join
+    u_mcu.busy = 1'b0;
+    placed = int'(host.last_token_cycle - measured);
+  endtask
+
+  // Command IUs on the bulk OUT pipe get NAK at every token placement around the end of a core reset alone,
+  // and nothing reaches a drive until usb_configured has been cleared and set again
+  task check_usb_command_at_core_reset();
+    byte unsigned iu[$];
+    bit covered[int];
+    int unsigned taken[2];
+    logic [31:0] control;
+    result_t result;
+    int placed;
+    int offset;
+    $display("%0t command IUs placed cycle by cycle over the end of a core reset", $realtime);
+    iu = '{32{8'h00}};
+    iu[0] = IU_COMMAND;
+    iu[3] = 8'd9;
+    iu[16] = OP_READ_10;
+    iu[20] = 8'h30;
+    iu[24] = 8'd8;
+    host.uas_stop = 1'b1;
+    offset = -8;
+    for (int round = 0; round < 40 && offset <= 27; round++) begin
+      taken[0] = drive[0].commands_taken;
+      taken[1] = drive[1].commands_taken;
+      core_reset_with_command(offset, iu, placed, result);
+      covered[placed] = 1'b1;
+      $display("%0t command IU token at cycle %0d of edge 40: %s", $realtime, placed, result.name());
+      check(result == RESULT_NAK,
+            $sformatf("command IU whose token starts at cycle %0d of the core reset write answered %s, not NAK", placed,
+                      result.name()));
+      while (covered.exists(offset)) begin
+        offset++;
+      end
+
+      // Closed until configured again, with the lanes back up
+      u_mcu.poll_register(REG_STATUS, 32'h0, 32'h1, 20, "core datapath leaves reset");
+      u_mcu.expect_register(REG_CONTROL, 32'h0, 32'(1) << CONTROL_USB_CONFIGURED);
+      wait_links(2'b11);
+      wait_us(3);
+      check(drive[0].commands_taken == taken[0] && drive[1].commands_taken == taken[1],
+            $sformatf("no drive command before usb_configured is set again (token at cycle %0d)", placed));
+      control = u_mcu.control_shadow;
+      control[CONTROL_CORE_RESET] = 1'b0;
+      control[CONTROL_USB_CONFIGURED] = 1'b0;
+      u_mcu.configured = 1'b0;
+      u_mcu.set_control(control);
+      host.set_configuration(1, result);
+      check(result == RESULT_ACK, "configured again after the core reset");
+      host.direct_in(EP_STATUS_NUMBER, result);
+      check(result == RESULT_NAK,
+            $sformatf("status pipe answers %s after configuration, not NAK (token at cycle %0d)", result.name(), placed));
+      check(drive[0].commands_taken == taken[0] && drive[1].commands_taken == taken[1],
+            $sformatf("no drive command after configuration (token at cycle %0d)", placed));
+    end
+    for (int cycle = -8; cycle <= 27; cycle++) begin
+      check(covered.exists(cycle), $sformatf("a command IU token placed at cycle %0d of the core reset write", cycle));
+    end
+    host.uas_stop = 1'b0;
+  endtask
+
   // Run these checks in a process of their own. The simulator's C++ compiler slows down sharply on one
   // very long initial block, and every task that the run calls is expanded into it.
   string usb_check_name;
@@ -602,6 +700,7 @@
         "control endpoint": check_usb_control_endpoint();
         "bus states": check_usb_bus_states();
         "chirp filter": check_usb_chirp_filter();
+        "command at core reset": check_usb_command_at_core_reset();
         default: check(1'b0, {"unknown check ", usb_check_name});
       endcase
       usb_check_busy = 1'b0;

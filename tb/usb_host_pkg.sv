@@ -41,6 +41,7 @@ package usb_host_pkg;
     byte unsigned in_data[$];
     int stage;
     int sent;
+    longint unsigned token_cycle;
     longint unsigned deadline;
     result_t result;
     bit high_speed;
@@ -73,6 +74,7 @@ package usb_host_pkg;
     event tick_event;
     event command_sent;
     int unsigned command_tokens;
+    longint unsigned last_token_cycle;
     bit data_out_paused;
     bit full_speed_only;
 
@@ -124,12 +126,16 @@ package usb_host_pkg;
       end
     endtask
 
-    // Packets on the bus
-    task send(byte unsigned bytes[$], output usb_packet packet, input bit wants_answer = 1'b0);
+    // Packets on the bus, no earlier than a given clk_utmi cycle
+    task send(byte unsigned bytes[$], output usb_packet packet, input bit wants_answer = 1'b0,
+              input longint unsigned earliest = 0);
       packet = new;
       packet.data = bytes;
       packet.wants_answer = wants_answer;
       packet.not_before = bus_free_cycle + HOST_GAP;
+      if (earliest > packet.not_before) begin
+        packet.not_before = earliest;
+      end
       usb_to_device.push_back(packet);
       while (!packet.done) begin
         @(usb_event);
@@ -233,7 +239,8 @@ package usb_host_pkg;
     endtask
 
     // OUT transaction with the high-speed PING protocol
-    task out_transaction(int endpoint, const ref byte unsigned payload[$], input int first, input int count, output result_t result);
+    task out_transaction(int endpoint, const ref byte unsigned payload[$], input int first, input int count, output result_t result,
+                         input longint unsigned token_cycle = 0);
       byte unsigned bytes[$];
       usb_packet packet;
       usb_packet answer;
@@ -253,7 +260,8 @@ package usb_host_pkg;
         ping_needed[endpoint] = 1'b0;
       end
       token(PID_OUT, address, endpoint, bytes);
-      send(bytes, packet);
+      send(bytes, packet, 1'b0, token_cycle);
+      last_token_cycle = packet.start_cycle;
       data_packet(toggle_out[endpoint] ? PID_DATA1 : PID_DATA0, payload, first, count, bytes);
       send(bytes, packet, 1'b1);
       receive(answer, packet);
@@ -446,13 +454,14 @@ package usb_host_pkg;
       result = request.result;
     endtask
 
-    // One OUT transaction outside the UAS pipes, without a PING first
-    task direct_out(int endpoint, byte unsigned payload[$], output result_t result);
+    // One OUT transaction outside the UAS pipes, without a PING first, its token at a given cycle or later
+    task direct_out(int endpoint, byte unsigned payload[$], output result_t result, input longint unsigned token_cycle = 0);
       bus_request request;
       request = new;
       request.kind = REQUEST_OUT;
       request.endpoint = endpoint;
       request.out_data = payload;
+      request.token_cycle = token_cycle;
       perform(request);
       result = request.result;
     endtask
@@ -552,7 +561,7 @@ package usb_host_pkg;
         request.done = 1'b1;
       end else if (request.kind == REQUEST_OUT) begin
         ping_needed[request.endpoint] = 1'b0;
-        out_transaction(request.endpoint, request.out_data, 0, request.out_data.size(), request.result);
+        out_transaction(request.endpoint, request.out_data, 0, request.out_data.size(), request.result, request.token_cycle);
         request.done = 1'b1;
       end else begin
         reset_sequence(request.high_speed);

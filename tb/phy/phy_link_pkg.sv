@@ -37,6 +37,7 @@ package phy_link_pkg;
   usb_packet usb_from_device[$];
   host_drive_t host_drive = HOST_IDLE;
   longint unsigned utmi_cycle;
+  realtime utmi_edge_time;
   realtime utmi_period;
   event usb_event;
   bit usb_clocks_running;
@@ -69,6 +70,11 @@ package phy_link_pkg;
   bit lane_link_up[2];
   int unsigned lane_oob_count[2];
   int unsigned lane_oob_cycles = 240;
+
+  // Core clock edges, for cases that time a register write against the PHY's strobe pattern
+  longint unsigned core_cycle;
+  realtime core_edge_time;
+  realtime core_period;
 
   // Core cycles per lane, and those in which the link carried more than SYNC and ALIGN
   longint unsigned lane_cycles[2];

@@ -72,6 +72,12 @@ module sata_phy (
     return state[0] ? state : 2'b10;
   endfunction
 
+  always @(posedge clk) begin
+    core_cycle++;
+    core_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     // Strobe spacing 3,3,3,3,4 gives one dword in 3.2 cycles
     int tx_count = 0;

@@ -108,6 +108,7 @@ module usb_phy (
 
     notify = 1'b0;
     utmi_cycle++;
+    utmi_edge_time = $realtime;
     device_op_mode = op_mode;
     device_xcvr_select = xcvr_select;
     device_term_select = term_select;
