@@ -1507,13 +1507,17 @@ its scoreboard. Each run is chosen with ``+test=NAME``:
        while test_mode is high and test_clk is still; packets the device must ignore
        (wrong endpoint or address, bad CRC or PID check, receive errors, oversize),
        endpoint halt and toggle reset, control reads and writes and a stall, suspend
-       and resume
+       and resume; host chirps of 6 ticks with normal timers and a one-cycle J after
+       each stable K, with normal and fast timers, which must reach high speed only
+       once the third J has been stable for 4 ticks
    * - ``jbod_read``
      - one-drive JBOD reads at the USB line rate
    * - ``reset_core``, ``reset_utmi``, ``reset_spi``
      - each clock domain's reset alone in mid-traffic, and an access in the first
        cycle after it ends; FRAME keeps the last SOF's frame number across a UTMI
-       reset
+       reset; a command IU whose OUT token starts at each of 36 clk_utmi cycles
+       around the end of a core reset gets NAK, and no drive command follows until
+       usb_configured is set again
    * - ``bist``
      - the memory BIST through the register port
    * - ``hazard``
@@ -1524,23 +1528,29 @@ its scoreboard. Each run is chosen with ``+test=NAME``:
        OVERLAPPED TAG ATTEMPTED; tags 0 to 11 held open on each drive in turn, with
        each write's status only after both drives complete; relayed commands with
        READ READY, sense data and OVERLAPPED TAG, OUT slots full (NYET, then NAK), a
-       LOGICAL UNIT RESET that discards held writes, and a PT_DATA read past the end
-       of a pass-through's data, which gives 0 and sets the underrun flag
+       LOGICAL UNIT RESET that discards held writes, a PT_DATA read past the end
+       of a pass-through's data, which gives 0 and sets the underrun flag, and
+       PT_STATUS of a PIO data-in pass-through from its PIO Setup's Error and
+       E_Status
    * - ``drive_fail``
      - an NCQ error and a drive pulled mid-traffic with a read chunk queued on it,
        a lane restart and a rebuild; rebuild starts that must be refused, a rebuild
        stopped by the register, by R_ERR and by an NCQ error, a rebuild stopped while
        the target holds the completion of the older copy chunk, which must end once
-       the target completes, reads ahead of the window, the lane error counters, and
-       commands with no drive in service
+       the target completes, reads ahead of the window, the lane error counters,
+       commands with no drive in service (a write ends with ASC 0Ch, a read with
+       11h), and lane restarts while the failed drive repeats X_RDY, after which the
+       lane answers only the drive's new X_RDY and takes a signature sent once
    * - ``jbod``
      - reads and writes to both LUNs in JBOD mode, checked per drive, with six
        writes in a row alternating the LUN; a drive that sends HOLD while the lane
-       transmits and cuts every seventh frame with SYNC
+       transmits and cuts every seventh frame with SYNC; a write and a read to
+       LUN 1 after lane 1 has failed its drive
    * - ``spi``
      - aborted frames followed by a write and a read, and the first frame after
        rst_n; control registers read back with the pins that follow them, long frames
-       whose extra bytes are ignored, and a read cut by rst_n
+       whose extra bytes are ignored, a read cut by rst_n, and ANSWER_STATUS
+       reading 0 in its unlisted bits
 
 The second review's case 3 is run in ``drive_fail``: the healthy drive of a
 half-rebuilt mirror reports one unreadable sector, only that command gets MEDIUM
