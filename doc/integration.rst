@@ -496,9 +496,12 @@ Open items
 The sign-off command passes the chip, and these items stand open, in ``signoff/pending``
 and the README:
 
-- JBOD read power is 58.7% of full load (at most 50%) on layout b57. Idle standard-cell
-  power, 14.7%, meets its 15%.
-- Utilization is 56.6% on the die of RTL freeze, against 52% within 3 points.
+- JBOD read power is 58.0% of full load (at most 50%) on layout b58. Idle standard-cell
+  power, 14.5%, meets its 15%.
+- Utilization is 56.5% on the die of RTL freeze, against 52% within 3 points.
+- The clk_core insertion delay is 3.041 ns on layout b58, against at most 3.0 ns, so the
+  lanes' registers are clocked up to 41 ps later than the budget that sets the SATA
+  PHY's internal latency allows for.
 - A write that a drive aborts for another command's NCQ error after its data has left
   the buffer is treated by the medium-error rules, not answered as a retryable ABORTED
   COMMAND, and full-speed USB is not built (specification, section Open items).

@@ -108,6 +108,8 @@ b54     mover, gate  ECO, stopped    -2.874    -6.54     -0.009   2,245     --  
 b55     final        ECO, nets       +0.329    0         +0.074   1,368     0    3,390,567   57%    49,338
 b56     final        ECO, margin     +0.329    0         +0.074   1,368     0    3,390,643   57%    49,338
 b57     final        ECO, ties       +0.326    0         +0.072   1,368     0    3,390,808   57%    49,338
+b58     repairs      ECO, nets       +0.353    0         +0.071   1,579     0    3,381,686   57%    49,131
+b59     repairs      ECO, nets       +0.308    0         +0.056   2,608     0    3,383,017   57%    49,131
 ======  ===========  ==============  ========  ========  =======  ========  ===  ==========  =====  =====================
 
 b39's timing is that of its clock-tree stage, since it was stopped after
@@ -126,6 +128,13 @@ fill that keeps the filler rules (run record backend-10). Their
 overflow is that of the final global route (GRT-9010), in tracks. b51 kept
 its routed design after three ECO rounds that came out worse, and b54 was
 stopped in its third ECO round.
+
+"repairs" is the RTL of b57 with six repairs found from the chip's ports,
+laid out with PHY views that give each output an earliest change (run
+record backend-11). b59 bypasses the tree builder's root buffer on each
+trunk end, which took 26 ps off the clock insertion and lost setup at
+sign-off, so it is not kept. WNS and hold are the router's; b58 reads
++0.258 and +0.089 ns at sign-off and b59 -0.079 and +0.056 ns.
 
 Records
 -------
