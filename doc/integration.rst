@@ -493,8 +493,9 @@ checked again with them.
 Open items
 ----------
 
-The sign-off command passes the chip, and these items stand open, in ``signoff/pending``
-and the README:
+The sign-off command passes every check on layout b58 but LVS, whose extraction did not
+finish within its time-out in the last run, and these items stand open, in
+``signoff/pending`` and the README:
 
 - JBOD read power is 58.0% of full load (at most 50%) on layout b58. Idle standard-cell
   power, 14.5%, meets its 15%.
