@@ -1509,7 +1509,8 @@ its scoreboard. Each run is chosen with ``+test=NAME``:
        endpoint halt and toggle reset, control reads and writes and a stall, suspend
        and resume; host chirps of 6 ticks with normal timers and a one-cycle J after
        each stable K, with normal and fast timers, which must reach high speed only
-       once the third J has been stable for 4 ticks
+       once the third J has been stable for 4 ticks; host chirps of 5 cycles with
+       fast timers, which must reach high speed by 3 cycles after the third J ends
    * - ``jbod_read``
      - one-drive JBOD reads at the USB line rate
    * - ``reset_core``, ``reset_utmi``, ``reset_spi``

@@ -511,14 +511,9 @@
   endtask
 
   // Bus reset from full speed, with the host's chirps played by the PHY on exact clk_utmi edges
-  // The device must switch in the third J of the plan once it has been stable for 4 ticks, which is 3 to 4 tick
-  // periods. The upper bound allows 8 cycles for the LineState input register, the switch and the PHY's sampling.
-  task chirp_from_full_speed(bit fast, host_chirp_t plan[$], string what);
+  task play_chirps_from_full_speed(bit fast, host_chirp_t plan[$], string what);
     longint unsigned limit;
-    longint unsigned offset;
     int unsigned tick;
-    int last_j;
-    int entry;
 
     // Return to full speed: SE0 from high speed with the scaled timers, and no host chirps
     set_fast_timers(1'b1);
@@ -551,9 +546,10 @@
     host.delay_cycles(plan[plan.size() - 1].cycles);
     host_drive = HOST_IDLE;
     wait_device_mode(2'b00, 1'b0, 1, {what, ": high speed after the reset"});
+  endtask
 
-    // Find the chirp during which the PHY first saw XcvrSelect 00 and TermSelect 0
-    last_j = plan.size() - 2;
+  // Find the chirp during which the PHY first saw XcvrSelect 00 and TermSelect 0
+  function void high_speed_chirp(output int entry, output longint unsigned offset);
     entry = -1;
     foreach (host_chirp_cycles[i]) begin
       if (high_speed_cycle != 0 && host_chirp_cycles[i] <= high_speed_cycle) begin
@@ -561,10 +557,50 @@
       end
     end
     offset = entry >= 0 ? high_speed_cycle - host_chirp_cycles[entry] : 0;
+  endfunction
+
+  // The device must switch in the third J of the plan once it has been stable for 4 ticks, which is 3 to 4 tick
+  // periods. The upper bound allows 8 cycles for the LineState input register, the switch and the PHY's sampling.
+  task chirp_from_full_speed(bit fast, host_chirp_t plan[$], string what);
+    longint unsigned offset;
+    int unsigned tick;
+    int last_j;
+    int entry;
+
+    play_chirps_from_full_speed(fast, plan, what);
+    tick = fast ? 1 : 64;
+    last_j = plan.size() - 2;
+    high_speed_chirp(entry, offset);
     $display("%0t %s: high speed %0d cycles into host chirp %0d of %0d", $realtime, what, offset, entry, plan.size());
     check(entry == last_j && offset >= 3 * tick + 1 && offset <= 4 * tick + 8,
           $sformatf("%s: high speed %0d cycles into host chirp %0d (%s), expected %0d to %0d cycles into chirp %0d, the third J",
                     what, offset, entry, entry >= 0 ? plan[entry].drive.name() : "none", 3 * tick + 1, 4 * tick + 8, last_j));
+  endtask
+
+  // Host chirps one cycle longer than the 4-tick filter, with fast timers. The third J counts once stable for
+  // 4 ticks, so the PHY can see the switch 5 cycles into it at the earliest. The device must count the J while its
+  // input register still holds it and switch in the next cycle, so the PHY sees the switch at most 3 cycles after
+  // the J ends, in the SE0 that follows (the input register, the switch and the PHY's sampling).
+  task short_chirps_from_full_speed(host_chirp_t plan[$], string what);
+    longint unsigned offset;
+    longint unsigned into_j;
+    int unsigned earliest;
+    int unsigned latest;
+    int last_j;
+    int entry;
+
+    play_chirps_from_full_speed(1'b1, plan, what);
+    last_j = plan.size() - 2;
+    earliest = 4 + 1;
+    latest = plan[last_j].cycles + 3;
+    high_speed_chirp(entry, offset);
+    into_j = entry >= last_j ? high_speed_cycle - host_chirp_cycles[last_j] : 0;
+    $display("%0t %s: high speed %0d cycles into host chirp %0d of %0d, %0d cycles from the start of the third J",
+             $realtime, what, offset, entry, plan.size(), into_j);
+    check(entry >= last_j && into_j >= earliest && into_j <= latest,
+          $sformatf("%s: high speed %0d cycles into host chirp %0d (%s), expected %0d to %0d cycles from the start of chirp %0d, the third J of %0d cycles",
+                    what, offset, entry, entry >= 0 ? plan[entry].drive.name() : "none", earliest, latest, last_j,
+                    plan[last_j].cycles));
   endtask
 
   // A host K or J counts only once stable for 4 ticks, so a one-cycle J after a stable K never counts
@@ -581,6 +617,10 @@
     // are no longer small against a one-cycle tick
     chirp_plan(plan, 1, 16, 1'b1);
     chirp_from_full_speed(1'b1, plan, "one-cycle J after each of three K, fast timers");
+
+    // Play K and J of 5 cycles, just over the 4-tick filter
+    chirp_plan(plan, 1, 5, 1'b0);
+    short_chirps_from_full_speed(plan, "K and J of 5 cycles, fast timers");
     set_fast_timers(1'b0);
     host.address = 0;
     usb_host_toggles_reset();
