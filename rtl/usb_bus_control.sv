@@ -85,16 +85,20 @@ module usb_bus_control (
   end
 
   // Qualify host chirps that stay stable for the filter time
+  // Count a tick in the first cycle of a new line state as well, because the
+  // state was already stable through that cycle
   always_ff @(posedge clk) begin
-    if (rst || (line != line_previous)) begin
+    if (rst) begin
       filter <= 3'd0;
+    end else if (line != line_previous) begin
+      filter <= tick ? 3'd1 : 3'd0;
     end else if (tick && (filter != 3'(FILTER_TICKS))) begin
       filter <= filter + 3'd1;
     end
   end
 
-  // The filter clears one cycle after a change, so a state is taken only once
-  // it has itself been stable
+  // The filter restarts one cycle after a change, so a state is taken only
+  // once it has itself been stable
   assign qualified = (filter == 3'(FILTER_TICKS)) && (line == line_previous);
 
   // Count host K-J pairs
