@@ -1371,7 +1371,9 @@ output, ahead of every gate.
 A tree from each trunk end reaches the registers, the SRAM clock pins and the clock gates
 that synthesis infers. Its leaves drive at most eight sinks within 150 um. An inferred
 gate stands at its registers and drives them through one buffer, and a wrapper's gate
-stands at its macro's clock pin.
+stands at its macro's clock pin. The tree builder counts the gate and its buffer behind
+each inferred gate's clock pin, so that pin is reached that much earlier than an ungated
+register.
 
 A bank is clocked about 1 ns before the registers of its channel, because its read data
 arrives 6.4 to 6.8 ns after its clock at the slow corner and its inputs must be held

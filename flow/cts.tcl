@@ -532,11 +532,13 @@ write_db $out/7_cts_trunk.odb
 # Leaves drive eight sinks at most, the fanout limit of the cell library, and
 # keep them within 150 um: a leaf of the crossbar drove a gate 500 um away,
 # in the next channel, on layout b38.
-# Skew is bounded, or the builder spends it on timing. The builder is told
-# not to balance the time behind the clock gates against the ungated sinks:
-# doing so put two extra levels in front of every bank's clock pin, 0.6 ns
-# after the bank's own registers, and hold repair then padded each bank
-# input with four delay cells in the channels. The tree takes only the
+# Skew is bounded, or the builder spends it on timing. The builder counts
+# the time behind the inferred clock gates, so that their clock pins are
+# reached earlier than the ungated registers. Without it, the crossbar's
+# registers, nearly all of them gated, ended 0.5 ns after every other
+# unit's, and the flow delayed the other roots to match. The bank clock
+# entries are off the tree while it is built, since the builder would
+# otherwise put extra levels in front of them. The tree takes only the
 # strong buffers and inverters: with the weak ones it padded branches to
 # balance them, and the latest register came 0.22 ns later.
 # Take the bank clock entries off their root while the tree is built
@@ -546,7 +548,7 @@ foreach entry $bank_entries {
 }
 
 puts "cts: building the trees"
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_skew 0.3 -apply_ndr none -no_insertion_delay \
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_skew 0.3 -apply_ndr none \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 
 # Clock the banks early, from their root's trunk end
@@ -692,6 +694,9 @@ estimate_parasitics -placement
 set latest_of [dict create]
 dict for {unit trunk} $trunks {
   dict set latest_of $unit [latest_sink [output_net [lindex $trunk end end]]]
+}
+dict for {unit latest} $latest_of {
+  puts [format "cts: %s tree ends %.3f ns after the PLL pin before padding" $unit $latest]
 }
 set padding_step 0.08
 set padding 0
