@@ -266,6 +266,14 @@ scheme = "qualified"
 from = ["u_core.u_usb_packet_bridge.in_descriptor_endpoint", "u_core.u_usb_packet_bridge.in_descriptor_length"]
 reason = "An IN slot's endpoint and length are written in the clk_core cycle that its fill toggle flips, and are held until the UTMI side has released the slot and the free toggle has come back. The USB engine uses them only through in_full, which follows from u_in_fill_sync."
 
+# The BIST selects at the packet buffers' port A clock gates
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["u_core.u_memory_bist.bist_mode", "u_core.u_memory_bist.bist_select"]
+to = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.u_clock_gate_a.u_cell.GATE", "u_core.u_usb_packet_bridge.u_usb_out_buffer.u_clock_gate_a.u_cell.GATE"]
+reason = "Each packet buffer's port A clock gate opens for the functional chip select or for the BIST select, and in function mode port A runs on clk_utmi. bist_mode and the BIST selects change only when the microcontroller enters or leaves BIST, which it does with the datapath idle and no functional access to the packet buffers (interface document, memory test registers), so in function mode they hold still at the gate; in BIST mode port A runs on clk_core with them."
+
 # Port A of the packet buffers in BIST mode
 [[crossing]]
 scheme = "static"
@@ -288,6 +296,12 @@ from = ["u_core.u_usb_packet_bridge.u_usb_in_buffer.a_read_data"]
 to = ["u_core.u_usb_device.u_transmitter.current_word"]
 reason = "In BIST mode the IN buffer's port A read data is captured on clk_core. The USB transmitter loads it into current_word only while it sends an IN data packet, and no IN packet is queued while bist_mode is set because the datapath must be idle."
 
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_usb_packet_bridge.u_usb_*_buffer.a_read_data"]
+to = ["u_core.u_usb_packet_bridge.u_usb_*_buffer.bist_error"]
+reason = "In function mode port A of each packet buffer runs on clk_utmi and its read data reaches the BIST compare only through the port select. Which of the two buffers keeps such a path depends on how synthesis shares the compare, so both are named by one pattern. The compare flop takes a value only while bist_active and bist_compare are both set, and bist_active needs bist_mode, which moves port A to clk_core first; in function mode the flop holds."
 
 
 # Lane clock probe bound into the chip bench
