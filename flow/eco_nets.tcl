@@ -55,11 +55,14 @@ puts "eco_nets: [llength [lsort -unique $nets]] nets routed again"
 # A_BIST_BM[36] read 0.643 ns at sign-off against 0.595 ns, 1.28 times the
 # router's figure. Repair runs with a 25% slew margin and an 11% load margin
 # in the modes whose nets differ, and the nets it touches are routed again.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
 }
+set before [cell_states]
 remove_fillers
 global_route -start_incremental
 
@@ -102,6 +105,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+set channels [bank_channels]
 foreach macro $macros {
   set box [$macro getBBox]
   foreach pin [$macro getITerms] {
@@ -136,6 +140,15 @@ foreach macro $macros {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $tie] retie_$retied]
     $cell setLocation $pin_x $y
     $cell setPlacementStatus PLACED
+
+    # Keep a bank's tie in the fence of its channel
+    # Legalization moves a cell out of an exclusive fence that it does not
+    # belong to. On layout b61, 215 of the 996 new ties stood over 300 um
+    # from their pins, beyond the next bank, and one bank pin read 1.16 ns of
+    # slew at sign-off behind 1.2 mm of wire.
+    if {[dict exists $channels [$macro getName]]} {
+      [dict get $channels [$macro getName]] addInst $cell
+    }
     set tie_net [odb::dbNet_create $block retie_net_$retied]
     $tie_net setSigType SIGNAL
     [$cell findITerm [expr {$tie eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] connect $tie_net
@@ -194,53 +207,71 @@ foreach pad [$block getInsts] {
 }
 puts "eco_nets: $buffered input pad nets buffered at the core's edge"
 
-foreach mode {shift func} {
-  set_mode $mode
-  repair_design -slew_margin 25 -cap_margin 11
+proc margin_repair {} {
+  foreach mode {shift func} {
+    set_mode $mode
+    repair_design -slew_margin 25 -cap_margin 11
+  }
+  join_fences
+  detailed_placement
 }
-join_fences
-detailed_placement
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+
+# Route the nets of every changed cell again
+# The new tie nets end on the memories' inputs, whose abstracts carry no
+# antenna values, so antennas are repaired on the new routes.
+proc route_changed {before extra_nets pass} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach name $retied_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-global_route -end_incremental
-puts "eco_nets: margin repair touched [dict size $touched] nets"
-
-# Repair antennas on the new routes
-# The new tie nets end on the memories' inputs, whose abstracts carry no
-# antenna values.
-if {[dict size $touched] > 0} {
+  global_route -end_incremental
+  puts "eco_nets: $pass touched [dict size $touched] nets"
+  if {[dict size $touched] == 0} {
+    return
+  }
   repair_antennas sg13g2_antennanp -ratio_margin 10
-}
-if {[dict size $touched] > 0} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
   set iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 64}]
-  detailed_route -output_drc $out/9_eco_nets_margin_drc.rpt -droute_end_iter $iterations -verbose 1
-  check_antennas -report_file $out/9_eco_nets_antenna.rpt
+  detailed_route -output_drc $::out/9_eco_nets_margin_drc.rpt -droute_end_iter $iterations -verbose 1
+  check_antennas -report_file $::out/9_eco_nets_antenna.rpt
   time_routed_wires eco_nets
 }
+
+margin_repair
+route_changed $before $retied_nets "margin repair"
+
+# Repair once more on the routed wires
+# The first repair judges the nets that it changes by estimates, and the
+# router can lay them out longer. On layout b60 a read FIFO register of
+# lane 0 drove 280 fF after that repair, and 314 fF at sign-off against
+# 300 fF.
+set before [cell_states]
+remove_fillers
+global_route -start_incremental
+margin_repair
+route_changed $before {} "second margin repair"
 
 # Count what still misses
 report_check_types -max_capacitance -violators > $report
