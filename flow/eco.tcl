@@ -136,17 +136,21 @@ proc eco_round {round} {
 # than its repairs gain: in run b14 the routed design met setup by 0.47 ns,
 # and two rounds for the margins took it to -1.25 ns; in run b18 three
 # rounds took -0.39 ns to -2.78 ns. A design counts as met when setup and
-# hold keep margins of 0.3 ns and 0.05 ns, no pin breaks a slew or load
+# hold keep margins of 0.5 ns and 0.05 ns, no pin breaks a slew or load
 # limit, and no SRAM input comes within 11% of its slew limit. The margins are what the sign-off command's timing took from the
 # router's: on layout b16 the routed design met setup by 0.24 ns and missed
 # it by 0.06 ns at sign-off, with 18 slew misses at bank inputs that nothing
 # repaired, and on layout b26 hold met by 0.021 ns and missed by 0.027 ns.
+# On layout b62 a 7 ns path through weak cells on long wires, from a bank's
+# response register into the crossbar's read data, met setup by 0.44 ns
+# here and missed it by 2 ps at sign-off. Only 16 endpoints of b62 had less
+# than 0.5 ns.
 # A hold margin of 0.1 ns (layout b29) made the first round touch 4,037 nets
 # and took setup to -0.73 ns in the second. A
 # design counts as better when it has no routing violation and its score is
 # higher: the lower of the two slacks less their margins, less 10 ps for
 # each electrical miss.
-set ::setup_margin 0.3
+set ::setup_margin 0.5
 set ::hold_margin 0.05
 
 # Count slew and load misses at pins that sign-off judges
