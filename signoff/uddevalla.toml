@@ -1,6 +1,10 @@
 include = "signoff/uddevalla.limits.toml"
 design = "design.json"
 
+# The layout extraction for LVS takes close to an hour on this die, and its
+# default time-out of 60 minutes ran out on layout b58.
+patience = 5
+
 [files]
 synth = "build/synth/uddevalla.v"
 def = "build/flow/final.def"
