@@ -14,16 +14,16 @@ uddevalla,bench_rebuild_mbps,70.5
 uddevalla,bench_rebuild_start_ns,129447
 uddevalla,bench_workload_end_ns,2.57025e+06
 uddevalla,bench_workload_start_ns,129447
-uddevalla,cell_area_um2,1.31784e+06
+uddevalla,cell_area_um2,1.32049e+06
 uddevalla,core_area_um2,5.9905e+06
 uddevalla,die_area_um2,9.92401e+06
-uddevalla,excepted_endpoints,1678
+uddevalla,excepted_endpoints,1682
 uddevalla,exceptions,32
-uddevalla,hold_slack_ns,0.088846
+uddevalla,hold_slack_ns,0.056633
 uddevalla,max_delays_ns,75
 uddevalla,period_ns,40
-uddevalla,power_mw,38.6755
-uddevalla,setup_slack_ns,0.258135
-uddevalla,synth_cells,49098
+uddevalla,power_mw,38.4075
+uddevalla,setup_slack_ns,0.554729
+uddevalla,synth_cells,49073
 uddevalla,timed_endpoints,76508
-uddevalla,wire_length_um,7.90277e+06
+uddevalla,wire_length_um,7.45474e+06
