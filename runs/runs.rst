@@ -110,6 +110,10 @@ b56     final        ECO, margin     +0.329    0         +0.074   1,368     0   
 b57     final        ECO, ties       +0.326    0         +0.072   1,368     0    3,390,808   57%    49,338
 b58     repairs      ECO, nets       +0.353    0         +0.071   1,579     0    3,381,686   57%    49,131
 b59     repairs      ECO, nets       +0.308    0         +0.056   2,608     0    3,383,017   57%    49,131
+b60     chirp        ECO, nets       +0.288    0         +0.050   2,787     0    3,375,295   57%    49,106
+b61     chirp        ECO, margin     +0.288    0         +0.050   2,787     0    3,375,662   57%    49,106
+b62     chirp        ECO, ties       +0.300    0         +0.050   2,787     0    3,375,364   57%    49,106
+b63     chirp        ECO, setup      +0.516    0         +0.052   2,787     0    3,384,329   57%    49,106
 ======  ===========  ==============  ========  ========  =======  ========  ===  ==========  =====  =====================
 
 b39's timing is that of its clock-tree stage, since it was stopped after
@@ -135,6 +139,15 @@ record backend-11). b59 bypasses the tree builder's root buffer on each
 trunk end, which took 26 ps off the clock insertion and lost setup at
 sign-off, so it is not kept. WNS and hold are the router's; b58 reads
 +0.258 and +0.089 ns at sign-off and b59 -0.079 and +0.056 ns.
+
+"chirp" is the RTL of b58 with the chirp filter's count starting in the
+first cycle of a new line state, laid out with a clock tree that counts
+the time behind the inferred clock gates (run record backend-12). b60 to
+b63 share their placement, clock tree and first routing. b61 repairs slew
+and load a second time after the ECO, b62 keeps each bank's new tie cell
+in its channel fence, and b63 keeps 0.5 ns of setup margin in the ECO.
+b63 reads +0.555 and +0.057 ns at sign-off, and b62 missed setup there by
+2 ps.
 
 Records
 -------
@@ -203,3 +216,11 @@ Records
 - ``signoff-6.rst``: the full sign-off of layout b57, and the run of ``make
   signoff`` from a clean checkout.
 - ``signoff-7.rst``: SIGNOFF PASS on layout b57 with the lane clock bench.
+- ``backend-11.rst``: layout b58, six repairs from the chip's ports and PHY
+  views with each output's earliest change, and the clock insertion lost.
+- ``signoff-8.rst``: the full sign-off of layout b58, which ended on an LVS
+  time-out.
+- ``backend-12.rst``: layouts b60 to b63, a clock tree that counts the time
+  behind the inferred gates, ties kept in the channel fences and a wider
+  setup margin in the ECO.
+- ``signoff-9.rst``: the full sign-off of layout b63 from a clean checkout.
