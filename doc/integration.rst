@@ -150,7 +150,7 @@ Clocks
 
 clk_core, clk_utmi and spi_sck are asynchronous to each other. spi_sck needs to run only
 while spi_cs_n is low. The SATA PHY takes ref_clk for its line side and clk_core, ahead of
-the root clock gates, for its dword port. Run signoff-4 measured 2.821 ns of clk_core
+the root clock gates, for its dword port. Run signoff-9 measured 2.659 ns of clk_core
 insertion delay at the slow corner, against the limit of 3.0 ns.
 
 Reset and PLL lock
@@ -493,16 +493,12 @@ checked again with them.
 Open items
 ----------
 
-The sign-off command passes every check on layout b58 but LVS, whose extraction did not
-finish within its time-out in the last run, and these items stand open, in
+The sign-off command passes every check on layout b63, and these items stand open, in
 ``signoff/pending`` and the README:
 
-- JBOD read power is 58.0% of full load (at most 50%) on layout b58. Idle standard-cell
-  power, 14.5%, meets its 15%.
+- JBOD read power is 58.0% of full load (at most 50%) on layout b63. Idle standard-cell
+  power, 14.4%, meets its 15%.
 - Utilization is 56.5% on the die of RTL freeze, against 52% within 3 points.
-- The clk_core insertion delay is 3.041 ns on layout b58, against at most 3.0 ns, so the
-  lanes' registers are clocked up to 41 ps later than the budget that sets the SATA
-  PHY's internal latency allows for.
 - A write that a drive aborts for another command's NCQ error after its data has left
   the buffer is treated by the medium-error rules, not answered as a retryable ABORTED
   COMMAND, and full-speed USB is not built (specification, section Open items).
